@@ -1,0 +1,33 @@
+{
+  "top": "cheddar_occ",
+  "files": [
+    "rtl/occ_sram_256x64.sv",
+    "rtl/occ_clock_gate.sv",
+    "rtl/occ_sync.sv",
+    "rtl/occ_reset_sync.sv",
+    "rtl/cheddar_occ.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.89285, "target_ns": 0.89285},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "cheddar_occ_tb",
+    "files": ["model/occ_model_pkg.sv", "tb/cheddar_occ_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/occ_model_pkg.sv",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/cheddar_occ_func.sdc"]},
+  "goal": {"figure": "cycles_per_block", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,191 @@
+cheddar-occ interface
+=====================
+
+This is what is seen at the ports and registers of ``cheddar_occ``. It is
+written so that the block can be verified from it. The function itself (errors,
+labels, candidates) is in the plan.
+
+Ports
+-----
+
+=================  =====  =====  ======  ================================================
+port               dir    width  clock   use
+=================  =====  =====  ======  ================================================
+clk                in     1              core clock, 1.12 GHz
+rst_n              in     1      async   core reset, active low
+fill_valid         in     1      clk     a fill beat is offered
+fill_ready         out    1      clk     the beat is accepted at this edge if valid
+fill_data          in     128    clk     fill beat
+vec_valid          in     1      clk     a vector is offered
+vec_ready          out    1      clk     the vector is accepted at this edge if valid
+vec_data           in     32     clk     vector and frame marks
+res_valid          out    1      clk     a result is offered
+res_ready          in     1      clk     the result is taken at this edge if valid
+res_data           out    32     clk     result
+hclk               in     1              AHB-Lite clock, 400 MHz
+hresetn            in     1      hclk    AHB reset, active low, synchronous release
+hsel               in     1      hclk    slave select
+haddr              in     4      hclk    byte address
+htrans             in     2      hclk    transfer type
+hwrite             in     1      hclk    write when 1
+hsize              in     3      hclk    transfer size
+hwdata             in     32     hclk    write data
+hready             in     1      hclk    previous transfer complete
+hreadyout          out    1      hclk    this slave's transfer complete
+hrdata             out    32     hclk    read data
+hresp              out    1      hclk    0 OKAY, 1 ERROR
+scan_en            in     1              shift enable, 0 in func
+scan_mode          in     1              test mode, 0 in func
+scan_in            in     8              chain inputs: 6 to 0 on clk, 7 on hclk
+scan_out           out    8              chain outputs, same order
+=================  =====  =====  ======  ================================================
+
+Every output is driven from a flip-flop.
+
+Stream handshakes
+-----------------
+
+The three streams use valid and ready. A transfer happens at a rising edge of
+``clk`` at which both are 1. A source holds valid and data unchanged until the
+transfer, and its valid never waits for ready. ``cheddar_occ`` keeps the same
+rule on the result port: once ``res_valid`` rises, it and ``res_data`` stay
+unchanged until the result is taken. ``fill_ready`` and ``vec_ready`` may fall
+without a transfer.
+
+Vector word
+~~~~~~~~~~~
+
+=======  ==============  ===================================================
+bits     field           meaning
+=======  ==============  ===================================================
+11:0     vx              horizontal component, two's complement pixels
+23:12    vy              vertical component, two's complement pixels
+24       frame_start     1 on block (0, 0) of a frame
+31:25    frame_tag       tag of the frame, read on block (0, 0)
+=======  ==============  ===================================================
+
+Blocks arrive in raster order. The block position is counted by the core from
+``FRAME_SIZE``; the first vector after a core reset is block (0, 0) of a frame.
+A vector whose ``frame_start`` differs from "the count is at (0, 0)" sets
+``STATUS.MARK_ERROR`` and changes nothing else. ``frame_tag`` is captured into
+``STATUS.FRAME_TAG`` when block (0, 0) is accepted, and ignored on other
+blocks.
+
+Result word
+~~~~~~~~~~~
+
+=======  ============  ===================================================
+bits     field         meaning
+=======  ============  ===================================================
+11:0     vx            final vector, clamped
+23:12    vy
+25:24    label         0 normal, 1 covered, 2 uncovered (3 never)
+29:26    winner        neighbour index 0 to 7 of the winning candidate, 15 for the block's own vector
+30       first         the block is (0, 0) of its frame
+31       last          the block is (W - 1, H - 1) of its frame
+=======  ============  ===================================================
+
+Fill beat
+~~~~~~~~~
+
+Beat b of a column carries window row 2b in ``fill_data[63:0]`` and row 2b + 1
+in ``fill_data[127:64]``. Within a row word, pixel i of the column (frame
+x = 8c + i) is bits 8i + 7 to 8i. Window row r of band ``by`` is frame row
+8by - 12 + r. Rows outside the frame carry any value, and the result never
+depends on them.
+
+The beats follow the group order of the plan (section "Window storage"): for
+each running column n, F1 column n, F2 column n, F0 column n - 1 and F3 column
+n - 1, each as beats 0 to 15, with group 0 carrying F1 and F2 only. The stream
+restarts at group 0 after a core reset. The fill must run up to eight columns
+ahead of the blocks, so a stream's last block needs eight more groups after its
+own column. Their contents never reach a result.
+
+Registers
+---------
+
+Zero wait states, 32-bit accesses only. Addresses are byte addresses within the
+slave.
+
+=======  ==========  ======  ====================================  ======================
+offset   name        access  fields                                reset
+=======  ==========  ======  ====================================  ======================
+0x0      THRESH      RW      15:0 T_MATCH, 31:16 T_SIDE            T_MATCH 0x0400, T_SIDE 0x0200
+0x4      FRAME_SIZE  RW      8:0 WIDTH (blocks), 24:16 HEIGHT      WIDTH 480, HEIGHT 270
+0x8      STATUS      RO      6:0 FRAME_TAG, 8 MARK_ERROR,          0
+                             16 PENDING
+=======  ==========  ======  ====================================  ======================
+
+Unlisted bits read 0 and ignore writes. A write to STATUS is ignored with an
+OKAY response.
+
+- The core uses max(WIDTH, 8) and max(HEIGHT, 1).
+- PENDING is 1 from the end of the data phase of a write to THRESH or
+  FRAME_SIZE until the core has acknowledged the set that holds it. From then
+  on the set applies from the next frame start, that is, from the next vector
+  that the core accepts as block (0, 0).
+- FRAME_TAG and MARK_ERROR come from the core through the handshake and lag it
+  by at most 16 ``hclk`` cycles. MARK_ERROR is sticky until a core reset. A core
+  reset clears both.
+
+A transfer is sampled when ``hsel``, ``hready`` and ``htrans[1]`` are 1 (NONSEQ
+or SEQ; IDLE and BUSY get a zero-wait OKAY). A sampled transfer gets the
+two-cycle ERROR response (``hreadyout`` 0 with ``hresp`` 1, then ``hreadyout``
+1 with ``hresp`` 1) when any of these holds, and a write with an error changes
+nothing:
+
+- ``hsize`` is not 2 (word),
+- ``haddr[1:0]`` is not 0,
+- ``haddr`` is 0xC.
+
+Where requests meet
+-------------------
+
+========================================  ============================================================
+case                                      outcome
+========================================  ============================================================
+fill beat against a read of its slot      never meet: ``fill_ready`` stays 0 until no block that
+                                          may still read the slot can (plan, "Slot reuse")
+fill beat against a read of another slot  both proceed; the beat has priority and the read waits
+of the same window                        a cycle
+AHB write against the frame-start update  the set applies whole, from one frame start on; a write
+                                          that is still PENDING when block (0, 0) is accepted may
+                                          apply at that frame or the next, and the order is free
+AHB read of a register written in the     the read returns the new value
+previous transfer
+result stall against vector acceptance    results leave in order; vectors are accepted while the
+                                          pipeline and result queue have room, and ``vec_ready``
+                                          falls when they are full
+vector and fill beat at the same edge     independent
+core reset in mid-traffic                 ``rst_n`` reaches the core through the two-flop
+                                          synchronizer, so ``fill_ready``, ``vec_ready`` and
+                                          ``res_valid`` are 0 from the third rising edge after
+                                          ``rst_n`` falls until the reset ends; every transfer
+                                          from the fall of ``rst_n`` on is dropped with the
+                                          blocks in flight and the results not taken, and the
+                                          streams restart at a frame start; the AHB side is
+                                          unchanged
+first edges after ``rst_n`` rises         ``fill_ready`` rises within 4 cycles; ``vec_ready``
+                                          rises once the core holds a register set received since
+                                          the reset (within 40 cycles with ``hclk`` running); a
+                                          vector or beat offered in the first cycle waits and is
+                                          taken, not lost
+``hresetn`` in mid-traffic                registers return to their defaults, the default set
+                                          applies from the next frame start, and the streams go on
+                                          undisturbed
+first ``hclk`` cycle after ``hresetn``    a transfer there is served normally (read or write)
+rises
+``hresetn`` one cycle after a write       the write is lost with the registers; the core still
+                                          receives a whole set, old or default, and after the reset
+                                          the defaults, so the labels always follow a set that
+                                          ``hrdata`` reads back at that frame
+========================================  ============================================================
+
+Throughput and latency
+----------------------
+
+With every port always valid and ready, the mean number of cycles between
+accepted vectors is at most 90, for any mix of labels and across row and frame
+turns. An unflagged block's result is taken within 34 cycles of its vector
+when its columns are present, no earlier result is outstanding and
+``res_ready`` is 1.

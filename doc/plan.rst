@@ -1,0 +1,358 @@
+cheddar-occ plan
+================
+
+cheddar-occ is the occlusion classifier and vector refit engine of an 8K
+television frame-rate converter. For every 8x8 block of half-resolution luma it
+takes one motion vector from the motion estimator, measures three matching
+errors, labels the block normal, covered or uncovered, and for a one-sided
+block re-scores up to eight neighbour vectors against the frame beyond the
+visible one. One result leaves for every vector, in order.
+
+The block is one flat ASAP7 partition, ``cheddar_occ``, with ten 256x64 SRAM
+macros (``fakeram_256x64``). The core clock ``clk`` runs at 1.12 GHz
+(892.85 ps) and the AHB-Lite fabric clock ``hclk`` at 400 MHz, asynchronous to
+it.
+
+Rates
+-----
+
+An 8K panel at half resolution is 3840 x 2160 pixels, or 480 x 270 = 129,600
+blocks. 24p film shown at 120 Hz needs 96 interpolated frames a second, which
+is 12.44 million blocks a second. At 1.12 GHz that leaves 90.0 cycles per
+block. The block period of 90 cycles is the budget of every shared resource
+below, and the sustained rate must be one block every 90 cycles or better with
+every port always valid or ready.
+
+Frames, positions and errors
+----------------------------
+
+The four frames are F0, F1 (earlier), F2 (later) and F3, in time order. A
+vector v = (vx, vy) is the motion from F1 to F2 in half-resolution pixels, each
+component 12-bit two's complement. A frame is W blocks wide and H blocks high
+(the ``FRAME_SIZE`` register). Blocks arrive in raster order, and the block at
+band ``by`` and column ``bx`` has its top-left pixel at p = (8bx, 8by).
+
+Every computation follows these rules, in this order:
+
+1. The vector is clamped: vx to [-56, 56] and vy to [-12, 12]. Every position
+   below, and h = floor(v/2), is derived from the clamped vector.
+2. h is the arithmetic right shift of each clamped component, so
+   floor(-1/2) = -1 and floor(-57/2) = floor(-56/2) = -28.
+3. A read block at (x, y) is moved inside the frame before it is read:
+   x is clamped to [0, 8W - 8] and y to [0, 8H - 8]. The anchor block at p is
+   always inside.
+4. SAD(A, B) is the exact sum over the 64 pixels of the absolute differences,
+   at most 16,320, held in 14 bits.
+
+The three base errors of a block are:
+
+======================  ========================================================
+error                   definition
+======================  ========================================================
+earlier-anchored e_ea   SAD of F1 at p against F2 at p + v
+later-anchored e_la     SAD of F2 at p against F1 at p - v
+bilateral e_bi          SAD of F1 at p - h against F2 at p + v - h
+======================  ========================================================
+
+Each position is clamped by rule 3 on its own. For v = (80, 0), clamped to
+(56, 0), h = (28, 0) and the bilateral error reads F1 at p - (28, 0) and F2 at
+p + (28, 0).
+
+Labels
+------
+
+With the thresholds T_MATCH and T_SIDE of the ``THRESH`` register, compared as
+unsigned 16-bit numbers:
+
+- covered when e_ea > e_la + T_SIDE and e_bi > T_MATCH,
+- uncovered when e_la > e_ea + T_SIDE and e_bi > T_MATCH,
+- normal otherwise.
+
+The sums are formed without overflow (17 bits). Both conditions can't hold at
+once. A covered or uncovered block is called flagged.
+
+Candidates and re-scoring
+-------------------------
+
+The neighbours of a block at (bx, by) are taken from the final vectors of
+earlier results, in this fixed priority order:
+
+=====  ======  =================  ============================
+index  name    block              source
+=====  ======  =================  ============================
+0      L       (bx - 1, by)       previous result (left)
+1      U       (bx, by - 1)       row store
+2      UL      (bx - 1, by - 1)   row store
+3      UR      (bx + 1, by - 1)   row store
+4      LL      (bx - 2, by)       current row
+5      UL2     (bx - 2, by - 1)   row store
+6      UR2     (bx + 2, by - 1)   row store
+7      LLL     (bx - 3, by)       current row
+=====  ======  =================  ============================
+
+A neighbour counts only if its block lies inside the frame, so band 0 uses no
+row-store neighbour and column 0 has no left neighbour. The candidate list is
+the first E/2 counted neighbours in index order, where E is the candidate
+register file's entry count (``CAND_ENTRIES``, 16, so all eight). The list is
+scored in index order, except that L, if it is in the list, is scored last,
+since it is the result of the block just before.
+
+A covered block scores each candidate c, clamped by rule 1, as the SAD of F1
+at p against F0 at p - c. An uncovered block scores the SAD of F2 at p against
+F3 at p + c. Rule 3 applies to each read block. The lowest score wins, and a
+tie keeps the candidate scored earlier. A flagged block with no counted
+neighbour (block (0, 0) of a frame) keeps its own clamped vector.
+
+Results
+-------
+
+Each result carries the final vector: the winning candidate's vector for a
+flagged block that scored candidates, and otherwise the block's own clamped
+vector. It also carries the label, the winner's index (15 for the block's own
+vector) and two position marks. The bit layout is in the interface
+specification. The row store and the left-neighbour chain carry the same final
+vector.
+
+Window storage
+--------------
+
+Each frame has a window of 32 rows by 16 word slots in two macros, even and
+odd, where a word is 8 pixels of one row. The word at window row r and slot s
+lies in the even macro when r + s is even, and in the odd one otherwise, at
+address 8r + floor(s/2). One cycle of a window can serve one of:
+
+- one unaligned row of 8 pixels (slots s and s + 1 mod 16, one from each macro),
+- two rows of one aligned slot (rows r and r + 1, one from each macro),
+- one fill beat (two rows of one slot, one word to each macro).
+
+A window column is one 8-pixel column strip of a band, 32 rows high: window row
+r of band ``by`` is frame row 8by - 12 + r, so rows 12 to 19 hold the band's
+blocks. Columns are counted from the frame start after a reset, across bands
+and frames, as the running column count n. Column n occupies slot n mod 16.
+Band ``by`` of a frame starts at running count base(by), and base(by + 1) =
+base(by) + W. A block at column bx has running index j = base(by) + bx, and
+can read only columns j - 7 to j + 7 of its band, so the search range is
+plus or minus 56 pixels across and 12 rows down.
+
+The fill stream carries no column left of a frame. After a band's last column
+it carries the next band's columns from 0, and after the last band the next
+frame's band 0. The eight columns that follow a band's last one are therefore
+the next band's first eight, and a row turn costs no fill beat. A read block
+that reaches past the frame's right edge is moved inside by rule 3, so the
+slots that then hold the next band's columns are never read for that band.
+
+The fill stream is organised in groups, one per running column n:
+
+1. F1 column n, 16 beats
+2. F2 column n, 16 beats
+3. F0 column n - 1, 16 beats (absent in group 0)
+4. F3 column n - 1, 16 beats (absent in group 0)
+
+F0 and F3 run one column behind F1 and F2, because stage B of a block still
+reads them while stage A of the next one runs. Beat b of a column carries
+window rows 2b and 2b + 1.
+
+Slot reuse
+~~~~~~~~~~
+
+Column n replaces column n - 16 in its slot, which blocks j = n - 23 to n - 9
+may read. A beat of F1 or F2 column n is accepted only once stage A of block
+n - 9 has read its last row, and a beat of F0 or F3 column n only once stage B
+of block n - 9 has. Block j starts stage A only when F1 and F2 hold columns up
+to j + 7, and stage B only when F0 and F3 hold column j + 7. The scheduler
+keeps this scoreboard and holds ``fill_ready`` low otherwise, so a fill beat
+never meets a read of the column it replaces. Note that the last block of a
+stream needs the fill to run eight columns past it.
+
+Block pipeline
+--------------
+
+Two stages work on consecutive blocks.
+
+Stage A reads F1 and F2. The accepted vector is clamped and written into the
+candidate register file, and the F1 and F2 address generators read it in the
+next cycle. The anchor blocks F1 at p and F2 at p load into the anchor store in
+4 cycles (two rows a cycle), and then 16 cycles of unaligned rows feed the three
+SAD lanes. On one cycle of each pair the bilateral lane takes a row of F1 and
+one of F2. On the other the later-anchored lane takes a row of F1 and the
+earlier-anchored lane a row of F2. The classifier then labels the block.
+
+Stage B reads F0 (covered) or F3 (uncovered), one row of one candidate a cycle,
+against the F1 or F2 anchor, with its own accumulator. Every base-pass cycle
+leaves a lane idle (the two anchored lanes on bilateral cycles, the bilateral
+lane on the others), and stage B steers its row into that lane, so it never
+waits for stage A. L is scored last, so the next block's stage B can start the
+cycle after the previous one's last read. An unflagged block skips stage B.
+
+Window budget per block period:
+
+==============  ====  =======  =========  =============================  ========
+window pair     fill  anchors  base pass  re-search                      total
+==============  ====  =======  =========  =============================  ========
+F1, F2          16    4        16         0                              36
+F0 or F3        16    0        0          8 per candidate, 64 at E = 16  80
+==============  ====  =======  =========  =============================  ========
+
+A fully flagged block takes 16 + 4E cycles of window time (80 at E = 16), and
+stage B of block j overlaps stage A of block j + 1, so a stream of fully
+flagged blocks fits in 90 cycles with 10 to spare. Results leave in block order,
+so an unflagged block behind a flagged one waits for it.
+
+Latency
+~~~~~~~
+
+The latency of a block is counted from the rising edge at which its vector is
+accepted to the rising edge at which its result is accepted. For an unflagged
+block whose columns are already present, with no earlier result outstanding
+and ``res_ready`` high, the bound is 34 cycles. The planned timeline is:
+
+==========  =========================================================
+cycle       step
+==========  =========================================================
+0           vector accepted into the input register
+1           clamp, write to the candidate register file
+2           register file read, registered at the file
+3 to 4      address generation and the registers at each window
+5 to 24     window reads: 4 anchor cycles and 16 unaligned rows
+25 to 26    macro output and row alignment register
+27 to 29    SAD lane (differences, adder tree, accumulate)
+30          classify
+31          result register, ``res_valid`` high
+==========  =========================================================
+
+The bench measures the figure ``unflagged_latency_cycles``.
+
+Candidate register file
+-----------------------
+
+``occ_cand_rf`` has E = 16 entries of 64 bits, four read ports and two write
+ports, in flip-flops, with a write visible to a read in the next cycle. It
+holds two banks of E/2 entries. One holds the candidate list of the block in
+stage B. The other holds the stage A block's own vector in entry 0 during its
+base pass and then that block's candidate list. Each read port feeds one
+window's address generator (F0, F1, F2, F3). Write port 0 loads vectors and
+candidates, and write port 1 writes back scores. E is a parameter limited to
+12, 14 or 16 by an assertion, since each bank needs E/2 entries. The entry
+count was set from the first synthesis (see the run records).
+
+Row store
+---------
+
+Two macros hold one 64-bit record per block of the previous band: final vector,
+label, winning error, bilateral error and a valid bit, columns 0 to 255 in one
+and 256 to 511 in the other. The five records that a block needs (columns
+bx - 2 to bx + 2) sit in a shift register, so each block reads one record two
+columns ahead and writes its own in place, two of its 90 cycles. A record
+counts only when it was written since the last frame start or reset, so no
+record from another frame or from power-up reaches a candidate list.
+
+Configuration and status
+------------------------
+
+The AHB-Lite registers live in the ``hclk`` domain. A written register set
+crosses into ``clk`` through a request and acknowledge handshake
+(``occ_cfg_cdc``) as one word of 50 bits, and the core applies the set that it
+holds when it accepts the vector of block (0, 0) of a frame. A set therefore
+never changes within a frame, and a frame never uses part of one set and part
+of another. Status (frame tag, mark error) returns to ``hclk`` through the
+same module.
+
+A reset of either domain clears only the handshake flags. The data held for
+crossing stays unchanged until it is acknowledged, and after either domain
+leaves reset the whole set is sent again. The core accepts no vector until it
+holds a set received since its own reset, so it always works with the values
+that ``hrdata`` reads back.
+
+Resets
+------
+
+- ``rst_n`` is asynchronous at the pin and passes ``occ_reset_sync`` into
+  ``clk``. Flip-flops reset synchronously, since ASAP7 has no scan flop with an
+  asynchronous reset. A core reset drops every block in flight and every
+  pending result, sets the block position to block (0, 0) of a new frame and
+  the running column count to 0, and invalidates the row store. The fill and
+  vector streams must start again from the start of a frame.
+- ``hresetn`` is deasserted synchronously to ``hclk`` by the AHB rules, so the
+  AHB-side flip-flops take it directly as a synchronous reset, and it is timed
+  as an ``hclk`` input. A transfer in the first ``hclk`` cycle after it rises is
+  served. The registers return to their defaults, and the default set applies
+  in the core from the next frame start. Core traffic goes on undisturbed.
+
+Clocks, modes and test
+----------------------
+
+=======  ======================================  =================================
+mode     clocks                                  held inputs
+=======  ======================================  =================================
+func     clk 892.85 ps, hclk 2.5 ns, unrelated   scan_en = 0, scan_mode = 0
+shift    both pins carry the 100 MHz tester      scan_en = 1, scan_mode = 1
+=======  ======================================  =================================
+
+Uncertainty is 27 ps for setup and 8 ps for hold in both modes. Clock gates are
+ICGs behind ``occ_clock_gate`` with the test enable on ``scan_en``: one for each
+register file entry, each anchor slot and each SAD lane. Flops are swapped for
+scan flops after the floorplan and stitched by location after global placement.
+Each domain has its own chains, so no chain crosses a clock: seven chains on
+``clk`` (``scan_in[6:0]``) and one on ``hclk`` (``scan_in[7]``). No chain ends
+on a synchronizer's first stage. ``scan_mode`` passes ``rst_n`` straight through
+the reset synchronizer so that the tester controls every reset.
+
+Floorplan
+---------
+
+The core is sized from the first synthesis at 53% utilisation, macros
+included, at about 1.3:1, and the derivation is kept in the run records. The
+window band is 8 x 16.72 = 133.8 um of macros wide and 42 um high. The eight
+window macros fill the north band in facing pairs (even macro mirrored), F0 to
+F3 from west to east, so that F1 and F2 sit over the SAD lanes. Each pair
+shares a channel into which both macros' pins face, and each channel carries
+128 write-data wires in, 128 read-data wires out and about 20 controls, with
+the hold buffers and address registers. Each window's alignment shifter sits at
+the south end of its channel. The candidate register file is one region beside
+the SAD lanes under 15% of the core. The two row-store macros face each other
+across a channel in the south-east corner beside the scheduler and the east
+ports.
+
+=========  ========================================  ==========
+edge       ports                                     reason
+=========  ========================================  ==========
+north      fill_*                                    frame store
+east       vec_*, res_*                              estimator and output
+west       h*                                        fabric
+south      scan_*; clk and rst_n at the west end     clock spine ends at the south-west corner
+=========  ========================================  ==========
+
+Macros are not rotated, since their supply pins are horizontal M4 stripes.
+
+Clock tree
+----------
+
+``clk`` enters at the south-west corner, the far end from the north-east
+macros. A buffered trunk on M6 and M7 with a double-width rule takes it to the
+centre of the register mass, and the tree is built from there, with the
+macros' clock pins on the register tree. At about 163 x 125 um the trunk runs
+some 80 um up and 80 um across. At ASAP7's M6 and M7 resistance and a buffer
+every 40 um, the trunk costs about 120 ps at SS, which leaves about 230 ps of
+the 350 ps insertion budget for the tree. Skew must stay within 80 ps at every
+register and macro clock pin. ``hclk`` has a small tree at the west edge.
+
+Power
+-----
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2
+rails, M5 straps over the macros to their M4 stripes, M6 and M7 straps and wide
+M8 and M9 straps. Sign-off feeds each rail at the chip's bumps, a 50 um array per
+rail on M9 with VDD and VSS offset by half a pitch. Static drop must stay within
+3% per rail, 21 mV at the typical 0.7 V, with each SRAM counted at 1.5 mW.
+
+Timing and Vt
+-------------
+
+Corners are SS (0.63 V, 100 C) with maximum RC, FF with minimum RC, and TT,
+with 5% early and late derates. The SRAM has only a typical view, so its arcs
+carry 10%, and every figure that rests on it is an estimate. Its clock to
+output is 218 ps and its setup and hold 50 ps. LVT is the base flavour. SLVT is
+used only where a path needs it, within 25% of cells, and a slack-preserving Vt
+swap after routing recovers leakage, as in "Gate Sizing and Threshold Voltage
+Assignment for High Performance Microprocessor Designs" (section "Power
+Reduction at Physical Level").

@@ -1,0 +1,23 @@
+// Two-flop synchronizer for a level signal entering the clk domain.
+module occ_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst,        // synchronous, active high
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meta     <= '0;
+      sync_out <= '0;
+    end else begin
+      meta     <= async_in;
+      sync_out <= meta;
+    end
+  end
+
+endmodule
