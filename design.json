@@ -1,10 +1,23 @@
 {
   "top": "cheddar_occ",
   "files": [
+    "rtl/occ_pkg.sv",
     "rtl/occ_sram_256x64.sv",
     "rtl/occ_clock_gate.sv",
     "rtl/occ_sync.sv",
     "rtl/occ_reset_sync.sv",
+    "rtl/occ_cand_rf.sv",
+    "rtl/occ_addr_gen.sv",
+    "rtl/occ_window.sv",
+    "rtl/occ_anchor.sv",
+    "rtl/occ_sad_lane.sv",
+    "rtl/occ_classify.sv",
+    "rtl/occ_row_store.sv",
+    "rtl/occ_fill.sv",
+    "rtl/occ_research.sv",
+    "rtl/occ_sched.sv",
+    "rtl/occ_ahb_regs.sv",
+    "rtl/occ_cfg_cdc.sv",
     "rtl/cheddar_occ.sv"
   ],
   "inc": [],
