@@ -1,0 +1,79 @@
+# CLOCKS
+# Times are in ps and loads in fF, the units of the cell libraries.
+create_clock -name clk -period 892.85 [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM has only a typical view, so its arcs carry 10% at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# TEST PINS
+# Functional mode holds the shift enable and the test mode low.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode off keeps the reset synchronizer in the rst_n path.
+set_case_analysis 0 [get_ports scan_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# CORE PORTS ON CLK
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+set fill_in [get_ports {fill_valid fill_data[*]}]
+set_input_delay {*}$core -max 490 $fill_in
+set_input_delay {*}$core -min 0 $fill_in
+set_output_delay {*}$core -max 400 [get_ports fill_ready]
+set_output_delay {*}$core -min 0 [get_ports fill_ready]
+
+set vec_in [get_ports {vec_valid vec_data[*] res_ready}]
+set_input_delay {*}$core -max 360 $vec_in
+set_input_delay {*}$core -min 0 $vec_in
+set stream_out [get_ports {vec_ready res_valid res_data[*]}]
+set_output_delay {*}$core -max 400 $stream_out
+set_output_delay {*}$core -min 0 $stream_out
+
+# AHB-LITE ON HCLK
+set fabric [at_mean_arrival hclk]
+set ahb_in [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_input_delay {*}$fabric -max 1250 $ahb_in
+set_input_delay {*}$fabric -min 0 $ahb_in
+set ahb_out [get_ports {hreadyout hrdata[*] hresp}]
+set_output_delay {*}$fabric -max 1250 $ahb_out
+set_output_delay {*}$fabric -min 0 $ahb_out
+
+# SCAN PORTS
+# The chains are stitched on the placed database. Chains 0 to 6 run on clk and chain 7 on hclk.
+set scan_core_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 400 $scan_core_in
+set_input_delay {*}$core -min 0 $scan_core_in
+set_output_delay {*}$core -max 400 $scan_core_out
+set_output_delay {*}$core -min 0 $scan_core_out
+set_input_delay {*}$fabric -max 1250 [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric -max 1250 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
+
+# RESET
+# rst_n is asynchronous at the pin and only enters the two-flop synchronizer, so it gets a
+# bound of one core period in place of an input delay, and no hold check.
+set_max_delay 892.85 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# CROSSINGS
+# The register set and status cross between clk and hclk by request and acknowledge. The held
+# word is stable for several cycles of either clock, so each bit is bounded to one core period
+# to keep the bits together, and hold does not apply.
+set_max_delay 892.85 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 892.85 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
