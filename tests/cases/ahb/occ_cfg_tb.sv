@@ -178,6 +178,7 @@ module occ_cfg_tb;
   } transfer_t;
 
   transfer_t queue[$];
+  event      core_reset_event;      // rst_n falls soon after a marked transfer
   transfer_t address_phase = '0;
   transfer_t data_phase = '0;
   logic      data_active = 1'b0;
@@ -372,7 +373,6 @@ module occ_cfg_tb;
   end
 
   // CORE RESET
-  event core_reset_event;
   real  rst_n_rise_time = 0.0;
   logic valid_wait = 1'b0;
   logic core_rst_at_edge = 1'b1;
