@@ -273,8 +273,8 @@ module cheddar_occ #(
   logic [4:0][VECTOR_BITS-1:0] row_above;
   logic [1:0]               research_anchor_slot;
   logic [2:0]               research_anchor_row;
-  logic [2:0]               research_valid;
-  logic [63:0]              research_row;
+  logic [2:0]               research_f0;
+  logic [2:0]               research_f3;
   logic [2:0][10:0]         lane_sum;
   logic [63:0]              row_f0;
   logic [63:0]              row_f3;
@@ -323,13 +323,11 @@ module cheddar_occ #(
     .address_f0     (far_valid_f0),
     .address_f3     (far_valid_f3),
     .address_row    (far_step),
-    .row_f0         (row_f0),
-    .row_f3         (row_f3),
     .anchor_slot    (research_anchor_slot),
     .anchor_row     (research_anchor_row),
     .next_bilateral (next_bilateral),
-    .lane_valid     (research_valid),
-    .lane_row       (research_row),
+    .lane_f0        (research_f0),
+    .lane_f3        (research_f3),
     .lane_sum       (lane_sum),
     .bank_release   (bank_release),
     .release_bank   (release_bank),
@@ -546,9 +544,11 @@ module cheddar_occ #(
     .base_first     (base_first),
     .base_a         (anchor_f1),
     .base_b         (rows_f2[63:0]),
-    .research_valid (research_valid[0]),
+    .research_f0    (research_f0[0]),
+    .research_f3    (research_f3[0]),
     .research_a     (anchor_b),
-    .research_b     (research_row),
+    .row_f0         (row_f0),
+    .row_f3         (row_f3),
     .row_sum        (lane_sum[0]),
     .error          (error_ea)
   );
@@ -561,9 +561,11 @@ module cheddar_occ #(
     .base_first     (base_first),
     .base_a         (anchor_f2),
     .base_b         (rows_f1[63:0]),
-    .research_valid (research_valid[1]),
+    .research_f0    (research_f0[1]),
+    .research_f3    (research_f3[1]),
     .research_a     (anchor_b),
-    .research_b     (research_row),
+    .row_f0         (row_f0),
+    .row_f3         (row_f3),
     .row_sum        (lane_sum[1]),
     .error          (error_la)
   );
@@ -576,9 +578,11 @@ module cheddar_occ #(
     .base_first     (base_first),
     .base_a         (rows_f1[63:0]),
     .base_b         (rows_f2[63:0]),
-    .research_valid (research_valid[2]),
+    .research_f0    (research_f0[2]),
+    .research_f3    (research_f3[2]),
     .research_a     (anchor_b),
-    .research_b     (research_row),
+    .row_f0         (row_f0),
+    .row_f3         (row_f3),
     .row_sum        (lane_sum[2]),
     .error          (error_bi)
   );

@@ -52,15 +52,13 @@ module occ_research
   output logic                          address_f0,      // token valid at each address generator
   output logic                          address_f3,
   output logic [2:0]                    address_row,
-  input  logic [63:0]                   row_f0,
-  input  logic [63:0]                   row_f3,
 
   // ANCHOR AND LANES
   output logic [1:0]                    anchor_slot,
   output logic [2:0]                    anchor_row,
   input  logic                          next_bilateral,  // the base pass takes the bilateral lane next cycle
-  output logic [2:0]                    lane_valid,      // {bilateral, later, earlier}
-  output logic [63:0]                   lane_row,
+  output logic [2:0]                    lane_f0,         // {bilateral, later, earlier}
+  output logic [2:0]                    lane_f3,
   input  logic [2:0][10:0]              lane_sum,
 
   // RELEASES AND RESULT
@@ -359,13 +357,13 @@ module occ_research
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lane_valid <= 3'd0;
+      lane_f0 <= 3'd0;
+      lane_f3 <= 3'd0;
     end else begin
-      lane_valid <= stage[5].valid ? 3'(1) << steer_lane : 3'd0;
+      lane_f0 <= (stage[5].valid & ~stage[5].side) ? 3'(1) << steer_lane : 3'd0;
+      lane_f3 <= (stage[5].valid & stage[5].side) ? 3'(1) << steer_lane : 3'd0;
     end
   end
-
-  assign lane_row = stage[6].side ? row_f3 : row_f0;
 
   // CANDIDATES IN FLIGHT
   // At most two candidates lie between the register file read and the score.

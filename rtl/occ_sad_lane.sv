@@ -11,9 +11,11 @@ module occ_sad_lane (
   input  logic [63:0] base_b,
 
   // ROW OF THE RE-SEARCH, WHEN THE BASE PASS LEAVES THE LANE IDLE
-  input  logic        research_valid,
+  input  logic        research_f0,      // row of F0 against the anchor
+  input  logic        research_f3,      // row of F3 against the anchor
   input  logic [63:0] research_a,
-  input  logic [63:0] research_b,
+  input  logic [63:0] row_f0,
+  input  logic [63:0] row_f3,
 
   output logic [10:0] row_sum,          // sum of the row before this one's
   output logic [13:0] error
@@ -25,9 +27,18 @@ module occ_sad_lane (
   logic [63:0] difference;
   logic        row_valid;
 
-  assign row_valid = base_valid | research_valid;
-  assign operand_a = research_valid ? research_a : base_a;
-  assign operand_b = research_valid ? research_b : base_b;
+  assign row_valid = base_valid | research_f0 | research_f3;
+  assign operand_a = (research_f0 | research_f3) ? research_a : base_a;
+
+  always_comb begin
+    if (research_f0) begin
+      operand_b = row_f0;
+    end else if (research_f3) begin
+      operand_b = row_f3;
+    end else begin
+      operand_b = base_b;
+    end
+  end
 
   for (genvar i = 0; i < 8; i++) begin : g_pixel
     logic [7:0] a;

@@ -104,7 +104,6 @@ module occ_sched
   localparam logic [1:0] F0 = 2'd0;
   localparam logic [1:0] F1 = 2'd1;
   localparam logic [1:0] F2 = 2'd2;
-  localparam logic [1:0] F3 = 2'd3;
 
   // Counts run modulo 64; a is at or past b when a - b wraps below 32.
   function automatic logic reached(input logic [5:0] a, input logic [5:0] b);
@@ -288,10 +287,10 @@ module occ_sched
   logic [5:0] clear_count;
   logic [5:0] read_count;       // blocks whose stage A reads all reached F1 and F2
 
+  // Commits and clears never fall behind the results that have left, so a
+  // slot whose result has left is free.
   assign start = (a_state == A_IDLE) & in_valid & (bank_free != 2'b00) & slots_available
                & within_slots(next_block, out_count)
-               & within_slots(next_block, commit_count)
-               & within_slots(next_block, clear_count)
                & reached(inner_columns, next_block + 6'd8)
                & ~gather_busy;
 
@@ -647,13 +646,9 @@ module occ_sched
         allow_current = outer_now;
         allow_after   = outer_now;
       end
-      F3: begin
+      default: begin
         allow_current = outer_now;
         allow_after   = inner_now;
-      end
-      default: begin
-        allow_current = 1'b0;
-        allow_after   = 1'b0;
       end
     endcase
   end
