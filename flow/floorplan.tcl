@@ -1,0 +1,169 @@
+source [file dirname [info script]]/common.tcl
+load_design
+
+# OUTLINE
+# The core holds the synthesized cells and the macros at the planned utilisation and aspect.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
+set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
+
+set site_width 0.054
+set row_height 0.27
+set core_area [expr {($cell_area + $macro_area) / $core_utilisation}]
+set core_width [expr {sqrt($core_area * $core_aspect)}]
+set core_height [expr {$core_area / $core_width}]
+
+# The window band is eight macros wide whatever the logic is, so a small netlist widens the core.
+set band_width [expr {8 * $macro_width + 4 * $window_channel_least}]
+if {$core_width < $band_width} {
+    puts "core widened from [format %.1f $core_width] um to [format %.1f $band_width] um for the window band"
+    set core_width $band_width
+}
+set sites [expr {int(ceil($core_width / $site_width))}]
+set rows [expr {int(ceil($core_height / $row_height))}]
+initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+puts [format "outline: core %.2f x %.2f um, cells %.1f um2, macros %.1f um2, utilisation %.1f%%" \
+    $core_width $core_height $cell_area $macro_area \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# MACROS
+# Window macros go by window (F0 to F3, west to east) and by half. The even macro is mirrored,
+# so that the pins of a pair face a shared channel. Pins of all macros are on their west edge.
+set windows {}
+set row_store {}
+foreach inst $macros {
+    set name [$inst getName]
+    if {[regexp $window_regexp $name -> window half]} {
+        dict set windows $window $half $inst
+    } elseif {[regexp $row_store_regexp $name -> half]} {
+        dict set row_store $half $inst
+    }
+}
+if {[dict size $windows] != 4 || [dict size $row_store] != 2} {
+    error "expected four window pairs and two row store macros, found [dict keys $windows] and [dict keys $row_store]"
+}
+
+# Channels are whole sites wide, and the band sits on the M4 track pitch so that the macro pins
+# meet tracks.
+set channel [expr {floor(($core_width - 8 * $macro_width) / 4 / $site_width) * $site_width}]
+set band_y [expr {floor(($core_y1 - $macro_height) / 0.048) * 0.048}]
+foreach window {0 1 2 3} {
+    set left [expr {$core_x0 + $window * (2 * $macro_width + $channel)}]
+    place_macro -macro_name [[dict get $windows $window even] getName] \
+        -location [list $left $band_y] -orientation MY
+    place_macro -macro_name [[dict get $windows $window odd] getName] \
+        -location [list [expr {$left + $macro_width + $channel}] $band_y] -orientation R0
+}
+
+# The row store pair sits in the south-east corner, facing across its own channel.
+lassign $row_store_order west_half east_half
+set west_macro [dict get $row_store $west_half]
+set east_macro [dict get $row_store $east_half]
+set left [expr {$core_x1 - 2 * $macro_width - $row_store_channel}]
+place_macro -macro_name [$west_macro getName] -location [list $left $core_y0] -orientation MY
+place_macro -macro_name [$east_macro getName] \
+    -location [list [expr {$core_x1 - $macro_width}] $core_y0] -orientation R0
+foreach inst $macros { $inst setPlacementStatus FIRM }
+
+# CHANNELS
+# Channels between facing macros carry some 280 wires each, and the placer would fill them with
+# logic that congests their mouths. A soft blockage keeps global placement out, and still lets
+# the address registers and hold buffers that need the pins be legalized there.
+proc channel_blockage {x0 y0 x1 y1} {
+    global dbu
+    set blockage [odb::dbBlockage_create [ord::get_db_block] \
+        [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+}
+foreach window {0 1 2 3} {
+    set even [[dict get $windows $window even] getBBox]
+    set odd [[dict get $windows $window odd] getBBox]
+    channel_blockage [expr {[$even xMax] / double($dbu)}] $band_y [expr {[$odd xMin] / double($dbu)}] $core_y1
+}
+set west [$west_macro getBBox]
+set east [$east_macro getBBox]
+channel_blockage [expr {[$west xMax] / double($dbu)}] $core_y0 [expr {[$east xMin] / double($dbu)}] \
+    [expr {[$east yMax] / double($dbu)}]
+
+# TAPS
+# tapcell leaves rows under 14 um beside a macro without taps. Every such row piece in a
+# channel gets taps here, one at its start and one every twice the reach.
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tapped {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tap_master} {
+        lassign [$inst getLocation] x y
+        dict lappend tapped $y $x
+    }
+}
+set added 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set row_x0 [$box xMin]
+    set row_x1 [$box xMax]
+    set has_tap 0
+    if {[dict exists $tapped $y]} {
+        foreach x [dict get $tapped $y] {
+            if {$x >= $row_x0 && $x < $row_x1} { set has_tap 1 }
+        }
+    }
+    if {$has_tap} continue
+    set step [expr {round(2 * $tap_reach * $dbu)}]
+    for {set x $row_x0} {$x < $row_x1} {incr x $step} {
+        set tap [odb::dbInst_create $block $tap_master "TAP_CHANNEL_[incr added]"]
+        $tap setOrient [$row getOrient]
+        $tap setLocation $x $y
+        $tap setPlacementStatus LOCKED
+    }
+}
+puts "taps added in channel rows: $added"
+
+# PINS
+set_io_pin_constraint -pin_names $corner_pins -region bottom:0-$corner_pin_span
+foreach {edge patterns} $pin_sides {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            set name [get_name $port]
+            if {$name ni $corner_pins} { lappend names $name }
+        }
+    }
+    if {$edge eq "bottom"} {
+        set_io_pin_constraint -pin_names $names -region bottom:[expr {$corner_pin_span + 2}]-*
+    } else {
+        set_io_pin_constraint -pin_names $names -region $edge:*
+    }
+}
+place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -corner_avoidance 1
+
+write_db $pnr_dir/1_floorplan.odb
+report_stage 1_floorplan

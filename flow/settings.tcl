@@ -1,0 +1,55 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lef_dir $platform_dir/lef
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $lef_dir/fakeram_256x64.lef]
+set macro_libs [list $lib_dir/fakeram_256x64.lib]
+set site asap7sc7p5t
+set threads 8
+
+# FLOORPLAN
+set core_utilisation 0.53
+set core_aspect 1.3                    ;# width over height
+set core_margin 2.16                   ;# die edge to core on every side, um
+set window_channel_least 5.0           ;# below this the core is widened, um
+set row_store_channel 7.2
+set macro_halo 1.0                     ;# rows kept clear around each macro, um
+set window_regexp {window[^0-9]*([0-3]).*u_(even|odd)}
+set row_store_regexp {row_store.*u_(low|high)}
+set row_store_order {low high}         ;# west to east
+
+# PINS
+set pin_layers {M4 M5}
+set pin_sides {
+    top    {fill_*}
+    right  {vec_* res_*}
+    left   {h*}
+    bottom {scan_*}
+}
+set corner_pins {clk rst_n}            ;# south edge, at the west end
+set corner_pin_span 6.0
+
+# POWER
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tap_reach 12                       ;# most distance from a cell to its tap in a channel row, um
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+set place_density 0.62
+# Plain flops would undo the scan swap, and DFFHQx4 has no scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL*}
+
+# SCAN
+set scan_flops {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_chains {clk {0 1 2 3 4 5 6} hclk {7}}   ;# scan_in and scan_out bits of each domain
+set sync_first_stages {{\.meta[^a-z_]} {reset_sync\.stage\\?\[0}}   ;# regular expressions
