@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/cheddar_occ.v"
-def = "build/pnr/6_final.def"
+def = "build/pnr/6_detail_place.def"
 gds = "build/pnr/6_final.gds"
 
 [[macro]]
@@ -23,5 +23,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.cfg_request", "u_cfg_cdc.cfg_online", "u_cfg_cdc.status_armed", "u_cfg_cdc.cfg_armed", "u_cfg_cdc.cfg_valid_c", "u_cfg_cdc.status_request", "u_cfg_cdc.status_online"]
+reason = "request, acknowledge and online flags of the four-phase handshake between hclk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.cfg_hold", "u_cfg_cdc.status_hold"]
+reason = "held register set and status words, taken only on a synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, released through the two-flop reset synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "a zero-wait AHB-Lite slave serves NONSEQ and SEQ alike and answers IDLE and BUSY alike, so only htrans[1] is read"
+
 [power]
 mode = "func"
+# Bumps on a 50 um array per rail, VDD and VSS half a pitch apart, each fed at the nearest M9
+# strap of its net. The points follow the outline and the M9 pitch of the power grid.
+sources.VDD = [["M9", 31.36, 25.0], ["M9", 74.56, 25.0], ["M9", 117.76, 25.0], ["M9", 31.36, 75.0], ["M9", 74.56, 75.0], ["M9", 117.76, 75.0]]
+sources.VSS = [["M9", 49.36, 50.0], ["M9", 92.56, 50.0], ["M9", 157.36, 50.0], ["M9", 49.36, 100.0], ["M9", 92.56, 100.0], ["M9", 157.36, 100.0]]
