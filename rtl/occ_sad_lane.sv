@@ -17,7 +17,7 @@ module occ_sad_lane (
   input  logic [63:0] row_f0,
   input  logic [63:0] row_f3,
 
-  output logic [10:0] row_sum,          // sum of the row before this one's
+  output logic [10:0] row_sum,          // sum of a row, two cycles after its operands
   output logic [13:0] error
 );
 

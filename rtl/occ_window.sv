@@ -49,7 +49,7 @@ module occ_window #(
   end
 
   // MACRO PORTS
-  // A fill beat takes the window for the cycle; the scheduler holds the read then.
+  // A fill beat takes the window for its cycle, and the read is held meanwhile.
   logic        read_now;
   logic        macro_enable;
   logic [7:0]  even_address;
