@@ -1,0 +1,255 @@
+package occ_model_pkg;
+
+  // LIMITS
+  localparam int BLOCK_SIZE   = 8;
+  localparam int VX_LIMIT     = 56;
+  localparam int VY_LIMIT     = 12;
+  localparam int OWN_VECTOR   = 15;
+  localparam int NEIGHBOURS   = 8;
+  localparam int CAND_ENTRIES = 16;
+
+  // PICTURES OF A FRAME STEP
+  localparam int F0 = 0;
+  localparam int F1 = 1;
+  localparam int F2 = 2;
+  localparam int F3 = 3;
+
+  // LABELS
+  localparam int NORMAL    = 0;
+  localparam int COVERED   = 1;
+  localparam int UNCOVERED = 2;
+
+  // NEIGHBOUR PRIORITY ORDER
+  // Index 0 (L) is the result of the block just before, so it is scored last.
+  localparam int NEIGHBOUR_DX [NEIGHBOURS] = '{-1,  0, -1,  1, -2, -2,  2, -3};
+  localparam int NEIGHBOUR_DY [NEIGHBOURS] = '{ 0, -1, -1, -1,  0, -1, -1,  0};
+
+  typedef struct {
+    int x;
+    int y;
+  } occ_vector_t;
+
+  // VECTOR ARITHMETIC
+  function automatic int clamp(int value, int low, int high);
+    if (value < low)
+      return low;
+    if (value > high)
+      return high;
+    return value;
+  endfunction
+
+  function automatic int floor_half(int value);
+    return value >>> 1;
+  endfunction
+
+  function automatic occ_vector_t decode_vector(logic [23:0] bits);
+    occ_vector_t v;
+    v.x = int'($signed(bits[11:0]));
+    v.y = int'($signed(bits[23:12]));
+    return v;
+  endfunction
+
+  function automatic logic [23:0] encode_vector(occ_vector_t v);
+    return {12'(v.y), 12'(v.x)};
+  endfunction
+
+  function automatic occ_vector_t clamp_vector(occ_vector_t v);
+    occ_vector_t clamped;
+    clamped.x = clamp(v.x, -VX_LIMIT, VX_LIMIT);
+    clamped.y = clamp(v.y, -VY_LIMIT, VY_LIMIT);
+    return clamped;
+  endfunction
+
+  function automatic int effective_width(int width_field);
+    return (width_field < 8) ? 8 : width_field;
+  endfunction
+
+  function automatic int effective_height(int height_field);
+    return (height_field < 1) ? 1 : height_field;
+  endfunction
+
+  // RESULT WORD
+  function automatic logic [31:0] result_word(occ_vector_t final_vector, int label, int winner,
+                                              bit first, bit last);
+    return {last, first, 4'(winner), 2'(label), encode_vector(final_vector)};
+  endfunction
+
+  // CANDIDATE LIST
+  // Returns the neighbour indices of a block in the order they are scored.
+  function automatic void candidate_order(int bx, int by, int width, int height, int entries,
+                                          output int order[$]);
+    int listed[$];
+    order = {};
+    for (int i = 0; i < NEIGHBOURS; i++) begin
+      int nx;
+      int ny;
+      nx = bx + NEIGHBOUR_DX[i];
+      ny = by + NEIGHBOUR_DY[i];
+      if (nx >= 0 && nx < width && ny >= 0 && ny < height && listed.size() < entries / 2)
+        listed.push_back(i);
+    end
+    foreach (listed[k])
+      if (listed[k] != 0)
+        order.push_back(listed[k]);
+    if (listed.size() > 0 && listed[0] == 0)
+      order.push_back(0);
+  endfunction
+
+  // FRAME STEP PIXELS
+  // The four pictures F0 to F3 of one frame step. A frame of W x H blocks may be stored
+  // only in part (columns x rows of pixels from the top left) when a run uses only its first
+  // blocks, and reading outside the stored part is a bench fault.
+  class occ_frames;
+    int width;
+    int height;
+    int columns;
+    int rows;
+    byte unsigned pixels[];
+
+    function new(int width_blocks, int height_blocks, int stored_columns = 0, int stored_rows = 0);
+      width   = width_blocks;
+      height  = height_blocks;
+      columns = (stored_columns > 0) ? stored_columns : BLOCK_SIZE * width;
+      rows    = (stored_rows > 0) ? stored_rows : BLOCK_SIZE * height;
+      pixels = new[4 * this.columns * this.rows];
+      foreach (pixels[i])
+        pixels[i] = 0;
+    endfunction
+
+    function bit stored(int x, int y);
+      return x >= 0 && x < columns && y >= 0 && y < rows;
+    endfunction
+
+    function void set(int picture, int x, int y, int value);
+      if (!stored(x, y))
+        $fatal(1, "occ_frames: write at (%0d, %0d) outside the stored part", x, y);
+      pixels[(picture * rows + y) * columns + x] = byte'(value);
+    endfunction
+
+    function int get(int picture, int x, int y);
+      if (!stored(x, y))
+        $fatal(1, "occ_frames: read at (%0d, %0d) outside the stored part", x, y);
+      return int'(pixels[(picture * rows + y) * columns + x]);
+    endfunction
+
+    // Exact SAD of two 8x8 blocks, each moved inside the frame first.
+    function int sad(int picture_a, int ax, int ay, int picture_b, int bx, int by);
+      int sum;
+      int x_high;
+      int y_high;
+      x_high = BLOCK_SIZE * width - BLOCK_SIZE;
+      y_high = BLOCK_SIZE * height - BLOCK_SIZE;
+      ax = clamp(ax, 0, x_high);
+      ay = clamp(ay, 0, y_high);
+      bx = clamp(bx, 0, x_high);
+      by = clamp(by, 0, y_high);
+      sum = 0;
+      for (int j = 0; j < BLOCK_SIZE; j++)
+        for (int i = 0; i < BLOCK_SIZE; i++) begin
+          int difference;
+          difference = get(picture_a, ax + i, ay + j) - get(picture_b, bx + i, by + j);
+          sum += (difference < 0) ? -difference : difference;
+        end
+      return sum;
+    endfunction
+  endclass
+
+  // FRAME MODEL
+  // Takes the vectors of one frame in raster order and gives each block's result word.
+  // The details of the last block stay readable after each call.
+  class occ_model;
+    occ_frames   frames;
+    int          width;
+    int          height;
+    int          t_match;
+    int          t_side;
+    int          entries;
+    occ_vector_t final_vectors[];
+
+    occ_vector_t own;
+    int          error_ea;
+    int          error_la;
+    int          error_bi;
+    int          label;
+    int          winner;
+    int          order[$];
+    int          scores[NEIGHBOURS];
+
+    function new(occ_frames pictures, int match_threshold, int side_threshold,
+                 int list_entries = CAND_ENTRIES);
+      frames  = pictures;
+      width   = pictures.width;
+      height  = pictures.height;
+      t_match = match_threshold;
+      t_side  = side_threshold;
+      entries = list_entries;
+      final_vectors = new[width * height];
+    endfunction
+
+    function int classify(int ea, int la, int bi);
+      if (ea > la + t_side && bi > t_match)
+        return COVERED;
+      if (la > ea + t_side && bi > t_match)
+        return UNCOVERED;
+      return NORMAL;
+    endfunction
+
+    function logic [31:0] block(int index, logic [23:0] vector_bits);
+      int          bx;
+      int          by;
+      int          px;
+      int          py;
+      occ_vector_t half;
+      occ_vector_t final_vector;
+      int          best;
+
+      bx = index % width;
+      by = index / width;
+      px = BLOCK_SIZE * bx;
+      py = BLOCK_SIZE * by;
+
+      // base errors
+      own    = clamp_vector(decode_vector(vector_bits));
+      half.x = floor_half(own.x);
+      half.y = floor_half(own.y);
+      error_ea = frames.sad(F1, px, py, F2, px + own.x, py + own.y);
+      error_la = frames.sad(F2, px, py, F1, px - own.x, py - own.y);
+      error_bi = frames.sad(F1, px - half.x, py - half.y,
+                            F2, px + own.x - half.x, py + own.y - half.y);
+      label = classify(error_ea, error_la, error_bi);
+
+      // re-scoring
+      final_vector = own;
+      winner       = OWN_VECTOR;
+      best         = 0;
+      order        = {};
+      foreach (scores[i])
+        scores[i] = -1;
+      if (label != NORMAL) begin
+        candidate_order(bx, by, width, height, entries, order);
+        foreach (order[k]) begin
+          int          neighbour;
+          occ_vector_t candidate;
+          int          score;
+          neighbour = order[k];
+          candidate = clamp_vector(final_vectors[(by + NEIGHBOUR_DY[neighbour]) * width
+                                                 + bx + NEIGHBOUR_DX[neighbour]]);
+          if (label == COVERED)
+            score = frames.sad(F1, px, py, F0, px - candidate.x, py - candidate.y);
+          else
+            score = frames.sad(F2, px, py, F3, px + candidate.x, py + candidate.y);
+          scores[neighbour] = score;
+          if (winner == OWN_VECTOR || score < best) begin
+            best         = score;
+            winner       = neighbour;
+            final_vector = candidate;
+          end
+        end
+      end
+
+      final_vectors[index] = final_vector;
+      return result_word(final_vector, label, winner, index == 0, index == width * height - 1);
+    endfunction
+  endclass
+
+endpackage
