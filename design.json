@@ -29,12 +29,14 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
   "bench": {
     "top": "cheddar_occ_tb",
-    "files": ["model/occ_model_pkg.sv", "tb/cheddar_occ_tb.sv"],
+    "files": ["model/occ_model_pkg.sv", "tb/occ_bench_pkg.sv", "tb/cheddar_occ_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=covered", "+test=uncovered", "+test=clamp",
+                 "+test=odd_width", "+test=ties", "+test=core_reset", "+test=ahb_reset", "+test=ahb",
+                 "+test=stalls"]
   },
   "spec": "doc/plan.rst",
   "model": "model/occ_model_pkg.sv",
