@@ -1,0 +1,62 @@
+# TESTBENCH
+# The bench runs are the plusargs entries of design.json, each judged by its last line.
+
+BENCH_DIR     := build/bench
+BENCH_TOP     := cheddar_occ_tb
+BENCH_PERIOD  := 0.89285
+BENCH_SEED    ?= 1
+BENCH_JOBS    ?= 4
+BENCH_MODELS  := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
+BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_BINARY  := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+
+# One run: args holds its plusargs, run the simulator command and log the log file.
+define bench_judge
+status=0; \
+start=$$(date +%s.%N); \
+$$run $$args +period_ns=$(BENCH_PERIOD) < /dev/null > $$log 2>&1 || status=$$?; \
+seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+  printf 'pass  %6.1f s  %s\n' $$seconds "$$args"; \
+else \
+  printf 'FAIL  %6.1f s  %s  (%s)\n' $$seconds "$$args" $$log; failed=1; \
+fi
+endef
+
+.PHONY: bench bench-verilator bench-lint
+
+$(BENCH_DIR)/runs.txt: design.json
+	mkdir -p $(BENCH_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+
+$(BENCH_DIR)/files.f: design.json
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(BENCH_MODELS) $(BENCH_SOURCES) > $@
+
+bench-lint:
+	verilator --lint-only --timing --timescale 1ns/1ps -Wno-INITIALDLY -Wno-ZERODLY --top-module $(BENCH_TOP) $(BENCH_MODELS) $(BENCH_SOURCES)
+
+$(BENCH_BINARY): $(BENCH_MODELS) $(BENCH_SOURCES) design.json
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/verilator_build.log
+
+bench-verilator: $(BENCH_BINARY) $(BENCH_DIR)/runs.txt
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -c 'a-zA-Z0-9\n' '_' | sed 's/^_*//'); \
+	  log=$(BENCH_DIR)/verilator_$$name.log; \
+	  run="$(BENCH_BINARY)"; \
+	  $(bench_judge); \
+	done < $(BENCH_DIR)/runs.txt; \
+	test $$failed -eq 0
+
+bench: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -c 'a-zA-Z0-9\n' '_' | sed 's/^_*//'); \
+	  log=$(BENCH_DIR)/poppy_$$name.log; \
+	  run="poppy sim -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed $(BENCH_SEED) --cache $(BENCH_DIR)/poppy --build-threads $(BENCH_JOBS)"; \
+	  $(bench_judge); \
+	done < $(BENCH_DIR)/runs.txt; \
+	test $$failed -eq 0
