@@ -83,7 +83,7 @@ $(PNR)/%.png: $(PNR)/%.def flow/picture.tcl
 	DEF=$< PICTURE=$@ RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 		> $(PNR)/$*.picture.log 2>&1
 
-pictures: $(PNR)/1_floorplan.png $(PNR)/6_detail_place.png
+pictures: $(foreach stage,1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place,$(PNR)/$(stage).png)
 
 flow: $(PNR)/6_detail_place.odb $(PNR)/6_detail_place.checked pictures
 

@@ -27,12 +27,13 @@ proc load_design {{odb ""}} {
 
     define_corners ss ff
     foreach {corner tag} {ss SS ff FF} {
+        # Flops and clock gates stay LVT, so only the combinational SLVT libraries are read.
         foreach vt {LVT SLVT} {
             foreach group {AO INVBUF OA SIMPLE} {
                 read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib.gz]
             }
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
         }
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
         foreach lib $macro_libs { read_liberty -corner $corner [corner_copy $lib $corner] }
     }
 
