@@ -116,7 +116,8 @@ def main():
 
     # UTILISATION AND OUTLINE
     floorplan = read_def(args.floorplan)
-    macros = {name: value for name, value in floorplan["components"].items() if value[0].startswith("fakeram")}
+    placed = read_def(args.placed)
+    macros = {name: value for name, value in placed["components"].items() if value[0].startswith("fakeram")}
     margin = float(settings["core_margin"])
     x0, y0, x1, y1 = floorplan["die"]
     core = (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
@@ -174,9 +175,8 @@ def main():
     # A blockage covers each channel, and no cell lies on a macro or its halo. Rows are cut at
     # the halo to the nearest row, so a cell may reach one row height into it.
     halo = float(settings["macro_halo"]) - ROW_HEIGHT
-    if len(floorplan["blockages"]) < 5:
-        faults.append(f"{len(floorplan['blockages'])} channel blockages, expected 5")
-    placed = read_def(args.placed)
+    if len(placed["blockages"]) < 5:
+        faults.append(f"{len(placed['blockages'])} channel blockages, expected 5")
     boxes = [(x - halo, y - halo, x + w + halo, y + h + halo) for x, y, _, w, h in list(windows.values()) + list(stores.values())]
     intruders = 0
     for name, (master, location) in placed["components"].items():
