@@ -1,5 +1,6 @@
 # TESTBENCH
-# The bench runs are the plusargs entries of design.json, each judged by its last line.
+# The bench runs are the plusargs entries of design.json, each judged by its last line
+# apart from the simulator's own closing report.
 
 BENCH_DIR     := build/bench
 BENCH_TOP     := cheddar_occ_tb
@@ -16,7 +17,8 @@ status=0; \
 start=$$(date +%s.%N); \
 $$run $$args +period_ns=$(BENCH_PERIOD) < /dev/null > $$log 2>&1 || status=$$?; \
 seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+last=$$(grep -v -E '^- (Verilator|S i m|.*: Verilog )' $$log | tail -n 1); \
+if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
   printf 'pass  %6.1f s  %s\n' $$seconds "$$args"; \
 else \
   printf 'FAIL  %6.1f s  %s  (%s)\n' $$seconds "$$args" $$log; failed=1; \
