@@ -1,0 +1,65 @@
+First synthesis and the entry count
+===================================
+
+The first synthesis of the whole core (RTL at commit 90218d7) is the count
+that sets ``CAND_ENTRIES``. Synthesis ran at SS with LVT as the base flavour,
+registers kept by name and polarity, and no scan flops. The netlist meets
+892.85 ps by the synthesis estimate of the layout.
+
+Counts
+------
+
+==========================  ===========  =========  =========
+figure                      E = 12       E = 14     E = 16
+==========================  ===========  =========  =========
+cells                       20,214       20,823     21,226
+registers                   4,962        5,022      5,082
+area with macros, um2       9,936        9,975      10,025
+==========================  ===========  =========  =========
+
+At E = 16 the sign-off's size check counts ``logic_cells`` = 21,217 (buffers
+and ties aside) and ``synth_cells`` = 21,226. SLVT takes 267 cells (1.3%).
+
+Two entries move the count by about 400 cells, so the accepted range cannot
+close the gap to the planned 48,000. We keep E = 16, which is nearest and is
+the RTL's value. The remaining gap is 26,774 cells (the design is 44% of the
+plan), and no logic is added. The outline follows the real area, which is what
+the plan asks.
+
+By unit
+-------
+
+A second build keeps every module, so that its cells can be counted by unit.
+It has 22,320 cells, 5% more than the flat build, since no logic is shared
+across module borders.
+
+=========================================  =======
+unit                                       cells
+=========================================  =======
+``occ_anchor``                             7,618
+window pairs (``occ_window``, four)        4,314
+``occ_sched``                              2,215
+``occ_cand_rf``                            2,040
+SAD lanes (``occ_sad_lane``, three)        1,888
+``occ_research``                           1,385
+address generators (four)                  739
+``occ_fill``                               671
+``occ_row_store``                          472
+``occ_cfg_cdc``                            428
+``occ_ahb_regs``                           338
+``occ_classify``                           121
+synchronizers, clock gates, wrappers, top  91
+=========================================  =======
+
+Against the plan's estimate, the anchor store is larger (7,600 against 6,000)
+and the register file, lanes and address generators are far smaller
+(2,000 against 4,900, 1,900 against 3,300 and 740 against 2,000). The hold
+buffers, repair and clock tree of the plan's last row come only in layout.
+
+Commands
+--------
+
+- ``make synth`` for the flow's netlist and ``make units`` for the count by
+  unit.
+- ``make synth CAND_ENTRIES=12`` (and 14) for the other entry counts, in a
+  scratch build folder. These netlists feed nothing.
