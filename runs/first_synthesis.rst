@@ -61,5 +61,6 @@ Commands
 
 - ``make synth`` for the flow's netlist and ``make units`` for the count by
   unit.
-- ``make synth CAND_ENTRIES=12`` (and 14) for the other entry counts, in a
-  scratch build folder. These netlists feed nothing.
+- The other entry counts came from the same synthesis command with the
+  entry count given (``CAND_ENTRIES`` of the Makefile), each written to a
+  folder of its own so that the flow's netlist stayed as it was.
