@@ -10,6 +10,7 @@ SYNTHESIZE = THREADS=$(THREADS) SDC=constraints/cheddar_occ_func.sdc LEAK_PRICE=
 	gatesyn tools/synth.tcl
 SYNTHESIZE_BY_UNIT = KEEP_HIERARCHY=1 $(SYNTHESIZE)
 SYNTH_VERSION = gatesyn --version
+SYNTH_SDC_WARNING = SDC-00[0-9]
 
 # LAYOUT
 # A script of OpenROAD commands; the stage's folder, netlist and constraints come by environment.
