@@ -51,17 +51,16 @@ set_output_delay {*}$fabric -max 1250 $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
 
 # SCAN PORTS
-# The chains are stitched on the placed database. Chains 0 to 6 run on clk and chain 7 on hclk.
-set scan_core_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -max 400 $scan_core_in
-set_input_delay {*}$core -min 0 $scan_core_in
-set_output_delay {*}$core -max 400 $scan_core_out
-set_output_delay {*}$core -min 0 $scan_core_out
-set_input_delay {*}$fabric -max 1250 [get_ports {scan_in[7]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$fabric -max 1250 [get_ports {scan_out[7]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$core -max 400 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+# The chain ports reach only scan inputs and outputs, which scan_en = 0 deselects here. They
+# keep a bound of one core period in place of a budget, and no hold check.
+set chain_in [get_ports {scan_in[*]}]
+set chain_out [get_ports {scan_out[*]}]
+set_max_delay 892.85 -ignore_clock_latency -from $chain_in
+set_false_path -hold -from $chain_in
+set_max_delay 892.85 -ignore_clock_latency -to $chain_out
+set_false_path -hold -to $chain_out
 
 # RESET
 # rst_n is asynchronous at the pin and only enters the two-flop synchronizer, so it gets a

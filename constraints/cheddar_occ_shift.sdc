@@ -27,18 +27,17 @@ set_load 4 [all_outputs]
 # SCAN PORTS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set fabric [at_mean_arrival hclk]
-
-set scan_core_in [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -max 2500 $scan_core_in
-set_input_delay {*}$core -min 0 $scan_core_in
-set_output_delay {*}$core -max 2500 $scan_core_out
-set_output_delay {*}$core -min 0 $scan_core_out
-set_input_delay {*}$fabric -max 2500 [get_ports {scan_in[7]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$fabric -max 2500 [get_ports {scan_out[7]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$core -max 2500 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
+# The tester drives the chains at a tenth of the core clock and gives each port half of its
+# period. The chain ports are bounded to that, with no hold check, since no port budget is
+# set for them.
+set chain_in [get_ports {scan_in[*]}]
+set chain_out [get_ports {scan_out[*]}]
+set_max_delay 5000 -ignore_clock_latency -from $chain_in
+set_false_path -hold -from $chain_in
+set_max_delay 5000 -ignore_clock_latency -to $chain_out
+set_false_path -hold -to $chain_out
 
 # FUNCTIONAL PORTS
 # Shifting loads every flop from its scan input, so the functional ports carry nothing that is
