@@ -118,4 +118,6 @@ signoff:
 clean:
 	rm -rf build/*
 
+.SECONDARY: $(foreach stage,1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place,$(PNR)/$(stage).def)
+
 FORCE:
