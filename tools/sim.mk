@@ -31,10 +31,6 @@ $(BENCH_DIR)/runs.txt: design.json
 	mkdir -p $(BENCH_DIR)
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
 
-$(BENCH_DIR)/files.f: design.json
-	mkdir -p $(BENCH_DIR)
-	printf '%s\n' $(BENCH_MODELS) $(BENCH_SOURCES) > $@
-
 bench-lint:
 	verilator --lint-only --timing --timescale 1ns/1ps -Wno-INITIALDLY -Wno-ZERODLY --top-module $(BENCH_TOP) $(BENCH_MODELS) $(BENCH_SOURCES)
 
@@ -53,7 +49,8 @@ bench-verilator: $(BENCH_BINARY) $(BENCH_DIR)/runs.txt
 	done < $(BENCH_DIR)/runs.txt; \
 	test $$failed -eq 0
 
-bench: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt
+bench: $(BENCH_DIR)/runs.txt
+	@printf '%s\n' $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/files.f
 	@failed=0; \
 	while read -r args; do \
 	  name=$$(echo "$$args" | tr -c 'a-zA-Z0-9\n' '_' | sed 's/^_*//'); \
