@@ -7,12 +7,25 @@ module occ_reset_sync (
 );
 
   logic [1:0] stage;
+  logic       pin_reset;
+  logic       bypass;
 
   always_ff @(posedge clk) begin
     stage <= {stage[0], ~rst_n};
   end
 
-  // The bypass lets the tester control every reset flop from the pin.
-  assign rst_sync = scan_mode ? ~rst_n : stage[1];
+  assign pin_reset = ~rst_n;
+
+  // TEST BYPASS
+  // The bypass gate is an instantiated cell, kept by synthesis, so that with
+  // scan_mode at 0 the raw reset stops at this one gate and reaches no flop
+  // except the synchronizer's first stage.
+  AND2x2_ASAP7_75t_L u_bypass (
+    .A (scan_mode),
+    .B (pin_reset),
+    .Y (bypass)
+  );
+
+  assign rst_sync = bypass | (stage[1] & ~scan_mode);
 
 endmodule
