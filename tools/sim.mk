@@ -7,7 +7,7 @@ BENCH_TOP     := cheddar_occ_tb
 BENCH_PERIOD  := 0.89285
 BENCH_SEED    ?= 1
 BENCH_JOBS    ?= 4
-BENCH_MODELS  := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
+BENCH_MODELS  := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v tb/models/AND2x2_ASAP7_75t_L.v
 BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 BENCH_BINARY  := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
