@@ -198,6 +198,16 @@ stage B of block j overlaps stage A of block j + 1, so a stream of fully
 flagged blocks fits in 90 cycles with 10 to spare. Results leave in block order,
 so an unflagged block behind a flagged one waits for it.
 
+Stage A runs one block at a time: the next block's base pass starts once the
+current block is labelled. At most one flagged block waits for stage B, and
+the next block's stage A also waits for its own candidate gather, which needs
+the result of the block two before. A fill beat takes its window for one cycle
+and the read pipeline holds, and F1 and F2 hold together. Four result slots and
+a one-vector input register decouple the ports. On a bilateral cycle a stage B
+row takes the earlier-anchored lane for a covered block and the later-anchored
+lane for an uncovered one; on other cycles it takes the bilateral lane. Each
+block captures the thresholds at the start of its stage A.
+
 Latency
 ~~~~~~~
 
@@ -225,26 +235,45 @@ The bench measures the figure ``unflagged_latency_cycles``.
 Candidate register file
 -----------------------
 
-``occ_cand_rf`` has E = 16 entries of 64 bits, four read ports and two write
-ports, in flip-flops, with a write visible to a read in the next cycle. It
-holds two banks of E/2 entries. One holds the candidate list of the block in
-stage B. The other holds the stage A block's own vector in entry 0 during its
-base pass and then that block's candidate list. Each read port feeds one
-window's address generator (F0, F1, F2, F3). Write port 0 loads vectors and
-candidates, and write port 1 writes back scores. E is a parameter limited to
-12, 14 or 16 by an assertion, since each bank needs E/2 entries. The entry
-count was set from the first synthesis (see the run records).
+``occ_cand_rf`` has E = 16 entries, four read ports and two write ports, in
+flip-flops, with a write visible to a read in the next cycle, and a clock gate
+on each entry. It holds two banks of E/2 entries. One holds the candidate list
+of the block in stage B. The other holds the stage A block's own vector in
+entry 0 during its base pass and then that block's candidate list. Each read
+port feeds one window's address generator (F0, F1, F2, F3), and the read data
+is registered at the file. Write port 0 loads the block's vector and its
+candidates. Write port 1 writes the left neighbour into the last entry of the
+list once the block before has committed its result, which is what lets stage
+B of the next block start without waiting for that decision. The running
+minimum of the scores is held in ``occ_research``.
+
+An entry holds 30 bits: the clamped vector (7 bits of vx and 5 of vy), the
+neighbour index, the slot of the block's column and how far the frame reaches
+on each side of the block (in blocks, up to 7 across and 2 down), from which
+the address generators move a read block inside the frame. The requirement's
+entry is 64 bits wide. The function needs only these 30, and unused flops
+would be removed by synthesis, so the file is built at the width that carries
+content. E is a parameter limited to 12, 14 or 16 by an assertion, since each
+bank needs E/2 entries. The entry count was set from the first synthesis (see
+the run records).
 
 Row store
 ---------
 
-Two macros hold one 64-bit record per block of the previous band: final vector,
-label, winning error, bilateral error and a valid bit, columns 0 to 255 in one
-and 256 to 511 in the other. The five records that a block needs (columns
-bx - 2 to bx + 2) sit in a shift register, so each block reads one record two
-columns ahead and writes its own in place, two of its 90 cycles. A record
-counts only when it was written since the last frame start or reset, so no
-record from another frame or from power-up reaches a candidate list.
+Two macros hold one 42-bit record per block of the previous band: the final
+vector, the label, the winning error (the winner's re-score for a re-searched
+block, otherwise the bilateral error) and the bilateral error, columns 0 to 255
+in one and 256 to 511 in the other. The five records that a block needs
+(columns bx - 2 to bx + 2) sit in a shift register, so each block reads one
+record two columns ahead and writes its own in place, two of its 90 cycles. The
+first block of a band reads columns 0 to 2, and band 0 reads nothing. A write
+follows its block's commit by one cycle and has priority over a read.
+
+No record from another frame or from power-up can reach a candidate list. A
+record counts only for a neighbour inside the frame of a block in band 1 or
+below, and every such record was written by the band above in the same frame,
+since a frame and a core reset both start at block (0, 0). The records
+therefore carry no valid bit.
 
 Configuration and status
 ------------------------
@@ -262,6 +291,24 @@ crossing stays unchanged until it is acknowledged, and after either domain
 leaves reset the whole set is sent again. The core accepts no vector until it
 holds a set received since its own reset, so it always works with the values
 that ``hrdata`` reads back.
+
+Both directions use a four-phase request and acknowledge of a held word, with
+two-flop synchronizers on the flags only. Three details close races that a
+plain handshake leaves open:
+
+- The receiver's armed flag is not reset. A short receiver reset would
+  otherwise look like an acknowledge, and the sender would reload its word
+  while the receiver still captured the old request.
+- A sender stays idle for a fixed time after its own reset (8 ``hclk`` or 24
+  ``clk`` cycles), so that a late disarm of the receiver is never taken as an
+  acknowledge. The counts follow from the two clock periods and must be derived
+  again if either changes.
+- The synchronizer stages are not reset, so they never show a flag value that
+  was not driven.
+
+A write reaches the core's held word within about 23 ns in the worst case
+(behind a handshake in flight), and status reaches ``STATUS`` within 11.1
+``hclk`` cycles, both measured in the unit bench of the crossing.
 
 Resets
 ------
