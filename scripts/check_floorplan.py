@@ -87,7 +87,52 @@ def read_def(path):
         name = item.split()[1]
         nets[name] = [(a.replace("\\", ""), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", item)]
     design["nets"] = nets
+    regions = {}
+    for item in statements(text, "REGIONS"):
+        kind = re.search(r"\+ TYPE (\S+)", item)
+        regions[item.split()[1]] = {
+            "rects": [[int(v) / scale for v in box] for box in re.findall(r"\( (\S+) (\S+) \) \( (\S+) (\S+) \)", item)],
+            "type": kind.group(1) if kind else ""}
+    design["regions"] = regions
+    groups = {}
+    for item in statements(text, "GROUPS"):
+        words = item.split("+")[0].split()
+        region = re.search(r"\+ REGION (\S+)", item)
+        groups[words[1]] = {"members": [word.replace("\\", "") for word in words[2:]],
+                            "region": region.group(1) if region else None}
+    design["groups"] = groups
+    design["special_wires"] = {item.split()[1]: special_wires(item, scale) for item in statements(text, "SPECIALNETS")}
     return design
+
+
+# Wires of a special net as (layer, x0, y0, x1, y1), from its paths and rectangles. A via in a
+# path ends the wire there.
+def special_wires(item, scale):
+    wires = []
+    for layer, *box in re.findall(r"\+ RECT (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", item):
+        x0, y0, x1, y1 = [int(v) / scale for v in box]
+        wires.append((layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    for path in re.split(r"\b(?:NEW|ROUTED|FIXED|COVER|SHIELD \S+) (?=\S+ \d+ )", item)[1:]:
+        path = re.sub(r"\+ (SHAPE|STYLE|MASK) \S+", "", path).split("+")[0]
+        words = path.replace("(", " ( ").replace(")", " ) ").split()
+        layer, half = words[0], int(words[1]) / scale / 2
+        point = None
+        index = 2
+        while index < len(words):
+            if words[index] != "(":
+                point = None
+                index += 1
+                continue
+            x = point[0] if words[index + 1] == "*" else int(words[index + 1]) / scale
+            y = point[1] if words[index + 2] == "*" else int(words[index + 2]) / scale
+            if point is not None:
+                across_x = half if point[0] == x else 0
+                across_y = half if point[1] == y else 0
+                wires.append((layer, min(point[0], x) - across_x, min(point[1], y) - across_y,
+                              max(point[0], x) + across_x, max(point[1], y) + across_y))
+            point = (x, y)
+            index = words.index(")", index) + 1
+    return wires
 
 
 def main():
@@ -130,6 +175,9 @@ def main():
         used += w * h
     utilisation = used / (width * height)
     print(f"core {width:.2f} x {height:.2f} um, aspect {width / height:.2f}, utilisation {100 * utilisation:.1f}%")
+    placed_area = sum(sizes[master][0] * sizes[master][1] for master, _ in placed["components"].values()
+                      if not master.startswith(("TAPCELL", "FILLER", "DECAP")))
+    print(f"placed utilisation {100 * placed_area / (width * height):.1f}%, taps and fill aside")
     if abs(utilisation - UTILISATION) > UTILISATION_SLACK:
         faults.append(f"utilisation at the floorplan is {100 * utilisation:.1f}%, not {100 * UTILISATION:.0f}%")
     if not ASPECT_RANGE[0] <= width / height <= ASPECT_RANGE[1]:
@@ -274,9 +322,16 @@ def main():
 
     for fault in faults:
         print(f"FAULT {fault}")
-    print(f"floorplan check: {len(faults)} faults")
-    return 1 if faults else 0
+    if faults:
+        print(f"CHECK FAIL floorplan: {faults[0]}" + (f" (and {len(faults) - 1} more)" if len(faults) > 1 else ""))
+        return 1
+    print("CHECK PASS floorplan")
+    return 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except (OSError, ValueError, KeyError, IndexError, AttributeError) as error:
+        print(f"CHECK FAIL floorplan: could not read the input: {type(error).__name__} {error}")
+        sys.exit(1)
