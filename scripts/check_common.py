@@ -1,0 +1,92 @@
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+
+class CheckError(Exception):
+    pass
+
+
+def need(path, what):
+    if not path or not os.path.exists(path):
+        raise CheckError(f"{what} {path} is missing")
+    return path
+
+
+def run(command, log_path, timeout, env=None):
+    tool = command[0]
+    try:
+        with open(log_path, "w") as log:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
+                                    timeout=timeout, env=env)
+    except FileNotFoundError:
+        raise CheckError(f"{tool} is not installed")
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"{tool} ran past its {timeout} s, see {log_path}")
+    if result.returncode:
+        raise CheckError(f"{tool} exited with {result.returncode}, see {log_path}")
+
+
+# The simulator's command comes from the make include of the tools, with {files}, {top} and
+# {cache} to fill in.
+def simulate(template, files, top, plusargs, work, log_path, timeout):
+    if not template:
+        raise CheckError("no simulator command given")
+    list_path = os.path.join(work, f"{top}.f")
+    with open(list_path, "w") as listing:
+        listing.write("\n".join(files) + "\n")
+    command = [word.format(files=list_path, top=top, cache=os.path.join(work, "cache"))
+               for word in shlex.split(template)]
+    run(command + plusargs, log_path, timeout)
+    with open(log_path) as log:
+        return log.read().splitlines()
+
+
+# The kit has Verilog models of its RVT cells only. Copies renamed to the L and SL flavours
+# stand in for them. Clock gates are left out of the copies, since our own model is used.
+def cell_models(kit_dir, work):
+    sources = sorted(name for name in os.listdir(need(kit_dir, "cell model folder"))
+                     if re.match(r"asap7sc7p5t_\w+_RVT_\w+\.v$", name))
+    if not sources:
+        raise CheckError(f"no RVT cell models in {kit_dir}")
+    folder = os.path.join(work, "cells")
+    os.makedirs(folder, exist_ok=True)
+    paths = []
+    for name in sources + ["empty.v"]:
+        with open(need(os.path.join(kit_dir, name), "cell model")) as source:
+            text = source.read()
+        text = re.sub(r"`celldefine\s*\nmodule ICG.*?endmodule\s*\n`endcelldefine\s*\n", "", text, flags=re.S)
+        for flavour in ("L", "SL"):
+            path = os.path.join(folder, f"{os.path.splitext(name)[0]}_{flavour}.v")
+            with open(path, "w") as copy:
+                copy.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text))
+            paths.append(path)
+    return paths
+
+
+def verdict(name, figures, faults):
+    for line in figures:
+        print(line)
+    for fault in faults:
+        print(f"FAULT {fault}")
+    if faults:
+        more = f" (and {len(faults) - 1} more)" if len(faults) > 1 else ""
+        print(f"CHECK FAIL {name}: {faults[0]}{more}")
+        return 1
+    print(f"CHECK PASS {name}")
+    return 0
+
+
+# A check whose input is missing or unreadable fails with the reason, like a failed figure.
+def main(name, body):
+    figures = []
+    faults = []
+    try:
+        body(figures, faults)
+    except CheckError as error:
+        faults.append(str(error))
+    except (OSError, ValueError, KeyError, IndexError, AttributeError) as error:
+        faults.append(f"could not read the input: {type(error).__name__} {error}")
+    sys.exit(verdict(name, figures, faults))
