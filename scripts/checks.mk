@@ -1,0 +1,113 @@
+# The project's own checks of the targets that sign-off does not measure. Each reads what the
+# flow has built so far and never starts a stage of it.
+CHECKS_SAVED_GOAL := $(.DEFAULT_GOAL)
+
+-include tools/checks.mk
+
+PNR ?= build/pnr
+SYNTH ?= build/synth
+CHECK_DIR := build/checks
+CHECK_THREADS ?= 4
+CHECK_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_MODELS := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
+CHECK_NAMES := floorplan scan reset clock slvt region feeds
+
+# The newest stage database, whatever the flow has reached.
+CHECK_STAGE = $(shell ls $(PNR) 2>/dev/null | sed -n 's/^\([0-9][0-9]*_[a-z_]*\)\.odb$$/\1/p' | sort -n | tail -n 1)
+
+.PHONY: checks checks-bad check-views $(addprefix check-,$(CHECK_NAMES))
+
+# One check: its output goes to its log and the screen. Under the checks target a failure lets
+# the others run, and the logs' last lines give the verdict.
+define check_run
+@mkdir -p $(CHECK_DIR)
+$(CHECK_KEEP_GOING)@$(1) > $(CHECK_DIR)/$(2).log 2>&1; status=$$?; cat $(CHECK_DIR)/$(2).log; exit $$status
+endef
+
+checks: CHECK_KEEP_GOING := -
+checks: $(addprefix check-,$(CHECK_NAMES))
+	@failed=""; \
+	for name in $(CHECK_NAMES); do \
+	  tail -n 1 $(CHECK_DIR)/$$name.log 2>/dev/null | grep -q '^CHECK PASS' || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks passed: $(CHECK_NAMES)"
+
+# VIEWS OF THE NEWEST STAGE
+# The flow's own write steps, on a copy in the checks' folder.
+check-views:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/stage.def $(CHECK_DIR)/stage.v
+	$(CHECK_KEEP_GOING)@test -n "$(CHECK_STAGE)" || { echo "CHECK FAIL views: no stage database in $(PNR)"; exit 1; }
+	@echo "views of $(CHECK_STAGE)"
+	$(CHECK_KEEP_GOING)@ODB=$(PNR)/$(CHECK_STAGE).odb DEF=$(CHECK_DIR)/stage.def $(PLACE_AND_ROUTE) flow/write_def.tcl \
+		> $(CHECK_DIR)/stage_def.log 2>&1 || { echo "CHECK FAIL views: see $(CHECK_DIR)/stage_def.log"; exit 1; }
+	$(CHECK_KEEP_GOING)@ODB=$(PNR)/$(CHECK_STAGE).odb VERILOG=$(CHECK_DIR)/stage.v $(PLACE_AND_ROUTE) flow/write_netlist.tcl \
+		> $(CHECK_DIR)/stage_netlist.log 2>&1 || { echo "CHECK FAIL views: see $(CHECK_DIR)/stage_netlist.log"; exit 1; }
+
+# CHECKS
+check-floorplan: check-views
+	$(call check_run,python3 scripts/check_floorplan.py --floorplan $(PNR)/1_floorplan.def \
+		--placed $(CHECK_DIR)/stage.def --chains $(PNR)/scan_chains.txt --settings flow/settings.tcl,floorplan)
+
+check-scan: check-views
+	$(call check_run,python3 scripts/scan_shift.py --netlist $(CHECK_DIR)/stage.v --chains $(PNR)/scan_chains.txt \
+		--cells $(CHECK_CELLS) --models $(CHECK_MODELS) --simulator '$(CHECK_SIMULATOR)' --work $(CHECK_DIR)/scan,scan)
+
+check-reset:
+	$(call check_run,python3 scripts/reset_unknown.py --design design.json \
+		--rtl-models $(CHECK_MODELS) tb/models/AND2x2_ASAP7_75t_L.v --netlist $(SYNTH)/cheddar_occ.v \
+		--cells $(CHECK_CELLS) --models $(CHECK_MODELS) --simulator '$(CHECK_SIMULATOR)' --work $(CHECK_DIR)/reset,reset)
+
+# Wires are estimated from placement unless CHECK_SPEF names the extracted parasitics of the stage.
+CHECK_SPEF ?=
+
+check-clock: check-views
+	$(call check_run,python3 scripts/clock_tree.py --def $(CHECK_DIR)/stage.def $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+		--sdc constraints/cheddar_occ_func.sdc --work $(CHECK_DIR)/clock,clock)
+
+check-slvt: check-views
+	$(call check_run,python3 scripts/slvt_share.py --def $(CHECK_DIR)/stage.def,slvt)
+
+check-region: check-views
+	$(call check_run,python3 scripts/register_file_region.py --def $(CHECK_DIR)/stage.def \
+		--settings flow/settings.tcl,region)
+
+# The sign-off's own DEF is the one its feed points must land on.
+check-feeds:
+	$(call check_run,python3 scripts/feed_points.py --config signoff/cheddar_occ.toml --settings flow/settings.tcl,feeds)
+
+# BAD INPUTS
+# Each check must fail, for the reason given, on an input broken on purpose. The clock tree's
+# comes from a DEF with a built tree, so CLOCK_TREE_DEF names one until the flow has it.
+CHECK_BAD := $(CHECK_DIR)/bad
+CHECK_CASES := tests/cases/checks
+CLOCK_TREE_DEF ?= $(CHECK_DIR)/stage.def
+
+define check_bad
+@$(1) > $(CHECK_BAD)/$(2).log 2>&1; status=$$?; tail -n 1 $(CHECK_BAD)/$(2).log; \
+	if [ $$status -ne 0 ] && tail -n 1 $(CHECK_BAD)/$(2).log | grep -q '^CHECK FAIL' && grep -q -F '$(3)' $(CHECK_BAD)/$(2).log; \
+	then echo "bad input $(2): failed as it should"; else echo "bad input $(2): did not fail with '$(3)'"; exit 1; fi
+endef
+
+checks-bad: check-views
+	@mkdir -p $(CHECK_BAD)
+	python3 $(CHECK_CASES)/broken_link.py --netlist $(CHECK_DIR)/stage.v --chains $(PNR)/scan_chains.txt \
+		--out $(CHECK_BAD)/broken_link.v
+	$(call check_bad,python3 scripts/scan_shift.py --netlist $(CHECK_BAD)/broken_link.v --chains $(PNR)/scan_chains.txt \
+		--cells $(CHECK_CELLS) --models $(CHECK_MODELS) --simulator '$(CHECK_SIMULATOR)' --work $(CHECK_BAD)/scan,scan,first bit came out after)
+	python3 $(CHECK_CASES)/unknown_output.py --netlist $(SYNTH)/cheddar_occ.v --out $(CHECK_BAD)/unknown_output.v
+	$(call check_bad,python3 scripts/reset_unknown.py --design design.json \
+		--rtl-models $(CHECK_MODELS) tb/models/AND2x2_ASAP7_75t_L.v --netlist $(CHECK_BAD)/unknown_output.v \
+		--cells $(CHECK_CELLS) --models $(CHECK_MODELS) --simulator '$(CHECK_SIMULATOR)' --work $(CHECK_BAD)/reset,reset,hresp is unknown)
+	python3 $(CHECK_CASES)/skewed_clock_pin.py --def $(CLOCK_TREE_DEF) --out $(CHECK_BAD)/skewed_clock_pin.def
+	$(call check_bad,python3 scripts/clock_tree.py --def $(CHECK_BAD)/skewed_clock_pin.def \
+		--sdc constraints/cheddar_occ_func.sdc --work $(CHECK_BAD)/clock,clock,hclk at SS: skew)
+	python3 $(CHECK_CASES)/too_many_slvt.py --def $(CHECK_DIR)/stage.def --out $(CHECK_BAD)/too_many_slvt.def
+	$(call check_bad,python3 scripts/slvt_share.py --def $(CHECK_BAD)/too_many_slvt.def,slvt,of the standard cells are SLVT)
+	python3 $(CHECK_CASES)/register_file_region.py --def $(CHECK_DIR)/stage.def --outside 1 --out $(CHECK_BAD)/region.def
+	$(call check_bad,python3 scripts/register_file_region.py --def $(CHECK_BAD)/region.def --settings flow/settings.tcl,region,lie outside region)
+	$(call check_bad,python3 scripts/feed_points.py --config $(CHECK_CASES)/feed_off_grid.toml \
+		--def $(CHECK_DIR)/stage.def --settings flow/settings.tcl,feeds,off the array)
+
+.DEFAULT_GOAL := $(CHECKS_SAVED_GOAL)
