@@ -88,15 +88,15 @@ def check(figures, faults):
     # Along the straps the points keep the array's own pitch. Across them the origin is sought
     # in steps of 10 nm. Of the origins that match every point the middle one is reported, and
     # with none the one that leaves fewest points unmatched.
-    along = {net: {residue(point[1]) for point in points[net]} for net in OFFSETS}
-    if len(along["VDD"]) != 1:
-        faults.append(f"VDD feed points are off a {PITCH:.0f} um array along the straps "
-                      f"(offsets {sorted(along['VDD'])} um)")
-        return
-    along_origin = next(iter(along["VDD"]))
-    if along["VSS"] != {residue(along_origin + OFFSETS["VSS"])}:
-        faults.append(f"VSS feed points are not half a pitch from VDD along the straps "
-                      f"(offsets {sorted(along['VSS'])} um, VDD {along_origin} um)")
+    label = (lambda point: f"({point[0]}, {point[1]})") if vertical else (lambda point: f"({point[1]}, {point[0]})")
+    offsets = [residue(point[1] - OFFSETS[net]) for net in OFFSETS for point in points[net]]
+    along_origin = max(sorted(set(offsets)), key=offsets.count)
+    for net in OFFSETS:
+        for point in sorted(points[net]):
+            off = (point[1] - OFFSETS[net] - along_origin + PITCH / 2) % PITCH - PITCH / 2
+            if abs(off) > SNAP:
+                faults.append(f"{net} feed point {label(point)} is {abs(off):.2f} um off the array along the straps")
+    if faults:
         return
     trials = []
     for step in range(int(PITCH * 100)):
@@ -106,7 +106,6 @@ def check(figures, faults):
     fewest = min(trial[0] for trial in trials)
     matching = [trial for trial in trials if trial[0] == fewest]
     _, origin, expected = matching[len(matching) // 2]
-    label = (lambda point: f"({point[0]}, {point[1]})") if vertical else (lambda point: f"({point[1]}, {point[0]})")
     figures.append(f"array: {PITCH:.0f} um pitch, VDD origin {origin[0]:.2f} um across and {origin[1]:.2f} um along "
                    f"the straps, VSS half a pitch away on both axes")
     for net in OFFSETS:
