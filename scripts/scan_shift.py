@@ -75,6 +75,8 @@ def check(figures, faults):
             faults.append(line[len("SCAN ERROR "):])
         elif line.startswith("SCAN MISMATCH"):
             figures.append(line)
+        elif line.startswith("SCAN ") and line != "SCAN DONE":
+            raise CheckError(f"unparsed result line: {line}")
     if "SCAN DONE" not in lines:
         raise CheckError("the testbench did not finish")
 
