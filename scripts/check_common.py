@@ -1,6 +1,7 @@
 import os
 import re
 import shlex
+import signal
 import subprocess
 import sys
 
@@ -15,18 +16,23 @@ def need(path, what):
     return path
 
 
+# A tool that runs past its time is ended with everything it started.
 def run(command, log_path, timeout, env=None):
     tool = command[0]
-    try:
-        with open(log_path, "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
-                                    timeout=timeout, env=env)
-    except FileNotFoundError:
-        raise CheckError(f"{tool} is not installed")
-    except subprocess.TimeoutExpired:
-        raise CheckError(f"{tool} ran past its {timeout} s, see {log_path}")
-    if result.returncode:
-        raise CheckError(f"{tool} exited with {result.returncode}, see {log_path}")
+    with open(log_path, "w") as log:
+        try:
+            process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
+                                       env=env, start_new_session=True)
+        except FileNotFoundError:
+            raise CheckError(f"{tool} is not installed")
+        try:
+            status = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise CheckError(f"{tool} ran past its {timeout} s, see {log_path}")
+    if status:
+        raise CheckError(f"{tool} exited with {status}, see {log_path}")
 
 
 # The simulator's command comes from the make include of the tools, with {files}, {top} and

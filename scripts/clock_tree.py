@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import signal
 import subprocess
 
 from check_common import CheckError, main, need
@@ -56,7 +57,8 @@ def check(figures, faults):
         log = open(os.path.join(args.work, f"clock_{corner}.log"), "w")
         try:
             runs[corner] = (subprocess.Popen(["openroad", "-no_init", "-exit", SCRIPT], stdout=log,
-                                             stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL, env=env), log)
+                                             stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL, env=env,
+                                             start_new_session=True), log)
         except FileNotFoundError:
             raise CheckError("openroad is not installed")
     for corner, (process, log) in runs.items():
@@ -64,7 +66,8 @@ def check(figures, faults):
             status = process.wait(timeout=args.timeout)
         except subprocess.TimeoutExpired:
             for other, _ in runs.values():
-                other.kill()
+                if other.poll() is None:
+                    os.killpg(other.pid, signal.SIGKILL)
             raise CheckError(f"the timer ran past its {args.timeout} s at {corner}")
         log.close()
         if status:
