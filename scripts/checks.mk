@@ -12,8 +12,13 @@ CHECK_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_MODELS := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
 CHECK_NAMES := floorplan scan reset clock slvt region feeds
 
-# The newest stage database, whatever the flow has reached.
-CHECK_STAGE = $(shell ls $(PNR) 2>/dev/null | sed -n 's/^\([0-9][0-9]*_[a-z_]*\)\.odb$$/\1/p' | sort -n | tail -n 1)
+# The newest stage database, whatever the flow has reached. A stage older than the one before it
+# is left from an earlier run, so the walk stops there.
+CHECK_STAGE = $(shell last=""; \
+	for stage in $$(ls $(PNR) 2>/dev/null | sed -n 's/^\([0-9][0-9]*_[a-z_]*\)\.odb$$/\1/p' | sort -n); do \
+	  if [ -n "$$last" ] && [ $(PNR)/$$stage.odb -ot $(PNR)/$$last.odb ]; then break; fi; \
+	  last=$$stage; \
+	done; echo $$last)
 
 .PHONY: checks checks-bad check-views $(addprefix check-,$(CHECK_NAMES))
 
