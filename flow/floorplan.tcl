@@ -110,6 +110,67 @@ set east [$east_macro getBBox]
 channel_blockage [expr {[$west xMax] / double($dbu)}] $core_y0 [expr {[$east xMin] / double($dbu)}] \
     [expr {[$east yMax] / double($dbu)}]
 
+# REGISTER FILE REGION
+# The register file's instances and every cell whose loads all lie among them (write selects, read
+# multiplexers, entry decode) form one fenced group beside the SAD lanes, under the F2 channel.
+set members {}
+foreach inst [$block getInsts] {
+    if {[regexp $register_file_regexp [$inst getName]]} { dict set members $inst 1 }
+}
+set entries [dict size $members]
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $members $inst] || [[$inst getMaster] isBlock]} continue
+        set loads 0
+        set outside 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            if {[llength [$net getBTerms]]} { set outside 1 }
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                incr loads
+                if {![dict exists $members [$load getInst]]} { set outside 1 }
+            }
+        }
+        if {$loads && !$outside} {
+            dict set members $inst 1
+            set changed 1
+        }
+    }
+}
+set member_area 0.0
+foreach inst [dict keys $members] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_flops [$master getName]]} {
+        set master [[ord::get_db] findMaster [dict get $scan_flops [$master getName]]]
+    }
+    set member_area [expr {$member_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+# Flops count at the size of their scan twins. The region is centred under the F2 channel, midway
+# up the logic below the window band.
+set region_area [expr {$member_area / $region_density}]
+set region_height [expr {ceil(sqrt($region_area / $region_aspect) / $row_height) * $row_height}]
+set region_width [expr {ceil($region_area / $region_height / $site_width) * $site_width}]
+set f2_even [[dict get $windows 2 even] getBBox]
+set f2_odd [[dict get $windows 2 odd] getBBox]
+set region_x [expr {([$f2_even xMax] + [$f2_odd xMin]) / 2.0 / $dbu}]
+set region_y [expr {($core_y0 + $band_y - $macro_halo) / 2.0}]
+set region_x0 [expr {round(($region_x - $region_width / 2 - $core_x0) / $site_width) * $site_width + $core_x0}]
+set region_y0 [expr {round(($region_y - $region_height / 2 - $core_y0) / $row_height) * $row_height + $core_y0}]
+set region [odb::dbRegion_create $block register_file]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($region_x0 * $dbu)}] [expr {round($region_y0 * $dbu)}] \
+    [expr {round(($region_x0 + $region_width) * $dbu)}] [expr {round(($region_y0 + $region_height) * $dbu)}]
+set group [odb::dbGroup_create $region register_file]
+foreach inst [dict keys $members] { $group addInst $inst }
+puts [format "register file region: %d instances (%d of the file's own), %.1f um2 of cells, %.2f x %.2f um at (%.2f, %.2f), %.1f%% of the core" \
+    [dict size $members] $entries $member_area $region_width $region_height $region_x0 $region_y0 \
+    [expr {100 * $region_width * $region_height / ($core_width * $core_height)}]]
+
 # TAPS
 # tapcell leaves rows under 14 um beside a macro without taps. Every such row piece in a
 # channel gets taps here, one at its start and one every twice the reach.

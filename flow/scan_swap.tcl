@@ -2,8 +2,8 @@ source [file dirname [info script]]/common.tcl
 load_design $pnr_dir/2_power.odb
 
 # SCAN FLOPS
-# Each flop takes the scan twin of its size under the same name, with its enable on scan_en.
-# The scan inputs stay open until the chains are stitched after global placement.
+# Each flop takes the scan twin of its size under the same name and group, with its enable on
+# scan_en. The scan inputs stay open until the chains are stitched after global placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
@@ -16,8 +16,10 @@ foreach inst [$block getInsts] {
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_flops $master]] $name]
+    if {$group ne "NULL"} { $group addInst $flop }
     dict for {pin net} $nets {
         if {$net ne "NULL"} { [$flop findITerm $pin] connect $net }
     }

@@ -19,6 +19,9 @@ set macro_halo 1.0                     ;# rows kept clear around each macro, um
 set window_regexp {window[^0-9]*([0-3]).*u_(even|odd)}
 set row_store_regexp {row_store.*u_(low|high)}
 set row_store_order {low high}         ;# west to east
+set register_file_regexp {^u_cand_rf\.}
+set region_density 0.5                 ;# register file cells over the region's area
+set region_aspect 1.5                  ;# width over height
 
 # PINS
 set pin_layers {M4 M5}
