@@ -19,6 +19,13 @@ proc corner_copy {lib corner} {
     return $copy
 }
 
+# The shift enable stays free in layout, so that it gets a buffer tree and the shift paths from
+# each flop to the next scan input get hold repair. Sign-off holds it in each mode.
+proc read_constraints {} {
+    read_sdc $::env(SDC)
+    unset_case_analysis [get_ports scan_en]
+}
+
 # Every stage reads the libraries of both corners, the design and the functional constraints.
 proc load_design {{odb ""}} {
     global tech_lef cell_lefs macro_lefs macro_libs lib_dir platform_dir
@@ -43,7 +50,7 @@ proc load_design {{odb ""}} {
     } else {
         read_db $odb
     }
-    read_sdc $::env(SDC)
+    read_constraints
     source $platform_dir/setRC.tcl
     if {$odb ne ""} { set_routing_layers -signal $::signal_layers -clock $::clock_layers }
 }
