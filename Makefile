@@ -2,9 +2,9 @@
 include tools/tools.mk
 -include tools/sim.mk
 
-.PHONY: all synth units flow ci ci-flow ci-signoff equivalence early check pictures signoff clean FORCE
+.PHONY: all synth units flow gds views ci ci-flow ci-signoff equivalence early check pictures signoff clean FORCE
 
-all: flow
+all: gds
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH := build/synth
@@ -63,6 +63,48 @@ $(eval $(call stage,3_scan_swap,$(PNR)/2_power.odb,scan_swap))
 $(eval $(call stage,4_global_place,$(PNR)/3_scan_swap.odb,global_place))
 $(eval $(call stage,5_scan_stitch,$(PNR)/4_global_place.odb,scan_stitch))
 $(eval $(call stage,6_detail_place,$(PNR)/5_scan_stitch.odb,detail_place))
+$(eval $(call stage,7_clock_tree,$(PNR)/6_detail_place.odb,clock_tree))
+$(eval $(call stage,8_tree_repair,$(PNR)/7_clock_tree.odb,tree_repair))
+$(eval $(call stage,9_global_route,$(PNR)/8_tree_repair.odb,global_route))
+$(eval $(call stage,10_detail_route,$(PNR)/9_global_route.odb,detail_route))
+$(eval $(call stage,11_eco,$(PNR)/10_detail_route.odb,eco))
+
+# FINAL LAYOUT
+# The routed database, its DEF and netlist, and the GDS streamed by KLayout with the platform's
+# layer map, each cell kept as an instance of its drawn layout.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef
+GDS_CELLS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(PNR)/12_final.def: $(PNR)/11_eco.odb flow/final.tcl
+	$(FLOW_ENV) $(PLACE_AND_ROUTE) flow/final.tcl > $(PNR)/12_final.log 2>&1 || { tail -20 $(PNR)/12_final.log; exit 1; }
+
+$(PNR)/12_final.gds: $(PNR)/12_final.def flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd "lefs=$(GDS_LEFS)" \
+		-rd "cells=$(GDS_CELLS)" -rd def_file=$< -rd gds_file=$@ > $(PNR)/12_final.gds.log 2>&1 \
+		|| { tail -20 $(PNR)/12_final.gds.log; exit 1; }
+	tail -1 $(PNR)/12_final.gds.log
+
+gds: $(PNR)/12_final.gds $(PNR)/12_final.png
+
+# HAND-OFF VIEWS
+# Each corner's timing view comes from a session of its own, with only that corner's libraries,
+# and from constraints without the driving cells, which the top's own drivers replace.
+VIEWS := build/views
+VIEW_ENV = PNR_DIR=$(PNR) VIEWS=$(VIEWS) SDC=$(VIEWS)/cheddar_occ.in.sdc
+
+$(VIEWS)/cheddar_occ.in.sdc: constraints/cheddar_occ_func.sdc
+	mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/cheddar_occ_%.lib: $(PNR)/12_final.def $(VIEWS)/cheddar_occ.in.sdc flow/views.tcl $(FLOW_COMMON)
+	$(VIEW_ENV) CORNER=$* $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+
+$(VIEWS)/cheddar_occ.gds: $(PNR)/12_final.gds
+	cp $< $@
+
+views: $(VIEWS)/cheddar_occ_ss.lib $(VIEWS)/cheddar_occ_ff.lib $(VIEWS)/cheddar_occ.gds
 
 # CHECKS
 # The database must have every endpoint constrained, legal macros and every supply pin on the
@@ -112,12 +154,14 @@ ci-flow: $(PNR)/6_detail_place.odb $(PNR)/6_detail_place.checked
 
 ci: ci-signoff ci-flow check early equivalence
 
-signoff:
+# A whole run takes some 20 minutes. It rebuilds whatever changed, up to the GDS, first.
+signoff: $(PNR)/12_final.def $(PNR)/12_final.gds
 	signoff run signoff/cheddar_occ.toml
 
 clean:
 	rm -rf build/*
 
-.SECONDARY: $(foreach stage,1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place,$(PNR)/$(stage).def)
+.SECONDARY: $(foreach stage,1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place,$(PNR)/$(stage).def) \
+	$(foreach stage,7_clock_tree 8_tree_repair 9_global_route 10_detail_route 11_eco,$(PNR)/$(stage).odb)
 
 FORCE:

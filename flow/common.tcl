@@ -26,14 +26,16 @@ proc read_constraints {} {
     unset_case_analysis [get_ports scan_en]
 }
 
-# Every stage reads the libraries of both corners, the design and the functional constraints.
-proc load_design {{odb ""}} {
+# Every stage reads the libraries of both corners, the design and the functional constraints. The
+# views read one corner at a time.
+proc load_design {{odb ""} {corners {ss ff}}} {
     global tech_lef cell_lefs macro_lefs macro_libs lib_dir platform_dir
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 
-    define_corners ss ff
-    foreach {corner tag} {ss SS ff FF} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        set tag [string toupper $corner]
         # Flops and clock gates stay LVT, so only the combinational SLVT libraries are read.
         foreach vt {LVT SLVT} {
             foreach group {AO INVBUF OA SIMPLE} {
@@ -78,7 +80,7 @@ proc report_stage {name {placed 0}} {
     set slvt 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
         incr cells
         if {[string match *_SL [$master getName]]} { incr slvt }
     }
@@ -90,23 +92,104 @@ proc report_stage {name {placed 0}} {
 
     if {$placed} {
         file delete $out/congestion.rpt
-        set_global_routing_layer_adjustment $::signal_layers 0.25
+        set_global_routing_layer_adjustment $::signal_layers $::layer_adjustment
         global_route -allow_congestion -congestion_report_file $out/congestion.rpt
-        set edges 0
-        set overflow 0
-        if {[file exists $out/congestion.rpt]} {
-            set report [open $out/congestion.rpt]
-            foreach line [split [read $report] \n] {
-                if {[regexp {congestion:(\d+)} $line -> over]} {
-                    incr edges
-                    incr overflow $over
+        record_overflow $name
+    }
+}
+
+# Overflow of the global routes, from the router's congestion report of the stage.
+proc record_overflow {name} {
+    set out $::pnr_dir/reports/$name
+    set edges 0
+    set overflow 0
+    if {[file exists $out/congestion.rpt]} {
+        set report [open $out/congestion.rpt]
+        foreach line [split [read $report] \n] {
+            if {[regexp {congestion:(\d+)} $line -> over]} {
+                incr edges
+                incr overflow $over
+            }
+        }
+        close $report
+    }
+    set summary [open $out/summary.txt a]
+    puts $summary "overflow_tracks $overflow"
+    puts $summary "overflow_gcell_edges $edges"
+    close $summary
+    return $overflow
+}
+
+# Clock arrival at every register and macro clock pin, midway between early and late, by clock
+# and corner. Insertion is the latest late arrival and skew the spread of the midway arrivals.
+proc report_clock_tree {name} {
+    global pnr_dir
+    set out $pnr_dir/reports/$name
+    file mkdir $out
+    set report [open $out/clock.txt w]
+    set summary [open $out/summary.txt a]
+    foreach clock {clk hclk} {
+        set pins [all_registers -clock_pins -rise_clock [get_clocks $clock]]
+        foreach scene {ss ff} {
+            set arrivals {}
+            set latest 0.0
+            foreach pin $pins {
+                with_output_to_variable text { report_arrival -scene $scene -digits 2 $pin }
+                if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+                    lappend arrivals [list [expr {($early + $late) / 2}] [get_full_name $pin]]
+                    set latest [expr {max($latest, $late)}]
                 }
             }
-            close $report
+            set arrivals [lsort -real -index 0 $arrivals]
+            lassign [lindex $arrivals 0] first first_pin
+            lassign [lindex $arrivals end] last last_pin
+            puts $report [format "%s %s: %d pins, insertion %.1f ps, midway arrivals %.1f to %.1f ps, skew %.1f ps" \
+                $clock $scene [llength $arrivals] $latest $first $last [expr {$last - $first}]]
+            puts $report "  earliest $first_pin"
+            puts $report "  latest   $last_pin"
+            puts $summary [format "${clock}_insertion_${scene}_ps %.1f" $latest]
+            puts $summary [format "${clock}_skew_${scene}_ps %.1f" [expr {$last - $first}]]
         }
-        set summary [open $out/summary.txt a]
-        puts $summary "overflow_tracks $overflow"
-        puts $summary "overflow_gcell_edges $edges"
-        close $summary
     }
+    close $report
+    close $summary
+}
+
+# Port budgets follow the tree. The constraints are read again once the clocks are propagated and
+# the wires estimated, so that every port counts from the mean arrival at the registers.
+proc time_with_tree {parasitics} {
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer $::clock_wire_layer
+    {*}$parasitics
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
+
+# Repair and tree cells that stand inside the register file region join its group, so that the
+# legalizer keeps them there and does not push them out of the fence.
+proc join_region {} {
+    set block [ord::get_db_block]
+    foreach region [$block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        foreach box [$region getBoundaries] {
+            foreach inst [$block getInsts] {
+                if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+                set cell [$inst getBBox]
+                set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+                set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+                if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                    $group addInst $inst
+                }
+            }
+        }
+    }
+}
+
+# Extracted wires reach the timer through a SPEF file, as at sign-off, where couplings count as
+# capacitance to ground.
+proc extract_spef {file} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $file
+    read_spef $file
 }

@@ -41,7 +41,26 @@ set tap_reach 12                       ;# most distance from a cell to its tap i
 
 # ROUTING
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7                 ;# clock nets that reach no register: the trunk and upper tree
+set layer_adjustment 0.25              ;# global routing capacity held back on every layer
+set antenna_margin 10                  ;# percent below the allowed ratios
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# CLOCK TREE
+set clock_wire_layer M5                ;# estimate of clock wires
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_step 40.0                    ;# most trunk wire between two buffers, um
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_max_skew 40                   ;# ps
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+# TIMING REPAIR
+set setup_margin 20                    ;# ps, for routing
+set hold_margin 10                     ;# ps after the tree, for the block's place in flat timing
+set hold_margin_routed 5               ;# ps on global and detailed routes, so that near ends stay
+set setup_target 0                     ;# ps on extracted wires, which end an ECO round
+set hold_target 0
+set eco_rounds 3
 
 # PLACEMENT
 set place_density 0.62

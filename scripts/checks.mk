@@ -78,9 +78,11 @@ check-region: check-views
 	$(call check_run,python3 scripts/register_file_region.py --def $(CHECK_DIR)/stage.def \
 		--settings flow/settings.tcl,region)
 
-# The sign-off's own DEF is the one its feed points must land on.
-check-feeds:
-	$(call check_run,python3 scripts/feed_points.py --config signoff/cheddar_occ.toml --settings flow/settings.tcl,feeds)
+# The grid is drawn before placement and never changes after, so the newest stage shows the
+# straps that the sign-off's feed points must land on.
+check-feeds: check-views
+	$(call check_run,python3 scripts/feed_points.py --config signoff/cheddar_occ.toml --def $(CHECK_DIR)/stage.def \
+		--settings flow/settings.tcl,feeds)
 
 # BAD INPUTS
 # Each check must fail, for the reason given, on an input broken on purpose. The clock tree's

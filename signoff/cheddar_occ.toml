@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/cheddar_occ.v"
-def = "build/pnr/6_detail_place.def"
-gds = "build/pnr/6_final.gds"
+def = "build/pnr/12_final.def"
+gds = "build/pnr/12_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

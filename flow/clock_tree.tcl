@@ -1,0 +1,157 @@
+source [file dirname [info script]]/common.tcl
+load_design $pnr_dir/6_detail_place.odb
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um, as for thin wires. The tree runs on M5 and
+# above, so its wires are estimated as M5.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# MACRO CLOCK PINS
+# The tree builder would give the macros a tree of their own, clocked apart from the registers.
+# Their clock pins leave the net now and join the register tree once it is built.
+set clock_net [$block findNet clk]
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_pins $iterm }
+}
+foreach iterm $macro_pins { $iterm disconnect }
+
+# REGISTER MASS
+# The centre of every register on clk, behind the clock gates too.
+proc iterm_centre {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set gates {}
+set sum_x 0.0
+set sum_y 0.0
+set registers 0
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+        set loads [[[$inst findITerm GCLK] getNet] getITerms]
+    } else {
+        set loads [list $iterm]
+    }
+    foreach load $loads {
+        if {![$load isInputSignal]} continue
+        lassign [iterm_centre $load] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr registers
+    }
+}
+set centre_x [expr {round($sum_x / $registers)}]
+set centre_y [expr {round($sum_y / $registers)}]
+
+# TRUNK
+# Buffers at even steps along an L from the clk pin, north first on M7 and then east on M6, with
+# the last one at the register mass. Every register and clock gate moves to the last one's net.
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [$port_box yMax]
+set rise [expr {$centre_y - $port_y}]
+set length [expr {abs($centre_x - $port_x) + $rise}]
+set steps [expr {int(ceil($length / ($trunk_step * $dbu)))}]
+
+set sinks [$clock_net getITerms]
+set net $clock_net
+set trunk_nets [list $clock_net]
+set trunk_cells {}
+for {set step 0} {$step <= $steps} {incr step} {
+    set along [expr {$length * $step / $steps}]
+    if {$along <= $rise} {
+        set x $port_x
+        set y [expr {$port_y + $along}]
+    } else {
+        set x [expr {$port_x + ($centre_x > $port_x ? 1 : -1) * ($along - $rise)}]
+        set y $centre_y
+    }
+    set cell [odb::dbInst_create $block [$db findMaster $trunk_buffer] clock_trunk_$step]
+    $cell setLocation [expr {max($x, [[$block getCoreArea] xMin])}] [expr {max($y, [[$block getCoreArea] yMin])}]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_trunk_$step]
+    $net setSigType CLOCK
+    [$cell findITerm Y] connect $net
+    lappend trunk_cells $cell
+    lappend trunk_nets $net
+}
+set tap_net $net
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $tap_net
+}
+global_connect
+detailed_placement
+foreach cell $trunk_cells { $cell setPlacementStatus FIRM }
+puts [format "trunk: %d buffers over %.1f um from (%.1f, %.1f) to the register mass at (%.1f, %.1f), %d registers" \
+    [llength $trunk_cells] [expr {$length / double($dbu)}] [expr {$port_x / double($dbu)}] \
+    [expr {$port_y / double($dbu)}] [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] $registers]
+
+# Trunk nets take twice the width and spacing. They reach no register, so the clock layers hold
+# them to M6 and M7.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
+set_dont_touch [lmap cell $trunk_cells { $cell getName }]
+set_dont_touch [lmap net $trunk_nets { $net getName }]
+
+# TREES
+# The tree is built below the trunk, which it keeps, and balances the gated branches against the
+# rest. hclk gets a small tree of its own from its pin at the west edge.
+clock_tree_synthesis -buf_list $tree_buffers -max_skew $tree_max_skew -apply_ndr none
+file mkdir $pnr_dir/reports/7_clock_tree
+report_cts -out_file $pnr_dir/reports/7_clock_tree/cts.rpt
+
+# MACROS ON THE TREE
+# Each macro gets a buffer of its own at its clock pin, on the input net of the nearest register
+# leaf, so that it is clocked at the registers' level. The buffer is a strong one, since a macro's
+# clock pin takes as much as 40 flops' do and lies some 45 um from that leaf.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} continue
+    foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaves $inst
+            break
+        }
+    }
+}
+set hung 0
+foreach pin $macro_pins {
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest ""
+    set best 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] clock_macro_[incr hung]]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    set net [odb::dbNet_create $block clock_macro_$hung]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    puts [format "[[$pin getInst] getName] hangs beside [$nearest getName], %.1f um from the pin" [expr {$best / double($dbu)}]]
+}
+global_connect
+detailed_placement
+write_db $pnr_dir/7_clock_tree.odb
+report_stage 7_clock_tree 1
+report_clock_tree 7_clock_tree
