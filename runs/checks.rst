@@ -40,8 +40,8 @@ clock              newest stage DEF, functional constraints              at SS, 
 slvt               newest stage DEF                                      at most 25% of standard cells are SLVT
 region             newest stage DEF, flow settings                       every ``u_cand_rf`` instance in one region under
                                                                          15% of the core, within 10 um of the SAD lanes
-feeds              ``[power]`` sources and DEF of the sign-off           a 50 um array per rail on M9, VSS half a pitch
-                   configuration                                         from VDD on both axes, each point on the nearest
+feeds              ``[power]`` sources of the sign-off                   a 50 um array per rail on M9, VSS half a pitch
+                   configuration, newest stage DEF                       from VDD on both axes, each point on the nearest
                                                                          M9 strap of its net
 =================  ====================================================  ==================================================
 
