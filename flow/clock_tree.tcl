@@ -95,9 +95,11 @@ puts [format "trunk: %d buffers over %.1f um from (%.1f, %.1f) to the register m
     [llength $trunk_cells] [expr {$length / double($dbu)}] [expr {$port_x / double($dbu)}] \
     [expr {$port_y / double($dbu)}] [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] $registers]
 
-# Trunk nets take twice the width and spacing. They reach no register, so the clock layers hold
-# them to M6 and M7.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Trunk nets take a wide rule on M6 and M7. They reach no register, so the clock layers hold them
+# there. ASAP7's width table steps from 0.032 um straight to 0.16 um on these layers, so the rule
+# takes 0.16 um, the least wide width, at the spacing that the table gives it; a double width
+# would be written as a taper of least width and no rule at all.
+create_ndr -name clock_trunk -width [list M6:M7 $trunk_width] -spacing [list M6:M7 $trunk_spacing]
 foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 set_dont_touch [lmap cell $trunk_cells { $cell getName }]
 set_dont_touch [lmap net $trunk_nets { $net getName }]
@@ -112,7 +114,7 @@ report_cts -out_file $pnr_dir/reports/7_clock_tree/cts.rpt
 # MACROS ON THE TREE
 # Each macro gets a buffer of its own at its clock pin, on the input net of the nearest register
 # leaf, so that it is clocked at the registers' level. The buffer is a strong one, since a macro's
-# clock pin takes as much as 40 flops' do and lies some 45 um from that leaf.
+# clock pin loads as much as 40 flops do, and the leaves lie at the channel mouths.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue

@@ -6,24 +6,28 @@ set out $pnr_dir/reports/11_eco
 file mkdir $out
 set extract [list extract_spef $pnr_dir/11_eco.spef]
 time_with_tree $extract
+file copy -force $pnr_dir/10_detail_route.odb $pnr_dir/11_eco.odb
 
 # ROUNDS
-# Each round repairs what the extracted wires show, then routes again only the nets whose pins
-# changed. The round starts from the routed database every time, so the stage can be rerun.
-proc misses {} {
-    expr {[sta::worst_slack -max -scene ss] < $::setup_target || [sta::worst_slack -min -scene ff] < $::hold_target}
-}
+# A round repairs what the extracted wires show, then routes again only the nets whose pins
+# changed. The stage starts from the routed database every time, so it can be run again, and it
+# changes nothing where timing is met. Each round's database is written before the extraction,
+# which would drop the router's patches.
+proc setup_slack {} { sta::worst_slack -max -scene ss }
+proc hold_slack {} { sta::worst_slack -min -scene ff }
 lassign [split $signal_layers -] bottom_layer top_layer
-for {set round 1} {$round <= $eco_rounds && [misses]} {incr round} {
-    puts [format "eco round %d: setup %.1f ps at SS, hold %.1f ps at FF" $round \
-        [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff]]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set setup [expr {[setup_slack] < $setup_target}]
+    set hold [expr {[hold_slack] < $hold_target}]
+    if {!$setup && !$hold} break
+    puts [format "eco round %d: setup %.1f ps at SS, hold %.1f ps at FF" $round [setup_slack] [hold_slack]]
     set before {}
-    foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getMaster] }
+    foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]] }
 
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_target
-    repair_timing -hold -hold_margin $hold_margin_routed
+    if {$setup} { repair_timing -setup -setup_margin $setup_target -few_cells }
+    if {$hold} { repair_timing -hold -hold_margin $hold_margin_routed }
     join_region
     detailed_placement
 
@@ -31,7 +35,7 @@ for {set round 1} {$round <= $eco_rounds && [misses]} {incr round} {
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} continue
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $net 1 }
@@ -51,12 +55,11 @@ for {set round 1} {$round <= $eco_rounds && [misses]} {incr round} {
     }
     filler_placement $fill_cells
     global_connect
+    write_db $pnr_dir/11_eco.odb
     time_with_tree $extract
 }
 check_placement -verbose
 check_antennas -report_file $out/antenna.rpt
 
-write_db $pnr_dir/11_eco.odb
-time_with_tree $extract
 report_stage 11_eco
 report_clock_tree 11_eco

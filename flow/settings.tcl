@@ -50,6 +50,8 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 set clock_wire_layer M5                ;# estimate of clock wires
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_step 40.0                    ;# most trunk wire between two buffers, um
+set trunk_width 0.16                   ;# um on M6 and M7
+set trunk_spacing 0.072
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_max_skew 40                   ;# ps
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
