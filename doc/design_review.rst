@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by engineers who had no part in it.
 They worked concrete cases through it and reported only faults they could show.
 Each finding below was fixed in the plan, and each names the test or run that
-covers it. The state column says what has run so far.
+covers it. The state column says what has run so far and on which commit.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ covers it. The state column says what has run so far.
        moved inside (plan, "Frames, positions and errors").
      - Bench run ``clamp``: the nine vectors of the finding, bit-exact
        against the model.
-     - see README
+     - passes (bench at 43e786c on RTL 9641a2b)
    * - R2
      - serious
      - A covered block with candidate (56, 0) read column k - 8 of F0 in
@@ -35,7 +35,7 @@ covers it. The state column says what has run so far.
        ``fill_ready`` until no block can read the slot (plan, "Slot reuse").
      - Bench runs ``covered`` and ``uncovered``: fully flagged streams with
        candidates at plus and minus 56 and ``fill_valid`` held high.
-     - see README
+     - passes, 76.58 cycles a block
    * - R3
      - serious
      - Fully flagged streams needed 89 to 105 cycles a block, since stage B
@@ -44,7 +44,7 @@ covers it. The state column says what has run so far.
        leaves idle; the left neighbour is scored last.
      - Bench runs ``covered``, ``uncovered`` and ``workload``, each failing
        above 90 cycles a block.
-     - see README
+     - passes: workload 65.44, flagged streams 76.58
    * - R4
      - serious
      - Padding each row cost about 390 cycles at a row turn, and slot =
@@ -53,7 +53,7 @@ covers it. The state column says what has run so far.
        are the next band's first eight.
      - Bench runs ``workload`` (row and frame turns at 90 cycles a block) and
        ``odd_width`` (a width that is not a multiple of 16), bit-exact.
-     - see README
+     - passes (``odd_width`` 21 and 13 wide, ``workload``)
    * - R5
      - serious
      - Blocks at the right edge read row-store words past the frame, and
@@ -63,7 +63,7 @@ covers it. The state column says what has run so far.
        block with no candidate keeps its own vector.
      - Bench run ``clamp`` (corner and edge blocks, flagged); gate-level runs
        from random starts in sign-off.
-     - see README
+     - passes in the bench; sign-off's gate-level runs from random starts passed on the synthesized and placed netlists of 9641a2b
    * - R6
      - serious
      - With ``hresetn`` through a synchronizer, a write in the first
@@ -72,7 +72,7 @@ covers it. The state column says what has run so far.
        ``hclk`` input.
      - Bench run ``ahb_reset``: a write and a read in the first ``hclk``
        cycle after ``hresetn`` rises.
-     - see README
+     - passes
    * - R7
      - serious
      - A core-only reset restored the core's thresholds to defaults while
@@ -82,7 +82,7 @@ covers it. The state column says what has run so far.
        core accepts no vector before it holds a set.
      - Bench runs ``core_reset`` and ``ahb_reset`` (one a cycle after a
        write), with readback compared against the labels' thresholds.
-     - see README
+     - passes (seven core resets, two AHB resets)
    * - R8
      - minor
      - Odd entry counts could not form two banks, and at E = 12 the sixth
@@ -91,7 +91,7 @@ covers it. The state column says what has run so far.
        priority order.
      - The model's order table; bench run ``ties`` (uniform motion where
        every candidate ties).
-     - see README
+     - passes; E = 16 with the assertion seen to stop E = 13
    * - R9
      - serious
      - The units sum to about 27,000 cells, not 48,000, and the window band
@@ -100,4 +100,4 @@ covers it. The state column says what has run so far.
        gap is reported, and the floorplan is drawn at the synthesized size.
      - The first synthesis's count by unit and the first placement's
        congestion and picture, in the run records.
-     - see README
+     - measured: 21,226 cells, 26,774 short of 48,000; recorded
