@@ -156,7 +156,7 @@ ci: ci-signoff ci-flow check early equivalence
 
 # A whole run takes some 20 minutes. It rebuilds whatever changed, up to the GDS, first.
 signoff: $(PNR)/12_final.def $(PNR)/12_final.gds
-	signoff run signoff/cheddar_occ.toml
+	signoff run -j $(THREADS) signoff/cheddar_occ.toml
 
 clean:
 	rm -rf build/*

@@ -77,7 +77,7 @@ for {set step 0} {$step <= $steps} {incr step} {
     $cell setLocation [expr {max($x, [[$block getCoreArea] xMin])}] [expr {max($y, [[$block getCoreArea] yMin])}]
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
-    set net [odb::dbNet_create $block clock_trunk_$step]
+    set net [odb::dbNet_create $block clock_trunk_net_$step]
     $net setSigType CLOCK
     [$cell findITerm Y] connect $net
     lappend trunk_cells $cell
@@ -102,7 +102,7 @@ puts [format "trunk: %d buffers over %.1f um from (%.1f, %.1f) to the register m
 create_ndr -name clock_trunk -width [list M6:M7 $trunk_width] -spacing [list M6:M7 $trunk_spacing]
 foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 set_dont_touch [lmap cell $trunk_cells { $cell getName }]
-set_dont_touch [lmap net $trunk_nets { $net getName }]
+set_dont_touch [lmap net [lrange $trunk_nets 0 end-1] { $net getName }]
 
 # TREES
 # The tree is built below the trunk, which it keeps, and balances the gated branches against the
@@ -146,7 +146,7 @@ foreach pin $macro_pins {
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-    set net [odb::dbNet_create $block clock_macro_$hung]
+    set net [odb::dbNet_create $block clock_macro_net_$hung]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $pin connect $net

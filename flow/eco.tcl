@@ -7,6 +7,7 @@ file mkdir $out
 set extract [list extract_spef $pnr_dir/11_eco.spef]
 time_with_tree $extract
 file copy -force $pnr_dir/10_detail_route.odb $pnr_dir/11_eco.odb
+file mtime $pnr_dir/11_eco.odb [clock seconds]
 
 # ROUNDS
 # A round repairs what the extracted wires show, then routes again only the nets whose pins
