@@ -42,7 +42,7 @@ set tap_reach 12                       ;# most distance from a cell to its tap i
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M6-M7                 ;# clock nets that reach no register: the trunk and upper tree
-set layer_adjustment 0.25              ;# global routing capacity held back on every layer
+set layer_adjustment 0.20              ;# global routing capacity held back on every layer
 set antenna_margin 10                  ;# percent below the allowed ratios
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
