@@ -2,10 +2,12 @@ Runs
 ====
 
 Each row is one run that decided something. Timing is at SS for setup and FF
-for hold, with ideal clocks and placement-estimated wires; no run is routed
-yet, so there is no DRC count. Overflow is the global router's, in tracks over
-capacity, on the placed design. Area is that of all cells and macros. The
-stand-in runs used a small netlist of our own with the real ports and SRAMs.
+for hold. Placed rows have ideal clocks and placement-estimated wires, rows
+after the clock tree a propagated tree, and routed rows wires extracted to a
+SPEF file; a sign-off row gives sign-off's own worst figures over every mode.
+Overflow is the global router's, in tracks over the capacity it holds back,
+and DRC the detailed router's count (sign-off's DRC for sign-off rows). Area is that of all cells and macros. The stand-in runs used a
+small netlist of our own with the real ports and SRAMs.
 
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 run                         RTL      stage reached        WNS, ps   TNS, ps  hold,    overflow  DRC         area, um2
@@ -17,6 +19,14 @@ stand-in, SLVT barred       own      detailed placement   +14.4     0        -14
 first synthesis, E = 16     90218d7  synthesis            met       \-       \-       \-        \-          10,025
 first placement             90218d7  detailed placement   +102.5    0        -5.6     0         not routed  10,776 (56%)
 LVT flops in layout         a667d40  detailed placement   +98.1     0        -6.0     0         not routed  10,761 (56%)
+register file region        9641a2b  detailed placement   +77.5     0        -4.9     0         not routed  10,752 (56%)
+gated nets built apart      9641a2b  clock tree           \-        \-       \-       \-        not routed  \-
+trunk end untouchable       9641a2b  clock tree           -997.2    -38,665  -655.7   0         not routed  10,790 (56%)
+first route                 9641a2b  detailed route       +89.4     0        +9.2     0         0           10,958 (57%)
+sign-off 1, names clash     9641a2b  sign-off, 8 failed   +112.3    0        +8.5     0         0           10,958 (57%)
+sign-off 2, sparse grid     9641a2b  sign-off, IR 6.5%    +110.5    0        +5.4     0         0           10,958 (57%)
+sign-off 3, denser grid     9641a2b  sign-off PASS        +91.9     0        +9.1     2         0           10,975 (57%)
+sign-off 4, GRT a fifth     9641a2b  sign-off PASS        +77.1     0        +8.1     0         0           10,977 (57%)
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -26,6 +36,12 @@ Records:
 - first_synthesis.rst: cell counts, the entry count and the gap to the plan.
 - first_placement.rst: outline, stage figures, worst paths and what the RTL
   should change.
+- clock_tree.rst: the trunk, gated branches, the macros on the register tree
+  and the trunk's wire rule.
+- first_route.rst: stage figures to the routed layout, extracted wires, the
+  ECO stage and other faults met on the way.
+- first_signoff.rst: the whole sign-off runs, the static drop and the grid
+  that cured it, and the figures of the passing run.
 
 CI
 --
@@ -38,10 +54,10 @@ early sign-off run (about 3 min) and the equivalence check (about 45 s).
 Open
 ----
 
-- The crossings check fails on the reset: synthesis folds the test-mode bypass
-  of ``occ_reset_sync`` into an OA222 that also takes ``rst_n`` through a
-  consensus term, so with ``scan_mode`` held at 0 the raw reset still reaches
-  about 400 flops structurally. The bypass must be a kept cell in the RTL.
+- The crossings check failed on the reset while synthesis folded the
+  test-mode bypass of ``occ_reset_sync`` into the flops' reset logic. The
+  bypass is now an instantiated gate, and crossings passes in every sign-off
+  run above.
 - The locked limits give port budgets only in the functional mode and none for
   the scan ports. The chain ports (both modes) and the functional ports in the
   shift mode are therefore bounded by ``set_max_delay`` without a hold check,
