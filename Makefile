@@ -88,6 +88,12 @@ $(PNR)/12_final.gds: $(PNR)/12_final.def flow/stream_gds.py
 
 gds: $(PNR)/12_final.gds $(PNR)/12_final.png
 
+# The routed picture that the run records keep, drawn coarser and with fewer colours to stay small.
+runs/routed.png: $(PNR)/12_final.def flow/picture.tcl
+	DEF=$< PICTURE=$(PNR)/12_final_small.png RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
+		flow/picture.tcl > $(PNR)/12_final.picture.log 2>&1
+	convert $(PNR)/12_final_small.png -colors 32 PNG8:$@
+
 # HAND-OFF VIEWS
 # Each corner's timing view comes from a session of its own, with only that corner's libraries,
 # and from constraints without the driving cells, which the top's own drivers replace.
@@ -155,8 +161,11 @@ ci-flow: $(PNR)/6_detail_place.odb $(PNR)/6_detail_place.checked
 ci: ci-signoff ci-flow check early equivalence
 
 # A whole run takes some 20 minutes. It rebuilds whatever changed, up to the GDS, first.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: $(PNR)/12_final.def $(PNR)/12_final.gds
-	signoff run -j $(THREADS) signoff/cheddar_occ.toml
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/cheddar_occ.toml
 
 clean:
 	rm -rf build/*
