@@ -150,14 +150,14 @@ foreach inst [dict keys $members] {
     set member_area [expr {$member_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Flops count at the size of their scan twins. The region is centred under the F2 channel, midway
-# up the logic below the window band.
+# Flops count at the size of their scan twins. The region is centred where the F1 and F2 pairs
+# meet, beside the SAD lanes that read both windows, and midway up the logic below the band.
 set region_area [expr {$member_area / $region_density}]
 set region_height [expr {ceil(sqrt($region_area / $region_aspect) / $row_height) * $row_height}]
 set region_width [expr {ceil($region_area / $region_height / $site_width) * $site_width}]
+set f1_odd [[dict get $windows 1 odd] getBBox]
 set f2_even [[dict get $windows 2 even] getBBox]
-set f2_odd [[dict get $windows 2 odd] getBBox]
-set region_x [expr {([$f2_even xMax] + [$f2_odd xMin]) / 2.0 / $dbu}]
+set region_x [expr {([$f1_odd xMax] + [$f2_even xMin]) / 2.0 / $dbu}]
 set region_y [expr {($core_y0 + $band_y - $macro_halo) / 2.0}]
 set region_x0 [expr {round(($region_x - $region_width / 2 - $core_x0) / $site_width) * $site_width + $core_x0}]
 set region_y0 [expr {round(($region_y - $region_height / 2 - $core_y0) / $row_height) * $row_height + $core_y0}]
