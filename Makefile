@@ -164,7 +164,7 @@ ci: ci-signoff ci-flow check early equivalence
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: $(PNR)/12_final.def $(PNR)/12_final.gds
+signoff: $(PNR)/11_eco.checked $(PNR)/12_final.def $(PNR)/12_final.gds
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/cheddar_occ.toml
 
 clean:

@@ -23,27 +23,21 @@ foreach iterm $macro_pins { $iterm disconnect }
 
 # REGISTER MASS
 # The centre of every register on clk, behind the clock gates too.
-proc iterm_centre {iterm} {
-    set box [[$iterm getInst] getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-set gates {}
 set sum_x 0.0
 set sum_y 0.0
 set registers 0
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend gates $inst
         set loads [[[$inst findITerm GCLK] getNet] getITerms]
     } else {
         set loads [list $iterm]
     }
     foreach load $loads {
         if {![$load isInputSignal]} continue
-        lassign [iterm_centre $load] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+        set box [[$load getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
         incr registers
     }
 }
@@ -97,8 +91,8 @@ puts [format "trunk: %d buffers over %.1f um from (%.1f, %.1f) to the register m
 
 # Trunk nets take a wide rule on M6 and M7. They reach no register, so the clock layers hold them
 # there. ASAP7's width table steps from 0.032 um straight to 0.16 um on these layers, so the rule
-# takes 0.16 um, the least wide width, at the spacing that the table gives it; a double width
-# would be written as a taper of least width and no rule at all.
+# takes 0.16 um, the least wide width, at the spacing that the table gives it. A double width
+# would be written as a taper of least width, with no rule at all.
 create_ndr -name clock_trunk -width [list M6:M7 $trunk_width] -spacing [list M6:M7 $trunk_spacing]
 foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 set_dont_touch [lmap cell $trunk_cells { $cell getName }]
