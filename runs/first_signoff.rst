@@ -18,6 +18,7 @@ run                           failed checks                               verdic
 2, clock nets renamed         ir, record                                  FAIL
 3, denser upper grid          none (record written)                       PASS
 4, a fifth held back in GRT   none (record written)                       PASS
+5, region beside the lanes    none (record written)                       PASS
 ============================  ==========================================  =======
 
 Run 1. The trunk's and the macros' clock nets had the names of their buffers.
@@ -62,39 +63,42 @@ M8, M9 2 um / 6 um, M7 5.4 um         2.37%       1.77%
 Run 3 passed every check, with the drop at 2.38%. The global route then still
 ended one track over the held-back capacity on two edges at the F2 channel's
 macro pins. Global routing now holds back a fifth of each layer's tracks in
-place of a quarter and ends with no overflow, and run 4 passed again:
+place of a quarter and ends with no overflow, and run 4 passed again. The
+project's region check then found the register file region 20.9 um from the
+SAD lanes, against 10 um for "beside". The region is now centred where the F1
+and F2 pairs meet, 5.0 um from the lanes, and run 5 passed:
 
 ::
 
-    PASS  drc          3 of 3 items passed, 842 s
-    PASS  mutants      2 of 2 items passed, 922 s
-    PASS  ir           2 of 2 items passed, 933 s
+    PASS  ir           2 of 2 items passed, 895 s
+    PASS  drc          3 of 3 items passed, 992 s
+    PASS  mutants      2 of 2 items passed, 1041 s
     SIGNOFF PASS cheddar_occ: 28 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults, record
 
-Figures of run 4
+Figures of run 5
 ----------------
 
 ==============================  ============================
 figure                          value
 ==============================  ============================
-setup slack, SS / TT / FF       +77.1 / +164.9 / +212.1 ps
-hold slack, FF / TT / SS        +8.1 / +13.8 / +24.5 ps
-setup and hold, shift           +4,454 ps at SS, +8.1 ps at FF
-clk mean arrival, SS / TT / FF  214 / 160 / 130 ps
-clk skew, sign-off's            13.9 ps
-port skew                       7.9 ps
-clock slew at registers         28.7 ps
+setup slack, SS / TT / FF       +78.6 / +165.0 / +211.4 ps
+hold slack, FF / TT / SS        +7.0 / +13.6 / +25.1 ps
+setup and hold, shift           +4,391 ps at SS, +7.0 ps at FF
+clk mean arrival, SS / TT / FF  218 / 163 / 132 ps
+clk skew, sign-off's            19.6 ps
+port skew                       8.5 ps
+clock slew at registers         28.1 ps
 power                           56.0 mW (SRAMs 46.6)
-static drop, VDD / VSS          2.37% / 1.78% (16.6 mV)
-placed cells, utilisation       24,107, 57.3%
-wire                            196 mm, 264,934 vias
+static drop, VDD / VSS          2.36% / 1.74% (16.5 mV)
+placed cells, utilisation       24,179, 57.3%
+wire                            197 mm, 266,210 vias
 router and DRC violations       0 and 0
 ==============================  ============================
 
 The figures are in ``runs/signoff.csv``, which the record check compares
-later runs with. The whole run took 18 minutes, and the rebuild of the layout
-before it two.
+later runs with. Run 5 took 19.6 minutes with the rebuild of the layout
+before it. Runs 3 to 5 differ by under 15 ps in setup and 3 ps in hold.
 
 .. image:: routed.png
 
