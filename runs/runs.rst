@@ -52,6 +52,14 @@ passed: sign-off's lock, design and bench checks (36 s of bench), synthesis,
 the flow through detailed placement with its checks, the floorplan check, the
 early sign-off run (about 3 min) and the equivalence check (about 45 s).
 
+Layout
+------
+
+From a clean checkout, ``make gds`` (synthesis, every layout stage, the GDS
+and the pictures) took 2 min 17 s on 8 threads and wrote a final DEF identical
+to the one that sign-off run 5 passed. ``make views`` then writes the hand-off
+views in 16 s, and ``make signoff`` takes about 20 minutes.
+
 Open
 ----
 
