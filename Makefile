@@ -1,8 +1,11 @@
 # Tool commands and their options stand in tools/.
 include tools/tools.mk
 -include tools/sim.mk
+include scripts/checks.mk
 
-.PHONY: all synth units flow gds views ci ci-flow ci-signoff equivalence early check pictures signoff clean FORCE
+.DEFAULT_GOAL := all
+
+.PHONY: all synth units flow gds views ci ci-flow ci-layout ci-signoff equivalence early check pictures signoff clean FORCE
 
 all: gds
 
@@ -153,12 +156,21 @@ equivalence: $(PNR)/6_detail_place.odb
 early: $(PNR)/6_detail_place.def
 	signoff run signoff/cheddar_occ.toml --early $<
 
+# CONTINUOUS INTEGRATION
+# Sign-off's function checks run beside the flow. The layout checks read the placed database, so
+# they start only once the flow has written it.
+CI_CHECKS := check-region check-slvt check-scan check-reset check-feeds
+
 ci-signoff:
-	signoff run signoff/cheddar_occ.toml --only lock,design,bench
+	signoff run -j 6 signoff/cheddar_occ.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-flow: $(PNR)/6_detail_place.odb $(PNR)/6_detail_place.checked
 
-ci: ci-signoff ci-flow check early equivalence
+ci-layout: ci-flow
+	$(MAKE) -j1 check early equivalence
+	$(MAKE) -j1 $(CI_CHECKS)
+
+ci: ci-signoff ci-layout
 
 # A whole run takes some 20 minutes. It rebuilds whatever changed, up to the GDS, first.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
@@ -166,6 +178,7 @@ SIGNOFF_ARGS ?=
 
 signoff: $(PNR)/11_eco.checked $(PNR)/12_final.def $(PNR)/12_final.gds
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/cheddar_occ.toml
+	$(MAKE) -j1 checks CHECK_SPEF=$(PNR)/11_eco.spef
 
 clean:
 	rm -rf build/*

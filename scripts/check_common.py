@@ -51,7 +51,11 @@ def simulate(template, files, top, plusargs, work, log_path, timeout):
 
 
 # The kit has Verilog models of its RVT cells only. Copies renamed to the L and SL flavours
-# stand in for them. Clock gates are left out of the copies, since our own model is used.
+# stand in for them. Clock gates are left out of the copies, since our own model is used: the
+# tree builder resizes the gates, so our model is copied under every gate name of the kit.
+OWN_GATE_MODEL = "tb/models/ICGx1_ASAP7_75t_L.v"
+
+
 def cell_models(kit_dir, work):
     sources = sorted(name for name in os.listdir(need(kit_dir, "cell model folder"))
                      if re.match(r"asap7sc7p5t_\w+_RVT_\w+\.v$", name))
@@ -60,15 +64,27 @@ def cell_models(kit_dir, work):
     folder = os.path.join(work, "cells")
     os.makedirs(folder, exist_ok=True)
     paths = []
+    gates = set()
     for name in sources + ["empty.v"]:
         with open(need(os.path.join(kit_dir, name), "cell model")) as source:
             text = source.read()
+        gates.update(re.findall(r"^module (ICG\w+)_ASAP7_75t_R\b", text, flags=re.M))
         text = re.sub(r"`celldefine\s*\nmodule ICG.*?endmodule\s*\n`endcelldefine\s*\n", "", text, flags=re.S)
         for flavour in ("L", "SL"):
             path = os.path.join(folder, f"{os.path.splitext(name)[0]}_{flavour}.v")
             with open(path, "w") as copy:
                 copy.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text))
             paths.append(path)
+    with open(need(OWN_GATE_MODEL, "clock gate model")) as source:
+        gate_model = source.read()
+    path = os.path.join(folder, "clock_gates.v")
+    with open(path, "w") as copy:
+        for gate in sorted(gates):
+            for flavour in ("L", "SL"):
+                name = f"{gate}_ASAP7_75t_{flavour}"
+                if name != "ICGx1_ASAP7_75t_L":
+                    copy.write(gate_model.replace("ICGx1_ASAP7_75t_L", name) + "\n")
+    paths.append(path)
     return paths
 
 
