@@ -11,6 +11,8 @@ Clocks and resets
 - ``clk`` is 892.85 ps (1.12 GHz) and must come from the chip's clock spine at
   the south-west corner of the block. Insertion inside the block is budgeted at
   350 ps with 80 ps of skew, measured at every register and macro clock pin.
+  The routed block's mean arrival at its registers is about 218 ps at SS and
+  132 ps at FF, and the port budgets count from it.
 - ``hclk`` is the 400 MHz fabric clock and is asynchronous to ``clk``. The
   block times no path between the two beyond the bounded crossings of its own
   handshake.

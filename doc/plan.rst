@@ -348,15 +348,18 @@ Floorplan
 ---------
 
 The core is sized from the first synthesis at 53% utilisation, macros
-included, at about 1.3:1, and the derivation is kept in the run records. The
-window band is 8 x 16.72 = 133.8 um of macros wide and 42 um high. The eight
+included, at about 1.3:1, and the derivation is kept in the run records. With
+3,115 um2 of cells and 7,022 um2 of macros the core needs 19,125 um2, which
+gives 157.7 x 121.5 um. The window band is 8 x 16.72 = 133.8 um of macros wide
+and 42 um high, so its four channels are 6.0 um wide each, whole sites, where
+the plan first expected 7.3 um at 163 um. They route with no overflow. The eight
 window macros fill the north band in facing pairs (even macro mirrored), F0 to
 F3 from west to east, so that F1 and F2 sit over the SAD lanes. Each pair
 shares a channel into which both macros' pins face, and each channel carries
 128 write-data wires in, 128 read-data wires out and about 20 controls, with
 the hold buffers and address registers. Each window's alignment shifter sits at
-the south end of its channel. The candidate register file is one region beside
-the SAD lanes under 15% of the core. The two row-store macros face each other
+the south end of its channel. The candidate register file is one fenced region beside
+the SAD lanes, where the F1 and F2 pairs meet, 3.6% of the core. The two row-store macros face each other
 across a channel in the south-east corner beside the scheduler and the east
 ports.
 
@@ -375,22 +378,35 @@ Clock tree
 ----------
 
 ``clk`` enters at the south-west corner, the far end from the north-east
-macros. A buffered trunk on M6 and M7 with a double-width rule takes it to the
-centre of the register mass, and the tree is built from there, with the
-macros' clock pins on the register tree. At about 163 x 125 um the trunk runs
-some 80 um up and 80 um across. At ASAP7's M6 and M7 resistance and a buffer
-every 40 um, the trunk costs about 120 ps at SS, which leaves about 230 ps of
-the 350 ps insertion budget for the tree. Skew must stay within 80 ps at every
-register and macro clock pin. ``hclk`` has a small tree at the west edge.
+macros. A trunk of four ``BUFx12f`` buffers takes it about 117 um, north on M7
+and then east on M6, to the centre of the registers on ``clk``, and the tree is
+built below the trunk's last buffer, gated branches balanced with the rest.
+ASAP7's width table has no double-width rule for M6 and M7, so the trunk uses
+0.16 um wires at 0.072 um spacing, and every clock net above the leaves routes
+on M6 and M7. The macros' clock pins are taken off the net before the tree is
+built and hung on register leaves after it, each behind a ``BUFx12f``, since a
+macro pin loads as much as 40 flops. ``hclk`` has a small tree from its pin on
+the west edge.
+
+The budget is 350 ps of insertion and 80 ps of skew at every register and
+macro clock pin. At about 160 x 125 um the trunk costs some 100 ps at SS, which
+leaves about 250 ps for the tree. The routed tree reaches 274 ps of insertion
+and 32 ps of skew at SS (see the run records).
 
 Power
 -----
 
 Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2
-rails, M5 straps over the macros to their M4 stripes, M6 and M7 straps and wide
-M8 and M9 straps. Sign-off feeds each rail at the chip's bumps, a 50 um array per
-rail on M9 with VDD and VSS offset by half a pitch. Static drop must stay within
-3% per rail, 21 mV at the typical 0.7 V, with each SRAM counted at 1.5 mW.
+rails, M5 straps over the macros to their M4 stripes, M6 straps, M7 straps every
+5.4 um, and M8 and M9 straps 2 um wide every 6 um. Sign-off feeds each rail at
+the chip's bumps, a 50 um array per rail on M9 with VDD and VSS offset by half
+a pitch, six points a rail on this die. Static drop must stay within 3% per
+rail, 21 mV at the typical 0.7 V, with each SRAM counted at 1.5 mW.
+
+The block draws about 56 mW, 47 mW of it in the ten SRAMs, or about 80 mA a
+rail through six points. M9 has 0.4 ohm a square, so the current must spread
+through a dense upper mesh: with 1.6 um straps every 21.6 um on M8 and M9 the
+drop reached 6.4%, and the dense mesh brings it to 2.4% (see the run records).
 
 Timing and Vt
 -------------
