@@ -95,7 +95,7 @@ gds: $(PNR)/12_final.gds $(PNR)/12_final.png
 runs/routed.png: $(PNR)/12_final.def flow/picture.tcl
 	DEF=$< PICTURE=$(PNR)/12_final_small.png RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
 		flow/picture.tcl > $(PNR)/12_final.picture.log 2>&1
-	convert $(PNR)/12_final_small.png -colors 32 PNG8:$@
+	magick $(PNR)/12_final_small.png -colors 32 PNG8:$@
 
 # HAND-OFF VIEWS
 # Each corner's timing view comes from a session of its own, with only that corner's libraries,
