@@ -47,10 +47,15 @@ Records:
 CI
 --
 
-``make ci`` from a clean build (RTL a667d40, 8 threads) took 4 min 51 s and
-passed: sign-off's lock, design and bench checks (36 s of bench), synthesis,
-the flow through detailed placement with its checks, the floorplan check, the
-early sign-off run (about 3 min) and the equivalence check (about 45 s).
+``.ci/run`` on a fresh clone of commit 3102733 (RTL 9641a2b), with an empty
+HOME, ran ``make -j2 ci`` in 4 min 7 s of wall time and passed:
+
+- sign-off's lock, design, bench, coverage and mutant checks (46 s of bench,
+  47 s of coverage, 177 s of mutants, on 6 threads), beside
+- synthesis, the flow through detailed placement with its checks, the
+  floorplan check, the early sign-off run, the equivalence check of the placed
+  netlist (EQUIVALENT, exit 0), and the register file region, SLVT, scan shift,
+  reset and feed point checks on the placed design.
 
 Layout
 ------
@@ -64,9 +69,9 @@ Open
 ----
 
 - The crossings check failed on the reset while synthesis folded the
-  test-mode bypass of ``occ_reset_sync`` into the flops' reset logic. The
-  bypass is now an instantiated gate, and crossings passes in every sign-off
-  run above.
+  test-mode bypass of ``occ_reset_sync`` into the flops' reset logic (the raw
+  reset reached 396 flops). The bypass is now an instantiated gate, kept by
+  synthesis, and crossings passes in every sign-off run above.
 - The locked limits give port budgets only in the functional mode and none for
   the scan ports. The chain ports (both modes) and the functional ports in the
   shift mode are therefore bounded by ``set_max_delay`` without a hold check,
