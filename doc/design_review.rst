@@ -63,7 +63,7 @@ covers it. The state column says what has run so far and on which commit.
        block with no candidate keeps its own vector.
      - Bench run ``clamp`` (corner and edge blocks, flagged); gate-level runs
        from random starts in sign-off.
-     - passes in the bench; sign-off's gate-level runs from random starts passed on the synthesized and placed netlists of 9641a2b
+     - passes in the bench; sign-off's gate-level runs from random starts and all ones pass on the synthesized and routed netlists (sign-off run 5)
    * - R6
      - serious
      - With ``hresetn`` through a synchronizer, a write in the first
