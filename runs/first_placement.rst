@@ -91,7 +91,7 @@ Checks
   every supply pin on a connected grid) and the floorplan check pass.
 - ``signoff run --early`` on the placed DEF gives SIGNOFF PARTIAL (lock,
   placement taps, sdc, constrained, exceptions all pass).
-- The placed netlist, scan stitched, is equivalent to the RTL (eqcheck exit 0,
+- The placed netlist, scan stitched, is equivalent to the RTL (equivalence checker exit 0,
   with ``scan_en`` held at 0 and the scan outputs removed).
 - ``make ci`` from a clean build takes about five minutes on 8 threads (see
   the table of runs).

@@ -18,7 +18,7 @@ at the south-west corner.
 ## Targets and results
 
 Figures come from the whole sign-off run recorded in `runs/signoff.csv`
-(run 5 of `runs/first_signoff.rst`, on the layout of commit 755ace5 and the RTL of commit 9641a2b, recorded at commit 2b870f0), the bench, and the project's own checks on the same build, unless the
+(run 5 of the first sign-off record in `runs/`, on the layout of commit 755ace5 and the RTL of commit 9641a2b, recorded at commit 2b870f0), the bench, and the project's own checks on the same build, unless the
 row says otherwise. Timing through the SRAM, power and IR drop rest on the
 SRAM's typical-only view and the specification's 1.5 mW per macro, so they are
 estimates.
@@ -49,8 +49,8 @@ estimates.
 
 Closed:
 
-- Specification (`doc/plan.rst`, `doc/interface.rst`), the design review
-  table (`doc/design_review.rst`) and integration notes.
+- Specification (the plan and the interface specification), the design
+  review table and the integration notes, in `doc/`.
 - The RTL and its reference model and self-checking bench. RTL freeze is at
   commit 9641a2b: later RTL changes need a reason from a report, a review or a
   failing test.
@@ -64,11 +64,11 @@ Open and noticed:
 - The design has 20,340 logic cells against the planned 48,000. The entry
   count of the candidate register file moves it by about 200 cells an entry, so
   its accepted range cannot close the gap, and no logic is added to reach a
-  size. The first synthesis's count by unit is in `runs/first_synthesis.rst`.
+  size. The first synthesis's count by unit is in its run record.
 - Each register file entry holds the 30 bits that the function uses, not the
   64 bits that the requirements state (plan, "Candidate register file").
-- Seven mutants survive the bench; `runs/mutants.rst` says why no port-level
-  test reaches them.
+- Seven mutants survive the bench; the mutant record in `runs/` gives our
+  reading of why no port-level test reaches them.
 - The flat block has no hierarchy, so flat timing across levels does not apply.
 
 ## Using it
@@ -76,7 +76,7 @@ Open and noticed:
 The project needs these installed tools: `signoff` (the sign-off command, the
 only judge of sign-off), OpenROAD, Verilator, KLayout and the ASAP7 platform of
 OpenROAD-flow-scripts, and the synthesis, layout, simulation and equivalence
-tools that `tools/README.rst` lists with their versions and steps.
+tools that the README of `tools/` lists with their versions and steps.
 
 - Test command (what CI runs): `make -j2 ci`. It runs sign-off's lock, design,
   bench, coverage and mutant checks, the flow through detailed placement with
@@ -91,4 +91,4 @@ tools that `tools/README.rst` lists with their versions and steps.
 
 `build/` is a link to a folder outside the checkout on the development
 machine and an ordinary folder elsewhere. Run records are in `runs/`, the table
-of runs in `runs/runs.rst`.
+of runs is the runs page there.
