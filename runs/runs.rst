@@ -32,17 +32,21 @@ sign-off 5, region moved    9641a2b  sign-off PASS        +78.6     0        +7.
 
 Records:
 
-- flow_bring_up.rst: channel blockages, SLVT in placement, LVT sequential
-  cells, and the floorplan check on bad inputs.
-- first_synthesis.rst: cell counts, the entry count and the gap to the plan.
-- first_placement.rst: outline, stage figures, worst paths and what the RTL
-  should change.
-- clock_tree.rst: the trunk, gated branches, the macros on the register tree
-  and the trunk's wire rule.
-- first_route.rst: stage figures to the routed layout, extracted wires, the
-  ECO stage and other faults met on the way.
-- first_signoff.rst: the whole sign-off runs, the static drop and the grid
-  that cured it, and the figures of the passing run.
+- Flow bring-up: channel blockages, SLVT in placement, LVT sequential cells,
+  and the floorplan check on bad inputs.
+- First synthesis and the entry count: cell counts, the entry count and the
+  gap to the plan.
+- First placement: outline, stage figures, worst paths and what the RTL should
+  change.
+- Clock tree: the trunk, gated branches, the macros on the register tree and
+  the trunk's wire rule.
+- First route: stage figures to the routed layout, extracted wires, the ECO
+  stage and other faults met on the way.
+- First sign-off: the whole sign-off runs, the static drop and the grid that
+  cured it, and the figures of the passing run.
+- Own checks: what each project check reads, its figure and the bad input on
+  which it was seen to fail.
+- Mutants: the draw's result and a reading of each survivor.
 
 CI
 --
