@@ -100,6 +100,18 @@ The figures are in ``runs/signoff.csv``, which the record check compares
 later runs with. Run 5 took 19.6 minutes with the rebuild of the layout
 before it. Runs 3 to 5 differ by under 15 ps in setup and 3 ps in hold.
 
+Run 6 was ``make signoff`` on a fresh clone of commit d74bbfa with an empty
+HOME: synthesis, every layout stage, the GDS, the whole sign-off and then the
+project's own checks on extracted wires. It took 19 min 22 s of wall time on
+8 threads, rebuilt the layout of run 5 with the same figures, and ended:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cheddar_occ: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+    checks passed: floorplan scan reset clock slvt region feeds
+
 .. image:: routed.png
 
 Not checked

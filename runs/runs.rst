@@ -28,6 +28,7 @@ sign-off 2, sparse grid     9641a2b  sign-off, IR 6.5%    +110.5    0        +5.
 sign-off 3, denser grid     9641a2b  sign-off PASS        +91.9     0        +9.1     2         0           10,975 (57%)
 sign-off 4, GRT a fifth     9641a2b  sign-off PASS        +77.1     0        +8.1     0         0           10,977 (57%)
 sign-off 5, region moved    9641a2b  sign-off PASS        +78.6     0        +7.0     0         0           10,985 (57%)
+sign-off 6, clean clone     9641a2b  sign-off PASS        +78.6     0        +7.0     0         0           10,985 (57%)
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:

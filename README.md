@@ -18,7 +18,7 @@ at the south-west corner.
 ## Targets and results
 
 Figures come from the whole sign-off run recorded in `runs/signoff.csv`
-(run 5 of the first sign-off record in `runs/`, on the layout of commit 755ace5 and the RTL of commit 9641a2b, recorded at commit 2b870f0), the bench, and the project's own checks on the same build, unless the
+(run 5 of the first sign-off record in `runs/`, on the layout of commit 755ace5 and the RTL of commit 9641a2b, recorded at commit 2b870f0; `make signoff` on a clean clone of commit d74bbfa rebuilt the same layout and gave the same figures and SIGNOFF PASS), the bench, and the project's own checks on the same build, unless the
 row says otherwise. Timing through the SRAM, power and IR drop rest on the
 SRAM's typical-only view and the specification's 1.5 mW per macro, so they are
 estimates.
