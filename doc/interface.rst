@@ -124,6 +124,9 @@ OKAY response.
   FRAME_SIZE until the core has acknowledged the set that holds it. From then
   on the set applies from the next frame start, that is, from the next vector
   that the core accepts as block (0, 0).
+- After ``hresetn`` the defaults are sent to the core without a write, so
+  PENDING reads 0 while they cross. They reach the core within 100 ``hclk``
+  cycles of the reset's release.
 - FRAME_TAG and MARK_ERROR come from the core through the handshake and lag it
   by at most 16 ``hclk`` cycles. MARK_ERROR is sticky until a core reset. A core
   reset clears both.
