@@ -99,7 +99,6 @@ module cheddar_occ #(
 
   // FILL
   logic [1:0]  fill_window;
-  logic        fill_first_group;
   logic        fill_last_beat;
   logic [5:0]  inner_columns;
   logic [5:0]  outer_columns;
@@ -116,7 +115,6 @@ module cheddar_occ #(
     .fill_ready    (fill_ready),
     .fill_data     (fill_data),
     .window        (fill_window),
-    .first_group   (fill_first_group),
     .last_beat     (fill_last_beat),
     .inner_columns (inner_columns),
     .outer_columns (outer_columns),
@@ -195,7 +193,6 @@ module cheddar_occ #(
     .fill_valid        (fill_valid),
     .fill_ready        (fill_ready),
     .fill_window       (fill_window),
-    .fill_first_group  (fill_first_group),
     .fill_last_beat    (fill_last_beat),
     .inner_columns     (inner_columns),
     .outer_columns     (outer_columns),

@@ -8,7 +8,6 @@ module occ_fill (
 
   // NEXT BEAT
   output logic [1:0]   window,          // F0 to F3
-  output logic         first_group,     // group 0 carries F1 and F2 only
   output logic         last_beat,       // the next beat ends its column
   output logic [5:0]   inner_columns,   // F1 and F2 columns complete, modulo 64
   output logic [5:0]   outer_columns,   // F0 and F3 columns complete, modulo 64
@@ -38,7 +37,6 @@ module occ_fill (
   always_ff @(posedge clk) begin
     if (rst) begin
       window        <= F1;
-      first_group   <= 1'b1;
       beat          <= 4'd0;
       inner_columns <= 6'd0;
       outer_columns <= 6'd0;
@@ -50,8 +48,7 @@ module occ_fill (
             window <= F2;
           end
           F2: begin
-            window        <= first_group ? F1 : F0;
-            first_group   <= 1'b0;
+            window        <= F0;
             inner_columns <= inner_columns + 6'd1;
           end
           F0: begin

@@ -176,7 +176,7 @@ module occ_research
   logic issue;
   logic issue_last;
 
-  assign far_ready    = reached(outer_columns, pend_block + 6'd8);
+  assign far_ready    = reached(outer_columns, pend_block + 6'd1 + 6'(room_right));
   assign left_waiting = b_left & ~b_left_written & (b_candidate == b_last);
   assign issue        = b_active & ~left_waiting & ~hold;
   assign issue_last   = issue & (b_row == 3'd7) & (b_candidate == b_last);

@@ -21,7 +21,6 @@ module occ_sched
   input  logic                      fill_valid,
   output logic                      fill_ready,
   input  logic [1:0]                fill_window,
-  input  logic                      fill_first_group,
   input  logic                      fill_last_beat,
   input  logic [5:0]                inner_columns,
   input  logic [5:0]                outer_columns,
@@ -139,11 +138,14 @@ module occ_sched
   logic [23:0] in_vector;
   logic [8:0]  in_column;
   logic [8:0]  in_band;
+  logic [8:0]  accept_right;   // columns right of the accepted block in its band
+  logic [2:0]  in_reach;       // columns right of the block that its reads can reach
 
   assign accept       = vec_valid & vec_ready;
   assign at_origin    = (column == 9'd0) & (band == 9'd0);
   assign frame_width  = at_origin ? cfg_width : width;
   assign frame_height = at_origin ? cfg_height : height;
+  assign accept_right = frame_width - 9'd1 - column;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -184,6 +186,7 @@ module occ_sched
       in_vector <= vec_data[23:0];
       in_column <= column;
       in_band   <= band;
+      in_reach  <= (accept_right > 9'd7) ? 3'd7 : accept_right[2:0];
     end
   end
 
@@ -201,7 +204,6 @@ module occ_sched
   logic signed [11:0] raw_y;
   logic [6:0]         clamped_x;
   logic [4:0]         clamped_y;
-  logic [8:0]         columns_right;
   logic [8:0]         bands_below;
   logic [2:0]         room_left;
   logic [2:0]         room_right;
@@ -231,10 +233,9 @@ module occ_sched
     end
   end
 
-  assign columns_right = width - 9'd1 - in_column;
   assign bands_below   = height - 9'd1 - in_band;
   assign room_left     = (in_column > 9'd7) ? 3'd7 : in_column[2:0];
-  assign room_right    = (columns_right > 9'd7) ? 3'd7 : columns_right[2:0];
+  assign room_right    = in_reach;
   assign room_up       = (in_band > 9'd2) ? 2'd2 : in_band[1:0];
   assign room_down     = (bands_below > 9'd2) ? 2'd2 : bands_below[1:0];
   assign geometry      = {room_down, room_up, room_right, room_left, next_block[3:0]};
@@ -288,10 +289,12 @@ module occ_sched
   logic [5:0] read_count;       // blocks whose stage A reads all reached F1 and F2
 
   // Commits and clears never fall behind the results that have left, so a
-  // slot whose result has left is free.
+  // slot whose result has left is free. A block waits only for the columns
+  // of its own band that its reads can reach, so the last blocks of a frame
+  // never wait for the next frame's fill.
   assign start = (a_state == A_IDLE) & in_valid & (bank_free != 2'b00) & slots_available
                & within_slots(next_block, out_count)
-               & reached(inner_columns, next_block + 6'd8)
+               & reached(inner_columns, next_block + 6'd1 + 6'(in_reach))
                & ~gather_busy;
 
   assign own_write = start;
@@ -622,15 +625,14 @@ module occ_sched
   // Column n of F1 or F2 may replace column n - 16 once stage A of block
   // n - 9 has read its last row, and column n of F0 or F3 once stage B of
   // that block has, since blocks n - 23 to n - 9 may still read the slot.
+  // During F0 and F3 of column n the F1 and F2 count already stands at n + 1.
   logic inner_now;
-  logic inner_next;
   logic outer_now;
   logic allow_current;
   logic allow_after;
 
-  assign inner_now  = reached(read_count + 6'd8, inner_columns);
-  assign inner_next = reached(read_count + 6'd7, inner_columns);
-  assign outer_now  = reached(clear_count + 6'd8, outer_columns);
+  assign inner_now = reached(read_count + 6'd8, inner_columns);
+  assign outer_now = reached(clear_count + 6'd8, outer_columns);
 
   always_comb begin
     case (fill_window)
@@ -640,7 +642,7 @@ module occ_sched
       end
       F2: begin
         allow_current = inner_now;
-        allow_after   = fill_first_group ? inner_next : outer_now;
+        allow_after   = outer_now;
       end
       F0: begin
         allow_current = outer_now;
