@@ -95,11 +95,18 @@ x = 8c + i) is bits 8i + 7 to 8i. Window row r of band ``by`` is frame row
 depends on them.
 
 The beats follow the group order of the plan (section "Window storage"): for
-each running column n, F1 column n, F2 column n, F0 column n - 1 and F3 column
-n - 1, each as beats 0 to 15, with group 0 carrying F1 and F2 only. The stream
-restarts at group 0 after a core reset. The fill must run up to eight columns
-ahead of the blocks, so a stream's last block needs eight more groups after its
-own column. Their contents never reach a result.
+each running column n, F1, F2, F0 and F3 of column n, each as beats 0 to 15.
+Columns run in raster order of blocks, band after band and frame after frame,
+so a frame's fill ends with the group of its last column. Every result of a
+frame can leave once that frame's vectors and fill have been accepted, so a
+source may pause between frames or wait for a frame's last result before it
+starts the next.
+
+After a core reset both sources start again at a frame start: the frame store
+at beat 0 of group 0, which is F1 of the frame's column 0, and the motion
+estimator at the frame's block (0, 0). The fill port carries no position, so
+the core can't detect a fill stream that resumes where it stopped, and every
+later result would be wrong.
 
 Registers
 ---------
@@ -170,9 +177,14 @@ core reset in mid-traffic                 ``rst_n`` reaches the core through the
                                           unchanged
 first edges after ``rst_n`` rises         ``fill_ready`` rises within 4 cycles; ``vec_ready``
                                           rises once the core holds a register set received since
-                                          the reset (within 40 cycles with ``hclk`` running); a
+                                          the reset (within 40 cycles with ``hclk`` running and
+                                          ``hresetn`` high), and the first frame uses that set; a
                                           vector or beat offered in the first cycle waits and is
                                           taken, not lost
+``rst_n`` high while ``hresetn`` is low   ``vec_ready`` stays 0, since no set can cross; fill beats
+                                          are accepted, since the fill does not depend on the set;
+                                          the first frame uses the default set, sent once
+                                          ``hresetn`` rises
 ``hresetn`` in mid-traffic                registers return to their defaults, the default set
                                           applies from the next frame start, and the streams go on
                                           undisturbed

@@ -39,8 +39,9 @@ Every computation follows these rules, in this order:
 2. h is the arithmetic right shift of each clamped component, so
    floor(-1/2) = -1 and floor(-57/2) = floor(-56/2) = -28.
 3. A read block at (x, y) is moved inside the frame before it is read:
-   x is clamped to [0, 8W - 8] and y to [0, 8H - 8]. The anchor block at p is
-   always inside.
+   x is clamped to [0, 8W - 8] and y to [0, 8H - 8]. The whole 8x8 block
+   moves, so every pixel that it reads is a pixel of the frame, and no edge
+   pixel is ever repeated. The anchor block at p is always inside.
 4. SAD(A, B) is the exact sum over the 64 pixels of the absolute differences,
    at most 16,320, held in 14 bits.
 
@@ -57,6 +58,14 @@ bilateral e_bi          SAD of F1 at p - h against F2 at p + v - h
 Each position is clamped by rule 3 on its own. For v = (80, 0), clamped to
 (56, 0), h = (28, 0) and the bilateral error reads F1 at p - (28, 0) and F2 at
 p + (28, 0).
+
+As an example of rule 3, take block column 0 with v = (-3, 0), and let every
+row of F1 and F2 read 0, 10, 20, ... from x = 0 on. The earlier-anchored error
+reads F2 at x = -3, which moves to x = 0, so e_ea = 0. The later-anchored error
+reads F1 at x = 3 to 10 (30 a pixel, 1,920 for the block), and the bilateral
+error reads F1 at x = 2 and F2 at x = -1, moved to 0 (20 a pixel, 1,280). With
+T_SIDE = 1,024 and T_MATCH = 512 the block is uncovered. Had the edge pixel been
+repeated, e_ea would be 1,440 and the block normal.
 
 Labels
 ------
@@ -145,12 +154,12 @@ The fill stream is organised in groups, one per running column n:
 
 1. F1 column n, 16 beats
 2. F2 column n, 16 beats
-3. F0 column n - 1, 16 beats (absent in group 0)
-4. F3 column n - 1, 16 beats (absent in group 0)
+3. F0 column n, 16 beats
+4. F3 column n, 16 beats
 
-F0 and F3 run one column behind F1 and F2, because stage B of a block still
-reads them while stage A of the next one runs. Beat b of a column carries
-window rows 2b and 2b + 1.
+Beat b of a column carries window rows 2b and 2b + 1. Every group carries the
+same column of all four frames, so a frame's fill ends with the group of its
+last column, and no beat of a frame is sent after a beat of the next one.
 
 Slot reuse
 ~~~~~~~~~~
@@ -158,11 +167,23 @@ Slot reuse
 Column n replaces column n - 16 in its slot, which blocks j = n - 23 to n - 9
 may read. A beat of F1 or F2 column n is accepted only once stage A of block
 n - 9 has read its last row, and a beat of F0 or F3 column n only once stage B
-of block n - 9 has. Block j starts stage A only when F1 and F2 hold columns up
-to j + 7, and stage B only when F0 and F3 hold column j + 7. The scheduler
-keeps this scoreboard and holds ``fill_ready`` low otherwise, so a fill beat
-never meets a read of the column it replaces. Note that the last block of a
-stream needs the fill to run eight columns past it.
+of block n - 9 has. The scheduler keeps this scoreboard and holds
+``fill_ready`` low otherwise, so a fill beat never meets a read of the column
+it replaces.
+
+A block's reads reach r = min(7, W - 1 - bx) columns to its right, since rule 3
+keeps them inside its band. Block j starts stage A only when F1 and F2 hold
+columns up to j + r, and stage B only when F0 and F3 hold column j + r. Every
+block of a frame can therefore finish on that frame's fill alone, and a frame
+store may pause between frames, or wait for a frame's last result before it
+starts the next, without stopping the block.
+
+The F0 and F3 beats of column n wait for stage B of block n - 9, which needs
+no column past n - 2, so the wait always ends. The F1 and F2 beats of column
+n + 1 queue behind them, and the first block that needs them is n - 6. When
+stage B is busy that block would wait for it anyway, and the bench measures the
+same rates with this order as with F0 and F3 one column behind (run records,
+"Frame ends and the fill order").
 
 Block pipeline
 --------------
@@ -200,8 +221,12 @@ so an unflagged block behind a flagged one waits for it.
 
 Stage A runs one block at a time: the next block's base pass starts once the
 current block is labelled. At most one flagged block waits for stage B, and
-the next block's stage A also waits for its own candidate gather, which needs
-the result of the block two before. A fill beat takes its window for one cycle
+the next block's stage A also waits for its own candidate gather. A neighbour
+enters a candidate list only once its result is final. The gather of block j
+waits until block j - 2 has committed, so LL and LLL are final, and L is
+written by the second write port once block j - 1 has committed. This holds
+however far stage A runs ahead of stage B, for example when block j - 2 is
+still in a long stage B while block j - 1 skipped it. A fill beat takes its window for one cycle
 and the read pipeline holds, and F1 and F2 hold together. Four result slots and
 a one-vector input register decouple the ports. On a bilateral cycle a stage B
 row takes the earlier-anchored lane for a covered block and the later-anchored
@@ -289,8 +314,12 @@ same module.
 A reset of either domain clears only the handshake flags. The data held for
 crossing stays unchanged until it is acknowledged, and after either domain
 leaves reset the whole set is sent again. The core accepts no vector until it
-holds a set received since its own reset, so it always works with the values
-that ``hrdata`` reads back.
+holds a set received since its own reset, and its first frame takes that set,
+so it always works with the values that ``hrdata`` reads back. At power-up
+``hresetn`` may stay low long after ``rst_n`` rises; no set crosses then, and
+``vec_ready`` stays 0 until the default set has arrived. The fill stream does
+not depend on the set (slots follow the running column count and rows the beat
+number), so ``fill_ready`` is not held for it.
 
 Both directions use a four-phase request and acknowledge of a held word, with
 two-flop synchronizers on the flags only. Three details close races that a
@@ -318,7 +347,11 @@ Resets
   asynchronous reset. A core reset drops every block in flight and every
   pending result, sets the block position to block (0, 0) of a new frame and
   the running column count to 0, and invalidates the row store. The fill and
-  vector streams must start again from the start of a frame.
+  vector streams must start again from the start of a frame: the frame store
+  at beat 0 of group 0 (F1 of the frame's column 0) and the motion estimator
+  at the frame's block (0, 0). The fill port has no frame marks, so a fill
+  stream that resumed where it stopped would put every later beat in the wrong
+  window and row.
 - ``hresetn`` is deasserted synchronously to ``hclk`` by the AHB rules, so the
   AHB-side flip-flops take it directly as a synchronous reset, and it is timed
   as an ``hclk`` input. A transfer in the first ``hclk`` cycle after it rises is
