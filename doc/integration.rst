@@ -22,14 +22,24 @@ Clocks and resets
 - ``hresetn`` must be released synchronously to ``hclk``, as the AHB rules
   require. It is timed as an ``hclk`` input with the 1.25 ns budget.
 - ``hclk`` must run whenever ``rst_n`` is released, since the core waits for
-  the register set before it accepts vectors.
+  the register set before it accepts vectors. At power-up ``hresetn`` must be
+  held low for at least 8 ``hclk`` cycles before ``rst_n`` is released,
+  because the handshake's flags are reset only on ``hclk`` edges, and a
+  request flag that powered up high could otherwise pass an unknown set.
 
 Stream sources
 --------------
 
-- The frame store sends the fill stream in group order and must run up to eight
-  columns ahead of the motion estimator. After a core reset both streams start
-  again at a frame start.
+- The frame store sends the fill stream in group order, one group per block,
+  and runs ahead of the motion estimator as far as ``fill_ready`` allows. A
+  frame's results need only that frame's groups, so either source may pause
+  between frames, or wait for a frame's last result, as long as the core's
+  ``FRAME_SIZE`` matches the frames that the sources send.
+- A frame size is changed between frames, and block (0, 0) of the new size is
+  offered only once ``STATUS.PENDING`` reads 0. After ``hresetn`` the core runs
+  the default size from its next frame start. Software that runs another size
+  writes it again and restarts both streams with a core reset.
+- After a core reset both streams start again at a frame start.
 - The fill port's input budget is 490 ps and the vector port's 360 ps, both
   counted from the mean clock arrival at the block's registers. Outputs have
   400 ps.

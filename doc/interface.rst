@@ -50,7 +50,9 @@ The three streams use valid and ready. A transfer happens at a rising edge of
 transfer, and its valid never waits for ready. ``cheddar_occ`` keeps the same
 rule on the result port: once ``res_valid`` rises, it and ``res_data`` stay
 unchanged until the result is taken. ``fill_ready`` and ``vec_ready`` may fall
-without a transfer.
+without a transfer. A core reset ends every offered transfer: from the fall of
+``rst_n`` a source may drop valid or change its data without a transfer, and it
+then starts again at a frame start.
 
 Vector word
 ~~~~~~~~~~~
@@ -100,7 +102,9 @@ Columns run in raster order of blocks, band after band and frame after frame,
 so a frame's fill ends with the group of its last column. Every result of a
 frame can leave once that frame's vectors and fill have been accepted, so a
 source may pause between frames or wait for a frame's last result before it
-starts the next.
+starts the next. This holds while ``FRAME_SIZE`` matches the frames that the
+sources send. A frame that the core runs at another size ends at another block,
+and its last blocks then wait for columns that such a source never sends.
 
 After a core reset both sources start again at a frame start: the frame store
 at beat 0 of group 0, which is F1 of the frame's column 0, and the motion
@@ -183,8 +187,9 @@ first edges after ``rst_n`` rises         ``fill_ready`` rises within 4 cycles; 
                                           taken, not lost
 ``rst_n`` high while ``hresetn`` is low   ``vec_ready`` stays 0, since no set can cross; fill beats
                                           are accepted, since the fill does not depend on the set;
-                                          the first frame uses the default set, sent once
-                                          ``hresetn`` rises
+                                          the first frame uses the set that the core holds when its
+                                          block (0, 0) is accepted, the defaults sent once
+                                          ``hresetn`` rises or a set written since
 ``hresetn`` in mid-traffic                registers return to their defaults, the default set
                                           applies from the next frame start, and the streams go on
                                           undisturbed
@@ -202,5 +207,5 @@ Throughput and latency
 With every port always valid and ready, the mean number of cycles between
 accepted vectors is at most 90, for any mix of labels and across row and frame
 turns. An unflagged block's result is taken within 34 cycles of its vector
-when its columns are present, no earlier result is outstanding and
-``res_ready`` is 1.
+when its columns are present, no fill beat takes F1 or F2 during its reads, no
+earlier result is outstanding and ``res_ready`` is 1.

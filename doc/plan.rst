@@ -65,7 +65,8 @@ reads F2 at x = -3, which moves to x = 0, so e_ea = 0. The later-anchored error
 reads F1 at x = 3 to 10 (30 a pixel, 1,920 for the block), and the bilateral
 error reads F1 at x = 2 and F2 at x = -1, moved to 0 (20 a pixel, 1,280). With
 T_SIDE = 1,024 and T_MATCH = 512 the block is uncovered. Had the edge pixel been
-repeated, e_ea would be 1,440 and the block normal.
+repeated, e_ea would be 1,440 and the block normal. The reset thresholds
+(T_MATCH 1,024, T_SIDE 512) give the same two labels.
 
 Labels
 ------
@@ -224,7 +225,10 @@ current block is labelled. At most one flagged block waits for stage B, and
 the next block's stage A also waits for its own candidate gather. A neighbour
 enters a candidate list only once its result is final. The gather of block j
 waits until block j - 2 has committed, so LL and LLL are final, and L is
-written by the second write port once block j - 1 has committed. This holds
+written by the second write port once block j - 1 has committed. Stage B
+reads L last and waits at it until that write has been made. With E = 16 the
+write always comes first, by about 4 cycles in the closest case (band 0,
+column 2), so the wait is an interlock that no measured stream reaches. This holds
 however far stage A runs ahead of stage B, for example when block j - 2 is
 still in a long stage B while block j - 1 skipped it. A fill beat takes its window for one cycle
 and the read pipeline holds, and F1 and F2 hold together. Four result slots and
@@ -238,8 +242,9 @@ Latency
 
 The latency of a block is counted from the rising edge at which its vector is
 accepted to the rising edge at which its result is accepted. For an unflagged
-block whose columns are already present, with no earlier result outstanding
-and ``res_ready`` high, the bound is 34 cycles. The planned timeline is:
+block whose columns are already present, with no fill beat taking F1 or F2
+during its reads, no earlier result outstanding and ``res_ready`` high, the
+bound is 34 cycles. The planned timeline is:
 
 ==========  =========================================================
 cycle       step
