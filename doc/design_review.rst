@@ -6,6 +6,9 @@ They worked concrete cases through it and reported only faults they could show.
 Each finding below was fixed in the plan, and each names the test or run that
 covers it. The state column says what has run so far and on which commit.
 
+First review
+------------
+
 .. list-table::
    :header-rows: 1
    :widths: 4 8 30 26 22 10
@@ -101,3 +104,113 @@ covers it. The state column says what has run so far and on which commit.
      - The first synthesis's count by unit and the first placement's
        congestion and picture, in the run records.
      - measured: 21,226 cells, 26,774 short of 48,000; recorded
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, after the first full
+pass, gave five more cases (R10 to R14). Each got a directed bench case that
+asserts its own port-level fact besides the bit-exact compare, and each case
+was seen to fail on a copy of the design with the matching fault put in (run
+records, "Frame ends and the fill order"). The fill-order change that R11 led
+to was then reviewed on its own (R15 to R18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 22 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - R10
+     - serious
+     - Block j could gather block j - 2's vector (LL) before it was final,
+       when block j - 2 was still in a long re-search while block j - 1
+       skipped it, and score a stale candidate.
+     - Already in the design: the gather of block j waits until block j - 2
+       has committed, and L is written only after block j - 1 has. The plan
+       now states it.
+     - Bench runs ``covered`` and ``uncovered``: triples of flagged, normal
+       and flagged blocks at a band's end, paced so that block j is labelled
+       while block j - 2 is still in stage B, and content where only LL can
+       give block j its winner.
+     - passes; a copy whose gather does not wait fails 8 blocks in each run
+   * - R11
+     - serious
+     - A frame's last blocks waited for the next frame's fill: F0 and F3 of
+       the last column came after 32 beats of the next frame, and every block
+       waited for column j + 7. A frame store that waits for a frame's last
+       result before the next frame never gets it.
+     - Each fill group carries F1, F2, F0 and F3 of one column, and a block
+       waits only for the columns of its band that its reads reach.
+     - Bench run ``stalls``: three frames sent one at a time, each after the
+       last result of the one before, with no column after the last. The old
+       wait for column j + 7 stops there with 7 results missing.
+     - fixed in eda97a5; passes
+   * - R12
+     - serious
+     - At power-up ``hresetn`` can stay low for 2 us after ``rst_n`` rises,
+       and a frame could start on an unknown register set.
+     - Already in the design: ``vec_ready`` stays 0 until a set received
+       since the core's reset is held, and the first frame takes it. The fill
+       does not use the set, so ``fill_ready`` is not held.
+     - Bench run ``ahb_reset``: ``hresetn`` low for 2 us after ``rst_n``
+       rises, ``vec_ready`` checked 0 on every edge, the first frame bit-exact
+       on the default set.
+     - passes; a copy without the hold fails it
+   * - R13
+     - serious
+     - After a core reset in the middle of an F2 column, a frame store that
+       resumed where it stopped would fill the wrong windows and rows for
+       good, and the fill port can't detect it.
+     - Interface rule: after a core reset the frame store restarts at beat 0
+       of group 0 and the estimator at block (0, 0).
+     - Bench run ``core_reset``: a reset at beat 8 of an F2 column in band 1,
+       both sources restarting, the frames after it bit-exact.
+     - passes; a bench that resumes instead fails it
+   * - R14
+     - minor
+     - "Moved to the edge, which repeats the edge pixels" describes two
+       different results (e_ea of 0 or 1,440 in the worked case).
+     - The plan states that the whole read block moves inside the frame and
+       no pixel is repeated, with the worked example.
+     - Bench run ``clamp``: the example at the left edge and mirrors at the
+       right and bottom edges, with the errors as constants.
+     - passes
+   * - R15
+     - serious
+     - With frames that pause between them, a core whose ``FRAME_SIZE``
+       differs from the sources' framing (an ``hresetn`` at a non-default
+       size) ends its frame elsewhere and waits for columns that never come.
+     - Interface and integration notes: pausing between frames holds only
+       while the sizes match, a size changes between frames once PENDING
+       reads 0, and after ``hresetn`` software writes the size again and
+       restarts both streams with a core reset.
+     - A rule for the sources, stated in the interface; no bench case.
+     - stated
+   * - R16
+     - minor
+     - The restart rule after a core reset contradicted the stream rule that
+       a source holds valid and data until the transfer.
+     - A core reset ends every offered transfer (interface, "Stream
+       handshakes").
+     - Bench run ``core_reset`` (the sources drop their offers at the reset).
+     - stated
+   * - R17
+     - minor
+     - The interface's 34-cycle latency bound did not exclude fill beats on
+       F1 and F2 during the block's reads, which can add up to 32 cycles.
+     - The bound now excludes them, as the requirement does.
+     - Bench run ``latency`` (vectors offered only while the fill is held).
+     - passes, 32 cycles
+   * - R18
+     - minor
+     - With ``hclk`` stopped while ``hresetn`` is low at power-up, the
+       handshake's request flag is never reset and could pass an unknown set.
+     - Integration rule: ``hresetn`` low for at least 8 ``hclk`` cycles
+       before ``rst_n`` is released.
+     - Every bench run starts that way.
+     - stated
