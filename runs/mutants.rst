@@ -9,6 +9,10 @@ command's own rule (a RAM's idle pins, unused reads or scan mode) and drawn
 again. One earlier survivor, bit 13 of a re-score, was caught after the bench
 gained bright F0 and F3 columns that push scores past 8,192.
 
+After the change of fill order (RTL commit eda97a5) and the second review's
+bench cases (bench commit 897e7a8), the recorded sign-off run drew the same
+mutants and gave the same result, 90% and 80%, with the same seven survivors.
+
 The seven survivors, and our reading of the RTL on why no test at the ports
 reaches them. These readings are reasoning, not proofs:
 

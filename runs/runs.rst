@@ -29,6 +29,8 @@ sign-off 3, denser grid     9641a2b  sign-off PASS        +91.9     0        +9.
 sign-off 4, GRT a fifth     9641a2b  sign-off PASS        +77.1     0        +8.1     0         0           10,977 (57%)
 sign-off 5, region moved    9641a2b  sign-off PASS        +78.6     0        +7.0     0         0           10,985 (57%)
 sign-off 6, clean clone     9641a2b  sign-off PASS        +78.6     0        +7.0     0         0           10,985 (57%)
+fill by column, routed      eda97a5  ECO stage            +70.5     0        +8.6     0         0           10,956 (57%)
+sign-off 7, fill by column  eda97a5  sign-off PASS        +79.3     0        +6.5     0         0           10,956 (57%)
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -48,6 +50,9 @@ Records:
 - Own checks: what each project check reads, its figure and the bad input on
   which it was seen to fail.
 - Mutants: the draw's result and a reading of each survivor.
+- Frame ends and the fill order: the cases of the second review, the change of
+  fill order, the fault that each new bench case catches, and the sign-off run
+  on the new layout.
 
 CI
 --
