@@ -34,11 +34,12 @@ First review
      - serious
      - A covered block with candidate (56, 0) read column k - 8 of F0 in
        stage B while the next block's fill replaced it.
-     - F0 and F3 run one column behind, and the scheduler holds
-       ``fill_ready`` until no block can read the slot (plan, "Slot reuse").
+     - The scheduler holds ``fill_ready`` until no block can read the slot
+       (plan, "Slot reuse"). F0 and F3 first ran one column behind; since R11
+       each group carries one column of all four frames.
      - Bench runs ``covered`` and ``uncovered``: fully flagged streams with
        candidates at plus and minus 56 and ``fill_valid`` held high.
-     - passes, 76.58 cycles a block
+     - passes, 76.49 cycles a block (RTL eda97a5)
    * - R3
      - serious
      - Fully flagged streams needed 89 to 105 cycles a block, since stage B
@@ -47,7 +48,7 @@ First review
        leaves idle; the left neighbour is scored last.
      - Bench runs ``covered``, ``uncovered`` and ``workload``, each failing
        above 90 cycles a block.
-     - passes: workload 65.44, flagged streams 76.58
+     - passes: workload 65.29, flagged streams 76.49 (RTL eda97a5)
    * - R4
      - serious
      - Padding each row cost about 390 cycles at a row turn, and slot =
