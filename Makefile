@@ -176,7 +176,7 @@ ci: ci-signoff ci-layout
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: $(PNR)/11_eco.checked $(PNR)/12_final.def $(PNR)/12_final.gds
+signoff: $(PNR)/11_eco.checked $(PNR)/12_final.def $(PNR)/12_final.gds $(PNR)/1_floorplan.def
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/cheddar_occ.toml
 	$(MAKE) -j1 checks CHECK_SPEF=$(PNR)/11_eco.spef
 
