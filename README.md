@@ -40,7 +40,7 @@ estimates.
 | static IR drop per rail, SRAM at 1.5 mW | <= 3% | 2.40% VDD, 1.73% VSS (16.8 mV), at 56.0 mW | sign-off `ir` |
 | signal layers | M1 to M7, M8 and M9 power only | met | sign-off `routing`, `make check` |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off `routing`, `drc`, `lvs` |
-| coverage of RTL lines and branches | >= 90% | 100% and 99.75% | sign-off `coverage` |
+| coverage of RTL lines and branches | >= 90% | 100% and 100% | sign-off `coverage` on the final bench (the recorded run, one bench commit earlier, had 99.75% of branches) |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% and 80% | sign-off `mutants` |
 | scan chains | shift through every chain | 8 chains (7 on `clk`, 1 on `hclk`) shift exactly | `make check-scan` |
 | reset | no control output unknown | none unknown, RTL and netlist | `make check-reset` |
