@@ -31,6 +31,7 @@ sign-off 5, region moved    9641a2b  sign-off PASS        +78.6     0        +7.
 sign-off 6, clean clone     9641a2b  sign-off PASS        +78.6     0        +7.0     0         0           10,985 (57%)
 fill by column, routed      eda97a5  ECO stage            +70.5     0        +8.6     0         0           10,956 (57%)
 sign-off 7, fill by column  eda97a5  sign-off PASS        +79.3     0        +6.5     0         0           10,956 (57%)
+sign-off 8, clean clone     eda97a5  sign-off PASS        +79.3     0        +6.5     0         0           10,956 (57%)
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -57,11 +58,12 @@ Records:
 CI
 --
 
-``.ci/run`` on a fresh clone of commit 3102733 (RTL 9641a2b), with an empty
-HOME, ran ``make -j2 ci`` in 4 min 7 s of wall time and passed:
+``.ci/run`` on a fresh clone of commit 3cecb5c (RTL eda97a5), with an empty
+HOME, ran ``make -j2 ci`` in 5 min 10 s of wall time and passed (4 min 7 s on
+commit 3102733 before the second review's bench cases):
 
-- sign-off's lock, design, bench, coverage and mutant checks (46 s of bench,
-  47 s of coverage, 177 s of mutants, on 6 threads), beside
+- sign-off's lock, design, bench, coverage and mutant checks on 6 threads,
+  beside
 - synthesis, the flow through detailed placement with its checks, the
   floorplan check, the early sign-off run, the equivalence check of the placed
   netlist (EQUIVALENT, exit 0), and the register file region, SLVT, scan shift,
@@ -73,7 +75,15 @@ Layout
 From a clean checkout, ``make gds`` (synthesis, every layout stage, the GDS
 and the pictures) took 2 min 17 s on 8 threads and wrote a final DEF identical
 to the one that sign-off run 5 passed. ``make views`` then writes the hand-off
-views in 16 s, and ``make signoff`` takes about 20 minutes.
+views in 16 s.
+
+``make signoff`` on a clean clone of commit 0b055f8 (sign-off run 8) took
+22 min 34 s. It rebuilt a final DEF identical to that of sign-off run 7, gave
+SIGNOFF PASS with the recorded figures (29 checks passed, the record check
+among them), 100% of lines and branches covered, and every project check
+passed. The clone before it, of commit 3cecb5c, gave the same SIGNOFF PASS,
+but the project's floorplan check could not read the floorplan DEF, which only
+``make check`` wrote, and failed. ``make signoff`` now writes it first.
 
 Open
 ----

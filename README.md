@@ -20,7 +20,9 @@ at the south-west corner.
 Figures come from the whole sign-off run recorded in `runs/signoff.csv` at
 commit 2ab3bd3 (the layout of the RTL of commit eda97a5, bench of commit
 897e7a8; run record "Frame ends and the fill order"), the bench, and the
-project's own checks on the same build, unless the row says otherwise. Timing through the SRAM, power and IR drop rest on the
+project's own checks on the same build, unless the row says otherwise.
+`make signoff` on a clean clone of commit 0b055f8 rebuilt the same layout and
+gave the same figures, SIGNOFF PASS and every project check passing. Timing through the SRAM, power and IR drop rest on the
 SRAM's typical-only view and the specification's 1.5 mW per macro, so they are
 estimates.
 
