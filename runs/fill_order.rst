@@ -84,6 +84,15 @@ fill beat. Block j is taken 76 cycles before block j - 2's result in each of
 the 8 triples of each run, and content in F0 and F3 makes LL the only
 candidate that can give block j its winner.
 
+The recorded sign-off run below reached every line but one branch of the RTL:
+no run had a flagged block labelled while another flagged block still waited
+for stage B. With every port valid, the new order lets the fill pace stage A
+so that this never happens. A further frame in the same runs ends odd bands in
+three flagged blocks with the fill held back after F1 and F2 of the band's last
+column, so that block j - 1 waits for stage B and block j is labelled before
+it is handed over (4 of 4 such runs in each of ``covered`` and ``uncovered``,
+asserted from the port timing). Coverage then reached 406 of 406 branches.
+
 Layout and sign-off
 -------------------
 
