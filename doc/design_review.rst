@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it.
+The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and reported only faults they could show.
 Each finding below was fixed in the plan, and each names the test or run that
 covers it. The state column says what has run so far and on which commit.

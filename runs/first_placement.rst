@@ -42,8 +42,9 @@ RTL). The placed design has 21,923 cells (taps aside) and 56% utilisation,
 and 1.8% of the cells are SLVT. The slack after global placement is lower
 because its timing comes before repair and legalization.
 
-The placed worst slack is +98 ps, well inside the milestone's goal of -45 ps,
-so no setting was changed for timing.
+The placed worst slack is +98 ps, well inside the first placement's target of
+-45 ps (5% of the clock period, left for repair and the clock tree), so no
+setting was changed for timing.
 
 Worst paths
 -----------
