@@ -125,15 +125,18 @@ offset   name        access  fields                                reset
 0x4      FRAME_SIZE  RW      8:0 WIDTH (blocks), 24:16 HEIGHT      WIDTH 480, HEIGHT 270
 0x8      STATUS      RO      6:0 FRAME_TAG, 8 MARK_ERROR,          0
                              16 PENDING
+0xC      TRUST       RW      12:0 LIMIT, 16 ENABLE                 LIMIT 0x1FFF, ENABLE 0
 =======  ==========  ======  ====================================  ======================
 
 Unlisted bits read 0 and ignore writes. A write to STATUS is ignored with an
 OKAY response.
 
 - The core uses max(WIDTH, 8) and max(HEIGHT, 1).
-- PENDING is 1 from the end of the data phase of a write to THRESH or
-  FRAME_SIZE until the core has acknowledged the set that holds it. From then
-  on the set applies from the next frame start, that is, from the next vector
+- TRUST.LIMIT is T_TRUST and TRUST.ENABLE turns on the trust rule of the
+  plan ("Trusted candidates"). With ENABLE clear every candidate can win.
+- PENDING is 1 from the end of the data phase of a write to THRESH,
+  FRAME_SIZE or TRUST until the core has acknowledged the set that holds it.
+  From then on the set applies from the next frame start, that is, from the next vector
   that the core accepts as block (0, 0).
 - After ``hresetn`` the defaults are sent to the core without a write, so
   PENDING reads 0 while they cross. They reach the core within 100 ``hclk``
@@ -145,12 +148,11 @@ OKAY response.
 A transfer is sampled when ``hsel``, ``hready`` and ``htrans[1]`` are 1 (NONSEQ
 or SEQ; IDLE and BUSY get a zero-wait OKAY). A sampled transfer gets the
 two-cycle ERROR response (``hreadyout`` 0 with ``hresp`` 1, then ``hreadyout``
-1 with ``hresp`` 1) when any of these holds, and a write with an error changes
+1 with ``hresp`` 1) when either of these holds, and a write with an error changes
 nothing:
 
 - ``hsize`` is not 2 (word),
-- ``haddr[1:0]`` is not 0,
-- ``haddr`` is 0xC.
+- ``haddr[1:0]`` is not 0.
 
 Where requests meet
 -------------------

@@ -113,12 +113,45 @@ F3 at p + c. Rule 3 applies to each read block. The lowest score wins, and a
 tie keeps the candidate scored earlier. A flagged block with no counted
 neighbour (block (0, 0) of a frame) keeps its own clamped vector.
 
+Trusted candidates
+------------------
+
+Every neighbour comes with its record: final vector, label, winning error and
+bilateral error (see "Row store"). The winning error is the winner's re-score
+for a block that took a candidate, and the bilateral error for every other
+block. With ``TRUST.ENABLE`` set, only trusted candidates can win. With the
+limit T_TRUST (``TRUST.LIMIT``) and each error e read as e' = min(e, 8191), a
+candidate of a flagged block is trusted when:
+
+- its label is normal and its bilateral' <= T_TRUST,
+- or its label is the block's own label, its winning' <= T_TRUST and its
+  winning' < bilateral'.
+
+A neighbour labelled for the other side is never trusted, since its winning
+error was measured on the other outer frame and says nothing about a match on
+this block's side. The strict comparison leaves out a flagged neighbour that
+kept its own vector, whose winning error equals its bilateral error, because
+that vector is the one that the classifier rejected. 8191 is an average
+difference of 128 a pixel, far past any usable match, so the saturation loses
+nothing that the limit can use, and it lets the two errors fit the register
+file's entry.
+
+The list, its order and the scoring schedule do not depend on the rule. Every
+listed candidate is scored, and the lowest score among the trusted ones wins,
+a tie keeping the one scored earlier. A block with no trusted candidate keeps
+its own clamped vector. With ``ENABLE`` clear, every candidate is trusted and
+the rule changes nothing. The rule is applied at the running minimum rather
+than at the gather because the left neighbour's record exists only once the
+block before has committed, which is after its list has started scoring.
+Applying it at the minimum treats all eight neighbours alike and keeps the
+stage B schedule, and with it the fill pacing, independent of the records.
+
 Results
 -------
 
 Each result carries the final vector: the winning candidate's vector for a
-flagged block that scored candidates, and otherwise the block's own clamped
-vector. It also carries the label, the winner's index (15 for the block's own
+flagged block that has a trusted candidate, and otherwise the block's own
+clamped vector. It also carries the label, the winner's index (15 for the block's own
 vector) and two position marks. The bit layout is in the interface
 specification. The row store and the left-neighbour chain carry the same final
 vector.
@@ -191,9 +224,10 @@ Block pipeline
 
 Two stages work on consecutive blocks.
 
-Stage A reads F1 and F2. The accepted vector is clamped and written into the
-candidate register file, and the F1 and F2 address generators read it in the
-next cycle. The anchor blocks F1 at p and F2 at p load into the anchor store in
+Stage A reads F1 and F2. The accepted vector is clamped, its read origins in
+F1 and F2 are formed, and the entry is written into the candidate register
+file, whose F1 and F2 read ports feed the address generators in the next
+cycle. The anchor blocks F1 at p and F2 at p load into the anchor store in
 4 cycles (two rows a cycle), and then 16 cycles of unaligned rows feed the three
 SAD lanes. On one cycle of each pair the bilateral lane takes a row of F1 and
 one of F2. On the other the later-anchored lane takes a row of F1 and the
@@ -250,9 +284,9 @@ bound is 34 cycles. The planned timeline is:
 cycle       step
 ==========  =========================================================
 0           vector accepted into the input register
-1           clamp, write to the candidate register file
+1           clamp and read origins, write to the candidate register file
 2           register file read, registered at the file
-3 to 4      address generation and the registers at each window
+3 to 4      origin select, macro addresses and the registers at each window
 5 to 24     window reads: 4 anchor cycles and 16 unaligned rows
 25 to 26    macro output and row alignment register
 27 to 29    SAD lane (differences, adder tree, accumulate)
@@ -277,23 +311,67 @@ list once the block before has committed its result, which is what lets stage
 B of the next block start without waiting for that decision. The running
 minimum of the scores is held in ``occ_research``.
 
-An entry holds 30 bits: the clamped vector (7 bits of vx and 5 of vy), the
-neighbour index, the slot of the block's column and how far the frame reaches
-on each side of the block (in blocks, up to 7 across and 2 down), from which
-the address generators move a read block inside the frame. The requirement's
-entry is 64 bits wide. The function needs only these 30, and unused flops
-would be removed by synthesis, so the file is built at the width that carries
-content. E is a parameter limited to 12, 14 or 16 by an assertion, since each
-bank needs E/2 entries. The entry count was set from the first synthesis (see
-the run records).
+An entry holds 64 bits. What the address generators used to compute after the
+read (the offset, its half, and the move of the read block inside the frame by
+rule 3) is computed before the write, so a read goes through one select to the
+window's address register. A read origin takes 12 bits: the window row of the
+read block's top row (12 plus its vertical offset after rule 3), the slot of
+its first word (the block's column slot plus the horizontal offset in words,
+modulo 16) and the first pixel within that word. An entry has one of two
+formats. The own entry is written when a block starts and is read by the F1
+and F2 ports during its base pass:
+
+=======  ===========================================================
+bits     own entry
+=======  ===========================================================
+11:0     clamped vector v (vx in 6:0, vy in 11:7)
+23:12    origin of F1 at p - v
+35:24    origin of F2 at p + v
+47:36    origin of F1 at p - h
+59:48    origin of F2 at p + v - h
+63:60    slot of the block's column, for the anchor reads
+=======  ===========================================================
+
+The scheduler takes v for the result from the F1 port's read register when
+the block is labelled, so the accepted vector is held nowhere else. A candidate
+entry is written by the gather or, for L, by write port 1, and is read by the
+F0 or F3 port and by the running minimum:
+
+=======  ===========================================================
+bits     candidate entry
+=======  ===========================================================
+11:0     clamped candidate vector c
+23:12    origin of F0 at p - c
+35:24    origin of F3 at p + c
+37:36    the neighbour's label
+50:38    the neighbour's winning error, saturated at 8191
+63:51    the neighbour's bilateral error, saturated at 8191
+=======  ===========================================================
+
+Both origins of a candidate are written, so that no select by the block's
+label lies on the write of L, which is the path from a commit through write
+port 1 to a read in the next cycle. Each generator reads its own field. The
+neighbour index is not stored: the running minimum derives it from the
+entry's place in the list and the set of neighbours that the gather wrote,
+since the list follows the index order with L last. Every one of the 1,024
+storage flops is read by some port, so synthesis keeps them all.
+
+E is a parameter limited to 12, 14 or 16 by an assertion, since each bank
+needs E/2 entries. E stays at 16, because each bank then holds a block's eight
+candidates. At 18 a bank would have a ninth entry, and with eight neighbours
+there is nothing to put in it. The entry count was set from the first
+synthesis (see the run records).
 
 Row store
 ---------
 
 Two macros hold one 42-bit record per block of the previous band: the final
-vector, the label, the winning error (the winner's re-score for a re-searched
-block, otherwise the bilateral error) and the bilateral error, columns 0 to 255
-in one and 256 to 511 in the other. The five records that a block needs
+vector, the label, the winning error (the winner's re-score for a block that
+took a candidate, otherwise the bilateral error) and the bilateral error,
+columns 0 to 255 in one and 256 to 511 in the other. The gather writes the
+vector into a candidate entry and the other three fields go with it to the
+trust rule. The chain of the last three committed results holds the same
+records for L, LL and LLL. The five records that a block needs
 (columns bx - 2 to bx + 2) sit in a shift register, so each block reads one
 record two columns ahead and writes its own in place, two of its 90 cycles. The
 first block of a band reads columns 0 to 2, and band 0 reads nothing. A write
@@ -310,7 +388,8 @@ Configuration and status
 
 The AHB-Lite registers live in the ``hclk`` domain. A written register set
 crosses into ``clk`` through a request and acknowledge handshake
-(``occ_cfg_cdc``) as one word of 50 bits, and the core applies the set that it
+(``occ_cfg_cdc``) as one word of 64 bits (``THRESH``, ``FRAME_SIZE`` and
+``TRUST``), and the core applies the set that it
 holds when it accepts the vector of block (0, 0) of a frame. A set therefore
 never changes within a frame, and a frame never uses part of one set and part
 of another. Status (frame tag, mark error) returns to ``hclk`` through the
