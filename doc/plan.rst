@@ -110,7 +110,8 @@ since it is the result of the block just before.
 A covered block scores each candidate c, clamped by rule 1, as the SAD of F1
 at p against F0 at p - c. An uncovered block scores the SAD of F2 at p against
 F3 at p + c. Rule 3 applies to each read block. The lowest score wins, and a
-tie keeps the candidate scored earlier. A flagged block with no counted
+tie keeps the candidate scored earlier. With the trust rule below turned on,
+the lowest score among the trusted candidates wins. A flagged block with no counted
 neighbour (block (0, 0) of a frame) keeps its own clamped vector.
 
 Trusted candidates
@@ -131,10 +132,16 @@ A neighbour labelled for the other side is never trusted, since its winning
 error was measured on the other outer frame and says nothing about a match on
 this block's side. The strict comparison leaves out a flagged neighbour that
 kept its own vector, whose winning error equals its bilateral error, because
-that vector is the one that the classifier rejected. 8191 is an average
-difference of 128 a pixel, far past any usable match, so the saturation loses
-nothing that the limit can use, and it lets the two errors fit the register
-file's entry.
+that vector is the one that the classifier rejected. It also leaves out a
+refit whose score only equals its bilateral error. The rule is defined on the
+saturated errors e', which fit the register file's entry. 8191 is an average
+difference of 128 a pixel, so the saturation changes only neighbours that match
+that badly: at T_TRUST = 8191 every normal neighbour is trusted, and a refit of
+8191 or more is never trusted.
+
+The trust rule goes beyond the requirement's "the lowest wins", which holds
+exactly with ``ENABLE`` clear, its reset value. Software sets it for content
+where a refit vector should come only from well-matched neighbours.
 
 The list, its order and the scoring schedule do not depend on the rule. Every
 listed candidate is scored, and the lowest score among the trusted ones wins,
@@ -144,7 +151,9 @@ the rule changes nothing. The rule is applied at the running minimum rather
 than at the gather because the left neighbour's record exists only once the
 block before has committed, which is after its list has started scoring.
 Applying it at the minimum treats all eight neighbours alike and keeps the
-stage B schedule, and with it the fill pacing, independent of the records.
+stage B schedule, and with it the fill pacing, independent of the records. A
+block uses the ``TRUST`` value that it captured with the thresholds at the
+start of its stage A, so a frame never mixes two settings.
 
 Results
 -------
@@ -269,7 +278,10 @@ and the read pipeline holds, and F1 and F2 hold together. Four result slots and
 a one-vector input register decouple the ports. On a bilateral cycle a stage B
 row takes the earlier-anchored lane for a covered block and the later-anchored
 lane for an uncovered one; on other cycles it takes the bilateral lane. Each
-block captures the thresholds at the start of its stage A.
+block captures the thresholds, ``TRUST`` and its distances to the frame's
+edges at the start of its stage A, and its re-search, the gather and the write
+of its L use those, so the last blocks of a frame keep that frame's set while
+the next frame starts.
 
 Latency
 ~~~~~~~
@@ -307,8 +319,12 @@ entry 0 during its base pass and then that block's candidate list. Each read
 port feeds one window's address generator (F0, F1, F2, F3), and the read data
 is registered at the file. Write port 0 loads the block's vector and its
 candidates. Write port 1 writes the left neighbour into the last entry of the
-list once the block before has committed its result, which is what lets stage
-B of the next block start without waiting for that decision. The running
+list once the block before has committed its result and the block itself has
+started stage B, which is what lets stage B of the next block start without
+waiting for that decision. The block's own entry, which shares the bank, is
+read only during its base pass, so the write of L never meets it even when L
+is the only candidate (band 0, column 1). Each port's read register loads on
+every read and holds its value between reads. The running
 minimum of the scores is held in ``occ_research``.
 
 An entry holds 64 bits. What the address generators used to compute after the
@@ -316,8 +332,9 @@ read (the offset, its half, and the move of the read block inside the frame by
 rule 3) is computed before the write, so a read goes through one select to the
 window's address register. A read origin takes 12 bits: the window row of the
 read block's top row (12 plus its vertical offset after rule 3), the slot of
-its first word (the block's column slot plus the horizontal offset in words,
-modulo 16) and the first pixel within that word. An entry has one of two
+its first word and the first pixel within that word. With x the horizontal
+offset after rule 3 (negative to the left), the slot is the block's column
+slot plus floor(x/8), modulo 16, and the pixel is x mod 8. An entry has one of two
 formats. The own entry is written when a block starts and is read by the F1
 and F2 ports during its base pass:
 
@@ -333,7 +350,10 @@ bits     own entry
 =======  ===========================================================
 
 The scheduler takes v for the result from the F1 port's read register when
-the block is labelled, so the accepted vector is held nowhere else. A candidate
+the block is labelled, so the accepted vector is held nowhere else. The column
+slot is also the low bits of the block number that the scheduler keeps. It is
+kept in the entry so that every input of a generator's stage register comes
+from its read port, with no path from the scheduler into the generators. A candidate
 entry is written by the gather or, for L, by write port 1, and is read by the
 F0 or F3 port and by the running minimum:
 
@@ -349,8 +369,12 @@ bits     candidate entry
 =======  ===========================================================
 
 Both origins of a candidate are written, so that no select by the block's
-label lies on the write of L, which is the path from a commit through write
-port 1 to a read in the next cycle. Each generator reads its own field. The
+label lies on the write of L, the path from a commit through write port 1 to a
+read in the next cycle. Each generator reads its own
+field. Two trust bits computed at the write would decide the rule as well as
+the three record fields do. The requirement fixes the entry at 64 bits, and
+with two bits 26 of them would carry nothing, so the entry carries the fields
+themselves and the compares sit at the running minimum, off the write of L. The
 neighbour index is not stored: the running minimum derives it from the
 entry's place in the list and the set of neighbours that the gather wrote,
 since the list follows the index order with L last. Every one of the 1,024
