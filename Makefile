@@ -98,22 +98,46 @@ runs/routed.png: $(PNR)/12_final.def flow/picture.tcl
 	magick $(PNR)/12_final_small.png -colors 32 PNG8:$@
 
 # HAND-OFF VIEWS
-# Each corner's timing view comes from a session of its own, with only that corner's libraries,
-# and from constraints without the driving cells, which the top's own drivers replace.
+# Each corner's timing model comes from a session of its own, with only that corner's libraries,
+# and from constraints without the driving cells, which the top's own drivers replace. The
+# constraints of each mode are timed as signed off at SS and FF, and written with every port delay
+# as a number: -max as at SS and -min as at FF.
 VIEWS := build/views
-VIEW_ENV = PNR_DIR=$(PNR) VIEWS=$(VIEWS) SDC=$(VIEWS)/cheddar_occ.in.sdc
+VIEW_CORNERS := ss ff tt
+VIEW_MODES := func shift
+VIEW_THREADS ?= 4
+VIEW_ENV = PNR_DIR=$(PNR) VIEWS=$(VIEWS) THREADS=$(VIEW_THREADS)
+VIEW_INPUTS := $(PNR)/12_final.def flow/views.tcl $(FLOW_COMMON)
 
 $(VIEWS)/cheddar_occ.in.sdc: constraints/cheddar_occ_func.sdc
 	mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/cheddar_occ_%.lib: $(PNR)/12_final.def $(VIEWS)/cheddar_occ.in.sdc flow/views.tcl $(FLOW_COMMON)
-	$(VIEW_ENV) CORNER=$* $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+$(VIEWS)/cheddar_occ_%.lib $(VIEWS)/cheddar_occ_%.spef: $(VIEWS)/cheddar_occ.in.sdc $(VIEW_INPUTS)
+	$(VIEW_ENV) VIEW=model CORNER=$* SDC=$< $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/model_$*.log 2>&1 \
+		|| { tail -20 $(VIEWS)/model_$*.log; exit 1; }
+
+$(VIEWS)/cheddar_occ.lef $(VIEWS)/cheddar_occ.v &: $(VIEWS)/cheddar_occ.in.sdc $(VIEW_INPUTS)
+	$(VIEW_ENV) VIEW=layout CORNER=ss SDC=$< $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/layout.log 2>&1 \
+		|| { tail -20 $(VIEWS)/layout.log; exit 1; }
+
+define view_constraints
+$(VIEWS)/timed/$(1)_$(2).sdc: constraints/cheddar_occ_$(1).sdc $(VIEWS)/cheddar_occ_$(2).spef $(VIEW_INPUTS)
+	$$(VIEW_ENV) VIEW=constraints MODE=$(1) CORNER=$(2) SDC=$$< $$(PLACE_AND_ROUTE) flow/views.tcl \
+		> $(VIEWS)/constraints_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS)/constraints_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(eval $(call view_constraints,$(mode),$(corner)))))
+
+$(VIEWS)/cheddar_occ_%.sdc: $(VIEWS)/timed/%_ss.sdc $(VIEWS)/timed/%_ff.sdc scripts/view_constraints.py
+	python3 scripts/view_constraints.py --mode $* --max $(VIEWS)/timed/$*_ss.sdc $(VIEWS)/timed/$*_ss.arrivals \
+		--min $(VIEWS)/timed/$*_ff.sdc $(VIEWS)/timed/$*_ff.arrivals --out $@
 
 $(VIEWS)/cheddar_occ.gds: $(PNR)/12_final.gds
 	cp $< $@
 
-views: $(VIEWS)/cheddar_occ_ss.lib $(VIEWS)/cheddar_occ_ff.lib $(VIEWS)/cheddar_occ.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cheddar_occ_$(corner).lib $(VIEWS)/cheddar_occ_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/cheddar_occ_$(mode).sdc) \
+	$(VIEWS)/cheddar_occ.lef $(VIEWS)/cheddar_occ.v $(VIEWS)/cheddar_occ.gds
 
 # CHECKS
 # The database must have every endpoint constrained, legal macros and every supply pin on the
