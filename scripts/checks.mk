@@ -20,7 +20,7 @@ CHECK_STAGE = $(shell last=""; \
 	  last=$$stage; \
 	done; echo $$last)
 
-.PHONY: checks checks-bad check-views $(addprefix check-,$(CHECK_NAMES))
+.PHONY: checks checks-bad stage-views check-views check-views-bad $(addprefix check-,$(CHECK_NAMES))
 
 # One check: its output goes to its log and the screen. Under the checks target a failure lets
 # the others run, and the logs' last lines give the verdict.
@@ -40,22 +40,22 @@ checks: $(addprefix check-,$(CHECK_NAMES))
 
 # VIEWS OF THE NEWEST STAGE
 # The flow's own write steps, on a copy in the checks' folder.
-check-views:
+stage-views:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/stage.def $(CHECK_DIR)/stage.v
-	$(CHECK_KEEP_GOING)@test -n "$(CHECK_STAGE)" || { echo "CHECK FAIL views: no stage database in $(PNR)"; exit 1; }
+	$(CHECK_KEEP_GOING)@test -n "$(CHECK_STAGE)" || { echo "CHECK FAIL stage views: no stage database in $(PNR)"; exit 1; }
 	@echo "views of $(CHECK_STAGE)"
 	$(CHECK_KEEP_GOING)@ODB=$(PNR)/$(CHECK_STAGE).odb DEF=$(CHECK_DIR)/stage.def $(PLACE_AND_ROUTE) flow/write_def.tcl \
-		> $(CHECK_DIR)/stage_def.log 2>&1 || { echo "CHECK FAIL views: see $(CHECK_DIR)/stage_def.log"; exit 1; }
+		> $(CHECK_DIR)/stage_def.log 2>&1 || { echo "CHECK FAIL stage views: see $(CHECK_DIR)/stage_def.log"; exit 1; }
 	$(CHECK_KEEP_GOING)@ODB=$(PNR)/$(CHECK_STAGE).odb VERILOG=$(CHECK_DIR)/stage.v $(PLACE_AND_ROUTE) flow/write_netlist.tcl \
-		> $(CHECK_DIR)/stage_netlist.log 2>&1 || { echo "CHECK FAIL views: see $(CHECK_DIR)/stage_netlist.log"; exit 1; }
+		> $(CHECK_DIR)/stage_netlist.log 2>&1 || { echo "CHECK FAIL stage views: see $(CHECK_DIR)/stage_netlist.log"; exit 1; }
 
 # CHECKS
-check-floorplan: check-views
+check-floorplan: stage-views
 	$(call check_run,python3 scripts/check_floorplan.py --floorplan $(PNR)/1_floorplan.def \
 		--placed $(CHECK_DIR)/stage.def --chains $(PNR)/scan_chains.txt --settings flow/settings.tcl,floorplan)
 
-check-scan: check-views
+check-scan: stage-views
 	$(call check_run,python3 scripts/scan_shift.py --netlist $(CHECK_DIR)/stage.v --chains $(PNR)/scan_chains.txt \
 		--cells $(CHECK_CELLS) --models $(CHECK_MODELS) --simulator '$(CHECK_SIMULATOR)' --work $(CHECK_DIR)/scan,scan)
 
@@ -67,22 +67,34 @@ check-reset:
 # Wires are estimated from placement unless CHECK_SPEF names the extracted parasitics of the stage.
 CHECK_SPEF ?=
 
-check-clock: check-views
+check-clock: stage-views
 	$(call check_run,python3 scripts/clock_tree.py --def $(CHECK_DIR)/stage.def $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
 		--sdc constraints/cheddar_occ_func.sdc --work $(CHECK_DIR)/clock,clock)
 
-check-slvt: check-views
+check-slvt: stage-views
 	$(call check_run,python3 scripts/slvt_share.py --def $(CHECK_DIR)/stage.def,slvt)
 
-check-region: check-views
+check-region: stage-views
 	$(call check_run,python3 scripts/register_file_region.py --def $(CHECK_DIR)/stage.def \
 		--settings flow/settings.tcl,region)
 
 # The grid is drawn before placement and never changes after, so the newest stage shows the
 # straps that the sign-off's feed points must land on.
-check-feeds: check-views
+check-feeds: stage-views
 	$(call check_run,python3 scripts/feed_points.py --config signoff/cheddar_occ.toml --def $(CHECK_DIR)/stage.def \
 		--settings flow/settings.tcl,feeds)
+
+# HAND-OFF VIEWS
+# What make views wrote, against the RTL, the plan's pins and feed points, the port budgets and
+# sign-off's setup slack on the same database. The views are never rebuilt here. The sign-off
+# figure comes from the report that SIGNOFF_REPORT names, which must be of this database.
+SIGNOFF_REPORT ?= build/signoff/cheddar_occ/report.json
+VIEW_CHECK = python3 scripts/check_views.py --design design.json --def $(PNR)/12_final.def --settings flow/settings.tcl \
+	--config signoff/cheddar_occ.toml --limits signoff/cheddar_occ.limits.toml --lib-dir $(LIB_DIR) \
+	--signoff-report $(SIGNOFF_REPORT)
+
+check-views:
+	$(call check_run,$(VIEW_CHECK) --views $(VIEWS) --work $(CHECK_DIR)/views,views)
 
 # BAD INPUTS
 # Each check must fail, for the reason given, on an input broken on purpose. The clock tree's
@@ -97,7 +109,7 @@ define check_bad
 	then echo "bad input $(2): failed as it should"; else echo "bad input $(2): did not fail with '$(3)'"; exit 1; fi
 endef
 
-checks-bad: check-views
+checks-bad: stage-views
 	@mkdir -p $(CHECK_BAD)
 	python3 $(CHECK_CASES)/broken_link.py --netlist $(CHECK_DIR)/stage.v --chains $(PNR)/scan_chains.txt \
 		--out $(CHECK_BAD)/broken_link.v
@@ -116,5 +128,17 @@ checks-bad: check-views
 	$(call check_bad,python3 scripts/register_file_region.py --def $(CHECK_BAD)/region.def --settings flow/settings.tcl,region,lie outside region)
 	$(call check_bad,python3 scripts/feed_points.py --config $(CHECK_CASES)/feed_off_grid.toml \
 		--def $(CHECK_DIR)/stage.def --settings flow/settings.tcl,feeds,off the array)
+
+# The views check on a pin moved off its edge, a bus bit left out of the FF model and a fill
+# budget that the setup arcs of the SS model can't meet.
+VIEW_CASES := tests/cases/views
+
+check-views-bad:
+	@mkdir -p $(CHECK_BAD)
+	python3 $(VIEW_CASES)/broken_views.py --views $(VIEWS) --move-pin clk --out $(CHECK_BAD)/moved_pin
+	$(call check_bad,$(VIEW_CHECK) --views $(CHECK_BAD)/moved_pin --work $(CHECK_BAD)/views,moved_pin,pin clk is on the north edge)
+	python3 $(VIEW_CASES)/broken_views.py --views $(VIEWS) --drop-bit 'res_data[31]' --out $(CHECK_BAD)/dropped_bit
+	$(call check_bad,$(VIEW_CHECK) --views $(CHECK_BAD)/dropped_bit --work $(CHECK_BAD)/views,dropped_bit,output res_data[31] has no clock-to-output arc in the FF model)
+	$(call check_bad,$(VIEW_CHECK) --views $(VIEWS) --limits $(VIEW_CASES)/tight_fill_budget.toml --work $(CHECK_BAD)/views,tight_budget,fill_valid misses its setup budget)
 
 .DEFAULT_GOAL := $(CHECKS_SAVED_GOAL)

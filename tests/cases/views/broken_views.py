@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--views", required=True, help="folder that make views wrote")
+parser.add_argument("--move-pin", help="pin of the abstract to move to the north edge")
+parser.add_argument("--drop-bit", help="bus bit to leave out of the FF model")
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+# Every view is linked as it is, save the one that is broken.
+os.makedirs(args.out, exist_ok=True)
+for name in os.listdir(args.views):
+    link = os.path.join(args.out, name)
+    if os.path.lexists(link):
+        os.remove(link)
+    os.symlink(os.path.abspath(os.path.join(args.views, name)), link)
+
+
+def rewrite(name, edit):
+    with open(os.path.join(args.views, name)) as handle:
+        text = handle.read()
+    path = os.path.join(args.out, name)
+    os.remove(path)
+    with open(path, "w") as handle:
+        handle.write(edit(text))
+
+
+# The pin keeps its layer and x and goes to the top of the die.
+if args.move_pin:
+    def move(text):
+        height = float(re.search(r"SIZE \S+ BY (\S+) ;", text).group(1))
+        block = re.search(r"^  PIN %s\n.*?^  END %s\n" % (re.escape(args.move_pin), re.escape(args.move_pin)),
+                          text, re.S | re.M)
+        x0, y0, x1, y1 = [float(value) for value in re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", block.group(0)).groups()]
+        moved = re.sub(r"RECT\s+\S+ \S+ \S+ \S+ ;", f"RECT  {x0} {height - (y1 - y0):.3f} {x1} {height} ;", block.group(0))
+        print(f"{args.move_pin} moved from y = {y0} to the north edge at y = {height}")
+        return text[:block.start()] + moved + text[block.end():]
+    rewrite("cheddar_occ.lef", move)
+
+# The bit's pin group goes, with everything inside it.
+if args.drop_bit:
+    def drop(text):
+        start = text.index(f'pin("{args.drop_bit}")')
+        depth = 0
+        for end in range(text.index("{", start), len(text)):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            if depth == 0:
+                break
+        print(f"{args.drop_bit} left out of the FF model")
+        return text[:start] + text[end + 1:]
+    rewrite("cheddar_occ_ff.lib", drop)
