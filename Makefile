@@ -139,6 +139,13 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cheddar_occ_$(corner).lib $(VIE
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/cheddar_occ_$(mode).sdc) \
 	$(VIEWS)/cheddar_occ.lef $(VIEWS)/cheddar_occ.v $(VIEWS)/cheddar_occ.gds
 
+# The tables of the integration notes come from the views and the stitched chains of the build at
+# hand, and from the scan check's log for the inversion of each chain.
+.PHONY: integration-tables
+integration-tables:
+	python3 scripts/integration_tables.py --views $(VIEWS) --def $(PNR)/12_final.def --chains $(PNR)/scan_chains.txt \
+		--scan-log $(CHECK_DIR)/scan.log --config signoff/cheddar_occ.toml --out doc/integration_tables.rst
+
 # CHECKS
 # The database must have every endpoint constrained, legal macros and every supply pin on the
 # grid. The floorplan check holds layout and settings to the plan's targets.

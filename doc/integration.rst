@@ -3,7 +3,62 @@ Integration notes
 
 These notes are for the chip's top level. The ports, registers and their
 behaviour are in the interface specification. The block is one flat partition
-with its own grid up to M9.
+with ten SRAM macros and its own grid up to M9. Signals use M1 to M7, and M8
+and M9 carry only the supplies.
+
+The tables of pins, clocks, scan chains and supplies are generated from the
+views by ``make integration-tables``, and each names the layout that it came
+from. They are written again after every rebuild of the layout. The other
+figures that depend on the layout name the run that gave them.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/views`` from the routed database.
+Each timing view comes from a session of its own in which only its corner is
+loaded, so that no view takes a figure of another corner. The views are never
+committed.
+
+==========================  ====================================================
+file                        content
+==========================  ====================================================
+``cheddar_occ.gds``         layout of the block, the SRAMs as references only
+``cheddar_occ.lef``         abstract: pins, supply straps, blockages
+``cheddar_occ_ss.lib``      timing model at SS (0.63 V, 100 C)
+``cheddar_occ_tt.lib``      timing model at TT
+``cheddar_occ_ff.lib``      timing model at FF
+``cheddar_occ.v``           netlist, without fill and tap cells
+``cheddar_occ_ss.spef``     extracted wires at SS, and likewise at TT and FF
+``cheddar_occ_func.sdc``    constraints of the functional mode, standing alone
+``cheddar_occ_shift.sdc``   constraints of the scan shift mode, standing alone
+==========================  ====================================================
+
+The kit's SRAM has no drawn layout, so the GDS holds each macro as an empty
+reference to ``fakeram_256x64``. The top merges the SRAM's own layout.
+
+Abstract and pins
+-----------------
+
+The abstract has the size of the routed die. It blocks M1 to M7 over the whole
+block, and above M7 it holds nothing but the supply pins on their M8 and M9
+straps, where the chip's bumps and upper grid land. The pins sit on the edges
+of the plan:
+
+=====  ==========================================  ======
+edge   ports                                       layer
+=====  ==========================================  ======
+north  ``fill_*``                                  M5
+east   ``vec_*``, ``res_*``                        M4
+west   ``h*``                                      M4
+south  ``scan_*``, with ``clk`` and ``rst_n``      M5
+       within 6 um of the west end
+=====  ==========================================  ======
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+Each pin's own position is in the table at the end of these notes.
 
 Clocks and resets
 -----------------
@@ -11,8 +66,6 @@ Clocks and resets
 - ``clk`` is 892.85 ps (1.12 GHz) and must come from the chip's clock spine at
   the south-west corner of the block. Insertion inside the block is budgeted at
   350 ps with 80 ps of skew, measured at every register and macro clock pin.
-  The routed block's mean arrival at its registers is about 218 ps at SS and
-  132 ps at FF, and the port budgets count from it.
 - ``hclk`` is the 400 MHz fabric clock and is asynchronous to ``clk``. The
   block times no path between the two beyond the bounded crossings of its own
   handshake.
@@ -27,6 +80,73 @@ Clocks and resets
   because the handshake's flags are reset only on ``hclk`` edges, and a
   request flag that powered up high could otherwise pass an unknown set.
 
+The insertion of each clock comes from the timing models:
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+The top balances its own registers on ``clk`` against the block's insertion.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's own registers,
+so a budget does not move when the block's tree changes. In the constraints
+this is the arrival at the register nearest the mean (the clocks table above).
+Seen from the block's clock pin, an input must arrive within its budget plus
+that register's arrival, and an output is valid that much after the edge at
+the pin.
+
+==============================================  =====  ===============  ================
+ports                                           clock  input max / min  output max / min
+==============================================  =====  ===============  ================
+``fill_valid``, ``fill_data``                   clk    490 / 0 ps
+``fill_ready``                                  clk                     400 / 0 ps
+``vec_valid``, ``vec_data``, ``res_ready``      clk    360 / 0 ps
+``vec_ready``, ``res_valid``, ``res_data``      clk                     400 / 0 ps
+AHB-Lite inputs                                 hclk   1250 / 0 ps
+``hreadyout``, ``hrdata``, ``hresp``            hclk                    1250 / 0 ps
+==============================================  =====  ===============  ================
+
+The fill port has the larger budget because the frame store is across the die.
+Ports without a budget are bounded instead:
+
+- ``rst_n`` is asynchronous and is bounded to one core period from the pin to
+  the reset synchronizer, with no hold check.
+- ``scan_in`` and ``scan_out`` are bounded to one core period in functional
+  mode and to 5 ns (half the tester period) in shift mode, with no hold check.
+- ``scan_en`` and ``scan_mode`` are held in both modes (0 in functional, 1 in
+  shift). ``scan_en`` keeps a 400 ps budget on ``clk``.
+
+Timing models and constraints
+-----------------------------
+
+The timing models are written from constraints without the driving cells,
+which the top's own drivers replace, so every arc counts from an ideal edge at
+the block's pins. They carry, for every port:
+
+- a clock tree path (least and most insertion) on ``clk`` and ``hclk``,
+- setup and hold arcs from ``clk`` or ``hclk`` on every input,
+- an early and a late clock-to-output arc on every output.
+
+The shift enable is left free for the models, as in layout, and the bounds on
+``rst_n`` and the scan ports are taken off, so those ports get arcs like any
+other. Two inputs have none: ``scan_mode``, which is held in both modes, and
+``htrans[0]``, which no cell reads (a zero-wait slave treats NONSEQ and SEQ
+alike). The models are of the functional mode. The top times shift mode with
+the shift constraints.
+
+The two SDC files stand alone. They set clocks, case analysis, derates, the
+``BUFx4`` driving cells and 4 fF loads as the block was signed off, and every
+port delay is a number that counts from the clock pin: the budget plus the
+arrival at the register that it counts from. The ``-max`` delays take that
+arrival at SS and the ``-min`` delays at FF, and the file's header lists both.
+At an output the numbers lose the common-path credit that sign-off gives
+between the launching register and that register, so they are pessimistic
+there by that credit (11.8 ps on ``res_valid`` at SS on the layout of commit
+eda97a5).
+
 Stream sources
 --------------
 
@@ -40,26 +160,113 @@ Stream sources
   the default size from its next frame start. Software that runs another size
   writes it again and restarts both streams with a core reset.
 - After a core reset both streams start again at a frame start.
-- The fill port's input budget is 490 ps and the vector port's 360 ps, both
-  counted from the mean clock arrival at the block's registers. Outputs have
-  400 ps.
 - ``res_ready`` may stay low for any time. Vectors back up behind it.
 
 Test
 ----
 
-- ``scan_en`` and ``scan_mode`` are 0 in functional mode. In shift mode both
-  clock pins carry the 100 MHz tester clock with ``scan_en`` and ``scan_mode``
-  at 1.
-- Seven chains run on ``clk`` (``scan_in[6:0]`` to ``scan_out[6:0]``) and one
-  on ``hclk`` (``scan_in[7]`` to ``scan_out[7]``). ASAP7's scan flop has only
-  an inverted output, so a chain may invert the shifted pattern; the chain
-  lengths and inversions are in the run records.
+``scan_en`` and ``scan_mode`` are 0 in functional mode. In shift mode both
+clock pins carry the 100 MHz tester clock with ``scan_en`` and ``scan_mode`` at
+1. Each clock has its own chains, and no chain crosses a clock. ASAP7's scan
+flop has only an inverted output, so a chain of odd length returns the shifted
+pattern inverted.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin chains
+   :end-before: .. end chains
 
 Power
 -----
 
-- VDD and VSS are on M9. Sign-off feeds them at the chip's bump array, 50 um
-  apart per rail with VDD and VSS offset by half a pitch, and the block's own
-  static drop is held within 3% per rail. The chip's top owns the drop above
-  the bumps, and the two add.
+VDD and VSS are the block's M9 straps. Sign-off feeds them at the chip's bump
+array, 50 um apart per rail with VDD and VSS offset by half a pitch, each bump
+on the nearest strap of its net.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin supplies
+   :end-before: .. end supplies
+
+The specification allows 3% of static drop per rail (21 mV at the typical
+0.7 V), and the drops of the levels add. Sign-off holds the block's own drop,
+from ideal sources at the feed points to every cell, within the whole 3%. The
+recorded sign-off run on the layout of RTL eda97a5 (run record "Frame ends and
+the fill order") measured 2.40% (16.8 mV) on VDD and 1.73% (12.1 mV) on VSS at
+56.0 mW. That is the block's share of the chip's 3%, and it leaves 0.60%
+(4.2 mV) on VDD and 1.27% (8.9 mV) on VSS for the bumps, the package and the
+chip's grid down to the feed points.
+
+Estimates
+---------
+
+The SRAM has only a typical view. Its arcs carry 10% at every corner, and
+every figure that rests on them is an estimate:
+
+- the least period of ``clk`` in the models and the block's internal slack,
+  which include the paths through the SRAMs,
+- the power and the IR drop, which count each SRAM at 1.5 mW.
+
+No port arc passes an SRAM: ``make check-views`` finds no path from an input to
+an SRAM data pin or from an SRAM to an output. The port arcs of the models
+therefore do not rest on the SRAM's view.
+
+Checking the views
+------------------
+
+``make check-views`` compares the views with each other and with the design,
+and covers what sign-off does not:
+
+- every port of the RTL has the same name, direction and width in the
+  abstract, both Liberty models, the netlist and both SDC files,
+- the abstract has the routed die's size, each pin lies on its planned edge and
+  layer, M1 to M7 are blocked over the block, and the supply pins cover every
+  feed point of the sign-off configuration,
+- at SS each input's setup arc plus its budget, and each output's
+  clock-to-output arc plus its budget, fit in the period with 27 ps of
+  uncertainty, and at FF each input's hold arc and each output's early arc are
+  met with the minimum delays and 8 ps,
+- the functional SDC, read in OpenSTA with the netlist and the SS parasitics,
+  gives sign-off's worst setup slack within 5 ps.
+
+The arcs are read at the transition of the budgets' driver into each pin and
+at the budgets' 4 fF load. The sign-off slack comes from the report that
+``SIGNOFF_REPORT`` names, and the check fails unless that report is of the same
+routed DEF and functional constraints. Without a whole sign-off run, a slack
+run serves::
+
+    signoff run signoff/cheddar_occ.toml --only slack --out OUT -j 4
+    make check-views SIGNOFF_REPORT=OUT/report.json
+
+On the layout of commit eda97a5 (routed DEF sha256 f53fd3061640) the check
+passed with these figures:
+
+====================================  ===========================================
+item                                  result
+====================================  ===========================================
+ports                                 27 ports (298 bits) alike in all six views
+outline                               162.0 x 125.82 um, as the routed die
+pins by edge                          north 130, east 68, south 20, west 80
+feed points                           6 of 6 on VDD, 6 of 6 on VSS
+input setup at SS                     least margin 82.0 ps (``fill_valid``)
+output at SS                          least margin 230.0 ps (``fill_ready``)
+input hold at FF                      least margin 12.5 ps (``hwdata[20]``)
+output hold at FF                     least margin 32.6 ps (``res_data[16]``)
+setup slack at SS from the SDC        78.2 ps against sign-off's 79.3 ps
+====================================  ===========================================
+
+``make check-views-bad`` runs the check on three inputs broken on purpose from
+the same views, and each fails for its own reason:
+
+=========================================  ====================================================================
+input                                      failure
+=========================================  ====================================================================
+``clk`` moved to the north edge            pin clk is on the north edge, planned on the south
+``res_data[31]`` left out of the FF model  output res_data[31] has no clock-to-output arc in the FF model
+fill budget of 580 ps (tests/cases/views)  fill_valid misses its setup budget at SS by 8.0 ps in the model
+=========================================  ====================================================================
+
+Every pin
+---------
+
+.. include:: integration_tables.rst
+   :start-after: .. begin every pin
+   :end-before: .. end every pin
