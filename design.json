@@ -7,6 +7,7 @@
     "rtl/occ_sync.sv",
     "rtl/occ_reset_sync.sv",
     "rtl/occ_cand_rf.sv",
+    "rtl/occ_origin.sv",
     "rtl/occ_addr_gen.sv",
     "rtl/occ_window.sv",
     "rtl/occ_anchor.sv",

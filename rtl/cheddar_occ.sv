@@ -125,6 +125,12 @@ module cheddar_occ #(
     .odd_data      (fill_odd_data)
   );
 
+  // REGISTER FILE READ DATA
+  // The ports of F0 to F3 in order, and each reader takes only its fields.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0][ENTRY_BITS-1:0] entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // SCHEDULER
   logic                     own_write;
   logic [3:0]               own_index;
@@ -149,7 +155,6 @@ module cheddar_occ #(
   logic [3:0]               result_index;
   logic [13:0]              result_score;
   logic                     commit;
-  logic [VECTOR_BITS-1:0]   commit_vector;
   logic [5:0]               commit_count;
   logic                     commit_row_start;
   logic [RECORD_BITS-1:0]   commit_record;
@@ -223,7 +228,6 @@ module cheddar_occ #(
     .result_index      (result_index),
     .result_score      (result_score),
     .commit            (commit),
-    .commit_vector     (commit_vector),
     .commit_count      (commit_count),
     .commit_row_start  (commit_row_start),
     .commit_record     (commit_record),
@@ -232,6 +236,7 @@ module cheddar_occ #(
     .advance_band_zero (advance_band_zero),
     .read_own          (read_own),
     .read_index        (own_read_index),
+    .own_vector        (entry[1][VECTOR_BITS-1:0]),
     .hold              (hold_near),
     .address_valid     (near_valid),
     .address_half      (near_half),
@@ -262,12 +267,11 @@ module cheddar_occ #(
   logic                     read_f0;
   logic                     read_f3;
   logic [3:0]               far_read_index;
-  logic [3:0][ENTRY_BITS-1:0] entry;
   logic                     hold_far;
   logic                     far_valid_f0;
   logic                     far_valid_f3;
   logic [2:0]               far_step;
-  logic [4:0][VECTOR_BITS-1:0] row_above;
+  logic [4:0][RECORD_BITS-1:0] row_above;
   logic [1:0]               research_anchor_slot;
   logic [2:0]               research_anchor_row;
   logic [2:0]               research_f0;
@@ -299,7 +303,7 @@ module cheddar_occ #(
     .pending        (pending),
     .gather_busy    (gather_busy),
     .commit         (commit),
-    .commit_vector  (commit_vector),
+    .commit_record  (commit_record),
     .commit_count   (commit_count),
     .row_above      (row_above),
     .write0         (write0),
@@ -311,8 +315,8 @@ module cheddar_occ #(
     .read_f0        (read_f0),
     .read_f3        (read_f3),
     .read_index     (far_read_index),
-    .entry_f0       (entry[0][INDEX_LSB+3:0]),
-    .entry_f3       (entry[3][INDEX_LSB+3:0]),
+    .entry_f0       (entry[0]),
+    .entry_f3       (entry[3]),
     .outer_columns  (outer_columns),
     .fill_f0        (fill_write[0]),
     .fill_f3        (fill_write[3]),
@@ -363,9 +367,7 @@ module cheddar_occ #(
   logic [3:0]       read_swap;
   logic [3:0][2:0]  read_shift;
 
-  occ_addr_gen #(
-    .NEGATE (1'b1)
-  ) u_addr_f0 (
+  occ_addr_gen u_addr_f0 (
     .clk          (clk),
     .rst          (core_rst),
     .hold         (hold_far),
@@ -373,7 +375,9 @@ module cheddar_occ #(
     .half         (1'b0),
     .anchor       (1'b0),
     .step         (far_step),
-    .entry        (entry[0]),
+    .full_origin  (entry[0][F0_LSB +: ORIGIN_BITS]),
+    .half_origin  ('0),
+    .column       ('0),
     .read_valid   (read_valid[0]),
     .even_address (read_even_address[0]),
     .odd_address  (read_odd_address[0]),
@@ -381,9 +385,7 @@ module cheddar_occ #(
     .shift        (read_shift[0])
   );
 
-  occ_addr_gen #(
-    .NEGATE (1'b1)
-  ) u_addr_f1 (
+  occ_addr_gen u_addr_f1 (
     .clk          (clk),
     .rst          (core_rst),
     .hold         (hold_near),
@@ -391,7 +393,9 @@ module cheddar_occ #(
     .half         (near_half),
     .anchor       (near_anchor),
     .step         (near_step),
-    .entry        (entry[1]),
+    .full_origin  (entry[1][F1_FULL_LSB +: ORIGIN_BITS]),
+    .half_origin  (entry[1][F1_HALF_LSB +: ORIGIN_BITS]),
+    .column       (entry[1][OWN_SLOT_LSB +: 4]),
     .read_valid   (read_valid[1]),
     .even_address (read_even_address[1]),
     .odd_address  (read_odd_address[1]),
@@ -399,9 +403,7 @@ module cheddar_occ #(
     .shift        (read_shift[1])
   );
 
-  occ_addr_gen #(
-    .NEGATE (1'b0)
-  ) u_addr_f2 (
+  occ_addr_gen u_addr_f2 (
     .clk          (clk),
     .rst          (core_rst),
     .hold         (hold_near),
@@ -409,7 +411,9 @@ module cheddar_occ #(
     .half         (near_half),
     .anchor       (near_anchor),
     .step         (near_step),
-    .entry        (entry[2]),
+    .full_origin  (entry[2][F2_FULL_LSB +: ORIGIN_BITS]),
+    .half_origin  (entry[2][F2_HALF_LSB +: ORIGIN_BITS]),
+    .column       (entry[2][OWN_SLOT_LSB +: 4]),
     .read_valid   (read_valid[2]),
     .even_address (read_even_address[2]),
     .odd_address  (read_odd_address[2]),
@@ -417,9 +421,7 @@ module cheddar_occ #(
     .shift        (read_shift[2])
   );
 
-  occ_addr_gen #(
-    .NEGATE (1'b0)
-  ) u_addr_f3 (
+  occ_addr_gen u_addr_f3 (
     .clk          (clk),
     .rst          (core_rst),
     .hold         (hold_far),
@@ -427,7 +429,9 @@ module cheddar_occ #(
     .half         (1'b0),
     .anchor       (1'b0),
     .step         (far_step),
-    .entry        (entry[3]),
+    .full_origin  (entry[3][F3_LSB +: ORIGIN_BITS]),
+    .half_origin  ('0),
+    .column       ('0),
     .read_valid   (read_valid[3]),
     .even_address (read_even_address[3]),
     .odd_address  (read_odd_address[3]),

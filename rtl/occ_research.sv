@@ -8,7 +8,7 @@ module occ_research
   input  logic                          rst,
   input  logic                          scan_en,
 
-  // OWN VECTOR OF A STARTING BLOCK
+  // OWN ENTRY OF A STARTING BLOCK
   input  logic                          own_write,
   input  logic [3:0]                    own_index,
   input  logic [ENTRY_BITS-1:0]         own_entry,
@@ -25,11 +25,11 @@ module occ_research
 
   // RESULTS IN BLOCK ORDER
   input  logic                          commit,
-  input  logic [VECTOR_BITS-1:0]        commit_vector,
+  input  logic [RECORD_BITS-1:0]        commit_record,
   input  logic [5:0]                    commit_count,    // blocks committed since reset, modulo 64
 
   // NEIGHBOURS
-  input  logic [4:0][VECTOR_BITS-1:0]   row_above,       // columns bx - 2 to bx + 2
+  input  logic [4:0][RECORD_BITS-1:0]   row_above,       // columns bx - 2 to bx + 2
 
   // REGISTER FILE
   output logic                          write0,
@@ -41,8 +41,10 @@ module occ_research
   output logic                          read_f0,
   output logic                          read_f3,
   output logic [3:0]                    read_index,
-  input  logic [VECTOR_BITS+3:0]        entry_f0,        // index and vector of each read entry
-  input  logic [VECTOR_BITS+3:0]        entry_f3,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [ENTRY_BITS-1:0]         entry_f0,        // the origins are read by the address generators
+  input  logic [ENTRY_BITS-1:0]         entry_f3,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // WINDOWS F0 AND F3
   input  logic [5:0]                    outer_columns,
@@ -90,12 +92,24 @@ module occ_research
     return 6'(a - b) < 6'd32;
   endfunction
 
-  // CHAIN OF COMMITTED VECTORS
-  logic [VECTOR_BITS-1:0] chain [3];   // the last three committed blocks, latest first
+  // An entry carries the neighbour's record with its errors saturated.
+  function automatic logic [SATURATED_BITS-1:0] saturate(input logic [13:0] error);
+    return error[13] ? '1 : error[SATURATED_BITS-1:0];
+  endfunction
+
+  function automatic logic [ENTRY_BITS-1:0] candidate(input logic [RECORD_BITS-1:0] record,
+                                                      input logic [ORIGIN_BITS-1:0] origin_f0,
+                                                      input logic [ORIGIN_BITS-1:0] origin_f3);
+    return {saturate(record[RECORD_BILATERAL_LSB +: 14]), saturate(record[RECORD_WINNING_LSB +: 14]),
+            record[RECORD_LABEL_LSB +: 2], origin_f3, origin_f0, record[VECTOR_BITS-1:0]};
+  endfunction
+
+  // CHAIN OF COMMITTED RECORDS
+  logic [RECORD_BITS-1:0] chain [3];   // the last three committed blocks, latest first
 
   always_ff @(posedge clk) begin
     if (commit) begin
-      chain[0] <= commit_vector;
+      chain[0] <= commit_record;
       chain[1] <= chain[0];
       chain[2] <= chain[1];
     end
@@ -110,6 +124,7 @@ module occ_research
   logic [GEOMETRY_BITS-1:0] pend_geometry;
   logic [2:0]               gather_step;
   logic [3:0]               gathered;       // entries written before the left neighbour
+  logic [7:1]               gathered_mask;  // neighbours among them
   logic                     gather_done;
 
   logic [2:0] room_left;
@@ -121,11 +136,11 @@ module occ_research
   logic       chain_current;     // block pend_block - 1 is committed
   logic       gather_write;
   logic       gather_last;
-  logic [VECTOR_BITS-1:0] gather_vector;
+  logic [RECORD_BITS-1:0] gather_record;
 
-  assign room_left       = pend_geometry[LEFT_LSB - COLUMN_LSB +: 3];
-  assign room_right      = pend_geometry[RIGHT_LSB - COLUMN_LSB +: 3];
-  assign row_above_valid = pend_geometry[UP_LSB - COLUMN_LSB +: 2] != 2'd0;
+  assign room_left       = pend_geometry[LEFT_LSB +: 3];
+  assign room_right      = pend_geometry[RIGHT_LSB +: 3];
+  assign row_above_valid = pend_geometry[UP_LSB +: 2] != 2'd0;
 
   // Neighbour order: L, U, UL, UR, LL, UL2, UR2, LLL.
   assign counted[0] = room_left >= 3'd1;
@@ -147,15 +162,37 @@ module occ_research
 
   always_comb begin
     case (gather_step)
-      3'd1:    gather_vector = row_above[2];
-      3'd2:    gather_vector = row_above[1];
-      3'd3:    gather_vector = row_above[3];
-      3'd4:    gather_vector = chain_current ? chain[1] : chain[0];
-      3'd5:    gather_vector = row_above[0];
-      3'd6:    gather_vector = row_above[4];
-      default: gather_vector = chain_current ? chain[2] : chain[1];
+      3'd1:    gather_record = row_above[2];
+      3'd2:    gather_record = row_above[1];
+      3'd3:    gather_record = row_above[3];
+      3'd4:    gather_record = chain_current ? chain[1] : chain[0];
+      3'd5:    gather_record = row_above[0];
+      3'd6:    gather_record = row_above[4];
+      default: gather_record = chain_current ? chain[2] : chain[1];
     endcase
   end
+
+  // ORIGINS OF A GATHERED CANDIDATE
+  logic [ORIGIN_BITS-1:0] gather_f0;
+  logic [ORIGIN_BITS-1:0] gather_f3;
+
+  occ_origin #(
+    .NEGATE (1'b1),
+    .HALF   (1'b0)
+  ) u_gather_f0 (
+    .vector   (gather_record[VECTOR_BITS-1:0]),
+    .geometry (pend_geometry),
+    .origin   (gather_f0)
+  );
+
+  occ_origin #(
+    .NEGATE (1'b0),
+    .HALF   (1'b0)
+  ) u_gather_f3 (
+    .vector   (gather_record[VECTOR_BITS-1:0]),
+    .geometry (pend_geometry),
+    .origin   (gather_f3)
+  );
 
   // STAGE B SEQUENCE
   logic                     b_active;
@@ -210,12 +247,14 @@ module occ_research
       pend_geometry <= hand_geometry;
       gather_step   <= 3'd1;
       gathered      <= 4'd0;
+      gathered_mask <= '0;
       gather_done   <= 1'b0;
     end else if (gather_busy & chain_ready) begin
       gather_step <= gather_step + 3'd1;
       gather_done <= gather_last;
       if (gather_write) begin
-        gathered <= gathered + 4'd1;
+        gathered                   <= gathered + 4'd1;
+        gathered_mask[gather_step] <= 1'b1;
       end
     end
   end
@@ -246,16 +285,39 @@ module occ_research
   end
 
   // REGISTER FILE WRITES
-  // Port 0 takes a starting block's own vector and the gathered candidates,
+  // Port 0 takes a starting block's own entry and the gathered candidates,
   // which never meet because a block starts only while no gather runs. Port 1
   // writes the left neighbour once the block before has its result.
   assign write0       = own_write | gather_write;
   assign write0_index = own_write ? own_index : file_index(pend_bank, gathered[2:0]);
-  assign write0_data  = own_write ? own_entry : {pend_geometry, 1'b0, gather_step, gather_vector};
+  assign write0_data  = own_write ? own_entry : candidate(gather_record, gather_f0, gather_f3);
+
+  // Both origins of the left neighbour are written, so that no label selects
+  // between the commit and the register file read in the next cycle.
+  logic [ORIGIN_BITS-1:0] left_f0;
+  logic [ORIGIN_BITS-1:0] left_f3;
+
+  occ_origin #(
+    .NEGATE (1'b1),
+    .HALF   (1'b0)
+  ) u_left_f0 (
+    .vector   (chain[0][VECTOR_BITS-1:0]),
+    .geometry (b_geometry),
+    .origin   (left_f0)
+  );
+
+  occ_origin #(
+    .NEGATE (1'b0),
+    .HALF   (1'b0)
+  ) u_left_f3 (
+    .vector   (chain[0][VECTOR_BITS-1:0]),
+    .geometry (b_geometry),
+    .origin   (left_f3)
+  );
 
   assign write1       = b_active & b_left & ~b_left_written & (commit_count == b_block);
   assign write1_index = file_index(b_bank, b_last);
-  assign write1_data  = {b_geometry, 4'd0, chain[0]};
+  assign write1_data  = candidate(chain[0], left_f0, left_f3);
 
   // TOKEN PIPELINE
   // Stages 0 to 3 reach the window's address register and hold together
@@ -367,16 +429,48 @@ module occ_research
 
   // CANDIDATES IN FLIGHT
   // At most two candidates lie between the register file read and the score.
-  logic [VECTOR_BITS+3:0] flight [2];
-  logic                   flight_write;
-  logic                   flight_read;
-  logic [VECTOR_BITS+3:0] flight_head;
-  logic                   push;
-  logic                   pop;
+  typedef struct packed {
+    logic [2:0]             neighbour;
+    logic [VECTOR_BITS-1:0] vector;
+  } flight_t;
+
+  flight_t               flight [2];
+  logic                  flight_write;
+  logic                  flight_read;
+  flight_t               flight_head;
+  logic [ENTRY_BITS-1:0] read_entry;
+  logic                  push;
+  logic                  pop;
 
   assign push        = stage[1].valid & stage[1].first_row & ~hold;
   assign pop         = stage[9].valid & stage[9].last_row;
   assign flight_head = flight[flight_read];
+  assign read_entry  = stage[1].side ? entry_f3 : entry_f0;
+
+  // NEIGHBOUR INDEX
+  // The list holds the gathered neighbours in index order and then L, so a
+  // candidate read is the lowest gathered neighbour not yet read, or L once
+  // none is left. A block's reads all come after its start and before the
+  // next block's.
+  logic [7:1] unread;
+  logic [2:0] read_neighbour;
+
+  always_comb begin
+    read_neighbour = 3'd0;
+    for (int i = 7; i >= 1; i--) begin
+      if (unread[i]) begin
+        read_neighbour = 3'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      unread <= gathered_mask;
+    end else if (push) begin
+      unread <= unread & (unread - 7'd1);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -394,7 +488,8 @@ module occ_research
 
   always_ff @(posedge clk) begin
     if (push) begin
-      flight[flight_write] <= stage[1].side ? entry_f3 : entry_f0;
+      flight[flight_write].neighbour <= read_neighbour;
+      flight[flight_write].vector    <= read_entry[VECTOR_BITS-1:0];
     end
   end
 
@@ -420,7 +515,7 @@ module occ_research
   // A tie keeps the candidate scored earlier.
   logic [13:0]            best_score;
   logic [VECTOR_BITS-1:0] best_vector;
-  logic [3:0]             best_index;
+  logic [2:0]             best_index;
   logic                   better;
 
   assign better = stage[9].first_candidate | (score < best_score);
@@ -428,8 +523,8 @@ module occ_research
   always_ff @(posedge clk) begin
     if (pop & better) begin
       best_score  <= score;
-      best_vector <= flight_head[VECTOR_BITS-1:0];
-      best_index  <= flight_head[VECTOR_BITS+3:VECTOR_BITS];
+      best_vector <= flight_head.vector;
+      best_index  <= flight_head.neighbour;
     end
   end
 
@@ -444,8 +539,8 @@ module occ_research
   always_ff @(posedge clk) begin
     if (pop & stage[9].last_candidate) begin
       result_block  <= stage[9].block;
-      result_vector <= better ? flight_head[VECTOR_BITS-1:0] : best_vector;
-      result_index  <= better ? flight_head[VECTOR_BITS+3:VECTOR_BITS] : best_index;
+      result_vector <= better ? flight_head.vector : best_vector;
+      result_index  <= better ? 4'(flight_head.neighbour) : 4'(best_index);
       result_score  <= better ? score : best_score;
     end
   end

@@ -15,8 +15,8 @@ module occ_row_store
   input  logic                          commit_row_start,
   input  logic [RECORD_BITS-1:0]        commit_record,
 
-  // VECTORS ABOVE THE BLOCK, COLUMNS BX - 2 TO BX + 2
-  output logic [4:0][VECTOR_BITS-1:0]   neighbour
+  // RECORDS ABOVE THE BLOCK, COLUMNS BX - 2 TO BX + 2
+  output logic [4:0][RECORD_BITS-1:0]   neighbour
 );
 
   // WRITE REGISTER
@@ -138,7 +138,7 @@ module occ_row_store
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] read_word;
+  logic [63:0] read_word;   // a record fills 42 bits of the word
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign read_word = read_high ? high_word : low_word;
@@ -146,7 +146,7 @@ module occ_row_store
   always_ff @(posedge clk) begin
     if (read_done) begin
       neighbour[3:0] <= neighbour[4:1];
-      neighbour[4]   <= read_word[VECTOR_BITS-1:0];
+      neighbour[4]   <= read_word[RECORD_BITS-1:0];
     end
   end
 

@@ -31,7 +31,7 @@ module occ_sched
   input  logic                      cfg_valid,
   output logic [7:0]                status_word,     // {mark_error, frame_tag}
 
-  // OWN VECTOR OF A STARTING BLOCK
+  // OWN ENTRY OF A STARTING BLOCK
   output logic                      own_write,
   output logic [3:0]                own_index,
   output logic [ENTRY_BITS-1:0]     own_entry,
@@ -61,7 +61,6 @@ module occ_sched
 
   // COMMIT IN BLOCK ORDER
   output logic                      commit,
-  output logic [VECTOR_BITS-1:0]    commit_vector,
   output logic [5:0]                commit_count,
   output logic                      commit_row_start,
   output logic [RECORD_BITS-1:0]    commit_record,
@@ -74,6 +73,7 @@ module occ_sched
   // STAGE A READS OF F1 AND F2
   output logic                      read_own,
   output logic [3:0]                read_index,
+  input  logic [VECTOR_BITS-1:0]    own_vector,      // from the F1 read register
   output logic                      hold,
   output logic                      address_valid,
   output logic                      address_half,
@@ -211,6 +211,11 @@ module occ_sched
   logic [1:0]         room_down;
   logic [5:0]         next_block;
   logic [GEOMETRY_BITS-1:0] geometry;
+  logic [VECTOR_BITS-1:0]   start_vector;
+  logic [ORIGIN_BITS-1:0]   full_f1;
+  logic [ORIGIN_BITS-1:0]   full_f2;
+  logic [ORIGIN_BITS-1:0]   half_f1;
+  logic [ORIGIN_BITS-1:0]   half_f2;
 
   assign raw_x = in_vector[11:0];
   assign raw_y = in_vector[23:12];
@@ -239,6 +244,44 @@ module occ_sched
   assign room_up       = (in_band > 9'd2) ? 2'd2 : in_band[1:0];
   assign room_down     = (bands_below > 9'd2) ? 2'd2 : bands_below[1:0];
   assign geometry      = {room_down, room_up, room_right, room_left, next_block[3:0]};
+  assign start_vector  = {clamped_y, clamped_x};
+
+  // READ ORIGINS OF THE BASE PASS
+  occ_origin #(
+    .NEGATE (1'b1),
+    .HALF   (1'b0)
+  ) u_full_f1 (
+    .vector   (start_vector),
+    .geometry (geometry),
+    .origin   (full_f1)
+  );
+
+  occ_origin #(
+    .NEGATE (1'b0),
+    .HALF   (1'b0)
+  ) u_full_f2 (
+    .vector   (start_vector),
+    .geometry (geometry),
+    .origin   (full_f2)
+  );
+
+  occ_origin #(
+    .NEGATE (1'b1),
+    .HALF   (1'b1)
+  ) u_half_f1 (
+    .vector   (start_vector),
+    .geometry (geometry),
+    .origin   (half_f1)
+  );
+
+  occ_origin #(
+    .NEGATE (1'b0),
+    .HALF   (1'b1)
+  ) u_half_f2 (
+    .vector   (start_vector),
+    .geometry (geometry),
+    .origin   (half_f2)
+  );
 
   // BANKS AND ANCHOR SLOTS
   logic [1:0] bank_free;
@@ -277,7 +320,6 @@ module occ_sched
   logic [1:0]  a_slot_f1;
   logic [1:0]  a_slot_f2;
   logic [5:0]  a_block;
-  logic [VECTOR_BITS-1:0]   a_vector;
   logic        a_first;
   logic        a_last;
   logic        a_row_start;
@@ -299,7 +341,7 @@ module occ_sched
 
   assign own_write = start;
   assign own_index = new_bank ? 4'(HALF) : 4'd0;
-  assign own_entry = {geometry, OWN_INDEX, clamped_y, clamped_x};
+  assign own_entry = {next_block[3:0], half_f2, half_f1, full_f2, full_f1, start_vector};
 
   assign advance           = start;
   assign advance_column    = in_column;
@@ -388,8 +430,7 @@ module occ_sched
   logic research;
 
   assign flagged        = label != LABEL_NORMAL;
-  assign has_neighbours = (a_geometry[LEFT_LSB - COLUMN_LSB +: 3] != 3'd0)
-                        | (a_geometry[UP_LSB - COLUMN_LSB +: 2] != 2'd0);
+  assign has_neighbours = (a_geometry[LEFT_LSB +: 3] != 3'd0) | (a_geometry[UP_LSB +: 2] != 2'd0);
   assign research       = flagged & has_neighbours;
 
   assign handover      = (a_state == A_HAND) & ~pending;
@@ -435,7 +476,6 @@ module occ_sched
       a_slot_f1   <= new_slot_f1;
       a_slot_f2   <= new_slot_f2;
       a_block     <= next_block;
-      a_vector    <= {clamped_y, clamped_x};
       a_first     <= (in_column == 9'd0) & (in_band == 9'd0);
       a_last      <= (in_column == width - 9'd1) & (in_band == height - 9'd1);
       a_row_start <= in_column == 9'd0;
@@ -548,18 +588,19 @@ module occ_sched
     end
   end
 
+  // A labelled block holds its own vector until a winner replaces it. The
+  // F1 read register still holds the block's own entry then, since no
+  // other block starts before.
   always_ff @(posedge clk) begin
     if (classified) begin
+      slot_vector[a_block[1:0]]    <= own_vector;
+      slot_index[a_block[1:0]]     <= OWN_INDEX;
       slot_label[a_block[1:0]]     <= label;
+      slot_winning[a_block[1:0]]   <= error_bi;
       slot_bilateral[a_block[1:0]] <= error_bi;
       slot_first[a_block[1:0]]     <= a_first;
       slot_last[a_block[1:0]]      <= a_last;
       slot_row_start[a_block[1:0]] <= a_row_start;
-    end
-    if (finish) begin
-      slot_vector[a_block[1:0]]  <= a_vector;
-      slot_index[a_block[1:0]]   <= OWN_INDEX;
-      slot_winning[a_block[1:0]] <= error_bi;
     end
     if (result) begin
       slot_vector[result_block]  <= result_vector;
@@ -596,7 +637,6 @@ module occ_sched
   end
 
   // COMMIT
-  assign commit_vector    = slot_vector[commit_slot];
   assign commit_row_start = slot_row_start[commit_slot];
   assign commit_record    = {slot_bilateral[commit_slot], slot_winning[commit_slot],
                              slot_label[commit_slot], slot_vector[commit_slot]};
