@@ -56,11 +56,11 @@ module cheddar_occ #(
   );
 
   // REGISTERS AND THEIR CROSSING
-  logic [49:0] cfg_word_h;
+  logic [63:0] cfg_word_h;
   logic        cfg_send_h;
   logic        cfg_pending_h;
   logic [7:0]  status_word_h;
-  logic [49:0] cfg_word_c;
+  logic [63:0] cfg_word_c;
   logic        cfg_valid_c;
   logic [7:0]  status_word_c;
 
@@ -141,6 +141,8 @@ module cheddar_occ #(
   logic                     hand_side;
   logic [1:0]               hand_slot;
   logic [GEOMETRY_BITS-1:0] hand_geometry;
+  logic                     hand_trust_enable;
+  logic [12:0]              hand_trust_limit;
   logic                     pending;
   logic                     gather_busy;
   logic                     bank_release;
@@ -154,6 +156,7 @@ module cheddar_occ #(
   logic [VECTOR_BITS-1:0]   result_vector;
   logic [3:0]               result_index;
   logic [13:0]              result_score;
+  logic                     result_found;
   logic                     commit;
   logic [5:0]               commit_count;
   logic                     commit_row_start;
@@ -214,6 +217,8 @@ module cheddar_occ #(
     .hand_side         (hand_side),
     .hand_slot         (hand_slot),
     .hand_geometry     (hand_geometry),
+    .hand_trust_enable (hand_trust_enable),
+    .hand_trust_limit  (hand_trust_limit),
     .pending           (pending),
     .gather_busy       (gather_busy),
     .bank_release      (bank_release),
@@ -227,6 +232,7 @@ module cheddar_occ #(
     .result_vector     (result_vector),
     .result_index      (result_index),
     .result_score      (result_score),
+    .result_found      (result_found),
     .commit            (commit),
     .commit_count      (commit_count),
     .commit_row_start  (commit_row_start),
@@ -288,59 +294,62 @@ module cheddar_occ #(
   occ_research #(
     .CAND_ENTRIES (CAND_ENTRIES)
   ) u_research (
-    .clk            (clk),
-    .rst            (core_rst),
-    .scan_en        (scan_en),
-    .own_write      (own_write),
-    .own_index      (own_index),
-    .own_entry      (own_entry),
-    .handover       (handover),
-    .hand_block     (hand_block),
-    .hand_bank      (hand_bank),
-    .hand_side      (hand_side),
-    .hand_slot      (hand_slot),
-    .hand_geometry  (hand_geometry),
-    .pending        (pending),
-    .gather_busy    (gather_busy),
-    .commit         (commit),
-    .commit_record  (commit_record),
-    .commit_count   (commit_count),
-    .row_above      (row_above),
-    .write0         (write0),
-    .write0_index   (write0_index),
-    .write0_data    (write0_data),
-    .write1         (write1),
-    .write1_index   (write1_index),
-    .write1_data    (write1_data),
-    .read_f0        (read_f0),
-    .read_f3        (read_f3),
-    .read_index     (far_read_index),
-    .entry_f0       (entry[0]),
-    .entry_f3       (entry[3]),
-    .outer_columns  (outer_columns),
-    .fill_f0        (fill_write[0]),
-    .fill_f3        (fill_write[3]),
-    .hold           (hold_far),
-    .address_f0     (far_valid_f0),
-    .address_f3     (far_valid_f3),
-    .address_row    (far_step),
-    .anchor_slot    (research_anchor_slot),
-    .anchor_row     (research_anchor_row),
-    .next_bilateral (next_bilateral),
-    .lane_f0        (research_f0),
-    .lane_f3        (research_f3),
-    .lane_sum       (lane_sum),
-    .bank_release   (bank_release),
-    .release_bank   (release_bank),
-    .slot_release   (slot_release),
-    .release_slot   (release_slot),
-    .block_read     (block_read),
-    .read_block     (read_block),
-    .result         (result),
-    .result_block   (result_block),
-    .result_vector  (result_vector),
-    .result_index   (result_index),
-    .result_score   (result_score)
+    .clk               (clk),
+    .rst               (core_rst),
+    .scan_en           (scan_en),
+    .own_write         (own_write),
+    .own_index         (own_index),
+    .own_entry         (own_entry),
+    .handover          (handover),
+    .hand_block        (hand_block),
+    .hand_bank         (hand_bank),
+    .hand_side         (hand_side),
+    .hand_slot         (hand_slot),
+    .hand_geometry     (hand_geometry),
+    .hand_trust_enable (hand_trust_enable),
+    .hand_trust_limit  (hand_trust_limit),
+    .pending           (pending),
+    .gather_busy       (gather_busy),
+    .commit            (commit),
+    .commit_record     (commit_record),
+    .commit_count      (commit_count),
+    .row_above         (row_above),
+    .write0            (write0),
+    .write0_index      (write0_index),
+    .write0_data       (write0_data),
+    .write1            (write1),
+    .write1_index      (write1_index),
+    .write1_data       (write1_data),
+    .read_f0           (read_f0),
+    .read_f3           (read_f3),
+    .read_index        (far_read_index),
+    .entry_f0          (entry[0]),
+    .entry_f3          (entry[3]),
+    .outer_columns     (outer_columns),
+    .fill_f0           (fill_write[0]),
+    .fill_f3           (fill_write[3]),
+    .hold              (hold_far),
+    .address_f0        (far_valid_f0),
+    .address_f3        (far_valid_f3),
+    .address_row       (far_step),
+    .anchor_slot       (research_anchor_slot),
+    .anchor_row        (research_anchor_row),
+    .next_bilateral    (next_bilateral),
+    .lane_f0           (research_f0),
+    .lane_f3           (research_f3),
+    .lane_sum          (lane_sum),
+    .bank_release      (bank_release),
+    .release_bank      (release_bank),
+    .slot_release      (slot_release),
+    .release_slot      (release_slot),
+    .block_read        (block_read),
+    .read_block        (read_block),
+    .result            (result),
+    .result_block      (result_block),
+    .result_vector     (result_vector),
+    .result_index      (result_index),
+    .result_score      (result_score),
+    .result_found      (result_found)
   );
 
   // CANDIDATE REGISTER FILE

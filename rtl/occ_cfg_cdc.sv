@@ -3,7 +3,7 @@ module occ_cfg_cdc (
   // HCLK SIDE
   input  logic        hclk,
   input  logic        hresetn,
-  input  logic [49:0] cfg_word_h,
+  input  logic [63:0] cfg_word_h,
   input  logic        cfg_send_h,
   output logic        cfg_pending_h,
   output logic [7:0]  status_word_h,
@@ -11,7 +11,7 @@ module occ_cfg_cdc (
   // CLK SIDE
   input  logic        clk,
   input  logic        rst,
-  output logic [49:0] cfg_word_c,
+  output logic [63:0] cfg_word_c,
   output logic        cfg_valid_c,
   input  logic [7:0]  status_word_c
 );
@@ -34,7 +34,7 @@ module occ_cfg_cdc (
   logic        cfg_request;
   logic        cfg_release;      // request dropped, receiver not yet rearmed
   logic        cfg_dirty;        // a write not yet loaded into cfg_hold
-  logic [49:0] cfg_hold;
+  logic [63:0] cfg_hold;
   logic        cfg_armed_h;
   logic        cfg_valid_h;
   logic        cfg_start;

@@ -1,4 +1,4 @@
-// Stage B: gathers a flagged block's candidates, reads them on F0 or F3 and keeps the lowest score.
+// Stage B: gathers a flagged block's candidates, reads them on F0 or F3 and keeps the lowest trusted score.
 module occ_research
   import occ_pkg::*;
 #(
@@ -20,6 +20,8 @@ module occ_research
   input  logic                          hand_side,       // 0 covered (F0), 1 uncovered (F3)
   input  logic [1:0]                    hand_slot,       // its F1 or F2 anchor
   input  logic [GEOMETRY_BITS-1:0]      hand_geometry,
+  input  logic                          hand_trust_enable,
+  input  logic [12:0]                   hand_trust_limit,
   output logic                          pending,         // a block waits for stage B
   output logic                          gather_busy,
 
@@ -74,7 +76,8 @@ module occ_research
   output logic [1:0]                    result_block,
   output logic [VECTOR_BITS-1:0]        result_vector,
   output logic [3:0]                    result_index,
-  output logic [13:0]                   result_score
+  output logic [13:0]                   result_score,
+  output logic                          result_found     // a trusted candidate won
 );
 
   localparam int HALF = CAND_ENTRIES / 2;
@@ -122,6 +125,8 @@ module occ_research
   logic                     pend_side;
   logic [1:0]               pend_slot;
   logic [GEOMETRY_BITS-1:0] pend_geometry;
+  logic                     pend_trust_enable;
+  logic [12:0]              pend_trust_limit;
   logic [2:0]               gather_step;
   logic [3:0]               gathered;       // entries written before the left neighbour
   logic [7:1]               gathered_mask;  // neighbours among them
@@ -201,6 +206,8 @@ module occ_research
   logic                     b_side;
   logic [1:0]               b_slot;
   logic [GEOMETRY_BITS-1:0] b_geometry;
+  logic                     b_trust_enable;
+  logic [12:0]              b_trust_limit;
   logic [2:0]               b_last;          // entry of the last candidate
   logic                     b_left;          // the left neighbour is the last candidate
   logic                     b_left_written;
@@ -240,15 +247,17 @@ module occ_research
 
   always_ff @(posedge clk) begin
     if (handover) begin
-      pend_block    <= hand_block;
-      pend_bank     <= hand_bank;
-      pend_side     <= hand_side;
-      pend_slot     <= hand_slot;
-      pend_geometry <= hand_geometry;
-      gather_step   <= 3'd1;
-      gathered      <= 4'd0;
-      gathered_mask <= '0;
-      gather_done   <= 1'b0;
+      pend_block        <= hand_block;
+      pend_bank         <= hand_bank;
+      pend_side         <= hand_side;
+      pend_slot         <= hand_slot;
+      pend_geometry     <= hand_geometry;
+      pend_trust_enable <= hand_trust_enable;
+      pend_trust_limit  <= hand_trust_limit;
+      gather_step       <= 3'd1;
+      gathered          <= 4'd0;
+      gathered_mask     <= '0;
+      gather_done       <= 1'b0;
     end else if (gather_busy & chain_ready) begin
       gather_step <= gather_step + 3'd1;
       gather_done <= gather_last;
@@ -266,6 +275,8 @@ module occ_research
       b_side         <= pend_side;
       b_slot         <= pend_slot;
       b_geometry     <= pend_geometry;
+      b_trust_enable <= pend_trust_enable;
+      b_trust_limit  <= pend_trust_limit;
       b_left         <= counted[0];
       b_left_written <= 1'b0;
       b_last         <= 3'(gathered + 4'(counted[0]) - 4'd1);
@@ -430,6 +441,7 @@ module occ_research
   // CANDIDATES IN FLIGHT
   // At most two candidates lie between the register file read and the score.
   typedef struct packed {
+    logic                   trusted;
     logic [2:0]             neighbour;
     logic [VECTOR_BITS-1:0] vector;
   } flight_t;
@@ -438,7 +450,9 @@ module occ_research
   logic                  flight_write;
   logic                  flight_read;
   flight_t               flight_head;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [ENTRY_BITS-1:0] read_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                  push;
   logic                  pop;
 
@@ -486,8 +500,30 @@ module occ_research
     end
   end
 
+  // TRUST
+  // With the rule on, a normal neighbour is trusted when its bilateral error
+  // is within the limit, and a flagged one of the block's own side when its
+  // winner scored within the limit and below its bilateral error. The rule is
+  // applied as the entry is read, so that one bit follows the candidate to
+  // the running minimum.
+  logic [1:0]                read_label;
+  logic [SATURATED_BITS-1:0] read_winning;
+  logic [SATURATED_BITS-1:0] read_bilateral;
+  logic                      normal_trusted;
+  logic                      same_side_trusted;
+  logic                      trusted;
+
+  assign read_label        = read_entry[LABEL_LSB +: 2];
+  assign read_winning      = read_entry[WINNING_LSB +: SATURATED_BITS];
+  assign read_bilateral    = read_entry[BILATERAL_LSB +: SATURATED_BITS];
+  assign normal_trusted    = (read_label == LABEL_NORMAL) & (read_bilateral <= b_trust_limit);
+  assign same_side_trusted = (read_label == (stage[1].side ? LABEL_UNCOVERED : LABEL_COVERED))
+                           & (read_winning <= b_trust_limit) & (read_winning < read_bilateral);
+  assign trusted           = ~b_trust_enable | normal_trusted | same_side_trusted;
+
   always_ff @(posedge clk) begin
     if (push) begin
+      flight[flight_write].trusted   <= trusted;
       flight[flight_write].neighbour <= read_neighbour;
       flight[flight_write].vector    <= read_entry[VECTOR_BITS-1:0];
     end
@@ -512,13 +548,22 @@ module occ_research
   end
 
   // RUNNING MINIMUM
-  // A tie keeps the candidate scored earlier.
+  // Only a trusted candidate can win, and a tie keeps the one scored earlier.
   logic [13:0]            best_score;
   logic [VECTOR_BITS-1:0] best_vector;
   logic [2:0]             best_index;
+  logic                   found;
+  logic                   held;           // a trusted candidate of this block is held
   logic                   better;
 
-  assign better = stage[9].first_candidate | (score < best_score);
+  assign held   = found & ~stage[9].first_candidate;
+  assign better = flight_head.trusted & (~held | (score < best_score));
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      found <= held | better;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (pop & better) begin
@@ -542,6 +587,7 @@ module occ_research
       result_vector <= better ? flight_head.vector : best_vector;
       result_index  <= better ? 4'(flight_head.neighbour) : 4'(best_index);
       result_score  <= better ? score : best_score;
+      result_found  <= held | better;
     end
   end
 

@@ -27,7 +27,7 @@ module occ_sched
   input  logic [3:0]                fill_write,
 
   // CONFIGURATION AND STATUS
-  input  logic [49:0]               cfg_word,        // {height, width, t_side, t_match}
+  input  logic [63:0]               cfg_word,        // {trust_enable, trust_limit, height, width, t_side, t_match}
   input  logic                      cfg_valid,
   output logic [7:0]                status_word,     // {mark_error, frame_tag}
 
@@ -43,6 +43,8 @@ module occ_sched
   output logic                      hand_side,
   output logic [1:0]                hand_slot,
   output logic [GEOMETRY_BITS-1:0]  hand_geometry,
+  output logic                      hand_trust_enable,
+  output logic [12:0]               hand_trust_limit,
   input  logic                      pending,
   input  logic                      gather_busy,
 
@@ -58,6 +60,7 @@ module occ_sched
   input  logic [VECTOR_BITS-1:0]    result_vector,
   input  logic [3:0]                result_index,
   input  logic [13:0]               result_score,
+  input  logic                      result_found,    // a trusted candidate won
 
   // COMMIT IN BLOCK ORDER
   output logic                      commit,
@@ -121,6 +124,8 @@ module occ_sched
   logic [8:0]  height;
   logic [15:0] work_t_match;
   logic [15:0] work_t_side;
+  logic        work_trust_enable;
+  logic [12:0] work_trust_limit;
 
   assign cfg_width  = (cfg_word[40:32] < 9'd8) ? 9'd8 : cfg_word[40:32];
   assign cfg_height = (cfg_word[49:41] == 9'd0) ? 9'd1 : cfg_word[49:41];
@@ -192,10 +197,12 @@ module occ_sched
 
   always_ff @(posedge clk) begin
     if (accept & at_origin) begin
-      width        <= cfg_width;
-      height       <= cfg_height;
-      work_t_match <= cfg_word[15:0];
-      work_t_side  <= cfg_word[31:16];
+      width             <= cfg_width;
+      height            <= cfg_height;
+      work_t_match      <= cfg_word[15:0];
+      work_t_side       <= cfg_word[31:16];
+      work_trust_limit  <= cfg_word[62:50];
+      work_trust_enable <= cfg_word[63];
     end
   end
 
@@ -324,6 +331,8 @@ module occ_sched
   logic        a_last;
   logic        a_row_start;
   logic [GEOMETRY_BITS-1:0] a_geometry;
+  logic        a_trust_enable;
+  logic [12:0] a_trust_limit;
   logic        a_side;
 
   logic [5:0] out_count;
@@ -433,12 +442,14 @@ module occ_sched
   assign has_neighbours = (a_geometry[LEFT_LSB +: 3] != 3'd0) | (a_geometry[UP_LSB +: 2] != 2'd0);
   assign research       = flagged & has_neighbours;
 
-  assign handover      = (a_state == A_HAND) & ~pending;
-  assign hand_block    = a_block;
-  assign hand_bank     = a_bank;
-  assign hand_side     = a_side;
-  assign hand_slot     = a_side ? a_slot_f2 : a_slot_f1;
-  assign hand_geometry = a_geometry;
+  assign handover          = (a_state == A_HAND) & ~pending;
+  assign hand_block        = a_block;
+  assign hand_bank         = a_bank;
+  assign hand_side         = a_side;
+  assign hand_slot         = a_side ? a_slot_f2 : a_slot_f1;
+  assign hand_geometry     = a_geometry;
+  assign hand_trust_enable = a_trust_enable;
+  assign hand_trust_limit  = a_trust_limit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -471,17 +482,19 @@ module occ_sched
 
   always_ff @(posedge clk) begin
     if (start) begin
-      a_token     <= 5'd1;
-      a_bank      <= new_bank;
-      a_slot_f1   <= new_slot_f1;
-      a_slot_f2   <= new_slot_f2;
-      a_block     <= next_block;
-      a_first     <= (in_column == 9'd0) & (in_band == 9'd0);
-      a_last      <= (in_column == width - 9'd1) & (in_band == height - 9'd1);
-      a_row_start <= in_column == 9'd0;
-      a_geometry  <= geometry;
-      t_match     <= work_t_match;
-      t_side      <= work_t_side;
+      a_token        <= 5'd1;
+      a_bank         <= new_bank;
+      a_slot_f1      <= new_slot_f1;
+      a_slot_f2      <= new_slot_f2;
+      a_block        <= next_block;
+      a_first        <= (in_column == 9'd0) & (in_band == 9'd0);
+      a_last         <= (in_column == width - 9'd1) & (in_band == height - 9'd1);
+      a_row_start    <= in_column == 9'd0;
+      a_geometry     <= geometry;
+      a_trust_enable <= work_trust_enable;
+      a_trust_limit  <= work_trust_limit;
+      t_match        <= work_t_match;
+      t_side         <= work_t_side;
     end else if ((a_state == A_ISSUE) & ~hold) begin
       a_token <= a_token + 5'd1;
     end
@@ -602,7 +615,7 @@ module occ_sched
       slot_last[a_block[1:0]]      <= a_last;
       slot_row_start[a_block[1:0]] <= a_row_start;
     end
-    if (result) begin
+    if (result & result_found) begin
       slot_vector[result_block]  <= result_vector;
       slot_index[result_block]   <= result_index;
       slot_winning[result_block] <= result_score;
