@@ -147,11 +147,12 @@ The list, its order and the scoring schedule do not depend on the rule. Every
 listed candidate is scored, and the lowest score among the trusted ones wins,
 a tie keeping the one scored earlier. A block with no trusted candidate keeps
 its own clamped vector. With ``ENABLE`` clear, every candidate is trusted and
-the rule changes nothing. The rule is applied at the running minimum rather
-than at the gather because the left neighbour's record exists only once the
-block before has committed, which is after its list has started scoring.
-Applying it at the minimum treats all eight neighbours alike and keeps the
-stage B schedule, and with it the fill pacing, independent of the records. A
+the rule changes nothing. The rule is applied when stage B reads each entry,
+and only the trust bit travels on to the running minimum. It is not applied at
+the gather, because the left neighbour's record exists only once the block
+before has committed, which is after its list has started scoring. Applying it
+in stage B treats all eight neighbours alike and keeps the stage B schedule,
+and with it the fill pacing, independent of the records. A
 block uses the ``TRUST`` value that it captured with the thresholds at the
 start of its stage A, so a frame never mixes two settings.
 
@@ -355,7 +356,8 @@ slot is also the low bits of the block number that the scheduler keeps. It is
 kept in the entry so that every input of a generator's stage register comes
 from its read port, with no path from the scheduler into the generators. A candidate
 entry is written by the gather or, for L, by write port 1, and is read by the
-F0 or F3 port and by the running minimum:
+F0 or F3 port, whose read data also feeds the trust rule and the running
+minimum:
 
 =======  ===========================================================
 bits     candidate entry
@@ -374,7 +376,7 @@ read in the next cycle. Each generator reads its own
 field. Two trust bits computed at the write would decide the rule as well as
 the three record fields do. The requirement fixes the entry at 64 bits, and
 with two bits 26 of them would carry nothing, so the entry carries the fields
-themselves and the compares sit at the running minimum, off the write of L. The
+themselves and the compares sit after the read in stage B, off the write of L. The
 neighbour index is not stored: the running minimum derives it from the
 entry's place in the list and the set of neighbours that the gather wrote,
 since the list follows the index order with L last. Every one of the 1,024
