@@ -5,7 +5,7 @@ include scripts/checks.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all synth units flow gds views ci ci-flow ci-layout ci-signoff equivalence early check pictures signoff clean FORCE
+.PHONY: all synth units flow gds views register-file-paths ci ci-flow ci-layout ci-signoff equivalence early check pictures signoff clean FORCE
 
 all: gds
 
@@ -159,6 +159,16 @@ $(PNR)/%.def: $(PNR)/%.odb
 check: $(PNR)/1_floorplan.def $(PNR)/6_detail_place.def
 	python3 scripts/check_floorplan.py --floorplan $(PNR)/1_floorplan.def --placed $(PNR)/6_detail_place.def \
 		--chains $(PNR)/scan_chains.txt --settings flow/settings.tcl
+
+# REGISTER FILE PATHS
+# Slack from the register file's read registers to each window's macros, and into its entries, on
+# the placed and the routed database.
+$(PNR)/reports/register_file_%.txt: $(PNR)/%.odb flow/register_file_paths.tcl
+	$(FLOW_ENV) ODB=$< REPORT=$@ $(PLACE_AND_ROUTE) flow/register_file_paths.tcl > $(PNR)/reports/register_file_$*.log 2>&1 \
+		|| { tail -20 $(PNR)/reports/register_file_$*.log; exit 1; }
+	cat $@
+
+register-file-paths: $(PNR)/reports/register_file_6_detail_place.txt $(PNR)/reports/register_file_12_final.txt
 
 # PICTURES
 $(PNR)/%.png: $(PNR)/%.def flow/picture.tcl

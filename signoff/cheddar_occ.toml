@@ -48,5 +48,5 @@ reason = "a zero-wait AHB-Lite slave serves NONSEQ and SEQ alike and answers IDL
 mode = "func"
 # Bumps on a 50 um array per rail, VDD and VSS half a pitch apart, each fed at the nearest M9
 # strap of its net. The points follow the outline and the M9 pitch of the power grid.
-sources.VDD = [["M9", 27.16, 25.0], ["M9", 75.16, 25.0], ["M9", 123.16, 25.0], ["M9", 27.16, 75.0], ["M9", 75.16, 75.0], ["M9", 123.16, 75.0]]
+sources.VDD = [["M9", 27.16, 25.0], ["M9", 75.16, 25.0], ["M9", 123.16, 25.0], ["M9", 27.16, 75.0], ["M9", 75.16, 75.0], ["M9", 123.16, 75.0], ["M9", 27.16, 125.0], ["M9", 75.16, 125.0], ["M9", 123.16, 125.0]]
 sources.VSS = [["M9", 48.16, 50.0], ["M9", 102.16, 50.0], ["M9", 150.16, 50.0], ["M9", 48.16, 100.0], ["M9", 102.16, 100.0], ["M9", 150.16, 100.0]]
