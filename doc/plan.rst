@@ -382,6 +382,58 @@ Each domain has its own chains, so no chain crosses a clock: seven chains on
 on a synchronizer's first stage. ``scan_mode`` passes ``rst_n`` straight through
 the reset synchronizer so that the tester controls every reset.
 
+The tester shifts at a 10 ns period, and every cycle follows the same order on
+every pin:
+
+=====  ==================================================
+time   event
+=====  ==================================================
+0 ns   ``scan_in``, ``scan_en`` and ``scan_mode`` driven
+4 ns   ``scan_out`` strobed
+5 ns   ``clk`` and ``hclk`` rise
+10 ns  ``clk`` and ``hclk`` fall
+=====  ==================================================
+
+We allow 1 ns of skew either way between any pin and the clock, for the
+tester's edge placement and for the chip's pads and wiring up to the block.
+Counted at the pins, the port budgets follow from this order:
+
+- An input is driven 5 ns before the edge that takes it, so it arrives at most
+  6 ns after the edge before. It changes again 5 ns after that edge, so it
+  holds for at least 4 ns.
+- The strobe comes 9 ns after the edge that launches an output, so the output
+  must be valid 8 ns after the edge, which is a budget of 2 ns. The next edge
+  comes 1 ns after the strobe, which the skew takes up, so the output must not
+  change before the edge, a budget of 0 ns.
+
+Sign-off counts port budgets from the mean clock arrival at the registers,
+while the tester sees the clock pin. We allow the specification's whole
+insertion delay of 350 ps, which lowers the input minimum and raises the
+output maximum by that much. The input maximum and the output minimum are kept
+as they are, which is the harder case. Each chain's ports are timed on the
+clock of its domain, and the test pins on both.
+
+=================================  =====  ===========  ===========
+port                               clock  max (ns)     min (ns)
+=================================  =====  ===========  ===========
+``scan_in[6:0]``                   clk    6.0          3.65
+``scan_in[7]``                     hclk   6.0          3.65
+``scan_en``, ``scan_mode``         both   6.0          3.65
+``scan_out[6:0]``                  clk    2.35         0
+``scan_out[7]``                    hclk   2.35         0
+=================================  =====  ===========  ===========
+
+With 3.65 ns of minimum input delay, hold at a chain's first flop is met by
+more than 3 ns at any insertion within the limit, so the chain inputs need no
+hold repair. Setup at SS and hold at FF are checked on all of these ports.
+
+While shifting, ``scan_en`` selects the scan input of every flop, so the
+functional inputs, ``rst_n`` and the paths between ``clk`` and ``hclk`` reach
+only D pins that nothing takes. They are bounded to half the tester period,
+without a hold check. Flops launch the functional outputs on every shift edge,
+so these keep their functional budgets of 400 ps (1.25 ns on AHB-Lite) against
+the tester clock.
+
 Floorplan
 ---------
 
