@@ -24,40 +24,51 @@ set_case_analysis 1 [get_ports scan_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# SCAN PORTS
+# TESTER PORTS ON CLK AND HCLK
+# Each chain's ports take the tester's own budget, counted from the mean clock arrival with the
+# tree's whole insertion allowed for, so that hold is checked at the chain's first and last flop.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set_input_delay {*}$core -max 2500 [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
-# The tester drives the chains at a tenth of the core clock and gives each port half of its
-# period. The chain ports are bounded to that, with no hold check, since no port budget is
-# set for them.
-set chain_in [get_ports {scan_in[*]}]
-set chain_out [get_ports {scan_out[*]}]
-set_max_delay 5000 -ignore_clock_latency -from $chain_in
-set_false_path -hold -from $chain_in
-set_max_delay 5000 -ignore_clock_latency -to $chain_out
-set_false_path -hold -to $chain_out
+set fabric [at_mean_arrival hclk]
 
-# FUNCTIONAL PORTS
-# Shifting loads every flop from its scan input, so the functional ports carry nothing that is
-# captured. They keep a bound of half the tester period in place of a budget, and no hold check.
-set functional_in [get_ports {fill_valid fill_data[*] vec_valid vec_data[*] res_ready hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set functional_out [get_ports {fill_ready vec_ready res_valid res_data[*] hreadyout hrdata[*] hresp}]
+set core_chain_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -max 6000 $core_chain_in
+set_input_delay {*}$core -min 3650 $core_chain_in
+set core_chain_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -max 2350 $core_chain_out
+set_output_delay {*}$core -min 0 $core_chain_out
+
+set_input_delay {*}$fabric -max 6000 [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric -min 3650 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric -max 2350 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
+
+# The test pins reach both domains, so they take the budget on both clocks.
+set test_pins [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -max 6000 $test_pins
+set_input_delay {*}$core -min 3650 $test_pins
+set_input_delay {*}$fabric -max 6000 -add_delay $test_pins
+set_input_delay {*}$fabric -min 3650 -add_delay $test_pins
+
+# FUNCTIONAL OUTPUTS
+# Flops launch these on every shift edge, so they keep their functional budgets.
+set_output_delay {*}$core -max 400 [get_ports {fill_ready vec_ready res_valid res_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {fill_ready vec_ready res_valid res_data[*]}]
+set ahb_out [get_ports {hreadyout hrdata[*] hresp}]
+set_output_delay {*}$fabric -max 1250 $ahb_out
+set_output_delay {*}$fabric -min 0 $ahb_out
+
+# FUNCTIONAL INPUTS AND RESET
+# scan_en = 1 selects the scan input of every flop, and these inputs reach nothing but D pins
+# (rst_n through the test-mode bypass), so no path from them is captured while shifting. They keep
+# a bound of half the tester period in place of a budget, and no hold check.
+set functional_in [get_ports {fill_valid fill_data[*] vec_valid vec_data[*] res_ready rst_n hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set_max_delay 5000 -ignore_clock_latency -from $functional_in
 set_false_path -hold -from $functional_in
-set_max_delay 5000 -ignore_clock_latency -to $functional_out
-set_false_path -hold -to $functional_out
-
-# RESET
-# rst_n reaches the reset of every flop through the test-mode bypass. It is held inactive while
-# shifting, so it gets a bound of half the tester period and no hold check.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
 
 # CROSSINGS
-# Data between clk and hclk is not captured while shifting, and each chain stays in its own
-# domain. The paths keep a bound of half the tester period and no hold check.
+# Paths between clk and hclk end only on D pins, which scan_en = 1 deselects, and each chain
+# stays in its own domain. The paths keep a bound of half the tester period and no hold check.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

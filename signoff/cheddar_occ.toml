@@ -17,6 +17,25 @@ sdc = ["constraints/cheddar_occ_func.sdc"]
 name = "shift"
 sdc = ["constraints/cheddar_occ_shift.sdc"]
 
+# PORTS IN SHIFT MODE
+# The tester's own timing, from the mean clock arrival with the tree's whole insertion allowed for.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [3.65, 6.0]
+output_ns = [0.0, 2.35]
+
+# Flops launch the functional outputs on every shift edge, so they keep their functional budgets.
+[[timing.port]]
+name = ["fill_*", "vec_*", "res_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["h*"]
+modes = ["shift"]
+output_ns = [0.0, 1.25]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
