@@ -53,12 +53,15 @@ set_output_delay {*}$fabric -min 0 $ahb_out
 # SCAN PORTS
 set_input_delay {*}$core -max 400 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-# The chain ports reach only scan inputs and outputs, which scan_en = 0 deselects here. They
-# keep a bound of one core period in place of a budget, and no hold check.
+# scan_in reaches only scan inputs, which scan_en = 0 deselects here. It keeps a bound of one
+# core period in place of a budget, and no hold check.
 set chain_in [get_ports {scan_in[*]}]
-set chain_out [get_ports {scan_out[*]}]
 set_max_delay 892.85 -ignore_clock_latency -from $chain_in
 set_false_path -hold -from $chain_in
+# scan_out is driven by the last flop of its chain, which toggles with functional data here. The
+# top reads it only in shift mode, where it is timed at the tester budget, so in this mode it
+# keeps a bound of one core period and no hold check.
+set chain_out [get_ports {scan_out[*]}]
 set_max_delay 892.85 -ignore_clock_latency -to $chain_out
 set_false_path -hold -to $chain_out
 
