@@ -57,9 +57,36 @@ if {$view eq "constraints"} {
 }
 
 # LAYOUT VIEWS
-# The abstract blocks M1 to M7 over the whole die and keeps the supply pins above them. The M9
-# straps are the pins that the chip's bumps land on. The M8 straps join them, so that the top
-# sees every shape of the upper grid as supply metal and none as a blockage.
+# The abstract blocks M1 to M7 over the whole die, save an opening around each signal pin on its
+# own layer, and keeps the supply pins above them. The M9 straps are the pins that the chip's
+# bumps land on. The M8 straps join them, so that the top sees every shape of the upper grid as
+# supply metal and none as a blockage.
+#
+# Each opening is the pin grown by 0.072 um and cut off at the die edge. The router treats the
+# obstruction as wide metal, which ASAP7 keeps 0.072 um from a minimum wire on M4 and M5, so a
+# top-level wire on the pin's track needs that much room on either side and beyond the pin's inner
+# end. With one pitch (0.048 um) the route trial failed on spacing to the obstruction.
+set pin_clearance 0.072
+
+# The shapes on metal of a wire shape, a special wire box or a via, as {layer xl yl xh yh}.
+proc metal_boxes {shape} {
+    if {![$shape isVia]} {
+        return [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+    }
+    # A special wire box names its generated via with getBlockVia, a wire shape with getVia.
+    set via [$shape getTechVia]
+    if {$via eq "NULL" && [catch {$shape getBlockVia} via]} { set via [$shape getVia] }
+    lassign [$shape getViaXY] x y
+    set boxes {}
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] ne "ROUTING"} continue
+        lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+    return $boxes
+}
+
 if {$view eq "layout"} {
     set abstract $views/cheddar_occ.lef
     write_abstract_lef -bloat_occupied_layers $abstract.full
@@ -88,6 +115,70 @@ if {$view eq "layout"} {
         }
     }
 
+    # OPENINGS AT THE PINS
+    set die [$block getDieArea]
+    set grow [expr {round($pin_clearance * $dbu)}]
+    set openings {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict lappend openings [[$box getTechLayer] getName] [list [$bterm getNet] \
+                    [expr {max([$box xMin] - $grow, [$die xMin])}] [expr {max([$box yMin] - $grow, [$die yMin])}] \
+                    [expr {min([$box xMax] + $grow, [$die xMax])}] [expr {min([$box yMax] + $grow, [$die yMax])}]]
+            }
+        }
+    }
+
+    # The block routes right up to its edge, on the tracks between the pins too. Its metal of
+    # other nets inside an opening stays blocked, since the top can't see it.
+    set hidden {}
+    set shape [odb::new_dbShape]
+    set walker [odb::new_dbWireShapeItr]
+    foreach net [$block getNets] {
+        set boxes {}
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            $walker begin $wire
+            while {[$walker next $shape]} { lappend boxes {*}[metal_boxes $shape] }
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] { lappend boxes {*}[metal_boxes $box] }
+        }
+        foreach box $boxes {
+            lassign $box layer x0 y0 x1 y1
+            if {![dict exists $openings $layer]} continue
+            foreach opening [dict get $openings $layer] {
+                lassign $opening owner xl yl xh yh
+                if {$owner eq $net || $x0 >= $xh || $x1 <= $xl || $y0 >= $yh || $y1 <= $yl} continue
+                dict lappend hidden $layer [list [expr {max($x0, $xl)}] [expr {max($y0, $yl)}] \
+                    [expr {min($x1, $xh)}] [expr {min($y1, $yh)}]]
+            }
+        }
+    }
+
+    # OBSTRUCTION OF THE PIN LAYERS
+    set cut {}
+    dict for {layer found} $openings {
+        set obstruction [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+        foreach opening $found {
+            set obstruction [odb::subtractSet $obstruction [odb::newSetFromRect {*}[lrange $opening 1 end]]]
+        }
+        if {[dict exists $hidden $layer]} {
+            foreach box [dict get $hidden $layer] {
+                set obstruction [odb::orSet $obstruction [odb::newSetFromRect {*}$box]]
+            }
+        }
+        set lines {}
+        foreach rect [odb::getRectangles $obstruction] {
+            lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {[$rect xMin] / double($dbu)}] \
+                [expr {[$rect yMin] / double($dbu)}] [expr {[$rect xMax] / double($dbu)}] [expr {[$rect yMax] / double($dbu)}]]
+        }
+        dict set cut $layer $lines
+        set kept [expr {[dict exists $hidden $layer] ? [llength [dict get $hidden $layer]] : 0}]
+        puts "abstract: $layer has [llength $found] pin openings, $kept shapes of other nets kept blocked in them"
+    }
+
     set in [open $abstract.full]
     set lines [split [read $in] \n]
     close $in
@@ -98,7 +189,13 @@ if {$view eq "layout"} {
     foreach line $lines {
         if {[regexp {^  PIN (\S+)} $line -> pin]} {}
         if {[regexp {^  OBS} $line]} { set blockage 1 }
-        if {$blockage && [regexp {^    LAYER (\S+) ;} $line -> layer]} { set skip [expr {$layer in $upper}] }
+        if {$blockage && [regexp {^    LAYER (\S+) ;} $line -> layer]} {
+            set skip [expr {$layer in $upper || [dict exists $cut $layer]}]
+            if {[dict exists $cut $layer]} {
+                puts $out $line
+                puts $out [join [dict get $cut $layer] \n]
+            }
+        }
         if {$blockage && [regexp {^  END} $line]} { set blockage 0; set skip 0 }
         if {$skip} continue
         puts $out $line
