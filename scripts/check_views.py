@@ -8,6 +8,7 @@ import hashlib
 import json
 import os
 import re
+import shlex
 import tomllib
 
 from check_common import CheckError, main, need, run
@@ -135,6 +136,149 @@ def read_die(path):
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", head).group(1))
     die = [int(value) / scale for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", head).groups()]
     return die
+
+
+# Wire width of each routing layer and the metal of each via, {name: [(layer, xl, yl, xh, yh)]}
+# about its origin, in nm from the technology LEF.
+def read_tech(path):
+    with open(need(path, "technology LEF")) as handle:
+        text = handle.read()
+    widths = {name: round(float(width) * 1000) for name, width in
+              re.findall(r"^LAYER (\S+)\n\s+TYPE ROUTING ;.*?^\s*WIDTH (\S+) ;", text, re.S | re.M)}
+    vias = {}
+    for name, body in re.findall(r"^VIA (\S+)[^\n]*\n(.*?)^END \1\b", text, re.S | re.M):
+        layer = None
+        boxes = []
+        for line in body.splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                boxes.append((layer, *[round(float(value) * 1000) for value in words[1:5]]))
+        vias[name] = boxes
+    return widths, vias
+
+
+# The DEF's own vias, drawn as rectangles or generated from a via rule.
+def def_vias(text, scale):
+    vias = {}
+    start = text.find("\nVIAS ")
+    if start < 0:
+        return vias
+    for statement in text[start:text.index("\nEND VIAS", start)].split(";")[1:]:
+        named = re.match(r"\s*-\s+(\S+)(.*)", statement, re.S)
+        if not named:
+            continue
+        name, body = named.groups()
+        boxes = [(layer, *[round(int(value) * 1000 / scale) for value in values]) for layer, *values in
+                 re.findall(r"RECT (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", body)]
+        rule = re.search(r"CUTSIZE (\d+) (\d+).*LAYERS (\S+) \S+ (\S+).*CUTSPACING (\d+) (\d+)"
+                         r".*ENCLOSURE (\d+) (\d+) (\d+) (\d+).*ROWCOL (\d+) (\d+)", body, re.S)
+        if rule:
+            bottom, top = rule.group(3), rule.group(4)
+            cut_x, cut_y, space_x, space_y, bottom_x, bottom_y, top_x, top_y, rows, columns = \
+                [round(int(value) * 1000 / scale) if index < 8 else int(value)
+                 for index, value in enumerate(rule.group(1, 2, 5, 6, 7, 8, 9, 10, 11, 12))]
+            half_x = (columns * cut_x + (columns - 1) * space_x) // 2
+            half_y = (rows * cut_y + (rows - 1) * space_y) // 2
+            boxes = [(bottom, -half_x - bottom_x, -half_y - bottom_y, half_x + bottom_x, half_y + bottom_y),
+                     (top, -half_x - top_x, -half_y - top_y, half_x + top_x, half_y + top_y)]
+        vias[name] = boxes
+    return vias
+
+
+# Routed metal of a DEF on the given layers, [(net, layer, xl, yl, xh, yh)] in nm. A wire ends half
+# its width past its last point unless the point gives its own extension.
+def read_def_shapes(path, tech_vias, layers, widths):
+    with open(need(path, "DEF"), errors="replace") as handle:
+        text = handle.read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    vias = dict(tech_vias)
+    vias.update(def_vias(text, scale))
+    shapes = []
+    for section in ("SPECIALNETS", "NETS"):
+        start = text.find(f"\n{section} ")
+        if start < 0:
+            continue
+        for statement in text[start:text.index(f"\nEND {section}", start)].split(";")[1:]:
+            named = re.match(r"\s*-\s+(\S+)", statement)
+            if not named:
+                continue
+            net = named.group(1)
+            for path_text in re.split(r"\+\s*(?:ROUTED|FIXED|COVER|SHIELD \S+)\b|\bNEW\b", statement)[1:]:
+                words = path_text.replace("(", " ( ").replace(")", " ) ").split()
+                if not words:
+                    continue
+                layer = words[0]
+                width = widths.get(layer, 0)
+                if section == "SPECIALNETS" and len(words) > 1 and words[1].isdigit():
+                    width = round(int(words[1]) * 1000 / scale)
+                points = []
+                index = 1
+                while index < len(words):
+                    word = words[index]
+                    if word == "(":
+                        close = words.index(")", index)
+                        values = words[index + 1:close]
+                        last = points[-1] if points else (0, 0, None)
+                        x = last[0] if values[0] == "*" else round(int(values[0]) * 1000 / scale)
+                        y = last[1] if values[1] == "*" else round(int(values[1]) * 1000 / scale)
+                        extension = round(int(values[2]) * 1000 / scale) if len(values) > 2 else None
+                        points.append((x, y, extension))
+                        index = close + 1
+                    elif word == "RECT" and points:
+                        values = [round(int(value) * 1000 / scale) for value in words[index + 2:index + 6]]
+                        x, y, _ = points[-1]
+                        if layer in layers:
+                            shapes.append((net, layer, x + values[0], y + values[1], x + values[2], y + values[3]))
+                        index = words.index(")", index) + 1
+                    elif word in vias and points:
+                        x, y, _ = points[-1]
+                        shapes += [(net, on, x + xl, y + yl, x + xh, y + yh)
+                                   for on, xl, yl, xh, yh in vias[word] if on in layers]
+                        index += 1
+                    else:
+                        index += 1
+                if layer not in layers or len(points) < 2:
+                    continue
+                half = width // 2
+                for (xa, ya, ea), (xb, yb, eb) in zip(points, points[1:]):
+                    ea = half if ea is None else ea
+                    eb = half if eb is None else eb
+                    if xa == xb:
+                        low, high = (ya - ea, yb + eb) if ya <= yb else (yb - eb, ya + ea)
+                        shapes.append((net, layer, xa - half, low, xa + half, high))
+                    else:
+                        low, high = (xa - ea, xb + eb) if xa <= xb else (xb - eb, xa + ea)
+                        shapes.append((net, layer, low, ya - half, high, ya + half))
+    return text, scale, shapes
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def clip(a, b):
+    return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
+
+
+# Area of the union of rectangles, by slabs between the distinct x edges.
+def union_area(rects):
+    edges = sorted({x for rect in rects for x in (rect[0], rect[2])})
+    area = 0
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((rect[1], rect[3]) for rect in rects if rect[0] <= left and rect[2] >= right)
+        covered = 0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
 
 
 def sha256(path):
@@ -363,6 +507,95 @@ def first_entry(entries, name, mode, key):
     return None
 
 
+# ROUTE TRIAL
+# The abstract is placed in a larger top level with a pin beside each of its own, on the same edge
+# and track. Every net must route from pin to pin with no violation from the router, and no routed
+# shape may run into the obstruction: the routers accept a wire onto a pin that lies under it, which
+# a top level built by other tools may not.
+def route_trial(args, abstract, top, signal, blocked, widths, tech_vias, figures, faults):
+    trial = os.path.join(args.work, "trial")
+    os.makedirs(trial, exist_ok=True)
+    routes = os.path.join(trial, "route_trial.def")
+    drc = os.path.join(trial, "route_drc.rpt")
+    for path in (routes, drc):
+        if os.path.exists(path):
+            os.remove(path)
+    log = os.path.join(trial, "trial.log")
+    environment = dict(os.environ, ABSTRACT=os.path.abspath(abstract), WORK=os.path.abspath(trial),
+                       THREADS=str(args.threads))
+    try:
+        run(shlex.split(args.layout_tool) + [args.trial], log, 900, environment)
+    except CheckError as error:
+        faults.append(f"route trial: {error}")
+    with open(log) as handle:
+        stopped = re.search(r"^TRIAL STOPPED (.*)", handle.read(), re.M)
+    if stopped:
+        faults.append(f"route trial: the router stopped with {stopped.group(1)}, see {log}")
+    if not os.path.exists(routes):
+        faults.append(f"route trial: no routes were written, see {log}")
+        return
+
+    layers = {layer for layer in widths if re.match(r"^M\d+$", layer)}
+    text, scale, wires = read_def_shapes(routes, tech_vias, layers, widths)
+
+    def nm(value):
+        return round(int(value) * 1000 / scale)
+
+    origin = [nm(value) for value in
+              re.search(r"^\s*- \S+ %s \+ (?:FIXED|PLACED) \( (\S+) (\S+) \)" % top, text, re.M).groups()]
+    die = [nm(value) for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    outer = {}
+    for name, layer, xl, yl, xh, yh, x, y in re.findall(
+            r"^\s*- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)\s*"
+            r"\+ PLACED \( (\S+) (\S+) \)", text, re.M):
+        outer[name] = (layer, (nm(x) + nm(xl), nm(y) + nm(yl), nm(x) + nm(xh), nm(y) + nm(yh)))
+    del text
+
+    def moved(rect):
+        return (rect[0] + origin[0], rect[1] + origin[1], rect[2] + origin[0], rect[3] + origin[1])
+
+    def touches(shape, rect):
+        return shape[0] <= rect[2] and rect[0] <= shape[2] and shape[1] <= rect[3] and rect[1] <= shape[3]
+
+    by_net = {}
+    for net, layer, *shape in wires:
+        by_net.setdefault(net, []).append((layer, tuple(shape)))
+    unrouted, opened, intruding = [], [], []
+    for name, pin in sorted(signal.items()):
+        layer, *rect = pin["shapes"][0]
+        shapes = by_net.get(name, [])
+        if not shapes:
+            unrouted.append(name)
+            continue
+        ends = [moved(tuple(round(value * 1000) for value in rect))]
+        if outer.get(name, (None,))[0] == layer:
+            ends.append(outer[name][1])
+        if len(ends) < 2 or not all(any(on == layer and touches(shape, end) for on, shape in shapes) for end in ends):
+            opened.append(name)
+        hits = sorted({on for on, shape in shapes for box in blocked.get(on, []) if overlap(shape, moved(box))})
+        if hits:
+            intruding.append(f"{name} on {' and '.join(hits)}")
+
+    violations = None
+    if os.path.exists(drc):
+        with open(drc) as handle:
+            violations = len(re.findall(r"^violation type:", handle.read(), re.M))
+    else:
+        faults.append(f"route trial: the router wrote no violation report, see {log}")
+    if unrouted:
+        faults.append(f"route trial: {len(unrouted)} of {len(signal)} nets did not route ({', '.join(unrouted[:3])})")
+    if opened:
+        faults.append(f"route trial: {len(opened)} of {len(signal)} nets do not reach both pins ({', '.join(opened[:3])})")
+    if intruding:
+        faults.append(f"route trial: {len(intruding)} of {len(signal)} nets run into the obstruction "
+                      f"({', '.join(intruding[:3])})")
+    if violations:
+        faults.append(f"route trial: the router reports {violations} violations, see {drc}")
+    figures.append(f"route trial: {len(signal)} nets on a top of {(die[2] - die[0]) / 1000:.2f} x "
+                   f"{(die[3] - die[1]) / 1000:.2f} um, {len(signal) - len(unrouted) - len(opened)} routed pin "
+                   f"to pin, {len(intruding)} into the obstruction, {violations} violations from the router")
+
+
 # CHECK
 def check(figures, faults):
     parser = argparse.ArgumentParser()
@@ -374,6 +607,11 @@ def check(figures, faults):
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lib-dir", required=True, help="cell libraries of the kit")
     parser.add_argument("--signoff-report", required=True)
+    parser.add_argument("--views-script", required=True, help="layout script that writes the abstract")
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--trial", required=True, help="route trial script of the abstract")
+    parser.add_argument("--layout-tool", required=True, help="command line that runs a layout script")
+    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     views = args.views
@@ -456,17 +694,65 @@ def check(figures, faults):
         counts[edge] = counts.get(edge, 0) + 1
     figures.append("pins by edge: " + ", ".join(f"{edge} {count}" for edge, count in sorted(counts.items())))
 
+    # OPENINGS AT THE PINS
+    # Each signal layer is blocked over the die, save an opening at each of its pins: the pin grown
+    # by the layout script's clearance and cut at the die edge. Metal of another net that the routed
+    # DEF has inside an opening must stay blocked, since the top can't see it.
     top_signal = int(tcl_value(args.settings, "signal_layers").split("-")[-1].lstrip("M"))
+    clearance = round(float(tcl_value(args.views_script, "pin_clearance")) * 1000)
+    outline = (0, 0, round(lef["size"][0] * 1000), round(lef["size"][1] * 1000))
+    blocked = {layer: [tuple(round(value * 1000) for value in rect) for rect in rects]
+               for layer, rects in lef["blockages"].items()}
+    openings = {}
+    for name, pin in sorted(signal.items()):
+        for layer, *rect in pin["shapes"]:
+            box = tuple(round(value * 1000) for value in rect)
+            grown = clip((box[0] - clearance, box[1] - clearance, box[2] + clearance, box[3] + clearance), outline)
+            openings.setdefault(layer, []).append((name, box, grown))
     for level in range(1, top_signal + 1):
         layer = f"M{level}"
-        if (0.0, 0.0, lef["size"][0], lef["size"][1]) not in lef["blockages"].get(layer, []):
-            faults.append(f"the abstract does not block {layer} over the whole block")
+        rects = blocked.get(layer, [])
+        allowed = [grown for _, _, grown in openings.get(layer, [])]
+        if union_area(rects + allowed) < outline[2] * outline[3]:
+            faults.append(f"the abstract leaves {layer} open beyond its pin openings" if allowed else
+                          f"the abstract does not block {layer} over the whole block")
+        covered = [name for name, box, _ in openings.get(layer, []) if any(overlap(box, rect) for rect in rects)]
+        if covered:
+            faults.append(f"{len(covered)} of the pins on {layer} lie under the obstruction ({', '.join(covered[:3])})")
+
+    widths, tech_vias = read_tech(args.tech_lef)
+    text, _, routed = read_def_shapes(args.def_path, tech_vias, set(openings), widths)
+    port_nets = dict(re.findall(r"^\s*- (\S+) \+ NET (\S+)", text[text.index("\nPINS "):text.index("\nEND PINS")], re.M))
+    del text
+    band = max(max(grown[2] - grown[0], grown[3] - grown[1]) for layer in openings for _, _, grown in openings[layer])
+    exposed = {}
+    kept = 0
+    for net, layer, *shape in routed:
+        if shape[0] >= band and shape[1] >= band and shape[2] <= outline[2] - band and shape[3] <= outline[3] - band:
+            continue
+        for name, _, grown in openings[layer]:
+            if net == port_nets.get(name) or not overlap(shape, grown):
+                continue
+            part = clip(shape, grown)
+            inside = [clip(rect, part) for rect in blocked.get(layer, []) if overlap(rect, part)]
+            if union_area(inside) < (part[2] - part[0]) * (part[3] - part[1]):
+                exposed.setdefault((name, net), layer)
+            else:
+                kept += 1
+    for (name, net), layer in sorted(exposed.items()):
+        faults.append(f"the opening at pin {name} shows metal of {net} on {layer} that the abstract does not block")
+    figures.append("pin openings: " + ", ".join(f"{len(found)} on {layer}" for layer, found in sorted(openings.items()))
+                   + f", each pin grown by {clearance / 1000} um; {kept} pieces of other nets' metal in them blocked")
+
     for layer in lef["blockages"]:
         if re.match(r"^M(\d+)$", layer) and int(layer[1:]) > top_signal:
             faults.append(f"the abstract blocks {layer}, which carries only the supplies")
     for name, pin in signal.items():
         if pin["shapes"] and int(pin["shapes"][0][0].lstrip("M")) > top_signal:
             faults.append(f"signal pin {name} is above M{top_signal}")
+
+    # ROUTE TRIAL
+    route_trial(args, os.path.join(views, f"{top}.lef"), top, signal, blocked, widths, tech_vias, figures, faults)
 
     # SUPPLY PINS AND FEED POINTS
     with open(need(args.config, "sign-off configuration"), "rb") as handle:

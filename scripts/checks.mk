@@ -86,12 +86,15 @@ check-feeds: stage-views
 
 # HAND-OFF VIEWS
 # What make views wrote, against the RTL, the plan's pins and feed points, the port budgets and
-# sign-off's setup slack on the same database. The views are never rebuilt here. The sign-off
-# figure comes from the report that SIGNOFF_REPORT names, which must be of this database.
+# sign-off's setup slack on the same database, and a route trial of the abstract in a small top
+# level. The views are never rebuilt here. The sign-off figure comes from the report that
+# SIGNOFF_REPORT names, which must be of this database.
 SIGNOFF_REPORT ?= build/signoff/cheddar_occ/report.json
 VIEW_CHECK = python3 scripts/check_views.py --design design.json --def $(PNR)/12_final.def --settings flow/settings.tcl \
 	--config signoff/cheddar_occ.toml --limits signoff/cheddar_occ.limits.toml --lib-dir $(LIB_DIR) \
-	--signoff-report $(SIGNOFF_REPORT)
+	--signoff-report $(SIGNOFF_REPORT) --views-script flow/views.tcl \
+	--tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	--trial flow/abstract_trial.tcl --layout-tool '$(PLACE_AND_ROUTE)' --threads $(CHECK_THREADS)
 
 check-views:
 	$(call check_run,$(VIEW_CHECK) --views $(VIEWS) --work $(CHECK_DIR)/views,views)
@@ -129,8 +132,9 @@ checks-bad: stage-views
 	$(call check_bad,python3 scripts/feed_points.py --config $(CHECK_CASES)/feed_off_grid.toml \
 		--def $(CHECK_DIR)/stage.def --settings flow/settings.tcl,feeds,off the array)
 
-# The views check on a pin moved off its edge, a bus bit left out of the FF model and a fill
-# budget that the setup arcs of the SS model can't meet.
+# The views check on a pin moved off its edge, a bus bit left out of the FF model, a fill budget
+# that the setup arcs of the SS model can't meet, and an abstract blocked over its pins, whose
+# route trial runs every net into the obstruction.
 VIEW_CASES := tests/cases/views
 
 check-views-bad:
@@ -140,5 +144,7 @@ check-views-bad:
 	python3 $(VIEW_CASES)/broken_views.py --views $(VIEWS) --drop-bit 'res_data[31]' --out $(CHECK_BAD)/dropped_bit
 	$(call check_bad,$(VIEW_CHECK) --views $(CHECK_BAD)/dropped_bit --work $(CHECK_BAD)/views,dropped_bit,output res_data[31] has no clock-to-output arc in the FF model)
 	$(call check_bad,$(VIEW_CHECK) --views $(VIEWS) --limits $(VIEW_CASES)/tight_fill_budget.toml --work $(CHECK_BAD)/views,tight_budget,fill_valid misses its setup budget)
+	python3 $(VIEW_CASES)/broken_views.py --views $(VIEWS) --cover-pins --out $(CHECK_BAD)/covered_pins
+	$(call check_bad,$(VIEW_CHECK) --views $(CHECK_BAD)/covered_pins --work $(CHECK_BAD)/views,covered_pins,nets run into the obstruction)
 
 .DEFAULT_GOAL := $(CHECKS_SAVED_GOAL)

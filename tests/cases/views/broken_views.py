@@ -7,6 +7,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--views", required=True, help="folder that make views wrote")
 parser.add_argument("--move-pin", help="pin of the abstract to move to the north edge")
 parser.add_argument("--drop-bit", help="bus bit to leave out of the FF model")
+parser.add_argument("--cover-pins", action="store_true", help="block every layer of the obstruction over the whole die")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -39,6 +40,19 @@ if args.move_pin:
         print(f"{args.move_pin} moved from y = {y0} to the north edge at y = {height}")
         return text[:block.start()] + moved + text[block.end():]
     rewrite("cheddar_occ.lef", move)
+
+# Every layer of the obstruction becomes one rectangle over the die, which closes the
+# openings at the pins.
+if args.cover_pins:
+    def cover(text):
+        width, height = re.search(r"SIZE (\S+) BY (\S+) ;", text).groups()
+        start = text.index("\n  OBS\n")
+        end = text.index("\n  END\n", start)
+        layers = re.findall(r"^    LAYER (\S+) ;", text[start:end], re.M)
+        obstruction = "".join(f"    LAYER {layer} ;\n     RECT  0 0 {width} {height} ;\n" for layer in layers)
+        print(f"{', '.join(layers)} blocked over the whole die")
+        return text[:start] + "\n  OBS\n" + obstruction.rstrip("\n") + text[end:]
+    rewrite("cheddar_occ.lef", cover)
 
 # The bit's pin group goes, with everything inside it.
 if args.drop_bit:
