@@ -39,10 +39,10 @@ reference to ``fakeram_256x64``. The top merges the SRAM's own layout.
 Abstract and pins
 -----------------
 
-The abstract has the size of the routed die. It blocks M1 to M7 over the whole
-block, and above M7 it holds nothing but the supply pins on their M8 and M9
-straps, where the chip's bumps and upper grid land. The pins sit on the edges
-of the plan:
+The abstract has the size of the routed die. It blocks M1 to M7 over the block
+except at the signal pins, and above M7 it holds nothing but the supply pins on
+their M8 and M9 straps, where the chip's bumps and upper grid land. The pins
+sit on the edges of the plan:
 
 =====  ==========================================  ======
 edge   ports                                       layer
@@ -59,6 +59,22 @@ south  ``scan_*``, with ``clk`` and ``rst_n``      M5
    :end-before: .. end pins
 
 Each pin's own position is in the table at the end of these notes.
+
+Every signal pin is a 0.024 x 0.084 um shape that touches the die edge, and a
+top-level wire reaches it on the pin's own layer and track from outside the
+die. On that layer the obstruction is cut back around the pin by 0.072 um on
+either side and beyond the pin's inner end. That is ASAP7's spacing between a
+minimum wire and wide metal on M4 and M5, and the router treats the
+obstruction as wide metal. Pins two tracks apart share one opening, a strip
+0.156 um deep along the edge. The block routes up to its edge, so its own
+metal of other nets inside an opening stays in the obstruction (13 pieces on
+the layout of commit eda97a5). Every other layer stays blocked over the pins,
+so no via may land on a pin from above or below.
+
+We have routed the abstract in a small top level: the block 8.64 um inside the
+top's die and a top-level pin beside each of its 298 pins, on the same edge and
+track. Global and detailed routing on M2 to M7 connected all 298 nets with no
+violation, and no wire overlaps the obstruction (see "Checking the views").
 
 Clocks and resets
 -----------------
@@ -218,8 +234,15 @@ and covers what sign-off does not:
 - every port of the RTL has the same name, direction and width in the
   abstract, both Liberty models, the netlist and both SDC files,
 - the abstract has the routed die's size, each pin lies on its planned edge and
-  layer, M1 to M7 are blocked over the block, and the supply pins cover every
-  feed point of the sign-off configuration,
+  layer, M1 to M7 are blocked over the block but for openings no larger than
+  the pins grown by 0.072 um, no opening shows metal of another net that the
+  routed DEF has there, and the supply pins cover every feed point of the
+  sign-off configuration,
+- the route trial above connects every pin to its top-level pin with no
+  violation from the router and no routed shape over the obstruction. The
+  router also routes an abstract that is blocked over its pins without a
+  violation, since it lets a wire run onto a pin under the obstruction, so the
+  trial counts those wires itself,
 - at SS each input's setup arc plus its budget, and each output's
   clock-to-output arc plus its budget, fit in the period with 27 ps of
   uncertainty, and at FF each input's hold arc and each output's early arc are
@@ -246,6 +269,8 @@ ports                                 27 ports (298 bits) alike in all six views
 outline                               162.0 x 125.82 um, as the routed die
 pins by edge                          north 130, east 68, south 20, west 80
 feed points                           6 of 6 on VDD, 6 of 6 on VSS
+pin openings                          148 on M4, 150 on M5, 13 pieces of metal kept blocked
+route trial                           298 of 298 nets routed, none over the obstruction, no violations
 input setup at SS                     least margin 82.0 ps (``fill_valid``)
 output at SS                          least margin 230.0 ps (``fill_ready``)
 input hold at FF                      least margin 12.5 ps (``hwdata[20]``)
@@ -253,7 +278,7 @@ output hold at FF                     least margin 32.6 ps (``res_data[16]``)
 setup slack at SS from the SDC        78.2 ps against sign-off's 79.3 ps
 ====================================  ===========================================
 
-``make check-views-bad`` runs the check on three inputs broken on purpose from
+``make check-views-bad`` runs the check on four inputs broken on purpose from
 the same views, and each fails for its own reason:
 
 =========================================  ====================================================================
@@ -262,6 +287,7 @@ input                                      failure
 ``clk`` moved to the north edge            pin clk is on the north edge, planned on the south
 ``res_data[31]`` left out of the FF model  output res_data[31] has no clock-to-output arc in the FF model
 fill budget of 580 ps (tests/cases/views)  fill_valid misses its setup budget at SS by 8.0 ps in the model
+abstract blocked over the whole die        route trial: 298 of 298 nets run into the obstruction
 =========================================  ====================================================================
 
 Every pin
