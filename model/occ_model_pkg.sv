@@ -7,6 +7,7 @@ package occ_model_pkg;
   localparam int OWN_VECTOR   = 15;
   localparam int NEIGHBOURS   = 8;
   localparam int CAND_ENTRIES = 16;
+  localparam int ERROR_CEILING = 8191;    // 13 bits, as the trust rule reads an error
 
   // PICTURES OF A FRAME STEP
   localparam int F0 = 0;
@@ -66,6 +67,28 @@ package occ_model_pkg;
 
   function automatic int effective_height(int height_field);
     return (height_field < 1) ? 1 : height_field;
+  endfunction
+
+  function automatic int saturate(int error);
+    return (error > ERROR_CEILING) ? ERROR_CEILING : error;
+  endfunction
+
+  // TRUST RULE
+  // Whether a flagged block with the given label may take a neighbour's vector, from the
+  // neighbour's record. Both errors are read saturated.
+  function automatic bit trusted(bit enable, int limit, int label, int neighbour_label,
+                                 int winning_error, int bilateral_error);
+    int winning;
+    int bilateral;
+    if (!enable)
+      return 1'b1;
+    winning   = saturate(winning_error);
+    bilateral = saturate(bilateral_error);
+    if (neighbour_label == NORMAL)
+      return bilateral <= limit;
+    if (neighbour_label == label)
+      return winning <= limit && winning < bilateral;
+    return 1'b0;
   endfunction
 
   // RESULT WORD
@@ -156,7 +179,7 @@ package occ_model_pkg;
 
   // FRAME MODEL
   // Takes the vectors of one frame in raster order and gives each block's result word.
-  // The details of the last block stay readable after each call.
+  // Every block's record stays readable, and the details of the last block too.
   class occ_model;
     occ_frames   frames;
     int          width;
@@ -164,7 +187,15 @@ package occ_model_pkg;
     int          t_match;
     int          t_side;
     int          entries;
+    bit          trust_enable;
+    int          trust_limit;
+
+    // records, one a block
     occ_vector_t final_vectors[];
+    int          labels[];
+    int          winners[];
+    int          winning_errors[];
+    int          bilateral_errors[];
 
     occ_vector_t own;
     int          error_ea;
@@ -172,18 +203,30 @@ package occ_model_pkg;
     int          error_bi;
     int          label;
     int          winner;
+    int          winning_error;
     int          order[$];
     int          scores[NEIGHBOURS];
+    bit          trust[NEIGHBOURS];
 
     function new(occ_frames pictures, int match_threshold, int side_threshold,
-                 int list_entries = CAND_ENTRIES);
-      frames  = pictures;
-      width   = pictures.width;
-      height  = pictures.height;
-      t_match = match_threshold;
-      t_side  = side_threshold;
-      entries = list_entries;
-      final_vectors = new[width * height];
+                 int list_entries = CAND_ENTRIES, bit enable = 1'b0, int limit = ERROR_CEILING);
+      frames           = pictures;
+      width            = pictures.width;
+      height           = pictures.height;
+      t_match          = match_threshold;
+      t_side           = side_threshold;
+      entries          = list_entries;
+      trust_enable     = enable;
+      trust_limit      = limit;
+      final_vectors    = new[width * height];
+      labels           = new[width * height];
+      winners          = new[width * height];
+      winning_errors   = new[width * height];
+      bilateral_errors = new[width * height];
+    endfunction
+
+    function int neighbour_block(int index, int neighbour);
+      return index + NEIGHBOUR_DY[neighbour] * width + NEIGHBOUR_DX[neighbour];
     endfunction
 
     function int classify(int ea, int la, int bi);
@@ -219,35 +262,46 @@ package occ_model_pkg;
       label = classify(error_ea, error_la, error_bi);
 
       // re-scoring
+      // Every listed candidate is scored, and only a trusted one can win.
       final_vector = own;
       winner       = OWN_VECTOR;
       best         = 0;
       order        = {};
-      foreach (scores[i])
+      foreach (scores[i]) begin
         scores[i] = -1;
+        trust[i]  = 1'b0;
+      end
       if (label != NORMAL) begin
         candidate_order(bx, by, width, height, entries, order);
         foreach (order[k]) begin
           int          neighbour;
+          int          source;
           occ_vector_t candidate;
           int          score;
           neighbour = order[k];
-          candidate = clamp_vector(final_vectors[(by + NEIGHBOUR_DY[neighbour]) * width
-                                                 + bx + NEIGHBOUR_DX[neighbour]]);
+          source    = neighbour_block(index, neighbour);
+          candidate = clamp_vector(final_vectors[source]);
           if (label == COVERED)
             score = frames.sad(F1, px, py, F0, px - candidate.x, py - candidate.y);
           else
             score = frames.sad(F2, px, py, F3, px + candidate.x, py + candidate.y);
           scores[neighbour] = score;
-          if (winner == OWN_VECTOR || score < best) begin
+          trust[neighbour]  = trusted(trust_enable, trust_limit, label, labels[source],
+                                      winning_errors[source], bilateral_errors[source]);
+          if (trust[neighbour] && (winner == OWN_VECTOR || score < best)) begin
             best         = score;
             winner       = neighbour;
             final_vector = candidate;
           end
         end
       end
+      winning_error = (winner == OWN_VECTOR) ? error_bi : best;
 
-      final_vectors[index] = final_vector;
+      final_vectors[index]    = final_vector;
+      labels[index]           = label;
+      winners[index]          = winner;
+      winning_errors[index]   = winning_error;
+      bilateral_errors[index] = error_bi;
       return result_word(final_vector, label, winner, index == 0, index == width * height - 1);
     endfunction
   endclass
