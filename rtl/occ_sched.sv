@@ -27,11 +27,11 @@ module occ_sched
   input  logic [3:0]                fill_write,
 
   // CONFIGURATION AND STATUS
-  input  logic [49:0]               cfg_word,        // {height, width, t_side, t_match}
+  input  logic [63:0]               cfg_word,        // {trust_enable, trust_limit, height, width, t_side, t_match}
   input  logic                      cfg_valid,
   output logic [7:0]                status_word,     // {mark_error, frame_tag}
 
-  // OWN VECTOR OF A STARTING BLOCK
+  // OWN ENTRY OF A STARTING BLOCK
   output logic                      own_write,
   output logic [3:0]                own_index,
   output logic [ENTRY_BITS-1:0]     own_entry,
@@ -43,6 +43,8 @@ module occ_sched
   output logic                      hand_side,
   output logic [1:0]                hand_slot,
   output logic [GEOMETRY_BITS-1:0]  hand_geometry,
+  output logic                      hand_trust_enable,
+  output logic [12:0]               hand_trust_limit,
   input  logic                      pending,
   input  logic                      gather_busy,
 
@@ -58,10 +60,10 @@ module occ_sched
   input  logic [VECTOR_BITS-1:0]    result_vector,
   input  logic [3:0]                result_index,
   input  logic [13:0]               result_score,
+  input  logic                      result_found,    // a trusted candidate won
 
   // COMMIT IN BLOCK ORDER
   output logic                      commit,
-  output logic [VECTOR_BITS-1:0]    commit_vector,
   output logic [5:0]                commit_count,
   output logic                      commit_row_start,
   output logic [RECORD_BITS-1:0]    commit_record,
@@ -74,6 +76,7 @@ module occ_sched
   // STAGE A READS OF F1 AND F2
   output logic                      read_own,
   output logic [3:0]                read_index,
+  input  logic [VECTOR_BITS-1:0]    own_vector,      // from the F1 read register
   output logic                      hold,
   output logic                      address_valid,
   output logic                      address_half,
@@ -121,6 +124,8 @@ module occ_sched
   logic [8:0]  height;
   logic [15:0] work_t_match;
   logic [15:0] work_t_side;
+  logic        work_trust_enable;
+  logic [12:0] work_trust_limit;
 
   assign cfg_width  = (cfg_word[40:32] < 9'd8) ? 9'd8 : cfg_word[40:32];
   assign cfg_height = (cfg_word[49:41] == 9'd0) ? 9'd1 : cfg_word[49:41];
@@ -192,10 +197,12 @@ module occ_sched
 
   always_ff @(posedge clk) begin
     if (accept & at_origin) begin
-      width        <= cfg_width;
-      height       <= cfg_height;
-      work_t_match <= cfg_word[15:0];
-      work_t_side  <= cfg_word[31:16];
+      width             <= cfg_width;
+      height            <= cfg_height;
+      work_t_match      <= cfg_word[15:0];
+      work_t_side       <= cfg_word[31:16];
+      work_trust_limit  <= cfg_word[62:50];
+      work_trust_enable <= cfg_word[63];
     end
   end
 
@@ -211,6 +218,11 @@ module occ_sched
   logic [1:0]         room_down;
   logic [5:0]         next_block;
   logic [GEOMETRY_BITS-1:0] geometry;
+  logic [VECTOR_BITS-1:0]   start_vector;
+  logic [ORIGIN_BITS-1:0]   full_f1;
+  logic [ORIGIN_BITS-1:0]   full_f2;
+  logic [ORIGIN_BITS-1:0]   half_f1;
+  logic [ORIGIN_BITS-1:0]   half_f2;
 
   assign raw_x = in_vector[11:0];
   assign raw_y = in_vector[23:12];
@@ -239,6 +251,44 @@ module occ_sched
   assign room_up       = (in_band > 9'd2) ? 2'd2 : in_band[1:0];
   assign room_down     = (bands_below > 9'd2) ? 2'd2 : bands_below[1:0];
   assign geometry      = {room_down, room_up, room_right, room_left, next_block[3:0]};
+  assign start_vector  = {clamped_y, clamped_x};
+
+  // READ ORIGINS OF THE BASE PASS
+  occ_origin #(
+    .NEGATE (1'b1),
+    .HALF   (1'b0)
+  ) u_full_f1 (
+    .vector   (start_vector),
+    .geometry (geometry),
+    .origin   (full_f1)
+  );
+
+  occ_origin #(
+    .NEGATE (1'b0),
+    .HALF   (1'b0)
+  ) u_full_f2 (
+    .vector   (start_vector),
+    .geometry (geometry),
+    .origin   (full_f2)
+  );
+
+  occ_origin #(
+    .NEGATE (1'b1),
+    .HALF   (1'b1)
+  ) u_half_f1 (
+    .vector   (start_vector),
+    .geometry (geometry),
+    .origin   (half_f1)
+  );
+
+  occ_origin #(
+    .NEGATE (1'b0),
+    .HALF   (1'b1)
+  ) u_half_f2 (
+    .vector   (start_vector),
+    .geometry (geometry),
+    .origin   (half_f2)
+  );
 
   // BANKS AND ANCHOR SLOTS
   logic [1:0] bank_free;
@@ -277,11 +327,12 @@ module occ_sched
   logic [1:0]  a_slot_f1;
   logic [1:0]  a_slot_f2;
   logic [5:0]  a_block;
-  logic [VECTOR_BITS-1:0]   a_vector;
   logic        a_first;
   logic        a_last;
   logic        a_row_start;
   logic [GEOMETRY_BITS-1:0] a_geometry;
+  logic        a_trust_enable;
+  logic [12:0] a_trust_limit;
   logic        a_side;
 
   logic [5:0] out_count;
@@ -299,7 +350,7 @@ module occ_sched
 
   assign own_write = start;
   assign own_index = new_bank ? 4'(HALF) : 4'd0;
-  assign own_entry = {geometry, OWN_INDEX, clamped_y, clamped_x};
+  assign own_entry = {next_block[3:0], half_f2, half_f1, full_f2, full_f1, start_vector};
 
   assign advance           = start;
   assign advance_column    = in_column;
@@ -388,16 +439,17 @@ module occ_sched
   logic research;
 
   assign flagged        = label != LABEL_NORMAL;
-  assign has_neighbours = (a_geometry[LEFT_LSB - COLUMN_LSB +: 3] != 3'd0)
-                        | (a_geometry[UP_LSB - COLUMN_LSB +: 2] != 2'd0);
+  assign has_neighbours = (a_geometry[LEFT_LSB +: 3] != 3'd0) | (a_geometry[UP_LSB +: 2] != 2'd0);
   assign research       = flagged & has_neighbours;
 
-  assign handover      = (a_state == A_HAND) & ~pending;
-  assign hand_block    = a_block;
-  assign hand_bank     = a_bank;
-  assign hand_side     = a_side;
-  assign hand_slot     = a_side ? a_slot_f2 : a_slot_f1;
-  assign hand_geometry = a_geometry;
+  assign handover          = (a_state == A_HAND) & ~pending;
+  assign hand_block        = a_block;
+  assign hand_bank         = a_bank;
+  assign hand_side         = a_side;
+  assign hand_slot         = a_side ? a_slot_f2 : a_slot_f1;
+  assign hand_geometry     = a_geometry;
+  assign hand_trust_enable = a_trust_enable;
+  assign hand_trust_limit  = a_trust_limit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -430,18 +482,19 @@ module occ_sched
 
   always_ff @(posedge clk) begin
     if (start) begin
-      a_token     <= 5'd1;
-      a_bank      <= new_bank;
-      a_slot_f1   <= new_slot_f1;
-      a_slot_f2   <= new_slot_f2;
-      a_block     <= next_block;
-      a_vector    <= {clamped_y, clamped_x};
-      a_first     <= (in_column == 9'd0) & (in_band == 9'd0);
-      a_last      <= (in_column == width - 9'd1) & (in_band == height - 9'd1);
-      a_row_start <= in_column == 9'd0;
-      a_geometry  <= geometry;
-      t_match     <= work_t_match;
-      t_side      <= work_t_side;
+      a_token        <= 5'd1;
+      a_bank         <= new_bank;
+      a_slot_f1      <= new_slot_f1;
+      a_slot_f2      <= new_slot_f2;
+      a_block        <= next_block;
+      a_first        <= (in_column == 9'd0) & (in_band == 9'd0);
+      a_last         <= (in_column == width - 9'd1) & (in_band == height - 9'd1);
+      a_row_start    <= in_column == 9'd0;
+      a_geometry     <= geometry;
+      a_trust_enable <= work_trust_enable;
+      a_trust_limit  <= work_trust_limit;
+      t_match        <= work_t_match;
+      t_side         <= work_t_side;
     end else if ((a_state == A_ISSUE) & ~hold) begin
       a_token <= a_token + 5'd1;
     end
@@ -548,20 +601,21 @@ module occ_sched
     end
   end
 
+  // A labelled block holds its own vector until a winner replaces it. The
+  // F1 read register still holds the block's own entry then, since no
+  // other block starts before.
   always_ff @(posedge clk) begin
     if (classified) begin
+      slot_vector[a_block[1:0]]    <= own_vector;
+      slot_index[a_block[1:0]]     <= OWN_INDEX;
       slot_label[a_block[1:0]]     <= label;
+      slot_winning[a_block[1:0]]   <= error_bi;
       slot_bilateral[a_block[1:0]] <= error_bi;
       slot_first[a_block[1:0]]     <= a_first;
       slot_last[a_block[1:0]]      <= a_last;
       slot_row_start[a_block[1:0]] <= a_row_start;
     end
-    if (finish) begin
-      slot_vector[a_block[1:0]]  <= a_vector;
-      slot_index[a_block[1:0]]   <= OWN_INDEX;
-      slot_winning[a_block[1:0]] <= error_bi;
-    end
-    if (result) begin
+    if (result & result_found) begin
       slot_vector[result_block]  <= result_vector;
       slot_index[result_block]   <= result_index;
       slot_winning[result_block] <= result_score;
@@ -596,7 +650,6 @@ module occ_sched
   end
 
   // COMMIT
-  assign commit_vector    = slot_vector[commit_slot];
   assign commit_row_start = slot_row_start[commit_slot];
   assign commit_record    = {slot_bilateral[commit_slot], slot_winning[commit_slot],
                              slot_label[commit_slot], slot_vector[commit_slot]};
