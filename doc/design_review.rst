@@ -215,3 +215,153 @@ to was then reviewed on its own (R15 to R18).
        before ``rst_n`` is released.
      - Every bench run starts that way.
      - stated
+
+Third review
+------------
+
+A review of the signed-off design against the requirements found that the
+candidate register file and the row store were not yet the specified ones,
+with a few weaker points in the constraints and the bench (R19 to R24). The
+change that R19 and R20 led to was then reviewed on its own by a reviewer who
+had no part in it, from the requirements and the plan alone (R25 to R33).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 22 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - R19
+     - serious
+     - The requirement's register file has 16 entries of 64 bits. The design
+       held 30 bits an entry, less than half the width of the unit that the
+       requirements name as the main timing risk.
+     - Entries of 64 bits in two formats: the own entry holds the vector and
+       its four read origins in F1 and F2, computed before the write; a
+       candidate entry holds the vector, its origins in F0 and F3 and the
+       neighbour's label and errors. Every storage flop has a reader.
+     - Synthesis by unit (all 1,024 storage flops kept); ``make
+       register-file-paths``; the region check; every bench run; sign-off.
+     - fixed in 7a5b578
+   * - R20
+     - serious
+     - The row store wrote each block's label, winning error and bilateral
+       error and returned only the vector, so logic wrote what nothing read
+       (the mutant on bit 11 of the winning score survived for that reason).
+     - The trust rule (``TRUST`` register) reads all three fields of every
+       neighbour, from the row store and from the chain of the current row.
+     - Bench run ``ties``: frames with ``ENABLE`` set until every branch of
+       the rule has decided a result from L, LL, LLL and the row store, and a
+       frame that keeps its ``TRUST`` after the next set arrives.
+     - fixed in b5e76aa; passes
+   * - R21
+     - moderate
+     - In shift mode ``scan_in`` and ``scan_out`` were bounded by
+       ``set_max_delay`` with hold cut, so no hold was checked at a chain's
+       first and last flop at FF. A minimum input delay of 0 would miss hold
+       at the first flop of chain 0 by about 22 ps.
+     - Input and output delays, maximum and minimum, on each chain's clock at
+       the tester budget that the plan derives ("Clocks, modes and test").
+     - Sign-off's ``slack`` in shift mode: ``scan_in`` hold +3,628 ps at FF,
+       ``scan_out`` hold +56.8 ps at FF.
+     - fixed in 0639563
+   * - R22
+     - moderate
+     - The check that the full-rate alternating frame depends on LL failed at
+       bench seeds 12 and 16, where a stale LL tied on the uncovered ramp.
+     - Band 0 of that frame carries only vectors at plus and minus 56, so a
+       stale LL can't tie. The check itself is unchanged.
+     - Seeds 1 to 32 of runs ``covered`` and ``uncovered``: a stale LL
+       changes 14 to 18 of 18 results at every seed.
+     - fixed in 5e2f6ac
+   * - R23
+     - moderate
+     - Seven mutants survived with readings and no test.
+     - See the mutant record.
+     - See the mutant record.
+     - see mutant record
+   * - R24
+     - minor
+     - A run record spoke of a milestone, and this page of engineers.
+     - Reworded.
+     - \-
+     - fixed in 427e0a9
+   * - R25
+     - serious
+     - At band 0, column 1 the list holds only L, in entry 0, which also held
+       the block's own entry; the plan did not say that the write of L could
+       not overwrite it during the base pass.
+     - Already in the design: L is written only once the block has started
+       stage B, after its last base-pass read. The plan now says so.
+     - Bench runs ``covered`` and ``uncovered``: every block is flagged, so
+       block (1, 0) of every frame scores L alone.
+     - passes
+   * - R26
+     - moderate
+     - The plan did not say which ``TRUST`` setting a block's stage B uses;
+       the last blocks of a frame could take the next frame's set.
+     - Each block captures the thresholds, ``TRUST`` and its distances to the
+       frame's edges at the start of its stage A.
+     - Bench run ``ties``: a frame whose blocks keep its ``TRUST`` after the
+       next set has arrived.
+     - passes
+   * - R27
+     - moderate
+     - With ``ENABLE`` set the lowest candidate no longer always wins, which
+       the requirement states.
+     - The plan marks the rule as going beyond the requirement. At its reset
+       value the requirement's rule holds exactly.
+     - Every bench run but ``ties`` runs with ``ENABLE`` clear, bit-exact.
+     - stated
+   * - R28
+     - moderate
+     - The outline and the region's size were those of the 30-bit file; the
+       wider file alone would put the start at 53.8%.
+     - The floorplan stage derives both from the synthesized netlist: core
+       161.7 x 124.5 um at 52.9%, region 7.6% of the core.
+     - ``make check``, the region check.
+     - passes
+   * - R29
+     - minor
+     - "The saturation loses nothing that the limit can use" is false at a
+       limit of 8191, and the strict test also drops a refit that only ties
+       its bilateral error.
+     - The rule is defined on the saturated errors, and the plan says what
+       the saturation and the strict test leave out.
+     - Bench run ``ties``: errors at and above 8191, and equal errors.
+     - passes
+   * - R30
+     - minor
+     - Two trust bits computed at the write would decide the rule as well as
+       the 28 bits of label and errors.
+     - No change: the entry is 64 bits by the requirement, and with two bits
+       26 would carry nothing. The compares sit after the read, off the write
+       of L. The plan gives the reason.
+     - \-
+     - stated
+   * - R31
+     - minor
+     - The own entry's column slot repeats bits of the block number that the
+       scheduler holds.
+     - Kept, so that every input of a generator's stage register comes from
+       its read port. The plan gives the reason.
+     - \-
+     - stated
+   * - R32
+     - minor
+     - The split of a negative offset into word slot and pixel was not
+       defined.
+     - The plan defines slot as floor(x/8) and pixel as x mod 8.
+     - Bench run ``clamp``: the first review's vectors, (-1, -1) and
+       (-57, 0) among them, bit-exact.
+     - passes
+   * - R33
+     - minor
+     - The README still said 30 bits an entry.
+     - README updated.
+     - \-
+     - fixed
