@@ -56,6 +56,45 @@ and the register file, lanes and address generators are far smaller
 (2,000 against 4,900, 1,900 against 3,300 and 740 against 2,000). The hold
 buffers, repair and clock tree of the plan's last row come only in layout.
 
+The 64-bit register file
+------------------------
+
+The third review (design review, R19 and R20) widened the register file's
+entries from 30 to 64 bits and gave the row store's labels and errors a use.
+``make units`` on the RTL of commit b5e76aa counts 25,645 cells, against
+22,458 for the same command on the RTL of commit eda97a5 just before:
+
+=========================================  =========  =========
+unit                                       eda97a5    b5e76aa
+=========================================  =========  =========
+``occ_anchor``                             7,613      7,625
+window pairs (``occ_window``, four)        4,312      4,313
+``occ_cand_rf``                            2,025      3,695
+``occ_sched``                              2,230      2,318
+``occ_research``                           1,337      2,012
+read origins (``occ_origin``, eight)       \-         511
+SAD lanes (``occ_sad_lane``, three)        2,062      2,003
+address generators (four)                  746        421
+``occ_row_store``                          476        951
+``occ_cfg_cdc``                            427        508
+``occ_ahb_regs``                           339        408
+``occ_fill``                               668        667
+``occ_classify``                           124        124
+synchronizers, clock gates, wrappers, top  99         89
+total                                      22,458     25,645
+=========================================  =========  =========
+
+The flat netlist of ``make synth`` has 23,278 cells (23,269 logic cells by
+sign-off's count) and 6,016 registers, against 20,054 and 5,086. All 1,024
+storage flops of the file stand in it (``u_cand_rf.g_entry[*].value[*]``),
+with 172 read registers. The work moved from the address generators, which
+now only select a stored origin, to the eight origin units before the write.
+The row store and the re-search unit grew with the records that they now
+carry to the trust rule.
+
+The design is still about half of the planned 48,000 cells (23,269 logic
+cells, 48%), and no logic is added to reach a size.
+
 Commands
 --------
 

@@ -32,6 +32,8 @@ sign-off 6, clean clone     9641a2b  sign-off PASS        +78.6     0        +7.
 fill by column, routed      eda97a5  ECO stage            +70.5     0        +8.6     0         0           10,956 (57%)
 sign-off 7, fill by column  eda97a5  sign-off PASS        +79.3     0        +6.5     0         0           10,956 (57%)
 sign-off 8, clean clone     eda97a5  sign-off PASS        +79.3     0        +6.5     0         0           10,956 (57%)
+64-bit file, routed         b5e76aa  ECO stage            +34.2     0        +8.3     0         0           11,661 (58%)
+sign-off 9, 64-bit file     b5e76aa  sign-off PASS        +35.9     0        +7.0     0         0           11,661 (58%)
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -54,6 +56,9 @@ Records:
 - Frame ends and the fill order: the cases of the second review, the change of
   fill order, the fault that each new bench case catches, and the sign-off run
   on the new layout.
+- The 64-bit register file and the trust rule: the layout of the wider file,
+  the paths from its read registers to the windows and into its entries, the
+  feed points of the taller core, and sign-off run 9.
 
 CI
 --
