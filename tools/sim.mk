@@ -25,7 +25,7 @@ else \
 fi
 endef
 
-.PHONY: bench bench-verilator bench-lint
+.PHONY: bench bench-verilator bench-internal bench-lint
 
 $(BENCH_DIR)/runs.txt: design.json
 	mkdir -p $(BENCH_DIR)
@@ -45,6 +45,27 @@ bench-verilator: $(BENCH_BINARY) $(BENCH_DIR)/runs.txt
 	  name=$$(echo "$$args" | tr -c 'a-zA-Z0-9\n' '_' | sed 's/^_*//'); \
 	  log=$(BENCH_DIR)/verilator_$$name.log; \
 	  run="$(BENCH_BINARY)"; \
+	  $(bench_judge); \
+	done < $(BENCH_DIR)/runs.txt; \
+	test $$failed -eq 0
+
+# The internal checks bind into the RTL's units, which the sign-off bench may not reach, so they
+# run in a build of their own.
+BENCH_INTERNAL := tb/occ_internal_checks.sv
+BENCH_INTERNAL_BINARY := $(BENCH_DIR)/internal/V$(BENCH_TOP)
+
+$(BENCH_INTERNAL_BINARY): $(BENCH_MODELS) $(BENCH_SOURCES) $(BENCH_INTERNAL) design.json
+	mkdir -p $(BENCH_DIR)/internal
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/internal $(BENCH_MODELS) $(BENCH_SOURCES) $(BENCH_INTERNAL) \
+	  > $(BENCH_DIR)/internal_build.log
+
+bench-internal: $(BENCH_INTERNAL_BINARY) $(BENCH_DIR)/runs.txt
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -c 'a-zA-Z0-9\n' '_' | sed 's/^_*//'); \
+	  log=$(BENCH_DIR)/internal_$$name.log; \
+	  run="$(BENCH_INTERNAL_BINARY)"; \
 	  $(bench_judge); \
 	done < $(BENCH_DIR)/runs.txt; \
 	test $$failed -eq 0
