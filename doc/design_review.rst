@@ -281,9 +281,15 @@ had no part in it, from the requirements and the plan alone (R25 to R33).
    * - R23
      - moderate
      - Seven mutants survived with readings and no test.
-     - See the mutant record.
-     - See the mutant record.
-     - see mutant record
+     - A directed case for each mutant that a port can show, an internal
+       check for each that only an internal point can, and the rest listed
+       with the reason.
+     - Bench runs ``ties`` (bit 11 of the winning score) and ``covered``
+       and ``uncovered`` (an 8-wide frame that makes stage B wait at L);
+       ``make bench-internal`` for the clock-gate polarity, the resets of
+       ``sum_base`` and of the stage valids, and the set sender's count.
+     - two caught by sign-off, four only by the internal checks, one
+       listed (mutant record)
    * - R24
      - minor
      - A run record spoke of a milestone, and this page of engineers.
@@ -315,7 +321,9 @@ had no part in it, from the requirements and the plan alone (R25 to R33).
        the requirement states.
      - The plan marks the rule as going beyond the requirement. At its reset
        value the requirement's rule holds exactly.
-     - Every bench run but ``ties`` runs with ``ENABLE`` clear, bit-exact.
+     - Bench runs ``workload``, ``latency``, ``covered``, ``uncovered``,
+       ``clamp``, ``odd_width``, ``wide`` and ``stalls`` run with ``ENABLE``
+       clear, bit-exact to the requirement's rule.
      - stated
    * - R28
      - moderate
