@@ -102,12 +102,18 @@ The VSS drop grew from 1.73% to 2.50%. Its peak is at the top edge
 (145.4, 126.4 um), 26 um from the nearest VSS row of the array at y = 100 um,
 where the core is now 3 um taller. It is within the 3% limit.
 
-The project's own checks passed on the same build: clock insertion 276.9 ps
-and skew 33.4 ps at SS (166.2 ps and 26.8 ps at FF), SLVT 1.6%, region 7.6% of
+The project's own checks passed on the same build: clock insertion 277.1 ps
+and skew 34.9 ps at SS (166.2 ps and 26.8 ps at FF), SLVT 1.6%, region 7.6% of
 the core and 8.0 um from the SAD lanes, feed points, scan shift through every
 chain and the four-state reset check. ``make check-views`` passed on the views
 of this layout, with a setup slack from the standalone constraints of 34.0 ps
 against sign-off's 35.9 ps.
+
+Sign-off 10 ran the same layout with the final bench of the third review
+(commit 9a2bc12: the seeds, the wait at L and the trust frames at each frame
+boundary). It gave SIGNOFF PASS with the same layout figures, coverage
+100% and 100%, and mutants 93% and 85% (28 of 30, 17 of 20). Its survivors
+and the internal checks that catch four of them are in the mutant record.
 
 Not checked here: a bench at E = 12 or 14 (the RTL was only linted there), and
 the power of the new TRUST path under ``ENABLE`` set, since the workload that

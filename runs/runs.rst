@@ -34,6 +34,7 @@ sign-off 7, fill by column  eda97a5  sign-off PASS        +79.3     0        +6.
 sign-off 8, clean clone     eda97a5  sign-off PASS        +79.3     0        +6.5     0         0           10,956 (57%)
 64-bit file, routed         b5e76aa  ECO stage            +34.2     0        +8.3     0         0           11,661 (58%)
 sign-off 9, 64-bit file     b5e76aa  sign-off PASS        +35.9     0        +7.0     0         0           11,661 (58%)
+sign-off 10, final bench    b5e76aa  sign-off PASS        +35.9     0        +7.0     0         0           11,661 (58%)
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:
