@@ -67,8 +67,8 @@ either side and beyond the pin's inner end. That is ASAP7's spacing between a
 minimum wire and wide metal on M4 and M5, and the router treats the
 obstruction as wide metal. Pins two tracks apart share one opening, a strip
 0.156 um deep along the edge. The block routes up to its edge, so its own
-metal of other nets inside an opening stays in the obstruction (13 pieces on
-the layout of commit eda97a5). Every other layer stays blocked over the pins,
+metal of other nets inside an opening stays in the obstruction (8 pieces on
+the layout of RTL b5e76aa). Every other layer stays blocked over the pins,
 so no via may land on a pin from above or below.
 
 We have routed the abstract in a small top level: the block 8.64 um inside the
@@ -205,11 +205,11 @@ on the nearest strap of its net.
 The specification allows 3% of static drop per rail (21 mV at the typical
 0.7 V), and the drops of the levels add. Sign-off holds the block's own drop,
 from ideal sources at the feed points to every cell, within the whole 3%. The
-recorded sign-off run on the layout of RTL eda97a5 (run record "Frame ends and
-the fill order") measured 2.40% (16.8 mV) on VDD and 1.73% (12.1 mV) on VSS at
-56.0 mW. That is the block's share of the chip's 3%, and it leaves 0.60%
-(4.2 mV) on VDD and 1.27% (8.9 mV) on VSS for the bumps, the package and the
-chip's grid down to the feed points.
+recorded sign-off run 10 on the layout of RTL b5e76aa (run record "The 64-bit
+register file and the trust rule") measured 2.43% (17.0 mV) on VDD and 2.50%
+(17.5 mV) on VSS at 56.7 mW. That is the block's share of the chip's 3%, and
+it leaves 0.57% (4.0 mV) on VDD and 0.50% (3.5 mV) on VSS for the bumps, the
+package and the chip's grid down to the feed points.
 
 Estimates
 ---------
@@ -259,23 +259,23 @@ run serves::
     signoff run signoff/cheddar_occ.toml --only slack --out OUT -j 4
     make check-views SIGNOFF_REPORT=OUT/report.json
 
-On the layout of commit eda97a5 (routed DEF sha256 f53fd3061640) the check
-passed with these figures:
+On the layout of RTL b5e76aa (routed DEF sha256 2407a0091b2e), against the
+report of sign-off run 10, the check passed with these figures:
 
 ====================================  ===========================================
 item                                  result
 ====================================  ===========================================
 ports                                 27 ports (298 bits) alike in all six views
-outline                               162.0 x 125.82 um, as the routed die
+outline                               166.0 x 128.79 um, as the routed die
 pins by edge                          north 130, east 68, south 20, west 80
-feed points                           6 of 6 on VDD, 6 of 6 on VSS
-pin openings                          148 on M4, 150 on M5, 13 pieces of metal kept blocked
+feed points                           9 of 9 on VDD, 6 of 6 on VSS
+pin openings                          148 on M4, 150 on M5, 8 pieces of metal kept blocked
 route trial                           298 of 298 nets routed, none over the obstruction, no violations
-input setup at SS                     least margin 82.0 ps (``fill_valid``)
-output at SS                          least margin 230.0 ps (``fill_ready``)
-input hold at FF                      least margin 12.5 ps (``hwdata[20]``)
-output hold at FF                     least margin 32.6 ps (``res_data[16]``)
-setup slack at SS from the SDC        78.2 ps against sign-off's 79.3 ps
+input setup at SS                     least margin 37.8 ps (``fill_valid``)
+output at SS                          least margin 207.4 ps (``fill_ready``)
+input hold at FF                      least margin 8.7 ps (``hwdata[25]``)
+output hold at FF                     least margin 38.6 ps (``hrdata[13]``)
+setup slack at SS from the SDC        34.0 ps against sign-off's 35.9 ps
 ====================================  ===========================================
 
 ``make check-views-bad`` runs the check on four inputs broken on purpose from
@@ -286,8 +286,8 @@ input                                      failure
 =========================================  ====================================================================
 ``clk`` moved to the north edge            pin clk is on the north edge, planned on the south
 ``res_data[31]`` left out of the FF model  output res_data[31] has no clock-to-output arc in the FF model
-fill budget of 580 ps (tests/cases/views)  fill_valid misses its setup budget at SS by 8.0 ps in the model
-abstract blocked over the whole die        route trial: 298 of 298 nets run into the obstruction
+fill budget of 580 ps (tests/cases/views)  fill_valid misses its setup budget at SS by 52.2 ps in the model
+abstract blocked over the whole die        148 of the pins on M4 lie under the obstruction, and the route trial's 298 nets run into it
 =========================================  ====================================================================
 
 Every pin

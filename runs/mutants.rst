@@ -40,7 +40,9 @@ RTL eda97a5, 897e7a8     27 of 30     16 of 20      7
 RTL b5e76aa, 9a2bc12     28 of 30     17 of 20      5
 =======================  ===========  ============  ==========
 
-The draw is the same, and 16 draws were again set aside by rule. The lock
+The draw is the same, and 16 draws were again set aside by rule. The whole
+sign-off run 10 on the same RTL and bench gave the same 28 of 30 and 17 of
+20. The lock
 check had no lock folder beside the checkout and was not applicable.
 
 =====================================  ==================================================  ==========
@@ -103,8 +105,8 @@ Internal checks
 ``occ_cfg_cdc``. It is not among the bench files of ``design.json``, because
 the sign-off bench may not reach inside the design, and its gate-level and
 mutant runs see a netlist or a flattened copy in which the units no longer
-exist. It is built with the bench by adding the file to the bench's Verilator
-command:
+exist. ``make bench-internal`` builds the bench with it and runs every bench run, and
+CI runs that target. It adds the file to the bench's Verilator command:
 
 .. code-block:: text
 
@@ -112,5 +114,7 @@ command:
      --top-module cheddar_occ_tb tb/models/*.v <RTL files> model/occ_model_pkg.sv \
      tb/occ_bench_pkg.sv tb/cheddar_occ_tb.sv tb/occ_internal_checks.sv
 
-All 12 runs pass with it on RTL b5e76aa at seed 1. No make target runs it
-yet, so CI does not.
+All 12 runs pass with it on RTL b5e76aa at seed 1. A copy of the RTL whose
+lane flag ``sum_base`` lost its reset fails run ``core_reset`` there::
+
+   lane: flags 100 after an edge in reset
