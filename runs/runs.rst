@@ -35,6 +35,7 @@ sign-off 8, clean clone     eda97a5  sign-off PASS        +79.3     0        +6.
 64-bit file, routed         b5e76aa  ECO stage            +34.2     0        +8.3     0         0           11,661 (58%)
 sign-off 9, 64-bit file     b5e76aa  sign-off PASS        +35.9     0        +7.0     0         0           11,661 (58%)
 sign-off 10, final bench    b5e76aa  sign-off PASS        +35.9     0        +7.0     0         0           11,661 (58%)
+sign-off 11, release 1.0    b5e76aa  sign-off PASS        +35.9     0        +7.0     0         0           11,661 (58%)
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -57,6 +58,8 @@ Records:
 - Frame ends and the fill order: the cases of the second review, the change of
   fill order, the fault that each new bench case catches, and the sign-off run
   on the new layout.
+- Release 1.0: make signoff, make views and make check-views on a clean clone
+  of the release commit.
 - The 64-bit register file and the trust rule: the layout of the wider file,
   the paths from its read registers to the windows and into its entries, the
   feed points of the taller core, and sign-off run 9.

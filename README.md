@@ -15,12 +15,20 @@ The window macros fill the north band in facing pairs (F0 to F3 from west to
 east), the row-store pair sits in the south-east corner, and the clock enters
 at the south-west corner.
 
+## Release 1.0
+
+Release 1.0 is commit a67740f. `make signoff` on a clean clone of it rebuilt
+every stage to the GDS and gave SIGNOFF PASS with every project check passing,
+and `make views` and `make check-views` built and passed the hand-off views
+(run record "Release 1.0"). Nothing is pending, so `signoff/pending` does not
+exist.
+
 ## Targets and results
 
-Figures come from the whole sign-off run 10 recorded in `runs/signoff.csv`
-(the layout of the RTL of commit b5e76aa with the bench of commit 9a2bc12;
-run record "The 64-bit register file and the trust rule"), and from the
-project's own checks on the same build, unless the row says otherwise. Timing
+Figures come from sign-off run 11, the clean-clone run of release 1.0 at
+commit a67740f (the layout of the RTL of commit b5e76aa with the bench of
+commit 9a2bc12), which matched run 10 recorded in `runs/signoff.csv`, and from
+the project's own checks on the same build, unless the row says otherwise. Timing
 through the SRAM, power and IR drop rest on the SRAM's typical-only view and
 the specification's 1.5 mW per macro, so they are estimates.
 
