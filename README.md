@@ -117,6 +117,11 @@ Open and noticed:
   and OpenROAD; acceptance by the chip's top-level owner with its own tools is
   still to come.
 - Timing, power and IR drop through the SRAM rest on its typical-only view.
+- `scan_en` and `scan_mode` have no arcs in the Liberty models, since both
+  modes hold them by case analysis, and no mode times the switch of `scan_en`
+  between shift and capture. `htrans[0]` has none because no cell reads it.
+- The bench runs at the RTL's entry count of 16; at 12 and 14 the RTL was only
+  linted.
 - The flat block has no hierarchy, so flat timing across levels does not apply.
 
 ## Using it
