@@ -67,7 +67,13 @@ Records:
 CI
 --
 
-``.ci/run`` on a fresh clone of commit 3cecb5c (RTL eda97a5), with an empty
+``.ci/run`` on a fresh clone of the release commit a67740f, with an empty
+HOME, ran ``make -j2 ci`` in 11 min 34 s and passed: sign-off's lock, design,
+bench, coverage and mutant checks, the bench's internal checks, the flow to
+detailed placement with its checks, the early sign-off run, the equivalence
+check (EQUIVALENT, exit 0) and the project's checks on the placed design.
+
+Earlier, ``.ci/run`` on a fresh clone of commit 3cecb5c (RTL eda97a5), with an empty
 HOME, ran ``make -j2 ci`` in 5 min 10 s of wall time and passed (4 min 7 s on
 commit 3102733 before the second review's bench cases):
 
