@@ -292,7 +292,8 @@ had no part in it, from the requirements and the plan alone (R25 to R33).
        listed (mutant record)
    * - R24
      - minor
-     - A run record spoke of a milestone, and this page of engineers.
+     - A run record named a slack target without its figure, and this page
+       said that people reviewed the plan.
      - Reworded.
      - \-
      - fixed in 427e0a9
