@@ -266,8 +266,9 @@ had no part in it, from the requirements and the plan alone (R25 to R33).
        at the first flop of chain 0 by about 22 ps.
      - Input and output delays, maximum and minimum, on each chain's clock at
        the tester budget that the plan derives ("Clocks, modes and test").
-     - Sign-off's ``slack`` in shift mode: ``scan_in`` hold +3,628 ps at FF,
-       ``scan_out`` hold +56.8 ps at FF.
+     - Sign-off's ``slack`` in shift mode: ``scan_in`` hold +3,628 ps and
+       ``scan_out`` hold +56.8 ps at FF on the layout of RTL eda97a5; the
+       whole shift mode +8.1 ps at FF in the release run.
      - fixed in 0639563
    * - R22
      - moderate
