@@ -5,7 +5,7 @@ include scripts/checks.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all synth units flow gds views register-file-paths ci ci-flow ci-layout ci-signoff equivalence early check pictures signoff clean FORCE
+.PHONY: all synth units flow gds eco checks-eco views register-file-paths ci ci-flow ci-layout ci-signoff equivalence early check pictures signoff clean FORCE
 
 all: gds
 
@@ -97,8 +97,45 @@ runs/routed.png: $(PNR)/12_final.def flow/picture.tcl
 		flow/picture.tcl > $(PNR)/12_final.picture.log 2>&1
 	magick $(PNR)/12_final_small.png -colors 32 PNG8:$@
 
+# LEAKAGE-RECOVERY ECO
+# Threshold-voltage swaps on the routed release 1.0 database, each to a twin of the same
+# footprint and pins, so that no cell moves and no wire changes. The release stages above stay as
+# they were, and the ECO starts from their final database and its extracted parasitics.
+ECO := build/eco
+ECO_ENV = PNR_DIR=$(ECO) ECO_DIR=$(ECO) START_ODB=$(PNR)/12_final.odb START_SPEF=$(PNR)/11_eco.spef \
+	SDC=constraints/cheddar_occ_func.sdc
+vt_libs = $(filter-out %_250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LRS]*VT_$(1)_nldm_2*.lib.gz)) \
+	$(foreach vt,LVT SLVT RVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+$(ECO)/cells_%.txt: eco/vt_tables.py
+	mkdir -p $(ECO)
+	python3 eco/vt_tables.py --out $@ $(call vt_libs,$*)
+
+$(ECO)/inputs.stamp: $(PNR)/12_final.def $(ECO)/cells_TT.txt $(ECO)/cells_SS.txt FORCE
+	$(call stamp,$@,$(PNR)/12_final.def $(PNR)/11_eco.spef $(ECO)/cells_TT.txt $(ECO)/cells_SS.txt \
+		eco/common.tcl eco/settings.tcl eco/vt_swap.tcl $(FLOW_COMMON))
+
+$(ECO)/12_final.odb $(ECO)/12_final.def $(ECO)/12_final.v $(ECO)/12_final.spef &: $(ECO)/inputs.stamp
+	$(ECO_ENV) $(PLACE_AND_ROUTE) eco/vt_swap.tcl > $(ECO)/vt_swap.log 2>&1 || { tail -20 $(ECO)/vt_swap.log; exit 1; }
+	cat $(ECO)/reports/summary.txt
+
+# The project's checks read a layout's floorplan and chains beside it, and the ECO keeps both.
+$(ECO)/1_floorplan.def $(ECO)/scan_chains.txt &: $(PNR)/1_floorplan.def $(ECO)/12_final.def
+	cp $(PNR)/1_floorplan.def $(PNR)/scan_chains.txt $(ECO)/
+
+ECO_GDS_LEFS := $(GDS_LEFS) $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+ECO_GDS_CELLS := $(GDS_CELLS) $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(ECO)/12_final.gds: $(ECO)/12_final.def flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd "lefs=$(ECO_GDS_LEFS)" \
+		-rd "cells=$(ECO_GDS_CELLS)" -rd def_file=$< -rd gds_file=$@ > $(ECO)/12_final.gds.log 2>&1 \
+		|| { tail -20 $(ECO)/12_final.gds.log; exit 1; }
+	tail -1 $(ECO)/12_final.gds.log
+
+eco: $(ECO)/12_final.gds
+
 # HAND-OFF VIEWS
-# Each corner's timing model comes from a session of its own, with only that corner's libraries,
+# The views are those of the ECO's layout, whose models carry its lower leakage. Each corner's timing model comes from a session of its own, with only that corner's libraries,
 # and from constraints without the driving cells, which the top's own drivers replace. The
 # constraints of each mode are timed as signed off at SS and FF, and written with every port delay
 # as a number: -max as at SS and -min as at FF.
@@ -106,8 +143,8 @@ VIEWS := build/views
 VIEW_CORNERS := ss ff tt
 VIEW_MODES := func shift
 VIEW_THREADS ?= 4
-VIEW_ENV = PNR_DIR=$(PNR) VIEWS=$(VIEWS) THREADS=$(VIEW_THREADS)
-VIEW_INPUTS := $(PNR)/12_final.def flow/views.tcl $(FLOW_COMMON)
+VIEW_ENV = PNR_DIR=$(ECO) VIEWS=$(VIEWS) THREADS=$(VIEW_THREADS)
+VIEW_INPUTS := $(ECO)/12_final.def flow/views.tcl eco/common.tcl $(FLOW_COMMON)
 
 $(VIEWS)/cheddar_occ.in.sdc: constraints/cheddar_occ_func.sdc
 	mkdir -p $(VIEWS)
@@ -132,7 +169,7 @@ $(VIEWS)/cheddar_occ_%.sdc: $(VIEWS)/timed/%_ss.sdc $(VIEWS)/timed/%_ff.sdc scri
 	python3 scripts/view_constraints.py --mode $* --max $(VIEWS)/timed/$*_ss.sdc $(VIEWS)/timed/$*_ss.arrivals \
 		--min $(VIEWS)/timed/$*_ff.sdc $(VIEWS)/timed/$*_ff.arrivals --out $@
 
-$(VIEWS)/cheddar_occ.gds: $(PNR)/12_final.gds
+$(VIEWS)/cheddar_occ.gds: $(ECO)/12_final.gds
 	cp $< $@
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cheddar_occ_$(corner).lib $(VIEWS)/cheddar_occ_$(corner).spef) \
@@ -143,8 +180,8 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cheddar_occ_$(corner).lib $(VIE
 # hand, and from the scan check's log for the inversion of each chain.
 .PHONY: integration-tables
 integration-tables:
-	python3 scripts/integration_tables.py --views $(VIEWS) --def $(PNR)/12_final.def --chains $(PNR)/scan_chains.txt \
-		--scan-log $(CHECK_DIR)/scan.log --config signoff/cheddar_occ.toml --out doc/integration_tables.rst
+	python3 scripts/integration_tables.py --views $(VIEWS) --def $(ECO)/12_final.def --chains $(PNR)/scan_chains.txt \
+		--scan-log $(CHECK_DIR)/scan.log --config signoff/cheddar_occ_block.toml --out doc/integration_tables.rst
 
 # CHECKS
 # The database must have every endpoint constrained, legal macros and every supply pin on the
@@ -217,9 +254,20 @@ ci: ci-signoff ci-layout bench-internal
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: $(PNR)/11_eco.checked $(PNR)/12_final.def $(PNR)/12_final.gds $(PNR)/1_floorplan.def
-	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/cheddar_occ.toml
-	$(MAKE) -j1 checks CHECK_SPEF=$(PNR)/11_eco.spef
+# Both releases: 1.0's layout and the ECO's, each with its own sign-off configuration and the
+# project's checks. A failure lets the rest run, and the target fails at the end.
+signoff: $(PNR)/11_eco.checked $(PNR)/12_final.def $(PNR)/12_final.gds $(PNR)/1_floorplan.def \
+		$(ECO)/12_final.gds $(ECO)/1_floorplan.def
+	status=0; \
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/cheddar_occ.toml || status=1; \
+	$(MAKE) -j1 checks CHECK_SPEF=$(PNR)/11_eco.spef || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/cheddar_occ_eco.toml || status=1; \
+	$(MAKE) -j1 checks-eco || status=1; \
+	exit $$status
+
+# The project's checks on the ECO's layout, in a folder of their own.
+checks-eco: $(ECO)/12_final.def $(ECO)/1_floorplan.def
+	$(MAKE) -j1 checks PNR=$(ECO) CHECK_DIR=build/checks_eco CHECK_SPEF=$(ECO)/12_final.spef
 
 clean:
 	rm -rf build/*

@@ -5,6 +5,7 @@ CHECKS_SAVED_GOAL := $(.DEFAULT_GOAL)
 -include tools/checks.mk
 
 PNR ?= build/pnr
+ECO ?= build/eco
 SYNTH ?= build/synth
 CHECK_DIR := build/checks
 CHECK_THREADS ?= 4
@@ -81,7 +82,7 @@ check-region: stage-views
 # The grid is drawn before placement and never changes after, so the newest stage shows the
 # straps that the sign-off's feed points must land on.
 check-feeds: stage-views
-	$(call check_run,python3 scripts/feed_points.py --config signoff/cheddar_occ.toml --def $(CHECK_DIR)/stage.def \
+	$(call check_run,python3 scripts/feed_points.py --config signoff/cheddar_occ_block.toml --def $(CHECK_DIR)/stage.def \
 		--settings flow/settings.tcl,feeds)
 
 # HAND-OFF VIEWS
@@ -89,9 +90,9 @@ check-feeds: stage-views
 # sign-off's setup slack on the same database, and a route trial of the abstract in a small top
 # level. The views are never rebuilt here. The sign-off figure comes from the report that
 # SIGNOFF_REPORT names, which must be of this database.
-SIGNOFF_REPORT ?= build/signoff/cheddar_occ/report.json
-VIEW_CHECK = python3 scripts/check_views.py --design design.json --def $(PNR)/12_final.def --settings flow/settings.tcl \
-	--config signoff/cheddar_occ.toml --limits signoff/cheddar_occ.limits.toml --lib-dir $(LIB_DIR) \
+SIGNOFF_REPORT ?= build/signoff/cheddar_occ-eco/report.json
+VIEW_CHECK = python3 scripts/check_views.py --design design.json --def $(ECO)/12_final.def --settings flow/settings.tcl \
+	--config signoff/cheddar_occ_block.toml --limits signoff/cheddar_occ.limits.toml --lib-dir $(LIB_DIR) \
 	--signoff-report $(SIGNOFF_REPORT) --views-script flow/views.tcl \
 	--tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	--trial flow/abstract_trial.tcl --layout-tool '$(PLACE_AND_ROUTE)' --threads $(CHECK_THREADS)

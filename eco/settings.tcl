@@ -1,0 +1,15 @@
+# GUARD BANDS
+# Each endpoint keeps the smaller of its release slack and the guard band.
+set setup_guard 25                     ;# ps at SS
+set hold_guard 10                      ;# ps at FF
+
+# SWAPS
+set swap_batch 2000                    ;# cells swapped between two timing updates
+# Rounds: part of a cell's slack above the guard band that one swap may use, and the twin offered
+# to SLVT cells.
+set swap_rounds {
+    {0.5 R}
+    {1.0 R}
+    {1.0 L}
+    {1.0 R}
+}
