@@ -1,9 +1,9 @@
-source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/../eco/common.tcl
 set view $::env(VIEW)
 set corner $::env(CORNER)
 set views $::env(VIEWS)
 set_thread_count $::env(THREADS)
-load_design $pnr_dir/12_final.odb [list $corner]
+load_all_flavours $pnr_dir/12_final.odb [list $corner]
 
 # The constraints as timed, and beside them the arrival at this corner of each register clock pin
 # that a port delay counts from, so that the delays can be written as numbers.

@@ -51,7 +51,7 @@ def simulate(template, files, top, plusargs, work, log_path, timeout):
 
 
 # The kit has Verilog models of its RVT cells only. Copies renamed to the L and SL flavours
-# stand in for them. Clock gates are left out of the copies, since our own model is used: the
+# stand in for them, beside a copy of the RVT models themselves. Clock gates are left out of the copies, since our own model is used: the
 # tree builder resizes the gates, so our model is copied under every gate name of the kit.
 OWN_GATE_MODEL = "tb/models/ICGx1_ASAP7_75t_L.v"
 
@@ -70,7 +70,7 @@ def cell_models(kit_dir, work):
             text = source.read()
         gates.update(re.findall(r"^module (ICG\w+)_ASAP7_75t_R\b", text, flags=re.M))
         text = re.sub(r"`celldefine\s*\nmodule ICG.*?endmodule\s*\n`endcelldefine\s*\n", "", text, flags=re.S)
-        for flavour in ("L", "SL"):
+        for flavour in ("L", "SL", "R"):
             path = os.path.join(folder, f"{os.path.splitext(name)[0]}_{flavour}.v")
             with open(path, "w") as copy:
                 copy.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text))
@@ -80,7 +80,7 @@ def cell_models(kit_dir, work):
     path = os.path.join(folder, "clock_gates.v")
     with open(path, "w") as copy:
         for gate in sorted(gates):
-            for flavour in ("L", "SL"):
+            for flavour in ("L", "SL", "R"):
                 name = f"{gate}_ASAP7_75t_{flavour}"
                 if name != "ICGx1_ASAP7_75t_L":
                     copy.write(gate_model.replace("ICGx1_ASAP7_75t_L", name) + "\n")

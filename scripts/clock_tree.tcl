@@ -2,16 +2,17 @@ source [file dirname [info script]]/../flow/settings.tcl
 set_thread_count 1
 
 # LIBRARIES OF ONE CORNER
-# The flow keeps flops and clock gates LVT, so only the combinational SLVT libraries are read.
+# Every flavour, flops included, since the leakage ECO leaves RVT and LVT cells of either kind.
+# SIMPLE RVT at FF comes in two equal releases; the older one is read.
 set tag [string toupper $::env(CORNER)]
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-foreach vt {LVT SLVT} {
+foreach lef [concat $cell_lefs [list $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef] $macro_lefs] { read_lef $lef }
+foreach vt {LVT SLVT RVT} {
     foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib.gz]
+        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib.gz]] 0]
     }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
 }
-read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
 foreach lib $macro_libs { read_liberty $lib }
 
 # DESIGN
