@@ -126,32 +126,73 @@ AHB-Lite inputs                                 hclk   1250 / 0 ps
 ==============================================  =====  ===============  ================
 
 The fill port has the larger budget because the frame store is across the die.
-Ports without a budget are bounded instead:
+The table is the functional mode's. The other ports are constrained there as
+follows:
 
 - ``rst_n`` is asynchronous and is bounded to one core period from the pin to
   the reset synchronizer, with no hold check.
-- ``scan_in`` and ``scan_out`` are bounded to one core period in functional
-  mode and to 5 ns (half the tester period) in shift mode, with no hold check.
-- ``scan_en`` and ``scan_mode`` are held in both modes (0 in functional, 1 in
-  shift). ``scan_en`` keeps a 400 ps budget on ``clk``.
+- ``scan_in`` and ``scan_out`` are bounded to one core period, with no hold
+  check, since only the chains use them.
+- ``scan_en`` and ``scan_mode`` are held at 0 by case analysis. The constraints
+  give ``scan_en`` a 400 ps budget on ``clk``, but while it is held that budget
+  times no path.
+
+In shift mode ``scan_en`` and ``scan_mode`` are held at 1, and every flop takes
+its scan input:
+
+- ``scan_in`` and ``scan_out`` take the tester budgets that the plan derives
+  ("Clocks, modes and test") on the clock of their chain: inputs 6.0 ns at most
+  and 3.65 ns at least, outputs 2.35 ns at most and 0 at least. Setup is checked
+  at SS and hold at FF.
+- The functional outputs keep the budgets of the table against the tester
+  clock, since flops launch them on every shift edge.
+- The functional inputs and ``rst_n`` reach only D pins that the shift enable
+  deselects, as do the paths between ``clk`` and ``hclk``. They are bounded to
+  5 ns (half the tester period), with no hold check.
+- ``scan_en`` and ``scan_mode`` carry the tester budget on both clocks, which
+  times no path while they are held.
+
+Neither mode times the switch of ``scan_en`` between shift and capture. The
+timing models carry its arcs, and "Test" gives the figures that the top must
+meet.
 
 Timing models and constraints
 -----------------------------
 
 The timing models are written from constraints without the driving cells,
 which the top's own drivers replace, so every arc counts from an ideal edge at
-the block's pins. They carry, for every port:
+the block's pins. The shift enable is left free for the models, as in layout,
+and the bounds on ``rst_n`` and the scan ports are taken off, so these ports
+get arcs like any other. Each of the three models has these arcs:
 
-- a clock tree path (least and most insertion) on ``clk`` and ``hclk``,
-- setup and hold arcs from ``clk`` or ``hclk`` on every input,
-- an early and a late clock-to-output arc on every output.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
 
-The shift enable is left free for the models, as in layout, and the bounds on
-``rst_n`` and the scan ports are taken off, so those ports get arcs like any
-other. Two inputs have none: ``scan_mode``, which is held in both modes, and
-``htrans[0]``, which no cell reads (a zero-wait slave treats NONSEQ and SEQ
-alike). The models are of the functional mode. The top times shift mode with
-the shift constraints.
+   * - ports
+     - arcs
+   * - ``clk``, ``hclk``
+     - least and most clock tree path, least period, least pulse width
+   * - ``fill_valid``, ``fill_data``, ``vec_valid``, ``vec_data``,
+       ``res_ready``, ``rst_n``, ``scan_in[6:0]``
+     - setup and hold on ``clk``
+   * - AHB-Lite inputs but ``htrans[0]``, ``scan_in[7]``
+     - setup and hold on ``hclk``
+   * - ``scan_en``
+     - setup and hold on ``clk`` and on ``hclk``
+   * - ``fill_ready``, ``vec_ready``, ``res_valid``, ``res_data``,
+       ``scan_out[6:0]``
+     - early and late clock to output on ``clk``
+   * - ``hreadyout``, ``hrdata``, ``hresp``, ``scan_out[7]``
+     - early and late clock to output on ``hclk``
+   * - ``scan_mode``, ``htrans[0]``
+     - none
+
+``scan_mode`` has no arc because it is held in both modes, and ``htrans[0]``
+none because no cell reads it (a zero-wait slave treats NONSEQ and SEQ alike).
+The arcs of ``scan_en`` end at the scan enables of the flops and the test
+enables of the clock gates. The models are of the functional mode. The top
+times shift mode with the shift constraints.
 
 The two SDC files stand alone. They set clocks, case analysis, derates, the
 ``BUFx4`` driving cells and 4 fF loads as the block was signed off, and every
@@ -190,6 +231,43 @@ pattern inverted.
 .. include:: integration_tables.rst
    :start-after: .. begin chains
    :end-before: .. end chains
+
+Shift enable
+~~~~~~~~~~~~
+
+``scan_en`` is the one test input that switches during a test: it falls before
+each capture edge and rises after it. Both modes hold it, so sign-off never
+times that switch. The timing models carry its setup and hold arcs on both
+clocks, and the top must time it with them against the capture edge at the
+block's pins. ``make scan-capture`` measures the same on the routed database
+of release 1.0, from an edge at the ``scan_en`` pin with the budgets'
+``BUFx4`` driver and without uncertainty:
+
+=====  ======  ==========================  =========================
+clock  corner  setup before the edge, ps   hold after the edge, ps
+=====  ======  ==========================  =========================
+clk    SS      149.0                       165.7
+clk    FF      75.3                        95.5
+hclk   SS      119.0                       12.5
+hclk   FF      71.0                        5.5
+=====  ======  ==========================  =========================
+
+Each figure counts from the edge at the clock pin. The models' arcs, read at
+zero transition, lie within about 10 ps of them. On ``clk`` the buffer tree of
+``scan_en`` reaches 5,851 enable pins, 26 of them on clock gates. The latest
+is reached 290.6 ps after the pin at SS (``u_fill.even_data[34]``, where
+``clk`` arrives at 219.0 ps), and the earliest 58.3 ps after it at FF (the
+reset synchronizer's first stage, where ``clk`` arrives at 150.6 ps). On
+``hclk`` it reaches 191 pins, from 45.4 ps at FF to 138.9 ps at SS, and
+``hclk`` arrives there between 37.7 ps (FF) and 80.1 ps (SS). The clock gates
+set the setup figure on ``clk``, because they sit near the top of the tree
+(``clk`` at 129.3 ps at SS) and need 95.5 ps of setup. The reset
+synchronizer's first stage sets the hold figure.
+
+With the tester's cycle of the plan, ``scan_en`` is driven 5 ns before the
+capture edge and changes again 5 ns after it. That leaves at least 4 ns either
+side at the pins after the 1 ns skew allowance, 3.8 ns more than these figures
+need.
 
 Power
 -----

@@ -530,7 +530,8 @@ port                               clock  max (ns)     min (ns)
 
 With 3.65 ns of minimum input delay, hold at a chain's first flop is met by
 more than 3 ns at any insertion within the limit, so the chain inputs need no
-hold repair. Setup at SS and hold at FF are checked on all of these ports.
+hold repair. Setup at SS and hold at FF are checked on the chain ports. The
+test pins are held in shift mode, so their budgets time no path there.
 
 While shifting, ``scan_en`` selects the scan input of every flop, so the
 functional inputs, ``rst_n`` and the paths between ``clk`` and ``hclk`` reach

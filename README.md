@@ -117,9 +117,11 @@ Open and noticed:
   and OpenROAD; acceptance by the chip's top-level owner with its own tools is
   still to come.
 - Timing, power and IR drop through the SRAM rest on its typical-only view.
-- `scan_en` and `scan_mode` have no arcs in the Liberty models, since both
-  modes hold them by case analysis, and no mode times the switch of `scan_en`
-  between shift and capture. `htrans[0]` has none because no cell reads it.
+- Both modes hold `scan_en` by case analysis, so sign-off never times its
+  switch between shift and capture. The Liberty models carry its setup and
+  hold arcs on both clocks, for the top to time it with, and the integration
+  notes give its figures on the routed database. `scan_mode`, held in both
+  modes, and `htrans[0]`, which no cell reads, have no arcs.
 - The bench runs at the RTL's entry count of 16; at 12 and 14 the RTL was only
   linted.
 - The flat block has no hierarchy, so flat timing across levels does not apply.
