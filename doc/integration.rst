@@ -232,6 +232,48 @@ pattern inverted.
    :start-after: .. begin chains
    :end-before: .. end chains
 
+Capture
+~~~~~~~
+
+The tester captures with ``scan_en`` at 0 and ``scan_mode`` still at 1, and
+pulses one clock per capture cycle, ``clk`` or ``hclk``, while the other pin
+stays low. The two pins must never be pulsed together.
+
+Within a domain a capture asks no more than the functional mode, whose hold is
+checked at FF and whose periods are far shorter than the tester's. Between the
+domains both modes cut hold, and the two trees differ by about 200 ps: at SS
+``clk`` inserts 277.1 ps and ``hclk`` 80.1 ps (``make check-clock`` in the
+release 1.0 run, with sign-off's derates and drivers). On an edge at both pins,
+the 67 ``clk`` registers that take data from ``hclk`` would take the value that
+the same edge launched. These are the first stages of the ``cfg_request``,
+``cfg_online`` and ``status_armed`` synchronizers and the 64 bits of
+``cfg_word_c``. ``make scan-capture`` on the routed database of release 1.0
+(routed DEF sha256 2407a0091b2e) times that edge with the crossings' cuts taken
+off and the 8 ps hold uncertainty of sign-off:
+
+=================  ======  =============  ==============  ==============
+direction          corner  registers      failing hold    worst hold, ps
+=================  ======  =============  ==============  ==============
+hclk to clk        SS      67             67              -128.9
+hclk to clk        FF      67             67              -85.1
+clk to hclk        SS      12             0               +198.6
+clk to hclk        FF      12             0               +110.1
+=================  ======  =============  ==============  ==============
+
+The 12 ``hclk`` registers fed from ``clk`` keep hold, since the later ``clk``
+tree delays the launch.
+
+With one clock a cycle, the registers of the other domain keep their shifted
+values, so a ``clk`` capture still takes every path from ``hclk`` and an
+``hclk`` capture every path from ``clk``. What the rule leaves untested is a
+capture of both domains in the same cycle, which the block never makes in
+operation, since the clocks are asynchronous. As in every capture at the
+tester's rate, the delay of the paths, across the crossings or not, is not
+tested. A tester program that must pulse both pins at once has to mask the 67
+registers in those patterns instead, and then observes the paths from ``hclk``
+only in ``clk``-only captures. No capture patterns have been generated or
+simulated for the block.
+
 Shift enable
 ~~~~~~~~~~~~
 

@@ -540,6 +540,24 @@ without a hold check. Flops launch the functional outputs on every shift edge,
 so these keep their functional budgets of 400 ps (1.25 ns on AHB-Lite) against
 the tester clock.
 
+A capture cycle takes ``scan_en`` to 0, keeps ``scan_mode`` at 1 and pulses
+one clock, ``clk`` or ``hclk``, while the other pin stays low. The two are
+never pulsed together, because their trees differ. In the release 1.0 run
+``clk`` inserts 277.1 ps at SS and ``hclk`` 80.1 ps (``make check-clock``), so
+on an edge at both pins the ``clk`` registers that take data from ``hclk``
+(the first stages of three synchronizers and the word of the register set)
+are clocked about 200 ps after the ``hclk`` registers launch new data into
+them, and they would take it. Neither mode checks hold between the clocks.
+In the other direction the later ``clk`` tree delays the launch, and hold is
+kept. The integration notes ("Test") give the timing of both directions.
+
+With one clock a cycle, the registers of the other domain keep their shifted
+values, so a ``clk`` capture still takes every path from ``hclk`` and an
+``hclk`` capture every path from ``clk``. The rule leaves untested only a
+capture of both domains in one cycle, which the block never makes in
+operation. Like every capture at the tester's rate, it tests no path delay.
+No capture patterns have been generated or simulated yet.
+
 Floorplan
 ---------
 
@@ -586,8 +604,9 @@ the west edge.
 
 The budget is 350 ps of insertion and 80 ps of skew at every register and
 macro clock pin. At about 160 x 125 um the trunk costs some 100 ps at SS, which
-leaves about 250 ps for the tree. The routed tree reaches 274 ps of insertion
-and 32 ps of skew at SS (see the run records).
+leaves about 250 ps for the tree. The routed tree reaches 277.1 ps of
+insertion and 34.9 ps of skew at SS in the release 1.0 run (see the run
+records).
 
 Power
 -----
