@@ -352,7 +352,7 @@ Checking the views
 and covers what sign-off does not:
 
 - every port of the RTL has the same name, direction and width in the
-  abstract, both Liberty models, the netlist and both SDC files,
+  abstract, the SS and FF Liberty models, the netlist and both SDC files,
 - the abstract has the routed die's size, each pin lies on its planned edge and
   layer, M1 to M7 are blocked over the block but for openings no larger than
   the pins grown by 0.072 um, no opening shows metal of another net that the
@@ -366,7 +366,8 @@ and covers what sign-off does not:
 - at SS each input's setup arc plus its budget, and each output's
   clock-to-output arc plus its budget, fit in the period with 27 ps of
   uncertainty, and at FF each input's hold arc and each output's early arc are
-  met with the minimum delays and 8 ps,
+  met with the minimum delays and 8 ps. The check passes over ``scan_en`` and
+  ``scan_mode``, which both modes hold, and ``htrans[0]``,
 - the functional SDC, read in OpenSTA with the netlist and the SS parasitics,
   gives sign-off's worst setup slack within 5 ps.
 
