@@ -558,22 +558,43 @@ capture of both domains in one cycle, which the block never makes in
 operation. Like every capture at the tester's rate, it tests no path delay.
 No capture patterns have been generated or simulated yet.
 
+Size
+----
+
+The requirements estimated the block at about 48,000 cells. The design that
+this plan specifies, with 16 register file entries of 64 bits, synthesizes to
+23,269 logic cells (sign-off's count of the flat netlist's 23,278 cells), and
+the plan is corrected to 23,300 logic cells. Layout adds about 4,900 hold
+buffers, repair cells and clock buffers (28,132 cells after routing).
+
+The gap lies in the estimate. Counted unit by unit from the function, the plan
+came to about 27,000 cells with layout's share (design review, R9), and
+synthesis confirms that order (run records, "First synthesis and the entry
+count"). An entry moves the count by a few hundred cells, so no entry count in
+the accepted range of 12 to 18 comes near 48,000, and no logic is added to
+reach a size.
+
+The locked limits plan 46,600 cells, twice the planned 23,300, since synthesis
+settings alone move the count by half. They also hold the die to 21,150 to
+21,600 um2, about 1% either side of the 21,379 um2 that the floorplan below gives.
+
 Floorplan
 ---------
 
-The core is sized from the first synthesis at 53% utilisation, macros
+The core is sized from the synthesized netlist at 53% utilisation, macros
 included, at about 1.3:1, and the derivation is kept in the run records. With
-3,115 um2 of cells and 7,022 um2 of macros the core needs 19,125 um2, which
-gives 157.7 x 121.5 um. The window band is 8 x 16.72 = 133.8 um of macros wide
-and 42 um high, so its four channels are 6.0 um wide each, whole sites, where
-the plan first expected 7.3 um at 163 um. They route with no overflow. The eight
+3,629 um2 of cells and 7,022 um2 of macros the core needs about 20,100 um2,
+which gives 161.7 x 124.5 um (52.9% once rounded to whole rows and sites) and
+a die of 166.0 x 128.8 um. The window band is 8 x 16.72 = 133.8 um of macros
+wide and 42 um high, so its four channels are 7.0 um wide each, whole sites,
+where the plan first expected 7.3 um at 163 um. They route with no overflow. The eight
 window macros fill the north band in facing pairs (even macro mirrored), F0 to
 F3 from west to east, so that F1 and F2 sit over the SAD lanes. Each pair
 shares a channel into which both macros' pins face, and each channel carries
 128 write-data wires in, 128 read-data wires out and about 20 controls, with
 the hold buffers and address registers. Each window's alignment shifter sits at
 the south end of its channel. The candidate register file is one fenced region beside
-the SAD lanes, where the F1 and F2 pairs meet, 3.6% of the core. The two row-store macros face each other
+the SAD lanes, where the F1 and F2 pairs meet, 7.6% of the core. The two row-store macros face each other
 across a channel in the south-east corner beside the scheduler and the east
 ports.
 
