@@ -107,7 +107,16 @@ Open
   test-mode bypass of ``occ_reset_sync`` into the flops' reset logic (the raw
   reset reached 396 flops). The bypass is now an instantiated gate, kept by
   synthesis, and crossings passes in every sign-off run above.
-- The locked limits give port budgets only in the functional mode and none for
-  the scan ports. The chain ports (both modes) and the functional ports in the
-  shift mode are therefore bounded by ``set_max_delay`` without a hold check,
-  in place of clocked budgets.
+- The locked limits give port budgets only in the functional mode. Since
+  commit 0639563 (design review, R21) the sign-off configuration adds the
+  shift mode's: the tester budgets on the scan ports and the functional
+  budgets on the functional outputs, with setup checked at SS and hold at FF
+  (shift hold +8.1 ps at FF in the release 1.0 run). Only the chain ports in
+  the functional mode, and the functional inputs, ``rst_n`` and the paths
+  between the clocks in the shift mode, stay bounded by ``set_max_delay``
+  without a hold check, since the mode deselects the pins that they reach, or
+  nothing reads them (``scan_out`` in the functional mode).
+- Both modes hold ``scan_en``, so no run times its switch between shift and
+  capture, and neither mode checks hold between ``clk`` and ``hclk`` on a
+  capture edge at both pins. ``make scan-capture`` gives both on the release
+  1.0 database (integration notes, "Test").
