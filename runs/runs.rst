@@ -63,6 +63,9 @@ Records:
 - The 64-bit register file and the trust rule: the layout of the wider file,
   the paths from its read registers to the windows and into its entries, the
   feed points of the taller core, and sign-off run 9.
+- Scan capture and the shift enable: a capture edge on both clock pins, the
+  capture rule that followed, and the setup and hold that ``scan_en`` asks at
+  the pins against the models' arcs.
 
 CI
 --
