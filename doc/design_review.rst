@@ -375,3 +375,73 @@ had no part in it, from the requirements and the plan alone (R25 to R33).
      - README updated.
      - \-
      - fixed
+
+Review of release 1.0
+---------------------
+
+A review of the release 1.0 documents against the constraints, the sign-off
+configuration and the hand-off views found four more faults (R34 to R37).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 22 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - R34
+     - moderate
+     - The integration notes bounded ``scan_in`` and ``scan_out`` to 5 ns in
+       shift mode with no hold check, where the shift constraints give them
+       the tester budgets with hold at FF, and gave ``scan_en`` a 400 ps
+       budget, which its case analysis makes time nothing. The README said
+       that the models had no arc for ``scan_en``; they have setup and hold
+       arcs on both clocks. A top that trusted the README had nothing to time
+       the switch of ``scan_en`` into capture with.
+     - The notes state each mode's constraints on the scan ports, list the
+       arcs of every port in the models, and give the setup and hold that
+       ``scan_en`` asks at the pins. The README lists ``scan_mode`` and
+       ``htrans[0]`` as the only inputs without arcs.
+     - ``make scan-capture`` on the release 1.0 database: on ``clk`` 149.0 ps
+       of setup and 165.7 ps of hold at SS, 75.3 and 95.5 ps at FF, within
+       about 10 ps of the models' arcs.
+     - fixed in 9a00b44
+   * - R35
+     - moderate
+     - In shift mode both clock pins carry the tester clock, and at SS
+       ``clk`` inserts 277.1 ps against 80.1 ps on ``hclk``. A capture edge
+       on both pins lets the ``clk`` registers fed from ``hclk`` take the
+       value launched by the same edge, and no mode checks hold between the
+       clocks. The documents gave no capture rule.
+     - One clock is pulsed per capture cycle, the other pin held low. The plan
+       ("Clocks, modes and test") and the integration notes ("Test") give the
+       rule, its reason and what it leaves untested.
+     - ``make scan-capture``: with both pins pulsed all 67 such registers miss
+       hold, by up to 128.9 ps at SS and 85.1 ps at FF, and the 12 in the
+       other direction keep it by 110.1 ps at FF. No capture patterns are
+       generated, so the rule is not simulated.
+     - stated in ecf1de6
+   * - R36
+     - minor
+     - The plan kept the requirements' estimate of about 48,000 cells, and
+       the locked limits planned 96,000, while the design synthesizes to
+       23,269 logic cells at 16 entries and no entry count in the accepted
+       range closes the gap.
+     - The plan is corrected to 23,300 logic cells with the estimate and the
+       reason for the gap ("Size"). The locked ``cells`` is 46,600 and the
+       outline is locked as a goal on ``die_area_um2``, 21,150 to
+       21,600 um2.
+     - Sign-off's ``size`` check and goals. The release 1.0 build has 23,269
+       logic cells and a die of 21,379 um2.
+     - fixed in 0881d40 and 95c82be; no sign-off run on the corrected
+       limits is recorded yet
+   * - R37
+     - minor
+     - The open list of the run records still said that the scan ports were
+       bounded by ``set_max_delay`` without a hold check in both modes.
+     - Reworded to the constraints as they stand since 0639563 (R21).
+     - \-
+     - fixed in 6a6e9a9
