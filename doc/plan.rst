@@ -530,7 +530,8 @@ port                               clock  max (ns)     min (ns)
 
 With 3.65 ns of minimum input delay, hold at a chain's first flop is met by
 more than 3 ns at any insertion within the limit, so the chain inputs need no
-hold repair. Setup at SS and hold at FF are checked on all of these ports.
+hold repair. Setup at SS and hold at FF are checked on the chain ports. The
+test pins are held in shift mode, so their budgets time no path there.
 
 While shifting, ``scan_en`` selects the scan input of every flop, so the
 functional inputs, ``rst_n`` and the paths between ``clk`` and ``hclk`` reach
@@ -539,22 +540,61 @@ without a hold check. Flops launch the functional outputs on every shift edge,
 so these keep their functional budgets of 400 ps (1.25 ns on AHB-Lite) against
 the tester clock.
 
+A capture cycle takes ``scan_en`` to 0, keeps ``scan_mode`` at 1 and pulses
+one clock, ``clk`` or ``hclk``, while the other pin stays low. The two are
+never pulsed together, because their trees differ. In the release 1.0 run
+``clk`` inserts 277.1 ps at SS and ``hclk`` 80.1 ps (``make check-clock``), so
+on an edge at both pins the ``clk`` registers that take data from ``hclk``
+(the first stages of three synchronizers and the word of the register set)
+are clocked about 200 ps after the ``hclk`` registers launch new data into
+them, and they would take it. Neither mode checks hold between the clocks.
+In the other direction the later ``clk`` tree delays the launch, and hold is
+kept. The integration notes ("Test") give the timing of both directions.
+
+With one clock a cycle, the registers of the other domain keep their shifted
+values, so a ``clk`` capture still takes every path from ``hclk`` and an
+``hclk`` capture every path from ``clk``. The rule leaves untested only a
+capture of both domains in one cycle, which the block never makes in
+operation. Like every capture at the tester's rate, it tests no path delay.
+No capture patterns have been generated or simulated yet.
+
+Size
+----
+
+The requirements estimated the block at about 48,000 cells. The design that
+this plan specifies, with 16 register file entries of 64 bits, synthesizes to
+23,269 logic cells (sign-off's count of the flat netlist's 23,278 cells), and
+the plan is corrected to 23,300 logic cells. Layout adds about 4,900 hold
+buffers, repair cells and clock buffers (28,132 cells after routing).
+
+The gap lies in the estimate. Counted unit by unit from the function, the plan
+came to about 27,000 cells with layout's share (design review, R9), and
+synthesis confirms that order (run records, "First synthesis and the entry
+count"). An entry moves the count by a few hundred cells, so no entry count in
+the accepted range of 12 to 18 comes near 48,000, and no logic is added to
+reach a size.
+
+The locked limits plan 46,600 cells, twice the planned 23,300, since synthesis
+settings alone move the count by half. They also hold the die to 21,150 to
+21,600 um2, about 1% either side of the 21,379 um2 that the floorplan below gives.
+
 Floorplan
 ---------
 
-The core is sized from the first synthesis at 53% utilisation, macros
+The core is sized from the synthesized netlist at 53% utilisation, macros
 included, at about 1.3:1, and the derivation is kept in the run records. With
-3,115 um2 of cells and 7,022 um2 of macros the core needs 19,125 um2, which
-gives 157.7 x 121.5 um. The window band is 8 x 16.72 = 133.8 um of macros wide
-and 42 um high, so its four channels are 6.0 um wide each, whole sites, where
-the plan first expected 7.3 um at 163 um. They route with no overflow. The eight
+3,629 um2 of cells and 7,022 um2 of macros the core needs about 20,100 um2,
+which gives 161.7 x 124.5 um (52.9% once rounded to whole rows and sites) and
+a die of 166.0 x 128.8 um. The window band is 8 x 16.72 = 133.8 um of macros
+wide and 42 um high, so its four channels are 7.0 um wide each, whole sites,
+where the plan first expected 7.3 um at 163 um. They route with no overflow. The eight
 window macros fill the north band in facing pairs (even macro mirrored), F0 to
 F3 from west to east, so that F1 and F2 sit over the SAD lanes. Each pair
 shares a channel into which both macros' pins face, and each channel carries
 128 write-data wires in, 128 read-data wires out and about 20 controls, with
 the hold buffers and address registers. Each window's alignment shifter sits at
 the south end of its channel. The candidate register file is one fenced region beside
-the SAD lanes, where the F1 and F2 pairs meet, 3.6% of the core. The two row-store macros face each other
+the SAD lanes, where the F1 and F2 pairs meet, 7.6% of the core. The two row-store macros face each other
 across a channel in the south-east corner beside the scheduler and the east
 ports.
 
@@ -585,8 +625,9 @@ the west edge.
 
 The budget is 350 ps of insertion and 80 ps of skew at every register and
 macro clock pin. At about 160 x 125 um the trunk costs some 100 ps at SS, which
-leaves about 250 ps for the tree. The routed tree reaches 274 ps of insertion
-and 32 ps of skew at SS (see the run records).
+leaves about 250 ps for the tree. The routed tree reaches 277.1 ps of
+insertion and 34.9 ps of skew at SS in the release 1.0 run (see the run
+records).
 
 Power
 -----
