@@ -2,6 +2,7 @@
 include tools/tools.mk
 -include tools/sim.mk
 include scripts/checks.mk
+include scripts/eco.mk
 
 .DEFAULT_GOAL := all
 

@@ -1,0 +1,79 @@
+# Checks of the leakage ECO against the routed release. Any two layouts can be compared by naming
+# their folders, and no target starts a stage of the flow.
+RELEASE_DIR ?= build/pnr
+RELEASE_ODB ?= $(RELEASE_DIR)/12_final.odb
+RELEASE_SPEF ?= $(RELEASE_DIR)/11_eco.spef
+RELEASE_DEF ?= $(RELEASE_DIR)/12_final.def
+ECO_DIR ?= build/eco
+ECO_ODB ?= $(ECO_DIR)/12_final.odb
+ECO_SPEF ?= $(ECO_DIR)/12_final.spef
+ECO_DEF ?= $(ECO_DIR)/12_final.def
+
+ECO_CHECKS := build/eco_checks
+ECO_CASES := tests/cases/eco
+ECO_THREADS ?= 2
+ECO_SETTINGS := eco/settings.tcl
+ENDPOINT_SESSIONS := func_ss func_ff shift_ss shift_ff
+ENDPOINT_INPUTS := scripts/endpoint_slack.tcl scripts/eco_layout.tcl flow/settings.tcl \
+	constraints/cheddar_occ_func.sdc constraints/cheddar_occ_shift.sdc
+
+.PHONY: compare-endpoints compare-endpoints-bad
+
+# SESSIONS OF ONE LAYOUT
+# Arguments: the layout's name, database and SPEF. A layout's sessions run again only when the
+# name or content of its database or SPEF changes. One timer session for each mode and corner:
+# setup at SS, hold at FF, as sign-off times them.
+define eco_layout
+$(ECO_CHECKS)/$(1)/database.stamp: FORCE
+	@test -f $(2) || { echo "$(1): database $(2) is missing"; exit 1; }
+	$$(call stamp,$$@,$(2),$(2))
+
+$(ECO_CHECKS)/$(1)/parasitics.stamp: FORCE
+	@test -f $(3) || { echo "$(1): parasitics $(3) are missing"; exit 1; }
+	$$(call stamp,$$@,$(3),$(3))
+
+$(ECO_CHECKS)/$(1)/endpoints/%.txt: $(ECO_CHECKS)/$(1)/database.stamp $(ECO_CHECKS)/$(1)/parasitics.stamp $(ENDPOINT_INPUTS)
+	@mkdir -p $$(dir $$@)
+	THREADS=$(ECO_THREADS) ODB=$(2) SPEF=$(3) SDC=constraints/cheddar_occ_$$(firstword $$(subst _, ,$$*)).sdc \
+		CORNER=$$(lastword $$(subst _, ,$$*)) OUT=$$@ $$(PLACE_AND_ROUTE) scripts/endpoint_slack.tcl \
+		> $$(@:.txt=.log) 2>&1 || { tail -20 $$(@:.txt=.log); exit 1; }
+endef
+
+endpoint_lists = $(foreach session,$(ENDPOINT_SESSIONS),$(ECO_CHECKS)/$(1)/endpoints/$(session).txt)
+
+$(eval $(call eco_layout,release,$(RELEASE_ODB),$(RELEASE_SPEF)))
+$(eval $(call eco_layout,eco,$(ECO_ODB),$(ECO_SPEF)))
+
+# ENDPOINT COMPARISON
+# Every endpoint of the ECO must keep its release slack, or the guard where the release had more.
+COMPARE_ENDPOINTS = python3 scripts/compare_endpoints.py --release $(ECO_CHECKS)/release/endpoints \
+	--settings $(ECO_SETTINGS) --eco
+
+compare-endpoints: $(call endpoint_lists,release) $(call endpoint_lists,eco)
+	$(call check_run,$(COMPARE_ENDPOINTS) $(ECO_CHECKS)/eco/endpoints,compare_endpoints)
+
+# BAD INPUTS
+# The release with one cell of its worst functional setup path at SS swapped to RVT, timed on the
+# release SPEF, since no wire changes.
+ECO_BAD := $(ECO_CHECKS)/cases
+
+$(ECO_BAD)/rvt_on_worst_path/12_final.odb: $(ECO_CHECKS)/release/database.stamp $(ECO_CHECKS)/release/parasitics.stamp \
+		$(ECO_CASES)/rvt_on_worst_path.tcl scripts/eco_layout.tcl constraints/cheddar_occ_func.sdc
+	@mkdir -p $(dir $@)
+	THREADS=$(ECO_THREADS) ODB=$(RELEASE_ODB) SPEF=$(RELEASE_SPEF) SDC=constraints/cheddar_occ_func.sdc CORNER=ss \
+		OUT=$@ $(PLACE_AND_ROUTE) $(ECO_CASES)/rvt_on_worst_path.tcl > $(@:.odb=.log) 2>&1 \
+		|| { tail -20 $(@:.odb=.log); exit 1; }
+	grep '^swapped' $(@:.odb=.log)
+
+$(ECO_BAD)/rvt_on_worst_path/12_final.spef: $(ECO_CHECKS)/release/parasitics.stamp
+	@mkdir -p $(dir $@)
+	cp $(RELEASE_SPEF) $@
+
+$(eval $(call eco_layout,rvt_on_worst_path,$(ECO_BAD)/rvt_on_worst_path/12_final.odb,$(ECO_BAD)/rvt_on_worst_path/12_final.spef))
+
+$(ECO_CHECKS)/rvt_on_worst_path/database.stamp: $(ECO_BAD)/rvt_on_worst_path/12_final.odb
+$(ECO_CHECKS)/rvt_on_worst_path/parasitics.stamp: $(ECO_BAD)/rvt_on_worst_path/12_final.spef
+
+compare-endpoints-bad: $(call endpoint_lists,release) $(call endpoint_lists,rvt_on_worst_path)
+	@mkdir -p $(CHECK_BAD)
+	$(call check_bad,$(COMPARE_ENDPOINTS) $(ECO_CHECKS)/rvt_on_worst_path/endpoints,compare_endpoints,FAULT func setup at SS:)
