@@ -1,5 +1,6 @@
-# Checks of the leakage ECO against the routed release. Any two layouts can be compared by naming
-# their folders, and no target starts a stage of the flow.
+# Checks of the leakage ECO against the routed release: slack at every endpoint and leakage by
+# threshold voltage. Any two layouts can be compared by naming their folders, and no target
+# starts a stage of the flow.
 RELEASE_DIR ?= build/pnr
 RELEASE_ODB ?= $(RELEASE_DIR)/12_final.odb
 RELEASE_SPEF ?= $(RELEASE_DIR)/11_eco.spef
@@ -16,8 +17,9 @@ ECO_SETTINGS := eco/settings.tcl
 ENDPOINT_SESSIONS := func_ss func_ff shift_ss shift_ff
 ENDPOINT_INPUTS := scripts/endpoint_slack.tcl scripts/eco_layout.tcl flow/settings.tcl \
 	constraints/cheddar_occ_func.sdc constraints/cheddar_occ_shift.sdc
+LEAKAGE_INPUTS := scripts/leakage.tcl scripts/eco_layout.tcl flow/settings.tcl constraints/cheddar_occ_func.sdc
 
-.PHONY: compare-endpoints compare-endpoints-bad
+.PHONY: compare-endpoints compare-endpoints-bad leakage leakage-bad
 
 # SESSIONS OF ONE LAYOUT
 # Arguments: the layout's name, database and SPEF. A layout's sessions run again only when the
@@ -37,9 +39,15 @@ $(ECO_CHECKS)/$(1)/endpoints/%.txt: $(ECO_CHECKS)/$(1)/database.stamp $(ECO_CHEC
 	THREADS=$(ECO_THREADS) ODB=$(2) SPEF=$(3) SDC=constraints/cheddar_occ_$$(firstword $$(subst _, ,$$*)).sdc \
 		CORNER=$$(lastword $$(subst _, ,$$*)) OUT=$$@ $$(PLACE_AND_ROUTE) scripts/endpoint_slack.tcl \
 		> $$(@:.txt=.log) 2>&1 || { tail -20 $$(@:.txt=.log); exit 1; }
+
+$(ECO_CHECKS)/$(1)/leakage/%.txt: $(ECO_CHECKS)/$(1)/database.stamp $(LEAKAGE_INPUTS)
+	@mkdir -p $$(dir $$@)
+	THREADS=$(ECO_THREADS) ODB=$(2) SDC=constraints/cheddar_occ_func.sdc CORNER=$$* OUT=$$@ \
+		$$(PLACE_AND_ROUTE) scripts/leakage.tcl > $$(@:.txt=.log) 2>&1 || { tail -20 $$(@:.txt=.log); exit 1; }
 endef
 
 endpoint_lists = $(foreach session,$(ENDPOINT_SESSIONS),$(ECO_CHECKS)/$(1)/endpoints/$(session).txt)
+leakage_lists = $(foreach corner,tt ss,$(ECO_CHECKS)/$(1)/leakage/$(corner).txt)
 
 $(eval $(call eco_layout,release,$(RELEASE_ODB),$(RELEASE_SPEF)))
 $(eval $(call eco_layout,eco,$(ECO_ODB),$(ECO_SPEF)))
@@ -52,9 +60,16 @@ COMPARE_ENDPOINTS = python3 scripts/compare_endpoints.py --release $(ECO_CHECKS)
 compare-endpoints: $(call endpoint_lists,release) $(call endpoint_lists,eco)
 	$(call check_run,$(COMPARE_ENDPOINTS) $(ECO_CHECKS)/eco/endpoints,compare_endpoints)
 
+# LEAKAGE BY THRESHOLD VOLTAGE
+LEAKAGE = python3 scripts/leakage.py --release $(ECO_CHECKS)/release/leakage --eco
+
+leakage: $(call leakage_lists,release) $(call leakage_lists,eco)
+	$(call check_run,$(LEAKAGE) $(ECO_CHECKS)/eco/leakage,leakage)
+
 # BAD INPUTS
 # The release with one cell of its worst functional setup path at SS swapped to RVT, timed on the
-# release SPEF, since no wire changes.
+# release SPEF, since no wire changes. And the release with one inverter swapped to a master that
+# no Liberty file read describes.
 ECO_BAD := $(ECO_CHECKS)/cases
 
 $(ECO_BAD)/rvt_on_worst_path/12_final.odb: $(ECO_CHECKS)/release/database.stamp $(ECO_CHECKS)/release/parasitics.stamp \
@@ -69,11 +84,23 @@ $(ECO_BAD)/rvt_on_worst_path/12_final.spef: $(ECO_CHECKS)/release/parasitics.sta
 	@mkdir -p $(dir $@)
 	cp $(RELEASE_SPEF) $@
 
+$(ECO_BAD)/unlinked_cell/12_final.odb: $(ECO_CHECKS)/release/database.stamp $(ECO_CASES)/unlinked_cell.tcl scripts/eco_layout.tcl
+	@mkdir -p $(dir $@)
+	THREADS=$(ECO_THREADS) ODB=$(RELEASE_ODB) CORNER=tt OUT=$@ $(PLACE_AND_ROUTE) $(ECO_CASES)/unlinked_cell.tcl \
+		> $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+	grep '^swapped' $(@:.odb=.log)
+
 $(eval $(call eco_layout,rvt_on_worst_path,$(ECO_BAD)/rvt_on_worst_path/12_final.odb,$(ECO_BAD)/rvt_on_worst_path/12_final.spef))
+$(eval $(call eco_layout,unlinked_cell,$(ECO_BAD)/unlinked_cell/12_final.odb,$(RELEASE_SPEF)))
 
 $(ECO_CHECKS)/rvt_on_worst_path/database.stamp: $(ECO_BAD)/rvt_on_worst_path/12_final.odb
 $(ECO_CHECKS)/rvt_on_worst_path/parasitics.stamp: $(ECO_BAD)/rvt_on_worst_path/12_final.spef
+$(ECO_CHECKS)/unlinked_cell/database.stamp: $(ECO_BAD)/unlinked_cell/12_final.odb
 
 compare-endpoints-bad: $(call endpoint_lists,release) $(call endpoint_lists,rvt_on_worst_path)
 	@mkdir -p $(CHECK_BAD)
 	$(call check_bad,$(COMPARE_ENDPOINTS) $(ECO_CHECKS)/rvt_on_worst_path/endpoints,compare_endpoints,FAULT func setup at SS:)
+
+leakage-bad: $(call leakage_lists,release) $(call leakage_lists,unlinked_cell)
+	@mkdir -p $(CHECK_BAD)
+	$(call check_bad,$(LEAKAGE) $(ECO_CHECKS)/unlinked_cell/leakage,leakage,has no Liberty cell)
