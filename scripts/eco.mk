@@ -1,6 +1,6 @@
-# Checks of the leakage ECO against the routed release: slack at every endpoint and leakage by
-# threshold voltage. Any two layouts can be compared by naming their folders, and no target
-# starts a stage of the flow.
+# Checks of the leakage ECO against the routed release: slack at every endpoint, leakage by
+# threshold voltage, and the placement drawn by threshold voltage. Any two layouts can be
+# compared by naming their folders, and no target starts a stage of the flow.
 RELEASE_DIR ?= build/pnr
 RELEASE_ODB ?= $(RELEASE_DIR)/12_final.odb
 RELEASE_SPEF ?= $(RELEASE_DIR)/11_eco.spef
@@ -19,7 +19,7 @@ ENDPOINT_INPUTS := scripts/endpoint_slack.tcl scripts/eco_layout.tcl flow/settin
 	constraints/cheddar_occ_func.sdc constraints/cheddar_occ_shift.sdc
 LEAKAGE_INPUTS := scripts/leakage.tcl scripts/eco_layout.tcl flow/settings.tcl constraints/cheddar_occ_func.sdc
 
-.PHONY: compare-endpoints compare-endpoints-bad leakage leakage-bad
+.PHONY: compare-endpoints compare-endpoints-bad leakage leakage-bad vt-picture
 
 # SESSIONS OF ONE LAYOUT
 # Arguments: the layout's name, database and SPEF. A layout's sessions run again only when the
@@ -104,3 +104,22 @@ compare-endpoints-bad: $(call endpoint_lists,release) $(call endpoint_lists,rvt_
 leakage-bad: $(call leakage_lists,release) $(call leakage_lists,unlinked_cell)
 	@mkdir -p $(CHECK_BAD)
 	$(call check_bad,$(LEAKAGE) $(ECO_CHECKS)/unlinked_cell/leakage,leakage,has no Liberty cell)
+
+# PLACEMENT BY THRESHOLD VOLTAGE
+# Drawn from a layout's DEF into runs/, where the pictures are kept. VT_LAYOUTS names the layouts
+# to draw, so the release can be drawn before the ECO exists.
+VT_LAYOUTS ?= release eco
+VT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef)
+
+define vt_picture
+runs/vt_$(1).png: FORCE
+	@mkdir -p $(ECO_CHECKS)
+	python3 scripts/vt_picture.py --def $(2) --lef $(VT_LEFS) --title '$(3)' --out $(ECO_CHECKS)/vt_$(1).mvg
+	magick mvg:$(ECO_CHECKS)/vt_$(1).mvg -define png:exclude-chunks=date,time PNG8:$$@
+endef
+
+$(eval $(call vt_picture,release,$(RELEASE_DEF),release layout $(RELEASE_DEF) by threshold voltage))
+$(eval $(call vt_picture,eco,$(ECO_DEF),ECO layout $(ECO_DEF) by threshold voltage))
+
+vt-picture: $(foreach layout,$(VT_LAYOUTS),runs/vt_$(layout).png)
