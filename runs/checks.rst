@@ -166,3 +166,183 @@ Not checked
   and 33 more) can stay unknown from power-up, which no output showed in the
   1500 cycles checked.
 - The reset check runs the synthesized netlist, not the stitched one.
+
+ECO checks
+----------
+
+The leakage ECO swaps cells of the routed release to a slower flavour of the same
+footprint (LVT or SLVT to RVT, SLVT to LVT), flops included, and moves, adds or
+removes nothing. Three targets in ``scripts/eco.mk`` set a layout against the
+release. ``RELEASE_DIR`` and ``ECO_DIR`` (``build/pnr`` and ``build/eco``) name
+the two layouts, and ``RELEASE_ODB``, ``RELEASE_SPEF``, ``ECO_ODB`` and so on
+name single files, so any two layouts can be compared. The guard bands are in
+``eco/settings.tcl``. The lists and logs go to ``build/eco_checks``, and the
+verdicts to ``build/checks`` as for the other checks.
+
+=====================  ==============================================  ==============================================
+target                 reads                                           passes when
+=====================  ==============================================  ==============================================
+``compare-endpoints``  database and SPEF of each layout, the ``func``  at every endpoint, the ECO's setup slack at SS
+                       and ``shift`` constraints, the guard bands      and hold slack at FF are each at least the
+                                                                       lower of the release slack and the guard (25 ps
+                                                                       and 10 ps), in both modes, and the slack below
+                                                                       the guard, summed over the endpoints, does not
+                                                                       grow
+``leakage``            database of each layout, the ``func``           every cell has a Liberty cell and the cells'
+                       constraints                                     leakage sums to more than zero, at TT and SS;
+                                                                       prints a table a layout and corner and the
+                                                                       ratio after over before
+``vt-picture``         DEF of each layout in ``VT_LAYOUTS``            draws ``runs/vt_release.png`` and
+                                                                       ``runs/vt_eco.png``, one colour a flavour
+=====================  ==============================================  ==============================================
+
+- Each timer session reads the LVT, SLVT and RVT libraries of one corner, flops
+  included, then the database, its SPEF and the mode's constraints as sign-off
+  reads them: clocks propagated, the tree marked as built before the
+  constraints, so that the port delays count from the mean clock arrival, and
+  ``scan_en`` and ``scan_mode`` held as the mode states. The flow's own
+  ``read_constraints`` frees ``scan_en`` and is not used here.
+- Every endpoint of the timer is listed, output ports and macro pins included.
+  An endpoint with no constrained path keeps ``INF``. The comparison fails on
+  an endpoint missing from either side, a line it cannot parse, or a list whose
+  count differs from the timer's. Slack within 0.05 ps of its
+  target passes, since the lists carry the timer's rounding.
+- The eight sessions (two layouts, two modes, two corners) are independent, so
+  ``make -j`` runs them side by side. A layout's sessions run again only when
+  the name or content of its database or SPEF changes.
+- Leakage comes from the timer's power analysis with the corner's Liberty. The
+  ASAP7 cells describe leakage by input state, which the timer weights with its
+  default state probabilities under the ``func`` constraints. The clock tree is
+  what the clock check walks from ``clk`` and ``hclk`` (buffers, inverters and
+  clock gates), hold buffers are the instances named ``hold`` and a number, and
+  flops are the other sequential cells. Taps, endcaps and fill have no Liberty
+  cell in the kit and are only counted. The SRAM has one typical view, so its
+  128.9 uW a macro is the same at every corner and is an estimate.
+- The picture draws every row exactly two pixels high (7.4 pixels a micron) and
+  is kept as an 8-bit PNG of about 41 kB.
+
+Release against a copy of itself
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We copied the release database and its SPEF to ``build/copy`` (as
+``12_final.odb`` and ``12_final.spef``) and ran ``make -j2 compare-endpoints
+ECO_DIR=build/copy``. From empty lists the eight sessions took 16 s at two
+threads each. It passed:
+
+.. code-block:: text
+
+   guards: setup 25 ps at SS, hold 10 ps at FF, tolerance 0.05 ps
+   func setup at SS: 12893 endpoints, worst +33.97 ps before and +33.97 ps after, 0 fell
+   func setup at SS: slack below the 25 ps guard summed 0.00 ps before, 0.00 ps after
+     u_fill.inner_columns[3]$_SDFFE_PP0P_/D: +33.97 ps against +25.00 ps (release +33.97 ps)
+   func hold at FF: 12893 endpoints, worst +8.18 ps before and +8.18 ps after, 0 fell
+   func hold at FF: slack below the 10 ps guard summed 6.14 ps before, 6.14 ps after
+     u_ahb_regs.t_side[9]$_SDFFE_PP1P_/D: +8.18 ps against +8.18 ps (release +8.18 ps)
+   shift setup at SS: 12892 endpoints, worst +3857.26 ps before and +3857.26 ps after, 0 fell
+   shift setup at SS: slack below the 25 ps guard summed 0.00 ps before, 0.00 ps after
+   shift hold at FF: 12892 endpoints, worst +8.65 ps before and +8.65 ps after, 0 fell
+   shift hold at FF: slack below the 10 ps guard summed 4.32 ps before, 4.32 ps after
+     u_cand_rf.g_entry[9].value[39]$_DFF_P_/SI: +8.65 ps against +8.65 ps (release +8.65 ps)
+   CHECK PASS compare_endpoints
+
+The log lists the five endpoints nearest their targets under each mode and
+check, and only the first is kept here (none for shift setup). The worst figures differ from
+sign-off's on the same release:
+
+===========================  ================  ============
+figure                       these sessions    sign-off
+===========================  ================  ============
+``func`` setup at SS         +33.97 ps         +35.9 ps
+``func`` hold at FF          +8.18 ps          +7.0 ps
+``shift`` setup at SS        +3,857.3 ps       +3,861 ps
+``shift`` hold at FF         +8.65 ps          +8.1 ps
+===========================  ================  ============
+
+The views check found +34.0 ps at SS on this database too (run record
+"Release 1.0"), so the gap lies between the project's timing sessions and
+sign-off's, and we did not trace it. Note that sign-off sees 1.2 ps less hold
+in ``func`` than these sessions. Both layouts are
+read the same way, so the comparison holds each endpoint against its own
+release figure, and sign-off's run on the ECO stays the judge of its slack.
+
+Bad input: one cell of the worst path made RVT
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j2 compare-endpoints-bad`` builds the bad layout with
+``tests/cases/eco/rvt_on_worst_path.tcl``. On the release timed in ``func`` at
+SS it takes the worst setup path, tries each logic cell of it as its RVT twin,
+keeps the swap that costs the endpoint most, and writes the database. The
+layout keeps the release SPEF, since no wire changes. The script swapped
+``_39768_`` (``OR3x2_ASAP7_75t_SL`` to ``OR3x2_ASAP7_75t_R``), which took
+``u_fill.inner_columns[3]`` from +33.97 ps to +6.99 ps. The target requires the
+comparison to fail with a ``func`` setup fault, and it did, in 14 s (the lists
+of nearest endpoints are cut short here):
+
+.. code-block:: text
+
+   guards: setup 25 ps at SS, hold 10 ps at FF, tolerance 0.05 ps
+   func setup at SS: 12893 endpoints, worst +33.97 ps before and +6.99 ps after, 4 fell, largest fall 28.35 ps at u_fill.inner_columns[1]$_SDFFE_PP0P_/D
+   func setup at SS: slack below the 25 ps guard summed 0.00 ps before, 28.07 ps after
+     u_fill.inner_columns[3]$_SDFFE_PP0P_/D: +6.99 ps against +25.00 ps (release +33.97 ps)
+     u_fill.inner_columns[4]$_SDFFE_PP0P_/D: +14.93 ps against +25.00 ps (release +41.90 ps)
+     u_fill.inner_columns[2]$_SDFFE_PP0P_/D: +30.51 ps against +25.00 ps (release +58.55 ps)
+   func hold at FF: 12893 endpoints, worst +8.18 ps before and +8.18 ps after, 3 fell, largest fall 0.15 ps at u_fill.inner_columns[0]$_SDFFE_PP0P_/D
+   func hold at FF: slack below the 10 ps guard summed 6.14 ps before, 6.14 ps after
+   shift setup at SS: 12892 endpoints, worst +3857.26 ps before and +3857.26 ps after, 4 fell, largest fall 28.35 ps at u_fill.inner_columns[1]$_SDFFE_PP0P_/D
+   shift hold at FF: 12892 endpoints, worst +8.65 ps before and +8.65 ps after, 3 fell, largest fall 0.15 ps at u_fill.inner_columns[0]$_SDFFE_PP0P_/D
+   FAULT func setup at SS: u_fill.inner_columns[3]$_SDFFE_PP0P_/D has +6.99 ps against a target of +25.00 ps (release +33.97 ps)
+   FAULT func setup at SS: u_fill.inner_columns[4]$_SDFFE_PP0P_/D has +14.93 ps against a target of +25.00 ps (release +41.90 ps)
+   FAULT func setup at SS: slack below the guard grew from 0.00 ps to 28.07 ps
+   CHECK FAIL compare_endpoints: func setup at SS: u_fill.inner_columns[3]$_SDFFE_PP0P_/D has +6.99 ps against a target of +25.00 ps (release +33.97 ps) (and 2 more)
+   bad input compare_endpoints: failed as it should
+
+Note that the slower cell also cost three hold endpoints up to 0.15 ps, through
+the slew it drives. They stayed above the guard, so they pass. By hand we also
+renamed one endpoint in a copy of a list, which failed as missing from both
+sides, and put a word in place of a slack, which failed as unparsed.
+
+``make -j2 leakage-bad`` swaps one ``INVx1_ASAP7_75t_L`` (``_24288_``) to the
+kit's SRAM-flavour inverter, which has a layout and no Liberty cell
+(``tests/cases/eco/unlinked_cell.tcl``). It failed as it should, in 8 s:
+``CHECK FAIL leakage: ECO at TT: _24288_ (INVx1_ASAP7_75t_SRAM) has no Liberty
+cell (and 1 more)``.
+
+Leakage of the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j2 leakage ECO_DIR=build/copy`` took 8 s and passed, with a ratio of
+1.000 at both corners. The release's cells, in uW:
+
+================  =========  =======  ==========  ======  =========  =======  ==========  ======
+class             TT                                      SS
+----------------  --------------------------------------  --------------------------------------
+\                 LVT cells  uW       SLVT cells  uW      LVT cells  uW       SLVT cells  uW
+================  =========  =======  ==========  ======  =========  =======  ==========  ======
+flops             6,016      16.828   0           0.000   6,016      162.029  0           0.000
+clock tree        338        1.722    0           0.000   338        17.989   0           0.000
+hold buffers      2,580      2.132    3           0.021   2,580      20.576   3           0.135
+other logic       18,751     14.815   444         4.160   18,751     145.489  444         25.487
+standard cells    27,685     35.497   447         4.182   27,685     346.083  447         25.622
+================  =========  =======  ==========  ======  =========  =======  ==========  ======
+
+The cells leak 39.68 uW at TT and 371.71 uW at SS (100 C), with no RVT cell
+yet, and the ten macros 1,289 uW at either corner. The 447 SLVT cells are 1.6%
+of the cells but 10.5% of the leakage at TT and 6.9% at SS. The flops carry 42%
+and 44%. There are 274,024 taps, endcaps and fill cells, without leakage.
+
+``make vt-picture VT_LAYOUTS=release`` drew ``runs/vt_release.png`` in 5 s,
+with the SLVT cells scattered over the core.
+
+Left out
+~~~~~~~~
+
+- The ECO's own layout: ``build/eco`` does not exist yet, so
+  ``compare-endpoints``, ``leakage`` and ``vt-picture`` with their default
+  folders fail until it does.
+- Timing at TT, which sign-off checks with far more margin than SS and FF.
+- Whether a swapped cell is legal in its place. The check compares timing and
+  leakage only, and sign-off's DRC and LVS cover the layout.
+- The bad layout's script reads the RVT LEF after the database, since
+  ``read_db`` replaces the cell libraries read before it. The RVT Liberty cells
+  are then marked ``dont_use``, so ``replace_cell`` warns at each swap, and
+  makes it.
