@@ -271,7 +271,8 @@ ci: ci-signoff ci-layout bench-internal
 SIGNOFF_ARGS ?=
 
 # Both releases: 1.0's layout and the ECO's, each with its own sign-off configuration and the
-# project's checks. A failure lets the rest run, and the target fails at the end.
+# project's checks, then the ECO's endpoints and leakage against 1.0. A failure lets the rest
+# run, and the target fails at the end.
 signoff: $(PNR)/11_eco.checked $(PNR)/12_final.def $(PNR)/12_final.gds $(PNR)/1_floorplan.def \
 		$(ECO)/12_final.gds $(ECO)/1_floorplan.def
 	status=0; \
@@ -279,6 +280,7 @@ signoff: $(PNR)/11_eco.checked $(PNR)/12_final.def $(PNR)/12_final.gds $(PNR)/1_
 	$(MAKE) -j1 checks CHECK_SPEF=$(PNR)/11_eco.spef || status=1; \
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/cheddar_occ_eco.toml || status=1; \
 	$(MAKE) -j1 checks-eco || status=1; \
+	$(MAKE) -j2 compare-endpoints leakage || status=1; \
 	exit $$status
 
 # The project's checks on the ECO's layout, in a folder of their own.
