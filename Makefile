@@ -209,19 +209,19 @@ $(PNR)/reports/register_file_%.txt: $(PNR)/%.odb flow/register_file_paths.tcl
 register-file-paths: $(PNR)/reports/register_file_6_detail_place.txt $(PNR)/reports/register_file_12_final.txt
 
 # SCAN CAPTURE
-# On the routed database and its extracted wires: the paths between clk and hclk under a capture
+# On the routed database of the hand-off, the ECO's, and its extracted wires: the paths between clk and hclk under a capture
 # edge on both pins, and the setup and hold that the shift enable asks at the block's pins.
 CAPTURE_THREADS ?= 4
 
-$(PNR)/reports/scan_capture.txt: $(PNR)/12_final.odb $(PNR)/11_eco.spef flow/scan_capture.tcl $(FLOW_COMMON) \
-		constraints/cheddar_occ_shift.sdc
-	@mkdir -p $(PNR)/reports
-	PNR_DIR=$(PNR) SDC=constraints/cheddar_occ_shift.sdc SPEF=$(PNR)/11_eco.spef REPORT=$@ THREADS=$(CAPTURE_THREADS) \
-		$(PLACE_AND_ROUTE) flow/scan_capture.tcl > $(PNR)/reports/scan_capture.log 2>&1 \
-		|| { tail -20 $(PNR)/reports/scan_capture.log; exit 1; }
+$(ECO)/reports/scan_capture.txt: $(ECO)/12_final.odb $(ECO)/12_final.spef flow/scan_capture.tcl eco/common.tcl \
+		$(FLOW_COMMON) constraints/cheddar_occ_shift.sdc
+	@mkdir -p $(ECO)/reports
+	PNR_DIR=$(ECO) SDC=constraints/cheddar_occ_shift.sdc SPEF=$(ECO)/12_final.spef REPORT=$@ THREADS=$(CAPTURE_THREADS) \
+		$(PLACE_AND_ROUTE) flow/scan_capture.tcl > $(ECO)/reports/scan_capture.log 2>&1 \
+		|| { tail -20 $(ECO)/reports/scan_capture.log; exit 1; }
 	cat $@
 
-scan-capture: $(PNR)/reports/scan_capture.txt
+scan-capture: $(ECO)/reports/scan_capture.txt
 
 # PICTURES
 $(PNR)/%.png: $(PNR)/%.def flow/picture.tcl

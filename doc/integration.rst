@@ -247,18 +247,19 @@ release 1.0 run, with sign-off's derates and drivers). On an edge at both pins,
 the 67 ``clk`` registers that take data from ``hclk`` would take the value that
 the same edge launched. These are the first stages of the ``cfg_request``,
 ``cfg_online`` and ``status_armed`` synchronizers and the 64 bits of
-``cfg_word_c``. ``make scan-capture`` on the routed database of release 1.0
-(routed DEF sha256 2407a0091b2e) times that edge with the crossings' cuts taken
-off and the 8 ps hold uncertainty of sign-off:
+``cfg_word_c``. ``make scan-capture`` times that edge with the crossings' cuts
+taken off and the 8 ps hold uncertainty of sign-off, on the routed database of
+release 1.0 (routed DEF sha256 2407a0091b2e) and on that of the leakage ECO of
+release 1.1, whose views these are:
 
-=================  ======  =============  ==============  ==============
-direction          corner  registers      failing hold    worst hold, ps
-=================  ======  =============  ==============  ==============
-hclk to clk        SS      67             67              -128.9
-hclk to clk        FF      67             67              -85.1
-clk to hclk        SS      12             0               +198.6
-clk to hclk        FF      12             0               +110.1
-=================  ======  =============  ==============  ==============
+=================  ======  =========  ============  ==============  ==============
+direction          corner  registers  failing hold  worst hold 1.0  worst hold 1.1
+=================  ======  =========  ============  ==============  ==============
+hclk to clk        SS      67         67            -128.9 ps       -123.9 ps
+hclk to clk        FF      67         67            -85.1 ps        -82.1 ps
+clk to hclk        SS      12         0             +198.6 ps       +223.3 ps
+clk to hclk        FF      12         0             +110.1 ps       +119.0 ps
+=================  ======  =========  ============  ==============  ==============
 
 The 12 ``hclk`` registers fed from ``clk`` keep hold, since the later ``clk``
 tree delays the launch.
@@ -281,30 +282,32 @@ Shift enable
 each capture edge and rises after it. Both modes hold it, so sign-off never
 times that switch. The timing models carry its setup and hold arcs on both
 clocks, and the top must time it with them against the capture edge at the
-block's pins. ``make scan-capture`` measures the same on the routed database
-of release 1.0, from an edge at the ``scan_en`` pin with the budgets'
-``BUFx4`` driver and without uncertainty:
+block's pins. ``make scan-capture`` measures the same from an edge at the
+``scan_en`` pin with the budgets' ``BUFx4`` driver and without uncertainty. The
+leakage ECO moved many of the enable's buffers to RVT, so release 1.1 asks
+more setup than 1.0:
 
-=====  ======  ==========================  =========================
-clock  corner  setup before the edge, ps   hold after the edge, ps
-=====  ======  ==========================  =========================
-clk    SS      149.0                       165.7
-clk    FF      75.3                        95.5
-hclk   SS      119.0                       12.5
-hclk   FF      71.0                        5.5
-=====  ======  ==========================  =========================
+=====  ======  ==============  ==============  =============  =============
+clock  corner  setup 1.0, ps   setup 1.1, ps   hold 1.0, ps   hold 1.1, ps
+=====  ======  ==============  ==============  =============  =============
+clk    SS      149.0           181.0           165.7          156.7
+clk    FF      75.3            90.4            95.5           94.4
+hclk   SS      119.0           141.9           12.5           6.7
+hclk   FF      71.0            78.4            5.5            6.0
+=====  ======  ==============  ==============  =============  =============
 
-Each figure counts from the edge at the clock pin. The models' arcs, read at
-zero transition, lie within about 10 ps of them. On ``clk`` the buffer tree of
-``scan_en`` reaches 5,851 enable pins, 26 of them on clock gates. The latest
-is reached 290.6 ps after the pin at SS (``u_fill.even_data[34]``, where
-``clk`` arrives at 219.0 ps), and the earliest 58.3 ps after it at FF (the
-reset synchronizer's first stage, where ``clk`` arrives at 150.6 ps). On
-``hclk`` it reaches 191 pins, from 45.4 ps at FF to 138.9 ps at SS, and
-``hclk`` arrives there between 37.7 ps (FF) and 80.1 ps (SS). The clock gates
-set the setup figure on ``clk``, because they sit near the top of the tree
-(``clk`` at 129.3 ps at SS) and need 95.5 ps of setup. The reset
-synchronizer's first stage sets the hold figure.
+Each figure counts from the edge at the clock pin. On release 1.0 the models'
+arcs, read at zero transition, lay within about 10 ps of them. On ``clk`` the
+buffer tree of ``scan_en`` reaches 5,851 enable pins, 26 of them on clock
+gates. In release 1.1 the latest is reached 349.9 ps after the pin at SS
+(``u_fill.odd_data[42]``, where ``clk`` arrives at 229.0 ps; 290.6 ps in 1.0),
+and the earliest 60.3 ps after it at FF (the reset synchronizer's first stage,
+where ``clk`` arrives at 150.4 ps; 58.3 ps in 1.0). On ``hclk`` it reaches 191
+pins, from 48.2 ps at FF to 158.5 ps at SS (45.4 to 138.9 ps in 1.0). In 1.0
+the clock gates set the setup figure on ``clk``, because they sit near the top
+of the tree (``clk`` at 129.3 ps at SS) and need 95.5 ps of setup. In 1.1 a
+late enable pin of ``cfg_word_c`` sets it at SS. The reset synchronizer's first
+stage sets the hold figure in both.
 
 With the tester's cycle of the plan, ``scan_en`` is driven 5 ns before the
 capture edge and changes again 5 ns after it. That leaves at least 4 ns either

@@ -655,3 +655,51 @@ used only where a path needs it, within 25% of cells, and a slack-preserving Vt
 swap after routing recovers leakage, as in "Gate Sizing and Threshold Voltage
 Assignment for High Performance Microprocessor Designs" (section "Power
 Reduction at Physical Level").
+
+Leakage recovery
+----------------
+
+Release 1.0 has no RVT cell, and RVT leaks about a tenth of LVT at the same
+footprint. Release 1.1 recovers that leakage by an ECO on the routed 1.0
+database, as in "Gate Sizing and Threshold Voltage Assignment for High
+Performance Microprocessor Designs" (sections "Timing Quality of Results" and
+"Our Approach"): cells are swapped after timing has converged, and each
+endpoint's existing slack is its target, so that the closed design's timing is
+kept.
+
+- A cell may take the twin of another flavour with the same footprint: RVT for
+  LVT or SLVT, or LVT for SLVT. The kit's three LEFs differ only in the
+  implant layer, so no cell moves and no wire changes.
+- The clock tree keeps its cells: every buffer, inverter and clock gate reached
+  from ``clk`` and ``hclk``. Flops may be swapped, since they keep their places
+  and their clock pins.
+- Each endpoint keeps the smaller of its 1.0 slack and a guard band G: setup at
+  SS against G_setup and hold at FF against G_hold, in both modes. The sum over
+  endpoints of slack below G, the project's form of TTNS, must be no worse than
+  in 1.0.
+- Cell leakage must fall to half of 1.0's or less at TT and at SS (100 C), and
+  total power must not rise.
+
+The guard bands cover what the ECO's own timing can't see:
+
+- G_setup = 25 ps. The SRAM has only a typical view, whose arcs already carry
+  10%. Another tenth of its 218 ps clock to output (22 ps) is kept for the slow
+  corner, and 3 ps for the difference between the layout's extraction and
+  sign-off's, which read the 1.0 setup slack 1.6 ps apart.
+- G_hold = 10 ps, the layout flow's own hold margin after the tree. Flat timing
+  at a chip's top level has read hold inside a block 4 to 6 ps worse than the
+  block alone, the ECO's timing and sign-off read the 1.0 hold slack 1.2 ps
+  apart, and the rest covers hold into the macros, which rests on the typical
+  view.
+
+Candidates are ordered by leakage saved at TT per picosecond added at SS, both
+taken from the kit's tables (the mean of each cell's leakage states and of its
+delay tables). A batch of 2,000 takes only cells whose worst slack through any
+pin leaves room for the swap above G_setup, is timed incrementally, and loses
+again every cell of the batch on the worst path of an endpoint that broke its
+target, until no endpoint does. A cell on no such path comes back through its
+nets, where a swapped flop's clock pin loads a leaf that the path's own flops
+share. Four rounds let a swap use half and then all of a cell's room, and then
+offer the SLVT cells that could not go to RVT a swap to LVT. The ECO times the
+shift enable free with the layout flow's 400 ps budget on ``clk``, so the scan
+enable's paths, which the timing models carry, keep their targets as well.

@@ -1,6 +1,6 @@
-source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/../eco/common.tcl
 set_thread_count $::env(THREADS)
-load_design $pnr_dir/12_final.odb
+load_all_flavours $pnr_dir/12_final.odb
 time_with_tree [list read_spef $::env(SPEF)]
 set out [open $::env(REPORT) w]
 set paths [file rootname $::env(REPORT)].rpt
