@@ -51,8 +51,9 @@ def simulate(template, files, top, plusargs, work, log_path, timeout):
 
 
 # The kit has Verilog models of its RVT cells only. Copies renamed to the L and SL flavours
-# stand in for them, beside a copy of the RVT models themselves. Clock gates are left out of the copies, since our own model is used: the
-# tree builder resizes the gates, so our model is copied under every gate name of the kit.
+# stand in for them, beside a copy of the RVT models themselves. Clock gates are left out of
+# the copies, since our own model is used: the tree builder resizes the gates, so our model is
+# copied under every gate name of the kit.
 OWN_GATE_MODEL = "tb/models/ICGx1_ASAP7_75t_L.v"
 
 

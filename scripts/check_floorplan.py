@@ -148,7 +148,7 @@ def main():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     lef_dir = os.path.join(flow_home, "platforms/asap7/lef")
     sizes = read_lef_sizes([os.path.join(lef_dir, name) for name in os.listdir(lef_dir)
-                            if re.match(r"(asap7sc7p5t_28_(L|SL)_1x|fakeram_256x64)", name)])
+                            if re.match(r"(asap7sc7p5t_28_(L|SL|R)_1x|fakeram_256x64)", name)])
 
     # SETTINGS
     if abs(float(settings["core_utilisation"]) - UTILISATION) > 1e-6:

@@ -47,7 +47,7 @@ def check(figures, faults):
     design = read_def(need(args.def_path, "DEF"))
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
     sizes = read_lef_sizes([os.path.join(lef_dir, name) for name in os.listdir(need(lef_dir, "LEF folder"))
-                            if re.match(r"(asap7sc7p5t_28_(L|SL)_1x|fakeram_256x64)", name)])
+                            if re.match(r"(asap7sc7p5t_28_(L|SL|R)_1x|fakeram_256x64)", name)])
 
     # CORE AND CELLS
     margin = float(settings["core_margin"])
