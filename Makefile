@@ -151,8 +151,15 @@ $(VIEWS)/cheddar_occ.in.sdc: constraints/cheddar_occ_func.sdc
 	mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/cheddar_occ_%.lib $(VIEWS)/cheddar_occ_%.spef: $(VIEWS)/cheddar_occ.in.sdc $(VIEW_INPUTS)
-	$(VIEW_ENV) VIEW=model CORNER=$* SDC=$< $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/model_$*.log 2>&1 \
+# Sign-off's extraction, since the layout tool's was seen to give 9.7% more wire capacitance.
+$(VIEWS)/extracted.spef: $(ECO)/12_final.def flow/extract_views.tcl flow/settings.tcl
+	mkdir -p $(VIEWS)
+	DEF=$< SPEF=$@ openroad -no_init -threads $(VIEW_THREADS) -exit flow/extract_views.tcl > $(VIEWS)/extracted.log 2>&1 \
+		|| { tail -20 $(VIEWS)/extracted.log; exit 1; }
+
+$(VIEWS)/cheddar_occ_%.lib $(VIEWS)/cheddar_occ_%.spef: $(VIEWS)/cheddar_occ.in.sdc $(VIEWS)/extracted.spef $(VIEW_INPUTS)
+	$(VIEW_ENV) VIEW=model CORNER=$* SDC=$< EXTRACTED=$(VIEWS)/extracted.spef $(PLACE_AND_ROUTE) flow/views.tcl \
+		> $(VIEWS)/model_$*.log 2>&1 \
 		|| { tail -20 $(VIEWS)/model_$*.log; exit 1; }
 
 $(VIEWS)/cheddar_occ.lef $(VIEWS)/cheddar_occ.v &: $(VIEWS)/cheddar_occ.in.sdc $(VIEW_INPUTS)

@@ -32,12 +32,14 @@ proc write_timed {name} {
 }
 
 # TIMING MODEL
-# The extracted wires go through a SPEF file, which is also a view. The model is written with the
+# The extracted wires, one SPEF for every corner since one set of rules serves them all, are also
+# a view. The model is written with the
 # shift enable free, as in layout, so that the scan ports keep their arcs. The bounds that stand
 # in place of budgets on the reset and scan ports are taken off, since the model would leave those
 # ports without arcs. The top times them against its own constraints.
 if {$view eq "model"} {
-    time_with_tree [list extract_spef $views/cheddar_occ_$corner.spef]
+    file copy -force $::env(EXTRACTED) $views/cheddar_occ_$corner.spef
+    time_with_tree [list read_spef $views/cheddar_occ_$corner.spef]
     foreach port [all_inputs] { unset_path_exceptions -from $port }
     foreach port [all_outputs] { unset_path_exceptions -to $port }
     write_timing_model -corner $corner -library_name cheddar_occ_$corner $views/cheddar_occ_$corner.lib

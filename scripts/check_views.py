@@ -16,8 +16,8 @@ from check_common import CheckError, main, need, run
 SLACK_TOLERANCE = 5.0                         # ps between the views' timing and sign-off's
 EDGES = {"top": "north", "right": "east", "bottom": "south", "left": "west"}
 CORNER_LIBRARIES = [f"asap7sc7p5t_{group}_{vt}_{{corner}}_nldm_2*.lib.gz"
-                    for vt in ("LVT", "SLVT") for group in ("AO", "INVBUF", "OA", "SIMPLE")]
-CORNER_LIBRARIES.append("asap7sc7p5t_SEQ_LVT_{corner}_nldm_220123.lib")
+                    for vt in ("LVT", "SLVT", "RVT") for group in ("AO", "INVBUF", "OA", "SIMPLE")]
+CORNER_LIBRARIES += [f"asap7sc7p5t_SEQ_{vt}_{{corner}}_nldm_220123.lib" for vt in ("LVT", "SLVT", "RVT")]
 
 
 def bits(name):
@@ -333,10 +333,11 @@ def read_liberty(path):
     return group("library", name)
 
 
+# SIMPLE RVT at FF comes in two equal releases, and only the older one is read.
 def corner_libraries(lib_dir, corner):
     found = []
     for pattern in CORNER_LIBRARIES:
-        found += sorted(glob.glob(os.path.join(lib_dir, pattern.format(corner=corner.upper()))))
+        found += sorted(glob.glob(os.path.join(lib_dir, pattern.format(corner=corner.upper()))))[:1]
     return found
 
 
@@ -785,7 +786,7 @@ def check(figures, faults):
     if not driver or load is None:
         raise CheckError(f"{args.limits} names no driver and load for the ports")
     held = case_held(os.path.join(views, f"{top}_func.sdc")) & case_held(os.path.join(views, f"{top}_shift.sdc"))
-    figures.append(f"inputs without arcs: {', '.join(sorted(held))} held in every mode, "
+    figures.append(f"inputs without budgets: {', '.join(sorted(held))} held in every mode, "
                    f"{', '.join(sorted(unread)) or 'none'} read by no cell")
 
     checked = {"setup": [], "hold": [], "output": [], "output hold": []}
@@ -915,6 +916,9 @@ def check(figures, faults):
         log, 600, environment)
     with open(log) as handle:
         text = handle.read()
+    black_boxes = re.findall(r"module (\S+) not found\. Creating black box", text)
+    if black_boxes:
+        raise CheckError(f"{len(black_boxes)} cell masters of the netlist have no library, such as {black_boxes[0]}")
     found = re.search(r"^worst slack max (\S+)", text, re.M)
     if not found:
         raise CheckError(f"no worst slack in {log}")
