@@ -189,7 +189,7 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cheddar_occ_$(corner).lib $(VIE
 .PHONY: integration-tables
 integration-tables:
 	python3 scripts/integration_tables.py --views $(VIEWS) --def $(ECO)/12_final.def --chains $(PNR)/scan_chains.txt \
-		--scan-log $(CHECK_DIR)/scan.log --config signoff/cheddar_occ_block.toml --out doc/integration_tables.rst
+		--scan-log build/checks_eco/scan.log --config signoff/cheddar_occ_block.toml --out doc/integration_tables.rst
 
 # CHECKS
 # The database must have every endpoint constrained, legal macros and every supply pin on the
