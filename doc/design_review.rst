@@ -445,3 +445,35 @@ configuration and the hand-off views found four more faults (R34 to R37).
      - Reworded to the constraints as they stand since 0639563 (R21).
      - \-
      - fixed in 6a6e9a9
+
+Leakage ECO
+-----------
+
+The leakage-recovery ECO of release 1.1 changed the cells of the hand-off
+layout, and its views showed one more fault (R38).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 22 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - R38
+     - moderate
+     - The hand-off SPEF came from the layout tool's extraction, which gives
+       9.7% more wire capacitance than sign-off's on the same routed layout
+       (38.45 against 35.06 pF). With the slower RVT cells of the ECO, the
+       standalone ``func`` constraints on that SPEF read 26.5 ps of setup
+       slack at SS against sign-off's 34.0 ps, so a top level would time the
+       block 7.5 ps pessimistic and differently from its sign-off.
+     - The views' SPEF comes from OpenROAD's extraction with sign-off's
+       rules on the routed DEF (35.06 pF, equal to sign-off's), and the
+       timing models are written on it.
+     - ``make check-views``: 38.9 ps against sign-off's 34.0 ps, within its
+       5 ps. It now also fails on a netlist cell that no library read
+       describes, which hid the RVT cells' paths on its first run.
+     - fixed in bf97c30

@@ -14,10 +14,13 @@ figures that depend on the layout name the run that gave them.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views`` from the routed database.
-Each timing view comes from a session of its own in which only its corner is
-loaded, so that no view takes a figure of another corner. The views are never
-committed.
+``make views`` writes the views into ``build/views`` from the routed database
+of release 1.1, the leakage ECO's layout (run record "Leakage ECO"). Its cells
+are mostly RVT, so the Liberty models carry about a third of release 1.0's
+cell leakage. Each timing view comes from a session of its own in which only
+its corner is loaded, so that no view takes a figure of another corner. The
+parasitics come from OpenROAD's extraction with sign-off's rules, one SPEF
+that serves every corner. The views are never committed.
 
 ==========================  ====================================================
 file                        content
@@ -371,8 +374,9 @@ and covers what sign-off does not:
   uncertainty, and at FF each input's hold arc and each output's early arc are
   met with the minimum delays and 8 ps. The check passes over ``scan_en`` and
   ``scan_mode``, which both modes hold, and ``htrans[0]``,
-- the functional SDC, read in OpenSTA with the netlist and the SS parasitics,
-  gives sign-off's worst setup slack within 5 ps.
+- the functional SDC, read in OpenSTA with the netlist, the SS parasitics and
+  every flavour's Liberty, gives sign-off's worst setup slack within 5 ps, and
+  no cell of the netlist links as a black box.
 
 The arcs are read at the transition of the budgets' driver into each pin and
 at the budgets' 4 fF load. The sign-off slack comes from the report that
@@ -380,38 +384,45 @@ at the budgets' 4 fF load. The sign-off slack comes from the report that
 routed DEF and functional constraints. Without a whole sign-off run, a slack
 run serves::
 
-    signoff run signoff/cheddar_occ.toml --only slack --out OUT -j 4
+    signoff run signoff/cheddar_occ_eco.toml --only slack --out OUT -j 4
     make check-views SIGNOFF_REPORT=OUT/report.json
 
-On the layout of RTL b5e76aa (routed DEF sha256 2407a0091b2e), against the
-report of sign-off run 10, the check passed with these figures:
+On the layout of release 1.1 (routed DEF sha256 fc11de828adb), against the
+report of a sign-off slack run on it, the check passed with these figures
+(release 1.0's in the last column):
 
-====================================  ===========================================
-item                                  result
-====================================  ===========================================
-ports                                 27 ports (298 bits) alike in all six views
-outline                               166.0 x 128.79 um, as the routed die
-pins by edge                          north 130, east 68, south 20, west 80
-feed points                           9 of 9 on VDD, 6 of 6 on VSS
-pin openings                          148 on M4, 150 on M5, 8 pieces of metal kept blocked
-route trial                           298 of 298 nets routed, none over the obstruction, no violations
-input setup at SS                     least margin 37.8 ps (``fill_valid``)
-output at SS                          least margin 207.4 ps (``fill_ready``)
-input hold at FF                      least margin 8.7 ps (``hwdata[25]``)
-output hold at FF                     least margin 38.6 ps (``hrdata[13]``)
-setup slack at SS from the SDC        34.0 ps against sign-off's 35.9 ps
-====================================  ===========================================
+================================  ===============================================  ==================================
+item                              release 1.1                                      release 1.0
+================================  ===============================================  ==================================
+ports                             27 ports (298 bits) alike in all six views       the same
+outline                           166.0 x 128.79 um, as the routed die             the same
+pins by edge                      north 130, east 68, south 20, west 80            the same
+feed points                       9 of 9 on VDD, 6 of 6 on VSS                     the same
+pin openings                      148 on M4, 150 on M5, 8 pieces of metal blocked  the same
+route trial                       298 of 298 nets routed, none over the            the same
+                                  obstruction, no violations
+input setup at SS                 least margin 42.9 ps (``fill_valid``)            37.8 ps (``fill_valid``)
+output at SS                      least margin 171.7 ps (``fill_ready``)           207.4 ps (``fill_ready``)
+input hold at FF                  least margin 13.6 ps (``hwdata[25]``)            8.7 ps (``hwdata[25]``)
+output hold at FF                 least margin 43.4 ps (``res_data[11]``)          38.6 ps (``hrdata[13]``)
+setup slack at SS from the SDC    38.9 ps against sign-off's 34.0 ps               34.0 ps against 35.9 ps
+================================  ===============================================  ==================================
 
-``make check-views-bad`` runs the check on four inputs broken on purpose from
-the same views, and each fails for its own reason:
+Release 1.0's views carried the layout tool's extraction, and release 1.1's
+carry OpenROAD's with sign-off's rules (design review, R38), which gives about
+10% less wire capacitance. Both moved the models' margins.
+
+``make check-views-bad`` runs the check on five inputs broken on purpose from
+the same views, and each fails for its own reason (release 1.1 views):
 
 =========================================  ====================================================================
 input                                      failure
 =========================================  ====================================================================
 ``clk`` moved to the north edge            pin clk is on the north edge, planned on the south
 ``res_data[31]`` left out of the FF model  output res_data[31] has no clock-to-output arc in the FF model
-fill budget of 580 ps (tests/cases/views)  fill_valid misses its setup budget at SS by 52.2 ps in the model
+fill budget of 580 ps (tests/cases/views)  fill_valid misses its setup budget at SS by 47.1 ps in the model
 abstract blocked over the whole die        148 of the pins on M4 lie under the obstruction, and the route trial's 298 nets run into it
+``INVx1_ASAP7_75t_R`` renamed in netlist   1 cell masters of the netlist have no library
 =========================================  ====================================================================
 
 Every pin

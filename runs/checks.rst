@@ -260,8 +260,10 @@ figure                       these sessions    sign-off
 
 The views check found +34.0 ps at SS on this database too (run record
 "Release 1.0"), so the gap lies between the project's timing sessions and
-sign-off's, and we did not trace it. Note that sign-off sees 1.2 ps less hold
-in ``func`` than these sessions. Both layouts are
+sign-off's. It comes from the parasitics: the layout tool's extraction, which
+these sessions read, carries 38.45 pF of wire capacitance on this layout, and
+sign-off's extraction with the same rules 35.06 pF (design review, R38). Note
+that sign-off sees 1.2 ps less hold in ``func`` than these sessions. Both layouts are
 read the same way, so the comparison holds each endpoint against its own
 release figure, and sign-off's run on the ECO stays the judge of its slack.
 

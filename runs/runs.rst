@@ -36,6 +36,9 @@ sign-off 8, clean clone     eda97a5  sign-off PASS        +79.3     0        +6.
 sign-off 9, 64-bit file     b5e76aa  sign-off PASS        +35.9     0        +7.0     0         0           11,661 (58%)
 sign-off 10, final bench    b5e76aa  sign-off PASS        +35.9     0        +7.0     0         0           11,661 (58%)
 sign-off 11, release 1.0    b5e76aa  sign-off PASS        +35.9     0        +7.0     0         0           11,661 (58%)
+leakage ECO, half share     b5e76aa  ECO, slack checks    +35.7     0        +8.1     \-        not judged  11,661 (58%)
+leakage ECO, four rounds    b5e76aa  ECO, own timing      +25.5     0        +8.6     \-        \-          11,661 (58%)
+sign-off 12, leakage ECO    b5e76aa  sign-off PASS        +34.0     0        +8.1     0         0           11,661 (58%)
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -66,6 +69,9 @@ Records:
 - Scan capture and the shift enable: a capture edge on both clock pins, the
   capture rule that followed, and the setup and hold that ``scan_en`` asks at
   the pins against the models' arcs.
+- Leakage ECO: the threshold-voltage swaps of release 1.1, where they did not
+  go and why, leakage by flavour at TT and SS, the endpoint comparison, the
+  pictures by flavour, sign-off run 12 and the views' extraction.
 
 CI
 --
@@ -121,5 +127,5 @@ Open
   nothing reads them (``scan_out`` in the functional mode).
 - Both modes hold ``scan_en``, so no run times its switch between shift and
   capture, and neither mode checks hold between ``clk`` and ``hclk`` on a
-  capture edge at both pins. ``make scan-capture`` gives both on the release
-  1.0 database (integration notes, "Test").
+  capture edge at both pins. ``make scan-capture`` gives both on the layout
+  of release 1.1, beside the release 1.0 figures (integration notes, "Test").

@@ -147,5 +147,7 @@ check-views-bad:
 	$(call check_bad,$(VIEW_CHECK) --views $(VIEWS) --limits $(VIEW_CASES)/tight_fill_budget.toml --work $(CHECK_BAD)/views,tight_budget,fill_valid misses its setup budget)
 	python3 $(VIEW_CASES)/broken_views.py --views $(VIEWS) --cover-pins --out $(CHECK_BAD)/covered_pins
 	$(call check_bad,$(VIEW_CHECK) --views $(CHECK_BAD)/covered_pins --work $(CHECK_BAD)/views,covered_pins,nets run into the obstruction)
+	python3 $(VIEW_CASES)/broken_views.py --views $(VIEWS) --unknown-master INVx1_ASAP7_75t_R --out $(CHECK_BAD)/unknown_master
+	$(call check_bad,$(VIEW_CHECK) --views $(CHECK_BAD)/unknown_master --work $(CHECK_BAD)/views,unknown_master,cell masters of the netlist have no library)
 
 .DEFAULT_GOAL := $(CHECKS_SAVED_GOAL)

@@ -8,6 +8,7 @@ parser.add_argument("--views", required=True, help="folder that make views wrote
 parser.add_argument("--move-pin", help="pin of the abstract to move to the north edge")
 parser.add_argument("--drop-bit", help="bus bit to leave out of the FF model")
 parser.add_argument("--cover-pins", action="store_true", help="block every layer of the obstruction over the whole die")
+parser.add_argument("--unknown-master", help="cell master of the netlist to rename to one that no library has")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -66,3 +67,11 @@ if args.drop_bit:
         print(f"{args.drop_bit} left out of the FF model")
         return text[:start] + text[end + 1:]
     rewrite("cheddar_occ_ff.lib", drop)
+
+# Every instance of the master takes a name that no library describes.
+if args.unknown_master:
+    def rename(text):
+        count = len(re.findall(r"^\s*%s\s" % re.escape(args.unknown_master), text, re.M))
+        print(f"{count} instances of {args.unknown_master} renamed to {args.unknown_master}_UNKNOWN")
+        return re.sub(r"^(\s*)%s(\s)" % re.escape(args.unknown_master), r"\1%s_UNKNOWN\2" % args.unknown_master, text, flags=re.M)
+    rewrite("cheddar_occ.v", rename)

@@ -13,7 +13,44 @@ full scan.
 
 The window macros fill the north band in facing pairs (F0 to F3 from west to
 east), the row-store pair sits in the south-east corner, and the clock enters
-at the south-west corner.
+at the south-west corner. Release 1.1 keeps that layout and moves most of its
+cells to RVT (green below; LVT blue, SLVT orange):
+
+![placement by threshold voltage, release 1.1](runs/vt_eco.png)
+
+## Release 1.1
+
+Release 1.1 is release 1.0's routed layout after a leakage-recovery ECO:
+24,649 cells swapped to a slower twin of the same footprint (RVT for LVT or
+SLVT, LVT for SLVT), with no cell moved, added or removed, no wire changed and
+the clock tree's 338 cells kept. Each endpoint keeps the smaller of its 1.0
+slack and a guard band (25 ps setup at SS, 10 ps hold at FF) in both modes
+(plan, "Leakage recovery"; run record "Leakage ECO"). The RTL, constraints and
+layout scripts of 1.0 are unchanged, so `make` still rebuilds the 1.0
+database exactly, and `make eco` applies the ECO to it (`eco/`).
+
+Figures come from the development build at commit 2715fb1, whose ECO
+configuration's whole sign-off run gave SIGNOFF PASS and was recorded, and
+from `make leakage`, `make compare-endpoints` and `make checks-eco` on the
+same build.
+
+| figure | release 1.0 | release 1.1 | from |
+|---|---|---|---|
+| cells LVT / SLVT / RVT | 27,685 / 447 / 0 | 3,346 / 200 / 24,586 | `make leakage` |
+| cell leakage at TT | 39.68 uW | 11.88 uW (0.30 of 1.0) | `make leakage` |
+| cell leakage at SS 100 C | 371.7 uW | 121.9 uW (0.33 of 1.0) | `make leakage` |
+| `leakage_power_mw` at TT, goal <= 1.3106 | 1.3322 | 1.3016 | sign-off `power`, `goals` |
+| total power on the workload | 56.73 mW | 56.38 mW | sign-off `power` |
+| setup at SS / hold at FF, func | +35.9 / +7.0 ps | +34.0 / +8.1 ps | sign-off `slack` |
+| setup / hold, shift | +3,861 / +8.1 ps | +3,837 / +8.1 ps | sign-off `slack` |
+| endpoints below their target | \- | 0 of 12,893 (func), 0 of 12,892 (shift) | `make compare-endpoints` |
+| slack below the guard, summed (func hold) | 6.14 ps | 2.00 ps | `make compare-endpoints` |
+| clock insertion / skew at SS | 277.1 / 34.9 ps | 277.1 / 34.9 ps | `make check-clock` |
+| SLVT share | 1.6% | 0.7% | `make check-slvt` |
+| frozen against 1.0 | \- | logic, placement, pins, pin order, outline, clock tree and M1 to M9 kept | sign-off `frozen` |
+
+The cells' leakage is the kit's Liberty figure. The SRAM macros' 1,289 uW
+rests on their typical-only view and can't change in an ECO.
 
 ## Release 1.0
 
@@ -25,7 +62,9 @@ exist.
 
 ## Targets and results
 
-Figures come from sign-off run 11, the clean-clone run of release 1.0 at
+This table is release 1.0's. Release 1.1 differs only in the figures that its
+table above gives, and meets every target here too. Figures come from sign-off
+run 11, the clean-clone run of release 1.0 at
 commit a67740f (the layout of the RTL of commit b5e76aa with the bench of
 commit 9a2bc12), which matched run 10 recorded in `runs/signoff.csv`, and from
 the project's own checks on the same build, unless the row says otherwise. Timing
@@ -99,7 +138,13 @@ Closed:
 - Hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF
   at each corner and one standalone SDC per mode, built by `make views` and
   checked by `make check-views`; the integration notes in `doc/` give the pins,
-  clocks, budgets, chains and supplies.
+  clocks, budgets, chains and supplies. Since release 1.1 they are the views of
+  the ECO's layout, and their SPEF comes from OpenROAD's extraction with
+  sign-off's rules (design review, R38).
+- Leakage ECO of release 1.1: cell leakage at 0.30 of 1.0's at TT and 0.33 at
+  SS, every endpoint at or above its target, SIGNOFF PASS of its own
+  configuration with the frozen table, and every project check passing on its
+  layout.
 
 Open and noticed:
 
@@ -126,6 +171,18 @@ Open and noticed:
 - The bench runs at the RTL's entry count of 16; at 12 and 14 the RTL was only
   linted.
 - The flat block has no hierarchy, so flat timing across levels does not apply.
+- The ECO's endpoint targets rest on the layout tool's timing and extraction.
+  Sign-off reads some SRAM data pins of the ECO's layout up to 5.2 ps worse in
+  setup and 10.1 ps worse in hold than the ECO's own timing, within the guard
+  bands but not checked against the release endpoint by endpoint in sign-off's
+  own figures.
+- 1,462 flops and 1,685 combinational cells stay LVT with 20 to 70 ps of slack,
+  661 of the flops in the register file; 481 of the flops are held by the scan
+  enable's path, which the ECO times at the layout flow's 400 ps budget. The
+  338 clock tree cells stay LVT by rule and now give 14% of the cells' leakage.
+- The ECO moved many of the scan enable's buffers to RVT, so it asks 181.0 ps
+  of setup before the capture edge on `clk` at SS (149.0 ps in 1.0); the
+  integration notes give both.
 
 ## Using it
 
@@ -139,11 +196,19 @@ tools that the README of `tools/` lists with their versions and steps.
   its checks, the project's floorplan, region, SLVT, scan and reset checks,
   `signoff run --early` on the placed DEF, and the equivalence check of the
   placed netlist against the RTL.
-- `make signoff` rebuilds everything from a clean checkout to the GDS and runs
-  the whole sign-off and the project's own checks. `make views` builds the
-  hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each
-  corner, one SDC per mode) into `build/views`, and `make check-views` checks
-  them after a sign-off run.
+- `make signoff` rebuilds everything from a clean checkout to the GDS of
+  release 1.0 and the ECO of release 1.1, runs the whole sign-off on each
+  (`signoff/cheddar_occ.toml` and `signoff/cheddar_occ_eco.toml`) and the
+  project's own checks on each layout, then `make compare-endpoints` and
+  `make leakage` between them. `make eco` builds only the ECO's layout into
+  `build/eco`, and `make vt-picture` draws both layouts by threshold voltage.
+- `make views` builds the hand-off views of release 1.1 (GDS, LEF, Liberty at
+  SS, TT and FF, netlist, SPEF at each corner, one SDC per mode) into
+  `build/views`, and `make check-views` checks them after a sign-off run.
+- Release 1.0 is tagged `release-1.0`: a clean checkout of it with `make
+  signoff`, `make views` and `make check-views` builds and checks its own
+  views. In later commits its layout is still `build/pnr`, signed off by
+  `signoff/cheddar_occ.toml`.
 - `make bench` runs every bench run in the four-state simulator,
   `make bench-verilator` in Verilator.
 
