@@ -6,10 +6,14 @@ set hold_guard 10                      ;# ps at FF
 # SWAPS
 set swap_batch 2000                    ;# cells swapped between two timing updates
 # Rounds: part of a cell's slack above the guard band that one swap may use, and the twin offered
-# to SLVT cells.
+# to SLVT cells. A share above one lets the timer decide where the tables' mean delay overstates
+# a lightly loaded cell's.
 set swap_rounds {
     {0.5 R}
     {1.0 R}
     {1.0 L}
     {1.0 R}
+    {3.0 R}
+    {3.0 L}
+    {6.0 R}
 }
