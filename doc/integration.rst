@@ -16,8 +16,10 @@ Hand-off views
 
 ``make views`` writes the views into ``build/views`` from the routed database
 of release 1.1, the leakage ECO's layout (run record "Leakage ECO"). Its cells
-are mostly RVT, so the Liberty models carry about a third of release 1.0's
-cell leakage. Each timing view comes from a session of its own in which only
+are mostly RVT. The model writer gives no leakage, so each Liberty model
+carries the block's own as ``cell_leakage_power``, summed over every cell and
+macro at its corner: 1,299.7 uW at TT, 1,400.8 uW at SS and 1,295.4 uW at FF,
+of which the SRAMs' typical view gives 1,289 uW at every corner. Each timing view comes from a session of its own in which only
 its corner is loaded, so that no view takes a figure of another corner. The
 parasitics come from OpenROAD's extraction with sign-off's rules, one SPEF
 that serves every corner. The views are never committed.
@@ -293,10 +295,10 @@ more setup than 1.0:
 =====  ======  ==============  ==============  =============  =============
 clock  corner  setup 1.0, ps   setup 1.1, ps   hold 1.0, ps   hold 1.1, ps
 =====  ======  ==============  ==============  =============  =============
-clk    SS      149.0           181.0           165.7          156.7
-clk    FF      75.3            90.4            95.5           94.4
-hclk   SS      119.0           141.9           12.5           6.7
-hclk   FF      71.0            78.4            5.5            6.0
+clk    SS      149.0           184.9           165.7          156.9
+clk    FF      75.3            90.4            95.5           94.6
+hclk   SS      119.0           150.5           12.5           6.7
+hclk   FF      71.0            78.3            5.5            6.0
 =====  ======  ==============  ==============  =============  =============
 
 Each figure counts from the edge at the clock pin. On release 1.0 the models'
@@ -304,12 +306,12 @@ arcs, read at zero transition, lay within about 10 ps of them. On ``clk`` the
 buffer tree of ``scan_en`` reaches 5,851 enable pins, 26 of them on clock
 gates. In release 1.1 the latest is reached 349.9 ps after the pin at SS
 (``u_fill.odd_data[42]``, where ``clk`` arrives at 229.0 ps; 290.6 ps in 1.0),
-and the earliest 60.3 ps after it at FF (the reset synchronizer's first stage,
+and the earliest 60.1 ps after it at FF (the reset synchronizer's first stage,
 where ``clk`` arrives at 150.4 ps; 58.3 ps in 1.0). On ``hclk`` it reaches 191
-pins, from 48.2 ps at FF to 158.5 ps at SS (45.4 to 138.9 ps in 1.0). In 1.0
+pins, from 48.2 ps at FF to 158.4 ps at SS (45.4 to 138.9 ps in 1.0). In 1.0
 the clock gates set the setup figure on ``clk``, because they sit near the top
 of the tree (``clk`` at 129.3 ps at SS) and need 95.5 ps of setup. In 1.1 a
-late enable pin of ``cfg_word_c`` sets it at SS. The reset synchronizer's first
+late enable pin of the row store sets it at SS. The reset synchronizer's first
 stage sets the hold figure in both.
 
 With the tester's cycle of the plan, ``scan_en`` is driven 5 ns before the
@@ -376,7 +378,8 @@ and covers what sign-off does not:
   ``scan_mode``, which both modes hold, and ``htrans[0]``,
 - the functional SDC, read in OpenSTA with the netlist, the SS parasitics and
   every flavour's Liberty, gives sign-off's worst setup slack within 5 ps, and
-  no cell of the netlist links as a black box.
+  no cell of the netlist links as a black box,
+- each model gives the block's leakage.
 
 The arcs are read at the transition of the budgets' driver into each pin and
 at the budgets' 4 fF load. The sign-off slack comes from the report that
@@ -412,7 +415,7 @@ Release 1.0's views carried the layout tool's extraction, and release 1.1's
 carry OpenROAD's with sign-off's rules (design review, R38), which gives about
 10% less wire capacitance. Both moved the models' margins.
 
-``make check-views-bad`` runs the check on five inputs broken on purpose from
+``make check-views-bad`` runs the check on six inputs broken on purpose from
 the same views, and each fails for its own reason (release 1.1 views):
 
 =========================================  ====================================================================
@@ -423,6 +426,7 @@ input                                      failure
 fill budget of 580 ps (tests/cases/views)  fill_valid misses its setup budget at SS by 47.1 ps in the model
 abstract blocked over the whole die        148 of the pins on M4 lie under the obstruction, and the route trial's 298 nets run into it
 ``INVx1_ASAP7_75t_R`` renamed in netlist   1 cell masters of the netlist have no library
+leakage left out of the TT model           the TT model gives the block no leakage
 =========================================  ====================================================================
 
 Every pin

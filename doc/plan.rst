@@ -699,7 +699,9 @@ pin leaves room for the swap above G_setup, is timed incrementally, and loses
 again every cell of the batch on the worst path of an endpoint that broke its
 target, until no endpoint does. A cell on no such path comes back through its
 nets, where a swapped flop's clock pin loads a leaf that the path's own flops
-share. Four rounds let a swap use half and then all of a cell's room, and then
-offer the SLVT cells that could not go to RVT a swap to LVT. The ECO times the
+share. Seven rounds let a swap use half and then all of a cell's room, offer
+the SLVT cells that could not go to RVT a swap to LVT, and then let a swap use
+three and six times the room, since the tables' mean delay overstates what a
+lightly loaded cell adds, and the timer and the take-backs decide. The ECO times the
 shift enable free with the layout flow's 400 ps budget on ``clk``, so the scan
 enable's paths, which the timing models carry, keep their targets as well.

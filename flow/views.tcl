@@ -43,6 +43,27 @@ if {$view eq "model"} {
     foreach port [all_inputs] { unset_path_exceptions -from $port }
     foreach port [all_outputs] { unset_path_exceptions -to $port }
     write_timing_model -corner $corner -library_name cheddar_occ_$corner $views/cheddar_occ_$corner.lib
+
+    # The model writer leaves out leakage, so the block's own, every cell and macro at this
+    # corner, goes into the cell group in the library's unit of 1 pW.
+    set leakage 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set cell [sta::db_inst_to_sta $inst]
+        if {[$cell liberty_cell] eq "NULL"} continue
+        set leakage [expr {$leakage + [lindex [sta::instance_power $cell [sta::cmd_scene]] 2]}]
+    }
+    if {$leakage <= 0} { error "no leakage summed for the model" }
+    set model $views/cheddar_occ_$corner.lib
+    set in [open $model]
+    set text [read $in]
+    close $in
+    if {![regsub {(\n  cell \("cheddar_occ"\) \{\n)} $text [format "\\1    cell_leakage_power : %.1f;\n" [expr {$leakage * 1e12}]] text]} {
+        error "no cell group in $model"
+    }
+    set out [open $model w]
+    puts -nonewline $out $text
+    close $out
+    puts [format "leakage at %s: %.3f uW" $corner [expr {$leakage * 1e6}]]
     write_timed model_$corner
 }
 

@@ -20,10 +20,16 @@ and hold +8.1 ps at FF, so swaps were left on the table: the half-share rule
 refuses a cell unless its slack above the guard is twice its twin's extra
 delay.
 
-The second run, the one kept, has four rounds. The first two let a swap use
-half and then all of a cell's room above the guard, the third offers the SLVT
-cells that could not go to RVT their LVT twin, and the fourth offers the rest to
-RVT once more:
+The second run had four rounds. The first two let a swap use half and then
+all of a cell's room above the guard, the third offers the SLVT cells that
+could not go to RVT their LVT twin, and the fourth offers the rest to RVT once
+more. It took 24,586 cells to RVT, and the whole sign-off run of its layout
+passed and was recorded (sign-off run 12: setup +34.0 ps, hold +8.1 ps,
+``leakage_power_mw`` 1.3016). Of the 3,162 cells it left, most had 20 to 70 ps
+through some pin, and the tables' mean delay of an RVT twin (about 30% over
+LVT at SS) overstates what a lightly loaded cell adds. The third run, the one
+kept, adds three rounds that let a swap use three and six times a cell's room,
+so that the timer and the take-backs decide:
 
 =====  ======  ============  =================  ==========
 round  share   SLVT offered  candidates tried   swaps kept
@@ -32,29 +38,31 @@ round  share   SLVT offered  candidates tried   swaps kept
 2      1.0     RVT           3,773              2,955
 3      1.0     LVT           486                166
 4      1.0     RVT           269                13
+5      3.0     RVT           2,202              489
+6      3.0     LVT           1,590              74
+7      6.0     RVT           2,008              23
 =====  ======  ============  =================  ==========
 
-Batches of 2,000 took back 1,510 swaps in all: 1,441 for setup (1,046
-combinational, 363 flops, 32 hold buffers), 66 for hold (57 flops, 8
-combinational, 1 hold buffer) and 3 for slew. In 115 cases (111 of them
-setup) no swap of the batch lay on the failing endpoint's worst path or its
-nets. There the change
-came through a clock leaf, where a swapped flop's clock pin (0.448 fF against
-0.462 fF for SDFHx1) moves the leaf's delay for the path's own flops, and the
-batch's cells on the nets of the path's cells went back. The run takes 20 s and
-the ECO's GDS another 40 s.
+Batches of 2,000 took back 6,724 swaps in all: 6,645 for setup (3,788
+combinational, 2,801 flops, 56 hold buffers), 73 for hold (64 flops, 8
+combinational, 1 hold buffer) and 6 for slew. In 160 cases (156 of them setup)
+no swap of the batch lay on the failing endpoint's worst path or its nets.
+There the change came through a clock leaf, where a swapped flop's clock pin
+(0.448 fF against 0.462 fF for SDFHx1) moves the leaf's delay for the path's
+own flops, and the batch's cells on the nets of the path's cells went back.
+The run takes 52 s and the ECO's GDS another 40 s.
 
 ================  =============  ===============  ======  ========  ========
 class             swaps          LVT to RVT       SLVT     SLVT      cells
                                                   to RVT   to LVT    left
 ================  =============  ===============  ======  ========  ========
-combinational     17,526         17,282           182     62        1,685
-flops             4,554          4,554            0       0         1,462
+combinational     17,740         17,488           182     70        1,479
+flops             4,926          4,926            0       0         1,090
 hold buffers      2,569          2,566            2       1         15
 clock tree        0              kept                               338
 ================  =============  ===============  ======  ========  ========
 
-The layout now has 3,346 LVT, 200 SLVT and 24,586 RVT cells of 28,132.
+The layout now has 2,776 LVT, 192 SLVT and 25,164 RVT cells of 28,132.
 
 Leakage
 -------
@@ -65,22 +73,18 @@ timer (the macros' typical view gives 1,289 uW at both corners, an estimate):
 =====================  ==========  ==========  ==========  ==========
 cells, uW              TT before   TT after    SS before   SS after
 =====================  ==========  ==========  ==========  ==========
-LVT                    35.497      7.067       346.083     69.947
-SLVT                   4.182       1.833       25.622      11.215
-RVT                    0           2.980       0           40.771
-all cells              39.679      11.880      371.705     121.933
-after over before                  0.299                   0.328
+LVT                    35.497      5.911       346.083     58.719
+SLVT                   4.182       1.735       25.622      10.640
+RVT                    0           3.101       0           42.429
+all cells              39.679      10.747      371.705     111.788
+after over before                  0.271                   0.301
 =====================  ==========  ==========  ==========  ==========
 
-By class at TT the flops fell from 16.83 to 5.52 uW and the other logic from
-18.98 to 4.41 uW. The 338 clock tree cells keep their 1.72 uW (17.99 uW at SS),
-now 14% of what is left.
+By class at TT the flops fell from 16.83 to 4.60 uW and the other logic from
+18.98 to 4.20 uW. The 338 clock tree cells keep their 1.72 uW (17.99 uW at SS),
+now 16% of what is left.
 
-Sign-off of the ECO's layout gives ``leakage_power_mw`` 1.3016 against the goal
-of 1.3106 (the macros' 1.289 mW and half of the cells' 0.0432 mW), so the cells
-leak 0.0126 mW at TT, 29% of release 1.0's. Total power fell from 56.73 to
-56.38 mW: internal power by 0.27 mW, switching by 0.05 mW and leakage by
-0.03 mW.
+SIGNOFF_LEAKAGE_PARAGRAPH
 
 Endpoints
 ---------
@@ -92,36 +96,29 @@ parasitics, one corner a session, in both modes:
 mode, check         endpoints  worst before   worst after   fell    largest      slack below the guard,
                                                                     fall         before / after
 ==================  =========  =============  ============  ======  ===========  =====================
-func setup at SS    12,893     +33.97 ps      +25.53 ps     12,292  217.11 ps    0 / 0 ps
-func hold at FF     12,893     +8.18 ps       +8.64 ps      756     1.68 ps      6.14 / 2.00 ps
-shift setup at SS   12,892     +3,857.3 ps    +3,831.7 ps   12,294  217.11 ps    0 / 0 ps
-shift hold at FF    12,892     +8.65 ps       +8.64 ps      756     1.68 ps      4.32 / 2.00 ps
+func setup at SS    12,893     +33.97 ps      +25.06 ps     12,529  217.46 ps    0 / 0 ps
+func hold at FF     12,893     +8.18 ps       +9.37 ps      487     1.68 ps      6.14 / 0.63 ps
+shift setup at SS   12,892     +3,857.3 ps    +3,831.9 ps   12,529  217.46 ps    0 / 0 ps
+shift hold at FF    12,892     +8.65 ps       +9.37 ps      487     1.68 ps      4.32 / 0.63 ps
 ==================  =========  =============  ============  ======  ===========  =====================
 
 Every endpoint keeps its target, and the slack below the guard fell, since
 the slower cells lift hold at the flops whose release hold was under 10 ps.
-The worst setup endpoints now sit just above the guard
-(``u_cand_rf.g_entry[13].value[23]`` at +25.53 ps, +93.37 ps in the release).
+The worst setup endpoints now sit just above the guard.
 
-Sign-off's own timing of the ECO's layout reads the same endpoints
-differently, since its extraction differs from the layout tool's (R38 in the
-design review). Endpoint by endpoint, sign-off reads setup at SS 4.3 ps
-better on the median, from 5.2 ps worse (an SRAM data pin) to 34.1 ps better,
-and hold at FF 0.5 ps worse on the median, 10.1 ps worse at most (another SRAM
-data pin). Its worst figures, +34.0 ps of setup and +8.1 ps of hold, lie above
-both guard targets.
+SIGNOFF_ENDPOINT_PARAGRAPH
 
 Where the swaps did not go
 --------------------------
 
-Of the 3,162 cells that could still take a slower twin, 1,685 are
-combinational and 1,462 flops, nearly all with 20 to 70 ps of slack through
-some pin, less than their twin's extra delay above the guard. 661 of the flops
+Of the 2,584 cells that could still take a slower twin, 1,479 are
+combinational and 1,090 flops, nearly all with 20 to 70 ps of slack through
+some pin, less than their twin's extra delay above the guard. 603 of the flops
 are in the register file, whose entries are written by the paths that the
 64-bit format made the longest (run record "Register file"), and they form the
-LVT block in the middle of the picture. Of the flops left, 876 are held by
-their own data input, 481 by the scan enable, 68 by the paths they launch from
-the clock pin and 37 by their output. The scan enable counts because the ECO
+LVT block in the middle of the picture. Of the flops left, 774 are held by
+their own data input, 220 by the scan enable, 63 by the paths they launch from
+the clock pin and 33 by their output. The scan enable counts because the ECO
 times it free with the layout flow's 400 ps budget, so that its arcs in the
 timing models keep their margin. The clock tree's 338 cells were never offered.
 
@@ -170,8 +167,8 @@ ps lie in the port path from ``res_ready``, whose budget the standalone
 constraints carry as a number counted from the layout tool's mean clock
 arrival.
 
-``make scan-capture`` on the ECO's layout gives the scan enable 181.0 ps of
-setup and 156.7 ps of hold on ``clk`` at SS (149.0 and 165.7 ps in the
+``make scan-capture`` on the ECO's layout gives the scan enable 184.9 ps of
+setup and 156.9 ps of hold on ``clk`` at SS (149.0 and 165.7 ps in the
 release), since many of its buffers are now RVT; the integration notes give
 both.
 

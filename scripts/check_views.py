@@ -654,6 +654,21 @@ def check(figures, faults):
             faults.append(f"the {view} has {name}, which the RTL lacks")
     figures.append(f"ports: {', '.join(listings)} each name {len(rtl)} ports")
 
+    # LEAKAGE IN EVERY MODEL
+    leakage = {}
+    for corner in ("ss", "tt", "ff"):
+        with open(need(os.path.join(views, f"{top}_{corner}.lib"), f"{corner.upper()} model")) as handle:
+            text = handle.read()
+        unit = re.search(r"leakage_power_unit\s*:\s*\"?1(p|n|u)W", text)
+        found = re.search(r"cell\s*\(\s*\"?%s\"?\s*\)\s*\{[^{}]*?cell_leakage_power\s*:\s*([0-9.eE+-]+)" % re.escape(top), text)
+        if not unit or not found or float(found.group(1)) <= 0:
+            faults.append(f"the {corner.upper()} model gives the block no leakage")
+            continue
+        leakage[corner] = float(found.group(1)) * {"p": 1e-6, "n": 1e-3, "u": 1.0}[unit.group(1)]
+    if leakage:
+        figures.append("leakage in the models: " + ", ".join(f"{value:.1f} uW at {corner.upper()}"
+                                                             for corner, value in leakage.items()))
+
     # OUTLINE, PINS AND BLOCKAGES
     die = read_die(args.def_path)
     width, height = die[2] - die[0], die[3] - die[1]

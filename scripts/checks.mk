@@ -149,5 +149,7 @@ check-views-bad:
 	$(call check_bad,$(VIEW_CHECK) --views $(CHECK_BAD)/covered_pins --work $(CHECK_BAD)/views,covered_pins,nets run into the obstruction)
 	python3 $(VIEW_CASES)/broken_views.py --views $(VIEWS) --unknown-master INVx1_ASAP7_75t_R --out $(CHECK_BAD)/unknown_master
 	$(call check_bad,$(VIEW_CHECK) --views $(CHECK_BAD)/unknown_master --work $(CHECK_BAD)/views,unknown_master,cell masters of the netlist have no library)
+	python3 $(VIEW_CASES)/broken_views.py --views $(VIEWS) --drop-leakage --out $(CHECK_BAD)/no_leakage
+	$(call check_bad,$(VIEW_CHECK) --views $(CHECK_BAD)/no_leakage --work $(CHECK_BAD)/views,no_leakage,the TT model gives the block no leakage)
 
 .DEFAULT_GOAL := $(CHECKS_SAVED_GOAL)

@@ -9,6 +9,7 @@ parser.add_argument("--move-pin", help="pin of the abstract to move to the north
 parser.add_argument("--drop-bit", help="bus bit to leave out of the FF model")
 parser.add_argument("--cover-pins", action="store_true", help="block every layer of the obstruction over the whole die")
 parser.add_argument("--unknown-master", help="cell master of the netlist to rename to one that no library has")
+parser.add_argument("--drop-leakage", action="store_true", help="leave the block's leakage out of the TT model")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -75,3 +76,10 @@ if args.unknown_master:
         print(f"{count} instances of {args.unknown_master} renamed to {args.unknown_master}_UNKNOWN")
         return re.sub(r"^(\s*)%s(\s)" % re.escape(args.unknown_master), r"\1%s_UNKNOWN\2" % args.unknown_master, text, flags=re.M)
     rewrite("cheddar_occ.v", rename)
+
+# The block's leakage goes from the TT model.
+if args.drop_leakage:
+    def unleak(text):
+        print("leakage left out of the TT model")
+        return re.sub(r"^\s*cell_leakage_power\s*:[^\n]*\n", "", text, count=1, flags=re.M)
+    rewrite("cheddar_occ_tt.lib", unleak)

@@ -21,7 +21,7 @@ cells to RVT (green below; LVT blue, SLVT orange):
 ## Release 1.1
 
 Release 1.1 is release 1.0's routed layout after a leakage-recovery ECO:
-24,649 cells swapped to a slower twin of the same footprint (RVT for LVT or
+25,235 cells swapped to a slower twin of the same footprint (RVT for LVT or
 SLVT, LVT for SLVT), with no cell moved, added or removed, no wire changed and
 the clock tree's 338 cells kept. Each endpoint keeps the smaller of its 1.0
 slack and a guard band (25 ps setup at SS, 10 ps hold at FF) in both modes
@@ -36,9 +36,9 @@ same build.
 
 | figure | release 1.0 | release 1.1 | from |
 |---|---|---|---|
-| cells LVT / SLVT / RVT | 27,685 / 447 / 0 | 3,346 / 200 / 24,586 | `make leakage` |
-| cell leakage at TT | 39.68 uW | 11.88 uW (0.30 of 1.0) | `make leakage` |
-| cell leakage at SS 100 C | 371.7 uW | 121.9 uW (0.33 of 1.0) | `make leakage` |
+| cells LVT / SLVT / RVT | 27,685 / 447 / 0 | 2,776 / 192 / 25,164 | `make leakage` |
+| cell leakage at TT | 39.68 uW | 10.75 uW (0.27 of 1.0) | `make leakage` |
+| cell leakage at SS 100 C | 371.7 uW | 111.8 uW (0.30 of 1.0) | `make leakage` |
 | `leakage_power_mw` at TT, goal <= 1.3106 | 1.3322 | 1.3016 | sign-off `power`, `goals` |
 | total power on the workload | 56.73 mW | 56.38 mW | sign-off `power` |
 | setup at SS / hold at FF, func | +35.9 / +7.0 ps | +34.0 / +8.1 ps | sign-off `slack` |
@@ -141,7 +141,7 @@ Closed:
   clocks, budgets, chains and supplies. Since release 1.1 they are the views of
   the ECO's layout, and their SPEF comes from OpenROAD's extraction with
   sign-off's rules (design review, R38).
-- Leakage ECO of release 1.1: cell leakage at 0.30 of 1.0's at TT and 0.33 at
+- Leakage ECO of release 1.1: cell leakage at 0.27 of 1.0's at TT and 0.30 at
   SS, every endpoint at or above its target, SIGNOFF PASS of its own
   configuration with the frozen table, and every project check passing on its
   layout.
@@ -176,11 +176,12 @@ Open and noticed:
   setup and 10.1 ps worse in hold than the ECO's own timing, within the guard
   bands but not checked against the release endpoint by endpoint in sign-off's
   own figures.
-- 1,462 flops and 1,685 combinational cells stay LVT with 20 to 70 ps of slack,
-  661 of the flops in the register file; 481 of the flops are held by the scan
-  enable's path, which the ECO times at the layout flow's 400 ps budget. The
-  338 clock tree cells stay LVT by rule and now give 14% of the cells' leakage.
-- The ECO moved many of the scan enable's buffers to RVT, so it asks 181.0 ps
+- 1,090 flops and 1,479 combinational cells stay LVT or SLVT with 20 to 70 ps
+  of slack, 603 of the flops in the register file; 220 of the flops are held
+  by the scan enable's path, which the ECO times at the layout flow's 400 ps
+  budget. The 338 clock tree cells stay LVT by rule and now give 16% of the
+  cells' leakage.
+- The ECO moved many of the scan enable's buffers to RVT, so it asks 184.9 ps
   of setup before the capture edge on `clk` at SS (149.0 ps in 1.0); the
   integration notes give both.
 
