@@ -39,6 +39,7 @@ sign-off 11, release 1.0    b5e76aa  sign-off PASS        +35.9     0        +7.
 leakage ECO, half share     b5e76aa  ECO, slack checks    +35.7     0        +8.1     \-        not judged  11,661 (58%)
 leakage ECO, four rounds    b5e76aa  ECO, own timing      +25.5     0        +8.6     \-        \-          11,661 (58%)
 sign-off 12, leakage ECO    b5e76aa  sign-off PASS        +34.0     0        +8.1     0         0           11,661 (58%)
+leakage ECO, seven rounds   b5e76aa  ECO, own timing      +25.1     0        +9.4     \-        \-          11,661 (58%)
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:

@@ -19,7 +19,7 @@ ENDPOINT_INPUTS := scripts/endpoint_slack.tcl scripts/eco_layout.tcl flow/settin
 	constraints/cheddar_occ_func.sdc constraints/cheddar_occ_shift.sdc
 LEAKAGE_INPUTS := scripts/leakage.tcl scripts/eco_layout.tcl flow/settings.tcl constraints/cheddar_occ_func.sdc
 
-.PHONY: compare-endpoints compare-endpoints-bad leakage leakage-bad vt-picture
+.PHONY: compare-endpoints compare-endpoints-signoff compare-endpoints-bad leakage leakage-bad vt-picture
 
 # SESSIONS OF ONE LAYOUT
 # Arguments: the layout's name, database and SPEF. A layout's sessions run again only when the
@@ -59,6 +59,18 @@ COMPARE_ENDPOINTS = python3 scripts/compare_endpoints.py --release $(ECO_CHECKS)
 
 compare-endpoints: $(call endpoint_lists,release) $(call endpoint_lists,eco)
 	$(call check_run,$(COMPARE_ENDPOINTS) $(ECO_CHECKS)/eco/endpoints,compare_endpoints)
+
+# The same targets held against sign-off's own timing of both layouts, read from two whole
+# sign-off runs, since its extraction differs from the layout tool's.
+SIGNOFF_RELEASE_RUN ?= build/signoff/cheddar_occ
+SIGNOFF_ECO_RUN ?= build/signoff/cheddar_occ-eco
+
+compare-endpoints-signoff:
+	@mkdir -p $(ECO_CHECKS)
+	python3 scripts/signoff_endpoints.py --run $(SIGNOFF_RELEASE_RUN) --out $(ECO_CHECKS)/signoff/release
+	python3 scripts/signoff_endpoints.py --run $(SIGNOFF_ECO_RUN) --out $(ECO_CHECKS)/signoff/eco
+	$(call check_run,python3 scripts/compare_endpoints.py --release $(ECO_CHECKS)/signoff/release \
+		--settings $(ECO_SETTINGS) --eco $(ECO_CHECKS)/signoff/eco,compare_endpoints_signoff)
 
 # LEAKAGE BY THRESHOLD VOLTAGE
 LEAKAGE = python3 scripts/leakage.py --release $(ECO_CHECKS)/release/leakage --eco
