@@ -435,9 +435,9 @@ configuration and the hand-off views found four more faults (R34 to R37).
        outline is locked as a goal on ``die_area_um2``, 21,150 to
        21,600 um2.
      - Sign-off's ``size`` check and goals. The release 1.0 build has 23,269
-       logic cells and a die of 21,379 um2.
-     - fixed in 0881d40 and 95c82be; no sign-off run on the corrected
-       limits is recorded yet
+       logic cells and a die of 21,379 um2, and both configurations of the
+       release 1.1 run pass ``size`` and ``goals`` under the corrected limits.
+     - fixed in 0881d40 and 95c82be
    * - R37
      - minor
      - The open list of the run records still said that the scan ports were
@@ -474,6 +474,7 @@ layout, and its views showed one more fault (R38).
        rules on the routed DEF (35.06 pF, equal to sign-off's), and the
        timing models are written on it.
      - ``make check-views``: 38.9 ps against sign-off's 34.0 ps, within its
-       5 ps. It now also fails on a netlist cell that no library read
-       describes, which hid the RVT cells' paths on its first run.
+       5 ps, and 34.7 ps against 32.1 ps on the release 1.1 layout. It now
+       also fails on a netlist cell that no library read describes, which
+       hid the RVT cells' paths on its first run.
      - fixed in bf97c30

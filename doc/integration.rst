@@ -337,7 +337,9 @@ recorded sign-off run 10 on the layout of RTL b5e76aa (run record "The 64-bit
 register file and the trust rule") measured 2.43% (17.0 mV) on VDD and 2.50%
 (17.5 mV) on VSS at 56.7 mW. That is the block's share of the chip's 3%, and
 it leaves 0.57% (4.0 mV) on VDD and 0.50% (3.5 mV) on VSS for the bumps, the
-package and the chip's grid down to the feed points.
+package and the chip's grid down to the feed points. On the layout of release
+1.1 the release run measured 2.41% on VDD and 2.47% (17.3 mV) on VSS at
+56.4 mW.
 
 Estimates
 ---------
@@ -390,8 +392,8 @@ run serves::
     signoff run signoff/cheddar_occ_eco.toml --only slack --out OUT -j 4
     make check-views SIGNOFF_REPORT=OUT/report.json
 
-On the layout of release 1.1 (routed DEF sha256 fc11de828adb), against the
-report of a sign-off slack run on it, the check passed with these figures
+On the layout of release 1.1 (routed DEF sha256 332b0303c1ca), against the
+report of the release run's sign-off, the check passed with these figures
 (release 1.0's in the last column):
 
 ================================  ===============================================  ==================================
@@ -404,11 +406,11 @@ feed points                       9 of 9 on VDD, 6 of 6 on VSS                  
 pin openings                      148 on M4, 150 on M5, 8 pieces of metal blocked  the same
 route trial                       298 of 298 nets routed, none over the            the same
                                   obstruction, no violations
-input setup at SS                 least margin 42.9 ps (``fill_valid``)            37.8 ps (``fill_valid``)
-output at SS                      least margin 171.7 ps (``fill_ready``)           207.4 ps (``fill_ready``)
-input hold at FF                  least margin 13.6 ps (``hwdata[25]``)            8.7 ps (``hwdata[25]``)
-output hold at FF                 least margin 43.4 ps (``res_data[11]``)          38.6 ps (``hrdata[13]``)
-setup slack at SS from the SDC    38.9 ps against sign-off's 34.0 ps               34.0 ps against 35.9 ps
+input setup at SS                 least margin 40.2 ps (``fill_valid``)            37.8 ps (``fill_valid``)
+output at SS                      least margin 171.4 ps (``fill_ready``)           207.4 ps (``fill_ready``)
+input hold at FF                  least margin 13.5 ps (``hwdata[25]``)            8.7 ps (``hwdata[25]``)
+output hold at FF                 least margin 48.6 ps (``hrdata[13]``)            38.6 ps (``hrdata[13]``)
+setup slack at SS from the SDC    34.7 ps against sign-off's 32.1 ps               34.0 ps against 35.9 ps
 ================================  ===============================================  ==================================
 
 Release 1.0's views carried the layout tool's extraction, and release 1.1's

@@ -84,7 +84,11 @@ By class at TT the flops fell from 16.83 to 4.60 uW and the other logic from
 18.98 to 4.20 uW. The 338 clock tree cells keep their 1.72 uW (17.99 uW at SS),
 now 16% of what is left.
 
-SIGNOFF_LEAKAGE_PARAGRAPH
+Sign-off of the ECO's layout in the release run gives ``leakage_power_mw``
+1.3005 against the goal of 1.3106 (the macros' 1.289 mW and half of the cells'
+0.0432 mW), so the cells leak 0.0115 mW at TT, 27% of release 1.0's. Total
+power fell from 56.73 to 56.36 mW: internal power by 0.29 mW, switching by
+0.05 mW and leakage by 0.03 mW.
 
 Endpoints
 ---------
@@ -106,7 +110,16 @@ Every endpoint keeps its target, and the slack below the guard fell, since
 the slower cells lift hold at the flops whose release hold was under 10 ps.
 The worst setup endpoints now sit just above the guard.
 
-SIGNOFF_ENDPOINT_PARAGRAPH
+Sign-off's own timing reads the same endpoints differently, since its
+extraction differs from the layout tool's (R38 in the design review). On the
+four-round layout, sign-off read setup at SS 4.3 ps better than the ECO's own
+timing on the median, from 5.2 ps worse (an SRAM data pin) to 34.1 ps better,
+and hold at FF 0.5 ps worse on the median, 10.1 ps worse at most (another SRAM
+data pin). ``make compare-endpoints-signoff`` therefore holds the same targets
+against sign-off's own figures of both layouts, read from the two whole runs of
+the release (run record "Release 1.1"), and every endpoint meets its target
+there too: worst setup +32.11 ps, worst hold +8.41 ps, and the slack below the
+hold guard summed from 10.18 ps down to 2.53 ps.
 
 Where the swaps did not go
 --------------------------
@@ -133,20 +146,25 @@ The ECO's configuration (``signoff/cheddar_occ_eco.toml``) includes the same
 locked limits and block settings as release 1.0, a ``[frozen]`` table against
 the release's routed DEF with ``logic``, ``placement``, ``pins``,
 ``pin_order``, ``outline`` and ``clock_tree`` kept and every wire and via from
-M1 to M9 unchanged, and goals on leakage and total power. Its whole run on the
-development build passed and was recorded in ``runs/signoff.csv``:
+M1 to M9 unchanged, and goals on leakage and total power. The four-round
+layout's whole run passed and was recorded in ``runs/signoff.csv`` (sign-off
+run 12), and the seven-round layout's passed in the release run (run record
+"Release 1.1"):
 
 .. code-block:: text
 
-   PASS  frozen       23 of 23 items passed, 308 s
-   PASS  slack        36 of 36 items passed, 258 s
-   PASS  lvs          7 of 7 items passed, 397 s
-   PASS  ir           2 of 2 items passed, 1268 s
-   PASS  drc          3 of 3 items passed, 1515 s
-   SIGNOFF PASS cheddar_occ-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       23 of 23 items passed, 293 s
+   PASS  slack        36 of 36 items passed, 243 s
+   PASS  lvs          7 of 7 items passed, 428 s
+   PASS  ir           2 of 2 items passed, 1112 s
+   PASS  drc          3 of 3 items passed, 1470 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cheddar_occ-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The project's checks passed on the ECO's layout (``make checks-eco``): clock
-insertion 277.1 ps and skew 34.9 ps at SS, as in the release (``hclk`` 79.9 ps
+insertion 277.1 ps and skew 35.0 ps at SS, against 277.1 and 34.9 ps in the
+release (``hclk`` 79.9 ps
 against 80.1 ps, since the RVT flops' clock pins load the leaves a little
 less), SLVT 0.7%, every chain shifting, and the floorplan, region and feed
 points unchanged.
@@ -155,23 +173,26 @@ Views
 -----
 
 ``make views`` now builds the views of the ECO's layout, whose Liberty models
-carry its leakage. Their first check failed twice. The check's timer read only
-the LVT and SLVT libraries, so the RVT cells linked as black boxes and hid their
-paths (50.9 ps against sign-off's 34.0 ps); it now reads every flavour and fails
-on a black box. With every library, the views' SPEF from the layout tool's
-extraction gave 26.5 ps, 7.5 ps beyond the check's 5 ps. The layout tool's
-extraction carries 38.45 pF of wire capacitance on this layout, sign-off's
-35.06 pF with the same rules, so the views' SPEF now comes from OpenROAD's
-extraction, and the check passed at 38.9 ps against 34.0 ps. The remaining 4.9
-ps lie in the port path from ``res_ready``, whose budget the standalone
-constraints carry as a number counted from the layout tool's mean clock
-arrival.
+carry its leakage. On the four-round layout their first check failed twice.
+The check's timer read only the LVT and SLVT libraries, so the RVT cells linked
+as black boxes and hid their paths (50.9 ps against sign-off's 34.0 ps); it now
+reads every flavour and fails on a black box. With every library, the views'
+SPEF from the layout tool's extraction gave 26.5 ps, 7.5 ps beyond the check's
+5 ps. The layout tool's extraction carries 38.45 pF of wire capacitance on this
+layout, sign-off's 35.06 pF with the same rules, so the views' SPEF now comes
+from OpenROAD's extraction, and the check passed at 38.9 ps against 34.0 ps;
+the 4.9 ps lay in the port path from ``res_ready``, whose budget the
+standalone constraints carry as a number counted from the layout tool's mean
+clock arrival. The model writer also leaves out leakage, so ``flow/views.tcl``
+now adds the block's own to each model, and the check fails on a model without
+it. On the seven-round layout of the release the check passed at 34.7 ps
+against sign-off's 32.1 ps, with 1,299.7 uW of leakage in the TT model.
 
 ``make scan-capture`` on the ECO's layout gives the scan enable 184.9 ps of
 setup and 156.9 ps of hold on ``clk`` at SS (149.0 and 165.7 ps in the
 release), since many of its buffers are now RVT; the integration notes give
 both.
 
-Not covered: the ECO's endpoint targets rest on the layout tool's timing and
-extraction, and sign-off's per-endpoint figures were compared with them on the
-ECO's layout only. The SRAM's leakage and timing rest on its typical view.
+Not covered: ``make compare-endpoints-signoff`` is not part of ``make
+signoff``, since it reads two whole sign-off runs; it ran on those of the
+release. The SRAM's leakage and timing rest on its typical view.

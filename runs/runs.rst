@@ -40,6 +40,8 @@ leakage ECO, half share     b5e76aa  ECO, slack checks    +35.7     0        +8.
 leakage ECO, four rounds    b5e76aa  ECO, own timing      +25.5     0        +8.6     \-        \-          11,661 (58%)
 sign-off 12, leakage ECO    b5e76aa  sign-off PASS        +34.0     0        +8.1     0         0           11,661 (58%)
 leakage ECO, seven rounds   b5e76aa  ECO, own timing      +25.1     0        +9.4     \-        \-          11,661 (58%)
+sign-off 13, release 1.1    b5e76aa  sign-off PASS (1.0)  +35.9     0        +7.0     0         0           11,661 (58%)
+sign-off 14, release 1.1    b5e76aa  sign-off PASS (ECO)  +32.1     0        +8.4     0         0           11,661 (58%)
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -73,6 +75,10 @@ Records:
 - Leakage ECO: the threshold-voltage swaps of release 1.1, where they did not
   go and why, leakage by flavour at TT and SS, the endpoint comparison, the
   pictures by flavour, sign-off run 12 and the views' extraction.
+- Release 1.1: make signoff on a clean clone of the release commit, both
+  configurations (sign-off runs 13 and 14), the project's checks on both
+  layouts, the endpoint comparison in sign-off's own timing, make views and
+  make check-views.
 
 CI
 --

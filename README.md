@@ -20,34 +20,40 @@ cells to RVT (green below; LVT blue, SLVT orange):
 
 ## Release 1.1
 
-Release 1.1 is release 1.0's routed layout after a leakage-recovery ECO:
-25,235 cells swapped to a slower twin of the same footprint (RVT for LVT or
-SLVT, LVT for SLVT), with no cell moved, added or removed, no wire changed and
-the clock tree's 338 cells kept. Each endpoint keeps the smaller of its 1.0
-slack and a guard band (25 ps setup at SS, 10 ps hold at FF) in both modes
-(plan, "Leakage recovery"; run record "Leakage ECO"). The RTL, constraints and
-layout scripts of 1.0 are unchanged, so `make` still rebuilds the 1.0
-database exactly, and `make eco` applies the ECO to it (`eco/`).
+Release 1.1 is commit 309d02b, tagged `release-1.1`: release 1.0's routed
+layout after a leakage-recovery ECO that swapped 25,227 cells to a slower twin
+of the same footprint (RVT for LVT or SLVT, LVT for SLVT), with no cell moved,
+added or removed, no wire changed and the clock tree's 338 cells kept. Each
+endpoint keeps the smaller of its 1.0 slack and a guard band (25 ps of setup at
+SS, 10 ps of hold at FF) in both modes (plan, "Leakage recovery"; run record
+"Leakage ECO"). The RTL, constraints and layout scripts of 1.0 are unchanged,
+so `make` still rebuilds the 1.0 database exactly, and `make eco` applies the
+ECO to it (`eco/`).
 
-Figures come from the development build at commit 2715fb1, whose ECO
-configuration's whole sign-off run gave SIGNOFF PASS and was recorded, and
-from `make leakage`, `make compare-endpoints` and `make checks-eco` on the
-same build.
+`make signoff` on a clean clone of commit 309d02b rebuilt both layouts and gave
+SIGNOFF PASS for each configuration, `signoff/cheddar_occ.toml` on the 1.0
+layout and `signoff/cheddar_occ_eco.toml` on the ECO's, with every project
+check passing on both, and `make views` and `make check-views` passed (run
+record "Release 1.1"). Nothing is pending, so `signoff/pending` does not exist.
+The later commits change only documents, run records and the comparison of
+sign-off's own endpoint figures. The figures below come from that run.
 
 | figure | release 1.0 | release 1.1 | from |
 |---|---|---|---|
 | cells LVT / SLVT / RVT | 27,685 / 447 / 0 | 2,776 / 192 / 25,164 | `make leakage` |
 | cell leakage at TT | 39.68 uW | 10.75 uW (0.27 of 1.0) | `make leakage` |
 | cell leakage at SS 100 C | 371.7 uW | 111.8 uW (0.30 of 1.0) | `make leakage` |
-| `leakage_power_mw` at TT, goal <= 1.3106 | 1.3322 | 1.3016 | sign-off `power`, `goals` |
-| total power on the workload | 56.73 mW | 56.38 mW | sign-off `power` |
-| setup at SS / hold at FF, func | +35.9 / +7.0 ps | +34.0 / +8.1 ps | sign-off `slack` |
-| setup / hold, shift | +3,861 / +8.1 ps | +3,837 / +8.1 ps | sign-off `slack` |
-| endpoints below their target | \- | 0 of 12,893 (func), 0 of 12,892 (shift) | `make compare-endpoints` |
-| slack below the guard, summed (func hold) | 6.14 ps | 2.00 ps | `make compare-endpoints` |
-| clock insertion / skew at SS | 277.1 / 34.9 ps | 277.1 / 34.9 ps | `make check-clock` |
+| `leakage_power_mw` at TT, goal <= 1.3106 | 1.3322 | 1.3005 | sign-off `power`, `goals` |
+| total power on the workload, goal <= 56.73 mW | 56.73 mW | 56.36 mW | sign-off `power`, `goals` |
+| setup at SS / hold at FF, func | +35.9 / +7.0 ps | +32.1 / +8.4 ps | sign-off `slack` |
+| setup / hold, shift | +3,861 / +8.1 ps | +3,838 / +8.4 ps | sign-off `slack` |
+| endpoints below their target, both modes | \- | none, in the layout tool's timing and in sign-off's | `make compare-endpoints`, `make compare-endpoints-signoff` |
+| slack below the guard summed, func hold, sign-off's timing | 10.18 ps | 2.53 ps | `make compare-endpoints-signoff` |
+| static drop VDD / VSS | 2.43% / 2.50% | 2.41% / 2.47% (17.3 mV) | sign-off `ir` |
+| clock insertion / skew at SS | 277.1 / 34.9 ps | 277.1 / 35.0 ps | `make check-clock` |
 | SLVT share | 1.6% | 0.7% | `make check-slvt` |
-| frozen against 1.0 | \- | logic, placement, pins, pin order, outline, clock tree and M1 to M9 kept | sign-off `frozen` |
+| frozen against 1.0 | \- | no change in logic, placement, pins, pin order, outline, clock tree or M1 to M9 | sign-off `frozen` |
+| leakage in the Liberty models at TT / SS | none | 1,299.7 / 1,400.8 uW | `make check-views` |
 
 The cells' leakage is the kit's Liberty figure. The SRAM macros' 1,289 uW
 rests on their typical-only view and can't change in an ECO.
@@ -171,11 +177,11 @@ Open and noticed:
 - The bench runs at the RTL's entry count of 16; at 12 and 14 the RTL was only
   linted.
 - The flat block has no hierarchy, so flat timing across levels does not apply.
-- The ECO's endpoint targets rest on the layout tool's timing and extraction.
-  Sign-off reads some SRAM data pins of the ECO's layout up to 5.2 ps worse in
-  setup and 10.1 ps worse in hold than the ECO's own timing, within the guard
-  bands but not checked against the release endpoint by endpoint in sign-off's
-  own figures.
+- The ECO chooses its swaps in the layout tool's timing, whose extraction gives
+  about 10% more wire capacitance than sign-off's (design review, R38). Every
+  endpoint meets its target in sign-off's own figures too (`make
+  compare-endpoints-signoff` on the release run), but that comparison reads two
+  whole sign-off runs and is not part of `make signoff`.
 - 1,090 flops and 1,479 combinational cells stay LVT or SLVT with 20 to 70 ps
   of slack, 603 of the flops in the register file; 220 of the flops are held
   by the scan enable's path, which the ECO times at the layout flow's 400 ps
@@ -201,8 +207,10 @@ tools that the README of `tools/` lists with their versions and steps.
   release 1.0 and the ECO of release 1.1, runs the whole sign-off on each
   (`signoff/cheddar_occ.toml` and `signoff/cheddar_occ_eco.toml`) and the
   project's own checks on each layout, then `make compare-endpoints` and
-  `make leakage` between them. `make eco` builds only the ECO's layout into
-  `build/eco`, and `make vt-picture` draws both layouts by threshold voltage.
+  `make leakage` between them. `make compare-endpoints-signoff` then holds the
+  same endpoint targets in sign-off's own timing of the two runs. `make eco`
+  builds only the ECO's layout into `build/eco`, and `make vt-picture` draws
+  both layouts by threshold voltage.
 - `make views` builds the hand-off views of release 1.1 (GDS, LEF, Liberty at
   SS, TT and FF, netlist, SPEF at each corner, one SDC per mode) into
   `build/views`, and `make check-views` checks them after a sign-off run.
