@@ -102,7 +102,10 @@ passed on them:
    setup at SS from the func SDC, netlist and SPEF: 34.7 ps at u_lane_ea.row_sum[9]$_DFFE_PP_, sign-off 32.1 ps
    CHECK PASS views
 
+``make check-views-bad`` ran on the development build of the same layout
+(routed DEF sha256 332b0303c1ca) against this run's sign-off report, and each
+of its six broken inputs failed for its own reason.
+
 Not covered by this run: the bench's internal checks (``make bench-internal``,
-which CI runs), the views' bad inputs (``make check-views-bad``, run on the
-development build of the same layout), a bench at entry counts 12 and 14, and
-routing of the abstract with any tool but the layout tool and OpenROAD.
+which CI runs), a bench at entry counts 12 and 14, and routing of the abstract
+with any tool but the layout tool and OpenROAD.

@@ -83,6 +83,10 @@ Records:
 CI
 --
 
+``.ci/run`` on a fresh clone of commit e2c9b27 (release 1.1 with its
+integration tables), with an empty HOME and only the system's PATH, ran
+``make -j2 ci`` in 10 min 29 s and passed.
+
 ``.ci/run`` on a fresh clone of the release commit a67740f, with an empty
 HOME, ran ``make -j2 ci`` in 11 min 34 s and passed: sign-off's lock, design,
 bench, coverage and mutant checks, the bench's internal checks, the flow to
