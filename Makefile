@@ -147,7 +147,8 @@ VIEW_THREADS ?= 4
 VIEW_ENV = PNR_DIR=$(ECO) VIEWS=$(VIEWS) THREADS=$(VIEW_THREADS)
 VIEW_INPUTS := $(ECO)/12_final.def flow/views.tcl eco/common.tcl $(FLOW_COMMON)
 
-$(VIEWS)/cheddar_occ.in.sdc: constraints/cheddar_occ_func.sdc
+# Written again with every new layout, since the views' check holds each view to the DEF's date.
+$(VIEWS)/cheddar_occ.in.sdc: constraints/cheddar_occ_func.sdc $(ECO)/12_final.def
 	mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $< > $@
 

@@ -425,7 +425,7 @@ input                                      failure
 =========================================  ====================================================================
 ``clk`` moved to the north edge            pin clk is on the north edge, planned on the south
 ``res_data[31]`` left out of the FF model  output res_data[31] has no clock-to-output arc in the FF model
-fill budget of 580 ps (tests/cases/views)  fill_valid misses its setup budget at SS by 47.1 ps in the model
+fill budget of 580 ps (tests/cases/views)  fill_valid misses its setup budget at SS by 49.8 ps in the model
 abstract blocked over the whole die        148 of the pins on M4 lie under the obstruction, and the route trial's 298 nets run into it
 ``INVx1_ASAP7_75t_R`` renamed in netlist   1 cell masters of the netlist have no library
 leakage left out of the TT model           the TT model gives the block no leakage

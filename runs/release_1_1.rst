@@ -104,7 +104,10 @@ passed on them:
 
 ``make check-views-bad`` ran on the development build of the same layout
 (routed DEF sha256 332b0303c1ca) against this run's sign-off report, and each
-of its six broken inputs failed for its own reason.
+of its six broken inputs failed for its own reason. Its first try there also
+failed every input on the date of ``cheddar_occ.in.sdc``, which ``make views``
+had not written again after the ECO's DEF changed; that file now depends on the
+DEF (commit after the release, outside ``make signoff``).
 
 Not covered by this run: the bench's internal checks (``make bench-internal``,
 which CI runs), a bench at entry counts 12 and 14, and routing of the abstract

@@ -35,8 +35,8 @@ SIGNOFF PASS for each configuration, `signoff/cheddar_occ.toml` on the 1.0
 layout and `signoff/cheddar_occ_eco.toml` on the ECO's, with every project
 check passing on both, and `make views` and `make check-views` passed (run
 record "Release 1.1"). Nothing is pending, so `signoff/pending` does not exist.
-The later commits change only documents, run records and the comparison of
-sign-off's own endpoint figures. The figures below come from that run.
+The later commits change only documents, run records, the comparison of
+sign-off's own endpoint figures and one prerequisite of `make views`. The figures below come from that run.
 
 | figure | release 1.0 | release 1.1 | from |
 |---|---|---|---|
