@@ -1,6 +1,11 @@
 # CLOCKS
-# Times are in ps and loads in fF, the units of the cell libraries.
-create_clock -name clk -period 892.85 [get_ports clk]
+# Times are in ps and loads in fF, the units of the cell libraries. The layout is built for the
+# 1.25 GHz grade. The 1.12 GHz sign-off sets CLK_PERIOD in the environment.
+set clk_period 800
+if {[info exists ::env(CLK_PERIOD)]} {
+    set clk_period $::env(CLK_PERIOD)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -56,26 +61,26 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 # scan_in reaches only scan inputs, which scan_en = 0 deselects here. It keeps a bound of one
 # core period in place of a budget, and no hold check.
 set chain_in [get_ports {scan_in[*]}]
-set_max_delay 892.85 -ignore_clock_latency -from $chain_in
+set_max_delay $clk_period -ignore_clock_latency -from $chain_in
 set_false_path -hold -from $chain_in
 # scan_out is driven by the last flop of its chain, which toggles with functional data here. The
 # top reads it only in shift mode, where it is timed at the tester budget, so in this mode it
 # keeps a bound of one core period and no hold check.
 set chain_out [get_ports {scan_out[*]}]
-set_max_delay 892.85 -ignore_clock_latency -to $chain_out
+set_max_delay $clk_period -ignore_clock_latency -to $chain_out
 set_false_path -hold -to $chain_out
 
 # RESET
 # rst_n is asynchronous at the pin and only enters the two-flop synchronizer, so it gets a
 # bound of one core period in place of an input delay, and no hold check.
-set_max_delay 892.85 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # CROSSINGS
 # The register set and status cross between clk and hclk by request and acknowledge. The held
 # word is stable for several cycles of either clock, so each bit is bounded to one core period
 # to keep the bits together, and hold does not apply.
-set_max_delay 892.85 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 892.85 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

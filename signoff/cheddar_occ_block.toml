@@ -1,14 +1,6 @@
 [[macro]]
 name = "fakeram_256x64"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/cheddar_occ_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cheddar_occ_shift.sdc"]
-
 # PORTS IN SHIFT MODE
 # The tester's own timing, from the mean clock arrival with the tree's whole insertion allowed for.
 [[timing.port]]

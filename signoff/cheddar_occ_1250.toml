@@ -1,0 +1,29 @@
+include = ["signoff/cheddar_occ_1250.limits.toml", "signoff/cheddar_occ_block.toml"]
+design = "design_1250.json"
+
+# The hand-off layout by default. layout = "pnr" names the routed layout ahead of the leakage
+# recovery, whose timing the endpoint comparison reads.
+[vars]
+layout = "eco"
+
+[files]
+synth = "build/synth/cheddar_occ.v"
+def = "build/$layout/12_final.def"
+gds = "build/$layout/12_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cheddar_occ_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cheddar_occ_shift.sdc"]
+
+# The leakage recovery swaps cells to another threshold voltage of the same footprint on the
+# routed layout. Nothing moves, nothing is added or removed, no wire changes and the clock tree
+# keeps its cells.
+[frozen]
+start = "build/pnr/12_final.def"
+keep = ["logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "threshold-voltage swaps only, on the routed layout of the grade"
