@@ -348,3 +348,109 @@ Left out
   ``read_db`` replaces the cell libraries read before it. The RVT Liberty cells
   are then marked ``dont_use``, so ``replace_cell`` warns at each swap, and
   makes it.
+
+Abstract against release 1.1
+----------------------------
+
+A faster grade of the block must take the place of release 1.1 in the chip, so
+its abstract must keep release 1.1's die and pins: the same names, directions,
+uses, layers and rectangles, with ``clk`` at the south-west corner.
+``flow/abstract_pins.txt`` lists them. ``make abstract-table`` wrote it with
+``scripts/abstract_pins.py`` from the abstract that ``make views`` built on a
+clean clone of commit 309d02b (sha256 370e8a71b277). The table gives the
+macro's size (165.996 x 128.79 um) and one line for each port rectangle of
+each pin:
+
+====================  ========  ==========
+pins                  layers    rectangles
+====================  ========  ==========
+148 signal pins       M4        148
+150 signal pins       M5        150
+``VDD``, power        M8, M9    20, 52
+``VSS``, ground       M8, M9    21, 54
+====================  ========  ==========
+
+``make check-abstract`` compares the abstract that ``LEF`` names with the
+table (``build/views/cheddar_occ.lef`` unless given, built first by the views'
+rules if it is missing) and writes ``build/checks/abstract.log``. It fails on a
+different size, a pin missing or added, a different direction, use or layer,
+and on every rectangle that is not in both, counted copy by copy. Coordinates
+are compared as numbers, so ``128.79`` and ``128.790`` agree. It also fails on
+a missing file, a second macro, a macro without pins and any statement of a PIN
+or PORT that the table has no place for. We tried a ``SHAPE``, a ``MASK``, a
+``VIA``, a port ``CLASS``, a missing ``DIRECTION``, a misnamed ``END`` and a
+bad number on edited copies by hand, and each failed with its line. The
+macro's ``CLASS`` and the clock pin are printed, so the log shows what was
+compared.
+
+Release 1.1 against its own table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-abstract LEF=<release 1.1 views>/cheddar_occ.lef`` passed in
+0.9 s:
+
+.. code-block:: text
+
+   table of release 1.1's LEF abstract, commit 309d02b
+   macro cheddar_occ, class BLOCK, size 165.996 x 128.79 um
+   clock pin clk: INPUT SIGNAL M5 5.952 0 5.976 0.084 in the LEF
+   CHECK PASS abstract: 300 pins and 445 shapes as in the table
+
+With a ``LEF`` that does not exist and has no rule, make stopped before the
+comparison (``No rule to make target``).
+
+Bad inputs
+~~~~~~~~~~
+
+``make check-abstract-bad`` writes each bad input from the good abstract with
+``tests/cases/abstract/broken_abstract.py`` into ``build/checks/bad/abstract``
+and passes only if the comparison fails on that fault and no other. On release
+1.1's abstract it passed in 2.9 s, and each input failed with these lines:
+
+=============================================  ==================================================================
+input                                          FAULT line
+=============================================  ==================================================================
+``fill_valid`` one M5 track (0.048 um) east    ``pin fill_valid moved 0.048 um east on M5: 104.4 128.706 104.424
+                                               128.79 in the LEF, 104.352 128.706 104.376 128.79 in the table``
+one site wider, 166.05 x 128.79 um             ``size 166.05 x 128.79 um in the LEF but 165.996 x 128.79 um in the
+                                               table``
+``res_valid`` on M5 in place of M4             ``pin res_valid is on M5 in the LEF but on M4 in the table``
+``scan_out[7]`` left out                       ``pin scan_out[7] is in the table but not in the LEF``
+no abstract                                    ``LEF abstract build/checks/bad/abstract/missing.lef is missing``
+=============================================  ==================================================================
+
+Each log ends with ``CHECK FAIL abstract:`` and the same text. Run on an
+abstract that already lacked ``scan_out[7]``, the target failed at the first
+input, since the comparison found two faults there.
+
+Supply pins
+~~~~~~~~~~~
+
+- The supply pins are the grid's M8 and M9 straps. Their rectangles in the
+  abstract are exactly the M8 straps and M9 pins of release 1.1's power stage
+  database, so no later stage changes them.
+- Each M8 strap ends at the outer edge of the last M7 or M9 strap of its net
+  that crosses it (``VDD`` from 4.592 to 161.736 um, both ends on M7 straps).
+  The shapes therefore follow from the core outline and the widths, pitches and
+  offsets of the grid.
+- We ran the grid's commands again on release 1.1's floorplan database. As it
+  was, it gave the release's M7, M8 and M9 straps and M9 pins exactly. With the
+  row store pair 40 um further west, the window macros 3 um lower and the row
+  pieces under their new halos removed, it gave them exactly too. The macros'
+  places do not move the supply pins.
+- The floorplan sizes the core from the synthesized cell area, so a grade keeps
+  these supply pins only with release 1.1's die.
+- The abstract lists every M9 strap twice, once among the layout tool's pin
+  shapes (``158.16``) and once among the straps that the views add
+  (``158.160``). The views add every routing layer above M7 but the top one,
+  and the kit's technology has a routing layer ``Pad`` above M9, so M9 is
+  added as well as M8. The table keeps both copies, so an abstract that lists
+  each strap once would fail on 53 rectangles.
+
+Not checked
+~~~~~~~~~~~
+
+- The grade's own abstract, which has not been built yet.
+- The obstruction, which the views' check holds to the pins, and the
+  ``FOREIGN`` statement of the abstract. Its ``CLASS`` is printed and not
+  compared.
