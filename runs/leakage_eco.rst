@@ -129,15 +129,21 @@ combinational and 1,090 flops, nearly all with 20 to 70 ps of slack through
 some pin, less than their twin's extra delay above the guard. 603 of the flops
 are in the register file, whose entries are written by the paths that the
 64-bit format made the longest (run record "Register file"), and they form the
-LVT block in the middle of the picture. Of the flops left, 774 are held by
+LVT block in the middle of the second picture below. Of the flops left, 774 are held by
 their own data input, 220 by the scan enable, 63 by the paths they launch from
 the clock pin and 33 by their output. The scan enable counts because the ECO
 times it free with the layout flow's 400 ps budget, so that its arcs in the
 timing models keep their margin. The clock tree's 338 cells were never offered.
 
+``make vt-picture`` draws each layout by flavour from its DEF: LVT blue, SLVT
+orange, RVT green, fill and taps grey, and the macros outlined. Release 1.0
+comes first, release 1.1 below it.
+
 .. image:: vt_release.png
+   :alt: release 1.0 placement by threshold voltage
 
 .. image:: vt_eco.png
+   :alt: release 1.1 placement by threshold voltage
 
 Sign-off
 --------
