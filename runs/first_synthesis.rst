@@ -92,6 +92,22 @@ now only select a stored origin, to the eight origin units before the write.
 The row store and the re-search unit grew with the records that they now
 carry to the trust rule.
 
+Grouped as the plan estimated them, the units of ``make units`` compare as
+below. Layout's share comes from the routed release 1.0 layout (28,132 cells
+less the flat netlist's 23,278).
+
+===============================================================================  =====  ========
+unit                                                                             plan   measured
+===============================================================================  =====  ========
+candidate register file                                                          4,900  3,695
+anchor store                                                                     6,000  7,625
+three SAD lanes                                                                  3,300  2,003
+window pairs (alignment shifters and read registers)                             2,600  4,313
+address generators and read origins                                              2,000  932
+scheduler, re-search, classifier, fill, row store, AHB-Lite, crossing, wrappers  3,500  7,077
+hold buffers, repair and clock tree (layout)                                     5,000  4,854
+===============================================================================  =====  ========
+
 The design is still about half of the planned 48,000 cells (23,269 logic
 cells, 48%), and no logic is added to reach a size.
 

@@ -3,8 +3,14 @@ Release 1.0
 
 Release 1.0 is commit a67740f: the RTL of commit b5e76aa (64-bit register file
 entries and the trust rule), the bench of commit 9a2bc12, and the constraints,
-flow, views and notes of the third review. It was cloned afresh, beside the
-locked limits, into a new folder, and built there with an empty ``build/``:
+flow, views and notes of the third review. RTL freeze was declared at commit
+9641a2b, and after it the RTL changed only for review findings: the fill order
+(design review, R11, commit eda97a5), and the 64-bit entries with the trust
+rule that reads the row store's labels and errors (R19 and R20, commits
+7a5b578 and b5e76aa).
+
+The release was cloned afresh, beside the locked limits, into a new folder, and
+built there with an empty ``build/``:
 
 .. code-block:: text
 
@@ -46,7 +52,7 @@ logic cells                 23,269 (28,132 cells placed)
 The project's checks then passed: ``checks passed: floorplan scan reset clock
 slvt region feeds``, with clock insertion 277.1 ps and skew 34.9 ps at SS
 (166.2 ps and 26.8 ps at FF), SLVT 1.6%, and the register file's fence at 7.6%
-of the core.
+of the core. Sign-off's own skew figure was 23.0 ps.
 
 Views
 -----
