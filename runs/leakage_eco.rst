@@ -199,6 +199,7 @@ setup and 156.9 ps of hold on ``clk`` at SS (149.0 and 165.7 ps in the
 release), since many of its buffers are now RVT; the integration notes give
 both.
 
-Not covered: ``make compare-endpoints-signoff`` is not part of ``make
-signoff``, since it reads two whole sign-off runs; it ran on those of the
-release. The SRAM's leakage and timing rest on its typical view.
+``make compare-endpoints-signoff`` reads the two sign-off runs that ``make
+signoff`` has just made. For release 1.1 it ran on its own after the release
+run, and the release run now includes it. Not covered: the SRAM's leakage and
+timing rest on its typical view.
