@@ -686,11 +686,12 @@ The guard bands cover what the ECO's own timing can't see:
   10%. Another tenth of its 218 ps clock to output (22 ps) is kept for the slow
   corner, and 3 ps for the difference between the layout's extraction and
   sign-off's, which read the 1.0 setup slack 1.6 ps apart.
-- G_hold = 10 ps, the layout flow's own hold margin after the tree. Flat timing
-  at a chip's top level has read hold inside a block 4 to 6 ps worse than the
-  block alone, the ECO's timing and sign-off read the 1.0 hold slack 1.2 ps
-  apart, and the rest covers hold into the macros, which rests on the typical
-  view.
+- G_hold = 10 ps, the layout flow's own hold margin after the tree. The ECO's
+  timing and sign-off read the 1.0 hold slack 1.2 ps apart, which is the only
+  part that this project has measured. The rest is an allowance for the
+  block's place in the chip's flat timing, where the top's clock and wires can
+  move hold inside the block, and for hold into the macros, which rests on the
+  typical view. Neither has been measured here.
 
 Candidates are ordered by leakage saved at TT per picosecond added at SS, both
 taken from the kit's tables (the mean of each cell's leakage states and of its
