@@ -478,3 +478,64 @@ layout, and its views showed one more fault (R38).
        also fails on a netlist cell that no library read describes, which
        hid the RVT cells' paths on its first run.
      - fixed in bf97c30
+
+Review of release 1.1
+---------------------
+
+A review of release 1.1's documents gave four minor findings (R39 to R42). The
+fixes are in the documents. The one that changes the release run takes effect
+with release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 22 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - R39
+     - minor
+     - The README said that releases 1.0 and 1.1 were tagged and told the
+       reader to check out ``release-1.0``, but a fresh clone holds no tag,
+       so ``git tag -l`` prints nothing and that checkout fails.
+     - The README names each release by its commit (a67740f, 309d02b) where
+       it says how to build it, and no document claims a tag.
+     - A search of the README, the documents and the run records for "tag"
+       finds only the frame tag of the interface.
+     - fixed in 97adadc
+   * - R40
+     - minor
+     - The README carried two pictures and a release section ahead of the
+       targets table, at 226 lines.
+     - The README keeps the design, the routed layout, release 1.1's figures
+       against the targets with the run that gave them, the open items, how
+       to build and the releases by commit (93 lines). The pictures by
+       threshold voltage are shown and explained in the run record "Leakage
+       ECO", the cells by unit against the plan in "First synthesis and the
+       entry count", and the RTL's history since freeze in "Release 1.0".
+     - \-
+     - fixed in c14c91a, deab55a and 97adadc
+   * - R41
+     - minor
+     - The plan based part of the 10 ps hold guard on flat timing at a
+       chip's top level reading hold inside a block 4 to 6 ps worse than the
+       block alone, which no run of this project shows.
+     - Only the 1.2 ps between the ECO's timing and sign-off's is given as
+       measured. The rest of the guard is an allowance for the block's place
+       in the chip's flat timing and for hold into the macros, stated as not
+       measured (plan, "Leakage recovery").
+     - none, since the block has not been timed flat in a chip
+     - fixed in a0eef81
+   * - R42
+     - minor
+     - ``make compare-endpoints-signoff`` reads the two sign-off runs that
+       ``make signoff`` has just made but was not part of it, so a release
+       run could pass with an ECO endpoint below its target in sign-off's own
+       timing.
+     - The release run includes the comparison, and fails when it fails. The
+       README and the run record "Leakage ECO" say so.
+     - ``make signoff`` of release 2.0.
+     - fix in progress until that run
