@@ -59,7 +59,9 @@ records in `runs/` give release 1.0's figures beside these.
 - Five mutants survive sign-off's draw, four of them caught by the bench's
   internal checks (run record "Mutants").
 - Sign-off does not time the switch of `scan_en` between shift and capture.
-  The top times it with the models' arcs (integration notes, "Test").
+  The top times it with the models' arcs, which every input but `scan_mode`
+  and `htrans[0]` has (integration notes, "Timing models and constraints" and
+  "Test").
 - The bench runs only at 16 register file entries.
 
 ## Building
