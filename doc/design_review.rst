@@ -512,12 +512,12 @@ with release 2.0's.
        targets table, at 226 lines.
      - The README keeps the design, the routed layout, release 1.1's figures
        against the targets with the run that gave them, the open items, how
-       to build and the releases by commit (93 lines). The pictures by
+       to build and the releases by commit (95 lines). The pictures by
        threshold voltage are shown and explained in the run record "Leakage
        ECO", the cells by unit against the plan in "First synthesis and the
        entry count", and the RTL's history since freeze in "Release 1.0".
      - \-
-     - fixed in c14c91a, deab55a and 97adadc
+     - fixed in c14c91a, deab55a, 97adadc and 8645495
    * - R41
      - minor
      - The plan based part of the 10 ps hold guard on flat timing at a
