@@ -62,7 +62,7 @@ $(PNR)/$(1).odb: $(PNR)/$(1).stamp
 	@cat $(PNR)/reports/$(1)/summary.txt
 endef
 
-$(eval $(call stage,1_floorplan,$(SYNTH)/cheddar_occ.v,floorplan))
+$(eval $(call stage,1_floorplan,$(SYNTH)/cheddar_occ.v flow/abstract_pins.txt,floorplan))
 $(eval $(call stage,2_power,$(PNR)/1_floorplan.odb,pdn))
 $(eval $(call stage,3_scan_swap,$(PNR)/2_power.odb,scan_swap))
 $(eval $(call stage,4_global_place,$(PNR)/3_scan_swap.odb,global_place))

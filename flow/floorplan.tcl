@@ -2,7 +2,22 @@ source [file dirname [info script]]/common.tcl
 load_design
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at the planned utilisation and aspect.
+# The die is release 1.1's, read from the size of its abstract, so that the block drops into the
+# same place at the chip's top level. The core is the die less its margin.
+set abstract [open $abstract_pins]
+set pin_shapes {}
+foreach line [split [read $abstract] \n] {
+    set fields [regexp -inline -all {\S+} $line]
+    switch -- [lindex $fields 0] {
+        size { lassign [lrange $fields 1 2] die_width die_height }
+        pin { lappend pin_shapes [lrange $fields 1 end] }
+        "" - "#" {}
+        default { if {![string match #* [lindex $fields 0]]} { error "abstract table: cannot read '$line'" } }
+    }
+}
+close $abstract
+if {![info exists die_width] || [llength $pin_shapes] == 0} { error "abstract table: no size or no pins" }
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macros {}
@@ -23,21 +38,15 @@ set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu
 
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $core_utilisation}]
-set core_width [expr {sqrt($core_area * $core_aspect)}]
-set core_height [expr {$core_area / $core_width}]
-
-# The window band is eight macros wide whatever the logic is, so a small netlist widens the core.
-set band_width [expr {8 * $macro_width + 4 * $window_channel_least}]
-if {$core_width < $band_width} {
-    puts "core widened from [format %.1f $core_width] um to [format %.1f $band_width] um for the window band"
-    set core_width $band_width
-}
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_height / $row_height))}]
+set sites [expr {int(round(($die_width - 2 * $core_margin) / $site_width))}]
+set rows [expr {int(round(($die_height - 2 * $core_margin) / $row_height))}]
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set die [$block getDieArea]
+if {abs([$die dx] / double($dbu) - $die_width) > 0.001 || abs([$die dy] / double($dbu) - $die_height) > 0.001} {
+    error "die [expr {[$die dx] / double($dbu)}] x [expr {[$die dy] / double($dbu)}] um differs from the abstract's $die_width x $die_height"
+}
 
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
@@ -46,9 +55,9 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-puts [format "outline: core %.2f x %.2f um, cells %.1f um2, macros %.1f um2, utilisation %.1f%%" \
+puts [format "outline: core %.2f x %.2f um, cells %.1f um2, macros %.1f um2, utilisation %.1f%% against the planned %.0f%%" \
     $core_width $core_height $cell_area $macro_area \
-    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100 * $core_utilisation}]]
 
 # MACROS
 # Window macros go by window (F0 to F3, west to east) and by half. The even macro is mirrored,
@@ -209,22 +218,18 @@ foreach row [$block getRows] {
 puts "taps added in channel rows: $added"
 
 # PINS
-set_io_pin_constraint -pin_names $corner_pins -region bottom:0-$corner_pin_span
-foreach {edge patterns} $pin_sides {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            set name [get_name $port]
-            if {$name ni $corner_pins} { lappend names $name }
-        }
-    }
-    if {$edge eq "bottom"} {
-        set_io_pin_constraint -pin_names $names -region bottom:[expr {$corner_pin_span + 2}]-*
-    } else {
-        set_io_pin_constraint -pin_names $names -region $edge:*
-    }
+# Every signal pin keeps release 1.1's layer, place and shape, so the top's routing stays.
+set placed 0
+foreach shape $pin_shapes {
+    lassign $shape name direction use layer x0 y0 x1 y1
+    if {$use ne "SIGNAL"} continue
+    if {[llength [get_ports -quiet $name]] == 0} { error "abstract pin $name is not a port of the netlist" }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed
 }
-place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -corner_avoidance 1
+if {$placed != [llength [get_ports *]]} { error "$placed pins placed from the abstract, [llength [get_ports *]] ports" }
+puts "pins placed from the abstract: $placed"
 
 write_db $pnr_dir/1_floorplan.odb
 report_stage 1_floorplan

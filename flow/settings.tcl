@@ -10,6 +10,9 @@ set site asap7sc7p5t
 set threads 8
 
 # FLOORPLAN
+# The die and every signal pin come from release 1.1's abstract. Utilisation, aspect and pin sides
+# are the plan's, which the floorplan check holds the layout to.
+set abstract_pins flow/abstract_pins.txt
 set core_utilisation 0.53
 set core_aspect 1.3                    ;# width over height
 set core_margin 2.16                   ;# die edge to core on every side, um
