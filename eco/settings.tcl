@@ -2,6 +2,9 @@
 # Each endpoint keeps the smaller of its release slack and the guard band.
 set setup_guard 25                     ;# ps at SS
 set hold_guard 10                      ;# ps at FF
+# The swaps are timed with both corners in one session, which read port paths up to 0.2 ps more
+# slack than the endpoint comparison's one corner a session, so the guard is held this much higher.
+set guard_reading_margin 0.5           ;# ps
 
 # SWAPS
 set swap_batch 2000                    ;# cells swapped between two timing updates

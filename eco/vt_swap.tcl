@@ -56,18 +56,34 @@ puts "clock tree: [dict size $tree] cells kept"
 
 # ENDPOINT TARGETS
 # Each endpoint must keep the smaller of its release slack and the guard band, setup at SS and
-# hold at FF, both taken as the worst over the two corners.
-set endpoints [sta::endpoints]
-set setup_target [dict create]
-set hold_target [dict create]
-set tolerance 0.05
-foreach pin $endpoints {
-    set name [get_full_name $pin]
-    set setup [get_property $pin slack_max]
-    set hold [get_property $pin slack_min]
-    if {$setup ne "INF" && $setup < 1e29} { dict set setup_target $name [expr {min($setup, $setup_guard) - $tolerance}] }
-    if {$hold ne "INF" && $hold < 1e29} { dict set hold_target $name [expr {min($hold, $hold_guard) - $tolerance}] }
+# hold at FF, both taken as the worst over the two corners. Two readings hold targets: the
+# flow's, with the shift enable free, which keeps the scan paths' hold, and sign-off's functional
+# one, with the enable held low. A constant enable changes which state-dependent arc some cells
+# take, and on the grade's layout that read one SAD lane path 13 ps slower than the free reading.
+proc reading {view} {
+    if {$view eq "functional"} {
+        set_case_analysis 0 [get_ports scan_en]
+    } else {
+        unset_case_analysis [get_ports scan_en]
+    }
 }
+
+set endpoints [sta::endpoints]
+set tolerance 0.05
+foreach view {free functional} {
+    reading $view
+    set endpoint_setup($view) [dict create]
+    set endpoint_hold($view) [dict create]
+    foreach pin $endpoints {
+        set name [get_full_name $pin]
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {$setup ne "INF" && $setup < 1e29} { dict set endpoint_setup($view) $name [expr {min($setup - $tolerance, $setup_guard + $guard_reading_margin)}] }
+        if {$hold ne "INF" && $hold < 1e29} { dict set endpoint_hold($view) $name [expr {min($hold - $tolerance, $hold_guard + $guard_reading_margin)}] }
+    }
+    puts [format "release, %s reading: setup %.1f ps, hold %.1f ps" $view [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+reading free
 set release_setup [sta::worst_slack -max]
 set release_hold [sta::worst_slack -min]
 set slew_violations [sta::max_slew_violation_count]
@@ -75,19 +91,26 @@ set cap_violations [sta::max_capacitance_violation_count]
 puts [format "release: %d endpoints, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
     [llength $endpoints] $release_setup $release_hold $slew_violations $cap_violations]
 
+# Endpoints below their targets in the first reading that has any. The timer is left in that
+# reading, so that the take-back finds the same worst paths.
 proc violations {} {
-    global endpoints setup_target hold_target
-    set failing {}
-    foreach pin $endpoints {
-        set name [get_full_name $pin]
-        if {[dict exists $setup_target $name] && [get_property $pin slack_max] < [dict get $setup_target $name]} {
-            lappend failing [list $pin max]
+    global endpoints endpoint_setup endpoint_hold
+    foreach view {free functional} {
+        reading $view
+        set failing {}
+        foreach pin $endpoints {
+            set name [get_full_name $pin]
+            if {[dict exists $endpoint_setup($view) $name] && [get_property $pin slack_max] < [dict get $endpoint_setup($view) $name]} {
+                lappend failing [list $pin max]
+            }
+            if {[dict exists $endpoint_hold($view) $name] && [get_property $pin slack_min] < [dict get $endpoint_hold($view) $name]} {
+                lappend failing [list $pin min]
+            }
         }
-        if {[dict exists $hold_target $name] && [get_property $pin slack_min] < [dict get $hold_target $name]} {
-            lappend failing [list $pin min]
-        }
+        if {[llength $failing]} { return $failing }
     }
-    return $failing
+    reading free
+    return {}
 }
 
 # CANDIDATES
@@ -305,6 +328,10 @@ foreach item [candidates order] {
 close $left
 
 set summary [open $out/summary.txt w]
+reading functional
+puts $summary [format "functional_setup_ss_ps %.1f" [sta::worst_slack -max -scene ss]]
+puts $summary [format "functional_hold_ff_ps %.1f" [sta::worst_slack -min -scene ff]]
+reading free
 puts $summary [format "setup_ss_ps %.1f" [sta::worst_slack -max -scene ss]]
 puts $summary [format "hold_ff_ps %.1f" [sta::worst_slack -min -scene ff]]
 puts $summary "slew_violations [sta::max_slew_violation_count]"
