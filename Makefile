@@ -9,7 +9,7 @@ include scripts/abstract.mk
 
 .PHONY: all synth units flow gds eco checks-eco views register-file-paths scan-capture ci ci-flow ci-layout ci-signoff equivalence early check pictures signoff clean FORCE
 
-all: gds
+all: gds eco
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH := build/synth
@@ -99,10 +99,10 @@ runs/routed.png: $(PNR)/12_final.def flow/picture.tcl
 		flow/picture.tcl > $(PNR)/12_final.picture.log 2>&1
 	magick $(PNR)/12_final_small.png -colors 32 PNG8:$@
 
-# LEAKAGE-RECOVERY ECO
-# Threshold-voltage swaps on the routed release 1.0 database, each to a twin of the same
-# footprint and pins, so that no cell moves and no wire changes. The release stages above stay as
-# they were, and the ECO starts from their final database and its extracted parasitics.
+# LEAKAGE RECOVERY
+# The last stage: threshold-voltage swaps on the routed database, each to a twin of the same
+# footprint and pins, so that no cell moves and no wire changes. It starts from the routed
+# database and its extracted parasitics, and its layout is the one handed off.
 ECO := build/eco
 ECO_ENV = PNR_DIR=$(ECO) ECO_DIR=$(ECO) START_ODB=$(PNR)/12_final.odb START_SPEF=$(PNR)/11_eco.spef \
 	SDC=constraints/cheddar_occ_func.sdc
@@ -257,15 +257,17 @@ equivalence: $(PNR)/6_detail_place.odb
 
 # SIGN-OFF
 early: $(PNR)/6_detail_place.def
-	signoff run signoff/cheddar_occ.toml --early $<
+	signoff run signoff/cheddar_occ_1250.toml --early $<
 
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks run beside the flow. The layout checks read the placed database, so
 # they start only once the flow has written it.
 CI_CHECKS := check-region check-slvt check-scan check-reset check-feeds
 
+# The bench runs at both grades' periods.
 ci-signoff:
 	signoff run -j 6 signoff/cheddar_occ.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run -j 6 signoff/cheddar_occ_1250.toml --only lock,design,bench --out build/signoff/ci_1250
 
 ci-flow: $(PNR)/6_detail_place.odb $(PNR)/6_detail_place.checked
 
@@ -278,18 +280,25 @@ ci: ci-signoff ci-layout bench-internal
 # A whole run takes some 20 minutes. It rebuilds whatever changed, up to the GDS, first.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
+SIGNOFF_ROUTED_RUN := build/signoff/cheddar_occ_1250-routed
 
-# Both releases: 1.0's layout and the ECO's, each with its own sign-off configuration and the
-# project's checks, then the ECO's endpoints and leakage against 1.0. A failure lets the rest
-# run, and the target fails at the end.
+# The hand-off layout, after the leakage recovery, signed off with the grade's configuration at
+# 1.25 GHz and the mission's at 1.12 GHz. The routed layout before the recovery is timed by
+# sign-off for the endpoint comparison in its own timing. Then the project's checks, the
+# recovery's comparisons in both timers, and the abstract against release 1.1's. A failure lets
+# the rest run, and the target fails at the end.
 signoff: $(PNR)/11_eco.checked $(PNR)/12_final.def $(PNR)/12_final.gds $(PNR)/1_floorplan.def \
-		$(ECO)/12_final.gds $(ECO)/1_floorplan.def
+		$(ECO)/12_final.gds $(ECO)/1_floorplan.def $(VIEWS)/cheddar_occ.lef
 	status=0; \
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/cheddar_occ_1250.toml || status=1; \
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/cheddar_occ.toml || status=1; \
-	$(MAKE) -j1 checks CHECK_SPEF=$(PNR)/11_eco.spef || status=1; \
-	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/cheddar_occ_eco.toml || status=1; \
+	signoff run -j $(THREADS) signoff/cheddar_occ_1250.toml -D layout=pnr --only slack \
+		--out $(SIGNOFF_ROUTED_RUN) || status=1; \
 	$(MAKE) -j1 checks-eco || status=1; \
 	$(MAKE) -j2 compare-endpoints leakage || status=1; \
+	$(MAKE) -j1 compare-endpoints-signoff SIGNOFF_RELEASE_RUN=$(SIGNOFF_ROUTED_RUN) \
+		SIGNOFF_ECO_RUN=build/signoff/cheddar_occ_1250 || status=1; \
+	$(MAKE) -j1 check-abstract || status=1; \
 	exit $$status
 
 # The project's checks on the ECO's layout, in a folder of their own.

@@ -90,9 +90,9 @@ check-feeds: stage-views
 # sign-off's setup slack on the same database, and a route trial of the abstract in a small top
 # level. The views are never rebuilt here. The sign-off figure comes from the report that
 # SIGNOFF_REPORT names, which must be of this database.
-SIGNOFF_REPORT ?= build/signoff/cheddar_occ-eco/report.json
-VIEW_CHECK = python3 scripts/check_views.py --design design.json --def $(ECO)/12_final.def --settings flow/settings.tcl \
-	--config signoff/cheddar_occ_block.toml --limits signoff/cheddar_occ.limits.toml --lib-dir $(LIB_DIR) \
+SIGNOFF_REPORT ?= build/signoff/cheddar_occ_1250/report.json
+VIEW_CHECK = python3 scripts/check_views.py --design design_1250.json --def $(ECO)/12_final.def --settings flow/settings.tcl \
+	--config signoff/cheddar_occ_block.toml --limits signoff/cheddar_occ_1250.limits.toml --lib-dir $(LIB_DIR) \
 	--signoff-report $(SIGNOFF_REPORT) --views-script flow/views.tcl \
 	--tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	--trial flow/abstract_trial.tcl --layout-tool '$(PLACE_AND_ROUTE)' --threads $(CHECK_THREADS)

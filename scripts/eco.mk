@@ -60,10 +60,11 @@ COMPARE_ENDPOINTS = python3 scripts/compare_endpoints.py --release $(ECO_CHECKS)
 compare-endpoints: $(call endpoint_lists,release) $(call endpoint_lists,eco)
 	$(call check_run,$(COMPARE_ENDPOINTS) $(ECO_CHECKS)/eco/endpoints,compare_endpoints)
 
-# The same targets held against sign-off's own timing of both layouts, read from two whole
-# sign-off runs, since its extraction differs from the layout tool's.
-SIGNOFF_RELEASE_RUN ?= build/signoff/cheddar_occ
-SIGNOFF_ECO_RUN ?= build/signoff/cheddar_occ-eco
+# The same targets held against sign-off's own timing of both layouts, since its extraction
+# differs from the layout tool's: the whole run of the hand-off layout, and the slack-only run of
+# the routed layout before the recovery that make signoff makes.
+SIGNOFF_RELEASE_RUN ?= build/signoff/cheddar_occ_1250-routed
+SIGNOFF_ECO_RUN ?= build/signoff/cheddar_occ_1250
 
 compare-endpoints-signoff:
 	@mkdir -p $(ECO_CHECKS)
