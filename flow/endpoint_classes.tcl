@@ -35,8 +35,10 @@ proc path_class {path} {
     return control
 }
 
-set paths [find_timing_paths -path_delay max -scenes ss -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $slack_limit]
+# Every constrained endpoint's worst path, to give each class its worst slack; the count is of
+# those below the limit.
+set paths [find_timing_paths -path_delay max -scenes ss -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max 1e6]
 set classes {port rf_write rf_read macro_read sad control}
 foreach class $classes {
     set count($class) 0
@@ -46,7 +48,7 @@ foreach class $classes {
 foreach path $paths {
     set class [path_class $path]
     set slack [expr {[$path slack] * 1e12}]
-    incr count($class)
+    if {$slack < $slack_limit} { incr count($class) }
     if {$worst($class) eq "" || $slack < $worst($class)} {
         set worst($class) $slack
         set example($class) "[get_full_name [$path startpoint]] -> [get_full_name [$path pin]]"
@@ -60,7 +62,9 @@ foreach class $classes {
     set shown [expr {$worst($class) eq "" ? "-" : [format %.1f $worst($class)]}]
     puts $out [format "%-11s %6d %10s  %s" $class $count($class) $shown $example($class)]
 }
-puts $out [format "total %d" [llength $paths]]
+set below 0
+foreach class $classes { incr below $count($class) }
+puts $out [format "total %d below the limit, of %d endpoints" $below [llength $paths]]
 close $out
 report_checks -path_delay max -scenes ss -group_path_count 30 -endpoint_path_count 1 -sort_by_slack \
     -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > [file rootname $report_file].rpt
