@@ -11,7 +11,8 @@ visible one. One result leaves for every vector, in order.
 The block is one flat ASAP7 partition, ``cheddar_occ``, with ten 256x64 SRAM
 macros (``fakeram_256x64``). The core clock ``clk`` runs at 1.12 GHz
 (892.85 ps) and the AHB-Lite fabric clock ``hclk`` at 400 MHz, asynchronous to
-it.
+it. The layout is built for a faster grade of the same block at 1.25 GHz
+(800 ps), which is also signed off at 1.12 GHz (section "1.25 GHz grade").
 
 Rates
 -----
@@ -706,3 +707,73 @@ three and six times the room, since the tables' mean delay overstates what a
 lightly loaded cell adds, and the timer and the take-backs decide. The ECO times the
 shift enable free with the layout flow's 400 ps budget on ``clk``, so the scan
 enable's paths, which the timing models carry, keep their targets as well.
+
+1.25 GHz grade
+--------------
+
+The same film shown on a 144 Hz panel needs 120 interpolated frames a second,
+15.55 million blocks a second. A fully flagged block takes 16 cycles plus four
+per entry, 80 cycles at E = 16, so the block carries that rate from
+1.244 GHz, and the grade runs ``clk`` at 1.25 GHz (800 ps), 80.4 cycles a block.
+Its limits ask at most 80 cycles a block for the sustained workload and for
+the slowest bench run. The bench gave 65.29 and 76.49 cycles at 1.12 GHz, and
+cycle counts do not depend on the period.
+
+The grade drops into release 1.1's place in the chip. The die, every pin with
+its name, layer, place and shape, and the clock entry at the south-west corner
+are release 1.1's: the floorplan reads the die size and the signal pins from a
+pin table of release 1.1's LEF abstract, and a check compares the grade's
+abstract with the same table. The cells now take 52.9% of the same core, where
+the plan asks 53%. Everything else keeps the 1.12 GHz targets: 5% OCV, 27 ps of
+setup and 8 ps of hold uncertainty, the port budgets in ns (490 ps on the fill
+port, 360 ps on the vector port, 400 ps on outputs, 1.25 ns on AHB-Lite), 350 ps
+of insertion, 80 ps of skew and 25% SLVT. The SRAM is counted at 1.68 mW in
+the drop (1.5 mW scaled with the clock). The layout is built at 800 ps, and the
+1.12 GHz sign-off times the same layout at its own period.
+
+The budgets at 800 ps at SS, with the tree's 260 to 280 ps of insertion on
+both ends, are:
+
+- register to register: 800 - 27 (uncertainty) - about 20 (setup) - about 70
+  (clock to output) = about 680 ps of logic and wire, less the skew between
+  the two flops;
+- fill port input to a register: 800 - 490 - 27 - 20 = about 260 ps, of which
+  the port's input buffer and hold buffer take 40 to 75 ps;
+- vector port input: 800 - 360 - 27 - 20 = about 390 ps;
+- register to an output: 800 - 400 - 27 - 70 = about 300 ps;
+- register to an SRAM input: the macro's 50 ps of setup with its 10% derate in
+  place of the flop's, about 650 ps; SRAM read to a register: 800 - 218 x 1.1
+  (clock to output) - 27 - 20 = about 510 ps.
+
+Timed at 800 ps, release 1.0's placed and tree-repaired netlist
+(``flow/endpoint_classes.tcl``, functional reading) showed which classes miss:
+
+==========================  ============  ============  =======================================
+class                       below 0 ps    below 130 ps  worst at 800 ps, release 1.0 placed
+==========================  ============  ============  =======================================
+port (fill, vector, AHB)    11            269           -75.4 ps, ``fill_valid`` to ``u_fill``
+register file write         62            909           -28.5 ps, ``u_research`` to an entry
+register file read          0             0             +616.7 ps
+SRAM read                   0             0             +415.8 ps
+SAD lanes                   34            198           -35.4 ps, into ``stage_difference``
+control                     25            359           -29.7 ps, ``u_research`` score
+==========================  ============  ============  =======================================
+
+The fix of each class:
+
+- Fill port. The 490 ps budget leaves about 260 ps for eleven gates of column
+  accounting behind ``fill_valid``. A full-rate register slice on the port
+  would take that logic off the port, at one more cycle of fill latency. It is
+  added only if the layout, synthesized and repaired at 800 ps, can't close the
+  path by sizing and Vt.
+- Register file write. The write that must be readable in the next cycle can't
+  be pipelined. Its fix is the fenced region beside the lanes, which keeps the
+  wire short, and Vt and sizing on the write selects. Logic depth is changed
+  only if these fall short.
+- SAD lanes and control. Logic paths of about 700 ps: Vt and sizing, with SLVT
+  where a path needs it.
+- Register file read and SRAM read keep more than 400 ps and need nothing.
+
+Synthesis and every repair stage run at 800 ps. The leakage recovery then
+runs on the grade's routed layout with the same guard bands and endpoint
+rule, and its layout is the one handed off.
