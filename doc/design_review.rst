@@ -539,3 +539,100 @@ with release 2.0's.
        README and the run record "Leakage ECO" say so.
      - ``make signoff`` of release 2.0.
      - fix in progress until that run
+
+1.25 GHz grade
+--------------
+
+The plan's section on the 1.25 GHz grade was reviewed by a reviewer who had no
+part in it and read only the requirements and the plan. Two findings were
+serious and six minor (R43 to R50).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 22 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - R43
+     - serious
+     - A stream of interior, fully flagged blocks keeps F0 or F3 busy 16 + 64
+       = 80 cycles a block, against 80.4 at 1.25 GHz and the limit of 80. A
+       full frame of them averages about 79.7. The bench's slowest run (76.49)
+       can't be that stream, so no run measured the case, and one lost cycle
+       a flagged block (a stage B that held for beats into the other window)
+       would break the limit.
+     - The plan states that stage B holds only for beats into the window it
+       reads (``occ_research``: ``hold`` is a beat into F0 or F3 as the
+       block's side selects), and that the next block's stage B starts the
+       cycle after the last read. An own throughput test runs a long stream
+       of fully flagged blocks at the full width.
+     - ``make throughput``
+     - see the run records, "Checks"
+   * - R44
+     - serious
+     - The fix given for the register file's write path, the fenced region
+       beside the lanes, was already in release 1.0's floorplan and in the
+       -28.5 ps measured at 800 ps, and the fallback named no change.
+     - The plan gives Vt and sizing on the write selects and the origin
+       arithmetic as the fix, and names the shallower write path (origins
+       formed while the previous block scores) as the reserve. The grade's
+       layout closed the class at +37.8 ps placed and +44.5 ps routed, so the
+       reserve is not built.
+     - sign-off of the grade
+     - fixed
+   * - R45
+     - minor
+     - The fill port's 490 ps budget leaves about 245 ps for eleven gates of
+       column accounting that took 237 ps plus 74 ps of buffers at 892.85 ps,
+       and the register slice was left to be decided after layout, which
+       would change the interface late.
+     - Synthesis and repair at 800 ps closed the path (+34.0 ps in sign-off's
+       timing of the routed layout), so no slice is added and the interface
+       is unchanged. The plan gives the figures.
+     - sign-off of the grade
+     - fixed
+   * - R46
+     - minor
+     - The crossing's idle counts (8 ``hclk``, 24 ``clk`` cycles) must be
+       derived again if a clock changes, and the grade did not.
+     - Derived at 800 ps: the ``clk`` sender needs 12.4 ns and waits 19.2 ns,
+       the ``hclk`` sender needs 10.7 ns and waits 20 ns. The counts stand.
+     - the derivation in the plan; the crossing's unit bench was not run at
+       800 ps
+     - fixed
+   * - R47
+     - minor
+     - The window budget table gave F1 and F2 16 fill cycles, but the two
+       hold together, so the pair loses 32 cycles a block and stage A has
+       about 18 cycles to spare at 1.25 GHz, not 44.
+     - Table corrected to 32 fill cycles and 52 in all.
+     - \-
+     - fixed
+   * - R48
+     - minor
+     - The plan gave 47 of 56 mW to the ten SRAMs while the drop counts them
+       at 1.5 mW each, and gave no power or drop at 1.25 GHz.
+     - The plan says that sign-off's power takes the SRAMs' internal power
+       from their Liberty view and the drop the specification's 1.68 mW, and
+       gives the grade's power. The drop is measured on the grade's layout.
+     - sign-off ``power`` and ``ir`` of the grade
+     - fixed
+   * - R49
+     - minor
+     - The 52.9% starting utilisation was release 1.0's figure, while the die
+       is now fixed and synthesis at 800 ps could add cells.
+     - The plan gives the grade's own synthesis (3,630 um2, 52.9%) and the
+       floorplan check's allowance of one point.
+     - ``make check`` in CI
+     - fixed
+   * - R50
+     - minor
+     - The budgets at 800 ps left out the 5% derates, about 17 ps on the
+       unshared tree and 5% of the data path.
+     - Budgets restated with the derates.
+     - \-
+     - fixed

@@ -256,13 +256,16 @@ Window budget per block period:
 ==============  ====  =======  =========  =============================  ========
 window pair     fill  anchors  base pass  re-search                      total
 ==============  ====  =======  =========  =============================  ========
-F1, F2          16    4        16         0                              36
+F1, F2          32    4        16         0                              52
 F0 or F3        16    0        0          8 per candidate, 64 at E = 16  80
 ==============  ====  =======  =========  =============================  ========
 
-A fully flagged block takes 16 + 4E cycles of window time (80 at E = 16), and
-stage B of block j overlaps stage A of block j + 1, so a stream of fully
-flagged blocks fits in 90 cycles with 10 to spare. Results leave in block order,
+F1 and F2 hold together, so each pair loses a cycle to a beat into either of
+them, 32 cycles a block. A fully flagged block takes 16 + 4E cycles of window
+time (80 at E = 16), and stage B of block j overlaps stage A of block j + 1, so
+a stream of fully flagged blocks fits in 90 cycles with 10 to spare (in 80.4 at
+1.25 GHz with 0.4 to spare). Stage B holds only for beats into the window that
+it reads. Results leave in block order,
 so an unflagged block behind a flagged one waits for it.
 
 Stage A runs one block at a time: the next block's base pass starts once the
@@ -723,8 +726,9 @@ The grade drops into release 1.1's place in the chip. The die, every pin with
 its name, layer, place and shape, and the clock entry at the south-west corner
 are release 1.1's: the floorplan reads the die size and the signal pins from a
 pin table of release 1.1's LEF abstract, and a check compares the grade's
-abstract with the same table. The cells now take 52.9% of the same core, where
-the plan asks 53%. Everything else keeps the 1.12 GHz targets: 5% OCV, 27 ps of
+abstract with the same table. The grade's own synthesis at 800 ps gives
+3,630 um2 of cells, 52.9% of the same core with the macros, where the plan asks
+53% and the floorplan check allows one point either way. Everything else keeps the 1.12 GHz targets: 5% OCV, 27 ps of
 setup and 8 ps of hold uncertainty, the port budgets in ns (490 ps on the fill
 port, 360 ps on the vector port, 400 ps on outputs, 1.25 ns on AHB-Lite), 350 ps
 of insertion, 80 ps of skew and 25% SLVT. The SRAM is counted at 1.68 mW in
@@ -732,13 +736,16 @@ the drop (1.5 mW scaled with the clock). The layout is built at 800 ps, and the
 1.12 GHz sign-off times the same layout at its own period.
 
 The budgets at 800 ps at SS, with the tree's 260 to 280 ps of insertion on
-both ends, are:
+both ends, are below. The 5% derates are counted in: on the 160 to 180 ps of
+tree that launch and capture don't share they cost about 17 ps, and the data
+path loses a further 5% of its delay.
 
 - register to register: 800 - 27 (uncertainty) - about 20 (setup) - about 70
-  (clock to output) = about 680 ps of logic and wire, less the skew between
-  the two flops;
-- fill port input to a register: 800 - 490 - 27 - 20 = about 260 ps, of which
-  the port's input buffer and hold buffer take 40 to 75 ps;
+  (clock to output) - 17 = about 665 ps of derated logic and wire, about 630 ps
+  as underated delay, less the skew between the two flops;
+- fill port input to a register: 800 - 490 - 27 - 20 = about 260 ps, about
+  245 ps underated, of which the port's input buffer and hold buffer take 40
+  to 75 ps;
 - vector port input: 800 - 360 - 27 - 20 = about 390 ps;
 - register to an output: 800 - 400 - 27 - 70 = about 300 ps;
 - register to an SRAM input: the macro's 50 ps of setup with its 10% derate in
@@ -759,20 +766,41 @@ SAD lanes                   34            198           -35.4 ps, into ``stage_d
 control                     25            359           -29.7 ps, ``u_research`` score
 ==========================  ============  ============  =======================================
 
-The fix of each class:
+The fix of each class, and what the grade's own layout gave (flow timing on
+the placed and routed database, functional reading):
 
-- Fill port. The 490 ps budget leaves about 260 ps for eleven gates of column
-  accounting behind ``fill_valid``. A full-rate register slice on the port
-  would take that logic off the port, at one more cycle of fill latency. It is
-  added only if the layout, synthesized and repaired at 800 ps, can't close the
-  path by sizing and Vt.
+- Fill port. The 490 ps budget leaves about 245 ps for the column accounting
+  behind ``fill_valid``. A full-rate register slice on the port would take that
+  logic off the port, at one more cycle of fill latency and a change that the
+  frame store sees (``fill_ready`` from a register). It was to be added only if
+  synthesis and repair at 800 ps could not close the path by structure, sizing
+  and Vt. They did: +47.9 ps placed and +33.2 ps routed, and +34.0 ps in
+  sign-off's timing of the routed layout, so the port and the interface are
+  unchanged.
 - Register file write. The write that must be readable in the next cycle can't
-  be pipelined. Its fix is the fenced region beside the lanes, which keeps the
-  wire short, and Vt and sizing on the write selects. Logic depth is changed
-  only if these fall short.
-- SAD lanes and control. Logic paths of about 700 ps: Vt and sizing, with SLVT
-  where a path needs it.
+  be pipelined. The fenced region beside the lanes is release 1.0's and is
+  already in the figure above, so the fix is Vt and sizing on the write
+  selects and the origin arithmetic ahead of them. The grade's layout gave
+  +37.8 ps placed and +44.5 ps routed. A shallower write path (origins formed
+  while the previous block scores its candidates) stays in reserve and is not
+  built.
+- SAD lanes and control. Logic paths of about 650 ps: Vt and sizing, with SLVT
+  where a path needs it. SAD +39.4 ps placed, +30.9 ps routed; control +48.3
+  and +59.6 ps.
 - Register file read and SRAM read keep more than 400 ps and need nothing.
+
+The layout has 7.0% SLVT cells before the leakage recovery, against 25%.
+
+The crossing's idle counts hold at 800 ps. The ``clk`` sender waits for four
+``hclk`` cycles and three of its own, 10 + 2.4 = 12.4 ns, against 24 cycles or
+19.2 ns. The ``hclk`` sender waits for four ``clk`` cycles and three of its
+own, 3.2 + 7.5 = 10.7 ns, against 8 cycles or 20 ns.
+
+Power rises with the clock. Sign-off's power takes the SRAMs' internal power
+from their Liberty view (47 mW of the 56.7 mW at 1.12 GHz, 51.9 mW of
+63.3 mW at 1.25 GHz on the routed layout before the recovery), while the drop
+counts each SRAM at the specification's figure, 1.5 mW at 1.12 GHz and 1.68 mW
+at 1.25 GHz. Both rest on the typical-only view and are estimates.
 
 Synthesis and every repair stage run at 800 ps. The leakage recovery then
 runs on the grade's routed layout with the same guard bands and endpoint

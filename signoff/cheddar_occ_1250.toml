@@ -27,3 +27,15 @@ start = "build/pnr/12_final.def"
 keep = ["logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "threshold-voltage swaps only, on the routed layout of the grade"
+
+# LEAKAGE
+# At most the macros' 1.289 mW plus half of the cells' 0.0682 mW of the routed layout before the
+# recovery (sign-off's leakage_power_mw 1.3572 at TT, sign-off run of the routed layout at 800 ps).
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.3231
+
+# No more total power than the routed layout's 63.26 mW before the recovery, on the same workload.
+[[goal]]
+figure = "power_mw"
+max = 63.26
