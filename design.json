@@ -19,6 +19,7 @@
     "rtl/occ_sched.sv",
     "rtl/occ_ahb_regs.sv",
     "rtl/occ_cfg_cdc.sv",
+    "rtl/occ_port_slice.sv",
     "rtl/cheddar_occ.sv"
   ],
   "inc": [],

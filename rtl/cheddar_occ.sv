@@ -97,6 +97,24 @@ module cheddar_occ #(
     .status_word_c (status_word_c)
   );
 
+  // FILL PORT SLICE
+  logic         beat_valid;
+  logic         beat_ready;
+  logic [127:0] beat_data;
+
+  occ_port_slice #(
+    .WIDTH (128)
+  ) u_fill_slice (
+    .clk       (clk),
+    .rst       (core_rst),
+    .in_valid  (fill_valid),
+    .in_ready  (fill_ready),
+    .in_data   (fill_data),
+    .out_valid (beat_valid),
+    .out_ready (beat_ready),
+    .out_data  (beat_data)
+  );
+
   // FILL
   logic [1:0]  fill_window;
   logic        fill_last_beat;
@@ -111,9 +129,9 @@ module cheddar_occ #(
   occ_fill u_fill (
     .clk           (clk),
     .rst           (core_rst),
-    .fill_valid    (fill_valid),
-    .fill_ready    (fill_ready),
-    .fill_data     (fill_data),
+    .fill_valid    (beat_valid),
+    .fill_ready    (beat_ready),
+    .fill_data     (beat_data),
     .window        (fill_window),
     .last_beat     (fill_last_beat),
     .inner_columns (inner_columns),
@@ -198,8 +216,8 @@ module cheddar_occ #(
     .res_valid         (res_valid),
     .res_ready         (res_ready),
     .res_data          (res_data),
-    .fill_valid        (fill_valid),
-    .fill_ready        (fill_ready),
+    .fill_valid        (beat_valid),
+    .fill_ready        (beat_ready),
     .fill_window       (fill_window),
     .fill_last_beat    (fill_last_beat),
     .inner_columns     (inner_columns),

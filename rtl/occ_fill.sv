@@ -66,8 +66,8 @@ module occ_fill (
   // BEAT REGISTER
   // Beat b holds window rows 2b and 2b + 1 of one slot. Row 2b goes to the
   // even macro when the slot is even, so each macro takes one word. The data
-  // loads whenever the port is ready, which keeps the late fill_valid off
-  // the enables of 144 flops.
+  // loads whenever the port is ready, which keeps fill_valid off the enables
+  // of 144 flops.
   always_ff @(posedge clk) begin
     if (rst) begin
       write <= 4'd0;
