@@ -54,6 +54,23 @@ without a transfer. A core reset ends every offered transfer: from the fall of
 ``rst_n`` a source may drop valid or change its data without a transfer, and it
 then starts again at a frame start.
 
+Fill port
+~~~~~~~~~
+
+``fill_valid`` and ``fill_data`` enter a register slice of two entries, and
+``fill_ready`` is a register output of that slice. A beat reaches the fill
+unit one cycle after the edge at which it is accepted. The handshake that the
+frame store sees keeps the rules above, and a source that offers a beat in
+every cycle moves one in every cycle while the core takes them.
+
+The slice sets ``fill_ready`` for the next edge without looking at
+``fill_valid``, so it counts a beat offered at the present edge as accepted.
+After each edge ``fill_ready`` is 1 exactly when the beats that the slice held
+before the edge and still holds after it, plus one if ``fill_ready`` was 1 at
+the edge, number at most one. The slice therefore holds at most two beats
+that the core has not taken, and ``fill_ready`` can fall for a cycle at an
+edge without a transfer while the core holds back the other entry.
+
 Vector word
 ~~~~~~~~~~~
 
@@ -160,8 +177,10 @@ Where requests meet
 ========================================  ============================================================
 case                                      outcome
 ========================================  ============================================================
-fill beat against a read of its slot      never meet: ``fill_ready`` stays 0 until no block that
-                                          may still read the slot can (plan, "Slot reuse")
+fill beat against a read of its slot      never meet: the core takes no beat from the fill port's
+                                          slice until no block that may still read the slot can
+                                          (plan, "Slot reuse"), and ``fill_ready`` is 0 once the
+                                          slice holds two beats
 fill beat against a read of another slot  both proceed; the beat has priority and the read waits
 of the same window                        a cycle
 AHB write against the frame-start update  the set applies whole, from one frame start on; a write
@@ -178,9 +197,10 @@ core reset in mid-traffic                 ``rst_n`` reaches the core through the
                                           ``res_valid`` are 0 from the third rising edge after
                                           ``rst_n`` falls until the reset ends; every transfer
                                           from the fall of ``rst_n`` on is dropped with the
-                                          blocks in flight and the results not taken, and the
-                                          streams restart at a frame start; the AHB side is
-                                          unchanged
+                                          blocks in flight and the results not taken, and so is
+                                          every beat that the fill port's slice holds, whenever
+                                          it was accepted; the streams restart at a frame start;
+                                          the AHB side is unchanged
 first edges after ``rst_n`` rises         ``fill_ready`` rises within 4 cycles; ``vec_ready``
                                           rises once the core holds a register set received since
                                           the reset (within 40 cycles with ``hclk`` running and
