@@ -209,11 +209,11 @@ Slot reuse
 ~~~~~~~~~~
 
 Column n replaces column n - 16 in its slot, which blocks j = n - 23 to n - 9
-may read. A beat of F1 or F2 column n is accepted only once stage A of block
-n - 9 has read its last row, and a beat of F0 or F3 column n only once stage B
-of block n - 9 has. The scheduler keeps this scoreboard and holds
-``fill_ready`` low otherwise, so a fill beat never meets a read of the column
-it replaces.
+may read. The fill unit takes a beat of F1 or F2 column n only once stage A of
+block n - 9 has read its last row, and a beat of F0 or F3 column n only once
+stage B of block n - 9 has. The scheduler keeps this scoreboard and otherwise
+holds the fill unit's ready low, so the beat waits in the fill port's slice
+(see "Fill port") and never meets a read of the column it replaces.
 
 A block's reads reach r = min(7, W - 1 - bx) columns to its right, since rule 3
 keeps them inside its band. Block j starts stage A only when F1 and F2 hold
@@ -284,6 +284,41 @@ edges at the start of its stage A, and its re-search, the gather and the write
 of its L use those, so the last blocks of a frame keep that frame's set while
 the next frame starts.
 
+Fill port
+~~~~~~~~~
+
+The fill port ends in a register slice of two entries (``occ_port_slice``),
+from which the fill unit takes its beats. ``fill_valid`` and ``fill_data``
+reach flops through one two-input multiplexer whose select is a flop, and
+``fill_ready`` is a flop. The slice decides ready for the next edge from its
+own flops and the fill unit's ready, without ``fill_valid``, so it counts an
+entry that is being loaded as full. The entries are loaded in turn and emptied
+oldest first, and a source that offers a beat in every cycle moves one in
+every cycle while the fill unit takes them. The slice adds 264 flops: two
+entries of 128 data bits and eight flops of control.
+
+A beat reaches the fill unit one cycle after the port accepts it, so every
+start that waits for a fill beat comes a cycle later. In the bench's 8-wide
+frame whose block 2 waits for its left neighbour, block 1 now has its result
+57 cycles after block 2 is labelled, against 56 without the slice. The rates
+that the bench measures are unchanged: 65.29 cycles a block on the sustained
+workload and 76.49 on the fully flagged streams, at 892.85 ps and at 800 ps.
+
+The slice serves the 1.25 GHz grade, which times ``clk`` at 800 ps on the same
+RTL. Without it ``fill_valid`` fed the fill unit's column count directly, and
+release 1.0's layout, placed and with its clock tree repaired, had its worst
+setup endpoints there when timed at 800 ps at SS:
+
+- ``fill_valid`` to ``u_fill.inner_columns[3]`` at -75.4 ps. The input arrives
+  at 730.7 ps (a mean clock arrival of 240.7 ps and the 490 ps input budget)
+  and is captured at 1,015.5 ps, which leaves 238 ps after 27 ps of
+  uncertainty and 19 ps of setup. The input and hold buffers took 74 ps of it,
+  and eleven gates of the column count (AND2, AND3, OR3 and OA211) 237 ps.
+- Ten more endpoints of ``fill_valid``, at -28 to -67 ps.
+
+The 490 ps budget is the specification's, because the frame store is across
+the die, so the fix is to take the port's inputs straight into flops.
+
 Latency
 ~~~~~~~
 
@@ -307,7 +342,11 @@ cycle       step
 31          result register, ``res_valid`` high
 ==========  =========================================================
 
-The bench measures the figure ``unflagged_latency_cycles``.
+The bench measures the figure ``unflagged_latency_cycles``. The fill port's
+slice adds its cycle to the fill path only, and the bound is stated for a
+block whose columns are already present, so that cycle does not enter it. The
+bench measures 32 cycles with the slice, as before it, at 892.85 ps and at
+800 ps.
 
 Candidate register file
 -----------------------
@@ -454,14 +493,17 @@ Resets
 
 - ``rst_n`` is asynchronous at the pin and passes ``occ_reset_sync`` into
   ``clk``. Flip-flops reset synchronously, since ASAP7 has no scan flop with an
-  asynchronous reset. A core reset drops every block in flight and every
-  pending result, sets the block position to block (0, 0) of a new frame and
-  the running column count to 0, and invalidates the row store. The fill and
-  vector streams must start again from the start of a frame: the frame store
-  at beat 0 of group 0 (F1 of the frame's column 0) and the motion estimator
-  at the frame's block (0, 0). The fill port has no frame marks, so a fill
-  stream that resumed where it stopped would put every later beat in the wrong
-  window and row.
+  asynchronous reset. A core reset drops every block in flight, every pending
+  result and every beat in the fill port's slice, sets the block position to
+  block (0, 0) of a new frame and the running column count to 0, and
+  invalidates the row store. The slice holds ``fill_ready`` at 0 while the core
+  is in reset. The fill and vector streams must start again from the start of
+  a frame: the frame store at beat 0 of group 0 (F1 of the frame's column 0)
+  and the motion estimator at the frame's block (0, 0). The fill port has no
+  frame marks, so a fill stream that resumed where it stopped would put every
+  later beat in the wrong window and row. A beat kept in the slice across the
+  reset would do the same, so the slice drops it however early it was
+  accepted.
 - ``hresetn`` is deasserted synchronously to ``hclk`` by the AHB rules, so the
   AHB-side flip-flops take it directly as a synchronous reset, and it is timed
   as an ``hclk`` input. A transfer in the first ``hclk`` cycle after it rises is
