@@ -294,8 +294,9 @@ reach flops through one two-input multiplexer whose select is a flop, and
 own flops and the fill unit's ready, without ``fill_valid``, so it counts an
 entry that is being loaded as full. The entries are loaded in turn and emptied
 oldest first, and a source that offers a beat in every cycle moves one in
-every cycle while the fill unit takes them. The slice adds 264 flops: two
-entries of 128 data bits and eight flops of control.
+every cycle while the fill unit takes them. The slice adds 264 flops, two
+entries of 128 data bits and eight flops of control. Synthesis at 800 ps gives
+24,065 logic cells with it and 23,166 without it, with the same settings.
 
 A beat reaches the fill unit one cycle after the port accepts it, so every
 start that waits for a fill beat comes a cycle later. In the bench's 8-wide
