@@ -12,10 +12,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Each rail is fed at its bumps alone, 50 um apart, so M8 and M9 take the widest strap that M8
 # allows (2 um) at the least pitch that their wide-metal spacing leaves, and M7 a strap every
 # 5.4 um. With 1.6 um straps every 21.6 um and M7 at 10.8 um the drop was 6.4%.
+# M5 straps stand every 2.7 um, so that each 7 um channel between window macros holds two pairs.
+# With one pair the rails at a channel's far side ran up to 5 um on M1 and M2, and the drop there
+# reached 3.3% at 1.25 GHz.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
