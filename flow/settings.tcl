@@ -60,10 +60,12 @@ set tree_max_skew 40                   ;# ps
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
 # TIMING REPAIR
-set setup_margin 20                    ;# ps, for routing
+# The routed layout keeps some 3 ps above the leakage recovery's 25 ps guard on every endpoint,
+# since swapped flops move the mean clock arrival that the port delays count from.
+set setup_margin 30                    ;# ps, for routing
 set hold_margin 10                     ;# ps after the tree, for the block's place in flat timing
 set hold_margin_routed 5               ;# ps on global and detailed routes, so that near ends stay
-set setup_target 0                     ;# ps on extracted wires, which end an ECO round
+set setup_target 28                    ;# ps on extracted wires, which end an ECO round
 set hold_target 0
 set eco_rounds 3
 
