@@ -2,9 +2,10 @@
 # Each endpoint keeps the smaller of its release slack and the guard band.
 set setup_guard 25                     ;# ps at SS
 set hold_guard 10                      ;# ps at FF
-# The swaps are timed with both corners in one session, which read port paths up to 0.2 ps more
-# slack than the endpoint comparison's one corner a session, so the guard is held this much higher.
-set guard_reading_margin 0.5           ;# ps
+# The swaps are timed with the layout tool's extraction and both corners in one session. On the
+# grade, sign-off's timing read a port path 0.9 ps below the swaps' reading of it, so the guard is
+# held this much higher. An endpoint below its guard may lose no slack at all.
+set guard_reading_margin 1.5           ;# ps
 
 # SWAPS
 set swap_batch 2000                    ;# cells swapped between two timing updates

@@ -7,12 +7,22 @@ file mkdir $out
 # RELEASE LAYOUT
 # Timed as the release flow times it, with the shift enable free, so that the scan paths keep
 # their hold targets too.
+# The port delays count from the register whose clock arrival is nearest the mean, chosen when the
+# constraints are read, so they are read again on the extracted wires, and again before every
+# check, since swapped flops move the mean as sign-off will see it. Read once with the wires
+# missing, the fill port's paths read up to 3 ps more slack than in a session of one corner, and
+# with the reference kept they lost 0.8 ps unseen. The wires are read again after the
+# constraints, whose output loads need it.
+proc time_as_signed_off {} {
+    read_constraints
+    set_propagated_clock [all_clocks]
+    read_spef $::env(START_SPEF)
+}
 load_all_flavours $::env(START_ODB)
 set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 read_spef $::env(START_SPEF)
+set ::clock_tree_built 1
+time_as_signed_off
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -69,7 +79,7 @@ proc reading {view} {
 }
 
 set endpoints [sta::endpoints]
-set tolerance 0.05
+set tolerance 0.001
 foreach view {free functional} {
     reading $view
     set endpoint_setup($view) [dict create]
@@ -95,6 +105,7 @@ puts [format "release: %d endpoints, setup %.1f ps, hold %.1f ps, %d slew and %d
 # reading, so that the take-back finds the same worst paths.
 proc violations {} {
     global endpoints endpoint_setup endpoint_hold
+    time_as_signed_off
     foreach view {free functional} {
         reading $view
         set failing {}
@@ -224,6 +235,14 @@ proc neighbour_cells {pin check batch} {
     return [dict keys $found]
 }
 
+proc batch_flops {batch} {
+    set flops {}
+    dict for {name change} $batch {
+        if {[[[[ord::get_db_block] findInst $name] getMaster] isSequential]} { lappend flops $name }
+    }
+    return $flops
+}
+
 # Pins over a slew or capacitance limit, from the timer's report.
 proc electrical_pins {} {
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
@@ -286,6 +305,12 @@ foreach plan $swap_rounds {
                     # path's own flops, so the batch's cells on any net of the path's cells go.
                     set cells [neighbour_cells $pin $check $batch]
                     puts "round $round: [get_full_name $pin] ($check) has no batch cell on its path, [llength $cells] beside it"
+                }
+                if {![llength $cells]} {
+                    # Nor beside it: a port's path moved with the mean clock arrival that its
+                    # delay counts from, which the batch's flops shift through their clock pins.
+                    set cells [batch_flops $batch]
+                    puts "round $round: [get_full_name $pin] ($check) moved with the mean clock arrival, [llength $cells] flops of the batch go"
                 }
                 foreach name $cells { dict set back $name "$check [class_of [$block findInst $name]]" }
             }
