@@ -580,7 +580,7 @@ serious and six minor (R43 to R50).
      - The plan gives Vt and sizing on the write selects and the origin
        arithmetic as the fix, and names the shallower write path (origins
        formed while the previous block scores) as the reserve. The grade's
-       layout closed the class at +37.8 ps placed and +44.5 ps routed, so the
+       layout closed the class at +37.5 ps placed and +40.9 ps routed, so the
        reserve is not built.
      - sign-off of the grade
      - fixed
@@ -590,10 +590,14 @@ serious and six minor (R43 to R50).
        column accounting that took 237 ps plus 74 ps of buffers at 892.85 ps,
        and the register slice was left to be decided after layout, which
        would change the interface late.
-     - Synthesis and repair at 800 ps closed the path (+34.0 ps in sign-off's
-       timing of the routed layout), so no slice is added and the interface
-       is unchanged. The plan gives the figures.
-     - sign-off of the grade
+     - The slice is in the RTL (plan, "Fill port"; interface specification,
+       fill port). Without it the grade's first layout closed the path
+       (+34.0 ps in sign-off) but kept it as the worst class, under the
+       leakage recovery's guard, and the recovery could not hold a port's path
+       that moves with the mean clock arrival. With it the port's worst path
+       is +64.1 ps routed, and the locked bench passes at both periods with
+       unchanged rates.
+     - sign-off of the grade; the bench at 800 and 892.85 ps
      - fixed
    * - R46
      - minor
@@ -625,8 +629,8 @@ serious and six minor (R43 to R50).
      - minor
      - The 52.9% starting utilisation was release 1.0's figure, while the die
        is now fixed and synthesis at 800 ps could add cells.
-     - The plan gives the grade's own synthesis (3,630 um2, 52.9%) and the
-       floorplan check's allowance of one point.
+     - The plan gives the grade's own synthesis with the fill port's slice
+       (3,763 um2, 53.6%) and the floorplan check's allowance of one point.
      - ``make check`` in CI
      - fixed
    * - R50

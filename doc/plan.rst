@@ -628,8 +628,10 @@ settings alone move the count by half. They also hold the die to 21,150 to
 Floorplan
 ---------
 
-The core is sized from the synthesized netlist at 53% utilisation, macros
-included, at about 1.3:1, and the derivation is kept in the run records. With
+The core was sized for release 1.0 from the synthesized netlist at 53%
+utilisation, macros included, at about 1.3:1, and the derivation is kept in the
+run records. Since the 1.25 GHz grade the die and the pins are release 1.1's,
+read from its abstract, and no longer follow the cell area. With
 3,629 um2 of cells and 7,022 um2 of macros the core needs about 20,100 um2,
 which gives 161.7 x 124.5 um (52.9% once rounded to whole rows and sites) and
 a die of 166.0 x 128.8 um. The window band is 8 x 16.72 = 133.8 um of macros
@@ -769,9 +771,10 @@ The grade drops into release 1.1's place in the chip. The die, every pin with
 its name, layer, place and shape, and the clock entry at the south-west corner
 are release 1.1's: the floorplan reads the die size and the signal pins from a
 pin table of release 1.1's LEF abstract, and a check compares the grade's
-abstract with the same table. The grade's own synthesis at 800 ps gives
-3,630 um2 of cells, 52.9% of the same core with the macros, where the plan asks
-53% and the floorplan check allows one point either way. Everything else keeps the 1.12 GHz targets: 5% OCV, 27 ps of
+abstract with the same table. The grade's own synthesis at 800 ps, with the
+fill port's slice, gives 24,065 logic cells and 3,763 um2, 53.6% of the same
+core with the macros, where the plan asks 53% and the floorplan check allows
+one point either way. Everything else keeps the 1.12 GHz targets: 5% OCV, 27 ps of
 setup and 8 ps of hold uncertainty, the port budgets in ns (490 ps on the fill
 port, 360 ps on the vector port, 400 ps on outputs, 1.25 ns on AHB-Lite), 350 ps
 of insertion, 80 ps of skew and 25% SLVT. The SRAM is counted at 1.68 mW in
@@ -813,26 +816,30 @@ The fix of each class, and what the grade's own layout gave (flow timing on
 the placed and routed database, functional reading):
 
 - Fill port. The 490 ps budget leaves about 245 ps for the column accounting
-  behind ``fill_valid``. A full-rate register slice on the port would take that
-  logic off the port, at one more cycle of fill latency and a change that the
-  frame store sees (``fill_ready`` from a register). It was to be added only if
-  synthesis and repair at 800 ps could not close the path by structure, sizing
-  and Vt. They did: +47.9 ps placed and +33.2 ps routed, and +34.0 ps in
-  sign-off's timing of the routed layout, so the port and the interface are
-  unchanged.
+  behind ``fill_valid``. A full-rate register slice on the port takes that
+  logic off the port, at one more cycle of fill latency (section "Fill
+  port"). Without the slice, synthesis and repair at 800 ps closed the path in
+  the grade's first layout (+33.2 ps routed, +34.0 ps in sign-off's timing),
+  but the port stayed the worst class, at +20 to +23 ps in the flow's timing
+  once the grid and margins below were set, under the leakage recovery's 25 ps
+  guard. A port's path also moves with the mean clock arrival that its delay
+  counts from, which the recovery's flop swaps shift, so the recovery could
+  not hold those endpoints to their targets. With the slice the port's worst
+  path ends in a slice flop at +87.9 ps placed and +64.1 ps routed.
 - Register file write. The write that must be readable in the next cycle can't
   be pipelined. The fenced region beside the lanes is release 1.0's and is
   already in the figure above, so the fix is Vt and sizing on the write
   selects and the origin arithmetic ahead of them. The grade's layout gave
-  +37.8 ps placed and +44.5 ps routed. A shallower write path (origins formed
+  +37.5 ps placed and +40.9 ps routed. A shallower write path (origins formed
   while the previous block scores its candidates) stays in reserve and is not
   built.
 - SAD lanes and control. Logic paths of about 650 ps: Vt and sizing, with SLVT
-  where a path needs it. SAD +39.4 ps placed, +30.9 ps routed; control +48.3
-  and +59.6 ps.
+  where a path needs it. SAD +33.9 ps placed, +34.2 ps routed; control +46.5
+  and +70.9 ps.
 - Register file read and SRAM read keep more than 400 ps and need nothing.
 
-The layout has 7.0% SLVT cells before the leakage recovery, against 25%.
+The layout has 5.4% SLVT cells before the leakage recovery and 1.4% after it,
+against 25%.
 
 The crossing's idle counts hold at 800 ps. The ``clk`` sender waits for four
 ``hclk`` cycles and three of its own, 10 + 2.4 = 12.4 ns, against 24 cycles or
