@@ -80,3 +80,5 @@ bench: $(BENCH_DIR)/runs.txt
 	  $(bench_judge); \
 	done < $(BENCH_DIR)/runs.txt; \
 	test $$failed -eq 0
+
+include tools/throughput.mk
