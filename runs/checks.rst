@@ -454,3 +454,95 @@ Not checked
 - The obstruction, which the views' check holds to the pins, and the
   ``FOREIGN`` statement of the abstract. Its ``CLASS`` is printed and not
   compared.
+
+Stream throughput
+-----------------
+
+The grade's limit of 80 cycles a block rests on the plan's count for a fully
+flagged block: 16 fill beats and 64 re-search reads on the F0 or F3 window
+(plan, "Block pipeline"). The bench's flagged runs use frames 20 blocks wide,
+where a quarter of each band has fewer than eight candidates, so none of them
+measures a long stream of blocks with full lists. The testbench in
+``tests/cases/throughput`` does. It sends one whole frame of 480 x 270 blocks
+at the reset register set (T_MATCH 1,024, T_SIDE 512, trust rule off), with
+``fill_valid`` and ``res_ready`` held high and the next vector always offered.
+It reuses the bench's frame plan, its fill stream and the reference model:
+
+- F1 is flat, and F2 is flat within each block at one of two levels. The two
+  blocks of each column pair take opposite levels in a random order, so
+  covered and uncovered blocks are mixed, 64,560 of each. Each block draws
+  vectors until the model gives it the label that its level allows.
+- Band 0 is normal. With the trust rule off a flagged block always takes a
+  candidate, so every final vector is a copy of one that a normal block kept.
+  A frame flagged from block (0, 0) on would carry that block's vector
+  everywhere, and every list would tie.
+- F0 and F3 carry random grain, so candidates score apart. Each of the eight
+  neighbours wins measured blocks (L 2,227, since it is scored last and loses
+  ties, up to U 43,985).
+- Every result word is compared with the model's.
+
+Only intervals between two blocks with eight candidates count: bands 1 to 269,
+columns 3 to 477, 474 intervals a band. Band 0 (three candidates at most, and
+the pipeline filling) and the columns at each band's ends are left out. The
+figure is the larger of the mean interval between accepted vectors and the
+mean interval between taken results. The test also reads stage B's state every
+cycle and splits the same spans into reads issued, cycles held for a fill beat
+into the window being read, waits for the left neighbour's entry, and cycles
+with no block in stage B.
+
+``make throughput`` (``tools/throughput.mk``) runs it at 800 ps and at
+892.85 ps on two threads, and passes when each run ends with ``BENCH PASS`` and
+gives the figure. From an empty build folder it took 38 s (21.3 s and
+16.1 s a run).
+
+===========================================  ======================  ======================
+seed 1                                       800 ps                  892.85 ps
+===========================================  ======================  ======================
+results checked against the model            129,600                 129,600
+results, 127,506 measured intervals          10,200,480 cycles,      the same
+                                             80.000 each
+vectors, the same intervals                  10,189,182 cycles,      the same
+                                             79.911 each
+bands 1 to 269 whole, ends included          79.830                  79.830
+first vector to last result                  10,338,789 cycles       10,338,792 cycles
+stage B a block: issue, fill beat, left      64, 16, 0, 0            64, 16, 0, 0
+neighbour, no block
+``stream_cycles_per_block``                  80.000                  80.000
+===========================================  ======================  ======================
+
+The stream runs at exactly 80 cycles a block, the limit itself. Stage B never
+waits: every block takes its 64 reads and 16 cycles held by the F0 or F3 beats
+of the column that slot reuse lets in while it runs, with no wait for the left
+neighbour and no cycle between two blocks. One lost cycle a block would fail
+the test. Seeds 2 to 6 at 800 ps gave 80.000 as well. The cycle counts do not
+depend on the period. Only the start moves, because the register set crosses
+from ``hclk`` before the first vector is taken: 25 cycles after the core reset
+at 800 ps and 22 at 892.85 ps. The frame then takes 3 cycles more from its
+first vector at 892.85 ps and ends on the same cycle after the reset. At 800 ps
+the whole frame takes 8.271 ms from its first vector, against 8.333 ms for one
+of 120 frames a second.
+
+Bad inputs
+~~~~~~~~~~
+
+``make throughput-bad`` runs the test twice at 800 ps and passes only if each
+run fails on its own fault and nothing else. It passed in 43 s:
+
+- ``+limit=79`` failed on the figure alone, with every result right.
+- ``+model_entries=14``, a model that lists seven candidates where the design
+  lists eight, failed on 124,275 results, with the figure at 80.000. The first
+  differs where the design's winner is LLL, which the model leaves out.
+
+.. code-block:: text
+
+   stream runs at 80.000 cycles a block, over the limit of 79.0
+   block (10, 1): got 1e00b024 (vx 36 vy 11 label 2 winner 7), expected 1affb037 (vx 55 vy -5 label 2 winner 6)
+
+Not checked
+~~~~~~~~~~~
+
+- The trust rule on, other thresholds and other frame sizes. The stage B
+  schedule does not depend on the records (plan, "Trusted candidates").
+- A frame turn. The run ends with the frame's last result.
+- The netlist. The stage B split reads the RTL's own signals.
+- CI does not run the test yet.
