@@ -545,4 +545,5 @@ Not checked
   schedule does not depend on the records (plan, "Trusted candidates").
 - A frame turn. The run ends with the frame's last result.
 - The netlist. The stage B split reads the RTL's own signals.
-- CI does not run the test yet.
+- CI runs the test (``make ci``). With the fill port's register slice it
+  gave 80.000 cycles a block again at both periods (49 s).
