@@ -29,13 +29,13 @@ layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6"
 reason = "threshold-voltage swaps only, on the routed layout of the grade"
 
 # LEAKAGE
-# At most the macros' 1.289 mW plus half of the cells' 0.0682 mW of the routed layout before the
-# recovery (sign-off's leakage_power_mw 1.3572 at TT, sign-off run of the routed layout at 800 ps).
+# At most the macros' 1.289 mW plus half of the cells' 0.0650 mW in the routed layout before the
+# recovery (sign-off's leakage_power_mw of 1.3540 at TT, slack and power run of that layout).
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.3231
+max = 1.3215
 
-# No more total power than the routed layout's 63.26 mW before the recovery, on the same workload.
+# No more total power than the routed layout's 64.30 mW before the recovery, on the same workload.
 [[goal]]
 figure = "power_mw"
-max = 63.26
+max = 64.30
