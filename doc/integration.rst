@@ -81,11 +81,31 @@ top's die and a top-level pin beside each of its 298 pins, on the same edge and
 track. Global and detailed routing on M2 to M7 connected all 298 nets with no
 violation, and no wire overlaps the obstruction (see "Checking the views").
 
+Release 2.0 in release 1.1's place
+-----------------------------------
+
+Release 2.0 is the 1.25 GHz grade of the block, and it takes release 1.1's
+place unchanged for the top's routing. Its abstract has release 1.1's size and
+every pin with the same name, direction, layer and shape, supply pins included
+(``make check-abstract`` compares the two, 300 pins and 445 shapes). The
+clock still enters at the south-west corner.
+
+What changes for the top:
+
+- The views time ``clk`` at 800 ps. The port budgets are the same in ns.
+- ``fill_ready`` is now a register output, and a beat reaches the fill unit a
+  cycle after it is accepted (interface specification, "Fill port"). The
+  handshake is unchanged, and a source that offers a beat every cycle still
+  moves one every cycle.
+- The block draws more power at 1.25 GHz, and the drop inside it is within 3%
+  per rail with each SRAM at 1.68 mW (figures in the README).
+
 Clocks and resets
 -----------------
 
-- ``clk`` is 892.85 ps (1.12 GHz) and must come from the chip's clock spine at
-  the south-west corner of the block. Insertion inside the block is budgeted at
+- ``clk`` is 800 ps (1.25 GHz) in the views, and the same layout is also
+  signed off at 892.85 ps (1.12 GHz). It must come from the chip's clock spine
+  at the south-west corner of the block. Insertion inside the block is budgeted at
   350 ps with 80 ps of skew, measured at every register and macro clock pin.
 - ``hclk`` is the 400 MHz fabric clock and is asynchronous to ``clk``. The
   block times no path between the two beyond the bounded crossings of its own
@@ -246,25 +266,26 @@ stays low. The two pins must never be pulsed together.
 
 Within a domain a capture asks no more than the functional mode, whose hold is
 checked at FF and whose periods are far shorter than the tester's. Between the
-domains both modes cut hold, and the two trees differ by about 200 ps: at SS
-``clk`` inserts 277.1 ps and ``hclk`` 80.1 ps (``make check-clock`` in the
-release 1.0 run, with sign-off's derates and drivers). On an edge at both pins,
+domains both modes cut hold, and the two trees differ by about 190 ps: at SS
+``clk`` inserts 271.2 ps and ``hclk`` 81.9 ps on release 2.0's layout (``make
+check-clock``, with sign-off's derates and drivers; 277.1 and 80.1 ps in
+release 1.0). On an edge at both pins,
 the 67 ``clk`` registers that take data from ``hclk`` would take the value that
 the same edge launched. These are the first stages of the ``cfg_request``,
 ``cfg_online`` and ``status_armed`` synchronizers and the 64 bits of
 ``cfg_word_c``. ``make scan-capture`` times that edge with the crossings' cuts
 taken off and the 8 ps hold uncertainty of sign-off, on the routed database of
-release 1.0 (routed DEF sha256 2407a0091b2e) and on that of the leakage ECO of
-release 1.1, whose views these are:
+release 1.0 (routed DEF sha256 2407a0091b2e), on that of the leakage ECO of
+release 1.1, and on release 2.0's hand-off layout, whose views these are:
 
-=================  ======  =========  ============  ==============  ==============
-direction          corner  registers  failing hold  worst hold 1.0  worst hold 1.1
-=================  ======  =========  ============  ==============  ==============
-hclk to clk        SS      67         67            -128.9 ps       -123.9 ps
-hclk to clk        FF      67         67            -85.1 ps        -82.1 ps
-clk to hclk        SS      12         0             +198.6 ps       +223.3 ps
-clk to hclk        FF      12         0             +110.1 ps       +119.0 ps
-=================  ======  =========  ============  ==============  ==============
+=================  ======  =========  ============  ==============  ==============  ==============
+direction          corner  registers  failing hold  worst hold 1.0  worst hold 1.1  worst hold 2.0
+=================  ======  =========  ============  ==============  ==============  ==============
+hclk to clk        SS      67         67            -128.9 ps       -123.9 ps       -127.7 ps
+hclk to clk        FF      67         67            -85.1 ps        -82.1 ps        -83.8 ps
+clk to hclk        SS      12         0             +198.6 ps       +223.3 ps       +224.3 ps
+clk to hclk        FF      12         0             +110.1 ps       +119.0 ps       +118.9 ps
+=================  ======  =========  ============  ==============  ==============  ==============
 
 The 12 ``hclk`` registers fed from ``clk`` keep hold, since the later ``clk``
 tree delays the launch.
@@ -290,16 +311,22 @@ clocks, and the top must time it with them against the capture edge at the
 block's pins. ``make scan-capture`` measures the same from an edge at the
 ``scan_en`` pin with the budgets' ``BUFx4`` driver and without uncertainty. The
 leakage ECO moved many of the enable's buffers to RVT, so release 1.1 asks
-more setup than 1.0:
+more setup than 1.0. Release 2.0's layout repairs the enable's tree against its
+400 ps budget at 800 ps, and the recovery keeps those targets, so it asks less:
 
-=====  ======  ==============  ==============  =============  =============
-clock  corner  setup 1.0, ps   setup 1.1, ps   hold 1.0, ps   hold 1.1, ps
-=====  ======  ==============  ==============  =============  =============
-clk    SS      149.0           184.9           165.7          156.9
-clk    FF      75.3            90.4            95.5           94.6
-hclk   SS      119.0           150.5           12.5           6.7
-hclk   FF      71.0            78.3            5.5            6.0
-=====  ======  ==============  ==============  =============  =============
+=====  ======  =======  =======  =======  ======  ======  ======
+clock  corner  setup, ps                  hold, ps
+-------------  -------------------------  ----------------------
+\              1.0      1.1      2.0      1.0     1.1     2.0
+=====  ======  =======  =======  =======  ======  ======  ======
+clk    SS      149.0    184.9    100.3    165.7   156.9   125.3
+clk    FF      75.3     90.4     59.8     95.5    94.6    75.8
+hclk   SS      119.0    150.5    60.5     12.5    6.7     36.0
+hclk   FF      71.0     78.3     36.6     5.5     6.0     16.3
+=====  ======  =======  =======  =======  ======  ======  ======
+
+The release 2.0 figures come from ``make scan-capture`` on its hand-off layout.
+The paragraph below gives the 1.0 and 1.1 detail.
 
 Each figure counts from the edge at the clock pin. On release 1.0 the models'
 arcs, read at zero transition, lay within about 10 ps of them. On ``clk`` the
@@ -339,7 +366,10 @@ register file and the trust rule") measured 2.43% (17.0 mV) on VDD and 2.50%
 it leaves 0.57% (4.0 mV) on VDD and 0.50% (3.5 mV) on VSS for the bumps, the
 package and the chip's grid down to the feed points. On the layout of release
 1.1 the release run measured 2.41% on VDD and 2.47% (17.3 mV) on VSS at
-56.4 mW.
+56.4 mW. Release 2.0 has M5 straps every 2.7 um, and at 1.25 GHz, with each
+SRAM at 1.68 mW and 63.9 mW in all, it measured 2.18% (15.3 mV) on VDD and
+1.97% on VSS; at 1.12 GHz, 1.96% and 1.77% at 57.4 mW (sign-off runs of the
+grade's and the mission's configuration on the layout of commit 5991bd1).
 
 Estimates
 ---------
@@ -349,7 +379,8 @@ every figure that rests on them is an estimate:
 
 - the least period of ``clk`` in the models and the block's internal slack,
   which include the paths through the SRAMs,
-- the power and the IR drop, which count each SRAM at 1.5 mW.
+- the power and the IR drop, which count each SRAM at 1.5 mW at 1.12 GHz and
+  1.68 mW at 1.25 GHz.
 
 No port arc passes an SRAM: ``make check-views`` finds no path from an input to
 an SRAM data pin or from an SRAM to an output. The port arcs of the models

@@ -42,6 +42,14 @@ sign-off 12, leakage ECO    b5e76aa  sign-off PASS        +34.0     0        +8.
 leakage ECO, seven rounds   b5e76aa  ECO, own timing      +25.1     0        +9.4     \-        \-          11,661 (58%)
 sign-off 13, release 1.1    b5e76aa  sign-off PASS (1.0)  +35.9     0        +7.0     0         0           11,661 (58%)
 sign-off 14, release 1.1    b5e76aa  sign-off PASS (ECO)  +32.1     0        +8.4     0         0           11,661 (58%)
+release 1.0 at 800 ps       b5e76aa  clock tree           -75.4     \-       \-       \-        not routed  \-
+grade, first layout         b5e76aa  ECO stage            +16.7     0        +4.8     0         0           11,729 (58%)
+sign-off 15, grade          b5e76aa  sign-off, IR 3.31%   +24.6     0        +7.7     0         0           11,729 (58%)
+sign-off 16, 1.12 GHz       b5e76aa  sign-off, record     +117.5    0        +7.7     0         0           11,729 (58%)
+M5 every 2.7 um             b5e76aa  ECO stage            +21.2     0        +9.2     0         0           11,702 (58%)
+fill port slice             8db3708  ECO stage            +31.4     0        +7.7     0         0           11,875 (59%)
+sign-off 17, grade          8db3708  sign-off PASS        +31.7     0        +8.3     0         0           11,875 (59%)
+sign-off 18, 1.12 GHz       8db3708  sign-off PASS        +124.5    0        +8.3     0         0           11,875 (59%)
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -79,6 +87,10 @@ Records:
   configurations (sign-off runs 13 and 14), the project's checks on both
   layouts, the endpoint comparison in sign-off's own timing, make views and
   make check-views.
+- 1.25 GHz grade: release 1.0 timed at 800 ps by class, the first layout of
+  the grade, the recovery's two readings, the static drop in the window
+  channels and the denser M5, the port delays' reference, the fill port's
+  slice and sign-off runs 15 to 18.
 
 CI
 --
