@@ -570,8 +570,9 @@ serious and six minor (R43 to R50).
        block's side selects), and that the next block's stage B starts the
        cycle after the last read. An own throughput test runs a long stream
        of fully flagged blocks at the full width.
-     - ``make throughput``
-     - see the run records, "Checks"
+     - ``make throughput``, in CI: 80.000 cycles a block at 800 and
+       892.85 ps, every result equal to the model's
+     - fixed; the stream sits at the limit and is listed as open
    * - R44
      - serious
      - The fix given for the register file's write path, the fenced region

@@ -622,7 +622,8 @@ the accepted range of 12 to 18 comes near 48,000, and no logic is added to
 reach a size.
 
 The locked limits plan 46,600 cells, twice the planned 23,300, since synthesis
-settings alone move the count by half. They also hold the die to 21,150 to
+settings alone move the count by half. The 1.25 GHz grade, synthesized at
+800 ps with the fill port's slice, has 24,065 logic cells. They also hold the die to 21,150 to
 21,600 um2, about 1% either side of the 21,379 um2 that the floorplan below gives.
 
 Floorplan
@@ -675,8 +676,8 @@ the west edge.
 The budget is 350 ps of insertion and 80 ps of skew at every register and
 macro clock pin. At about 160 x 125 um the trunk costs some 100 ps at SS, which
 leaves about 250 ps for the tree. The routed tree reaches 277.1 ps of
-insertion and 34.9 ps of skew at SS in the release 1.0 run (see the run
-records).
+insertion and 34.9 ps of skew at SS in the release 1.0 run, and the 1.25 GHz
+grade's tree 271.2 ps and 32.4 ps (see the run records).
 
 Power
 -----
