@@ -537,8 +537,8 @@ with release 2.0's.
        timing.
      - The release run includes the comparison, and fails when it fails. The
        README and the run record "Leakage ECO" say so.
-     - ``make signoff`` of release 2.0.
-     - fix in progress until that run
+     - ``make signoff`` of release 2.0, where it passed
+     - fixed
 
 1.25 GHz grade
 --------------

@@ -131,6 +131,22 @@ passed:
    SS           456.469 uW     175.736 uW         0.385     1289.000 uW     1289.000 uW
    CHECK PASS leakage
 
+Cell leakage by ``make leakage`` (the kit's Liberty figures, macros aside),
+beside the earlier releases:
+
+=======================================  ============  =============
+layout                                   TT            SS, 100 C
+=======================================  ============  =============
+release 1.0                              39.68 uW      371.7 uW
+release 1.1, after its ECO               10.75 uW      111.8 uW
+grade, routed, before the recovery       53.45 uW      456.5 uW
+grade, hand-off, after the recovery      18.38 uW      175.7 uW
+=======================================  ============  =============
+
+The grade leaks 1.7 times release 1.1's cells at TT, from its 4,997 LVT and
+412 SLVT cells (release 1.1: 2,776 and 192) and 264 more flops, but less than
+half of release 1.0's at TT and SS.
+
 The recovery's goals in the grade's configuration follow from sign-off's
 figures of the routed layout: ``leakage_power_mw`` at most 1.289 mW of macros
 plus half of the cells' 0.0650 mW, 1.3215, and ``power_mw`` at most 64.30.

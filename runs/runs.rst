@@ -50,6 +50,8 @@ M5 every 2.7 um             b5e76aa  ECO stage            +21.2     0        +9.
 fill port slice             8db3708  ECO stage            +31.4     0        +7.7     0         0           11,875 (59%)
 sign-off 17, grade          8db3708  sign-off PASS        +31.7     0        +8.3     0         0           11,875 (59%)
 sign-off 18, 1.12 GHz       8db3708  sign-off PASS        +124.5    0        +8.3     0         0           11,875 (59%)
+sign-off 19, release 2.0    8db3708  sign-off PASS        +31.7     0        +8.3     0         0           11,875 (59%)
+sign-off 20, release 2.0    8db3708  sign-off PASS, 1.12  +124.5    0        +8.3     0         0           11,875 (59%)
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -91,9 +93,21 @@ Records:
   the grade, the recovery's two readings, the static drop in the window
   channels and the denser M5, the port delays' reference, the fill port's
   slice and sign-off runs 15 to 18.
+- Release 2.0: make signoff on a clean clone of the release commit, both
+  configurations (sign-off runs 19 and 20), the project's checks, both
+  endpoint comparisons, leakage, the abstract, make views and make check-views.
 
 CI
 --
+
+``.ci/run`` on a fresh clone of commit 734adb8 (the 1.25 GHz grade), with an
+empty HOME and only the system's PATH, ran ``make -j2 ci`` in 8 min 4 s and
+passed: sign-off's lock, design, bench, coverage and mutant checks with the
+1.12 GHz configuration and the bench at 800 ps with the grade's, the bench's
+internal checks, the stream throughput test (80.000 cycles a block at both
+periods), the flow to detailed placement with its checks, the early sign-off
+run with the grade's configuration, the equivalence check (EQUIVALENT, exit 0)
+and the project's checks on the placed design.
 
 ``.ci/run`` on a fresh clone of commit e2c9b27 (release 1.1 with its
 integration tables), with an empty HOME and only the system's PATH, ran

@@ -14,11 +14,14 @@ at the mission's 1.12 GHz, on release 1.1's die and pins.
 
 ## Targets and results
 
-The figures come from sign-off runs 17 (`signoff/cheddar_occ_1250.toml`,
-1.25 GHz) and 18 (`signoff/cheddar_occ.toml`, 1.12 GHz) on the hand-off layout
-of commit 5991bd1, both SIGNOFF PASS, and from the project's checks on the same
-build (run record "1.25 GHz grade"). The hand-off layout is the routed layout
-after its leakage recovery. Figures through the SRAM rest on its typical-only
+Release 2.0 is commit 734adb8. `make signoff` on a clean clone of it gave
+SIGNOFF PASS with `signoff/cheddar_occ_1250.toml` (1.25 GHz) and with
+`signoff/cheddar_occ.toml` (1.12 GHz) on the same hand-off layout, and every
+project check passed (sign-off runs 19 and 20, run record "Release 2.0"). The
+figures come from that run and, where the row names a make target, from the
+project's checks on the same layout (run record "1.25 GHz grade"). Nothing is
+pending, so `signoff/pending` does not exist. The hand-off layout is the
+routed layout after its leakage recovery. Figures through the SRAM rest on its typical-only
 view, so they are estimates.
 
 | target | limit | 1.25 GHz | 1.12 GHz | from |
@@ -49,7 +52,6 @@ at both periods, and its cycle counts do not depend on the period.
 
 ## Open
 
-- The release run of 2.0 on a clean clone is not recorded yet.
 - The chip's top-level owner has not yet accepted the abstract, which only our
   own trial has routed against. It equals release 1.1's.
 - The fully flagged stream runs at exactly 80.000 cycles a block against the
@@ -88,10 +90,12 @@ OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
 |---|---|---|
 | 1.0 | a67740f | first hand-off at 1.12 GHz, LVT and SLVT cells (run record "Release 1.0") |
 | 1.1 | 309d02b | leakage-recovery ECO on 1.0's layout (run records "Leakage ECO" and "Release 1.1") |
-| 2.0 | not released yet | 1.25 GHz grade on 1.1's die and pins, fill port slice, recovery as the last stage (run record "1.25 GHz grade") |
+| 2.0 | 734adb8 | 1.25 GHz grade on 1.1's die and pins, also signed off at 1.12 GHz; fill port slice; leakage recovery as the last stage (run records "1.25 GHz grade" and "Release 2.0") |
 
-A release builds in a fresh clone with `git checkout a67740f` or `git checkout
-309d02b`, then `make signoff`, `make views` and `make check-views`. In release
+A release builds in a fresh clone with `git checkout a67740f`, `309d02b` or
+`734adb8`, then `make signoff`, `make views` and `make check-views`. In release
 1.1, `make signoff` builds both layouts and signs off each with its own
-configuration (`signoff/cheddar_occ.toml`, `signoff/cheddar_occ_eco.toml`).
-Both releases passed with nothing pending.
+configuration (`signoff/cheddar_occ.toml`, `signoff/cheddar_occ_eco.toml`); in
+2.0 it signs off one hand-off layout with both grades' configurations. Each
+release passed with nothing pending. Later commits change only documents and
+run records.
