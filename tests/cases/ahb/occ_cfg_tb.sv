@@ -3,14 +3,36 @@
 
 module occ_cfg_tb;
 
+  parameter real CLK_PERIOD = 0.89285;
+
   // LIMITS
-  localparam real CLK_PERIOD = 0.89285;
   localparam real HCLK_PERIOD = 2.5;
   localparam real STATUS_LAG_LIMIT = 16.0 * HCLK_PERIOD;
   localparam int  VALID_CYCLES_LIMIT = 40;          // clk cycles from rst_n rising to cfg_valid_c
+  localparam int  DEFAULTS_CYCLES_LIMIT = 100;      // hclk cycles from hresetn rising to the core
   localparam real QUIET_TIME = 80.0 * HCLK_PERIOD;  // far beyond any handshake in flight
 
-  localparam logic [49:0] DEFAULT_WORD = {9'd270, 9'd480, 16'h0200, 16'h0400};
+  // REGISTER SET
+  // Fields in the order in which the crossing carries them to the core
+  typedef struct packed {
+    logic        trust_enable;
+    logic [12:0] trust_limit;
+    logic [8:0]  height;
+    logic [8:0]  width;
+    logic [15:0] t_side;
+    logic [15:0] t_match;
+  } register_set_t;
+
+  localparam register_set_t RESET_SET = '{
+    trust_enable: 1'b0,
+    trust_limit:  13'h1FFF,
+    height:       9'd270,
+    width:        9'd480,
+    t_side:       16'h0200,
+    t_match:      16'h0400
+  };
+
+  register_set_t default_set = RESET_SET;
 
   // CLOCKS
   logic clk = 1'b0;
@@ -62,13 +84,13 @@ module occ_cfg_tb;
   logic        hreadyout;
   logic [31:0] hrdata;
   logic        hresp;
-  logic [49:0] cfg_word_h;
-  logic        cfg_send_h;
-  logic        cfg_pending_h;
-  logic [7:0]  status_word_h;
-  logic [49:0] cfg_word_c;
-  logic        cfg_valid_c;
-  logic [7:0]  status_word_c;
+  logic          cfg_send_h;
+  logic          cfg_pending_h;
+  logic          cfg_valid_c;
+  logic [7:0]    status_word_h;
+  logic [7:0]    status_word_c;
+  register_set_t cfg_word_h;
+  register_set_t cfg_word_c;
 
   occ_reset_sync u_reset_sync (
     .clk       (clk),
@@ -193,17 +215,17 @@ module occ_cfg_tb;
   logic [31:0] junk = '0;
 
   // Snapshot at the address phase of the transfer in its data phase
-  real         snap_time;
-  logic [49:0] snap_cfg_word_c;
-  logic        snap_cfg_valid_c;
-  logic [49:0] snap_model_word;
-  logic        snap_written;
+  real           snap_time;
+  register_set_t snap_cfg_word_c;
+  logic          snap_cfg_valid_c;
+  register_set_t snap_model_word;
+  logic          snap_written;
 
   // Register model
-  logic [49:0] model_word = DEFAULT_WORD;
-  logic        written = 1'b0;      // THRESH or FRAME_SIZE written since hresetn
-  real         written_time = 0.0;  // the last such write
-  real         write_time[$];       // writes not yet delivered to the core
+  register_set_t model_word = RESET_SET;
+  logic          written = 1'b0;      // THRESH, FRAME_SIZE or TRUST written since hresetn
+  real           written_time = 0.0;  // the last such write
+  real           write_time[$];       // writes not yet delivered to the core
 
   assign hsel = address_phase.ours;
   assign htrans = address_phase.trans;
@@ -214,7 +236,42 @@ module occ_cfg_tb;
   assign hready = (data_active & ~data_phase.ours) ? (other_wait == 0) : hreadyout;
 
   function automatic logic invalid(transfer_t x);
-    return (x.size != 3'd2) || (x.addr[1:0] != 2'd0) || (x.addr == 4'hC);
+    return (x.size != 3'd2) || (x.addr[1:0] != 2'd0);
+  endfunction
+
+  // Read value of THRESH, FRAME_SIZE or TRUST, built from the register table
+  function automatic logic [31:0] register_value(logic [1:0] slot, register_set_t set);
+    logic [31:0] value;
+    value = '0;
+    case (slot)
+      2'd0: begin
+        value[15:0] = set.t_match;
+        value[31:16] = set.t_side;
+      end
+      2'd1: begin
+        value[8:0] = set.width;
+        value[24:16] = set.height;
+      end
+      2'd3: begin
+        value[12:0] = set.trust_limit;
+        value[16] = set.trust_enable;
+      end
+      default: ;
+    endcase
+    return value;
+  endfunction
+
+  // Fields in which two sets differ, named as in the register table
+  function automatic string set_difference(register_set_t got, register_set_t expected);
+    string text;
+    text = "";
+    if (got.t_match !== expected.t_match) text = {text, $sformatf(" T_MATCH %h not %h", got.t_match, expected.t_match)};
+    if (got.t_side !== expected.t_side) text = {text, $sformatf(" T_SIDE %h not %h", got.t_side, expected.t_side)};
+    if (got.width !== expected.width) text = {text, $sformatf(" WIDTH %0d not %0d", got.width, expected.width)};
+    if (got.height !== expected.height) text = {text, $sformatf(" HEIGHT %0d not %0d", got.height, expected.height)};
+    if (got.trust_limit !== expected.trust_limit) text = {text, $sformatf(" LIMIT %h not %h", got.trust_limit, expected.trust_limit)};
+    if (got.trust_enable !== expected.trust_enable) text = {text, $sformatf(" ENABLE %b not %b", got.trust_enable, expected.trust_enable)};
+    return text;
   endfunction
 
   function automatic bit status_recent(logic [7:0] value, real at);
@@ -251,13 +308,21 @@ module occ_cfg_tb;
 
     // Writes
     if (x.write) begin
-      if (x.addr[3:2] == 2'd0) begin
-        model_word[31:0] = x.data;
-      end
-      if (x.addr[3:2] == 2'd1) begin
-        model_word[40:32] = x.data[8:0];
-        model_word[49:41] = x.data[24:16];
-      end
+      case (x.addr[3:2])
+        2'd0: begin
+          model_word.t_match = x.data[15:0];
+          model_word.t_side = x.data[31:16];
+        end
+        2'd1: begin
+          model_word.width = x.data[8:0];
+          model_word.height = x.data[24:16];
+        end
+        2'd3: begin
+          model_word.trust_limit = x.data[12:0];
+          model_word.trust_enable = x.data[16];
+        end
+        default: ;
+      endcase
       if (x.addr[3:2] != 2'd2) begin
         written = 1'b1;
         written_time = $realtime;
@@ -270,13 +335,16 @@ module occ_cfg_tb;
 
     // Reads
     check(!$isunknown(hrdata), "hrdata unknown");
+    expected = register_value(x.addr[3:2], model_word);
     case (x.addr[3:2])
       2'd0: begin
-        check(hrdata == model_word[31:0], $sformatf("THRESH read %h, expected %h", hrdata, model_word[31:0]));
+        check(hrdata == expected, $sformatf("THRESH read %h, expected %h", hrdata, expected));
       end
       2'd1: begin
-        expected = {7'd0, model_word[49:41], 7'd0, model_word[40:32]};
         check(hrdata == expected, $sformatf("FRAME_SIZE read %h, expected %h", hrdata, expected));
+      end
+      2'd3: begin
+        check(hrdata == expected, $sformatf("TRUST read %h, expected %h", hrdata, expected));
       end
       default: begin
         check(hrdata[31:17] == '0 && hrdata[15:9] == '0 && hrdata[7] == 1'b0, $sformatf("STATUS unlisted bits set: %h", hrdata));
@@ -289,7 +357,7 @@ module occ_cfg_tb;
           check(!hrdata[16], "PENDING read 1 after a quiet period");
         end
         if (!hrdata[16] && snap_written && snap_cfg_valid_c) begin
-          check(snap_cfg_word_c == snap_model_word, $sformatf("PENDING read 0 while the core holds %h, not %h", snap_cfg_word_c, snap_model_word));
+          check(snap_cfg_word_c == snap_model_word, {"PENDING read 0 while the core holds", set_difference(snap_cfg_word_c, snap_model_word)});
         end
       end
     endcase
@@ -302,7 +370,7 @@ module occ_cfg_tb;
     slave_in_reset <= !hresetn;
     if (!hresetn) begin
       data_active <= 1'b0;
-      model_word = DEFAULT_WORD;
+      model_word = default_set;
       written = 1'b0;
       write_time.delete();
       last_hreset_time = $realtime;
@@ -369,7 +437,7 @@ module occ_cfg_tb;
     end else if (!(data_active && data_phase.ours)) begin
       check(hreadyout && !hresp, "response driven without a transfer");
     end
-    check(cfg_word_h == model_word, $sformatf("registers hold %h, expected %h", cfg_word_h, model_word));
+    check(cfg_word_h == model_word, {"registers hold", set_difference(cfg_word_h, model_word)});
   end
 
   // CORE RESET
@@ -431,7 +499,7 @@ module occ_cfg_tb;
   // a clk period after the last start and the last change of the held word,
   // and neither may follow a capture within a clk period. Every word that
   // reaches the core must be one that the registers held.
-  bit  seen_words[logic [49:0]];
+  bit  seen_words[register_set_t];
   real cfg_start_time = -1.0e9;
   real cfg_hold_time = -1.0e9;
   real cfg_capture_time = -1.0e9;
@@ -535,6 +603,143 @@ module occ_cfg_tb;
     end
   end
 
+  // ACKNOWLEDGES
+  // A sender drops its request when it sees the receiver disarmed, and that
+  // must follow a capture of the word that it loaded. A disarm that the
+  // sender's own reset caused and that arrives after its idle time would be
+  // taken for an acknowledge without one. Disarms seen after a sender's reset
+  // and before its first start are timed against that idle time.
+  localparam int CFG_IDLE_CYCLES = 8;      // hclk sender, after hresetn
+  localparam int STATUS_IDLE_CYCLES = 24;  // clk sender, after a core reset
+
+  int   cfg_idle = CFG_IDLE_CYCLES;
+  int   status_idle = STATUS_IDLE_CYCLES;
+  int   cfg_acknowledges = 0;
+  int   status_acknowledges = 0;
+  int   cfg_late_disarms = 0;
+  int   status_late_disarms = 0;
+  real  cfg_disarm_cycles_max = 0.0;
+  real  status_disarm_cycles_max = 0.0;
+  real  defaults_cycles_max = 0.0;
+  logic cfg_captured = 1'b0;          // since the sender's last start
+  logic cfg_started = 1'b0;           // since the sender's last reset
+  logic cfg_sender_reset = 1'b1;      // the sender took a reset at the last hclk edge
+  logic cfg_armed_before = 1'b0;
+  real  cfg_reset_end_time = 0.0;
+  logic status_captured = 1'b0;
+  logic status_started = 1'b0;
+  logic status_sender_reset = 1'b1;
+  logic status_armed_before = 1'b0;
+  real  status_reset_end_time = 0.0;
+  real  hresetn_rise_time = 0.0;
+  logic defaults_wait = 1'b0;         // a set loaded since hresetn rose has not yet reached the core
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      cfg_sender_reset = 1'b1;
+      cfg_started = 1'b0;
+    end else begin
+      if (cfg_sender_reset) begin
+        cfg_sender_reset = 1'b0;
+        cfg_reset_end_time = $realtime;
+      end
+      if (cfg_armed_before && !u_cfg_cdc.cfg_armed_h && !cfg_started) begin
+        cfg_late_disarms++;
+        if (($realtime - cfg_reset_end_time) / HCLK_PERIOD > cfg_disarm_cycles_max) begin
+          cfg_disarm_cycles_max = ($realtime - cfg_reset_end_time) / HCLK_PERIOD;
+        end
+      end
+      if (u_cfg_cdc.cfg_request && !u_cfg_cdc.cfg_armed_h) begin
+        cfg_acknowledges++;
+        check(cfg_captured, "set request acknowledged without a capture (late disarm)");
+      end
+      if (u_cfg_cdc.cfg_start) begin
+        cfg_captured = 1'b0;
+        cfg_started = 1'b1;
+      end
+    end
+    cfg_armed_before = u_cfg_cdc.cfg_armed_h;
+  end
+
+  always @(posedge clk) begin
+    if (u_cfg_cdc.cfg_capture) begin
+      cfg_captured = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_rst) begin
+      status_sender_reset = 1'b1;
+      status_started = 1'b0;
+    end else begin
+      if (status_sender_reset) begin
+        status_sender_reset = 1'b0;
+        status_reset_end_time = $realtime;
+      end
+      if (status_armed_before && !u_cfg_cdc.status_armed_c && !status_started) begin
+        status_late_disarms++;
+        if (($realtime - status_reset_end_time) / CLK_PERIOD > status_disarm_cycles_max) begin
+          status_disarm_cycles_max = ($realtime - status_reset_end_time) / CLK_PERIOD;
+        end
+      end
+      if (u_cfg_cdc.status_request && !u_cfg_cdc.status_armed_c) begin
+        status_acknowledges++;
+        check(status_captured, "status request acknowledged without a capture (late disarm)");
+      end
+      if (u_cfg_cdc.status_start) begin
+        status_captured = 1'b0;
+        status_started = 1'b1;
+      end
+    end
+    status_armed_before = u_cfg_cdc.status_armed_c;
+  end
+
+  always @(posedge hclk) begin
+    if (u_cfg_cdc.status_capture) begin
+      status_captured = 1'b1;
+    end
+  end
+
+  // A bad input of the bench: +cfg_idle=N or +status_idle=N loads the
+  // sender's idle counter in its first cycle after a reset, so that it waits N
+  // of its own cycles. The RTL is left as it is.
+  always @(negedge hclk) begin
+    if (cfg_idle != CFG_IDLE_CYCLES && cfg_sender_reset && hresetn) begin
+      force u_cfg_cdc.cfg_offline_count = 3'(cfg_idle - 1);
+      release u_cfg_cdc.cfg_offline_count;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (status_idle != STATUS_IDLE_CYCLES && status_sender_reset && !core_rst) begin
+      force u_cfg_cdc.status_offline_count = 5'(status_idle - 1);
+      release u_cfg_cdc.status_offline_count;
+    end
+  end
+
+  // DEFAULTS AFTER HRESETN
+  // Timed only while the core stays out of reset
+  always @(posedge hresetn) begin
+    hresetn_rise_time = $realtime;
+    defaults_wait = rst_n && !core_rst;
+  end
+
+  always @(negedge hresetn or posedge core_rst or negedge rst_n) begin
+    defaults_wait = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    real cycles;
+    if (defaults_wait && u_cfg_cdc.cfg_capture && cfg_start_time > hresetn_rise_time) begin
+      cycles = ($realtime - hresetn_rise_time) / HCLK_PERIOD;
+      if (cycles > defaults_cycles_max) begin
+        defaults_cycles_max = cycles;
+      end
+      check(cycles <= DEFAULTS_CYCLES_LIMIT, $sformatf("defaults reached the core %0.1f hclk cycles after hresetn", cycles));
+      defaults_wait = 1'b0;
+    end
+  end
+
   // TRANSFERS
   function automatic transfer_t make(logic ours, logic [1:0] trans, logic write, logic [3:0] addr, logic [2:0] size, logic [31:0] data);
     transfer_t x;
@@ -566,28 +771,53 @@ module occ_cfg_tb;
     return value;
   endfunction
 
+  // Mostly plausible limits, now and then every bit set
+  function automatic logic [31:0] random_trust();
+    logic [31:0] value;
+    value = $urandom;
+    if ($urandom_range(0, 3) != 0) begin
+      value[12:0] = 13'($urandom_range(0, 4096));
+    end
+    return value;
+  endfunction
+
+  // One of THRESH, FRAME_SIZE and TRUST with a value for it
+  function automatic transfer_t random_set_write();
+    transfer_t x;
+    x = write_word(4'h0, $urandom);
+    case ($urandom_range(0, 2))
+      0: ;
+      1: begin
+        x.addr = 4'h4;
+        x.data = random_frame_size();
+      end
+      default: begin
+        x.addr = 4'hC;
+        x.data = random_trust();
+      end
+    endcase
+    return x;
+  endfunction
+
   function automatic transfer_t random_transfer();
     int pick;
     transfer_t x;
     pick = int'($urandom_range(0, 99));
     x = make(1'b1, $urandom_range(0, 1) == 1 ? 2'b10 : 2'b11, 1'b0, 4'h0, 3'd2, $urandom);
     if (pick < 30) begin
-      x.write = 1'b1;
-      x.addr = $urandom_range(0, 1) == 1 ? 4'h0 : 4'h4;
-      if (x.addr == 4'h4) begin
-        x.data = random_frame_size();
-      end
+      x = random_set_write();
+      x.trans = $urandom_range(0, 1) == 1 ? 2'b10 : 2'b11;
     end else if (pick < 34) begin
       x.write = 1'b1;
       x.addr = 4'h8;
     end else if (pick < 60) begin
-      x.addr = 4'($urandom_range(0, 2) * 4);
+      x.addr = 4'($urandom_range(0, 3) * 4);
     end else if (pick < 70) begin
       x.write = 1'($urandom_range(0, 1));
       x.addr = 4'($urandom);
       x.size = 3'($urandom);
       if (!invalid(x)) begin
-        x.addr = 4'hC;
+        x.addr[1:0] = 2'($urandom_range(1, 3));
       end
     end else if (pick < 80) begin
       x.trans = 2'($urandom_range(0, 1));
@@ -628,19 +858,21 @@ module occ_cfg_tb;
     #(QUIET_TIME);
     @(negedge hclk);
     check(cfg_valid_c, {where, ": cfg_valid_c low after a quiet period"});
-    check(cfg_word_c == model_word, $sformatf("%s: core holds %h, registers %h", where, cfg_word_c, model_word));
+    check(cfg_word_c == model_word, {where, ": core holds", set_difference(cfg_word_c, model_word)});
     check(status_word_h == status_word_c || status_history_time[$] > $realtime - STATUS_LAG_LIMIT, {where, ": STATUS not settled"});
     x = read_word(4'h8);
     x.expect_settled = 1'b1;
     send(x);
     send(read_word(4'h0));
     send(read_word(4'h4));
+    send(read_word(4'hC));
     drain();
   endtask
 
   // DIRECTED CASES
   task automatic basic_access();
     transfer_t x;
+    send(read_word(4'hC));
     send(write_word(4'h0, 32'h1234_5678));
     send(read_word(4'h0));
     x = read_word(4'h8);
@@ -665,10 +897,31 @@ module occ_cfg_tb;
     x.expect_pending = 1'b1;
     send(x);
     settle("basic access");
+
+    // TRUST, with every unlisted bit written as 1 and a read right behind each write
+    send(write_word(4'hC, 32'hffff_ffff));
+    send(read_word(4'hC));
+    x = read_word(4'h8);
+    x.expect_pending = 1'b1;
+    send(x);
+    send(write_word(4'hC, 32'h0001_0155));
+    x = read_word(4'h8);
+    x.expect_pending = 1'b1;
+    send(x);
+    send(read_word(4'hC));
+    settle("TRUST enabled");
+    x = write_word(4'hC, 32'hfffe_e000);
+    x.trans = 2'b11;
+    send(x);
+    send(read_word(4'hC));
+    send(write_word(4'hC, 32'h0000_1fff));
+    send(read_word(4'h0));
+    send(read_word(4'hC));
+    settle("TRUST cleared");
   endtask
 
   task automatic error_responses_case();
-    logic [3:0] addresses[6] = '{4'h1, 4'h2, 4'h3, 4'h5, 4'hC, 4'hE};
+    logic [3:0] addresses[7] = '{4'h1, 4'h2, 4'h3, 4'h5, 4'hD, 4'hE, 4'hF};
     foreach (addresses[i]) begin
       send(make(1'b1, 2'b10, 1'b1, addresses[i], 3'd2, 32'h5a5a_5a5a));
       send(make(1'b1, 2'b10, 1'b0, addresses[i], 3'd2, 32'h0));
@@ -677,17 +930,23 @@ module occ_cfg_tb;
       if (size != 2) begin
         send(make(1'b1, 2'b10, 1'b1, 4'h0, 3'(size), 32'h0bad_0bad));
         send(make(1'b1, 2'b11, 1'b1, 4'h4, 3'(size), 32'h0bad_0bad));
+        send(make(1'b1, 2'b10, 1'b1, 4'hC, 3'(size), 32'h0bad_0bad));
+        send(make(1'b1, 2'b10, 1'b0, 4'hC, 3'(size), 32'h0));
         send(read_word(4'h0));
+        send(read_word(4'hC));
       end
     end
-    send(make(1'b1, 2'b10, 1'b1, 4'hC, 3'd2, 32'h1));
+    send(make(1'b1, 2'b10, 1'b1, 4'hD, 3'd2, 32'h1));
     send(make(1'b1, 2'b10, 1'b1, 4'h0, 3'd1, 32'h2));
     send(write_word(4'h0, 32'h0042_0024));
     send(read_word(4'h0));
     send(make(1'b1, 2'b01, 1'b1, 4'h0, 3'd2, 32'h3));
     send(make(1'b1, 2'b00, 1'b1, 4'h4, 3'd2, 32'h4));
     send(make(1'b0, 2'b10, 1'b1, 4'h0, 3'd2, 32'h5));
+    send(make(1'b1, 2'b01, 1'b1, 4'hC, 3'd2, 32'h1_0006));
+    send(make(1'b0, 2'b10, 1'b1, 4'hC, 3'd2, 32'h1_0007));
     send(read_word(4'h0));
+    send(read_word(4'hC));
     settle("error responses");
   endtask
 
@@ -702,7 +961,7 @@ module occ_cfg_tb;
     hreset_length = 3;
     bus_resets++;
     drain();
-    check(model_word[31:0] == 32'h7777_1111, "first-cycle write was not served");
+    check(register_value(2'd0, model_word) == 32'h7777_1111, "first-cycle write was not served");
     settle("first-cycle write");
 
     @(negedge hclk);
@@ -720,7 +979,7 @@ module occ_cfg_tb;
   task automatic reset_after_write_case();
     transfer_t x;
     for (int round = 0; round < 24; round++) begin
-      x = write_word((round % 2 == 0) ? 4'h0 : 4'h4, $urandom);
+      x = random_set_write();
       if (round % 3 == 2) begin
         x.core_reset_after = 1'b1;
       end else begin
@@ -742,6 +1001,7 @@ module occ_cfg_tb;
     for (int round = 0; round < 8; round++) begin
       send(write_word(4'h0, $urandom));
       send(write_word(4'h4, random_frame_size()));
+      send(write_word(4'hC, random_trust()));
       settle("before an idle reset");
       if (round % 2 == 0) begin
         core_reset(uniform(1, 40) * CLK_PERIOD * 0.5);
@@ -802,7 +1062,7 @@ module occ_cfg_tb;
         begin
           for (int i = 0; i < 40; i++) begin
             transfer_t x;
-            x = ($urandom_range(0, 1) == 1) ? write_word($urandom_range(0, 1) == 1 ? 4'h0 : 4'h4, $urandom) : random_transfer();
+            x = ($urandom_range(0, 1) == 1) ? random_set_write() : random_transfer();
             send(x);
             while (queue.size() > 1) begin
               @(negedge hclk);
@@ -832,13 +1092,22 @@ module occ_cfg_tb;
   int rounds = 150;
 
   initial begin
+    logic [12:0] trust_limit;
     void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("cfg_idle=%d", cfg_idle));
+    void'($value$plusargs("status_idle=%d", status_idle));
+    if ($value$plusargs("default_trust_limit=%h", trust_limit)) begin
+      default_set.trust_limit = trust_limit;
+    end
+    if (cfg_idle < 1 || cfg_idle > CFG_IDLE_CYCLES || status_idle < 1 || status_idle > STATUS_IDLE_CYCLES) begin
+      $fatal(1, "an idle time can only be shortened, to 1 cycle at least");
+    end
     hreset_length = 12;
     #(uniform(5, 40) * 1.0);
     rst_n = 1'b1;
     drain();
     settle("power-up");
-    check(cfg_word_c == DEFAULT_WORD, "core does not hold the defaults after power-up");
+    check(cfg_word_c == default_set, {"core does not hold the defaults after power-up:", set_difference(cfg_word_c, default_set)});
 
     basic_access();
     error_responses_case();
@@ -857,7 +1126,16 @@ module occ_cfg_tb;
     $display("RESULT write to cfg_word_c: at most %0.2f ns (%0.1f hclk, %0.1f clk cycles)", cfg_latency_max, cfg_latency_max / HCLK_PERIOD, cfg_latency_max / CLK_PERIOD);
     $display("RESULT core status to STATUS: at most %0.2f ns (%0.1f hclk cycles)", status_latency_max, status_latency_max / HCLK_PERIOD);
     $display("RESULT rst_n rising to cfg_valid_c: at most %0.1f clk cycles", valid_cycles_max);
+    $display("RESULT hresetn rising to the core holding a new set: at most %0.1f hclk cycles", defaults_cycles_max);
     $display("RESULT held word stable before capture: at least %0.3f ns (set), %0.3f ns (status)", cfg_margin_min, status_margin_min);
+    $display("RESULT acknowledges after a capture: %0d sets, %0d status words", cfg_acknowledges, status_acknowledges);
+    $display("RESULT disarms seen by a sender after its reset, before its first start: %0d on hclk, latest %0.1f cycles after the reset (idle %0d); %0d on clk, latest %0.1f cycles (idle %0d)",
+             cfg_late_disarms, cfg_disarm_cycles_max, cfg_idle, status_late_disarms, status_disarm_cycles_max, status_idle);
+    $display("FIGURE clk_period_ns %0.5f", CLK_PERIOD);
+    $display("FIGURE write_to_core_ns %0.2f", cfg_latency_max);
+    $display("FIGURE status_to_hclk_cycles %0.2f", status_latency_max / HCLK_PERIOD);
+    $display("FIGURE set_disarm_hclk_cycles %0.1f", cfg_disarm_cycles_max);
+    $display("FIGURE status_disarm_clk_cycles %0.1f", status_disarm_cycles_max);
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures > 0) begin
       $fatal(1, "occ_cfg_tb failed");
