@@ -82,3 +82,4 @@ bench: $(BENCH_DIR)/runs.txt
 	test $$failed -eq 0
 
 include tools/throughput.mk
+include tools/cfg_unit.mk
