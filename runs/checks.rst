@@ -547,3 +547,136 @@ Not checked
 - The netlist. The stage B split reads the RTL's own signals.
 - CI runs the test (``make ci``). With the fill port's register slice it
   gave 80.000 cycles a block again at both periods (49 s).
+
+Crossing unit bench
+-------------------
+
+The unit bench of the register slave and the ``clk``/``hclk`` crossing drives
+``occ_ahb_regs``, ``occ_cfg_cdc`` and the core reset synchronizer alone. An
+AHB-Lite master sends random traffic with wait states from another slave, IDLE
+and BUSY transfers, errored sizes and addresses, and reads right behind writes,
+while either domain is reset at random moments, some resets shorter than a
+cycle. Both clocks jitter by a few ps and ``hclk`` drifts against ``clk``, so
+their edges meet at every phase. The bench runs once with the synchronizers as
+written and once with a model of them that may take a change near an edge a
+cycle late. It checks:
+
+- every read against a model of the register table (reset values, listed
+  fields, unlisted bits at 0), the zero-wait OKAY or the two-cycle ERROR
+  response, and that an errored write changes nothing;
+- PENDING right behind a write and after a quiet period, and that PENDING at 0
+  means the core holds the registers' set;
+- that the core takes only whole sets that the registers held, each stable for
+  a ``clk`` period before its capture, and holds the registers' set once the
+  handshakes are over;
+- STATUS within 16 ``hclk`` cycles of the core, ``cfg_valid_c`` within 40
+  ``clk`` cycles of ``rst_n`` rising, and a set in the core within 100 ``hclk``
+  cycles of ``hresetn`` rising;
+- that every acknowledge, in either direction, follows a capture of the word
+  loaded for its request. A receiver's disarm that the sender's own reset
+  caused and that arrived after the sender's idle count would fail here.
+
+The bench had been stale since the TRUST register was added, and no target ran
+it. It still took 0xC for an unmapped address and compared only the lower 50
+bits of the set word. On the current RTL with seed 1 it failed 109 of 331,730
+checks at 892.85 ps and 109 of 336,637 at 800 ps, every one of them "ERROR
+response expected for addr c size 2". It now covers TRUST (LIMIT 0x1FFF and ENABLE 0 after reset,
+writes with every unlisted bit set, errored sizes, PENDING and the read right
+behind a write) and the whole 64-bit word, and takes the clock period as a
+parameter. The acknowledge check and the time to a set after ``hresetn`` are
+new.
+
+``make cfg-unit`` (``tools/cfg_unit.mk``) runs it at 800 ps and 892.85 ps with
+both synchronizer models and seeds 1 to 5, one run at a time, and passes when
+every run passes every check and gives its figures. The 20 runs took 11 s from
+an empty build folder, about 0.5 s and 340,000 checks a run, and all passed.
+
+The table gives the worst of 23 runs a column, seeds 1 to 20 of 150 rounds and
+seeds 101 to 103 of 1,500 rounds. The five seeds of ``make cfg-unit`` gave the
+same figures within 0.02 ns and 0.01 cycles.
+
+============================================  ========  ===========  =========  ===========  =====
+figure                                        800 ps    800 ps,      892.85 ps  892.85 ps,   limit
+                                                        late model              late model
+============================================  ========  ===========  =========  ===========  =====
+write to the core's held word (ns)            17.44     20.14        22.38      22.56
+core status to STATUS (``hclk`` cycles)       8.37      10.08        10.15      10.94        16
+``rst_n`` rising to ``cfg_valid_c`` (``clk``  20.0      22.9         22.7       23.0         40
+cycles)
+``hresetn`` rising to a set in the core       12.0      12.9         13.0       13.1         100
+(``hclk`` cycles)
+last disarm after ``hresetn``, before the     2         3            3          3            8
+first request (``hclk`` cycles)
+last disarm after a core reset, before the    11        11           10         10           24
+first request (``clk`` cycles)
+============================================  ========  ===========  =========  ===========  =====
+
+The plan (section "Configuration and status") gives about 23 ns from a write
+to the core's held word and 11.1 ``hclk`` cycles from the core's status to
+STATUS, from this bench at 1.12 GHz.
+At 892.85 ps we measure a little less, 22.56 ns and 10.94 cycles. At 800 ps the
+figures are lower, 20.14 ns and 10.08 cycles, because the ``clk`` side of each
+handshake is shorter and its flags then reach an earlier ``hclk`` edge.
+
+Idle counts at 800 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+Every acknowledge followed a capture in every run, at 800 ps as at 892.85 ps
+(75,323 sets and 119,177 status words in the ten runs of ``make cfg-unit`` at
+800 ps). A sender saw its receiver's last disarm at most 3 ``hclk`` cycles
+after ``hresetn`` and 11 ``clk`` cycles after a core reset, well inside the
+idle counts of 8 and 24.
+
+To see the margin, the bench can shorten either count. ``+cfg_idle=N`` and
+``+status_idle=N`` load the sender's idle counter in its first cycle after a
+reset, with the RTL unchanged. We ran seeds 1 to 10 with both synchronizer
+models at each period.
+
+================================  =====================  ======================
+idle count                        800 ps, runs failed    892.85 ps, runs failed
+================================  =====================  ======================
+``hclk`` sender 7 (one short)     0 of 20                0 of 20
+``hclk`` sender 3                 0 of 20                0 of 20
+``hclk`` sender 2                 0 of 20                8 of 20
+``hclk`` sender 1                 9 of 20                20 of 20
+``clk`` sender 23 (one short)     0 of 20                0 of 20
+``clk`` sender 12, 10 and 9       0 of 20 each           0 of 20 each
+``clk`` sender 8                  17 of 20               0 of 20
+``clk`` sender 7                  20 of 20               17 of 20
+================================  =====================  ======================
+
+A count one short passes everywhere, as the plan's derivation (section
+"1.25 GHz grade") expects, so it can't serve as a bad input. The shortest counts that passed every run at
+800 ps were 2 ``hclk`` and 9 ``clk`` cycles (5 ns and 7.2 ns). These rest on a
+synchronizer that is late by one cycle at most, so the plan's derived needs of
+10.7 ns and 12.4 ns remain the bound.
+
+Bad inputs
+~~~~~~~~~~
+
+``make cfg-unit-bad`` runs three bad inputs at 800 ps with seed 1 and passes
+only if each fails with at least one error of its own kind and every error
+within its scope. It passed in 5 s:
+
+- ``+default_trust_limit=1ffe`` expects a wrong TRUST.LIMIT default. It failed
+  5,243 checks, every one on TRUST or LIMIT.
+- ``+cfg_idle=1 +rounds=600`` with the late model failed 5 checks, every one
+  an acknowledge of a set without a capture.
+- ``+status_idle=7`` failed 7 checks, every one an acknowledge of a status word
+  without a capture.
+
+.. code-block:: text
+
+   bad input trust_default: failed as it should in 0.3 s, 5243 errors, 5157 of them: registers hold LIMIT 1fff not 1ffe
+   bad input set_idle_1: failed as it should in 2.8 s, 5 errors, 5 of them: set request acknowledged without a capture (late disarm)
+   bad input status_idle_7: failed as it should in 0.7 s, 7 errors, 7 of them: status request acknowledged without a capture (late disarm)
+
+Not checked
+~~~~~~~~~~~
+
+- How the core applies a set (from the next frame start, ``max(WIDTH, 8)``).
+  The top-level bench covers that.
+- A synchronizer that resolves later than one cycle, and the netlist.
+- CI does not run ``make cfg-unit``.
+- The acknowledge check and the bad inputs read the crossing's own request,
+  armed and counter signals, so the bench must follow a change of their names.
