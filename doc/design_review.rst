@@ -606,8 +606,8 @@ serious and six minor (R43 to R50).
        derived again if a clock changes, and the grade did not.
      - Derived at 800 ps: the ``clk`` sender needs 12.4 ns and waits 19.2 ns,
        the ``hclk`` sender needs 10.7 ns and waits 20 ns. The counts stand.
-     - the derivation in the plan; the crossing's unit bench was not run at
-       800 ps
+     - the derivation in the plan; ``make cfg-unit`` (in CI) at 800 and
+       892.85 ps, where every acknowledge follows a capture
      - fixed
    * - R47
      - minor

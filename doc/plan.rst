@@ -491,7 +491,9 @@ plain handshake leaves open:
 
 A write reaches the core's held word within about 23 ns in the worst case
 (behind a handshake in flight), and status reaches ``STATUS`` within 11.1
-``hclk`` cycles, both measured in the unit bench of the crossing.
+``hclk`` cycles, both measured in the unit bench of the crossing at 1.12 GHz.
+At 1.25 GHz the same bench gives 20.1 ns and 10.1 ``hclk`` cycles at worst
+(``make cfg-unit``).
 
 Resets
 ------
@@ -845,7 +847,8 @@ against 25%.
 The crossing's idle counts hold at 800 ps. The ``clk`` sender waits for four
 ``hclk`` cycles and three of its own, 10 + 2.4 = 12.4 ns, against 24 cycles or
 19.2 ns. The ``hclk`` sender waits for four ``clk`` cycles and three of its
-own, 3.2 + 7.5 = 10.7 ns, against 8 cycles or 20 ns.
+own, 3.2 + 7.5 = 10.7 ns, against 8 cycles or 20 ns. The crossing's unit bench
+at 800 ps finds every acknowledge after a capture of its word.
 
 Power rises with the clock. Sign-off's power takes the SRAMs' internal power
 from their Liberty view (47 mW of the 56.7 mW at 1.12 GHz, 51.9 mW of

@@ -677,6 +677,6 @@ Not checked
 - How the core applies a set (from the next frame start, ``max(WIDTH, 8)``).
   The top-level bench covers that.
 - A synchronizer that resolves later than one cycle, and the netlist.
-- CI does not run ``make cfg-unit``.
+- CI runs ``make cfg-unit`` (``make ci``).
 - The acknowledge check and the bad inputs read the crossing's own request,
   armed and counter signals, so the bench must follow a change of their names.

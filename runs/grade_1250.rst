@@ -184,5 +184,7 @@ region 7.6% of the core), ``make views`` and ``make check-views`` passed
 (setup from the views' SDC 31.2 ps against sign-off's 31.7 ps), and ``make
 check-abstract`` found 300 pins and 445 shapes as in release 1.1's table.
 
-Not run: the crossing's unit bench at 800 ps (the idle counts are derived in
-the plan), and a flat timing of the block in a chip.
+Not run: a flat timing of the block in a chip. The crossing's unit bench,
+stale since the TRUST register was added, was brought up to the register map
+afterwards and passes at both periods (run record "Checks", ``make
+cfg-unit``).

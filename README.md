@@ -64,8 +64,7 @@ at both periods, and its cycle counts do not depend on the period.
 - Sign-off does not time the switch of `scan_en` between shift and capture.
   The top times it with the models' arcs, which every input but `scan_mode`
   and `htrans[0]` has (integration notes, "Test").
-- The bench runs only at 16 register file entries. The crossing's unit bench
-  has not run at 800 ps.
+- The bench runs only at 16 register file entries.
 
 ## Building
 
@@ -75,7 +74,7 @@ OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
 
 - `make -j2 ci` is what CI runs: sign-off's function checks at both periods,
   the flow through detailed placement, the early sign-off, the equivalence
-  check and the stream throughput test.
+  check, the stream throughput test and the crossing's unit bench.
 - `make` builds the routed layout and its leakage recovery, and `make signoff`
   rebuilds them from a clean checkout, signs the hand-off layout off with both
   configurations, and runs the project's checks, the recovery's comparisons in
