@@ -654,7 +654,7 @@ synchronizer that is late by one cycle at most, so the plan's derived needs of
 Bad inputs
 ~~~~~~~~~~
 
-``make cfg-unit-bad`` runs three bad inputs at 800 ps with seed 1 and passes
+CI runs ``make cfg-unit`` (``make ci``). ``make cfg-unit-bad`` runs three bad inputs at 800 ps with seed 1 and passes
 only if each fails with at least one error of its own kind and every error
 within its scope. It passed in 5 s:
 
@@ -677,6 +677,5 @@ Not checked
 - How the core applies a set (from the next frame start, ``max(WIDTH, 8)``).
   The top-level bench covers that.
 - A synchronizer that resolves later than one cycle, and the netlist.
-- CI runs ``make cfg-unit`` (``make ci``).
 - The acknowledge check and the bad inputs read the crossing's own request,
   armed and counter signals, so the bench must follow a change of their names.
