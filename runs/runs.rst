@@ -100,9 +100,10 @@ Records:
 CI
 --
 
-``.ci/run`` on a fresh clone of commit 734adb8 (the 1.25 GHz grade), with an
-empty HOME and only the system's PATH, ran ``make -j2 ci`` in 8 min 4 s and
-passed: sign-off's lock, design, bench, coverage and mutant checks with the
+``.ci/run`` on a fresh clone of commit 11dceee, with an empty HOME and only
+the system's PATH, ran ``make -j2 ci`` in 9 min 10 s and passed, the
+crossing's unit bench at both periods now among its steps. On the release
+commit 734adb8 it ran in 8 min 4 s and passed: sign-off's lock, design, bench, coverage and mutant checks with the
 1.12 GHz configuration and the bench at 800 ps with the grade's, the bench's
 internal checks, the stream throughput test (80.000 cycles a block at both
 periods), the flow to detailed placement with its checks, the early sign-off
