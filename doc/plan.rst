@@ -859,3 +859,143 @@ at 1.25 GHz. Both rest on the typical-only view and are estimates.
 Synthesis and every repair stage run at 800 ps. The leakage recovery then
 runs on the grade's routed layout with the same guard bands and endpoint
 rule, and its layout is the one handed off.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Once the base layers of the block are made, a change of function that needs a
+new cell costs every mask again. The block therefore carries spare cells from
+release 2.1 on, so that a late change can be made in the metal and via layers
+alone. We plan them for a class of changes, not for one change: a few
+registers and some tens of gates anywhere in the block, such as a new flag, a
+changed enable or an added term in a decode.
+
+Cluster
+~~~~~~~
+
+Spares come in clusters, each a compact group of cells on neighbouring rows, so
+that a patch can build a small cone in one place with short wires inside it.
+Every cluster holds:
+
+================  =====  ==================================================
+cell              count  use
+================  =====  ==================================================
+``SDFHx1``        2      registers on ``clk``
+``SDFHx1``        2      registers on ``hclk``, only in clusters within D of
+                         a register on ``hclk``
+``INVx1``         2      inversion, a delay pair for hold
+``BUFx2``         2      a long run, a delay for hold
+``NAND2x1``       2
+``NOR2x1``        2
+``AND2x2``        1
+``OR2x2``         1
+``AOI21x1``       1      an enable with a clear, a set term
+``OAI21x1``       1
+``AOI22x1``       1      a two-way select
+``OAI22x1``       1
+``XOR2x1``        1      a compare or a toggle
+``XNOR2x1``       1
+``TIELOx1``       1      ties every input of the cluster
+``TIEHIx1``       1      a constant 1 for a patch
+================  =====  ==================================================
+
+That is 20 cells, or 22 near the ``hclk`` registers. The gates cover every
+two-input function and the usual mux, enable and clear forms in one or two
+levels, so a change of two registers and about 16 gates fits one cluster, and
+a larger one takes its neighbours as well. The ``hclk`` domain holds only the
+register interface and the crossing's ``hclk`` side, so a change on ``hclk``
+can only be made next to them, and ``hclk`` flops elsewhere would only spread
+its tree over the block.
+
+Distance and count
+~~~~~~~~~~~~~~~~~~
+
+A patch adds to a path its spare gates and two runs of wire: from the existing
+logic that it taps to the cluster and from the cluster to the pin that it
+drives. We allow a patch 125 ps at SS on such a path. Up to three spare gate
+levels inside the cluster take about 20 ps each with the cluster's short wires
+(``NAND2x1``, LVT, SS: 17.3 ps at 1.44 fF and 24.8 ps at 2.88 fF with a 10 ps
+input slew), about 60 ps, which leaves about 32 ps for each run. An x1 LVT
+gate at SS adds 5.1 ps a femtofarad (39.5 ps at 5.76 fF, 68.8 ps at 11.52 fF),
+and a signal wire has 0.173 fF and 32.3 ohm a micron, so a run of L um costs
+about 0.88 L + 0.0028 L^2 ps plus 3 ps for the pin that it ends on. At 30 um
+that is 32 ps. The plan therefore asks:
+
+- D = 30 um, measured in Manhattan distance from every site of the
+  standard-cell rows to the nearest complete cluster.
+
+In release 2.0's sign-off at SS, 73.7% of the 13,358 setup endpoints have more
+than 125 ps of slack: every endpoint of the register interface, 87.5% of the
+crossing's, 74.8% of the scheduler's and 51.2% of the register file's, the
+lowest class. A patch of this size therefore fits about three quarters of the
+block's endpoints as they stand. Where it does not, the patch must start from
+registers with more room or drive its long run from a spare ``BUFx2``.
+
+The count follows from D. The rows south of the window band are about 160 by
+80 um and the band's four channels are 7 um wide and 42 um long, so clusters on
+a grid of about 30 um cover the core, some 20 clusters and about 410 cells:
+1.7% of the 24,065 logic cells, within the 1 to 2% that blocks of this kind
+carry. The placement stage gives the exact count, and the spare coverage check
+reports it with the largest distance.
+
+Threshold voltage and leakage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare cells are LVT, the base flavour, since an implant is a base layer and a
+patch can't change a spare's flavour later. An LVT spare leaks about ten times
+an RVT one, and a 20-cell cluster 12.8 nW at TT and 124 nW at SS (the kit's
+tables, mean of the leakage states). Twenty clusters add about 0.26 uW at TT,
+1.4% of the cells' 18.38 uW after release 2.0's recovery, and 2.5 uW at SS.
+The leakage recovery leaves spares as they are.
+
+Placement, ties and outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clusters are placed by a flow stage after global placement, when the registers
+on each clock have their places. The stage picks cluster points that cover the
+standard-cell rows within D, finds free sites for each cluster near its point
+by query of the rows, macros and placement blockages, places the cluster's
+cells there as fixed instances, and lets detailed placement move the few cells
+that overlap them. Every input of a spare gate and the D input of a spare flop
+are tied to the cluster's ``TIELOx1``, so that no input floats and the gates
+hold a constant state. Gate outputs are left without a net. The ``TIEHIx1``
+drives nothing until a patch needs a constant 1.
+
+Spare cells are marked so that no repair may remove, resize or swap them:
+placement repair, the tree, hold repair, the timing repair after routing and
+the leakage recovery. A project check compares the spares of each database
+with the placement stage's: names, cells, places and ties.
+
+Clock tree and scan
+~~~~~~~~~~~~~~~~~~~
+
+Spare flops are on the clock tree of their domain from the start, 40 or so
+sinks among 6,281 on ``clk`` and a few on ``hclk``, and are balanced with the
+rest. Using one therefore changes no clock net and no clock cell, and the tree
+keeps its insertion and skew. Spare flops are scan flops, stitched into the
+chains of their domain by location with the rest. A patch connects only a
+spare flop's D input and its output, never its clock, ``SE`` or ``SI``, and
+the chain goes on through its ``QN`` pin, so a used spare still shifts in its
+chain and its new logic is captured like any other register's.
+
+What a patch may do
+~~~~~~~~~~~~~~~~~~~
+
+A metal-only patch may:
+
+- connect and disconnect pins of existing and spare cells, and add nets;
+- take a constant from a cluster's ``TIELOx1`` or ``TIEHIx1``;
+- route the nets that it touches again, and only those.
+
+It may not add, remove, move or resize a cell, swap a cell to another
+threshold voltage (fill, taps and decaps included), change a clock net, a
+spare flop's ``SE`` or ``SI``, the power grid, a pin or the outline. A patch
+whose path needs more than the 125 ps above, or more gates than the clusters
+within reach hold, is a finding against this plan, and the plan and the base
+change with the next all-layer build.
+
+Sign-off judges a patch as it judges the block, and adds ``frozen`` against
+the base's hand-off layout with its base layers, pins and outline kept,
+``equiv`` against the changed RTL's synthesis and ``rtl`` against the changed
+RTL. The changed RTL and its tests stay a patch to a copy of the base's
+sources, so that the base can always be built again.
