@@ -970,7 +970,7 @@ Clock tree and scan
 ~~~~~~~~~~~~~~~~~~~
 
 Spare flops are on the clock tree of their domain from the start, 40 or so
-sinks among 6,281 on ``clk`` and a few on ``hclk``, and are balanced with the
+sinks beside 6,089 flops on ``clk`` and a few beside 191 on ``hclk``, and are balanced with the
 rest. Using one therefore changes no clock net and no clock cell, and the tree
 keeps its insertion and skew. Spare flops are scan flops, stitched into the
 chains of their domain by location with the rest. A patch connects only a
