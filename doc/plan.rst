@@ -867,8 +867,9 @@ Once the base layers of the block are made, a change of function that needs a
 new cell costs every mask again. The block therefore carries spare cells from
 release 2.1 on, so that a late change can be made in the metal and via layers
 alone. We plan them for a class of changes, not for one change: a few
-registers and some tens of gates anywhere in the block, such as a new flag, a
-changed enable or an added term in a decode.
+registers and some tens of gates, such as a new flag, a changed enable or an
+added term in a decode, placed anywhere in the block, with the logic that a
+change taps and the pins that it drives within 60 um of each other.
 
 Cluster
 ~~~~~~~
@@ -880,11 +881,12 @@ Every cluster holds:
 ================  =====  ==================================================
 cell              count  use
 ================  =====  ==================================================
-``SDFHx1``        2      registers on ``clk``
-``SDFHx1``        2      registers on ``hclk``, only in clusters within D of
+``SDFHx1``        3      registers on ``clk``, a 3-bit counter
+``SDFHx1``        4      registers on ``hclk``, only in clusters within D of
                          a register on ``hclk``
-``INVx1``         2      inversion, a delay pair for hold
-``BUFx2``         2      a long run, a delay for hold
+``INVx1``         2      inversion
+``BUFx2``         2      delay for hold
+``BUFx4f``        1      a run out of the cluster
 ``NAND2x1``       2
 ``NOR2x1``        2
 ``AND2x2``        1
@@ -894,59 +896,89 @@ cell              count  use
 ``AOI22x1``       1      a two-way select
 ``OAI22x1``       1
 ``XOR2x1``        1      a compare or a toggle
-``XNOR2x1``       1
 ``TIELOx1``       1      ties every input of the cluster
 ``TIEHIx1``       1      a constant 1 for a patch
 ================  =====  ==================================================
 
-That is 20 cells, or 22 near the ``hclk`` registers. The gates cover every
+That is 21 cells, or 25 near the ``hclk`` registers. The gates cover every
 two-input function and the usual mux, enable and clear forms in one or two
-levels, so a change of two registers and about 16 gates fits one cluster, and
-a larger one takes its neighbours as well. The ``hclk`` domain holds only the
-register interface and the crossing's ``hclk`` side, so a change on ``hclk``
-can only be made next to them, and ``hclk`` flops elsewhere would only spread
-its tree over the block.
+levels, so a change of three registers and about 15 gates fits one cluster,
+and a larger one takes its neighbours as well. The ``hclk`` domain holds only
+the register interface and the crossing's ``hclk`` side, so a change on
+``hclk`` can only be made next to them, and ``hclk`` flops elsewhere would
+only spread its tree over the block. Four of them let a change add a flag with
+its own handshake, or a two-stage synchronizer and two more registers.
 
-Distance and count
+Reach and distance
 ~~~~~~~~~~~~~~~~~~
 
-A patch adds to a path its spare gates and two runs of wire: from the existing
-logic that it taps to the cluster and from the cluster to the pin that it
-drives. We allow a patch 125 ps at SS on such a path. Up to three spare gate
-levels inside the cluster take about 20 ps each with the cluster's short wires
-(``NAND2x1``, LVT, SS: 17.3 ps at 1.44 fF and 24.8 ps at 2.88 fF with a 10 ps
-input slew), about 60 ps, which leaves about 32 ps for each run. An x1 LVT
-gate at SS adds 5.1 ps a femtofarad (39.5 ps at 5.76 fF, 68.8 ps at 11.52 fF),
-and a signal wire has 0.173 fF and 32.3 ohm a micron, so a run of L um costs
-about 0.88 L + 0.0028 L^2 ps plus 3 ps for the pin that it ends on. At 30 um
-that is 32 ps. The plan therefore asks:
+A patch costs time in three places, all at SS in functional mode:
+
+- The tap. The run from the tapped net to the cluster loads the tapped driver,
+  and every path through that net pays for it. The weakest driver in the
+  layout is an x1 cell, since synthesis and repair use no smaller one, and it
+  adds 5.05 ps a femtofarad (``NAND2x1``, LVT, 50.2 ps at 6 fF and 80.6 ps at
+  12 fF with a 40 ps input slew).
+- The spare gates. Two levels inside the cluster take about 35 ps each at the
+  slew that the run delivers (40 ps input slew, 3 fF: ``NAND2x1`` 35.1 ps,
+  ``XOR2x1`` 38.6 ps, ``AOI22x1`` 32.9 ps), about 70 ps.
+- The run from the last spare gate to the pin that it drives, at the same
+  5.05 ps a femtofarad.
+
+A signal wire has 0.173 fF and 32.3 ohm a micron, so a run of L um costs
+about 0.87 L + 0.0028 L^2 ps plus 3 ps for the pin that it ends on, 32 ps at
+30 um. We allow a patch 135 ps on a path: 32 ps for each run and 70 ps for two
+levels. The plan therefore asks:
 
 - D = 30 um, measured in Manhattan distance from every site of the
   standard-cell rows to the nearest complete cluster.
 
-In release 2.0's sign-off at SS, 73.7% of the 13,358 setup endpoints have more
-than 125 ps of slack: every endpoint of the register interface, 87.5% of the
-crossing's, 74.8% of the scheduler's and 51.2% of the register file's, the
-lowest class. A patch of this size therefore fits about three quarters of the
-block's endpoints as they stand. Where it does not, the patch must start from
-registers with more room or drive its long run from a spare ``BUFx2``.
+A patch whose tap and load are both within D of one cluster reaches 60 um.
+Farther apart, each further 30 um through a spare ``BUFx4f`` in a cluster on
+the way costs about 31 ps (40 ps input slew, 6 fF), so a corner-to-corner
+patch of about 290 um costs some 300 ps, which only the register file's read
+and the SRAM read paths leave. A deeper cone starts from a spare register
+instead, so that its levels sit between two flops.
 
-The count follows from D. The rows south of the window band are about 160 by
-80 um and the band's four channels are 7 um wide and 42 um long, so clusters on
-a grid of about 30 um cover the core, some 20 clusters and about 410 cells:
-1.7% of the 24,065 logic cells, within the 1 to 2% that blocks of this kind
-carry. The placement stage gives the exact count, and the spare coverage check
-reports it with the largest distance.
+In release 2.0's sign-off at SS, functional mode, 50.4% of the 7,078 setup
+endpoints (data pins of registers and macros, clock-gate enables and outputs;
+the scan inputs are left out) have more than 125 ps of slack. The leakage
+recovery spends slack down to its 25 ps guard, so the share is lower than
+before the recovery. By class: every endpoint of the register interface, 75%
+of the crossing's, 50% of the scheduler's, 36% of the anchor's, 32% of the SAD
+lanes', 21% of the fill port's and 3% of the register file's. Every path
+through each tapped net counts, not only the endpoint that the patch drives.
+A term can't therefore enter the register file's write, the SAD lanes or the
+fill port, nor a clock gate's enable, whose check uses the gate's earlier
+clock. A change there is outside this class and needs an all-layer build.
+Where a control path has too little room, the patch taps a net further
+upstream that has more, or a stronger driver.
+
+Hold at FF needs its own allowance. A new path between registers on different
+leaves must cover up to 32 ps of skew, 8 ps of uncertainty and the flow's
+10 ps hold margin, less a clock to output of about 20 ps, so about 30 ps of
+delay, which the cluster's two ``BUFx2`` or its inverter pair give.
+
+Count
+~~~~~
+
+The count follows from D. The rows south of the window band are about 162 by
+82 um, which a 30 um grid covers with 6 by 3 clusters, and each of the band's
+four 7 um channels needs its own, since its north end lies 42 um from the
+rows. That makes about 22 clusters and about 480 cells with the ``hclk``
+flops: 2.0% of the 24,065 logic cells, at the top of the 1 to 2% that blocks
+of this kind carry. The placement stage gives the exact count, and the spare
+check fails where any site lies farther than D from a complete cluster.
 
 Threshold voltage and leakage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Spare cells are LVT, the base flavour, since an implant is a base layer and a
 patch can't change a spare's flavour later. An LVT spare leaks about ten times
-an RVT one, and a 20-cell cluster 12.8 nW at TT and 124 nW at SS (the kit's
-tables, mean of the leakage states). Twenty clusters add about 0.26 uW at TT,
-1.4% of the cells' 18.38 uW after release 2.0's recovery, and 2.5 uW at SS.
-The leakage recovery leaves spares as they are.
+an RVT one, and a cluster about 14.3 nW at TT and 138 nW at SS (the kit's
+tables, mean of the leakage states), with 5.2 and 51 nW more for the four
+``hclk`` flops. Twenty-two clusters add about 0.33 uW at TT, 1.8% of the
+cells' 18.38 uW after release 2.0's recovery, and 3.2 uW at SS. The leakage recovery leaves spares as they are.
 
 Placement, ties and outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -958,25 +990,31 @@ by query of the rows, macros and placement blockages, places the cluster's
 cells there as fixed instances, and lets detailed placement move the few cells
 that overlap them. Every input of a spare gate and the D input of a spare flop
 are tied to the cluster's ``TIELOx1``, so that no input floats and the gates
-hold a constant state. Gate outputs are left without a net. The ``TIEHIx1``
-drives nothing until a patch needs a constant 1.
+hold a constant state. Gate outputs are left without a net, so they carry no
+wire and no antenna. The ``TIEHIx1`` drives nothing until a patch needs a
+constant 1.
 
 Spare cells are marked so that no repair may remove, resize or swap them:
 placement repair, the tree, hold repair, the timing repair after routing and
-the leakage recovery. A project check compares the spares of each database
-with the placement stage's: names, cells, places and ties.
+the leakage recovery. A project check compares the spares of each layout with
+the placement stage's (names, cells, places and ties), except the spares that
+a patch lists as used, and measures the coverage of the unused complete
+clusters.
 
 Clock tree and scan
 ~~~~~~~~~~~~~~~~~~~
 
-Spare flops are on the clock tree of their domain from the start, 40 or so
-sinks beside 6,089 flops on ``clk`` and a few beside 191 on ``hclk``, and are balanced with the
-rest. Using one therefore changes no clock net and no clock cell, and the tree
-keeps its insertion and skew. Spare flops are scan flops, stitched into the
-chains of their domain by location with the rest. A patch connects only a
-spare flop's D input and its output, never its clock, ``SE`` or ``SI``, and
-the chain goes on through its ``QN`` pin, so a used spare still shifts in its
-chain and its new logic is captured like any other register's.
+Spare flops are on the clock tree of their domain from the start, some 66
+sinks beside 6,089 flops on ``clk`` and a few beside 191 on ``hclk``, and are
+balanced with the rest. Using one therefore changes no clock net and no clock
+cell, and the tree keeps its insertion and skew. Spare flops are scan flops,
+stitched into the chains of their domain by location with the rest. A patch
+connects only a spare flop's D input and its output, never its clock, ``SE``
+or ``SI``, and the chain goes on through its ``QN`` pin, so a used spare still
+shifts in its chain and its new logic is captured like any other register's.
+A spare used as a synchronizer's first stage must feed only its second stage,
+so a new synchronizer takes two spare flops that follow each other in the
+chain, and no chain ends on a spare.
 
 What a patch may do
 ~~~~~~~~~~~~~~~~~~~
@@ -985,14 +1023,22 @@ A metal-only patch may:
 
 - connect and disconnect pins of existing and spare cells, and add nets;
 - take a constant from a cluster's ``TIELOx1`` or ``TIEHIx1``;
-- route the nets that it touches again, and only those.
+- route the nets that it touches again, and only those, on M1 to M7 and the
+  vias between them, outside the cells.
 
-It may not add, remove, move or resize a cell, swap a cell to another
-threshold voltage (fill, taps and decaps included), change a clock net, a
-spare flop's ``SE`` or ``SI``, the power grid, a pin or the outline. A patch
-whose path needs more than the 125 ps above, or more gates than the clusters
-within reach hold, is a finding against this plan, and the plan and the base
-change with the next all-layer build.
+It may not:
+
+- add, remove, move, flip or resize a cell, or give it another master of the
+  same footprint, fill, taps and decaps included;
+- swap a cell to another threshold voltage, since implants are base layers;
+- change a clock net, a spare flop's ``SE`` or ``SI``, the power grid on any
+  layer, M8 and M9, a pin or the outline;
+- add an antenna diode. An antenna fault on a touched net is fixed by a
+  change of layer.
+
+A patch whose path needs more than the time above, or more gates than the
+clusters within reach hold, is a finding against this plan, and the plan and
+the base change with the next all-layer build.
 
 Sign-off judges a patch as it judges the block, and adds ``frozen`` against
 the base's hand-off layout with its base layers, pins and outline kept,
