@@ -641,3 +641,154 @@ serious and six minor (R43 to R50).
      - Budgets restated with the derates.
      - \-
      - fixed
+
+Review of release 2.0
+---------------------
+
+A review of release 2.0's documents gave three minor findings (R51 to R53).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 22 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - R51
+     - minor
+     - The interface specification's port table gave ``clk`` as the core
+       clock at 1.12 GHz, while the layout is built and signed off at
+       1.25 GHz and at 1.12 GHz.
+     - The port table gives both.
+     - \-
+     - open
+   * - R52
+     - minor
+     - The README said that the commits after release 2.0 change only
+       documents and run records, but they also changed CI, the crossing's
+       unit bench and its make target.
+     - The README lists what they changed.
+     - \-
+     - open
+   * - R53
+     - minor
+     - ``occ_cfg_cdc.sv`` derived the crossing's idle counts at 1.12 GHz
+       (11.1 ns, 12.7 ns) while the plan derives them at 800 ps.
+     - The comment gives the 800 ps figures, with the RTL change of release
+       2.1, so that release 2.0's RTL stays as signed off.
+     - \-
+     - open
+
+Spare cells
+-----------
+
+The plan's section on spare cells was reviewed by a reviewer who had no part
+in it and read only the requirements and the plan. Three findings were
+serious and seven minor (R54 to R63).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 22 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - R54
+     - serious
+     - D bounded only the run from the tap to the cluster. A patch from one
+       corner to the other spans about 286 um, 372 ps or more, and "anywhere
+       in the block" could not hold.
+     - The class is stated with a reach of 60 um between tap and load (two
+       runs of D through one cluster), with the cost of each further 30 um
+       through a spare ``BUFx4f`` (about 31 ps), which every cluster now
+       carries. Deeper or longer cones start from a spare register.
+     - The metal-only change's timing of its touched paths, and sign-off of
+       the changed layout at SS. No corner-to-corner trial patch was run.
+     - open
+   * - R55
+     - serious
+     - The load that a tap adds was not budgeted: 5.8 fF on an x1 driver adds
+       about 30 ps to every path through the tapped net, and the leakage
+       recovery leaves endpoints at its 25 ps guard.
+     - The tap is one of the three costs of a patch, and every path through a
+       tapped net counts. Where a path has too little room the patch taps
+       further upstream or at a stronger driver.
+     - The metal-only change's report of the paths through its tapped nets,
+       before and after; sign-off of the changed layout.
+     - open
+   * - R56
+     - serious
+     - An added term in a register-file entry's enable (the worst class,
+       +35 ps) costs about 84 ps through a spare gate and two runs, and a
+       clock gate's enable is checked against the gate's earlier clock.
+     - The plan names the classes that a term can't enter (register file
+       write, SAD lanes, fill port, clock-gate enables) and gives each
+       class's share of endpoints with more than 125 ps.
+     - \-
+     - open
+   * - R57
+     - minor
+     - The gate delays behind D were taken at a 10 ps input slew, while a
+       spare gate sits at the end of a 30 um run, and compare and select
+       gates are slower.
+     - Re-derived at a 40 ps input slew with ``NAND2x1``, ``XOR2x1`` and
+       ``AOI22x1`` (33 to 39 ps a level), two levels in the cluster, 135 ps in
+       all, and D stays 30 um.
+     - \-
+     - open
+   * - R58
+     - minor
+     - The count left out the window band's channels, whose north ends lie
+       42 um from the rows, and a 3-bit counter did not fit a cluster's two
+       ``clk`` flops.
+     - About 22 clusters, one in each channel, three ``clk`` flops each; the
+       spare check fails above D.
+     - ``make check-spares`` on the base and its bad inputs
+     - open
+   * - R59
+     - minor
+     - The number of ``hclk`` spare flops was not derived, and a spare used as
+       a synchronizer's first stage could end a chain or feed another flop's
+       scan input.
+     - Four ``hclk`` flops in each cluster within D of a register on
+       ``hclk``. A new synchronizer takes two spare flops that follow each
+       other in the chain, and no chain ends on a spare.
+     - ``make check-scan`` on the base
+     - open
+   * - R60
+     - minor
+     - Hold at FF was not budgeted for a patch's new paths.
+     - An allowance of about 30 ps of delay at FF between leaves, from the
+       cluster's buffers or inverter pair.
+     - Hold at FF in sign-off of the changed layout
+     - open
+   * - R61
+     - minor
+     - The spare check compared ties with the placement stage, which every
+       patch changes.
+     - The check leaves out the spares that a patch lists as used and
+       measures the coverage of the unused clusters.
+     - ``make check-spares`` on the changed layout
+     - open
+   * - R62
+     - minor
+     - The list of what a patch may not do left out another master of the
+       same footprint, a flipped cell, the layers that may change and
+       antenna diodes.
+     - All four stated.
+     - Sign-off ``frozen`` with ``base_layers`` on the changed layout
+     - open
+   * - R63
+     - minor
+     - "73.7% of the 13,358 endpoints" counted the scan inputs, which have
+       about 10 ns of slack in their own mode.
+     - Functional mode only: 50.4% of 7,078 endpoints, with the share by
+       class.
+     - \-
+     - fixed
