@@ -66,7 +66,8 @@ $(eval $(call stage,1_floorplan,$(SYNTH)/cheddar_occ.v flow/abstract_pins.txt,fl
 $(eval $(call stage,2_power,$(PNR)/1_floorplan.odb,pdn))
 $(eval $(call stage,3_scan_swap,$(PNR)/2_power.odb,scan_swap))
 $(eval $(call stage,4_global_place,$(PNR)/3_scan_swap.odb,global_place))
-$(eval $(call stage,5_scan_stitch,$(PNR)/4_global_place.odb,scan_stitch))
+$(eval $(call stage,4_spare_cells,$(PNR)/4_global_place.odb,spare_cells))
+$(eval $(call stage,5_scan_stitch,$(PNR)/4_spare_cells.odb,scan_stitch))
 $(eval $(call stage,6_detail_place,$(PNR)/5_scan_stitch.odb,detail_place))
 $(eval $(call stage,7_clock_tree,$(PNR)/6_detail_place.odb,clock_tree))
 $(eval $(call stage,8_tree_repair,$(PNR)/7_clock_tree.odb,tree_repair))
@@ -237,7 +238,7 @@ $(PNR)/%.png: $(PNR)/%.def flow/picture.tcl
 	DEF=$< PICTURE=$@ RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 		> $(PNR)/$*.picture.log 2>&1
 
-pictures: $(foreach stage,1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place,$(PNR)/$(stage).png)
+pictures: $(foreach stage,1_floorplan 2_power 3_scan_swap 4_global_place 4_spare_cells 5_scan_stitch 6_detail_place,$(PNR)/$(stage).png)
 
 flow: $(PNR)/6_detail_place.odb $(PNR)/6_detail_place.checked pictures
 
@@ -308,7 +309,7 @@ checks-eco: $(ECO)/12_final.def $(ECO)/1_floorplan.def
 clean:
 	rm -rf build/*
 
-.SECONDARY: $(foreach stage,1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place,$(PNR)/$(stage).def) \
+.SECONDARY: $(foreach stage,1_floorplan 2_power 3_scan_swap 4_global_place 4_spare_cells 5_scan_stitch 6_detail_place,$(PNR)/$(stage).def) \
 	$(foreach stage,7_clock_tree 8_tree_repair 9_global_route 10_detail_route 11_eco,$(PNR)/$(stage).odb)
 
 FORCE:

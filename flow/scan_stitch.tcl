@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-load_design $pnr_dir/4_global_place.odb
+load_design $pnr_dir/4_spare_cells.odb
 set block [ord::get_db_block]
 
 # The port or flop output that drives a net, as {port NAME} or {pin ITERM}.
@@ -155,9 +155,14 @@ dict for {bit stripe} $chains {
         set net [odb::dbNet_create $block "scan_in_$bit"]
         $in_port connect $net
     }
+    # Spare flops are untouchable, which also bars a new connection, so the mark is lifted while
+    # their scan pins are joined.
     foreach flop $order {
+        set spare [$flop isDoNotTouch]
+        $flop setDoNotTouch 0
         [$flop findITerm SI] connect $net
         set net [flop_net $flop]
+        $flop setDoNotTouch $spare
     }
 
     # The port buffer that held the output low now takes the last flop.
@@ -174,9 +179,9 @@ dict for {bit stripe} $chains {
 }
 close $record
 
-# Tie cells that drove only the chain outputs go.
+# Tie cells that drove only the chain outputs go. The spare clusters keep theirs.
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set loads 0
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
