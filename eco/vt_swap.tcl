@@ -64,6 +64,17 @@ foreach clock {clk hclk} {
 }
 puts "clock tree: [dict size $tree] cells kept"
 
+# SPARE CELLS
+# Spares keep their LVT masters, since a metal-only change can't alter a flavour later.
+set spare_record [file dirname $::env(START_ODB)]/spare_cells.txt
+set spares [dict create]
+set in [open $spare_record]
+foreach line [split [read $in] \n] {
+    if {[llength $line]} { dict set spares [lindex $line 0] 1 }
+}
+close $in
+puts "spare cells: [dict size $spares] kept"
+
 # ENDPOINT TARGETS
 # Each endpoint must keep the smaller of its release slack and the guard band, setup at SS and
 # hold at FF, both taken as the worst over the two corners. Two readings hold targets: the
@@ -154,14 +165,14 @@ set counts [dict create]
 proc count {key} { global counts; dict incr counts $key }
 
 proc candidates {order} {
-    global block db tree tt ss original
+    global block db tree tt ss original spares
     upvar 1 $order choices
     set list {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] ne "CORE"} continue
         set name [$inst getName]
-        if {[dict exists $tree $name] || [$inst isDoNotTouch]} continue
+        if {[dict exists $tree $name] || [dict exists $spares $name] || [$inst isDoNotTouch]} continue
         set parts [flavour [$master getName]]
         if {$parts eq ""} continue
         lassign $parts base vt
@@ -369,6 +380,8 @@ foreach inst [$block getInsts] {
 dict for {vt number} $flavours { puts $summary "cells_$vt $number" }
 dict for {key number} $counts { puts $summary "[string map {{ } _} $key] $number" }
 close $summary
+
+check_spares $spare_record
 
 # OUTPUTS
 # The database, DEF and netlist are written before the extraction, which would drop the router's

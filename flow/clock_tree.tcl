@@ -11,6 +11,17 @@ set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
+# SPARE FLOPS
+# The trunk and the tree builder move every register's clock pin to a new net, which an
+# untouchable cell refuses, so the spare flops lose their mark until the tree is built.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [[$inst getMaster] isSequential]} {
+        lappend spare_flops $inst
+        $inst setDoNotTouch 0
+    }
+}
+
 # MACRO CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked apart from the registers.
 # Their clock pins leave the net now and join the register tree once it is built.
@@ -148,6 +159,8 @@ foreach pin $macro_pins {
 }
 global_connect
 detailed_placement
+foreach inst $spare_flops { $inst setDoNotTouch 1 }
+check_spares $pnr_dir/spare_cells.txt
 write_db $pnr_dir/7_clock_tree.odb
 report_stage 7_clock_tree 1
 report_clock_tree 7_clock_tree

@@ -193,3 +193,55 @@ proc extract_spef {file} {
     write_spef $file
     read_spef $file
 }
+
+# Every spare cell of the record that the spare stage wrote must stand as it was placed: same
+# cell, place and orientation, fixed and untouchable, every gate input and flop D pin on its
+# cluster's tie net, which reaches nothing else, gate outputs open and flop pins connected.
+proc check_spares {record} {
+    set block [ord::get_db_block]
+    set faults {}
+    set tie_pins [dict create]
+    set spares 0
+    set in [open $record]
+    foreach line [split [read $in] \n] {
+        if {[llength $line] != 6} continue
+        lassign $line name master x y orient tie
+        incr spares
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend faults "$name is gone"
+            continue
+        }
+        if {[[$inst getMaster] getName] ne $master} { lappend faults "$name is [[$inst getMaster] getName], not $master" }
+        if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} { lappend faults "$name has moved" }
+        if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} { lappend faults "$name is no longer fixed and untouchable" }
+        set flop [[$inst getMaster] isSequential]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+            if {($flop && $pin eq "D") || (!$flop && [$iterm isInputSignal]) || [string match TIELO* $master]} {
+                dict incr tie_pins $tie
+                if {$net_name ne $tie} { lappend faults "$name/$pin is on '$net_name', not $tie" }
+            } elseif {$flop && $net_name eq ""} {
+                lappend faults "$name/$pin is open"
+            } elseif {!$flop && $net_name ne ""} {
+                lappend faults "$name/$pin drives $net_name"
+            }
+        }
+    }
+    close $in
+    dict for {tie count} $tie_pins {
+        set net [$block findNet $tie]
+        if {$net eq "NULL"} {
+            lappend faults "tie net $tie is gone"
+        } elseif {[llength [$net getITerms]] != $count || [llength [$net getBTerms]] || ![$net isDoNotTouch]} {
+            lappend faults "tie net $tie has [llength [$net getITerms]] pins, not $count, or has lost its mark"
+        }
+    }
+    if {!$spares} { lappend faults "$record lists no spare cell" }
+    foreach fault [lrange $faults 0 19] { puts "SPARE FAULT $fault" }
+    if {[llength $faults]} { error "spare cells: [llength $faults] faults against $record" }
+    puts "spare cells: $spares as placed, on [dict size $tie_pins] tie nets"
+}

@@ -11,6 +11,7 @@ repair_design
 detailed_placement
 improve_placement
 check_placement -verbose
+check_spares $pnr_dir/spare_cells.txt
 
 write_db $pnr_dir/6_detail_place.odb
 write_def $pnr_dir/6_detail_place.def

@@ -24,6 +24,7 @@ if {[check_antennas -report_file $out/antenna.rpt]} {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+check_spares $pnr_dir/spare_cells.txt
 
 write_db $pnr_dir/10_detail_route.odb
 time_with_tree [list extract_spef $pnr_dir/10_detail_route.spef]

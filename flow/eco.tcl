@@ -61,6 +61,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 check_placement -verbose
 check_antennas -report_file $out/antenna.rpt
+if {[catch { check_spares $pnr_dir/spare_cells.txt } message]} {
+    file delete $pnr_dir/11_eco.odb
+    error $message
+}
 
 report_stage 11_eco
 report_clock_tree 11_eco

@@ -24,6 +24,7 @@ estimate_parasitics -global_routing
 
 # ANTENNAS
 check_antennas -report_file $out/antenna.rpt
+check_spares $pnr_dir/spare_cells.txt
 
 write_db $pnr_dir/9_global_route.odb
 report_stage 9_global_route

@@ -12,6 +12,7 @@ repair_timing -hold -hold_margin $hold_margin
 join_region
 detailed_placement
 check_placement -verbose
+check_spares $pnr_dir/spare_cells.txt
 
 write_db $pnr_dir/8_tree_repair.odb
 report_stage 8_tree_repair 1
