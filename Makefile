@@ -263,7 +263,7 @@ early: $(PNR)/6_detail_place.def
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks run beside the flow. The layout checks read the placed database, so
 # they start only once the flow has written it.
-CI_CHECKS := check-region check-slvt check-scan check-reset check-feeds
+CI_CHECKS := check-region check-slvt check-scan check-reset check-feeds check-spares
 
 # The bench runs at both grades' periods.
 ci-signoff:

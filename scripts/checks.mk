@@ -11,7 +11,7 @@ CHECK_DIR := build/checks
 CHECK_THREADS ?= 4
 CHECK_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_MODELS := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
-CHECK_NAMES := floorplan scan reset clock slvt region feeds
+CHECK_NAMES := floorplan scan reset clock slvt region feeds spares
 
 # The newest stage database, whatever the flow has reached. A stage older than the one before it
 # is left from an earlier run, so the walk stops there.
@@ -21,7 +21,7 @@ CHECK_STAGE = $(shell last=""; \
 	  last=$$stage; \
 	done; echo $$last)
 
-.PHONY: checks checks-bad stage-views check-views check-views-bad $(addprefix check-,$(CHECK_NAMES))
+.PHONY: checks checks-bad check-spares-bad stage-views check-views check-views-bad $(addprefix check-,$(CHECK_NAMES))
 
 # One check: its output goes to its log and the screen. Under the checks target a failure lets
 # the others run, and the logs' last lines give the verdict.
@@ -79,6 +79,10 @@ check-region: stage-views
 	$(call check_run,python3 scripts/register_file_region.py --def $(CHECK_DIR)/stage.def \
 		--settings flow/settings.tcl,region)
 
+check-spares: stage-views
+	$(call check_run,python3 scripts/spare_coverage.py --def $(CHECK_DIR)/stage.def --settings flow/settings.tcl \
+		--chains $(PNR)/scan_chains.txt,spares)
+
 # The grid is drawn before placement and never changes after, so the newest stage shows the
 # straps that the sign-off's feed points must land on.
 check-feeds: stage-views
@@ -132,6 +136,16 @@ checks-bad: stage-views
 	$(call check_bad,python3 scripts/register_file_region.py --def $(CHECK_BAD)/region.def --settings flow/settings.tcl,region,lie outside region)
 	$(call check_bad,python3 scripts/feed_points.py --config $(CHECK_CASES)/feed_off_grid.toml \
 		--def $(CHECK_DIR)/stage.def --settings flow/settings.tcl,feeds,off the array)
+
+# The spare check on a cluster that lost a gate and on a reach of 10 um.
+check-spares-bad: stage-views
+	@mkdir -p $(CHECK_BAD)
+	python3 $(CHECK_CASES)/spare_cell_removed.py --def $(CHECK_DIR)/stage.def --cell spare_03_nand2_1 \
+		--out $(CHECK_BAD)/spare_cell_removed.def
+	$(call check_bad,python3 scripts/spare_coverage.py --def $(CHECK_BAD)/spare_cell_removed.def --settings flow/settings.tcl \
+		--chains $(PNR)/scan_chains.txt,spares_removed,cluster 03 is incomplete: 1 nand2)
+	$(call check_bad,python3 scripts/spare_coverage.py --def $(CHECK_DIR)/stage.def --settings flow/settings.tcl \
+		--chains $(PNR)/scan_chains.txt --reach 10,spares_reach,beyond the reach of 10.0 um)
 
 # The views check on a pin moved off its edge, a bus bit left out of the FF model, a fill budget
 # that the setup arcs of the SS model can't meet, and an abstract blocked over its pins, whose
