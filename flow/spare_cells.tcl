@@ -258,15 +258,18 @@ if {![llength $hclk_registers]} { error "spare cells: no register found on hclk"
 # scan input when the chains are stitched. The cells are fixed and untouchable from here on.
 set clocks [dict create dff_clk [[$block findBTerm clk] getNet] dff_hclk [[$block findBTerm hclk] getNet]]
 
-# Global placement has buffered scan_en already. A cluster's flops take it through a buffer of
-# their own on the enable net of the nearest scan flop. Untouchable pins on a shared net would
-# bar every repair of that net, and the enable of an hclk flop is timed against the fabric
-# clock with little room.
-set enables {}
+# Global placement has buffered scan_en already. The spare flops of each clock in a cluster take
+# it through a buffer of their own, on the enable net of the nearest scan flop on the same clock.
+# An untouchable cell's pins can't be moved, so on a shared net they would bar every repair of
+# that net, and the enable of an hclk flop is timed against the fabric clock with little room.
+set on_hclk [dict create]
+foreach register $hclk_registers { dict set on_hclk $register 1 }
+set enables [dict create dff_clk {} dff_hclk {}]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
-    lappend enables [list [$box xMin] [$box yMin] [[$inst findITerm SE] getNet]]
+    dict lappend enables [expr {[dict exists $on_hclk $inst] ? "dff_hclk" : "dff_clk"}] \
+        [list [$box xMin] [$box yMin] [[$inst findITerm SE] getNet]]
 }
 set record [open $pnr_dir/spare_cells.txt w]
 set cluster 0
@@ -287,22 +290,25 @@ foreach candidate [lsort -integer -index 2 [lsort -integer -index 1 $chosen]] {
     set layout [expr {$near_hclk ? $full_layout : $plain_layout}]
     incr with_hclk $near_hclk
 
-    set nearest ""
-    foreach enable $enables {
-        lassign $enable x y net
-        set distance [box_distance [list $x0 $y0 $x1 $y1] $x $y]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $net
-            set best $distance
+    set enable_nets [dict create]
+    foreach kind [expr {$near_hclk ? {dff_clk dff_hclk} : {dff_clk}}] {
+        set nearest ""
+        foreach enable [dict get $enables $kind] {
+            lassign $enable x y net
+            set distance [box_distance [list $x0 $y0 $x1 $y1] $x $y]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $net
+                set best $distance
+            }
         }
+        set name [format "spare_enable_%02d_%s" $cluster [string range $kind 4 end]]
+        set enable [odb::dbInst_create $block [$db findMaster $spare_enable_buffer] $name]
+        $enable setLocation $x1 $y0
+        $enable setPlacementStatus PLACED
+        [$enable findITerm A] connect $nearest
+        dict set enable_nets $kind [odb::dbNet_create $block $name]
+        [$enable findITerm Y] connect [dict get $enable_nets $kind]
     }
-
-    set enable [odb::dbInst_create $block [$db findMaster $spare_enable_buffer] [format "spare_enable_%02d" $cluster]]
-    $enable setLocation $x1 $y0
-    $enable setPlacementStatus PLACED
-    [$enable findITerm A] connect $nearest
-    set enable_net [odb::dbNet_create $block [format "spare_enable_%02d" $cluster]]
-    [$enable findITerm Y] connect $enable_net
 
     set tie_net [odb::dbNet_create $block ${prefix}_low]
     set cells {}
@@ -327,7 +333,7 @@ foreach candidate [lsort -integer -index 2 [lsort -integer -index 1 $chosen]] {
         lassign $cell inst kind
         if {[dict exists $clocks $kind]} {
             [$inst findITerm D] connect $tie_net
-            [$inst findITerm SE] connect $enable_net
+            [$inst findITerm SE] connect [dict get $enable_nets $kind]
             [$inst findITerm CLK] connect [dict get $clocks $kind]
         } elseif {![string match tie* $kind]} {
             foreach iterm [$inst getITerms] {
