@@ -6,7 +6,7 @@ import re
 import numpy
 
 from check_common import CheckError, main, need
-from check_floorplan import read_def, read_lef_sizes, read_settings
+from check_floorplan import read_def, read_lef_sizes, read_settings, statements
 
 SPARE_NAME = re.compile(r"^spare_(\d+)_(.+)$")
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
@@ -79,8 +79,15 @@ def check(figures, faults):
     design = read_def(need(args.def_path, "DEF"))
     rows = read_rows(args.def_path)
     components = design["components"]
+
+    # Connections of each net, taken ahead of its routes, whose points have the same form.
+    with open(args.def_path) as handle:
+        nets = {}
+        for item in statements(handle.read(), "NETS"):
+            head = item.split(" + ")[0]
+            nets[head.split()[1]] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
     pins_on = {}
-    for net, pins in design["nets"].items():
+    for net, pins in nets.items():
         for inst, pin in pins:
             pins_on[(inst, pin)] = net
 
@@ -136,7 +143,7 @@ def check(figures, faults):
                 elif not flop and direction == "OUTPUT" and master not in ("TIELOx1_ASAP7_75t_L",) and net:
                     problems.append(f"{name}/{pin} drives {net}")
         if tie_net:
-            others = [pin for pin in design["nets"][tie_net] if pin not in tied and pin != (ties[0], "L")]
+            others = [pin for pin in nets[tie_net] if pin not in tied and pin != (ties[0], "L")]
             if others:
                 problems.append(f"its tie net {tie_net} also reaches {others[0][0]}/{others[0][1]}")
         if problems:
