@@ -306,7 +306,7 @@ foreach candidate [lsort -integer -index 2 [lsort -integer -index 1 $chosen]] {
         $enable setLocation $x1 $y0
         $enable setPlacementStatus PLACED
         [$enable findITerm A] connect $nearest
-        dict set enable_nets $kind [odb::dbNet_create $block $name]
+        dict set enable_nets $kind [odb::dbNet_create $block [format "spare_scan_enable_%02d_%s" $cluster [string range $kind 4 end]]]
         [$enable findITerm Y] connect [dict get $enable_nets $kind]
     }
 
