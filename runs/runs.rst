@@ -52,6 +52,8 @@ sign-off 17, grade          8db3708  sign-off PASS        +31.7     0        +8.
 sign-off 18, 1.12 GHz       8db3708  sign-off PASS        +124.5    0        +8.3     0         0           11,875 (59%)
 sign-off 19, release 2.0    8db3708  sign-off PASS        +31.7     0        +8.3     0         0           11,875 (59%)
 sign-off 20, release 2.0    8db3708  sign-off PASS, 1.12  +124.5    0        +8.3     0         0           11,875 (59%)
+spare cells, first enable   8db3708  detailed route       +20.0     0        +8.3     0         0           \-
+spare cells                 8db3708  ECO stage            +27.7     0        +5.3     0         0           11,940 (59%)
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -96,6 +98,9 @@ Records:
 - Release 2.0: make signoff on a clean clone of the release commit, both
   configurations (sign-off runs 19 and 20), the project's checks, both
   endpoint comparisons, leakage, the abstract, make views and make check-views.
+- Spare cells: the spare stage of the base for metal-only changes, its
+  coverage and count, the shift enable of the spare flops, flow timing and
+  leakage against release 2.0, and the checks on the recovered layout.
 
 CI
 --
