@@ -81,10 +81,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL*}
 set spare_reach 30.0                   ;# um, Manhattan
 set spare_rows 4                       ;# rows of one cluster
 set spare_cells {
-    dff_clk   SDFHx1_ASAP7_75t_L   2
-    dff_hclk  SDFHx1_ASAP7_75t_L   2
+    dff_clk   SDFHx1_ASAP7_75t_L   3
+    dff_hclk  SDFHx1_ASAP7_75t_L   4
     inv       INVx1_ASAP7_75t_L    2
     buf       BUFx2_ASAP7_75t_L    2
+    buf4      BUFx4f_ASAP7_75t_L   1
     nand2     NAND2x1_ASAP7_75t_L  2
     nor2      NOR2x1_ASAP7_75t_L   2
     and2      AND2x2_ASAP7_75t_L   1
@@ -94,7 +95,6 @@ set spare_cells {
     aoi22     AOI22x1_ASAP7_75t_L  1
     oai22     OAI22x1_ASAP7_75t_L  1
     xor2      XOR2x1_ASAP7_75t_L   1
-    xnor2     XNOR2x1_ASAP7_75t_L  1
     tielo     TIELOx1_ASAP7_75t_L  1
     tiehi     TIEHIx1_ASAP7_75t_L  1
 }
