@@ -287,7 +287,7 @@ def register_key(name):
 # every register and the outputs of every macro, each seeded by its name so that two netlists
 # draw the same patterns for the same name.
 class Model:
-    def __init__(self, netlist, library, width=4096, seed=1, constants=None, free=None):
+    def __init__(self, netlist, library, width=8192, seed=1, constants=None, free=None):
         self.netlist = netlist
         self.library = library
         self.width = width
@@ -298,15 +298,22 @@ class Model:
         self.functions = {}
         self.prepare()
 
-    # A quarter of the patterns lean to 0 and a quarter to 1, so that conditions of many terms
-    # are met often enough.
+    # Some patterns lean to 0 or to 1, by one, two and three draws, so that conditions of many
+    # terms are met often enough.
     def pattern(self, name):
         draw = random.Random(f"{self.seed}:{name}")
-        quarter = self.width // 4
-        even = draw.getrandbits(2 * quarter)
-        low = draw.getrandbits(quarter) & draw.getrandbits(quarter)
-        high = draw.getrandbits(quarter) | draw.getrandbits(quarter)
-        return even | (low << 2 * quarter) | (high << 3 * quarter)
+        part = self.width // 8
+        bits = draw.getrandbits(2 * part)
+        shift = 2 * part
+        for draws in (2, 3, 4):
+            low = draw.getrandbits(part)
+            high = draw.getrandbits(part)
+            for _ in range(draws - 1):
+                low &= draw.getrandbits(part)
+                high |= draw.getrandbits(part)
+            bits |= (low << shift) | (high << (shift + part))
+            shift += 2 * part
+        return bits
 
     def kind(self, master):
         cell = self.library.get(master)
@@ -425,8 +432,10 @@ class Model:
         for net in list(waiting):
             if net not in self.driver and net not in self.alias:
                 publish(net, 0)
+        self.eval_index = {}
         while ready:
             name = ready.pop()
+            self.eval_index[name] = len(self.eval_index)
             master, pins = self.netlist.cells[name]
             cell = self.library[master]
             inputs = {pin: value[net] for pin, net in pins.items() if cell["pins"].get(pin) == "input"}
@@ -462,10 +471,12 @@ class Model:
         return None, gates
 
     # Next data value of every register, with clock gates as enables.
-    def next_states(self, value):
+    def next_states(self, value, keys=None):
         mask = self.mask
         result = {}
         for key, name in self.registers.items():
+            if keys is not None and key not in keys:
+                continue
             master, pins = self.netlist.cells[name]
             cell = self.library[master]
             function, names = compile_function(cell["ff"]["next_state"]) if (master, "<ff>") not in self.functions \

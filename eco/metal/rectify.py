@@ -2,6 +2,7 @@ import argparse
 import copy
 import json
 import os
+import re
 import sys
 
 import netlist as nl
@@ -83,12 +84,82 @@ def fanout_nets(model, roots):
     return seen
 
 
+class ChainLookup:
+    def __init__(self, first, second):
+        self.first = first
+        self.second = second
+
+    def get(self, key, default=0):
+        if key in self.first:
+            return self.first[key]
+        return self.second.get(key, default)
+
+
+def endpoint_nets_of(model, key):
+    kind, name = key.split(":", 1)
+    if kind == "reg":
+        if name not in model.registers:
+            return []
+    return endpoint_nets(model, key)
+
+
+def endpoint_value(model, key, lookup):
+    kind, name = key.split(":", 1)
+    if kind == "reg":
+        return model.next_states(lookup, keys={name})[name]
+    if kind == "out":
+        return lookup.get(model.resolve(name), 0)
+    instance, pin = name.split("/")
+    return lookup.get(model.resolve(model.netlist.cells[instance][1][pin]), 0)
+
+
+# Cells in the fan-out of a net, in evaluation order, and the endpoints that they reach. None
+# when a clock gate's enable is on the way.
+def fanout_endpoints(model, net):
+    cells = set()
+    keys = set()
+    stack = [net]
+    seen = set()
+    while stack:
+        item = stack.pop()
+        if item in seen:
+            continue
+        seen.add(item)
+        for cell, pin in model.loads.get(item, ()):
+            if cell == "<port>":
+                keys.add(f"out:{pin}")
+                continue
+            if cell == "<assign>":
+                stack.append(pin)
+                continue
+            master, pins = model.netlist.cells[cell]
+            kind = model.kind(master)
+            if kind == "logic":
+                if cell not in cells:
+                    cells.add(cell)
+                    for p, n in pins.items():
+                        if model.library[master]["pins"].get(p) == "output":
+                            stack.append(n)
+            elif kind == "flop":
+                if pin != "CLK":
+                    keys.add("reg:" + nl.register_key(cell))
+            elif kind == "box":
+                keys.add(f"macro:{cell}/{pin}")
+            elif kind == "icg":
+                return None
+    ordered = sorted(cells, key=lambda c: model.eval_index.get(c, 0))
+    return {"cells": ordered, "keys": keys}
+
+
 class Rectifier:
     def __init__(self, library, base, new, log):
         self.library = library
         self.base = base
         self.new = new
         self.log = log
+        self.repairs = []
+        self.cost_cache = {}
+        self.tainted = set()
         self.m0 = nl.Model(base, library, constants=CONSTANTS)
         self.m1 = nl.Model(new, library, constants=CONSTANTS)
         self.mask = self.m0.mask
@@ -97,6 +168,10 @@ class Rectifier:
         self.new_registers = sorted(set(self.m1.registers) - set(self.m0.registers))
         self.v1_old = self.m1.run(held={key: 0 for key in self.new_registers})
         self.index = index_nets(self.m0, self.v0)
+        self.least = 16
+        self.constant_nets = {net for net, (cell, pin) in self.m1.driver.items()
+                              if not cell.startswith("<") and self.m1.kind(new.cells[cell][0]) == "logic"
+                              and not self.logic_inputs(net)} | {"<0>", "<1>"}
         self.e0 = endpoints(self.m0, self.v0)
         self.e1 = endpoints(self.m1, self.v1)
         self.changed = sorted(key for key in self.e1 if key in self.e0 and self.e0[key] != self.e1[key])
@@ -107,11 +182,19 @@ class Rectifier:
         if removed:
             log("removed registers stay in the layout unread: " + " ".join(removed))
 
-    def matches(self, bits, avoid=()):
-        if bits == 0:
-            return ("<0>", 1)
-        if bits == self.mask:
-            return ("<1>", 1)
+    # A net of few ones or few zeros in the patterns may only look like another, so it matches
+    # nothing, and a constant matches only a net that a tie cell or a literal drives.
+    def active(self, bits):
+        ones = bits.bit_count()
+        return min(ones, self.m0.width - ones) >= self.least
+
+    def matches(self, bits, avoid=(), net=None):
+        if bits in (0, self.mask):
+            if net is not None and net in self.constant_nets:
+                return ("<0>" if bits == 0 else "<1>", 1)
+            return None
+        if not self.active(bits):
+            return None
         for net in self.index.get(bits, ()):
             if net not in avoid:
                 return (net, 1)
@@ -172,17 +255,17 @@ class Rectifier:
         points = []
         follows = set()
         for net in order:
-            if net in self.new_sources or self.matches(self.v1.get(net, 0)) is not None:
+            if net in self.new_sources or self.matches(self.v1.get(net, 0), (), net) is not None:
                 continue
             inputs = self.logic_inputs(net)
             if inputs is None:
                 continue
-            unmatched = [n for n in inputs if n in self.new_sources or self.matches(self.v1.get(n, 0)) is None]
+            unmatched = [n for n in inputs if n in self.new_sources or self.matches(self.v1.get(n, 0), (), n) is None]
             if unmatched and all(n in follows for n in unmatched):
                 follows.add(net)
                 continue
             old = self.v1_old.get(net, 0)
-            if old in (0, self.mask):
+            if old in (0, self.mask) or not self.active(old):
                 continue
             roots = self.roots_of(old)
             if roots:
@@ -211,14 +294,15 @@ class Rectifier:
 
     # PATCH LOGIC
     # Cells of the new netlist behind each point, new register and rewired load, cut at nets that
-    # the base computes outside the fan-out of the moved nets.
+    # the base computes outside the fan-out of the moved nets. A net that the base has only
+    # inverted comes through an inverter of the patch, and so does a point whose base net is the
+    # complement of its function.
     def build(self, rewired):
         point_nets = {net for net, _ in self.points}
-        moved = [root for _, roots in self.points for root, _ in roots]
+        moved = [root for _, roots in self.points for root, _ in roots] + [repair["root"] for repair in self.repairs]
         self.tainted = fanout_nets(self.m0, moved)
         cells = {}
         inputs = {}
-        inverted_inputs = set()
         done = set()
 
         def cone(net, top):
@@ -231,12 +315,15 @@ class Rectifier:
                     continue
                 if item in self.new_sources:
                     continue
-                match = self.matches(self.v1.get(item, 0), self.tainted) if item != top else None
+                match = self.matches(self.v1.get(item, 0), self.tainted, item) if item != top else None
+                done.add(item)
                 if match is not None:
-                    inputs[item] = match
-                    if match[1] < 0:
-                        inverted_inputs.add(item)
-                    done.add(item)
+                    base_net, polarity = match
+                    if polarity > 0:
+                        inputs[item] = base_net
+                    else:
+                        inputs["base:" + base_net] = base_net
+                        cells["inverter/" + item] = ("INVx1_ASAP7_75t_L", {"A": "base:" + base_net, "Y": item})
                     continue
                 source = self.m1.driver.get(item)
                 if source is None or source[0].startswith("<"):
@@ -245,15 +332,38 @@ class Rectifier:
                 if self.m1.kind(master) != "logic":
                     raise SystemExit(f"no base net computes {item}, driven by {master} {source[0]}")
                 cells[source[0]] = (master, {p: self.m1.resolve(n) for p, n in pins.items()})
-                done.add(item)
                 for pin, child in pins.items():
                     if self.library[master]["pins"].get(pin) == "input":
                         stack.append(self.m1.resolve(child))
 
         outputs = {}
-        for net, _ in self.points:
+        self.targets = {}
+        for net, roots in self.points:
             cone(net, net)
-            outputs[net] = net
+            for root, polarity in roots:
+                if polarity > 0:
+                    outputs[net] = net
+                    self.targets[root] = net
+                else:
+                    cells["inverter_out/" + net] = ("INVx1_ASAP7_75t_L", {"A": net, "Y": "not/" + net})
+                    outputs["not/" + net] = "not/" + net
+                    self.targets[root] = "not/" + net
+        for repair in self.repairs:
+            signal = repair["signal"]
+            cone(signal, None)
+            if repair["polarity"] < 0:
+                cells["inverter/not/" + signal] = ("INVx1_ASAP7_75t_L", {"A": signal, "Y": "not/" + signal})
+                signal = "not/" + signal
+            root = repair["root"]
+            if repair["form"] == "signal":
+                result = signal
+            else:
+                inputs["base:" + root] = root
+                result = "repair/" + root
+                master = "OR2x2_ASAP7_75t_L" if repair["form"] == "or" else "AND2x2_ASAP7_75t_L"
+                cells["repair/" + root] = (master, {"A": "base:" + root, "B": signal, "Y": result})
+            outputs[result] = result
+            self.targets[root] = result
         for key in self.new_registers:
             for _, pin, net in endpoint_nets(self.m1, f"reg:{key}"):
                 cone(net, None)
@@ -262,10 +372,24 @@ class Rectifier:
             for _, _, net in entries:
                 cone(net, None)
                 outputs[net] = net
+        for net in list(outputs):
+            if net in inputs:
+                del outputs[net]
         self.cells = cells
         self.inputs = inputs
         self.outputs = outputs
         return cells
+
+    def patch_net(self, key):
+        if key in self.inputs:
+            return self.inputs[key]
+        return "metal_patch/" + key
+
+    # A change's target: a port of the patch or a net of the base.
+    def target_of(self, key, ports):
+        if key in self.inputs:
+            return {"net": self.inputs[key]}
+        return {"port": ports[key]}
 
     # PATCHED BASE
     # The base with the patch cells, the new registers and every move applied, for the check
@@ -273,57 +397,144 @@ class Rectifier:
     def patched(self, rewired):
         result = copy.deepcopy(self.base)
         prefix = "metal_patch/"
-
-        def patch_net(net):
-            if net in self.inputs:
-                base_net, polarity = self.inputs[net]
-                return base_net if polarity > 0 else prefix + "not/" + net
-            if net in self.new_sources:
-                return prefix + net
-            return prefix + net
-
-        for net, (base_net, polarity) in self.inputs.items():
-            if polarity < 0:
-                name = prefix + "inverter/" + net
-                result.cells[name] = ["INVx1_ASAP7_75t_L", {"A": base_net, "Y": prefix + "not/" + net}]
-                result.order.append(name)
         for name, (master, pins) in self.cells.items():
-            result.cells[prefix + name] = [master, {pin: patch_net(net) for pin, net in pins.items()}]
+            result.cells[prefix + name] = [master, {pin: self.patch_net(net) for pin, net in pins.items()}]
             result.order.append(prefix + name)
         for key in self.new_registers:
             instance = self.m1.registers[key]
             master, pins = self.new.cells[instance]
             new_pins = {}
             for pin, net in pins.items():
-                if pin == "CLK":
-                    new_pins[pin] = net
-                else:
-                    new_pins[pin] = patch_net(self.m1.resolve(net))
+                new_pins[pin] = net if pin == "CLK" else self.patch_net(self.m1.resolve(net))
             result.cells[instance] = [master, new_pins]
             result.order.append(instance)
         loads = {}
         for cell, (master, pins) in result.cells.items():
             for pin, net in pins.items():
                 loads.setdefault(net, []).append((cell, pin))
-        for net, roots in self.points:
-            for root, polarity in roots:
-                target = patch_net(net)
-                if polarity < 0:
-                    name = prefix + "inverter_out/" + root
-                    result.cells[name] = ["INVx1_ASAP7_75t_L", {"A": target, "Y": prefix + "not_out/" + net}]
-                    result.order.append(name)
-                    target = prefix + "not_out/" + net
-                for cell, pin in loads.get(root, ()):
-                    if cell.startswith(prefix):
-                        continue
-                    master = result.cells[cell][0]
-                    if self.library.get(master, {"pins": {}})["pins"].get(pin) == "output":
-                        continue
-                    result.cells[cell][1][pin] = target
+        for root, target in self.targets.items():
+            for cell, pin in loads.get(root, ()):
+                if cell.startswith(prefix):
+                    continue
+                master = result.cells[cell][0]
+                if self.library.get(master, {"pins": {}})["pins"].get(pin) == "output":
+                    continue
+                result.cells[cell][1][pin] = self.patch_net(target)
         for key, entries in rewired.items():
             for cell, pin, net in entries:
-                result.cells[cell][1][pin] = patch_net(net)
+                result.cells[cell][1][pin] = self.patch_net(net)
         return result
+
+    # SINGLE-NET REPAIR IN THE BASE
+    # Where endpoints still differ, a base net in their fan-in may take a new function: for each
+    # pattern it must be 0, 1 or either, as forcing it to 0 and to 1 shows on the endpoints that it
+    # reaches. The new function is a net of the new netlist, or the old net ORed or ANDed with one.
+    def repair(self, patched, failing):
+        model = nl.Model(patched, self.library, constants=CONSTANTS)
+        value = model.run()
+        mask = self.mask
+        failing_set = set(failing)
+        fan_in = {}
+        for key in failing:
+            for cell, pin, net in endpoint_nets_of(model, key):
+                stack = [(net, 0)]
+                while stack:
+                    item, depth = stack.pop()
+                    if item in fan_in or depth > 6:
+                        continue
+                    fan_in[item] = depth
+                    source = model.driver.get(item)
+                    if source is None or source[0].startswith("<"):
+                        continue
+                    master, pins = patched.cells[source[0]]
+                    if model.kind(master) != "logic":
+                        continue
+                    for p, n in pins.items():
+                        if self.library[master]["pins"].get(p) == "input":
+                            stack.append((model.resolve(n), depth + 1))
+        candidates = []
+        for net in fan_in:
+            source = model.driver.get(net)
+            if source is None or source[0].startswith("<") or source[0].startswith("metal_patch/"):
+                continue
+            if net.startswith("metal_patch/") or net in self.targets:
+                continue
+            if model.kind(patched.cells[source[0]][0]) != "logic":
+                continue
+            reach = fanout_endpoints(model, net)
+            if reach is None or not (reach["keys"] & failing_set):
+                continue
+            candidates.append((-len(reach["keys"] & failing_set), fan_in[net], net, reach))
+        candidates.sort(key=lambda item: item[:3])
+        signals = {}
+        for net, bits in self.v1.items():
+            if net.startswith("<") or bits in (0, mask) or not self.active(bits):
+                continue
+            signals.setdefault(bits, net)
+        for _, _, net, reach in candidates[:40]:
+            allowed = {}
+            for forced in (0, mask):
+                overlay = {net: forced}
+                for cell in reach["cells"]:
+                    master, pins = patched.cells[cell]
+                    cell_lib = self.library[master]
+                    inputs = {p: overlay.get(model.resolve(n), value.get(model.resolve(n), 0))
+                              for p, n in pins.items() if cell_lib["pins"].get(p) == "input"}
+                    for p, n in pins.items():
+                        if cell_lib["pins"].get(p) == "output":
+                            function, _ = model.function(master, p)
+                            overlay[n] = function(inputs, mask)
+                lookup = ChainLookup(overlay, value)
+                good = mask
+                for key in reach["keys"]:
+                    good &= mask ^ (endpoint_value(model, key, lookup) ^ self.e1[key])
+                allowed[forced] = good
+            if allowed[0] | allowed[mask] != mask:
+                continue
+            on = allowed[mask] & (mask ^ allowed[0])
+            off = allowed[0] & (mask ^ allowed[mask])
+            old = value[net]
+            best = None
+            for bits, signal in signals.items():
+                for polarity in (1, -1):
+                    s = bits if polarity > 0 else mask ^ bits
+                    for form, g in (("signal", s), ("or", old | s), ("and", old & s)):
+                        if g & off or (mask ^ g) & on:
+                            continue
+                        cost = self.signal_cost(signal) + (0 if form == "signal" else 1) + (polarity < 0)
+                        if best is None or cost < best[0]:
+                            best = (cost, form, signal, polarity)
+            if best is None:
+                continue
+            cost, form, signal, polarity = best
+            self.repairs.append({"root": net, "form": form, "signal": signal, "polarity": polarity})
+            self.log(f"repair {net}: {form} of {'' if polarity > 0 else '~'}{signal}, reaches "
+                     f"{len(reach['keys'] & failing_set)} differing endpoints")
+            return True
+        return False
+
+    # Patch cells that a net of the new netlist needs, cut as the patch would cut it.
+    def signal_cost(self, net):
+        if net in self.cost_cache:
+            return self.cost_cache[net]
+        count = 0
+        seen = set()
+        stack = [net]
+        while stack and count < 50:
+            item = stack.pop()
+            if item in seen:
+                continue
+            seen.add(item)
+            if item in self.new_sources or self.matches(self.v1.get(item, 0), self.tainted, item) is not None:
+                continue
+            inputs = self.logic_inputs(item)
+            if inputs is None:
+                count = 50
+                break
+            count += 1
+            stack += inputs
+        self.cost_cache[net] = count
+        return count
 
     def rewire_entries(self, key):
         entries = []
@@ -341,14 +552,14 @@ class Rectifier:
         return entries
 
 
-def write_patch(rectifier, rewired, path):
-    inputs = sorted(rectifier.inputs)
-    sources = sorted(net for net in rectifier.new_sources if any(
-        net in pins.values() for _, pins in rectifier.cells.values()) or net in rectifier.outputs)
+def write_patch(rectifier, path):
+    sources = sorted(net for net in rectifier.new_sources
+                     if any(net in pins.values() for _, pins in rectifier.cells.values()))
+    inputs = sorted(key for key, net in rectifier.inputs.items() if not net.startswith("<"))
     outputs = sorted(rectifier.outputs)
     ports = {}
-    for net in inputs + sources + outputs:
-        ports[net] = "n_" + "".join(c if c.isalnum() else "_" for c in net)
+    for key in inputs + sources + outputs:
+        ports[key] = "n_" + "".join(c if c.isalnum() else "_" for c in key)
     names = {}
 
     def name_of(net):
@@ -358,18 +569,17 @@ def write_patch(rectifier, rewired, path):
             names[net] = f"w{len(names)}"
         return names[net]
 
-    lines = ["module metal_patch (" + ", ".join(ports[n] for n in dict.fromkeys(inputs + sources + outputs)) + ");"]
-    for net in dict.fromkeys(inputs + sources):
-        if net not in outputs:
-            lines.append(f"  input {ports[net]};")
-    for net in outputs:
-        lines.append(f"  output {ports[net]};")
+    lines = ["module metal_patch (" + ", ".join(ports[key] for key in inputs + sources + outputs) + ");"]
+    lines += [f"  input {ports[key]};" for key in inputs + sources]
+    lines += [f"  output {ports[key]};" for key in outputs]
     body = []
     for index, (cell, (master, pins)) in enumerate(sorted(rectifier.cells.items())):
         connections = ", ".join(f".{pin}({name_of(net)})" for pin, net in sorted(pins.items()))
         body.append(f"  {master} g{index} ({connections});")
-    for net in names:
-        lines.append(f"  wire {names[net]};")
+    for key, net in rectifier.inputs.items():
+        if net.startswith("<"):
+            body.append(f"  assign {name_of(key)} = 1'b{net[1]};")
+    lines += [f"  wire {names[net]};" for net in names]
     lines += body
     lines.append("endmodule")
     with open(path, "w") as text:
@@ -385,6 +595,7 @@ def main():
     parser.add_argument("--patch", required=True, help="patch logic as a Verilog module")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--patched", help="the base with the patch applied, as Verilog")
+    parser.add_argument("--proof", help="folder for the patched base and the new netlist without scan outputs")
     parser.add_argument("--drop", type=int, default=-1, help="leave out this move, to show the check fail")
     args = parser.parse_args()
 
@@ -400,58 +611,72 @@ def main():
         log(f"point {net}: moves the loads of " + ", ".join(f"{'' if p > 0 else '~'}{r}" for r, p in roots))
 
     # CHECK AND FALL BACK
-    # The patched base is compared with the new netlist with the new registers free. An endpoint
-    # that still differs gets its own load rewired to the new function.
+    # The patched base is compared with the new netlist with the new registers free. Endpoints
+    # that still differ get a single-net repair in the base where one fits, and else their own
+    # loads rewired to the new function.
     rewired = {}
-    for attempt in range(3):
+    reference = nl.Model(new, library, constants=CONSTANTS)
+    for attempt in range(12):
         rectifier.build(rewired)
         patched = rectifier.patched(rewired)
-        if args.drop >= 0 and attempt == 0:
+        if args.drop >= 0:
             drop_move(patched, rectifier, args.drop, log)
         model = nl.Model(patched, library, constants=CONSTANTS)
-        differ, missing, extra = compare(model, nl.Model(new, library, constants=CONSTANTS))
+        differ, missing, extra = compare(model, reference)
         log(f"check {attempt + 1}: {len(differ)} endpoints differ, {len(missing)} missing, "
             f"{len(rectifier.cells)} patch cells, {len(rectifier.inputs)} patch inputs")
         if not differ and not missing:
             break
-        if args.drop >= 0:
-            for key in differ[:20]:
+        if args.drop >= 0 or missing:
+            for key in differ[:20] + missing[:20]:
                 log(f"  differs: {key}")
             sys.exit(1)
+        if rectifier.repair(patched, differ):
+            continue
+        if all(key in rewired for key in differ):
+            break
         for key in differ:
             rewired[key] = rectifier.rewire_entries(key)
             log(f"  rewired load of {key}")
-    else:
+    if differ or missing:
         for key in differ[:20] + missing[:20]:
             log(f"  still differs: {key}")
         sys.exit(1)
 
-    ports = write_patch(rectifier, rewired, args.patch)
-    plan = {
-        "points": [{"net": net, "port": ports[net], "roots": roots} for net, roots in points],
-        "new_registers": [],
-        "rewired": [{"endpoint": key, "cell": cell, "pin": pin, "port": ports[net]}
-                    for key, entries in rewired.items() for cell, pin, net in entries],
-        "inputs": {ports[net]: list(match) for net, match in rectifier.inputs.items()},
-        "cells": len(rectifier.cells),
-    }
+    ports = write_patch(rectifier, args.patch)
+    plan = {"moves": [], "rewired": [], "new_registers": [], "cells": len(rectifier.cells),
+            "inputs": {ports[key]: net for key, net in rectifier.inputs.items() if key in ports}}
+    for root, target in sorted(rectifier.targets.items()):
+        plan["moves"].append({"root": root, "to": rectifier.target_of(target, ports)})
+    for key, entries in rewired.items():
+        for cell, pin, net in entries:
+            plan["rewired"].append({"endpoint": key, "cell": cell, "pin": pin, "to": rectifier.target_of(net, ports)})
     for key in rectifier.new_registers:
         instance = rectifier.m1.registers[key]
         master, pins = new.cells[instance]
         clock, gates = rectifier.m1.clock_of(instance)
         if gates:
             raise SystemExit(f"new register {key} is behind a clock gate, which no spare flop has")
-        entry = {"key": key, "master": master, "clock": clock, "pins": {}}
+        entry = {"key": key, "instance": instance, "master": master, "clock": clock, "pins": {}}
         for pin, net in pins.items():
-            if pin != "CLK":
-                entry["pins"][pin] = ports.get(rectifier.m1.resolve(net))
+            net = rectifier.m1.resolve(net)
+            if pin == "CLK":
+                continue
+            if library[master]["pins"].get(pin) == "output":
+                entry["pins"][pin] = {"port": ports[net]} if net in ports else None
+            else:
+                entry["pins"][pin] = rectifier.target_of(net, ports)
         plan["new_registers"].append(entry)
     with open(args.plan, "w") as text:
         json.dump(plan, text, indent=1)
     if args.patched:
         write_verilog(patched, args.patched)
-    log(f"patch: {len(points)} points, {len(rectifier.new_registers)} new registers, "
-        f"{sum(len(e) for e in rewired.values())} rewired loads, {len(rectifier.cells)} cells")
+    if args.proof:
+        os.makedirs(args.proof, exist_ok=True)
+        write_verilog(patched, os.path.join(args.proof, "patched.v"), drop=("scan_out",))
+        write_verilog(new, os.path.join(args.proof, "new.v"), drop=("scan_out",))
+    log(f"patch: {len(points)} points, {len(rectifier.repairs)} repairs in the base, {len(rectifier.new_registers)} "
+        f"new registers, {sum(len(e) for e in rewired.values())} rewired loads, {len(rectifier.cells)} cells")
 
 
 def drop_move(patched, rectifier, index, log):
@@ -466,12 +691,51 @@ def drop_move(patched, rectifier, index, log):
                 return
 
 
-def write_verilog(netlist, path):
+# Ports whose name starts with a prefix of drop become wires, so that an equivalence check can
+# leave out the scan outputs.
+def write_verilog(netlist, path, drop=()):
+    bit = re.compile(r"^(\w+)\[(\d+)\]$")
+
     def name(text):
-        return "\\" + text + " " if not text.replace("_", "a").isalnum() else text
-    lines = ["module cheddar_occ (" + ", ".join(name(p) for p in netlist.inputs + netlist.outputs) + ");"]
-    lines += [f"  input {name(p)};" for p in netlist.inputs]
-    lines += [f"  output {name(p)};" for p in netlist.outputs]
+        if text in ("<0>", "<1>"):
+            return "1'b" + text[1]
+        match = bit.match(text)
+        if match and match.group(1) in netlist.widths:
+            return text
+        return "\\" + text + " " if not re.match(r"^[A-Za-z_]\w*$", text) else text
+
+    def base_of(port):
+        match = bit.match(port)
+        return match.group(1) if match and match.group(1) in netlist.widths else port
+
+    def declaration(kind, base):
+        if base in netlist.widths:
+            msb, lsb = netlist.widths[base]
+            return f"  {kind} [{msb}:{lsb}] {name(base)};"
+        return f"  {kind} {name(base)};"
+
+    kept = []
+    for port in netlist.inputs + netlist.outputs:
+        base = base_of(port)
+        if base not in kept:
+            kept.append(base)
+    ports = [base for base in kept if not base.startswith(tuple(drop)) or not drop]
+    inputs = list(dict.fromkeys(base_of(p) for p in netlist.inputs))
+    outputs = list(dict.fromkeys(base_of(p) for p in netlist.outputs))
+    lines = ["module cheddar_occ (" + ", ".join(name(p) for p in ports) + ");"]
+    lines += [declaration("input", p) for p in inputs]
+    for port in outputs:
+        lines.append(declaration("wire" if drop and port.startswith(tuple(drop)) else "output", port))
+    for base in netlist.widths:
+        if base not in inputs and base not in outputs:
+            lines.append(declaration("wire", base))
+    declared = set(netlist.inputs) | set(netlist.outputs)
+    for net in dict.fromkeys([n for _, pins in netlist.cells.values() for n in pins.values()]
+                             + [n for pair in netlist.assigns for n in pair]):
+        if net in declared or net.startswith("<") or base_of(net) != net:
+            continue
+        declared.add(net)
+        lines.append(f"  wire {name(net)};")
     for left, right in netlist.assigns:
         lines.append(f"  assign {name(left)} = {name(right)};")
     for cell in netlist.order:
