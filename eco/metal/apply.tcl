@@ -76,7 +76,7 @@ proc report_touched {tag} {
             set slack [get_property $path slack]
             if {$worst eq "INF" || $slack < $worst} { set worst $slack }
         }
-        report_checks -through $pins -path_delay $check -scenes $scene -group_path_count 20 -format full_clock_expanded \
+        report_checks -through $pins -path_delay $check -scenes $scene -group_path_count 20 -sort_by_slack -format full_clock_expanded \
             -fields {slew capacitance fanout} -digits 1 > $file
         puts $summary [format "%s_%s_worst_ps %s (%d endpoints)" $tag [expr {$check eq "max" ? "setup_ss" : "hold_ff"}] \
             [expr {$worst eq "INF" ? "none" : [format %.1f $worst]}] [llength $paths]]
@@ -87,6 +87,15 @@ file delete $out/summary.txt
 report_touched before
 
 # CHANGES APPLIED
+# Spares are marked do-not-touch so that no repair removes them. The mark is lifted for the pin
+# moves of this change alone and set again after them.
+proc release {object} {
+    if {[$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+        lappend ::released $object
+    }
+}
+set released {}
 global_route -start_incremental
 set created 0
 foreach change $changes {
@@ -100,12 +109,19 @@ foreach change $changes {
             dict set touched $first 1
         }
         disconnect {
-            [[find_inst $first] findITerm $second] disconnect
+            set inst [find_inst $first]
+            release $inst
+            set iterm [$inst findITerm $second]
+            if {[$iterm getNet] ne "NULL"} { release [$iterm getNet] }
+            $iterm disconnect
         }
         connect {
             set net [find_net $third]
             if {$net eq "NULL"} { error "no net $third" }
-            set iterm [[find_inst $first] findITerm $second]
+            set inst [find_inst $first]
+            release $inst
+            release $net
+            set iterm [$inst findITerm $second]
             if {[$iterm getNet] ne "NULL"} { error "$first/$second is still on [[$iterm getNet] getName]" }
             $iterm connect $net
             dict set touched [$net getName] 1
@@ -113,6 +129,7 @@ foreach change $changes {
         default { error "unknown change: $change" }
     }
 }
+foreach object $released { $object setDoNotTouch 1 }
 puts "changes: [llength $changes], nets created: $created, nets touched: [dict size $touched]"
 
 # ROUTING

@@ -296,6 +296,7 @@ class Model:
         self.constants = dict(constants or {})
         self.free = free           # register key -> fixed value, to hold some registers constant
         self.functions = {}
+        self.rename = {}           # register key -> name whose patterns it draws
         self.prepare()
 
     # Some patterns lean to 0 or to 1, by one, two and three draws, so that conditions of many
@@ -417,7 +418,7 @@ class Model:
             kind = self.kind(master)
             if kind == "flop":
                 key = register_key(name)
-                data = held[key] if key in held else self.pattern("reg:" + key)
+                data = held[key] if key in held else self.pattern("reg:" + self.rename.get(key, key))
                 cell = self.library[master]
                 state = (mask ^ data) if self.state_inverted(master) else data
                 for pin, net in pins.items():
@@ -438,7 +439,8 @@ class Model:
             self.eval_index[name] = len(self.eval_index)
             master, pins = self.netlist.cells[name]
             cell = self.library[master]
-            inputs = {pin: value[net] for pin, net in pins.items() if cell["pins"].get(pin) == "input"}
+            inputs = {pin: 0 for pin, direction in cell["pins"].items() if direction == "input"}
+            inputs.update((pin, value[net]) for pin, net in pins.items() if cell["pins"].get(pin) == "input")
             for pin, net in pins.items():
                 if cell["pins"].get(pin) == "output":
                     function, _ = self.function(master, pin)
@@ -492,7 +494,7 @@ class Model:
                     gate_master, gate_pins = self.netlist.cells[gate]
                     on = value.get(self.resolve(gate_pins.get("ENA")), 0) | value.get(self.resolve(gate_pins.get("SE")), 0)
                     enable &= on
-                current = self.pattern("reg:" + key)
+                current = self.pattern("reg:" + self.rename.get(key, key))
                 data = (data & enable) | (current & (mask ^ enable))
             result[key] = data
         return result

@@ -180,7 +180,7 @@ class Rectifier:
             f"{len(self.new_registers)} new, {len(removed)} removed")
         log(f"endpoints changed: {len(self.changed)}")
         if removed:
-            log("removed registers stay in the layout unread: " + " ".join(removed))
+            log(f"{len(removed)} registers of the base are not in the new netlist and stay unread, such as {removed[0]}")
 
     # A net of few ones or few zeros in the patterns may only look like another, so it matches
     # nothing, and a constant matches only a net that a tie cell or a literal drives.
@@ -202,6 +202,14 @@ class Rectifier:
             if net not in avoid:
                 return (net, -1)
         return None
+
+    # Base nets of the same function as a patch input, the chosen one first, so that each spare
+    # can tap the nearest.
+    def equivalents(self, net):
+        if net.startswith("<"):
+            return [net]
+        same = [other for other in self.index.get(self.v0[net], ()) if other not in self.tainted and other != net]
+        return [net] + sorted(same)
 
     def new_outputs(self):
         outputs = {}
@@ -645,7 +653,7 @@ def main():
 
     ports = write_patch(rectifier, args.patch)
     plan = {"moves": [], "rewired": [], "new_registers": [], "cells": len(rectifier.cells),
-            "inputs": {ports[key]: net for key, net in rectifier.inputs.items() if key in ports}}
+            "inputs": {ports[key]: rectifier.equivalents(net) for key, net in rectifier.inputs.items() if key in ports}}
     for root, target in sorted(rectifier.targets.items()):
         plan["moves"].append({"root": root, "to": rectifier.target_of(target, ports)})
     for key, entries in rewired.items():
