@@ -51,3 +51,28 @@ eq_job = printf '%s\n' \
 	"threads: $(THREADS)" \
 	"budget_wall_s: $(1)" \
 	"report_json: report.json"
+
+# METAL-ONLY CHANGE
+# A patch mapped onto the spare kinds alone. Arguments: mapped netlist, patch, reduced libraries
+# (a shell pattern). Nothing is timed, so synthesis builds for the area, which the reduced
+# libraries price by how scarce each kind is.
+map_to_spares = gatesyn --top metal_patch --threads $(THREADS) --same-polarity \
+	$$(for lib in $(3); do printf -- '--lib %s ' $$lib; done) -o $(1) $(2)
+
+# Formal check of a changed layout's netlist against the new synthesis, register by register.
+# The layout holds RVT cells from the leakage recovery.
+METAL_EQ_LIBS = $(EQ_LIBS) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib.gz) \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+METAL_EQ_LIB_LIST = $(subst $(space),$(comma) ,$(foreach lib,$(METAL_EQ_LIBS),'$(lib)'))
+metal_eq_job = printf '%s\n' \
+	"input_paths: ['in/new.v', 'in/layout.v']" \
+	"verilog_design1_top: cheddar_occ" \
+	"verilog_design2_top: cheddar_occ" \
+	"liberty_files: [$(METAL_EQ_LIB_LIST)]" \
+	"registers: paired" \
+	"clock: [clk, hclk]" \
+	"control_rule: off" \
+	"constants: {scan_en: 0, scan_mode: 0}" \
+	"threads: $(THREADS)" \
+	"budget_wall_s: $(1)" \
+	"report_json: report.json"
