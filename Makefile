@@ -3,6 +3,7 @@ include tools/tools.mk
 -include tools/sim.mk
 include scripts/checks.mk
 include scripts/eco.mk
+include scripts/metal_eco.mk
 include scripts/abstract.mk
 
 .DEFAULT_GOAL := all

@@ -441,8 +441,10 @@ class Assignment:
                 text.write(f"net {net}\n")
             for change in self.changes:
                 text.write(" ".join(change) + "\n")
+        instances = {spare: next(r["instance"] for r in self.plan["new_registers"] if r["key"] == key)
+                     for spare, key in self.register_map.items()}
         with open(map_path, "w") as text:
-            json.dump({"registers": self.register_map}, text, indent=1)
+            json.dump({"registers": self.register_map, "instances": instances}, text, indent=1)
 
         # Spares used by kind, and how far each is from the other pins of its nets.
         applied = apply_changes(self.base, self.created, self.changes)
@@ -544,12 +546,39 @@ def check(args):
     reference = nl.Model(nl.Netlist(args.new), library, constants=rectify.CONSTANTS)
     model.rename = {nl.register_key(name): key for name, key in registers.items()}
     differ, missing, extra = rectify.compare(model, reference, mapping)
-    print(f"check: {len(differ)} endpoints differ, {len(missing)} missing of {len(reference.registers)} registers "
-          f"and the outputs and macro inputs")
+    print(f"{len(reference.registers)} registers, {len(reference.netlist.outputs)} outputs and the macro inputs compared, "
+          f"{model.width} patterns")
     for key in differ[:20] + missing[:20]:
-        print(f"  {key}")
+        print(f"  {'differs' if key in differ else 'missing'}: {key}")
     if differ or missing:
+        first = (differ + missing)[0]
+        print(f"CHECK FAIL metal_change: {len(differ)} endpoints differ and {len(missing)} are missing, such as {first}")
         sys.exit(1)
+    print("CHECK PASS metal_change")
+
+
+# PROOF INPUTS
+# The layout netlist with the spare flops that the change uses named as the new netlist's
+# registers, and both netlists without scan outputs, for a formal check register by register.
+def proof(args):
+    with open(args.map) as text:
+        instances = json.load(text)["instances"]
+    layout = nl.Netlist(args.base)
+    # Spare flops that the change leaves alone have no partner, and only the scan path reads
+    # them, so the copy drops them and ties their outputs low.
+    for name in [n for n in layout.order if SPARE_RE.match(n) and n not in instances]:
+        master, pins = layout.cells[name]
+        if "QN" not in pins or not master.startswith("SDF"):
+            continue
+        layout.assigns.append((pins["QN"], "<0>"))
+        del layout.cells[name]
+        layout.order.remove(name)
+    for spare, instance in instances.items():
+        layout.cells[instance] = layout.cells.pop(spare)
+        layout.order[layout.order.index(spare)] = instance
+    os.makedirs(args.out, exist_ok=True)
+    rectify.write_verilog(layout, os.path.join(args.out, "layout.v"), drop=("scan_out",))
+    rectify.write_verilog(nl.Netlist(args.new), os.path.join(args.out, "new.v"), drop=("scan_out",))
 
 
 def main():
@@ -578,8 +607,15 @@ def main():
     third.add_argument("--cells", required=True)
     third.add_argument("--new", required=True)
     third.add_argument("--map", required=True)
+    fourth = sub.add_parser("proof")
+    fourth.add_argument("--base", required=True, help="the layout's netlist")
+    fourth.add_argument("--new", required=True)
+    fourth.add_argument("--map", required=True)
+    fourth.add_argument("--out", required=True)
     args = parser.parse_args()
-    if args.command == "prepare":
+    if args.command == "proof":
+        proof(args)
+    elif args.command == "prepare":
         prepare(args)
     elif args.command == "assign":
         assignment = Assignment(args)

@@ -1,0 +1,109 @@
+# METAL-ONLY CHANGE
+# A change of function made on the hand-off layout by moving pins of its cells and spare cells and
+# routing the touched nets again. Nothing is added, removed, moved, resized or swapped. The base
+# is the hand-off layout, and the new function is the synthesized netlist of the changed RTL.
+METAL_BASE ?= $(ECO)
+CHANGE_NETLIST ?= build/change/synth/cheddar_occ.v
+METAL := build/change/metal
+METAL_LAYOUT := build/change/layout
+METAL_THREADS ?= 4
+METAL_PYTHON = PYTHONPATH=eco/metal python3
+METAL_SCRIPTS := eco/metal/netlist.py eco/metal/rectify.py eco/metal/spares.py
+METAL_CELLS := $(METAL)/cells.json
+METAL_EQ = $(shell mkdir -p $(METAL) && realpath $(METAL))/proof
+METAL_EQ_BUDGET ?= 600
+
+.PHONY: metal-eco metal-eco-check metal-eco-bad metal-eco-proof
+
+# The base's netlist and DEF, the new netlist and the scripts decide the patch. The layout step
+# also reads the base's database and parasitics.
+$(METAL)/inputs.stamp: FORCE
+	@test -f $(CHANGE_NETLIST) || { echo "metal change: $(CHANGE_NETLIST) is missing"; exit 1; }
+	@test -f $(METAL_BASE)/12_final.odb || { echo "metal change: $(METAL_BASE)/12_final.odb is missing"; exit 1; }
+	$(call stamp,$@,$(METAL_BASE)/12_final.v $(METAL_BASE)/12_final.def $(CHANGE_NETLIST) $(METAL_SCRIPTS) tools/tools.mk,$(METAL_BASE))
+
+$(METAL)/layout.stamp: $(METAL)/inputs.stamp FORCE
+	$(call stamp,$@,$(METAL)/inputs.stamp $(METAL_BASE)/12_final.odb $(METAL_BASE)/12_final.spef eco/metal/apply.tcl \
+		eco/common.tcl $(FLOW_COMMON))
+
+# The cell functions are read once from the libraries and kept beside the patch.
+$(METAL_CELLS): eco/metal/netlist.py
+	@mkdir -p $(METAL)
+	rm -f $@
+	$(METAL_PYTHON) -c 'import netlist, os; netlist.read_liberty(netlist.library_paths(os.environ["FLOW_HOME"] \
+		+ "/platforms/asap7/lib/NLDM"), cache="$@")'
+
+# PATCH
+$(METAL)/plan.json $(METAL)/patch.v &: $(METAL)/inputs.stamp $(METAL_CELLS)
+	$(METAL_PYTHON) eco/metal/rectify.py --base $(METAL_BASE)/12_final.v --new $(CHANGE_NETLIST) --cells $(METAL_CELLS) \
+		--patch $(METAL)/patch.v --plan $(METAL)/plan.json > $(METAL)/rectify.log 2>&1 \
+		|| { tail -20 $(METAL)/rectify.log; exit 1; }
+	tail -1 $(METAL)/rectify.log
+
+# SPARES
+# The patch is mapped onto the kinds of the free spares, then each mapped cell and new register
+# takes a spare. The change list is checked against the new netlist before any layout work.
+$(METAL)/expressions.v: $(METAL)/patch.v $(METAL)/inputs.stamp
+	rm -rf $(METAL)/spare_lib
+	$(METAL_PYTHON) eco/metal/spares.py prepare --base $(METAL_BASE)/12_final.v --def $(METAL_BASE)/12_final.def \
+		--cells $(METAL_CELLS) --patch $< --liberty $(METAL)/spare_lib --expressions $@
+
+$(METAL)/mapped.v: $(METAL)/expressions.v
+	$(call map_to_spares,$@,$<,$(METAL)/spare_lib/*.lib) > $(METAL)/mapped.log 2>&1 || { tail -20 $(METAL)/mapped.log; exit 1; }
+
+$(METAL)/changes.txt $(METAL)/registers.json $(METAL)/spares.txt &: $(METAL)/mapped.v $(METAL)/plan.json
+	$(METAL_PYTHON) eco/metal/spares.py assign --base $(METAL_BASE)/12_final.v --def $(METAL_BASE)/12_final.def \
+		--cells $(METAL_CELLS) --plan $(METAL)/plan.json --mapped $(METAL)/mapped.v --changes $(METAL)/changes.txt \
+		--map $(METAL)/registers.json --table $(METAL)/spares.txt > $(METAL)/assign.log 2>&1 \
+		|| { tail -20 $(METAL)/assign.log; exit 1; }
+	$(METAL_PYTHON) eco/metal/spares.py check --base $(METAL_BASE)/12_final.v --changes $(METAL)/changes.txt \
+		--cells $(METAL_CELLS) --new $(CHANGE_NETLIST) --map $(METAL)/registers.json > $(METAL)/changes_check.log 2>&1; \
+		status=$$?; tail -1 $(METAL)/changes_check.log; exit $$status
+	cat $(METAL)/spares.txt
+
+# LAYOUT
+$(METAL_LAYOUT)/12_final.odb $(METAL_LAYOUT)/12_final.def $(METAL_LAYOUT)/12_final.v $(METAL_LAYOUT)/12_final.spef &: \
+		$(METAL)/changes.txt $(METAL)/layout.stamp
+	@mkdir -p $(METAL_LAYOUT)
+	PNR_DIR=$(METAL_LAYOUT) START_ODB=$(METAL_BASE)/12_final.odb START_SPEF=$(METAL_BASE)/12_final.spef \
+		SDC=constraints/cheddar_occ_func.sdc CHANGES=$(METAL)/changes.txt THREADS=$(METAL_THREADS) \
+		$(PLACE_AND_ROUTE) eco/metal/apply.tcl > $(METAL_LAYOUT)/apply.log 2>&1 \
+		|| { tail -20 $(METAL_LAYOUT)/apply.log; exit 1; }
+	cat $(METAL_LAYOUT)/reports/summary.txt
+
+$(METAL_LAYOUT)/12_final.gds: $(METAL_LAYOUT)/12_final.def flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd "lefs=$(ECO_GDS_LEFS)" \
+		-rd "cells=$(ECO_GDS_CELLS)" -rd def_file=$< -rd gds_file=$@ > $(METAL_LAYOUT)/12_final.gds.log 2>&1 \
+		|| { tail -20 $(METAL_LAYOUT)/12_final.gds.log; exit 1; }
+	tail -1 $(METAL_LAYOUT)/12_final.gds.log
+
+# The project's checks read the floorplan and chains beside a layout, and the change keeps both.
+$(METAL_LAYOUT)/1_floorplan.def $(METAL_LAYOUT)/scan_chains.txt &: $(METAL_LAYOUT)/12_final.def
+	cp $(METAL_BASE)/1_floorplan.def $(METAL_BASE)/scan_chains.txt $(METAL_LAYOUT)/
+
+metal-eco: $(METAL_LAYOUT)/12_final.gds $(METAL_LAYOUT)/1_floorplan.def
+	$(MAKE) -j1 metal-eco-check
+
+# CHECKS
+# The layout's own netlist against the new netlist, by signatures.
+metal-eco-check: $(METAL_LAYOUT)/12_final.v $(METAL)/registers.json
+	$(METAL_PYTHON) eco/metal/spares.py check --base $(METAL_LAYOUT)/12_final.v --cells $(METAL_CELLS) \
+		--new $(CHANGE_NETLIST) --map $(METAL)/registers.json > $(METAL_LAYOUT)/check.log 2>&1; \
+		status=$$?; cat $(METAL_LAYOUT)/check.log; exit $$status
+
+# The change list with one connection left out must fail the check.
+metal-eco-bad: CHECK_BAD := $(METAL)/bad
+metal-eco-bad: $(METAL)/changes.txt
+	@mkdir -p $(CHECK_BAD)
+	$(call check_bad,$(METAL_PYTHON) eco/metal/spares.py check --base $(METAL_BASE)/12_final.v \
+		--changes $(METAL)/changes.txt --drop 0 --cells $(METAL_CELLS) --new $(CHANGE_NETLIST) \
+		--map $(METAL)/registers.json,dropped_connection,differs:)
+
+# The layout's netlist proved equal to the new netlist by the equivalence checker, which refuses
+# paths through links and so runs in the real folder.
+metal-eco-proof: $(METAL_LAYOUT)/12_final.v $(METAL)/registers.json
+	rm -rf $(METAL_EQ) && mkdir -p $(METAL_EQ)/in
+	$(METAL_PYTHON) eco/metal/spares.py proof --base $(METAL_LAYOUT)/12_final.v --new $(CHANGE_NETLIST) \
+		--map $(METAL)/registers.json --out $(METAL_EQ)/in
+	$(call metal_eq_job,$(METAL_EQ_BUDGET)) > $(METAL_EQ)/job.yaml
+	cd $(METAL_EQ) && $(EQ_CHECK) job.yaml > check.log 2>&1; status=$$?; tail -3 check.log; exit $$status
