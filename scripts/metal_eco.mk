@@ -15,16 +15,24 @@ METAL_EQ_BUDGET ?= 600
 
 .PHONY: metal-eco metal-eco-check metal-eco-bad metal-eco-proof
 
-# The base's netlist and DEF, the new netlist and the scripts decide the patch. The layout step
-# also reads the base's database and parasitics.
-$(METAL)/inputs.stamp: FORCE
-	@test -f $(CHANGE_NETLIST) || { echo "metal change: $(CHANGE_NETLIST) is missing"; exit 1; }
+# The base's database, parasitics, DEF and netlist, the new netlist and the scripts decide the
+# patch. The layout step also reads its own script and the flow's settings.
+$(METAL)/base.stamp: FORCE
 	@test -f $(METAL_BASE)/12_final.odb || { echo "metal change: $(METAL_BASE)/12_final.odb is missing"; exit 1; }
-	$(call stamp,$@,$(METAL_BASE)/12_final.v $(METAL_BASE)/12_final.def $(CHANGE_NETLIST) $(METAL_SCRIPTS) tools/tools.mk,$(METAL_BASE))
+	$(call stamp,$@,$(addprefix $(METAL_BASE)/12_final.,odb spef def v),$(METAL_BASE))
+
+$(METAL)/inputs.stamp: $(METAL)/base.stamp FORCE
+	@test -f $(CHANGE_NETLIST) || { echo "metal change: $(CHANGE_NETLIST) is missing"; exit 1; }
+	$(call stamp,$@,$(METAL)/base.stamp $(CHANGE_NETLIST) $(METAL_SCRIPTS) tools/tools.mk)
 
 $(METAL)/layout.stamp: $(METAL)/inputs.stamp FORCE
-	$(call stamp,$@,$(METAL)/inputs.stamp $(METAL_BASE)/12_final.odb $(METAL_BASE)/12_final.spef eco/metal/apply.tcl \
-		eco/common.tcl $(FLOW_COMMON))
+	$(call stamp,$@,$(METAL)/inputs.stamp eco/metal/apply.tcl eco/common.tcl $(FLOW_COMMON))
+
+# Setup slack at SS of every net of the base, so that the patch taps nets with room for the load.
+$(METAL)/net_slack.txt: $(METAL)/base.stamp eco/metal/net_slack.tcl
+	PNR_DIR=$(METAL)/slack START_ODB=$(METAL_BASE)/12_final.odb START_SPEF=$(METAL_BASE)/12_final.spef \
+		SDC=constraints/cheddar_occ_func.sdc THREADS=$(METAL_THREADS) OUT=$@ \
+		$(PLACE_AND_ROUTE) eco/metal/net_slack.tcl > $(METAL)/net_slack.log 2>&1 || { tail -20 $(METAL)/net_slack.log; exit 1; }
 
 # The cell functions are read once from the libraries and kept beside the patch.
 $(METAL_CELLS): eco/metal/netlist.py
@@ -34,9 +42,9 @@ $(METAL_CELLS): eco/metal/netlist.py
 		+ "/platforms/asap7/lib/NLDM"), cache="$@")'
 
 # PATCH
-$(METAL)/plan.json $(METAL)/patch.v &: $(METAL)/inputs.stamp $(METAL_CELLS)
+$(METAL)/plan.json $(METAL)/patch.v &: $(METAL)/inputs.stamp $(METAL_CELLS) $(METAL)/net_slack.txt
 	$(METAL_PYTHON) eco/metal/rectify.py --base $(METAL_BASE)/12_final.v --new $(CHANGE_NETLIST) --cells $(METAL_CELLS) \
-		--patch $(METAL)/patch.v --plan $(METAL)/plan.json > $(METAL)/rectify.log 2>&1 \
+		--slack $(METAL)/net_slack.txt --patch $(METAL)/patch.v --plan $(METAL)/plan.json > $(METAL)/rectify.log 2>&1 \
 		|| { tail -20 $(METAL)/rectify.log; exit 1; }
 	tail -1 $(METAL)/rectify.log
 

@@ -115,7 +115,7 @@ def endpoint_value(model, key, lookup):
 
 # Cells in the fan-out of a net, in evaluation order, and the endpoints that they reach. None
 # when a clock gate's enable is on the way.
-def fanout_endpoints(model, net):
+def fanout_endpoints(model, net, subset=None):
     cells = set()
     keys = set()
     stack = [net]
@@ -126,6 +126,8 @@ def fanout_endpoints(model, net):
             continue
         seen.add(item)
         for cell, pin in model.loads.get(item, ()):
+            if item == net and subset is not None and (cell, pin) not in subset:
+                continue
             if cell == "<port>":
                 keys.add(f"out:{pin}")
                 continue
@@ -158,6 +160,10 @@ class Rectifier:
         self.new = new
         self.log = log
         self.repairs = []
+        self.moves = []
+        self.blocked = set()
+        self.slack = {}
+        self.least_slack = 100.0
         self.cost_cache = {}
         self.tainted = set()
         self.m0 = nl.Model(base, library, constants=CONSTANTS)
@@ -307,7 +313,12 @@ class Rectifier:
     # complement of its function.
     def build(self, rewired):
         point_nets = {net for net, _ in self.points}
-        moved = [root for _, roots in self.points for root, _ in roots] + [repair["root"] for repair in self.repairs]
+        moved = [root for _, roots in self.points for root, _ in roots]
+        moved += [repair["root"] for repair in self.repairs if repair["loads"] is None]
+        for repair in self.repairs:
+            for cell, pin in repair["loads"] or ():
+                master, pins = self.base.cells[cell]
+                moved += [n for p, n in pins.items() if self.library[master]["pins"].get(p) == "output"]
         self.tainted = fanout_nets(self.m0, moved)
         cells = {}
         inputs = {}
@@ -345,23 +356,30 @@ class Rectifier:
                         stack.append(self.m1.resolve(child))
 
         outputs = {}
-        self.targets = {}
+        self.moves = []
         for net, roots in self.points:
             cone(net, net)
             for root, polarity in roots:
                 if polarity > 0:
                     outputs[net] = net
-                    self.targets[root] = net
+                    self.moves.append((root, net, None))
                 else:
                     cells["inverter_out/" + net] = ("INVx1_ASAP7_75t_L", {"A": net, "Y": "not/" + net})
                     outputs["not/" + net] = "not/" + net
-                    self.targets[root] = "not/" + net
+                    self.moves.append((root, "not/" + net, None))
         for repair in self.repairs:
-            signal = repair["signal"]
-            cone(signal, None)
-            if repair["polarity"] < 0:
-                cells["inverter/not/" + signal] = ("INVx1_ASAP7_75t_L", {"A": signal, "Y": "not/" + signal})
-                signal = "not/" + signal
+            terms = []
+            for net, polarity in repair["terms"]:
+                cone(net, None)
+                if polarity < 0:
+                    cells["inverter/not/" + net] = ("INVx1_ASAP7_75t_L", {"A": net, "Y": "not/" + net})
+                    net = "not/" + net
+                terms.append(net)
+            signal = terms[0]
+            if repair["join"]:
+                signal = "join/" + repair["root"]
+                master = "OR2x2_ASAP7_75t_L" if repair["join"] == "or" else "AND2x2_ASAP7_75t_L"
+                cells[signal] = (master, {"A": terms[0], "B": terms[1], "Y": signal})
             root = repair["root"]
             if repair["form"] == "signal":
                 result = signal
@@ -371,7 +389,7 @@ class Rectifier:
                 master = "OR2x2_ASAP7_75t_L" if repair["form"] == "or" else "AND2x2_ASAP7_75t_L"
                 cells["repair/" + root] = (master, {"A": "base:" + root, "B": signal, "Y": result})
             outputs[result] = result
-            self.targets[root] = result
+            self.moves.append((root, result, repair["loads"]))
         for key in self.new_registers:
             for _, pin, net in endpoint_nets(self.m1, f"reg:{key}"):
                 cone(net, None)
@@ -420,9 +438,9 @@ class Rectifier:
         for cell, (master, pins) in result.cells.items():
             for pin, net in pins.items():
                 loads.setdefault(net, []).append((cell, pin))
-        for root, target in self.targets.items():
+        for root, target, subset in self.moves:
             for cell, pin in loads.get(root, ()):
-                if cell.startswith(prefix):
+                if cell.startswith(prefix) or (subset is not None and (cell, pin) not in subset):
                     continue
                 master = result.cells[cell][0]
                 if self.library.get(master, {"pins": {}})["pins"].get(pin) == "output":
@@ -460,34 +478,90 @@ class Rectifier:
                     for p, n in pins.items():
                         if self.library[master]["pins"].get(p) == "input":
                             stack.append((model.resolve(n), depth + 1))
+        # A candidate is a net with all its loads, or with only those inside the fan-in of the
+        # differing endpoints, which lets a register's own output or a port take a new function
+        # for its part of the logic alone.
+        cone_cells = set()
+        for net in fan_in:
+            source = model.driver.get(net)
+            if source is not None and not source[0].startswith("<"):
+                cone_cells.add(source[0])
         candidates = []
         for net in fan_in:
             source = model.driver.get(net)
-            if source is None or source[0].startswith("<") or source[0].startswith("metal_patch/"):
+            if source is None or source[0].startswith("metal_patch/") or net.startswith("metal_patch/"):
                 continue
-            if net.startswith("metal_patch/") or net in self.targets:
+            if any(net == target[0] for target in self.moves) or net in self.blocked:
                 continue
-            if model.kind(patched.cells[source[0]][0]) != "logic":
-                continue
-            reach = fanout_endpoints(model, net)
-            if reach is None or not (reach["keys"] & failing_set):
-                continue
-            candidates.append((-len(reach["keys"] & failing_set), fan_in[net], net, reach))
+            loads = [(cell, pin) for cell, pin in model.loads.get(net, ())
+                     if not cell.startswith("<") and not cell.startswith("metal_patch/")
+                     and model.kind(patched.cells[cell][0]) == "logic"]
+            others = [load for load in model.loads.get(net, ()) if not load[0].startswith("metal_patch/")]
+            inside = [(cell, pin) for cell, pin in loads if cell in cone_cells]
+            logic_driven = not source[0].startswith("<") and model.kind(patched.cells[source[0]][0]) == "logic"
+            variants = []
+            if logic_driven:
+                variants.append(None)
+            if inside and len(inside) < len(others):
+                variants.append(inside)
+            for subset in variants:
+                reach = fanout_endpoints(model, net, subset)
+                if reach is None or not (reach["keys"] & failing_set):
+                    continue
+                candidates.append((-len(reach["keys"] & failing_set), fan_in[net], net, subset, reach))
         candidates.sort(key=lambda item: item[:3])
-        signals = {}
+        # Signals: every net of the new netlist, and for a few differing endpoints, the AND and
+        # OR of two nets near them in the new netlist, with either polarity.
+        unique = {}
         for net, bits in self.v1.items():
             if net.startswith("<") or bits in (0, mask) or not self.active(bits):
                 continue
-            signals.setdefault(bits, net)
-        for _, _, net, reach in candidates[:40]:
+            unique.setdefault(bits, net)
+        signals = [(bits, [(net, 1)], None, 0) for bits, net in unique.items()]
+        pairs = []
+        if len(failing) <= 4:
+            near = set()
+            for key in failing:
+                if not key.startswith("reg:") or key[4:] not in self.m1.registers:
+                    continue
+                stack = [(net, 0) for _, _, net in endpoint_nets(self.m1, key)]
+                while stack:
+                    item, depth = stack.pop()
+                    if item in near or depth > 3:
+                        continue
+                    if item.startswith("<") or not self.active(self.v1.get(item, 0)):
+                        continue
+                    near.add(item)
+                    stack += [(n, depth + 1) for n in self.logic_inputs(item) or ()]
+            near = sorted(near)
+            for i, a in enumerate(near):
+                for b in near[i + 1:]:
+                    for pa in (1, -1):
+                        for pb in (1, -1):
+                            va = self.v1[a] if pa > 0 else mask ^ self.v1[a]
+                            vb = self.v1[b] if pb > 0 else mask ^ self.v1[b]
+                            extra = 1 + (pa < 0) + (pb < 0)
+                            pairs.append((va & vb, [(a, pa), (b, pb)], "and", extra))
+                            pairs.append((va | vb, [(a, pa), (b, pb)], "or", extra))
+        most = candidates[0][0] if candidates else 0
+        found = []
+        for _, _, net, subset, reach in [c for c in candidates if c[0] == most][:40]:
             allowed = {}
+            chosen = None if subset is None else set(subset)
             for forced in (0, mask):
-                overlay = {net: forced}
+                overlay = {} if chosen is not None else {net: forced}
                 for cell in reach["cells"]:
                     master, pins = patched.cells[cell]
                     cell_lib = self.library[master]
-                    inputs = {p: overlay.get(model.resolve(n), value.get(model.resolve(n), 0))
-                              for p, n in pins.items() if cell_lib["pins"].get(p) == "input"}
+                    inputs = {}
+                    for p, n in pins.items():
+                        if cell_lib["pins"].get(p) != "input":
+                            continue
+                        n = model.resolve(n)
+                        if chosen is not None and n == net and (cell, p) in chosen:
+                            inputs[p] = forced
+                        else:
+                            inputs[p] = overlay.get(n, value.get(n, 0))
                     for p, n in pins.items():
                         if cell_lib["pins"].get(p) == "output":
                             function, _ = model.function(master, p)
@@ -495,7 +569,8 @@ class Rectifier:
                 lookup = ChainLookup(overlay, value)
                 good = mask
                 for key in reach["keys"]:
-                    good &= mask ^ (endpoint_value(model, key, lookup) ^ self.e1[key])
+                    if key in self.e1:
+                        good &= mask ^ (endpoint_value(model, key, lookup) ^ self.e1[key])
                 allowed[forced] = good
             if allowed[0] | allowed[mask] != mask:
                 continue
@@ -503,23 +578,33 @@ class Rectifier:
             off = allowed[0] & (mask ^ allowed[mask])
             old = value[net]
             best = None
-            for bits, signal in signals.items():
-                for polarity in (1, -1):
+            for bits, terms, join, extra in signals + pairs:
+                for polarity in ((1, -1) if join is None else (1,)):
                     s = bits if polarity > 0 else mask ^ bits
                     for form, g in (("signal", s), ("or", old | s), ("and", old & s)):
                         if g & off or (mask ^ g) & on:
                             continue
-                        cost = self.signal_cost(signal) + (0 if form == "signal" else 1) + (polarity < 0)
+                        cost = sum(self.signal_cost(t) for t, _ in terms) + extra + (polarity < 0) \
+                            + (0 if form == "signal" else 1 + self.tap_cost(net))
                         if best is None or cost < best[0]:
-                            best = (cost, form, signal, polarity)
-            if best is None:
-                continue
-            cost, form, signal, polarity = best
-            self.repairs.append({"root": net, "form": form, "signal": signal, "polarity": polarity})
-            self.log(f"repair {net}: {form} of {'' if polarity > 0 else '~'}{signal}, reaches "
-                     f"{len(reach['keys'] & failing_set)} differing endpoints")
-            return True
-        return False
+                            best = (cost, form, [(t, p * polarity) for t, p in terms], join)
+            if best is not None:
+                found.append(best + (net, subset, len(reach["keys"] & failing_set)))
+        if not found:
+            return False
+        cost, form, terms, join, net, subset, count = min(found, key=lambda item: (item[0], item[4]))
+        self.repairs.append({"root": net, "form": form, "terms": terms, "join": join, "loads": subset})
+        described = f" {join} ".join(f"{'' if p > 0 else '~'}{t}" for t, p in terms)
+        self.log(f"repair {net}{'' if subset is None else f' ({len(subset)} of its loads)'}: {form} of "
+                 f"{described}, reaches {count} differing endpoints, cost {cost}")
+        return True
+
+    # A tap on a base net whose every copy has little slack counts as ten cells.
+    def tap_cost(self, net):
+        if not self.slack or net.startswith("<"):
+            return 0
+        copies = [net] + [other for other in self.index.get(self.v0.get(net), ()) if other != net]
+        return 10 if max(self.slack.get(n, 1e9) for n in copies) < self.least_slack else 0
 
     # Patch cells that a net of the new netlist needs, cut as the patch would cut it.
     def signal_cost(self, net):
@@ -533,7 +618,11 @@ class Rectifier:
             if item in seen:
                 continue
             seen.add(item)
-            if item in self.new_sources or self.matches(self.v1.get(item, 0), self.tainted, item) is not None:
+            if item in self.new_sources:
+                continue
+            match = self.matches(self.v1.get(item, 0), self.tainted, item)
+            if match is not None:
+                count += self.tap_cost(match[0])
                 continue
             inputs = self.logic_inputs(item)
             if inputs is None:
@@ -595,36 +684,32 @@ def write_patch(rectifier, path):
     return ports
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True)
-    parser.add_argument("--new", required=True)
-    parser.add_argument("--cells", required=True, help="cache of the Liberty functions")
-    parser.add_argument("--patch", required=True, help="patch logic as a Verilog module")
-    parser.add_argument("--plan", required=True)
-    parser.add_argument("--patched", help="the base with the patch applied, as Verilog")
-    parser.add_argument("--proof", help="folder for the patched base and the new netlist without scan outputs")
-    parser.add_argument("--drop", type=int, default=-1, help="leave out this move, to show the check fail")
-    args = parser.parse_args()
+def read_slack(path):
+    slack = {}
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if len(words) == 3:
+                slack[words[0].replace("\\", "")] = float(words[2])
+    return slack
 
-    def log(text):
-        print(text, flush=True)
 
-    library = load_library(args)
-    base = nl.Netlist(args.base)
-    new = nl.Netlist(args.new)
-    rectifier = Rectifier(library, base, new, log)
-    points = rectifier.choose_points()
-    for net, roots in points:
-        log(f"point {net}: moves the loads of " + ", ".join(f"{'' if p > 0 else '~'}{r}" for r, p in roots))
-
-    # CHECK AND FALL BACK
-    # The patched base is compared with the new netlist with the new registers free. Endpoints
-    # that still differ get a single-net repair in the base where one fits, and else their own
-    # loads rewired to the new function.
+# CHECK AND FALL BACK
+# The patched base is compared with the new netlist with the new registers free. Endpoints that
+# still differ get a single-net repair in the base where one fits, and else their own loads
+# rewired to the new function.
+def solve(rectifier, strategy, reference, library, args, log):
+    rectifier.points = []
+    rectifier.repairs = []
+    rectifier.moves = []
+    rectifier.blocked = set()
+    rectifier.cost_cache = {}
+    if strategy == "points":
+        for net, roots in rectifier.choose_points():
+            log(f"point {net}: moves the loads of " + ", ".join(f"{'' if p > 0 else '~'}{r}" for r, p in roots))
     rewired = {}
-    reference = nl.Model(new, library, constants=CONSTANTS)
-    for attempt in range(12):
+    differ = missing = []
+    for attempt in range(16):
         rectifier.build(rewired)
         patched = rectifier.patched(rewired)
         if args.drop >= 0:
@@ -634,7 +719,7 @@ def main():
         log(f"check {attempt + 1}: {len(differ)} endpoints differ, {len(missing)} missing, "
             f"{len(rectifier.cells)} patch cells, {len(rectifier.inputs)} patch inputs")
         if not differ and not missing:
-            break
+            return rewired, patched, rectifier.points
         if args.drop >= 0 or missing:
             for key in differ[:20] + missing[:20]:
                 log(f"  differs: {key}")
@@ -646,16 +731,67 @@ def main():
         for key in differ:
             rewired[key] = rectifier.rewire_entries(key)
             log(f"  rewired load of {key}")
-    if differ or missing:
-        for key in differ[:20] + missing[:20]:
-            log(f"  still differs: {key}")
+    for key in differ[:20] + missing[:20]:
+        log(f"  still differs: {key}")
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base", required=True)
+    parser.add_argument("--new", required=True)
+    parser.add_argument("--cells", required=True, help="cache of the Liberty functions")
+    parser.add_argument("--patch", required=True, help="patch logic as a Verilog module")
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--patched", help="the base with the patch applied, as Verilog")
+    parser.add_argument("--proof", help="folder for the patched base and the new netlist without scan outputs")
+    parser.add_argument("--drop", type=int, default=-1, help="leave out this move, to show the check fail")
+    parser.add_argument("--slack", help="setup slack at SS of every base net, from the layout tool")
+    parser.add_argument("--least-slack", type=float, default=100.0, help="ps; taps below it count against a patch")
+    args = parser.parse_args()
+
+    def log(text):
+        print(text, flush=True)
+
+    library = load_library(args)
+    base = nl.Netlist(args.base)
+    new = nl.Netlist(args.new)
+    rectifier = Rectifier(library, base, new, log)
+    reference = nl.Model(new, library, constants=CONSTANTS)
+    slack = read_slack(args.slack) if args.slack else {}
+    rectifier.slack = slack
+    rectifier.least_slack = args.least_slack
+
+    # STRATEGIES
+    # Points of the new netlist first, then repairs in the base; or repairs alone. The patch with
+    # fewer cells wins, where each input that only nets of little slack can give counts as many
+    # cells, since its extra load slows a path that has no room.
+    results = []
+    for strategy in ("points", "repairs"):
+        log(f"strategy: {strategy}")
+        outcome = solve(rectifier, strategy, reference, library, args, log)
+        if outcome is None:
+            continue
+        tight = [key for key, net in rectifier.inputs.items()
+                 if slack and max(slack.get(n, 1e9) for n in rectifier.equivalents(net)) < args.least_slack]
+        cost = len(rectifier.cells) + 10 * len(tight)
+        log(f"strategy {strategy}: {len(rectifier.cells)} cells, {len(tight)} inputs on nets below "
+            f"{args.least_slack} ps, cost {cost}")
+        results.append((cost, strategy))
+    if not results:
         sys.exit(1)
+    cost, strategy = min(results)
+    log(f"chosen: {strategy}")
+    rewired, patched, points = solve(rectifier, strategy, reference, library, args, log)
 
     ports = write_patch(rectifier, args.patch)
     plan = {"moves": [], "rewired": [], "new_registers": [], "cells": len(rectifier.cells),
             "inputs": {ports[key]: rectifier.equivalents(net) for key, net in rectifier.inputs.items() if key in ports}}
-    for root, target in sorted(rectifier.targets.items()):
-        plan["moves"].append({"root": root, "to": rectifier.target_of(target, ports)})
+    for root, target, subset in rectifier.moves:
+        move = {"root": root, "to": rectifier.target_of(target, ports)}
+        if subset is not None:
+            move["loads"] = [list(load) for load in subset]
+        plan["moves"].append(move)
     for key, entries in rewired.items():
         for cell, pin, net in entries:
             plan["rewired"].append({"endpoint": key, "cell": cell, "pin": pin, "to": rectifier.target_of(net, ports)})

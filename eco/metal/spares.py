@@ -273,11 +273,15 @@ class Assignment:
             port_net[port] = nets[0]
         moves = {}
         for move in plan["moves"]:
-            moves.setdefault(json.dumps(move["to"]), []).append(move["root"])
-        for target, roots in moves.items():
+            if "loads" in move:
+                place = centroid([self.places.get(cell) for cell, pin in move["loads"]])
+            else:
+                place = self.loads_place(move["root"])
+            moves.setdefault(json.dumps(move["to"]), []).append(place)
+        for target, places in moves.items():
             target = json.loads(target)
             if "port" in target:
-                port_place[target["port"]] = centroid([self.loads_place(root) for root in roots])
+                port_place[target["port"]] = centroid(places)
         for entry in plan["rewired"]:
             if "port" in entry["to"]:
                 port_place[entry["to"]["port"]] = self.places.get(entry["cell"])
@@ -418,7 +422,8 @@ class Assignment:
                 self.changes.append(("connect", spare["name"], pin, net))
         for move in plan["moves"]:
             net = target_net(move["to"])
-            for cell, pin in self.model.loads.get(move["root"], ()):
+            loads = [tuple(load) for load in move["loads"]] if "loads" in move else self.model.loads.get(move["root"], ())
+            for cell, pin in loads:
                 if cell.startswith("<"):
                     raise SystemExit(f"{move['root']} drives port {pin}, which a pin move can't reach")
                 self.changes.append(("disconnect", cell, pin))
