@@ -52,6 +52,9 @@ sign-off 17, grade          8db3708  sign-off PASS        +31.7     0        +8.
 sign-off 18, 1.12 GHz       8db3708  sign-off PASS        +124.5    0        +8.3     0         0           11,875 (59%)
 sign-off 19, release 2.0    8db3708  sign-off PASS        +31.7     0        +8.3     0         0           11,875 (59%)
 sign-off 20, release 2.0    8db3708  sign-off PASS, 1.12  +124.5    0        +8.3     0         0           11,875 (59%)
+metal change, trial         mark     metal ECO            +19.9     0        +8.3     \-        0           unchanged
+metal change, spare base    mark     metal ECO            -63.5     \-       +8.2     \-        0           unchanged
+metal change, repairs       mark     metal ECO            +26.5     0        +8.2     \-        0           unchanged
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -167,3 +170,7 @@ Open
   capture, and neither mode checks hold between ``clk`` and ``hclk`` on a
   capture edge at both pins. ``make scan-capture`` gives both on the layout
   of release 1.1, beside the release 1.0 figures (integration notes, "Test").
+- Metal-only change: the stage that makes a change of function in the metal
+  through spare cells, its strategies and checks, the tap that broke setup on
+  the spare base and the repair of a register's own feedback that replaced it
+  (rows "metal change", RTL with the mark clear change).

@@ -551,7 +551,8 @@ def check(args):
     reference = nl.Model(nl.Netlist(args.new), library, constants=rectify.CONSTANTS)
     model.rename = {nl.register_key(name): key for name, key in registers.items()}
     differ, missing, extra = rectify.compare(model, reference, mapping)
-    print(f"{len(reference.registers)} registers, {len(reference.netlist.outputs)} outputs and the macro inputs compared, "
+    outputs = [port for port in reference.netlist.outputs if not port.startswith("scan_out")]
+    print(f"{len(reference.registers)} registers, {len(outputs)} outputs and the macro inputs compared, "
           f"{model.width} patterns")
     for key in differ[:20] + missing[:20]:
         print(f"  {'differs' if key in differ else 'missing'}: {key}")

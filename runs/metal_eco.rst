@@ -1,0 +1,114 @@
+Metal-only change
+=================
+
+The metal-only change stage makes a change of function on the hand-off layout
+by moving pins of its cells and spare cells and routing the touched nets again.
+No cell is added, removed, moved, resized or swapped, fill and taps included.
+``make metal-eco`` runs it from the base's ``12_final`` files and the changed
+RTL's synthesis (``build/change/synth/cheddar_occ.v``) into
+``build/change/layout``. The first change is the write-one-to-clear of
+STATUS.MARK_ERROR: three new ``hclk`` registers (``write_status``,
+``clear_request``, ``clear_hold``), ``cfg_start`` with a new OR term, and a new
+clear of ``status_word[7]`` in the scheduler.
+
+Method
+------
+
+- Both netlists are simulated on 8,192 random patterns, a quarter of them
+  leaning to 0 or 1. Inputs, register states and SRAM outputs are the
+  variables, ``scan_en`` and ``scan_mode`` are held low, and a register is
+  known by its name without the suffix that synthesis adds. 67 registers change
+  their next state (64 ``cfg_hold`` bits, ``cfg_dirty``, ``cfg_request``,
+  ``status_word[7]``).
+- Two strategies are tried. One moves the loads of base nets that compute the
+  old function of the first unmatched nets of the new netlist. The other
+  repairs single base nets, all their loads or only those inside the changed
+  endpoints' fan-in: forcing the net to 0 and to 1 shows for each pattern which
+  value the endpoints need, and the new function is a net of the new netlist,
+  or that net ANDed or ORed with the old one or with two nearby nets. The patch
+  with fewer cells wins, and a tap on a base net below 100 ps of setup slack
+  counts as ten cells.
+- Nets of fewer than 16 ones or zeros in the patterns match nothing, and a
+  constant matches only a tie cell. A first run without that rule tied the D
+  input of ``write_status`` low, since its decode was never true in 4,096
+  patterns.
+- The patch is mapped by synthesis onto the free spare kinds, each priced at
+  the share of a cluster that one cell of it takes. Cells and new registers
+  are placed by relaxation on their nets and take the nearest free spare of
+  their kind, registers a spare flop of their own clock.
+
+Runs
+----
+
+The trial layout is an early routed layout with spare clusters, before its
+leakage recovery. The spare base is the hand-off layout with spare clusters,
+after the recovery (25 clusters, 58 spare flops). Timing is the layout tool's,
+on its own extraction: the worst slack of every path through a touched net,
+before and after the change.
+
+=======================  ==========  =====  ======  ========  ==========  ===========  ===========
+run                      strategy    cells  spares  rerouted  setup, ps   hold, ps     DRC, antenna
+=======================  ==========  =====  ======  ========  ==========  ===========  ===========
+trial layout             points      16     30      65        +80.1 to    +12.4 to     0, 0
+                                                              +24.4       +15.2
+spare base, first        points      16     30      63        +30.4 to    +12.6 to     0, 0
+                                                              -63.5       +16.7
+spare base, kept         repairs     15     25      47        +107.1 to   +12.6 to     0, 0
+                                                              +104.5      +16.0
+=======================  ==========  =====  ======  ========  ==========  ===========  ===========
+
+The first run on the spare base broke setup by 63.5 ps on
+``u_sched.column[4]`` to ``u_sched.column[2]``. The patch of ``status_word[7]``
+took the mark-error term from the new netlist, and with it ``net2678``, an RVT
+``INVx1`` on that path with 30.4 ps of slack, which a spare 35 um away loaded.
+The kept run repairs the register's own feedback instead (its ``status_word[7]``
+load ANDed with ``clear_hold`` low or ``cfg_capture`` low) and ``cfg_start``
+through the synchronized ``cfg_valid`` load ORed with ``clear_request``, two
+gates and no tap below 100 ps. The whole layout keeps its +26.5 ps setup and
++8.2 ps hold.
+
+Spares of the kept run (distances in um, Manhattan, to the drivers of a spare's
+inputs and the loads of its output):
+
+==========  ====  ==============  =============
+kind        used  to driver, most  to loads, most
+==========  ====  ==============  =============
+AND2x2      1     39.5            2.3
+AOI22x1     1     33.8            48.0
+INVx1       5     44.1            20.5
+NAND2x1     5     35.6            50.4
+NOR2x1      6     48.0            39.5
+OAI21x1     1     20.4            1.0
+OAI22x1     1     13.5            1.6
+OR2x2       2     50.4            17.4
+SDFHx1      3     2.9             74.8
+==========  ====  ==============  =============
+
+The farthest flop is ``clear_hold``, on ``hclk`` near the register interface,
+whose output reaches the scheduler's ``status_word[7]`` through the capture
+qualifier.
+
+Checks
+------
+
+- ``make metal-eco-check``: the layout's netlist against the new netlist by
+  signatures, 6,283 registers, 69 outputs and every SRAM input. It passed on
+  both layouts. ``make metal-eco-bad`` leaves the first connection of the
+  change list out and failed as it should (``clear_hold`` and one more
+  register differ).
+- ``make metal-eco-proof``: the equivalence checker proved the layout's netlist
+  equal to the new netlist register by register, with the used spare flops
+  under the new registers' names and the unused ones left out, on both
+  layouts.
+- Sign-off ``--only frozen,equiv``, with a trial configuration whose start is
+  the base's DEF and which keeps ``base_layers``, ``pins``, ``outline`` and the
+  layers V7 to M9: on the trial layout both passed (0 changes, 0 cells added,
+  removed, resized or moved, 65 nets rerouted; 6,314 next states, 69 outputs
+  and 750 SRAM inputs proved). On the spare base both stopped before judging,
+  since its netlist names a cell and a net ``spare_enable_00_clk``, which the
+  reader refuses in the start DEF as well.
+
+Not run: the whole sign-off of the changed layout, the bench on its netlist,
+and its crossings, whose configuration must name the spare flop that holds
+``clear_hold`` (``build/change/metal/registers.json``), since the layout keeps
+spare names.

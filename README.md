@@ -82,6 +82,10 @@ OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
 - `make views` writes the hand-off views into `build/views` (`clk` at 800 ps),
   and `make check-views` checks them after a sign-off run.
 - `make bench` runs the bench in the four-state simulator.
+- `make metal-eco` makes a change of function on the hand-off layout in the
+  metal alone, through spare cells, from the changed RTL's synthesis into
+  `build/change/layout`; `make metal-eco-check`, `metal-eco-bad` and
+  `metal-eco-proof` check it (run record "Metal-only change").
 
 ## Releases
 
