@@ -53,7 +53,7 @@ def compare(model_a, model_b, mapping=None):
     return differ, missing, extra
 
 
-# N0 NETS BY SIGNATURE
+# BASE NETS BY SIGNATURE
 def index_nets(model, value):
     index = {}
     for net, bits in value.items():
@@ -712,15 +712,13 @@ def solve(rectifier, strategy, reference, library, args, log):
     for attempt in range(16):
         rectifier.build(rewired)
         patched = rectifier.patched(rewired)
-        if args.drop >= 0:
-            drop_move(patched, rectifier, args.drop, log)
         model = nl.Model(patched, library, constants=CONSTANTS)
         differ, missing, extra = compare(model, reference)
         log(f"check {attempt + 1}: {len(differ)} endpoints differ, {len(missing)} missing, "
             f"{len(rectifier.cells)} patch cells, {len(rectifier.inputs)} patch inputs")
         if not differ and not missing:
             return rewired, patched, rectifier.points
-        if args.drop >= 0 or missing:
+        if missing:
             for key in differ[:20] + missing[:20]:
                 log(f"  differs: {key}")
             sys.exit(1)
@@ -745,7 +743,6 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--patched", help="the base with the patch applied, as Verilog")
     parser.add_argument("--proof", help="folder for the patched base and the new netlist without scan outputs")
-    parser.add_argument("--drop", type=int, default=-1, help="leave out this move, to show the check fail")
     parser.add_argument("--slack", help="setup slack at SS of every base net, from the layout tool")
     parser.add_argument("--least-slack", type=float, default=100.0, help="ps; taps below it count against a patch")
     args = parser.parse_args()
@@ -764,7 +761,7 @@ def main():
 
     # STRATEGIES
     # Points of the new netlist first, then repairs in the base; or repairs alone. The patch with
-    # fewer cells wins, where each input that only nets of little slack can give counts as many
+    # fewer cells wins, where each input that only nets of little slack can give counts as ten
     # cells, since its extra load slows a path that has no room.
     results = []
     for strategy in ("points", "repairs"):
@@ -821,18 +818,6 @@ def main():
         write_verilog(new, os.path.join(args.proof, "new.v"), drop=("scan_out",))
     log(f"patch: {len(points)} points, {len(rectifier.repairs)} repairs in the base, {len(rectifier.new_registers)} "
         f"new registers, {sum(len(e) for e in rewired.values())} rewired loads, {len(rectifier.cells)} cells")
-
-
-def drop_move(patched, rectifier, index, log):
-    # The first load of the chosen point goes back to its old net.
-    net, roots = rectifier.points[index]
-    root = roots[0][0]
-    for cell, (master, pins) in patched.cells.items():
-        for pin, target in pins.items():
-            if target.startswith("metal_patch/") and target.endswith("/" + net) and not cell.startswith("metal_patch/"):
-                pins[pin] = root
-                log(f"dropped: {cell}/{pin} back on {root}")
-                return
 
 
 # Ports whose name starts with a prefix of drop become wires, so that an equivalence check can
