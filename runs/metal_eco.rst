@@ -102,11 +102,14 @@ Checks
   layouts.
 - Sign-off ``--only frozen,equiv``, with a trial configuration whose start is
   the base's DEF and which keeps ``base_layers``, ``pins``, ``outline`` and the
-  layers V7 to M9: on the trial layout both passed (0 changes, 0 cells added,
-  removed, resized or moved, 65 nets rerouted; 6,314 next states, 69 outputs
-  and 750 SRAM inputs proved). On the spare base both stopped before judging,
-  since its netlist names a cell and a net ``spare_enable_00_clk``, which the
-  reader refuses in the start DEF as well.
+  layers V7 to M9. Both passed on both layouts. On the spare base: 0 changes,
+  0 cells added, removed, resized or moved, 48 nets rerouted by sign-off's
+  count (47 by ours, which leaves out a net that only lost a pin), and 6,309
+  next states, 69 outputs and 750 SRAM inputs proved. A first copy of the
+  spare base had a cell and a net both named ``spare_enable_00_clk``, which
+  sign-off's netlist reader refused, in the start DEF as well. The base built
+  after the nets were renamed has the same places, and the change gave the
+  same figures on it.
 
 Not run: the whole sign-off of the changed layout, the bench on its netlist,
 and its crossings, whose configuration must name the spare flop that holds
