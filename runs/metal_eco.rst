@@ -104,7 +104,7 @@ Checks
   the base's DEF and which keeps ``base_layers``, ``pins``, ``outline`` and the
   layers V7 to M9. Both passed on both layouts. On the spare base: 0 changes,
   0 cells added, removed, resized or moved, 48 nets rerouted by sign-off's
-  count (47 by ours, which leaves out a net that only lost a pin), and 6,309
+  count (47 by the stage's own, a difference we have not traced), and 6,309
   next states, 69 outputs and 750 SRAM inputs proved. A first copy of the
   spare base had a cell and a net both named ``spare_enable_00_clk``, which
   sign-off's netlist reader refused, in the start DEF as well. The base built
