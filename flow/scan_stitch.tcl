@@ -144,8 +144,24 @@ dict for {bit stripe} $chains {
     set middle [lindex $xs [expr {[llength $xs] / 2}]]
     set west [lmap unit $stripe { expr {[lindex $unit 0] < $middle ? $unit : [continue]} }]
     set east [lmap unit $stripe { expr {[lindex $unit 0] >= $middle ? $unit : [continue]} }]
+    set units [concat [band_order $west $band 1] [band_order $east $band 0]]
+
+    # No chain starts or ends on a spare flop. Its pins are untouchable, so no port buffer could
+    # be put ahead of the first, and a spare that a change makes a synchronizer's first stage
+    # must feed only its second.
+    set spare_units [lmap unit $units { expr {[[lindex $unit 2 0] isDoNotTouch] ? 1 : 0} }]
+    set first [lsearch -exact $spare_units 0]
+    set last [lsearch -exact -all $spare_units 0]
+    if {$first < 0} { error "chain $bit holds only spare flops" }
+    set last [lindex $last end]
+    if {$last < [llength $units] - 1} {
+        set units [concat [lreplace $units $last $last] [list [lindex $units $last]]]
+    }
+    if {$first > 0} {
+        set units [concat [list [lindex $units $first]] [lreplace $units $first $first]]
+    }
     set order {}
-    foreach unit [concat [band_order $west $band 1] [band_order $east $band 0]] {
+    foreach unit $units {
         lappend order {*}[lindex $unit 2]
     }
 
