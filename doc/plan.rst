@@ -968,7 +968,10 @@ four 7 um channels needs its own, since its north end lies 42 um from the
 rows. That makes about 22 clusters and about 480 cells with the ``hclk``
 flops: 2.0% of the 24,065 logic cells, at the top of the 1 to 2% that blocks
 of this kind carry. The placement stage gives the exact count, and the spare
-check fails where any site lies farther than D from a complete cluster.
+check fails where any site lies farther than D from a complete cluster. In
+release 2.1's base the stage placed 20 clusters, six of them with ``hclk``
+flops, 444 cells or 1.8% of the logic cells, and the farthest row site lies
+29.3 um from a complete cluster (run record "Spare cells").
 
 Threshold voltage and leakage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -990,7 +993,9 @@ by query of the rows, macros and placement blockages, places the cluster's
 cells there as fixed instances, and lets detailed placement move the few cells
 that overlap them. Every input of a spare gate and the D input of a spare flop
 are tied to the cluster's ``TIELOx1``, so that no input floats and the gates
-hold a constant state. Gate outputs are left without a net, so they carry no
+hold a constant state. The spare flops of each clock take ``scan_en`` through
+an ordinary ``BUFx2`` of the cluster's own, which the repairs may size and
+move, since an untouchable pin can't be moved onto a new buffer. Gate outputs are left without a net, so they carry no
 wire and no antenna. The ``TIEHIx1`` drives nothing until a patch needs a
 constant 1.
 
