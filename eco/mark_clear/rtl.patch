@@ -109,10 +109,10 @@ diff -ru a/rtl/occ_cfg_cdc.sv b/rtl/occ_cfg_cdc.sv
 -  // disarm (three of its own): 8 hclk cycles against 11.1 ns, 24 clk cycles
 -  // against 12.7 ns. Waiting for the disarm alone is not enough, because the
 -  // receiver can see a reset shorter than its own cycle late.
-+  // disarm (three of its own): at the 800 ps grade 8 hclk cycles against
-+  // 10.7 ns and 24 clk cycles (19.2 ns) against 12.4 ns. Waiting for the
-+  // disarm alone is not enough, because the receiver can see a reset shorter
-+  // than its own cycle late.
++  // disarm (three of its own): at the 800 ps grade 8 hclk cycles (20 ns)
++  // against 10.7 ns and 24 clk cycles (19.2 ns) against 12.4 ns. Waiting for
++  // the disarm alone is not enough, because the receiver can see a reset
++  // shorter than its own cycle late.
    localparam logic [2:0] CFG_OFFLINE_LAST    = 3'd7;
    localparam logic [4:0] STATUS_OFFLINE_LAST = 5'd23;
  
@@ -144,20 +144,23 @@ diff -ru a/rtl/occ_cfg_cdc.sv b/rtl/occ_cfg_cdc.sv
        cfg_pending_h <= 1'b0;
      end else begin
        if (cfg_offline_count != 3'd0) begin
-@@ -78,6 +85,12 @@
+@@ -78,6 +85,15 @@
          cfg_dirty <= 1'b1;
        end
  
-+      if (mark_clear_h) begin
++      // A clear is dropped while the core has no set since its reset, which
++      // has cleared MARK_ERROR. Kept, it would wait for the resent set and
++      // could then clear a mark error found after the reset.
++      if (mark_clear_h & cfg_valid_h) begin
 +        clear_request <= 1'b1;
-+      end else if (cfg_start) begin
++      end else if (cfg_start | ~cfg_valid_h) begin
 +        clear_request <= 1'b0;
 +      end
 +
        // PENDING clears when a set loaded after the last write has been taken
        // by a core that has not been reset since.
        if (cfg_send_h) begin
-@@ -91,6 +104,7 @@
+@@ -91,6 +107,7 @@
    always_ff @(posedge hclk) begin
      if (hresetn & cfg_start) begin
        cfg_hold <= cfg_word_h;
@@ -165,7 +168,7 @@ diff -ru a/rtl/occ_cfg_cdc.sv b/rtl/occ_cfg_cdc.sv
      end
    end
  
-@@ -122,6 +136,8 @@
+@@ -122,6 +139,8 @@
      end
    end
  
