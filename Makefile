@@ -1,9 +1,11 @@
 # Tool commands and their options stand in tools/.
 include tools/tools.mk
+include tools/change.mk
 -include tools/sim.mk
 include scripts/checks.mk
 include scripts/eco.mk
 include scripts/abstract.mk
+include scripts/change.mk
 
 .DEFAULT_GOAL := all
 
