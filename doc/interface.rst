@@ -1,9 +1,11 @@
 cheddar-occ interface
 =====================
 
-This is what is seen at the ports and registers of ``cheddar_occ``. It is
-written so that the block can be verified from it. The function itself (errors,
-labels, candidates) is in the plan.
+This is what is seen at the ports and registers of ``cheddar_occ`` in release
+2.1. It is written so that the block can be verified from it. The function
+itself (errors, labels, candidates) is in the plan. Release 2.0, and release
+2.1's base design before its change is applied, keep ``STATUS.MARK_ERROR``
+set until a core reset and ignore every write to ``STATUS``.
 
 Ports
 -----
@@ -11,7 +13,7 @@ Ports
 =================  =====  =====  ======  ================================================
 port               dir    width  clock   use
 =================  =====  =====  ======  ================================================
-clk                in     1              core clock, 1.12 GHz
+clk                in     1              core clock, 1.25 GHz grade, 1.12 GHz mission
 rst_n              in     1      async   core reset, active low
 fill_valid         in     1      clk     a fill beat is offered
 fill_ready         out    1      clk     the beat is accepted at this edge if valid
@@ -140,13 +142,15 @@ offset   name        access  fields                                reset
 =======  ==========  ======  ====================================  ======================
 0x0      THRESH      RW      15:0 T_MATCH, 31:16 T_SIDE            T_MATCH 0x0400, T_SIDE 0x0200
 0x4      FRAME_SIZE  RW      8:0 WIDTH (blocks), 24:16 HEIGHT      WIDTH 480, HEIGHT 270
-0x8      STATUS      RO      6:0 FRAME_TAG, 8 MARK_ERROR,          0
+0x8      STATUS      R/W1C   6:0 FRAME_TAG, 8 MARK_ERROR (W1C),    0
                              16 PENDING
 0xC      TRUST       RW      12:0 LIMIT, 16 ENABLE                 LIMIT 0x1FFF, ENABLE 0
 =======  ==========  ======  ====================================  ======================
 
-Unlisted bits read 0 and ignore writes. A write to STATUS is ignored with an
-OKAY response.
+Unlisted bits read 0 and ignore writes. A write to STATUS with bit 8 set
+clears MARK_ERROR, as described below, and a write with bit 8 clear changes
+nothing. Both get an OKAY response, and the other bits of the write are
+ignored.
 
 - The core uses max(WIDTH, 8) and max(HEIGHT, 1).
 - TRUST.LIMIT is T_TRUST and TRUST.ENABLE turns on the trust rule of the
@@ -159,8 +163,53 @@ OKAY response.
   PENDING reads 0 while they cross. They reach the core within 100 ``hclk``
   cycles of the reset's release.
 - FRAME_TAG and MARK_ERROR come from the core through the handshake and lag it
-  by at most 16 ``hclk`` cycles. MARK_ERROR is sticky until a core reset. A core
-  reset clears both.
+  by at most 16 ``hclk`` cycles. MARK_ERROR stays set until a clear takes effect
+  or a core reset. A core reset clears both.
+
+Clearing MARK_ERROR
+~~~~~~~~~~~~~~~~~~~
+
+The clear crosses into the core with the register set's handshake. The set that
+carries it holds the registers' current values, so the core applies the same
+set at the next frame start as it would without the clear, and PENDING follows
+the writes to THRESH, FRAME_SIZE and TRUST alone. The clear takes effect at one
+``clk`` edge, at which the core drops MARK_ERROR. A mark error found before that
+edge is cleared with it, and one found at that edge or later sets MARK_ERROR
+again.
+
+With both domains out of reset, the clear takes effect at most 8 ``hclk`` and
+12 ``clk`` cycles after the end of the write's data phase. We count each
+synchronizer as at most 3 cycles of its receiving clock (two flip-flops, the
+phase, and one cycle for a flip-flop that resolves late). In the worst case a
+set starts at the edge that ends the write's data phase, and the clear must
+wait for that set's whole handshake:
+
+- the set's request reaches the core and is captured: 3 + 1 ``clk`` cycles,
+- the disarm returns and the request falls: 3 + 1 ``hclk`` cycles,
+- the fall reaches the core, which rearms: 3 + 1 ``clk`` cycles,
+- the rearm returns and the next set starts with the clear: 3 + 1 ``hclk``
+  cycles,
+- its request reaches the core, which captures it and drops MARK_ERROR: 3 + 1
+  ``clk`` cycles.
+
+That is 29.6 ns at 800 ps and 30.7 ns at 892.85 ps. STATUS shows the clear at
+most 16 ``hclk`` cycles later, so a read whose address phase ends 24 ``hclk``
+and 12 ``clk`` cycles (69.6 ns, or 70.7 ns at 1.12 GHz) after the write's data
+phase returns MARK_ERROR 0 unless a mark error came after the clear. A read of
+STATUS right behind the write still returns MARK_ERROR as it was, because the
+read's data is taken at the edge that ends the write's data phase. The crossing's
+unit bench and the top-level bench measure these times (run record "MARK_ERROR
+clear").
+
+A core reset clears MARK_ERROR itself. The crossing drops a clear whose data
+phase ends while the core has no register set since a core reset, or within 4
+``hclk`` cycles after it has taken one (``vec_ready`` rises one ``clk`` cycle
+after it takes the set), and a clear that still waits when that happens. A
+clear that is not dropped takes effect within the bound above, or with the
+core's first set after the reset, before any vector is accepted. A clear
+written in a long core reset therefore has no effect. After ``hresetn`` rises
+the crossing is idle for some cycles, and a clear written then takes effect
+with the default set, within 100 ``hclk`` cycles of the release.
 
 A transfer is sampled when ``hsel``, ``hready`` and ``htrans[1]`` are 1 (NONSEQ
 or SEQ; IDLE and BUSY get a zero-wait OKAY). A sampled transfer gets the
@@ -221,6 +270,27 @@ rises
                                           receives a whole set, old or default, and after the reset
                                           the defaults, so the labels always follow a set that
                                           ``hrdata`` reads back at that frame
+clear of MARK_ERROR against a mark error  the order is free within the bound of the clear: an error
+in the same frame                         found before the clear takes effect is cleared, one found
+                                          later sets MARK_ERROR again
+clear against a mark error at the same    the mark error wins, and MARK_ERROR stays set
+``clk`` edge
+clear against a frame start               independent: FRAME_TAG is taken as usual, and the frame
+                                          uses the set that it would use without the clear
+clear against a core reset                a clear written in the reset, or before the core has held
+                                          a set for 4 ``hclk`` cycles after it, is dropped, takes
+                                          effect before the first vector, or takes effect within
+                                          its bound; only a mark error found by the first vectors
+                                          within that bound can be cleared
+clear against ``hresetn``                 a clear whose data phase ends less than 8 ``hclk`` and 12
+                                          ``clk`` cycles before ``hresetn`` falls may be lost; STATUS
+                                          reads 0 after the reset until the core's status has
+                                          crossed again, within 16 ``hclk`` cycles
+clear in the first ``hclk`` cycle after   served; after ``hresetn`` it takes effect with the default
+``hresetn`` or ``rst_n`` rises            set within 100 ``hclk`` cycles of the release, and after
+                                          ``rst_n`` it is a clear against a core reset
+clear while a set is in flight            both proceed: the clear follows with the next set, within
+                                          its bound, and PENDING is not changed by the clear
 ========================================  ============================================================
 
 Throughput and latency
