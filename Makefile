@@ -277,7 +277,7 @@ ci-layout: ci-flow
 	$(MAKE) -j1 check early equivalence
 	$(MAKE) -j1 $(CI_CHECKS)
 
-ci: ci-signoff ci-layout bench-internal throughput cfg-unit
+ci: ci-signoff ci-layout bench-internal throughput cfg-unit ci-change
 
 # A whole run takes some 20 minutes. It rebuilds whatever changed, up to the GDS, first.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.

@@ -111,4 +111,5 @@ change-function: $(CHANGE_SRC)/patched
 	signoff run -j 6 signoff/cheddar_occ_1250_mark_clear.toml --only lock,design,bench \
 		--out build/signoff/mark_clear_1250_function
 
-ci-change: change-function change-equivalence
+# What CI runs on the copy, beside the release's own checks.
+ci-change: change-function change-equivalence change-cfg-unit change-bench-internal

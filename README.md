@@ -82,6 +82,12 @@ OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
 - `make views` writes the hand-off views into `build/views` (`clk` at 800 ps),
   and `make check-views` checks them after a sign-off run.
 - `make bench` runs the bench in the four-state simulator.
+- The MARK_ERROR clear of the next release is a pair of patches in
+  `eco/mark_clear/` on a copy of release 2.0's RTL, bench and unit bench in
+  `build/change/src` (`make change-sources`). `make ci-change`, part of
+  `make ci`, runs sign-off's function checks on the copy at both periods, the
+  equivalence of its synthesized netlist, its unit bench and its internal
+  checks (run record "MARK_ERROR clear").
 
 ## Releases
 
