@@ -52,6 +52,7 @@ sign-off 17, grade          8db3708  sign-off PASS        +31.7     0        +8.
 sign-off 18, 1.12 GHz       8db3708  sign-off PASS        +124.5    0        +8.3     0         0           11,875 (59%)
 sign-off 19, release 2.0    8db3708  sign-off PASS        +31.7     0        +8.3     0         0           11,875 (59%)
 sign-off 20, release 2.0    8db3708  sign-off PASS, 1.12  +124.5    0        +8.3     0         0           11,875 (59%)
+mark clear, synthesis       54ef9c2  synthesis            \-        \-       \-       \-        \-          10,649
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -96,6 +97,10 @@ Records:
 - Release 2.0: make signoff on a clean clone of the release commit, both
   configurations (sign-off runs 19 and 20), the project's checks, both
   endpoint comparisons, leakage, the abstract, make views and make check-views.
+- MARK_ERROR clear: the change as patches on a copy, the fault of the first
+  patch across a core reset, the new runs failing on release 2.0's RTL, the
+  clear's times, and sign-off's function checks and the equivalence on the
+  copy.
 
 CI
 --
