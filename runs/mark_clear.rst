@@ -130,6 +130,8 @@ Runs
   one, the same job gave NOT-EQUIVALENT (exit 1) on ``hrdata[8]``.
 - ``make change-cfg-unit``: 20 of 20 runs passed, and ``make cfg-unit`` on the
   base passed 20 of 20 with its release figures.
+- ``make change-bench``: the twelve runs in the four-state simulator passed at
+  800 and 892.85 ps.
 - ``make change-throughput``: 80.000 cycles a block at both periods.
 - The internal checks gain one for the clear: a mark error at an edge leaves
   MARK_ERROR set, and a clear alone drops it. Frame 3 of ``ahb_mark_clear``

@@ -71,10 +71,8 @@ change-equivalence: $(CHANGE_SYNTH)/cheddar_occ.v
 # BENCH, UNIT BENCH AND STREAM THROUGHPUT
 # The release's own targets, pointed at the copy. Each bench folder gets the run list of the
 # changed design first, so that the release's rule does not write the release's list there.
-define change_runs
-mkdir -p $(1)
-python3 -c 'import json; print("\n".join(json.load(open("$(CHANGE_DESIGN)"))["bench"]["plusargs"]))' > $(1)/runs.txt
-endef
+change_runs = mkdir -p $(1) && python3 -c 'import json; print("\n".join(json.load(open("$(CHANGE_DESIGN)"))["bench"]["plusargs"]))' \
+	> $(1)/runs.txt
 
 CHANGE_BENCH_VARS = BENCH_SOURCES="$(CHANGE_BENCH_SOURCES)" BENCH_MODELS="$(CHANGE_BENCH_MODELS)"
 
