@@ -277,7 +277,8 @@ ci-layout: ci-flow
 	$(MAKE) -j1 check early equivalence
 	$(MAKE) -j1 $(CI_CHECKS)
 
-ci: ci-signoff ci-layout bench-internal throughput cfg-unit ci-change
+# The changed copy's sign-off runs start with the release's, since they take longest.
+ci: ci-signoff ci-change ci-layout bench-internal throughput cfg-unit
 
 # A whole run takes some 20 minutes. It rebuilds whatever changed, up to the GDS, first.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.

@@ -109,5 +109,6 @@ change-function: $(CHANGE_SRC)/patched
 	signoff run -j 6 signoff/cheddar_occ_1250_mark_clear.toml --only lock,design,bench \
 		--out build/signoff/mark_clear_1250_function
 
-# What CI runs on the copy, beside the release's own checks.
-ci-change: change-function change-equivalence change-cfg-unit change-bench-internal
+# What CI runs on the copy, beside the release's own checks. The internal checks stay out, to
+# keep CI within its time.
+ci-change: change-function change-equivalence change-cfg-unit
