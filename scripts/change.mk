@@ -14,7 +14,7 @@ CHANGE_BENCH_MODELS := $(addprefix $(CHANGE_SRC)/,$(BENCH_MODELS))
 CHANGE_PERIODS := 0.8 0.89285
 
 .PHONY: change-sources change-synth change-equivalence change-bench change-bench-internal change-cfg-unit \
-	change-throughput change-function ci-change
+	change-throughput change-function change-function-mission change-function-grade ci-change
 
 # COPY AND PATCHES
 # A hunk that needs an offset or fuzz fails as well, since the patches are written against
@@ -102,10 +102,15 @@ change-throughput: $(CHANGE_SRC)/patched
 		$(CHANGE_BENCH_VARS)
 
 # SIGN-OFF
-# Function checks only, since the changed layout does not exist yet.
-change-function: $(CHANGE_SRC)/patched
+# Function checks only, since the changed layout does not exist yet. The two runs are apart, so
+# that they can run side by side.
+change-function: change-function-mission change-function-grade
+
+change-function-mission: $(CHANGE_SRC)/patched
 	signoff run -j 6 signoff/cheddar_occ_mark_clear.toml --only lock,design,bench,coverage,mutants \
 		--out build/signoff/mark_clear_function
+
+change-function-grade: $(CHANGE_SRC)/patched
 	signoff run -j 6 signoff/cheddar_occ_1250_mark_clear.toml --only lock,design,bench \
 		--out build/signoff/mark_clear_1250_function
 

@@ -72,7 +72,7 @@ The project needs `signoff` (the sign-off command, the only judge of
 sign-off), OpenROAD, Verilator, KLayout, the ASAP7 platform of
 OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
 
-- `make -j2 ci` is what CI runs: sign-off's function checks at both periods,
+- `make -j4 ci` is what CI runs: sign-off's function checks at both periods,
   the flow through detailed placement, the early sign-off, the equivalence
   check, the stream throughput test and the crossing's unit bench.
 - `make` builds the routed layout and its leakage recovery, and `make signoff`
@@ -86,8 +86,9 @@ OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
   `eco/mark_clear/` on a copy of release 2.0's RTL, bench and unit bench in
   `build/change/src` (`make change-sources`). `make ci-change`, part of
   `make ci`, runs sign-off's function checks on the copy at both periods, the
-  equivalence of its synthesized netlist, its unit bench and its internal
-  checks (run record "MARK_ERROR clear").
+  equivalence of its synthesized netlist and its unit bench, and
+  `make change-bench-internal` its internal checks (run record "MARK_ERROR
+  clear").
 
 ## Releases
 
