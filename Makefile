@@ -1,10 +1,12 @@
 # Tool commands and their options stand in tools/.
 include tools/tools.mk
+include tools/change.mk
 -include tools/sim.mk
 include scripts/checks.mk
 include scripts/eco.mk
 include scripts/metal_eco.mk
 include scripts/abstract.mk
+include scripts/change.mk
 
 .DEFAULT_GOAL := all
 
@@ -277,7 +279,8 @@ ci-layout: ci-flow
 	$(MAKE) -j1 check early equivalence
 	$(MAKE) -j1 $(CI_CHECKS)
 
-ci: ci-signoff ci-layout bench-internal throughput cfg-unit
+# The changed copy's sign-off runs start with the release's, since they take longest.
+ci: ci-signoff ci-change ci-layout bench-internal throughput cfg-unit
 
 # A whole run takes some 20 minutes. It rebuilds whatever changed, up to the GDS, first.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.

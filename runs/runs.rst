@@ -57,6 +57,7 @@ spare cells                 8db3708  ECO stage            +27.7     0        +5.
 metal change, trial         mark     metal ECO            +19.9     0        +8.3     \-        0           unchanged
 metal change, spare base    mark     metal ECO            -63.5     \-       +8.2     \-        0           unchanged
 metal change, repairs       mark     metal ECO            +26.5     0        +8.2     \-        0           unchanged
+mark clear, synthesis       54ef9c2  synthesis            \-        \-       \-       \-        \-          10,649
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -104,6 +105,10 @@ Records:
 - Spare cells: the spare stage of the base for metal-only changes, its
   coverage and count, the shift enable of the spare flops, flow timing and
   leakage against release 2.0, and the checks on the recovered layout.
+- MARK_ERROR clear: the change as patches on a copy, the fault of the first
+  patch across a core reset, the new runs failing on release 2.0's RTL, the
+  clear's times, and sign-off's function checks and the equivalence on the
+  copy.
 
 CI
 --

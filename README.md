@@ -72,7 +72,7 @@ The project needs `signoff` (the sign-off command, the only judge of
 sign-off), OpenROAD, Verilator, KLayout, the ASAP7 platform of
 OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
 
-- `make -j2 ci` is what CI runs: sign-off's function checks at both periods,
+- `make -j4 ci` is what CI runs: sign-off's function checks at both periods,
   the flow through detailed placement, the early sign-off, the equivalence
   check, the stream throughput test and the crossing's unit bench.
 - `make` builds the routed layout and its leakage recovery, and `make signoff`
@@ -86,6 +86,13 @@ OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
   metal alone, through spare cells, from the changed RTL's synthesis into
   `build/change/layout`; `make metal-eco-check`, `metal-eco-bad` and
   `metal-eco-proof` check it (run record "Metal-only change").
+- The MARK_ERROR clear of the next release is a pair of patches in
+  `eco/mark_clear/` on a copy of release 2.0's RTL, bench and unit bench in
+  `build/change/src` (`make change-sources`). `make ci-change`, part of
+  `make ci`, runs sign-off's function checks on the copy at both periods, the
+  equivalence of its synthesized netlist and its unit bench, and
+  `make change-bench-internal` its internal checks (run record "MARK_ERROR
+  clear").
 
 ## Releases
 
