@@ -21,7 +21,7 @@ $(METAL)/base.stamp: FORCE
 	@test -f $(METAL_BASE)/12_final.odb || { echo "metal change: $(METAL_BASE)/12_final.odb is missing"; exit 1; }
 	$(call stamp,$@,$(addprefix $(METAL_BASE)/12_final.,odb spef def v),$(METAL_BASE))
 
-$(METAL)/inputs.stamp: $(METAL)/base.stamp FORCE
+$(METAL)/inputs.stamp: $(METAL)/base.stamp $(CHANGE_NETLIST) FORCE
 	@test -f $(CHANGE_NETLIST) || { echo "metal change: $(CHANGE_NETLIST) is missing"; exit 1; }
 	$(call stamp,$@,$(METAL)/base.stamp $(CHANGE_NETLIST) $(METAL_SCRIPTS) tools/tools.mk)
 

@@ -17,9 +17,11 @@ vars = { CLK_PERIOD = "892.85" }
 name = "shift"
 sdc = ["constraints/cheddar_occ_shift.sdc"]
 
+# The change made the spare flop spare_07_dff_hclk_1 the RTL's u_cfg_cdc.clear_hold (the register
+# map that the metal-only change writes beside its patch).
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_cdc.clear_hold"]
+from = ["spare_07_dff_hclk_1"]
 reason = "held clear of MARK_ERROR, loaded with the register set and taken only on its synchronized request"
 
 # Cells and their places stay, with the fill, and only the wiring above them changes.
