@@ -139,7 +139,28 @@ Runs
   build that printed every meeting, a clear met a mark error at the same edge
   4 times at 800 ps and once at 892.85 ps, and the check held each time.
 
-CI_FIGURES
+CI
+--
+
+``.ci/run`` on fresh clones, with an empty HOME:
+
+- At two jobs, with the copy's runs listed after the release's, CI had passed
+  21 min 10 s with the copy's mutants, its grade bench and the layout checks
+  still to run, and we stopped it.
+- The copy's bench builds are the cause. Verilator compiles the bench module
+  into one C++ file, which took 6.4 min for the patched bench against about
+  2.5 min for release 2.0's on the same machine, and sign-off builds it for the
+  bench, coverage and mutants each.
+- At three jobs the copy's first build was still compiling after 9 min, and we
+  stopped it to split the copy's two sign-off runs into targets that run side
+  by side.
+- At four jobs (commit dcdd1bc), ``make -j4 ci`` passed in 17 min 13 s (82 min
+  of CPU), with another sign-off run of the machine beside it. The copy's
+  mission run took bench and coverage 570 s and mutants 866 s, and its
+  synthesis and equivalence about 1 min.
+
+``make change-bench-internal`` is outside CI. Its runs passed at both periods
+in a build of our own with the same internal checks.
 
 Not checked
 -----------

@@ -105,6 +105,11 @@ Records:
 CI
 --
 
+``.ci/run`` on a fresh clone of commit dcdd1bc, with an empty HOME, ran
+``make -j4 ci`` in 17 min 13 s and passed, the patched copy of the MARK_ERROR
+clear among its steps (run record "MARK_ERROR clear"). At two jobs the same
+steps passed 21 min.
+
 ``.ci/run`` on a fresh clone of commit 11dceee, with an empty HOME and only
 the system's PATH, ran ``make -j2 ci`` in 9 min 10 s and passed, the
 crossing's unit bench at both periods now among its steps. On the release
