@@ -2,7 +2,8 @@
 # A grade of the block must drop in where release 1.1 sits, so its abstract keeps release 1.1's
 # size and every pin shape, supplies included, as flow/abstract_pins.txt lists them. LEF names
 # the abstract to check, the views' own unless given.
-LEF ?= build/views/cheddar_occ.lef
+VIEWS ?= build/views
+LEF ?= $(VIEWS)/cheddar_occ.lef
 ABSTRACT_TABLE := flow/abstract_pins.txt
 ABSTRACT_CHECK := python3 scripts/abstract_pins.py compare --table $(ABSTRACT_TABLE)
 ABSTRACT_BAD := $(CHECK_BAD)/abstract

@@ -79,9 +79,12 @@ check-region: stage-views
 	$(call check_run,python3 scripts/register_file_region.py --def $(CHECK_DIR)/stage.def \
 		--settings flow/settings.tcl,region)
 
+# After a metal-only change the spares that it used are left out, and its list names them.
+SPARES_USED ?=
+
 check-spares: stage-views
 	$(call check_run,python3 scripts/spare_coverage.py --def $(CHECK_DIR)/stage.def --settings flow/settings.tcl \
-		--chains $(PNR)/scan_chains.txt,spares)
+		--chains $(PNR)/scan_chains.txt $(if $(SPARES_USED),--used $(SPARES_USED)),spares)
 
 # The grid is drawn before placement and never changes after, so the newest stage shows the
 # straps that the sign-off's feed points must land on.
@@ -94,8 +97,9 @@ check-feeds: stage-views
 # sign-off's setup slack on the same database, and a route trial of the abstract in a small top
 # level. The views are never rebuilt here. The sign-off figure comes from the report that
 # SIGNOFF_REPORT names, which must be of this database.
-SIGNOFF_REPORT ?= build/signoff/cheddar_occ_1250/report.json
-VIEW_CHECK = python3 scripts/check_views.py --design design_1250.json --def $(ECO)/12_final.def --settings flow/settings.tcl \
+SIGNOFF_REPORT ?= build/signoff/cheddar_occ_1250_mark_clear/report.json
+VIEW_DESIGN ?= design_mark_clear_1250.json
+VIEW_CHECK = python3 scripts/check_views.py --design $(VIEW_DESIGN) --def $(HANDOFF)/12_final.def --settings flow/settings.tcl \
 	--config signoff/cheddar_occ_block.toml --limits signoff/cheddar_occ_1250.limits.toml --lib-dir $(LIB_DIR) \
 	--signoff-report $(SIGNOFF_REPORT) --views-script flow/views.tcl \
 	--tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -146,6 +150,10 @@ check-spares-bad: stage-views
 		--chains $(PNR)/scan_chains.txt,spares_removed,cluster 03 is incomplete: 1 nand2)
 	$(call check_bad,python3 scripts/spare_coverage.py --def $(CHECK_DIR)/stage.def --settings flow/settings.tcl \
 		--chains $(PNR)/scan_chains.txt --reach 10,spares_reach,beyond the reach of 10.0 um)
+	$(if $(SPARES_USED),grep -v '^spare_' $(SPARES_USED) > $(CHECK_BAD)/spares_used_short.txt; \
+		grep '^spare_' $(SPARES_USED) | sed 1d >> $(CHECK_BAD)/spares_used_short.txt)
+	$(if $(SPARES_USED),$(call check_bad,python3 scripts/spare_coverage.py --def $(CHECK_DIR)/stage.def \
+		--settings flow/settings.tcl --chains $(PNR)/scan_chains.txt --used $(CHECK_BAD)/spares_used_short.txt,spares_used,is incomplete))
 
 # The views check on a pin moved off its edge, a bus bit left out of the FF model, a fill budget
 # that the setup arcs of the SS model can't meet, and an abstract blocked over its pins, whose

@@ -65,6 +65,7 @@ def check(figures, faults):
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", help="scan chain list, for the registers on hclk")
     parser.add_argument("--reach", type=float, help="in place of the settings' spare_reach, um")
+    parser.add_argument("--used", help="spares that a metal-only change lists as used, from its spare table")
     args = parser.parse_args()
 
     settings = read_settings(need(args.settings, "settings"))
@@ -91,6 +92,22 @@ def check(figures, faults):
         for inst, pin in pins:
             pins_on[(inst, pin)] = net
 
+    # A used spare may connect anywhere. Its cluster is no longer complete, and the reach is then
+    # reported for the clusters that the change left whole.
+    used_spares = set()
+    if args.used:
+        with open(need(args.used, "list of used spares")) as text:
+            for line in text:
+                words = line.split()
+                if words and SPARE_NAME.match(words[0]):
+                    used_spares.add(words[0])
+        if not used_spares:
+            raise CheckError(f"{args.used} lists no spare")
+        missing = sorted(name for name in used_spares if name not in components)
+        if missing:
+            faults.append(f"used spare {missing[0]} is not in the layout")
+        figures.append(f"spares used by the change: {len(used_spares)}")
+
     # CLUSTERS
     clusters = {}
     kinds = sorted(table, key=len, reverse=True)
@@ -111,6 +128,7 @@ def check(figures, faults):
         raise CheckError(f"{args.def_path} has no spare cells")
 
     complete = {}
+    partly_used = []
     counts = {kind: 0 for kind in table}
     for number, cells in sorted(clusters.items()):
         problems = []
@@ -131,6 +149,8 @@ def check(figures, faults):
             problems.append("its TIELOx1 drives no net")
         tied = set()
         for name, master in members:
+            if name in used_spares:
+                continue
             for pin, direction in directions.get(master, {}).items():
                 net = pins_on.get((name, pin))
                 flop = master.startswith("SDF")
@@ -143,12 +163,16 @@ def check(figures, faults):
                 elif not flop and direction == "OUTPUT" and master not in ("TIELOx1_ASAP7_75t_L",) and net:
                     problems.append(f"{name}/{pin} drives {net}")
         if tie_net:
-            others = [pin for pin in nets[tie_net] if pin not in tied and pin != (ties[0], "L")]
+            others = [pin for pin in nets[tie_net] if pin not in tied and pin != (ties[0], "L")
+                      and pin[0] not in used_spares]
             if others:
                 problems.append(f"its tie net {tie_net} also reaches {others[0][0]}/{others[0][1]}")
         if problems:
             faults.append(f"cluster {number} is incomplete: {problems[0]}"
                           + (f" (and {len(problems) - 1} more)" if len(problems) > 1 else ""))
+            continue
+        if any(name in used_spares for name, _ in members):
+            partly_used.append(number)
             continue
         boxes = []
         for name, master in members:
@@ -159,7 +183,8 @@ def check(figures, faults):
                                     max(box[2] for box in boxes), max(box[3] for box in boxes)),
                             "hclk": hclk_kind in cells}
     with_hclk = sum(cluster["hclk"] for cluster in complete.values())
-    figures.append(f"clusters: {len(clusters)}, complete {len(complete)}, with {hclk_kind} flops {with_hclk}")
+    figures.append(f"clusters: {len(clusters)}, complete {len(complete)}, with {hclk_kind} flops {with_hclk}"
+                   + (f", partly used {len(partly_used)} ({' '.join(partly_used)})" if used_spares else ""))
     figures.append("spare cells by kind: " + ", ".join(f"{kind} {count}" for kind, count in counts.items()))
     figures.append(f"spare cells: {sum(counts.values())}")
 
@@ -203,7 +228,9 @@ def check(figures, faults):
     figures.append(f"row sites: {sites} in {len(rows)} rows")
     figures.append(f"largest distance from a row site to a complete cluster: {worst[0]:.2f} um at "
                    f"({worst[1][0]:.2f}, {worst[1][1]:.2f}) (limit {reach:.1f} um)")
-    if worst[0] > reach:
+    if worst[0] > reach and used_spares:
+        figures.append(f"note: after the change the farthest row site lies {worst[0]:.2f} um from a whole cluster")
+    elif worst[0] > reach:
         faults.append(f"the row site at ({worst[1][0]:.2f}, {worst[1][1]:.2f}) is {worst[0]:.2f} um from the nearest "
                       f"complete cluster, beyond the reach of {reach:.1f} um")
 
@@ -238,7 +265,10 @@ def check(figures, faults):
                 farthest = (distance, name)
         figures.append(f"largest distance from a register on hclk to a cluster with {hclk_kind} flops: "
                        f"{farthest[0]:.2f} um, {farthest[1]} ({len(registers)} registers)")
-        if farthest[0] > reach:
+        if farthest[0] > reach and used_spares:
+            figures.append(f"note: after the change register {farthest[1]} lies {farthest[0]:.2f} um from a whole "
+                           f"cluster with {hclk_kind} flops")
+        elif farthest[0] > reach:
             faults.append(f"register {farthest[1]} on hclk is {farthest[0]:.2f} um from the nearest cluster with "
                           f"{hclk_kind} flops")
 
