@@ -192,12 +192,12 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cheddar_occ_$(corner).lib $(VIE
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/cheddar_occ_$(mode).sdc) \
 	$(VIEWS)/cheddar_occ.lef $(VIEWS)/cheddar_occ.v $(VIEWS)/cheddar_occ.gds
 
-# The tables of the integration notes come from the views and the stitched chains of the build at
-# hand, and from the scan check's log for the inversion of each chain.
+# The tables of the integration notes come from the views and the stitched chains of the hand-off
+# layout, and from the scan check's log of its checks for the inversion of each chain.
 .PHONY: integration-tables
 integration-tables:
-	python3 scripts/integration_tables.py --views $(VIEWS) --def $(ECO)/12_final.def --chains $(PNR)/scan_chains.txt \
-		--scan-log build/checks_eco/scan.log --config signoff/cheddar_occ_block.toml --out doc/integration_tables.rst
+	python3 scripts/integration_tables.py --views $(VIEWS) --def $(HANDOFF)/12_final.def --chains $(HANDOFF)/scan_chains.txt \
+		--scan-log build/checks_change/scan.log --config signoff/cheddar_occ_block.toml --out doc/integration_tables.rst
 
 # CHECKS
 # The database must have every endpoint constrained, legal macros and every supply pin on the

@@ -14,12 +14,13 @@ figures that depend on the layout name the run that gave them.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views`` from the routed database
-of release 1.1, the leakage ECO's layout (run record "Leakage ECO"). Its cells
-are mostly RVT. The model writer gives no leakage, so each Liberty model
-carries the block's own as ``cell_leakage_power``, summed over every cell and
-macro at its corner: 1,299.7 uW at TT, 1,400.8 uW at SS and 1,295.4 uW at FF,
-of which the SRAMs' typical view gives 1,289 uW at every corner. Each timing view comes from a session of its own in which only
+``make views`` writes the views into ``build/views`` from the hand-off layout
+of release 2.1, the metal-only change on the base's layout after its leakage
+recovery. Its cells are mostly RVT, the spares LVT. The model writer gives no
+leakage, so each Liberty model carries the block's own as
+``cell_leakage_power``, summed over every cell and macro at its corner:
+1,310.0 uW at TT, 1,486.3 uW at SS and 1,301.3 uW at FF, of which the SRAMs'
+typical view gives 1,289 uW at every corner. Each timing view comes from a session of its own in which only
 its corner is loaded, so that no view takes a figure of another corner. The
 parasitics come from OpenROAD's extraction with sign-off's rules, one SPEF
 that serves every corner. The views are never committed.
@@ -99,6 +100,49 @@ What changes for the top:
   moves one every cycle.
 - The block draws more power at 1.25 GHz, and the drop inside it is within 3%
   per rail with each SRAM at 1.68 mW (figures in the README).
+
+Release 2.1 in release 2.0's place
+----------------------------------
+
+Release 2.1 is release 2.0 with spare cells in its base layers and one change
+of function made in the metal through them. Its abstract is release 2.0's,
+which is release 1.1's (``make check-abstract`` on the views of the changed
+layout), and the clock still enters at the south-west corner.
+
+What changes for the top:
+
+- ``STATUS.MARK_ERROR`` is write-one-to-clear. A word write to ``STATUS`` with
+  bit 8 set clears it, so firmware no longer needs a core reset to clear it
+  (interface specification, "Clearing MARK_ERROR"). A write with bit 8 clear
+  is still ignored.
+- The scan chains are longer by the spare flops, which shift like any other
+  (chains table below).
+- The timing models change a little, since the tree and the recovery were
+  built again with the spares (clocks table below).
+
+Later metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block keeps spare clusters for further changes in the metal and via
+layers alone (plan, "Spare cells and metal-only changes"). A change is made as
+follows:
+
+- The RTL change and the change to the tests are written as patches to a copy
+  of the base's sources, in a folder of their own under ``eco/``, as the
+  MARK_ERROR clear is in ``eco/mark_clear/``. The base's RTL stays as signed
+  off.
+- ``make metal-eco`` synthesizes the changed copy with the base's script and
+  settings, finds the nets of the base whose function changes, maps the patch
+  onto the nearest free spares and routes only the touched nets again. Its
+  register map names the spare flop that holds each new register.
+- Sign-off judges the changed layout with a configuration of its own, whose
+  ``[frozen]`` table keeps the base layers, pins and outline of the base's
+  hand-off DEF, and ``make checks-change`` runs the project's checks with the
+  used spares left out of the spare check.
+
+Release 2.1's change used 24 spares in four of the 20 clusters. A change that
+needs more time than the plan's allowance, or more gates than the clusters
+within reach still hold, needs an all-layer build.
 
 Clocks and resets
 -----------------
