@@ -271,8 +271,10 @@ early: $(PNR)/6_detail_place.def
 CI_CHECKS := check-region check-slvt check-scan check-reset check-feeds check-spares
 
 # The bench runs at both grades' periods.
+# The base's RTL is release 2.0's as signed off, so CI runs its bench at both periods, and its
+# coverage and mutants are left to make signoff-base. The changed copy gets all three.
 ci-signoff:
-	signoff run -j 6 signoff/cheddar_occ.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run -j 6 signoff/cheddar_occ.toml --only lock,design,bench --out build/signoff/ci
 	signoff run -j 6 signoff/cheddar_occ_1250.toml --only lock,design,bench --out build/signoff/ci_1250
 
 ci-flow: $(PNR)/6_detail_place.odb $(PNR)/6_detail_place.checked
