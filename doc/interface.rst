@@ -147,10 +147,11 @@ offset   name        access  fields                                reset
 0xC      TRUST       RW      12:0 LIMIT, 16 ENABLE                 LIMIT 0x1FFF, ENABLE 0
 =======  ==========  ======  ====================================  ======================
 
-Unlisted bits read 0 and ignore writes. A write to STATUS with bit 8 set
-clears MARK_ERROR, as described below, and a write with bit 8 clear changes
-nothing. Both get an OKAY response, and the other bits of the write are
-ignored.
+Unlisted bits read 0 and ignore writes. A word write to STATUS with bit 8 set
+clears MARK_ERROR, as described below, and a word write with bit 8 clear
+changes nothing. Both get an OKAY response, and the other bits of the write are
+ignored. A write to STATUS that gets the ERROR response (wrong ``hsize`` or
+``haddr[1:0]``, below) clears nothing.
 
 - The core uses max(WIDTH, 8) and max(HEIGHT, 1).
 - TRUST.LIMIT is T_TRUST and TRUST.ENABLE turns on the trust rule of the
@@ -162,54 +163,11 @@ ignored.
 - After ``hresetn`` the defaults are sent to the core without a write, so
   PENDING reads 0 while they cross. They reach the core within 100 ``hclk``
   cycles of the reset's release.
-- FRAME_TAG and MARK_ERROR come from the core through the handshake and lag it
-  by at most 16 ``hclk`` cycles. MARK_ERROR stays set until a clear takes effect
-  or a core reset. A core reset clears both.
-
-Clearing MARK_ERROR
-~~~~~~~~~~~~~~~~~~~
-
-The clear crosses into the core with the register set's handshake. The set that
-carries it holds the registers' current values, so the core applies the same
-set at the next frame start as it would without the clear, and PENDING follows
-the writes to THRESH, FRAME_SIZE and TRUST alone. The clear takes effect at one
-``clk`` edge, at which the core drops MARK_ERROR. A mark error found before that
-edge is cleared with it, and one found at that edge or later sets MARK_ERROR
-again.
-
-With both domains out of reset, the clear takes effect at most 8 ``hclk`` and
-12 ``clk`` cycles after the end of the write's data phase. We count each
-synchronizer as at most 3 cycles of its receiving clock (two flip-flops, the
-phase, and one cycle for a flip-flop that resolves late). In the worst case a
-set starts at the edge that ends the write's data phase, and the clear must
-wait for that set's whole handshake:
-
-- the set's request reaches the core and is captured: 3 + 1 ``clk`` cycles,
-- the disarm returns and the request falls: 3 + 1 ``hclk`` cycles,
-- the fall reaches the core, which rearms: 3 + 1 ``clk`` cycles,
-- the rearm returns and the next set starts with the clear: 3 + 1 ``hclk``
-  cycles,
-- its request reaches the core, which captures it and drops MARK_ERROR: 3 + 1
-  ``clk`` cycles.
-
-That is 29.6 ns at 800 ps and 30.7 ns at 892.85 ps. STATUS shows the clear at
-most 16 ``hclk`` cycles later, so a read whose address phase ends 24 ``hclk``
-and 12 ``clk`` cycles (69.6 ns, or 70.7 ns at 1.12 GHz) after the write's data
-phase returns MARK_ERROR 0 unless a mark error came after the clear. A read of
-STATUS right behind the write still returns MARK_ERROR as it was, because the
-read's data is taken at the edge that ends the write's data phase. The crossing's
-unit bench and the top-level bench measure these times (run record "MARK_ERROR
-clear").
-
-A core reset clears MARK_ERROR itself. The crossing drops a clear whose data
-phase ends while the core has no register set since a core reset, or within 4
-``hclk`` cycles after it has taken one (``vec_ready`` rises one ``clk`` cycle
-after it takes the set), and a clear that still waits when that happens. A
-clear that is not dropped takes effect within the bound above, or with the
-core's first set after the reset, before any vector is accepted. A clear
-written in a long core reset therefore has no effect. After ``hresetn`` rises
-the crossing is idle for some cycles, and a clear written then takes effect
-with the default set, within 100 ``hclk`` cycles of the release.
+- FRAME_TAG and MARK_ERROR come from the core through the handshake. With both
+  domains out of reset, a read returns the core's values of at most 16 ``hclk``
+  cycles before the end of its address phase. MARK_ERROR stays set until a clear
+  takes effect or a core reset. A core reset clears both (see "STATUS across a
+  core reset").
 
 A transfer is sampled when ``hsel``, ``hready`` and ``htrans[1]`` are 1 (NONSEQ
 or SEQ; IDLE and BUSY get a zero-wait OKAY). A sampled transfer gets the
@@ -219,6 +177,128 @@ nothing:
 
 - ``hsize`` is not 2 (word),
 - ``haddr[1:0]`` is not 0.
+
+Clearing MARK_ERROR
+~~~~~~~~~~~~~~~~~~~
+
+The clear crosses into the core as one more bit beside the register set, on
+the set's handshake. A clear that finds the handshake idle starts a set of the
+registers' current values, so a clear never changes a register value that the
+core applies, and PENDING follows the writes to THRESH, FRAME_SIZE and TRUST
+alone. The clear does occupy the handshake like a write. A write of THRESH,
+FRAME_SIZE or TRUST whose data phase ends while the clear's set is in flight
+waits for that handshake to finish, and PENDING stays 1 until its own set has
+been taken, so the row "AHB write against the frame-start update" decides which
+frame uses it.
+
+The core checks the frame mark of a vector at the ``clk`` edge at which it
+accepts the vector. The rule is given from the ``hclk`` edge W that ends the
+clear's data phase. With both domains out of reset:
+
+- a mark error of a vector accepted at or before W + 1 ``hclk`` + 2 ``clk``
+  cycles is cleared,
+- a mark error of a vector accepted more than 8 ``hclk`` and 12 ``clk`` cycles
+  after W sets MARK_ERROR again,
+- for a vector accepted in between, the order is free.
+
+=====================================  ==========  ==========
+time after W                           800 ps      892.85 ps
+=====================================  ==========  ==========
+earliest effect, 1 hclk + 2 clk        4.1 ns      4.3 ns
+latest effect, 8 hclk + 12 clk         29.6 ns     30.7 ns
+STATUS shows it, 24 hclk + 12 clk      69.6 ns     70.7 ns
+=====================================  ==========  ==========
+
+At best the clear starts a set at the first ``hclk`` edge after W, and its
+request passes the two flip-flops of a synchronizer before the core captures it.
+At worst a set starts at W itself and the clear must wait for that set's whole
+handshake. We count each synchronizer as at most 3 cycles of its receiving
+clock (two flip-flops, the phase, and one cycle for a flip-flop that resolves
+late):
+
+- the set's request reaches the core and is captured: 3 + 1 ``clk`` cycles,
+- the disarm returns and the request falls: 3 + 1 ``hclk`` cycles,
+- the fall reaches the core, which rearms: 3 + 1 ``clk`` cycles,
+- the rearm returns and the next set starts with the clear: 3 + 1 ``hclk``
+  cycles,
+- its request reaches the core, which captures it and drops MARK_ERROR: 3 + 1
+  ``clk`` cycles.
+
+STATUS lags the core by at most 16 ``hclk`` cycles, so a read whose address
+phase ends 24 ``hclk`` and 12 ``clk`` cycles or more after W returns MARK_ERROR
+0 when no vector accepted after W + 1 ``hclk`` + 2 ``clk`` cycles had a mark
+error, and 1 when one accepted more than 8 ``hclk`` and 12 ``clk`` cycles after
+W had one. A read of STATUS right behind the write takes its data at W, before
+the clear can reach the core, so the clear never changes that read.
+
+The top-level bench sees only the ports. It brackets the bound, with mark
+errors before, inside and after the free interval, while the crossing's unit
+bench measures the time from W to the core's clear (run record "MARK_ERROR
+clear").
+
+STATUS across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core's status sender goes offline at the third ``clk`` edge after
+``rst_n`` falls and stays offline until 24 ``clk`` cycles after the reset has
+passed its synchronizer. The ``hclk`` side clears FRAME_TAG and MARK_ERROR
+while it sees the sender offline, and takes no word until the sender is back.
+Therefore:
+
+- a read of STATUS whose address phase ends 3 ``clk`` and 5 ``hclk`` cycles or
+  more after ``rst_n`` falls (14.9 ns, or 15.2 ns at 1.12 GHz) returns
+  FRAME_TAG 0 and MARK_ERROR 0, and so does every later read until the core's
+  first status word after the reset has crossed. An earlier read returns the
+  old fields or 0.
+- that first word crosses by 31 ``clk`` and 9 ``hclk`` cycles after ``rst_n``
+  rises (47.3 ns, or 50.2 ns at 1.12 GHz). From then on the 16-cycle lag above
+  applies again, so a change in the core is shown by the later of these two
+  times and 16 ``hclk`` cycles after the change.
+- PENDING is neither set nor cleared by a core reset.
+
+A clear during a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears MARK_ERROR itself. Take V as the ``clk`` edge at which
+``vec_ready`` first rises after ``rst_n`` rises. The core takes its first set
+one edge before V and accepts no vector before the edge after V. The crossing
+drops a clear while it sees the core without a set since its reset, and it
+learns of that first set through a synchronizer, up to 3 ``hclk`` cycles late.
+A reset that is short or that meets a set in flight can also pass without the
+crossing seeing it. So, for a clear whose data phase ends at W:
+
+- with W more than 3 ``hclk`` cycles after V, the rule for both domains out of
+  reset applies,
+- with W from 8 ``hclk`` and 12 ``clk`` cycles before the fall of ``rst_n`` up
+  to 3 ``hclk`` cycles after V, the clear is dropped, or takes effect before V,
+  or takes effect at most 8 ``hclk`` and 12 ``clk`` cycles after the later of W
+  and V. Taking effect before V shows nothing at the ports. A mark error of a
+  vector accepted after that later time plus 8 ``hclk`` and 12 ``clk`` cycles
+  sets MARK_ERROR, and for an earlier one the order is free.
+
+A clear written in a long core reset therefore has no effect.
+
+A clear and ``hresetn``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``hresetn`` drops a clear that has not yet started a set, and a clear never
+waits across the reset: the first set after the release carries only clears
+whose data phase ends after the release. A clear whose set has started may
+still reach the core. So a clear whose data phase ends less than 8 ``hclk``
+and 12 ``clk`` cycles before ``hresetn`` falls either takes effect within its
+bound or is lost, and a mark error of a vector accepted more than 8 ``hclk``
+and 12 ``clk`` cycles after W sets MARK_ERROR, as without the reset. STATUS
+reads 0 after the release until the core's status has crossed again, within 16
+``hclk`` cycles.
+
+Take R as the first ``hclk`` edge at which ``hresetn`` is high. After the
+release the crossing stays offline for 8 ``hclk`` cycles, the last of which ends
+at R + 7, and then sends the default set. A clear whose data phase ends at R + 1
+or R + 2 ``hclk`` cycles goes with the default set and takes effect at most 11
+``hclk`` and 8 ``clk`` cycles after R (33.9 ns, or 34.6 ns at 1.12 GHz): 7
+``hclk`` cycles to come online, the arming of the handshake (3 + 1 ``clk`` and 3
++ 1 ``hclk`` cycles) and the set's request (3 + 1 ``clk`` cycles). That is up to 1.8 ns later than its own bound from W. A clear
+whose data phase ends at R + 3 ``hclk`` cycles or later keeps its own bound.
 
 Where requests meet
 -------------------
@@ -235,8 +315,11 @@ of the same window                        a cycle
 AHB write against the frame-start update  the set applies whole, from one frame start on; a write
                                           that is still PENDING when block (0, 0) is accepted may
                                           apply at that frame or the next, and the order is free
-AHB read of a register written in the     the read returns the new value
-previous transfer
+AHB read of a register written in the     a read of THRESH, FRAME_SIZE or TRUST returns the new
+previous transfer                         value, and a read of STATUS behind one of them shows
+                                          PENDING 1; a read of STATUS behind a write of STATUS is
+                                          not changed by the write, since a clear must cross to
+                                          the core and its result back
 result stall against vector acceptance    results leave in order; vectors are accepted while the
                                           pipeline and result queue have room, and ``vec_ready``
                                           falls when they are full
@@ -270,25 +353,38 @@ rises
                                           receives a whole set, old or default, and after the reset
                                           the defaults, so the labels always follow a set that
                                           ``hrdata`` reads back at that frame
-clear of MARK_ERROR against a mark error  the order is free within the bound of the clear: an error
-in the same frame                         found before the clear takes effect is cleared, one found
-                                          later sets MARK_ERROR again
-clear against a mark error at the same    the mark error wins, and MARK_ERROR stays set
-``clk`` edge
-clear against a frame start               independent: FRAME_TAG is taken as usual, and the frame
-                                          uses the set that it would use without the clear
-clear against a core reset                a clear written in the reset, or before the core has held
-                                          a set for 4 ``hclk`` cycles after it, is dropped, takes
-                                          effect before the first vector, or takes effect within
-                                          its bound; only a mark error found by the first vectors
-                                          within that bound can be cleared
+clear of MARK_ERROR against a mark error  decided by the edge that accepts the vector: up to 1
+                                          ``hclk`` and 2 ``clk`` cycles after the end of the
+                                          clear's data phase the error is cleared, more than 8
+                                          ``hclk`` and 12 ``clk`` cycles after it the error sets
+                                          MARK_ERROR again, and in between the order is free
+clear against a frame start               independent: FRAME_TAG is taken as usual, and the clear
+                                          changes no register value in the set that the frame uses
+clear against a write of THRESH,          both proceed; a write whose data phase ends while the
+FRAME_SIZE or TRUST                       clear's set is in flight waits one handshake more, with
+                                          PENDING 1, and the frame that uses it follows the row of
+                                          the frame-start update
+read of STATUS during a core reset        FRAME_TAG 0 and MARK_ERROR 0 from 3 ``clk`` and 5 ``hclk``
+                                          cycles after ``rst_n`` falls until the core's first
+                                          status word after the reset has crossed, by 31 ``clk``
+                                          and 9 ``hclk`` cycles after ``rst_n`` rises; PENDING is
+                                          unchanged
+clear against a core reset                with its data phase ending more than 3 ``hclk`` cycles
+                                          after the first rise of ``vec_ready``, as without the
+                                          reset; ending earlier, from 8 ``hclk`` and 12 ``clk``
+                                          cycles before ``rst_n`` falls, dropped, or taken before
+                                          that rise, or taken within its bound counted from the
+                                          later of its data phase and that rise
 clear against ``hresetn``                 a clear whose data phase ends less than 8 ``hclk`` and 12
-                                          ``clk`` cycles before ``hresetn`` falls may be lost; STATUS
+                                          ``clk`` cycles before ``hresetn`` falls takes effect
+                                          within its bound or is lost; the first set after the
+                                          release carries only clears written after it; STATUS
                                           reads 0 after the reset until the core's status has
                                           crossed again, within 16 ``hclk`` cycles
-clear in the first ``hclk`` cycle after   served; after ``hresetn`` it takes effect with the default
-``hresetn`` or ``rst_n`` rises            set within 100 ``hclk`` cycles of the release, and after
-                                          ``rst_n`` it is a clear against a core reset
+clear in the first ``hclk`` cycle after   served; after ``hresetn`` it goes with the default set
+``hresetn`` or ``rst_n`` rises            and takes effect at most 11 ``hclk`` and 8 ``clk``
+                                          cycles after the first edge with ``hresetn`` high, and
+                                          after ``rst_n`` it is a clear against a core reset
 clear while a set is in flight            both proceed: the clear follows with the next set, within
                                           its bound, and PENDING is not changed by the clear
 ========================================  ============================================================

@@ -465,8 +465,20 @@ never changes within a frame, and a frame never uses part of one set and part
 of another. Status (frame tag, mark error) returns to ``hclk`` through the
 same module.
 
-A reset of either domain clears only the handshake flags. The data held for
-crossing stays unchanged until it is acknowledged, and after either domain
+From release 2.1 a write of ``STATUS`` with bit 8 set clears the mark error,
+and the held word has 65 bits: the set and a clear bit. The ``hclk`` side keeps
+a written clear in a flag until the next start of a set, which loads the flag
+into the clear bit beside the set, and a waiting clear starts a set of the
+registers' current values by itself. The core drops the mark error when it
+captures a word whose clear bit is set, unless a mark error comes at the same
+edge. The flag is cleared by ``hresetn`` and while the ``hclk`` side sees the
+core without a set since its reset, because the reset has already cleared the
+mark error, and a kept clear could erase one found after it. The interface
+gives the clear's outcome at the ports ("Clearing MARK_ERROR").
+
+A reset of either domain clears only the handshake flags (and, for
+``hresetn``, the waiting clear). The data held for crossing stays unchanged
+until it is acknowledged, and after either domain
 leaves reset the whole set is sent again. The core accepts no vector until it
 holds a set received since its own reset, and its first frame takes that set,
 so it always works with the values that ``hrdata`` reads back. At power-up

@@ -560,22 +560,26 @@ diff -ruN a/tests/cases/ahb/occ_cfg_tb.sv b/tests/cases/ahb/occ_cfg_tb.sv
        if (x.addr[3:2] != 2'd2) begin
          written = 1'b1;
          written_time = $realtime;
-@@ -740,6 +754,125 @@
+@@ -740,6 +754,130 @@
      end
    end
  
 +  // MARK_ERROR CLEARS
 +  // Each write of STATUS with bit 8 set asks for a clear, and clears that wait together
 +  // may reach the core as one. The core must see no clear that was not asked for.
-+  // - A clear written while the core has held a set for 4 hclk cycles must reach it
-+  //   within 8 hclk and 12 clk cycles of its data phase, unless a reset comes first.
-+  //   Before the first start after hresetn, the bound is that of the defaults.
-+  // - One written within those 4 cycles may also be dropped.
++  // - A clear written more than 3 hclk cycles and 1 clk cycle after the core took its
++  //   first set must reach it within 8 hclk and 12 clk cycles of its data phase, unless a
++  //   reset comes first. Before the first start after hresetn it rides the default set,
++  //   which reaches the core within 11 hclk and 8 clk cycles of the first edge with
++  //   hresetn high, whichever is later.
++  // - One written earlier may also be dropped.
 +  // - One written while the core has no set, or overtaken by a core reset, may also
 +  //   come with the core's first set since the reset, before any vector can be taken,
 +  //   however late that is.
 +  // - One overtaken by hresetn may only come before the next start of a set.
 +  localparam real CLEAR_LIMIT = 8.0 * HCLK_PERIOD + 12.0 * CLK_PERIOD;
++  localparam real CLEAR_AFTER_HRESETN = 12.0 * HCLK_PERIOD + 8.0 * CLK_PERIOD;   // from the rise, one edge before R
++  localparam real CLEAR_KEPT_AFTER = 3.0 * HCLK_PERIOD + CLK_PERIOD;
 +  localparam int  CLEAR_REQUIRED = 0;
 +  localparam int  CLEAR_OPTIONAL = 1;
 +  localparam int  CLEAR_VOID = 2;
@@ -599,12 +603,13 @@ diff -ruN a/tests/cases/ahb/occ_cfg_tb.sv b/tests/cases/ahb/occ_cfg_tb.sv
 +    clears_asked++;
 +    clear_time.push_back($realtime);
 +    clear_deadline.push_back(cfg_started ? $realtime + CLEAR_LIMIT
-+                                         : hresetn_rise_time + DEFAULTS_CYCLES_LIMIT * HCLK_PERIOD);
++                                         : ($realtime + CLEAR_LIMIT > hresetn_rise_time + CLEAR_AFTER_HRESETN
++                                            ? $realtime + CLEAR_LIMIT : hresetn_rise_time + CLEAR_AFTER_HRESETN));
 +    if (!cfg_valid_c || core_rst) begin
 +      clear_deadline[$] = $realtime + CLEAR_LIMIT;
 +      clear_kind.push_back(CLEAR_VOID);
 +      clears_void++;
-+    end else if ($realtime - valid_rise_time >= 4.0 * HCLK_PERIOD) begin
++    end else if ($realtime - valid_rise_time > CLEAR_KEPT_AFTER) begin
 +      clear_kind.push_back(CLEAR_REQUIRED);
 +      clears_required++;
 +    end else begin
@@ -686,7 +691,7 @@ diff -ruN a/tests/cases/ahb/occ_cfg_tb.sv b/tests/cases/ahb/occ_cfg_tb.sv
    // TRANSFERS
    function automatic transfer_t make(logic ours, logic [1:0] trans, logic write, logic [3:0] addr, logic [2:0] size, logic [31:0] data);
      transfer_t x;
-@@ -950,6 +1083,64 @@
+@@ -950,6 +1088,64 @@
      settle("error responses");
    endtask
  
@@ -751,7 +756,7 @@ diff -ruN a/tests/cases/ahb/occ_cfg_tb.sv b/tests/cases/ahb/occ_cfg_tb.sv
    task automatic first_cycle_case();
      transfer_t x;
      // A write, then a read, each in the first cycle after hresetn rises
-@@ -1111,6 +1302,7 @@
+@@ -1111,6 +1307,7 @@
  
      basic_access();
      error_responses_case();
@@ -759,7 +764,7 @@ diff -ruN a/tests/cases/ahb/occ_cfg_tb.sv b/tests/cases/ahb/occ_cfg_tb.sv
      first_cycle_case();
      reset_after_write_case();
      idle_reset_case();
-@@ -1119,6 +1311,7 @@
+@@ -1119,6 +1316,7 @@
  
      check(first_cycle_transfers >= 2, "first-cycle transfers did not run");
      check(forwarded_reads >= 3, "reads behind writes did not run");
@@ -767,7 +772,7 @@ diff -ruN a/tests/cases/ahb/occ_cfg_tb.sv b/tests/cases/ahb/occ_cfg_tb.sv
  
      $display("RESULT clk/hclk drift %0.2f ps a half period", hclk_drift * 1000.0);
      $display("RESULT captures: %0d sets, %0d status words", cfg_captures, status_captures);
-@@ -1136,6 +1329,8 @@
+@@ -1136,6 +1334,8 @@
      $display("FIGURE status_to_hclk_cycles %0.2f", status_latency_max / HCLK_PERIOD);
      $display("FIGURE set_disarm_hclk_cycles %0.1f", cfg_disarm_cycles_max);
      $display("FIGURE status_disarm_clk_cycles %0.1f", status_disarm_cycles_max);
