@@ -792,3 +792,137 @@ serious and seven minor (R54 to R63).
        class.
      - \-
      - fixed
+
+MARK_ERROR clear
+----------------
+
+The specification's change was reviewed by a reviewer who had no part in it
+and read only the requirements, the plan and the specification. Four findings
+were serious and five minor (R64 to R72).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 22 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - R64
+     - serious
+     - The rule was stated on internal events (the edge at which the clear
+       takes effect, an error found before it, a row for both at one edge).
+       A vector without frame_start accepted at the last ``clk`` edge before
+       the write's data phase ends could not be judged at the ports.
+     - The core checks the mark at the edge that accepts the vector. From W,
+       the edge that ends the data phase, an error accepted up to 1 ``hclk``
+       and 2 ``clk`` cycles later is cleared (the fastest path, later than the
+       "before W" that was proposed), one accepted more than 8 ``hclk`` and 12
+       ``clk`` cycles later sets MARK_ERROR, and in between the order is free.
+       The same-edge row is gone. The top bench brackets the bound and the
+       unit bench measures it.
+     - ``ahb_mark_clear``: 24 errors at random phase from 12 ns before W to
+       15 ns after the bound, STATUS read about 28 ``hclk`` cycles later;
+       ``make change-cfg-unit``
+     - fixed
+   * - R65
+     - serious
+     - The section dropped a clear ending within 4 ``hclk`` cycles after the
+       core's first set, and the row allowed it to take effect. A short
+       reset, the first vector at the first ``vec_ready`` edge and a clear
+       2 ``hclk`` cycles later got MARK_ERROR 1 from one and 0 from the
+       other. The crossing learns of the set 2 to 3 cycles late.
+     - One rule from V, the first ``vec_ready`` rise. Ending more than 3
+       ``hclk`` cycles after V, the clear keeps its bound. Ending earlier, it
+       is dropped, taken before V, or taken within its bound counted from the
+       later of W and V. The proposed "no effect before V" is not true: a
+       reset of a cycle or two that meets a set in flight can pass unseen by
+       the crossing, which then keeps the clear and sends it after the first
+       set.
+     - ``core_reset_mark_clear``: 22 clears from 10 ``hclk`` cycles before V
+       to 10 after, in two-cycle and 200-cycle resets, with an error at the
+       first vector and one after the bound
+     - fixed
+   * - R66
+     - serious
+     - "Lag at most 16 ``hclk`` cycles, a core reset clears both" said
+       nothing of STATUS while the status sender is offline. MARK_ERROR 1,
+       ``rst_n`` low for 2 us, a clear at 1 us and a read at 1.5 us.
+     - STATUS reads FRAME_TAG 0 and MARK_ERROR 0 from 3 ``clk`` and 5
+       ``hclk`` cycles after ``rst_n`` falls until the core's first word
+       after the reset crosses, by 31 ``clk`` and 9 ``hclk`` cycles after
+       ``rst_n`` rises. PENDING is unchanged.
+     - ``core_reset_mark_clear``: STATUS read in every ``hclk`` cycle through
+       a core reset of 2 us with a clear at 1 us
+     - fixed
+   * - R67
+     - serious
+     - "May be lost" gave no outcome for a clear that is not lost. A clear,
+       ``hresetn`` low 1 ``hclk`` cycle later for 2 us, and a vector without
+       frame_start in that time.
+     - The clear takes effect within its bound or is lost, and the first set
+       after the release carries only clears written after it (the waiting
+       flag is reset by ``hresetn`` and the held bit is loaded only at a
+       start).
+     - ``ahb_reset_mark_clear``: ``hresetn`` 0 to 30 ``hclk`` cycles after a
+       clear, for 3 cycles, 0.5 us and 2 us, with an error in the reset and
+       one after the bound
+     - fixed
+   * - R68
+     - minor
+     - "A read of a register written in the previous transfer returns the new
+       value" contradicted the read of STATUS right behind a clear.
+     - The row covers THRESH, FRAME_SIZE and TRUST, and PENDING behind them.
+       A read of STATUS behind a write of STATUS is unchanged, since the
+       clear must cross to the core and back.
+     - ``ahb_mark_clear``: a write and a read right behind it on every
+       register
+     - fixed
+   * - R69
+     - minor
+     - "Both get an OKAY response" held for every write of STATUS, while a
+       byte, halfword or unaligned write gets ERROR and changes nothing.
+     - "A word write to STATUS", and a write answered with ERROR clears
+       nothing.
+     - ``ahb_mark_clear``: byte writes at 0x8 and 0x9, halfword, doubleword
+       and unaligned writes at 0x9 and 0xA, with MARK_ERROR still 1 30
+       ``hclk`` cycles later
+     - fixed
+   * - R70
+     - minor
+     - "The same set as without the clear" is false at 800 ps when a THRESH
+       write ends 1 ``hclk`` cycle after a clear on an idle crossing. The
+       write waits behind the clear's handshake, and a frame starting 20 ns
+       later uses the old set.
+     - The clear occupies the handshake like a write and can delay a later
+       write by one handshake, with PENDING 1 meanwhile, but never changes a
+       register value. The frame-start row decides which frame uses the
+       write.
+     - ``ahb_mark_clear``: THRESH written 1 to 4 ``hclk`` cycles after a
+       clear, each frame starting as soon as PENDING reads 0 and depending on
+       the new thresholds
+     - fixed
+   * - R71
+     - minor
+     - The plan's set was one 64-bit word, and the clear needs a 65th bit and
+       an ``hclk`` flag for a waiting clear.
+     - The plan's "Configuration and status" gives the 65-bit word, the flag,
+       when the flag is cleared, and what resets do to it.
+     - ``make cfg-unit``, ``make change-cfg-unit``; the crossing check of the
+       changed layout
+     - open
+   * - R72
+     - minor
+     - "Idle for some cycles" could not be checked, and the clear after
+       ``hresetn`` had its own 100-cycle bound beside the general one.
+     - 8 ``hclk`` cycles offline. The proposed "general bound applies" is not
+       true: a clear in the first two cycles after R rides the default set,
+       which reaches the core 11 ``hclk`` and 8 ``clk`` cycles after R, up to
+       1.8 ns after W + 8 ``hclk`` + 12 ``clk``. That bound is stated for
+       them, and later clears keep their own.
+     - ``ahb_reset_mark_clear``: a clear in each of the cycles 1 to 12 after
+       R, with an error before it and one just after its bound; the unit
+       bench holds clears before the first set after ``hresetn`` to it
+     - fixed

@@ -264,8 +264,9 @@ A core reset clears MARK_ERROR itself. Take V as the ``clk`` edge at which
 one edge before V and accepts no vector before the edge after V. The crossing
 drops a clear while it sees the core without a set since its reset, and it
 learns of that first set through a synchronizer, up to 3 ``hclk`` cycles late.
-A reset that is short or that meets a set in flight can also pass without the
-crossing seeing it. So, for a clear whose data phase ends at W:
+A reset of a cycle or two that meets a set in flight can also pass without the
+crossing seeing it, and the crossing then keeps the clear. So, for a clear
+whose data phase ends at W:
 
 - with W more than 3 ``hclk`` cycles after V, the rule for both domains out of
   reset applies,
