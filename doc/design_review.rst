@@ -838,9 +838,9 @@ were serious and five minor (R64 to R72).
        ``hclk`` cycles after V, the clear keeps its bound. Ending earlier, it
        is dropped, taken before V, or taken within its bound counted from the
        later of W and V. The proposed "no effect before V" is not true: a
-       reset of a cycle or two that meets a set in flight can pass unseen by
-       the crossing, which then keeps the clear and sends it after the first
-       set.
+       reset with ``rst_n`` low for fewer than 3 ``hclk`` cycles that meets a
+       set in flight can pass unseen by the crossing, which then keeps the
+       clear and sends it after the first set. After a longer reset it holds.
      - ``core_reset_mark_clear``: 22 clears from 10 ``hclk`` cycles before V
        to 10 after, in two-cycle and 200-cycle resets, with an error at the
        first vector and one after the bound

@@ -264,9 +264,9 @@ A core reset clears MARK_ERROR itself. Take V as the ``clk`` edge at which
 one edge before V and accepts no vector before the edge after V. The crossing
 drops a clear while it sees the core without a set since its reset, and it
 learns of that first set through a synchronizer, up to 3 ``hclk`` cycles late.
-A reset of a cycle or two that meets a set in flight can also pass without the
-crossing seeing it, and the crossing then keeps the clear. So, for a clear
-whose data phase ends at W:
+A core reset in which ``rst_n`` is low for fewer than 3 ``hclk`` cycles, and
+which meets a set in flight, can also pass without the crossing seeing it, and
+the crossing then keeps the clear. So, for a clear whose data phase ends at W:
 
 - with W more than 3 ``hclk`` cycles after V, the rule for both domains out of
   reset applies,
@@ -277,7 +277,8 @@ whose data phase ends at W:
   vector accepted after that later time plus 8 ``hclk`` and 12 ``clk`` cycles
   sets MARK_ERROR, and for an earlier one the order is free.
 
-A clear written in a long core reset therefore has no effect.
+The last case needs W after V, or the short reset above. After a longer core
+reset a clear whose data phase ends before V therefore has no effect.
 
 A clear and ``hresetn``
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,7 +376,9 @@ clear against a core reset                with its data phase ending more than 3
                                           reset; ending earlier, from 8 ``hclk`` and 12 ``clk``
                                           cycles before ``rst_n`` falls, dropped, or taken before
                                           that rise, or taken within its bound counted from the
-                                          later of its data phase and that rise
+                                          later of its data phase and that rise; the last before
+                                          that rise only after ``rst_n`` low for fewer than 3
+                                          ``hclk`` cycles with a set in flight
 clear against ``hresetn``                 a clear whose data phase ends less than 8 ``hclk`` and 12
                                           ``clk`` cycles before ``hresetn`` falls takes effect
                                           within its bound or is lost; the first set after the
