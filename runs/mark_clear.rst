@@ -162,6 +162,143 @@ CI
 ``make change-bench-internal`` is outside CI. Its runs passed at both periods
 in a build of our own with the same internal checks.
 
+Review of the specification
+---------------------------
+
+A review of the interface's clear (design review R64 to R72) found its rules
+stated on internal edges, two rules for a clear around a core reset, nothing on
+STATUS during a core reset and no outcome for a clear across ``hresetn``. Every
+finding could be stated for the RTL as it is, so ``rtl.patch`` did not change.
+The interface now gives each rule from port edges with a free band, and the
+plan gives the 65-bit word. Two of the proposed fixes were wrong for the RTL:
+
+- "A clear ending before the first ``vec_ready`` rise has no effect" fails when
+  ``rst_n`` is low for fewer than 3 ``hclk`` cycles while a set is in flight.
+  The core takes that set as soon as its reset ends, ``cfg_valid_c`` is low for
+  a cycle or two, the crossing may not see it, and it keeps the clear.
+- "The general bound applies in the first cycle after ``hresetn``" is 1.8 ns
+  short at 800 ps. Such a clear rides the default set, which reaches the core
+  11 ``hclk`` and 8 ``clk`` cycles after the release edge R, against 8 ``hclk``
+  and 12 ``clk`` cycles after W = R + 1.
+
+The first case is derived from the RTL and no bench produces it.
+
+New checks
+~~~~~~~~~~
+
+The checks run inside the three runs of the change. Each failed on release
+2.0's RTL or on a broken copy of the patched RTL in the build folder (never
+committed), in the four-state simulator at 800 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - check (run)
+     - fails on
+     - first error
+   * - errors before, inside and after the clear's interval (``ahb_mark_clear``)
+     - release 2.0
+     - ``mark error -2.28 ns after the clear: STATUS reads 00000145``
+   * - same
+     - clear delayed by 40 ``clk`` cycles
+     - ``mark error 34.52 ns after the clear: STATUS reads 00000045, expected 00000145``
+   * - word writes only (``ahb_mark_clear``)
+     - a clear on a write of any size
+     - ``after writes of STATUS bit 8 answered with ERROR: STATUS reads 00000045, expected 00000145``
+   * - a read behind a write on every register (``ahb_mark_clear``)
+     - release 2.0
+     - ``after the clear of the write and read pairs: STATUS reads 00000145, expected 00000045``
+   * - THRESH 1 to 4 cycles after a clear (``ahb_mark_clear``)
+     - a write during the clear's set is not sent
+     - ``frame 1 block (1, 0): got 3cffdffe (vx -2 vy -3 label 0 winner 15 first 0 last 0), expected 02ffdffe (vx -2 vy -3 label 2 winner 0 first 0 last 0)``
+   * - STATUS in every cycle of a 2 us core reset (``core_reset_mark_clear``)
+     - the ``hclk`` side keeps STATUS while the sender is offline
+     - ``STATUS at 20909.48 ns, 15.72 ns after rst_n fell, reads 0000013c, expected 0``
+   * - clears around V (``core_reset_mark_clear``)
+     - release 2.0
+     - ``clear 14.98 ns after V, first vector's error: STATUS reads 00000146, expected 00000046``
+   * - same
+     - clears dropped for 6 ``hclk`` cycles more
+     - ``clear 14.88 ns after V, first vector's error: STATUS reads 00000146, expected 00000046``
+   * - ``hresetn`` 0 to 30 cycles after a clear (``ahb_reset_mark_clear``)
+     - a clear kept across ``hresetn``
+     - ``hresetn 0 cycles after a clear, for long: STATUS reads 00000077, expected 00000177``
+   * - a clear in each of the 12 cycles after ``hresetn`` (``ahb_reset_mark_clear``)
+     - clears dropped while the crossing is offline
+     - ``clear in cycle 1 after hresetn: STATUS reads 00000177, expected 00000077``
+   * - same, with a mark error just after the bound
+     - clear delayed by 40 ``clk`` cycles
+     - ``clear in cycle 1 after hresetn, then a mark error after its bound: STATUS reads 00000077, expected 00000177``
+   * - the unit bench's bounds (``make change-cfg-unit``)
+     - clears dropped while the crossing is offline
+     - ``clear written at 1984.950 ns not taken by the core within 32.15 ns (20 of 20 runs failed)``
+
+With the patched RTL the runs print, at 800 and 892.85 ps:
+
+=============================================  ===================  ===================
+figure                                         800 ps               892.85 ps
+=============================================  ===================  ===================
+window errors cleared, free, set again         7, 5, 12             4, 11, 9
+errors in the free interval left set           5 of 5               11 of 11
+clears around V beyond V + 3 hclk, within      7, 15                8, 14
+within, taken or dropped                       1, 14                0, 14
+first tag after a 2 us core reset              35.90 ns             37.76 ns
+bound for it, 31 clk + 9 hclk                  47.3 ns              50.2 ns
+unit bench, clear to the core, worst           24.96 ns             24.96 ns
+=============================================  ===================  ===================
+
+The unit bench's worst time now includes clears written before the first set
+after ``hresetn``, which are held to the later of their own bound and R + 11
+``hclk`` + 8 ``clk`` cycles. Its clears that must arrive start 3 ``hclk`` and 1
+``clk`` cycles after the core's first set instead of 4 ``hclk`` cycles.
+
+Bench build
+~~~~~~~~~~~
+
+Verilator inlines every task into the process that calls it, so the bench's
+main sequence was one coroutine of 148,000 lines of C++. Each run of the change
+is now an initial block of its own, which the main sequence starts and waits
+for, and its body sits in an if. The first sign-off run of that layout failed
+to compile, because sign-off splits long functions
+(``--output-split-cfuncs 1000``) and put a fork and its join in two parts:
+
+.. code-block:: text
+
+   ERROR bench        0 of 1 items passed, 185 s
+           error run: make exited with 2: Vbench_cheddar_occ_tb__7.cpp:4639:101: error: '__Vfork_6__sync' was not declared in this scope
+
+The if keeps each run one function, which that option does not split. Built
+with sign-off's options, side by side on a loaded machine:
+
+=====================================  ==============
+bench                                  C++ compile
+=====================================  ==============
+release 2.0                            148 s
+patched, before                        449 s
+patched, runs in their own blocks      150 s (started 3 min later)
+=====================================  ==============
+
+Runs after the review
+~~~~~~~~~~~~~~~~~~~~~
+
+- ``signoff run signoff/cheddar_occ_mark_clear.toml --only
+  lock,design,bench,coverage,mutants``: design and bench passed (16 of 16),
+  coverage 100% of 796 lines and 433 branches, mutants 28 of 30 (93%) and 17 of
+  20 in control (85%) with release 2.0's five survivors. Bench 336 s, coverage
+  216 s, mutants 448 s, 7 min 31 s in all, against 476 s and 939 s before. The
+  runs simulate 4.7 s together, against a budget of 40 s.
+- ``signoff run signoff/cheddar_occ_1250_mark_clear.toml --only
+  lock,design,bench``: design and bench passed (16 of 16) at 800 ps, 65.29 and
+  76.49 cycles a block and a latency of 32, in 3 min 7 s.
+- Lock was not applicable in both, with no lock folder beside the checkout.
+- ``make change-bench``: the twelve runs pass in the four-state simulator at
+  800 and 892.85 ps. ``make change-bench-internal`` passes its twelve runs, and
+  its check of a clear against a mark error at one edge met that case twice.
+- ``make change-cfg-unit`` and ``make cfg-unit``: 20 of 20 runs each.
+- ``make ci-change`` as a whole, the equivalence and CI on a fresh clone were
+  not run again. The RTL did not change.
+
 Not checked
 -----------
 
@@ -172,4 +309,10 @@ Not checked
   mark error from one a cycle later, so only the internal check judges that
   edge, and it runs outside sign-off.
 - A clear written within 8 ``hclk`` and 12 ``clk`` cycles before ``hresetn``
-  may be lost, and no bench judges which.
+  may be lost, and no bench judges which, only that it is never late.
+- No bench makes a core reset pass unseen by the crossing (``rst_n`` low for
+  fewer than 3 ``hclk`` cycles with a set in flight). The two-cycle resets of
+  ``core_reset_mark_clear`` meet no set in flight.
+- ``ahb_mark_clear`` starts each frame after a clear and a THRESH write as soon
+  as PENDING reads 0. It does not sweep the frame start across the write,
+  because the bench can't predict which set such a frame uses.
