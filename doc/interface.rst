@@ -228,7 +228,8 @@ STATUS lags the core by at most 16 ``hclk`` cycles, so a read whose address
 phase ends 24 ``hclk`` and 12 ``clk`` cycles or more after W returns MARK_ERROR
 0 when no vector accepted after W + 1 ``hclk`` + 2 ``clk`` cycles had a mark
 error, and 1 when one accepted more than 8 ``hclk`` and 12 ``clk`` cycles after
-W had one. A read of STATUS right behind the write takes its data at W, before
+W, and 16 ``hclk`` cycles or more before the read's address phase ends, had
+one. A read of STATUS right behind the write takes its data at W, before
 the clear can reach the core, so the clear never changes that read.
 
 The top-level bench sees only the ports. It brackets the bound, with mark
@@ -291,16 +292,17 @@ and 12 ``clk`` cycles before ``hresetn`` falls either takes effect within its
 bound or is lost, and a mark error of a vector accepted more than 8 ``hclk``
 and 12 ``clk`` cycles after W sets MARK_ERROR, as without the reset. STATUS
 reads 0 after the release until the core's status has crossed again, within 16
-``hclk`` cycles.
+``hclk`` cycles of the release.
 
 Take R as the first ``hclk`` edge at which ``hresetn`` is high. After the
 release the crossing stays offline for 8 ``hclk`` cycles, the last of which ends
 at R + 7, and then sends the default set. A clear whose data phase ends at R + 1
 or R + 2 ``hclk`` cycles goes with the default set and takes effect at most 11
 ``hclk`` and 8 ``clk`` cycles after R (33.9 ns, or 34.6 ns at 1.12 GHz): 7
-``hclk`` cycles to come online, the arming of the handshake (3 + 1 ``clk`` and 3
-+ 1 ``hclk`` cycles) and the set's request (3 + 1 ``clk`` cycles). That is up to 1.8 ns later than its own bound from W. A clear
-whose data phase ends at R + 3 ``hclk`` cycles or later keeps its own bound.
+``hclk`` cycles to come online, the arming of the handshake (3 + 1 ``clk``
+and 3 + 1 ``hclk`` cycles) and the set's request (3 + 1 ``clk`` cycles). That
+is up to 1.8 ns later than its own bound from W. A clear whose data phase ends
+at R + 3 ``hclk`` cycles or later keeps its own bound.
 
 Where requests meet
 -------------------

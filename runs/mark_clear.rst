@@ -294,7 +294,7 @@ Runs after the review
 - Lock was not applicable in both, with no lock folder beside the checkout.
 - ``make change-bench``: the twelve runs pass in the four-state simulator at
   800 and 892.85 ps. ``make change-bench-internal`` passes its twelve runs, and
-  its check of a clear against a mark error at one edge met that case twice.
+  in two runs a clear met a mark error at one edge, and its check held.
 - ``make change-cfg-unit`` and ``make cfg-unit``: 20 of 20 runs each.
 - ``make ci-change`` as a whole, the equivalence and CI on a fresh clone were
   not run again. The RTL did not change.
