@@ -921,7 +921,8 @@ were serious and five minor (R64 to R72).
        true: a clear in the first two cycles after R rides the default set,
        which reaches the core 11 ``hclk`` and 8 ``clk`` cycles after R, up to
        1.8 ns after W + 8 ``hclk`` + 12 ``clk``. That bound is stated for
-       them, and later clears keep their own.
+       them and for the defaults, in place of 100 cycles, and later clears
+       keep their own.
      - ``ahb_reset_mark_clear``: a clear in each of the cycles 1 to 12 after
        R, with an error before it and one just after its bound; the unit
        bench holds clears before the first set after ``hresetn`` to it

@@ -161,8 +161,9 @@ ignored. A write to STATUS that gets the ERROR response (wrong ``hsize`` or
   From then on the set applies from the next frame start, that is, from the next vector
   that the core accepts as block (0, 0).
 - After ``hresetn`` the defaults are sent to the core without a write, so
-  PENDING reads 0 while they cross. They reach the core within 100 ``hclk``
-  cycles of the reset's release.
+  PENDING reads 0 while they cross. With ``rst_n`` high they reach the core at
+  most 11 ``hclk`` and 8 ``clk`` cycles after the first ``hclk`` edge with
+  ``hresetn`` high (derived in "A clear and hresetn").
 - FRAME_TAG and MARK_ERROR come from the core through the handshake. With both
   domains out of reset, a read returns the core's values of at most 16 ``hclk``
   cycles before the end of its address phase. MARK_ERROR stays set until a clear
