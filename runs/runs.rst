@@ -58,6 +58,14 @@ metal change, trial         mark     metal ECO            +19.9     0        +8.
 metal change, spare base    mark     metal ECO            -63.5     \-       +8.2     \-        0           unchanged
 metal change, repairs       mark     metal ECO            +26.5     0        +8.2     \-        0           unchanged
 mark clear, synthesis       54ef9c2  synthesis            \-        \-       \-       \-        \-          10,649
+spare cells, reviewed kit   8db3708  ECO stage            +17.3     0        +7.1     0         0           11,950 (59%)
+sign-off, base, first       8db3708  sign-off, electrical +28.9     0        +6.3     0         0           11,950 (59%)
+base, chains off spares     8db3708  ECO stage            +21.3     0        +5.4     0         0           11,949 (59%)
+sign-off 21, 2.1 base       8db3708  sign-off PASS        +24.0     0        +8.2     0         0           11,949 (59%)
+sign-off 22, 2.1 base       8db3708  sign-off PASS, 1.12  +116.9    0        +8.2     0         0           11,949 (59%)
+metal change on the base    mark     metal ECO            +21.2     0        +8.7     \-        0           unchanged
+sign-off 23, 2.1            mark     sign-off, record     +23.9     0        +8.2     0         0           unchanged
+sign-off 24, 2.1            mark     sign-off, record     +116.8    0        +8.2     0         0           unchanged
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:

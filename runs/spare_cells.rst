@@ -2,7 +2,10 @@ Spare cells
 ===========
 
 The base of release 2.1 carries clusters of spare cells for metal-only
-changes. The RTL, the die and the pins are release 2.0's. A flow stage between
+changes. The sections up to "Checks" describe the first kit of the plan (two
+``hclk`` and two ``clk`` flops, an ``XNOR2x1``, no ``BUFx4f``); the last
+section gives the kit after the plan's review and the base that was signed
+off. The RTL, the die and the pins are release 2.0's. A flow stage between
 global placement and the scan stitch (``flow/spare_cells.tcl``, database
 ``4_spare_cells.odb``) places them:
 
@@ -173,3 +176,53 @@ reader refuses. The nets are now ``spare_scan_enable_NN_clk`` and ``_hclk``.
 
 Not run: a whole sign-off, ``make views`` beyond the LEF abstract, the bench on
 the layout's netlist and the endpoint comparisons of the recovery.
+
+The reviewed kit and the signed-off base
+----------------------------------------
+
+After the plan's review (design review R54 to R63) a cluster holds three
+``clk`` flops, four ``hclk`` flops where a register on ``hclk`` lies within
+30 um, a ``BUFx4f`` and no ``XNOR2x1``, 21 or 25 cells. The whole flow ran
+again from the spare stage:
+
+.. code-block:: text
+
+   clusters: 20, complete 20, with dff_hclk flops 6
+   spare cells by kind: dff_clk 60, dff_hclk 24, inv 40, buf 40, buf4 20, nand2 40, nor2 40, and2 20,
+     or2 20, aoi21 20, oai21 20, aoi22 20, oai22 20, xor2 20, tielo 20, tiehi 20
+   spare cells: 444
+   utilisation 59.05% with spares, 58.73% without (63.9 um2 of spare cells)
+   largest distance from a row site to a complete cluster: 29.32 um at (146.04, 10.94) (limit 30.0 um)
+   largest distance from a register on hclk to a cluster with dff_hclk flops: 23.00 um (191 registers)
+
+Its first sign-off failed one item, with every other check passing:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[0], scan_in[7]
+
+The stitch had started chains 0 and 7 on a spare flop, whose untouchable
+pins kept the port buffer away. The stitch now starts and ends every chain on
+a flop that is not a spare, which also keeps a spare that a change makes a
+synchronizer's first stage from feeding a port (plan, "Clock tree and scan").
+The flow ran again from the stitch, and the base signed off with both of
+release 2.0's configurations (sign-off runs 21 and 22, commit e67d4c2, hand-off
+DEF sha256 a99d011d331b, routed DEF 6d06613f992b):
+
+=====================================  ================  ================
+figure                                 1.25 GHz          1.12 GHz
+=====================================  ================  ================
+verdict                                SIGNOFF PASS, 30  SIGNOFF PASS, 29
+setup at SS / hold at FF               +24.0 / +8.2 ps   +116.9 / +8.2 ps
+drop VDD / VSS                         2.15% / 1.91%     1.93% / 1.72%
+total power, leakage at TT             64.25, 1.3125 mW  57.71, 1.3125 mW
+=====================================  ================  ================
+
+The project's checks on the recovered layout passed: ``clk`` 275.0 ps of
+insertion and 30.1 ps of skew at SS, SLVT 1.5%, every chain shifts (879 or
+878 flops on ``clk``, 215 on ``hclk``), the abstract as in release 1.1's
+table. ``make leakage`` gives the cells 57.85 uW before and 21.03 uW after
+the recovery at TT (0.364), 486.7 and 197.3 uW at SS (0.405). The setup slack
+is 7.7 ps below release 2.0's, and the flow's own reading after the recovery
+is +26.5 ps with the shift enable held low.
