@@ -208,7 +208,7 @@ a flop that is not a spare, which also keeps a spare that a change makes a
 synchronizer's first stage from feeding a port (plan, "Clock tree and scan").
 The flow ran again from the stitch, and the base signed off with both of
 release 2.0's configurations (sign-off runs 21 and 22, commit e67d4c2, hand-off
-DEF sha256 a99d011d331b, routed DEF 6d06613f992b):
+DEF sha256 a99d011d331b, routed DEF 6d06613f9929):
 
 =====================================  ================  ================
 figure                                 1.25 GHz          1.12 GHz
