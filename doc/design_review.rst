@@ -664,7 +664,7 @@ A review of release 2.0's documents gave three minor findings (R51 to R53).
        1.25 GHz and at 1.12 GHz.
      - The port table gives both.
      - \-
-     - open
+     - fixed
    * - R52
      - minor
      - The README said that the commits after release 2.0 change only
@@ -672,15 +672,16 @@ A review of release 2.0's documents gave three minor findings (R51 to R53).
        unit bench and its make target.
      - The README lists what they changed.
      - \-
-     - open
+     - fixed
    * - R53
      - minor
      - ``occ_cfg_cdc.sv`` derived the crossing's idle counts at 1.12 GHz
        (11.1 ns, 12.7 ns) while the plan derives them at 800 ps.
      - The comment gives the 800 ps figures, with the RTL change of release
        2.1, so that release 2.0's RTL stays as signed off.
-     - \-
-     - open
+     - ``make change-sources`` applies it; the base RTL
+       is unchanged
+     - fixed
 
 Spare cells
 -----------
@@ -708,9 +709,11 @@ serious and seven minor (R54 to R63).
        runs of D through one cluster), with the cost of each further 30 um
        through a spare ``BUFx4f`` (about 31 ps), which every cluster now
        carries. Deeper or longer cones start from a spare register.
-     - The metal-only change's timing of its touched paths, and sign-off of
-       the changed layout at SS. No corner-to-corner trial patch was run.
-     - open
+     - The change's timing of its touched paths (+118.4 ps
+       at SS, 46 nets) and sign-off runs 23 and 24 of
+       the changed layout. No corner-to-corner trial
+       patch was run.
+     - fixed; trial not run
    * - R55
      - serious
      - The load that a tap adds was not budgeted: 5.8 fF on an x1 driver adds
@@ -719,9 +722,11 @@ serious and seven minor (R54 to R63).
      - The tap is one of the three costs of a patch, and every path through a
        tapped net counts. Where a path has too little room the patch taps
        further upstream or at a stronger driver.
-     - The metal-only change's report of the paths through its tapped nets,
-       before and after; sign-off of the changed layout.
-     - open
+     - The change counts a tap on a net below 100 ps of
+       setup slack as ten cells and reports the paths
+       through touched nets (run record "Metal-only
+       change"); sign-off runs 23 and 24.
+     - fixed
    * - R56
      - serious
      - An added term in a register-file entry's enable (the worst class,
@@ -731,7 +736,7 @@ serious and seven minor (R54 to R63).
        write, SAD lanes, fill port, clock-gate enables) and gives each
        class's share of endpoints with more than 125 ps.
      - \-
-     - open
+     - fixed
    * - R57
      - minor
      - The gate delays behind D were taken at a 10 ps input slew, while a
@@ -741,7 +746,7 @@ serious and seven minor (R54 to R63).
        ``AOI22x1`` (33 to 39 ps a level), two levels in the cluster, 135 ps in
        all, and D stays 30 um.
      - \-
-     - open
+     - fixed
    * - R58
      - minor
      - The count left out the window band's channels, whose north ends lie
@@ -749,8 +754,9 @@ serious and seven minor (R54 to R63).
        ``clk`` flops.
      - About 22 clusters, one in each channel, three ``clk`` flops each; the
        spare check fails above D.
-     - ``make check-spares`` on the base and its bad inputs
-     - open
+     - ``make check-spares`` on the base: 20 clusters,
+       29.3 um, and its bad inputs
+     - fixed
    * - R59
      - minor
      - The number of ``hclk`` spare flops was not derived, and a spare used as
@@ -759,23 +765,29 @@ serious and seven minor (R54 to R63).
      - Four ``hclk`` flops in each cluster within D of a register on
        ``hclk``. A new synchronizer takes two spare flops that follow each
        other in the chain, and no chain ends on a spare.
-     - ``make check-scan`` on the base
-     - open
+     - The stitch starts and ends no chain on a spare
+       (sign-off ``electrical`` caught a chain that did);
+       the base's chains hold 14 pairs of ``hclk`` and
+       37 of ``clk`` spares of one cluster in a row;
+       ``make check-scan``
+     - fixed
    * - R60
      - minor
      - Hold at FF was not budgeted for a patch's new paths.
      - An allowance of about 30 ps of delay at FF between leaves, from the
        cluster's buffers or inverter pair.
-     - Hold at FF in sign-off of the changed layout
-     - open
+     - Hold at FF of the change's touched paths
+       (+18.1 ps) and sign-off runs 23 and 24 (+8.2 ps)
+     - fixed
    * - R61
      - minor
      - The spare check compared ties with the placement stage, which every
        patch changes.
      - The check leaves out the spares that a patch lists as used and
        measures the coverage of the unused clusters.
-     - ``make check-spares`` on the changed layout
-     - open
+     - ``make checks-change`` with the change's list, and
+       its bad input (one used spare left off)
+     - fixed
    * - R62
      - minor
      - The list of what a patch may not do left out another master of the
@@ -783,7 +795,7 @@ serious and seven minor (R54 to R63).
        antenna diodes.
      - All four stated.
      - Sign-off ``frozen`` with ``base_layers`` on the changed layout
-     - open
+     - fixed
    * - R63
      - minor
      - "73.7% of the 13,358 endpoints" counted the scan inputs, which have
@@ -910,9 +922,10 @@ were serious and five minor (R64 to R72).
        an ``hclk`` flag for a waiting clear.
      - The plan's "Configuration and status" gives the 65-bit word, the flag,
        when the flag is cleared, and what resets do to it.
-     - ``make cfg-unit``, ``make change-cfg-unit``; the crossing check of the
-       changed layout
-     - open
+     - ``make cfg-unit``, ``make change-cfg-unit``; sign-off's crossing
+       check of the changed layout (runs 23 and 24: the held clear's spare
+       flop, one qualified crossing)
+     - fixed
    * - R72
      - minor
      - "Idle for some cycles" could not be checked, and the clear after
