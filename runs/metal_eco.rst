@@ -115,3 +115,45 @@ Not run: the whole sign-off of the changed layout, the bench on its netlist,
 and its crossings, whose configuration must name the spare flop that holds
 ``clear_hold`` (``build/change/metal/registers.json``), since the layout keeps
 spare names.
+
+On the signed-off base
+----------------------
+
+The base that was signed off (run record "Spare cells", sign-off runs 21 and
+22) holds the reviewed kit, so the change was made again on it by the same
+``make metal-eco``, from the synthesis of the changed copy as the bench patch
+now stands (24,271 cells, the RTL patch unchanged). The patch is again two
+repairs and three new registers in 15 cells:
+
+.. code-block:: text
+
+   repair _06173_ (1 of its loads): or of ~_06174_, reaches 66 differing endpoints, cost 2
+   repair _08341_ (1 of its loads): and of _06232_ or _12661_, reaches 1 differing endpoints, cost 2
+   patch: 0 points, 2 repairs in the base, 3 new registers, 0 rewired loads, 15 cells
+
+Mapped onto the spares it took 24 of them in clusters 00, 03, 04 and 07
+(7 ``NAND2x1``, 6 ``NOR2x1``, 3 ``INVx1``, 2 ``AND2x2``, 2 ``OAI22x1``, an
+``OAI21x1`` and three ``hclk`` flops), 21 new nets and 46 nets routed again.
+The farthest spare lies 56.1 um from a driver of its inputs and the farthest
+load 52.3 um from its spare (``clear_request`` on ``spare_00_dff_hclk_3``),
+beyond the plan's two runs of 30 um, on paths between ``hclk`` registers and
+into the crossing's bounded paths, which have room for it:
+
+.. code-block:: text
+
+   before_setup_ss_worst_ps 132.0 (256 endpoints)   after_setup_ss_worst_ps 118.4 (260 endpoints)
+   before_hold_ff_worst_ps 10.7 (254 endpoints)     after_hold_ff_worst_ps 18.1 (257 endpoints)
+   changes 140   nets_created 21   nets_rerouted 46   setup_ss_ps 21.2   hold_ff_ps 8.7
+
+The new registers sit on ``spare_03_dff_hclk_1`` (``write_status``),
+``spare_00_dff_hclk_3`` (``clear_request``) and ``spare_07_dff_hclk_1``
+(``clear_hold``), which the changed layout's sign-off configurations name for
+the held clear's crossing. Sign-off runs 23 and 24 of the changed layout
+passed every check but ``record``, for which runs/signoff.csv had no row yet:
+``frozen`` found 0 cells added, removed, resized or moved and 46 nets
+rerouted, ``equiv`` proved 6,311 next states, 69 outputs and 750 macro inputs
+equal to the changed copy's synthesis, ``rtl`` proved all but 21 of 19,708
+compare points against the changed RTL (the rest in 64 random runs), and the
+crossing check found the held clear as one qualified crossing. ``make
+checks-change`` passed every project check with the 24 used spares left out
+of the spare check, and its bad input, a list without one used spare, failed.
