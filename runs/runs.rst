@@ -121,6 +121,16 @@ Records:
 CI
 --
 
+``.ci/run`` on a fresh clone of commit e617641, with an empty HOME and only
+the system's PATH, ran ``make -j4 ci`` in 13 min 2 s and passed, with two
+whole sign-off runs on the machine beside it: the base's bench at both
+periods, the changed copy's bench, coverage and mutants at 1.12 GHz and bench
+at 1.25 GHz, the equivalence of the changed copy's synthesis and of the
+base's placed netlist with its spares (EQUIVALENT, exit 0, both), the flow to
+detailed placement with the spare stage, the early sign-off, the project's
+checks on the placed design (spare coverage among them), the stream
+throughput test and the crossing's unit bench on both.
+
 ``.ci/run`` on a fresh clone of commit dcdd1bc, with an empty HOME, ran
 ``make -j4 ci`` in 17 min 13 s and passed, the patched copy of the MARK_ERROR
 clear among its steps (run record "MARK_ERROR clear"). At two jobs the same
