@@ -993,7 +993,12 @@ patch can't change a spare's flavour later. An LVT spare leaks about ten times
 an RVT one, and a cluster about 14.3 nW at TT and 138 nW at SS (the kit's
 tables, mean of the leakage states), with 5.2 and 51 nW more for the four
 ``hclk`` flops. Twenty-two clusters add about 0.33 uW at TT, 1.8% of the
-cells' 18.38 uW after release 2.0's recovery, and 3.2 uW at SS. The leakage recovery leaves spares as they are.
+cells' 18.38 uW after release 2.0's recovery, and 3.2 uW at SS. Measured in
+the layout, where every input sits at 0, a cluster of the first kit (two
+``clk`` and two ``hclk`` flops) leaked 23.5 nW at TT, about 1.8 times the
+tables' mean (run record "Spare cells"), so the reviewed kit's 20 clusters
+add nearer 0.6 uW. Sign-off's leakage goal holds either way (1.3125 mW against
+1.3215 mW in the base). The leakage recovery leaves spares as they are.
 
 Placement, ties and outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
