@@ -157,3 +157,12 @@ compare points against the changed RTL (the rest in 64 random runs), and the
 crossing check found the held clear as one qualified crossing. ``make
 checks-change`` passed every project check with the 24 used spares left out
 of the spare check, and its bad input, a list without one used spare, failed.
+
+Every cone of the change found spares of its kinds within reach, so nothing
+was left that the spares could not do. The change still took four clusters,
+not the one that the plan expects of a change of this size, because its logic
+sits in three units (the register interface, the crossing and the scheduler)
+and each cell takes the spare nearest its pins. Two of the new registers'
+runs exceed the plan's 30 um; their paths are bounded between ``hclk``
+registers (2.5 ns) or by the crossing's one-period bound, and keep more than
+118 ps at SS.
