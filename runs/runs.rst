@@ -66,6 +66,8 @@ sign-off 22, 2.1 base       8db3708  sign-off PASS, 1.12  +116.9    0        +8.
 metal change on the base    mark     metal ECO            +21.2     0        +8.7     \-        0           unchanged
 sign-off 23, 2.1            mark     sign-off, record     +23.9     0        +8.2     0         0           unchanged
 sign-off 24, 2.1            mark     sign-off, record     +116.8    0        +8.2     0         0           unchanged
+sign-off 25, 2.1, recorded  mark     sign-off PASS        +23.9     0        +8.2     0         0           unchanged
+sign-off 26, 2.1, recorded  mark     sign-off PASS, 1.12  +116.8    0        +8.2     0         0           unchanged
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:

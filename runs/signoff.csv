@@ -29,3 +29,33 @@ cheddar_occ_1250,setup_slack_ns,0.03166
 cheddar_occ_1250,synth_cells,24074
 cheddar_occ_1250,timed_endpoints,26715
 cheddar_occ_1250,wire_length_um,240302
+cheddar_occ_1250_mark_clear,bench_cycles_per_block,65.29
+cheddar_occ_1250_mark_clear,bench_unflagged_latency_cycles,32
+cheddar_occ_1250_mark_clear,cell_area_um2,4859.79
+cheddar_occ_1250_mark_clear,core_area_um2,20123.8
+cheddar_occ_1250_mark_clear,die_area_um2,21378.6
+cheddar_occ_1250_mark_clear,excepted_endpoints,2332
+cheddar_occ_1250_mark_clear,exceptions,20
+cheddar_occ_1250_mark_clear,hold_slack_ns,0.008203
+cheddar_occ_1250_mark_clear,max_delays_ns,5.8
+cheddar_occ_1250_mark_clear,period_ns,0.8
+cheddar_occ_1250_mark_clear,power_mw,64.252
+cheddar_occ_1250_mark_clear,setup_slack_ns,0.023908
+cheddar_occ_1250_mark_clear,synth_cells,24271
+cheddar_occ_1250_mark_clear,timed_endpoints,26889
+cheddar_occ_1250_mark_clear,wire_length_um,242589
+cheddar_occ_mark_clear,bench_cycles_per_block,65.29
+cheddar_occ_mark_clear,bench_unflagged_latency_cycles,32
+cheddar_occ_mark_clear,cell_area_um2,4859.79
+cheddar_occ_mark_clear,core_area_um2,20123.8
+cheddar_occ_mark_clear,die_area_um2,21378.6
+cheddar_occ_mark_clear,excepted_endpoints,2332
+cheddar_occ_mark_clear,exceptions,20
+cheddar_occ_mark_clear,hold_slack_ns,0.008203
+cheddar_occ_mark_clear,max_delays_ns,5.89285
+cheddar_occ_mark_clear,period_ns,0.89285
+cheddar_occ_mark_clear,power_mw,57.7148
+cheddar_occ_mark_clear,setup_slack_ns,0.116758
+cheddar_occ_mark_clear,synth_cells,24271
+cheddar_occ_mark_clear,timed_endpoints,26889
+cheddar_occ_mark_clear,wire_length_um,242589
