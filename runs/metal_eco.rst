@@ -166,3 +166,8 @@ and each cell takes the spare nearest its pins. Two of the new registers'
 runs exceed the plan's 30 um; their paths are bounded between ``hclk``
 registers (2.5 ns) or by the crossing's one-period bound, and keep more than
 118 ps at SS.
+
+The three spare flops that the change uses stay in the ``hclk`` chain, at
+places 72, 103 and 214 of its 215, and ``make checks-change`` shifted the
+chain through them (``chain 7 on hclk: 215 flops, first bit out after 215
+shifts, 64 of 64 bits right, inverted``).
