@@ -86,7 +86,7 @@ $(METAL_LAYOUT)/12_final.gds: $(METAL_LAYOUT)/12_final.def flow/stream_gds.py
 	tail -1 $(METAL_LAYOUT)/12_final.gds.log
 
 # The project's checks read the floorplan and chains beside a layout, and the change keeps both.
-$(METAL_LAYOUT)/1_floorplan.def $(METAL_LAYOUT)/scan_chains.txt &: $(METAL_LAYOUT)/12_final.def
+$(METAL_LAYOUT)/1_floorplan.def $(METAL_LAYOUT)/scan_chains.txt &: $(METAL_LAYOUT)/12_final.def $(METAL_BASE)/1_floorplan.def
 	cp $(METAL_BASE)/1_floorplan.def $(METAL_BASE)/scan_chains.txt $(METAL_LAYOUT)/
 
 metal-eco: $(METAL_LAYOUT)/12_final.gds $(METAL_LAYOUT)/1_floorplan.def
