@@ -68,6 +68,8 @@ sign-off 23, 2.1            mark     sign-off, record     +23.9     0        +8.
 sign-off 24, 2.1            mark     sign-off, record     +116.8    0        +8.2     0         0           unchanged
 sign-off 25, 2.1, recorded  mark     sign-off PASS        +23.9     0        +8.2     0         0           unchanged
 sign-off 26, 2.1, recorded  mark     sign-off PASS, 1.12  +116.8    0        +8.2     0         0           unchanged
+sign-off 27, release 2.1    mark     sign-off PASS        +23.9     0        +8.2     0         0           unchanged
+sign-off 28, release 2.1    mark     sign-off PASS, 1.12  +116.8    0        +8.2     0         0           unchanged
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -112,6 +114,10 @@ Records:
 - Release 2.0: make signoff on a clean clone of the release commit, both
   configurations (sign-off runs 19 and 20), the project's checks, both
   endpoint comparisons, leakage, the abstract, make views and make check-views.
+- Release 2.1: make signoff on a clean clone of the release commit, the base's
+  hash, both configurations of the changed layout (sign-off runs 27 and 28),
+  the project's checks, the change's comparison, the abstract, make views and
+  make check-views.
 - Spare cells: the spare stage of the base for metal-only changes, its
   coverage and count, the shift enable of the spare flops, flow timing and
   leakage against release 2.0, and the checks on the recovered layout.

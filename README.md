@@ -11,14 +11,13 @@ The layout is built for a 1.25 GHz grade and signed off both at 1.25 GHz and
 at the mission's 1.12 GHz, on release 1.1's die and pins. Since release 2.1 its
 base layers ca## Targets and results
 
-The changed layout of release 2.1 gave SIGNOFF PASS with
-`signoff/cheddar_occ_1250_mark_clear.toml` (1.25 GHz) and
-`signoff/cheddar_occ_mark_clear.toml` (1.12 GHz), and every project check
-passed (sign-off runs 25 and 26, run records "Metal-only change" and
-"MARK_ERROR clear"). The release run of `make signoff` on a clean clone is
-still to come.
-The figures come from that run and, where the row names a make target, from
-the project's checks on the same layout. Nothing is pending, so
+Release 2.1 is commit f53a347. `make signoff` on a clean clone of it rebuilt
+the base, whose hand-off DEF equalled the signed-off base's, made the change
+in metal and gave SIGNOFF PASS with `signoff/cheddar_occ_1250_mark_clear.toml`
+(1.25 GHz) and `signoff/cheddar_occ_mark_clear.toml` (1.12 GHz) on the changed
+layout, and every project check passed (sign-off runs 27 and 28, run record
+"Release 2.1"). The figures come from that run and, where the row names a make
+target, from the project's checks on the same layout. Nothing is pending, so
 `signoff/pending` does not exist. Figures through the SRAM rest on its
 typical-only view, so they are estimates.
 
@@ -118,7 +117,7 @@ OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
 | 1.1 | 309d02b | leakage-recovery ECO on 1.0's layout (run records "Leakage ECO" and "Release 1.1") |
 | 2.0 | 734adb8 | 1.25 GHz grade on 1.1's die and pins, also signed off at 1.12 GHz; fill port slice; leakage recovery as the last stage (run records "1.25 GHz grade" and "Release 2.0") |
 | 2.1 base | e67d4c2 | release 2.0's function with 20 spare-cell clusters in the base layers (run record "Spare cells") |
-| 2.1 | to come | STATUS.MARK_ERROR write-one-to-clear, made in metal through the base's spares (run records "MARK_ERROR clear", "Metal-only change" and "Release 2.1") |
+| 2.1 | f53a347 | STATUS.MARK_ERROR write-one-to-clear, made in metal through the base's spares (run records "MARK_ERROR clear", "Metal-only change" and "Release 2.1") |
 
 A release builds in a fresh clone with `git checkout` of its commit, then
 `make signoff`, `make views` and `make check-views`. In release 1.1,
@@ -131,4 +130,5 @@ changed layout with both. Each release passed with nothing pending.
 The commits after release 2.0 and before 2.1's work (734adb8 to b678229)
 changed documents, run records, `.gitignore`, the crossing's unit bench
 (`tests/cases/ahb`) and its make target (`tools/cfg_unit.mk`, `tools/sim.mk`
-and the Makefile's `ci`), none of which the layout or sign-off reads.
+and the Makefile's `ci`), none of which the layout or sign-off reads. The
+commits after release 2.1 change only documents and run records.
