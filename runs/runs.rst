@@ -129,6 +129,10 @@ Records:
 CI
 --
 
+``.ci/run`` on a fresh clone of commit a2cfabb (release 2.1 with its run
+records), with an empty HOME and only the system's PATH, ran ``make -j4 ci``
+in 10 min 17 s and passed, with nothing else on the machine.
+
 ``.ci/run`` on a fresh clone of commit e617641, with an empty HOME and only
 the system's PATH, ran ``make -j4 ci`` in 13 min 2 s and passed, with two
 whole sign-off runs on the machine beside it: the base's bench at both
