@@ -1,18 +1,16 @@
 # Tool commands and their options stand in tools/.
 include tools/tools.mk
-include tools/change.mk
 -include tools/sim.mk
 include scripts/checks.mk
 include scripts/eco.mk
 include scripts/metal_eco.mk
 include scripts/abstract.mk
-include scripts/change.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all synth units flow gds eco checks-eco checks-change signoff-base views register-file-paths scan-capture ci ci-flow ci-layout ci-signoff equivalence early check pictures signoff clean FORCE
+.PHONY: all synth units flow gds eco checks-eco views register-file-paths scan-capture ci ci-flow ci-layout ci-signoff equivalence early check pictures signoff clean FORCE
 
-all: gds eco metal-eco
+all: gds eco
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH := build/synth
@@ -141,12 +139,12 @@ $(ECO)/12_final.gds: $(ECO)/12_final.def flow/stream_gds.py
 eco: $(ECO)/12_final.gds
 
 # HAND-OFF VIEWS
-# The views are those of the hand-off layout, the metal-only change's by default (HANDOFF names
-# another, such as the base's build/eco). Each corner's timing model comes from a session of its own, with only that corner's libraries,
+# The views are those of the hand-off layout, the leakage recovery's (HANDOFF names another).
+# Each corner's timing model comes from a session of its own, with only that corner's libraries,
 # and from constraints without the driving cells, which the top's own drivers replace. The
 # constraints of each mode are timed as signed off at SS and FF, and written with every port delay
 # as a number: -max as at SS and -min as at FF.
-HANDOFF ?= $(METAL_LAYOUT)
+HANDOFF ?= $(ECO)
 VIEWS ?= build/views
 VIEW_CORNERS := ss ff tt
 VIEW_MODES := func shift
@@ -197,7 +195,7 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cheddar_occ_$(corner).lib $(VIE
 .PHONY: integration-tables
 integration-tables:
 	python3 scripts/integration_tables.py --views $(VIEWS) --def $(HANDOFF)/12_final.def --chains $(HANDOFF)/scan_chains.txt \
-		--scan-log build/checks_change/scan.log --config signoff/cheddar_occ_block.toml --out doc/integration_tables.rst
+		--scan-log build/checks_eco/scan.log --config signoff/cheddar_occ_block.toml --out doc/integration_tables.rst
 
 # CHECKS
 # The database must have every endpoint constrained, legal macros and every supply pin on the
@@ -270,11 +268,9 @@ early: $(PNR)/6_detail_place.def
 # they start only once the flow has written it.
 CI_CHECKS := check-region check-slvt check-scan check-reset check-feeds check-spares
 
-# The bench runs at both grades' periods.
-# The base's RTL is release 2.0's as signed off, so CI runs its bench at both periods, and its
-# coverage and mutants are left to make signoff-base. The changed copy gets all three.
+# The bench runs at both grades' periods, with coverage and mutants at the mission's.
 ci-signoff:
-	signoff run -j 6 signoff/cheddar_occ.toml --only lock,design,bench --out build/signoff/ci
+	signoff run -j 6 signoff/cheddar_occ.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	signoff run -j 6 signoff/cheddar_occ_1250.toml --only lock,design,bench --out build/signoff/ci_1250
 
 ci-flow: $(PNR)/6_detail_place.odb $(PNR)/6_detail_place.checked
@@ -283,68 +279,41 @@ ci-layout: ci-flow
 	$(MAKE) -j1 check early equivalence
 	$(MAKE) -j1 $(CI_CHECKS)
 
-# The changed copy's sign-off runs start with the release's, since they take longest.
-ci: ci-signoff ci-change ci-layout bench-internal throughput cfg-unit
+ci: ci-signoff ci-layout bench-internal throughput cfg-unit
 
 # SIGNOFF_ARGS=--record writes a run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= 6
 SIGNOFF_ROUTED_RUN := build/signoff/cheddar_occ_1250-routed
-BASE_HASH := eco/base_handoff.sha256
-BASE_VIEWS := build/views_base
 
-# Release 2.1. The base, release 2.0's RTL with the spare cells, is built with its leakage
-# recovery, and its hand-off DEF must equal the signed-off base's, whose hash BASE_HASH holds. The
-# change is made on it in metal, and the changed layout is signed off with the grade's and the
-# mission's configurations side by side. Then the project's checks on the changed layout, the
-# change's own comparison with the new netlist and its bad input, and the abstract of the changed
-# layout's views against release 1.1's. A failure lets the rest run, and the target fails at the
-# end.
-signoff: $(ECO)/12_final.def $(METAL_LAYOUT)/12_final.gds $(METAL_LAYOUT)/1_floorplan.def $(VIEWS)/cheddar_occ.lef
+# The hand-off layout, after the leakage recovery, signed off with the grade's configuration at
+# 1.25 GHz and the mission's at 1.12 GHz side by side. The routed layout before the recovery is
+# timed by sign-off for the endpoint comparison in its own timing. Then the project's checks, the
+# recovery's comparisons in both timers, and the abstract of the hand-off views against release
+# 1.1's. A failure lets the rest run, and the target fails at the end.
+signoff: $(PNR)/11_eco.checked $(PNR)/12_final.def $(PNR)/12_final.gds $(PNR)/1_floorplan.def \
+		$(ECO)/12_final.gds $(ECO)/1_floorplan.def $(VIEWS)/cheddar_occ.lef
 	@mkdir -p build/signoff
 	status=0; \
-	sha256sum -c $(BASE_HASH) || { echo "the base's hand-off DEF is not the signed-off base's"; status=1; }; \
-	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/cheddar_occ_1250_mark_clear.toml \
-		> build/signoff/cheddar_occ_1250_mark_clear.log 2>&1 & grade=$$!; \
-	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/cheddar_occ_mark_clear.toml \
-		> build/signoff/cheddar_occ_mark_clear.log 2>&1 & mission=$$!; \
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/cheddar_occ_1250.toml \
+		> build/signoff/cheddar_occ_1250.log 2>&1 & grade=$$!; \
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/cheddar_occ.toml \
+		> build/signoff/cheddar_occ.log 2>&1 & mission=$$!; \
 	wait $$grade || status=1; \
 	wait $$mission || status=1; \
-	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff/cheddar_occ_1250_mark_clear.log build/signoff/cheddar_occ_mark_clear.log; \
-	$(MAKE) -j1 checks-change || status=1; \
-	$(MAKE) -j1 metal-eco-check metal-eco-bad || status=1; \
-	$(MAKE) -j1 check-abstract || status=1; \
-	exit $$status
-
-# The base, signed off as release 2.0 was: the hand-off layout after the leakage recovery with
-# the grade's and the mission's configurations, the routed layout before the recovery timed by
-# sign-off for the endpoint comparison in its own timing, the project's checks, the recovery's
-# comparisons in both timers, and the abstract of the base's own views. It prints the hash that
-# BASE_HASH keeps once the base is signed off.
-signoff-base: $(PNR)/11_eco.checked $(PNR)/12_final.def $(PNR)/12_final.gds $(PNR)/1_floorplan.def \
-		$(ECO)/12_final.gds $(ECO)/1_floorplan.def
-	status=0; \
-	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/cheddar_occ_1250.toml || status=1; \
-	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/cheddar_occ.toml || status=1; \
+	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff/cheddar_occ_1250.log build/signoff/cheddar_occ.log; \
 	signoff run -j $(SIGNOFF_THREADS) signoff/cheddar_occ_1250.toml -D layout=pnr --only slack \
 		--out $(SIGNOFF_ROUTED_RUN) || status=1; \
 	$(MAKE) -j1 checks-eco || status=1; \
 	$(MAKE) -j2 compare-endpoints leakage || status=1; \
 	$(MAKE) -j1 compare-endpoints-signoff SIGNOFF_RELEASE_RUN=$(SIGNOFF_ROUTED_RUN) \
 		SIGNOFF_ECO_RUN=build/signoff/cheddar_occ_1250 || status=1; \
-	$(MAKE) -j1 check-abstract HANDOFF=$(ECO) VIEWS=$(BASE_VIEWS) || status=1; \
-	sha256sum $(ECO)/12_final.def; \
+	$(MAKE) -j1 check-abstract || status=1; \
 	exit $$status
 
 # The project's checks on the ECO's layout, in a folder of their own.
 checks-eco: $(ECO)/12_final.def $(ECO)/1_floorplan.def
 	$(MAKE) -j1 checks PNR=$(ECO) CHECK_DIR=build/checks_eco CHECK_SPEF=$(ECO)/12_final.spef
-
-# The project's checks on the layout of the metal-only change, with the spares that it used left
-# out of the spare check.
-checks-change: $(METAL_LAYOUT)/12_final.def $(METAL_LAYOUT)/1_floorplan.def $(METAL)/spares.txt
-	$(MAKE) -j1 checks PNR=$(METAL_LAYOUT) CHECK_DIR=build/checks_change CHECK_SPEF=$(METAL_LAYOUT)/12_final.spef \
-		SPARES_USED=$(METAL)/spares.txt
 
 clean:
 	rm -rf build/*

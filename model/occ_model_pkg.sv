@@ -306,4 +306,67 @@ package occ_model_pkg;
     endfunction
   endclass
 
+  // STATUS
+  // FRAME_TAG and MARK_ERROR as the core holds them. The block position is counted from the
+  // frame size that applies at each block (0, 0). A clear is applied at the edge at which it
+  // takes effect, before a mark error of the same edge, so that error leaves the flag set.
+  localparam real HCLK_PERIOD_NS    = 2.5;
+  localparam int  CLEAR_HCLK_CYCLES = 8;    // a clear reaches the core within these hclk cycles
+  localparam int  CLEAR_CLK_CYCLES  = 12;   // and these clk cycles after its data phase ends
+  localparam int  STATUS_LAG_CYCLES = 16;   // hclk cycles from the core to STATUS
+  localparam int  DEFAULTS_HCLK_CYCLES = 100;  // from hresetn rising to the core holding the defaults
+
+  // Latest time after the end of a write's data phase at which its clear takes effect in the
+  // core, and at which STATUS shows it.
+  function automatic real clear_deadline_ns(real clk_period_ns);
+    return CLEAR_HCLK_CYCLES * HCLK_PERIOD_NS + CLEAR_CLK_CYCLES * clk_period_ns;
+  endfunction
+
+  function automatic real clear_status_ns(real clk_period_ns);
+    return clear_deadline_ns(clk_period_ns) + STATUS_LAG_CYCLES * HCLK_PERIOD_NS;
+  endfunction
+
+  class occ_status;
+    int frame_tag;
+    bit mark_error;
+    int position;                        // blocks of the frame accepted so far
+    int frame_blocks;
+
+    function new();
+      core_reset();
+    endfunction
+
+    function void core_reset();
+      frame_tag    = 0;
+      mark_error   = 0;
+      position     = 0;
+      frame_blocks = 1;
+    endfunction
+
+    // A vector accepted by the core, with the frame size that the core holds at the time.
+    // Returns whether its frame mark is wrong.
+    function bit vector(logic [31:0] word, int width_field, int height_field);
+      bit origin;
+      bit wrong;
+      origin = (position == 0);
+      if (origin) begin
+        frame_blocks = effective_width(width_field) * effective_height(height_field);
+        frame_tag    = word[31:25];
+      end
+      wrong = (word[24] != origin);
+      if (wrong)
+        mark_error = 1'b1;
+      position = (position + 1 == frame_blocks) ? 0 : position + 1;
+      return wrong;
+    endfunction
+
+    function void clear();
+      mark_error = 1'b0;
+    endfunction
+
+    function logic [31:0] word(bit pending);
+      return {15'd0, pending, 7'd0, mark_error, 1'b0, 7'(frame_tag)};
+    endfunction
+  endclass
+
 endpackage

@@ -59,6 +59,8 @@ module cheddar_occ #(
   logic [63:0] cfg_word_h;
   logic        cfg_send_h;
   logic        cfg_pending_h;
+  logic        mark_clear_h;
+  logic        mark_clear_c;
   logic [7:0]  status_word_h;
   logic [63:0] cfg_word_c;
   logic        cfg_valid_c;
@@ -79,6 +81,7 @@ module cheddar_occ #(
     .hresp       (hresp),
     .cfg_word    (cfg_word_h),
     .cfg_send    (cfg_send_h),
+    .mark_clear  (mark_clear_h),
     .cfg_pending (cfg_pending_h),
     .status_word (status_word_h)
   );
@@ -88,12 +91,14 @@ module cheddar_occ #(
     .hresetn       (hresetn),
     .cfg_word_h    (cfg_word_h),
     .cfg_send_h    (cfg_send_h),
+    .mark_clear_h  (mark_clear_h),
     .cfg_pending_h (cfg_pending_h),
     .status_word_h (status_word_h),
     .clk           (clk),
     .rst           (core_rst),
     .cfg_word_c    (cfg_word_c),
     .cfg_valid_c   (cfg_valid_c),
+    .mark_clear_c  (mark_clear_c),
     .status_word_c (status_word_c)
   );
 
@@ -225,6 +230,7 @@ module cheddar_occ #(
     .fill_write        (fill_write),
     .cfg_word          (cfg_word_c),
     .cfg_valid         (cfg_valid_c),
+    .mark_clear        (mark_clear_c),
     .status_word       (status_word_c),
     .own_write         (own_write),
     .own_index         (own_index),

@@ -16,6 +16,7 @@ module occ_ahb_regs (
   output logic        hresp,
   output logic [63:0] cfg_word,      // {trust_enable, trust_limit, height, width, t_side, t_match}
   output logic        cfg_send,      // THRESH, FRAME_SIZE or TRUST was written
+  output logic        mark_clear,    // STATUS written with bit 8 set
   input  logic        cfg_pending,
   input  logic [7:0]  status_word    // {mark_error, frame_tag}
 );
@@ -46,6 +47,7 @@ module occ_ahb_regs (
   logic        write_thresh;       // data phase of a write to THRESH
   logic        write_frame_size;   // data phase of a write to FRAME_SIZE
   logic        write_trust;        // data phase of a write to TRUST
+  logic        write_status;       // data phase of a write to STATUS
   logic        pending;
   logic [31:0] thresh_value;
   logic [31:0] frame_size_value;
@@ -68,6 +70,7 @@ module occ_ahb_regs (
   assign frame_size_value = write_frame_size ? {7'd0, hwdata[24:16], 7'd0, hwdata[8:0]} : {7'd0, height, 7'd0, width};
   assign pending = cfg_pending | cfg_send | write_thresh | write_frame_size | write_trust;
   assign status_value = {15'd0, pending, 7'd0, status_word[7], 1'b0, status_word[6:0]};
+  assign mark_clear = write_status & hwdata[8];
   assign trust_value = write_trust ? {15'd0, hwdata[16], 3'd0, hwdata[12:0]} : {15'd0, trust_enable, 3'd0, trust_limit};
 
   always_comb begin
@@ -85,12 +88,14 @@ module occ_ahb_regs (
       write_thresh <= 1'b0;
       write_frame_size <= 1'b0;
       write_trust <= 1'b0;
+      write_status <= 1'b0;
       cfg_send <= 1'b0;
       hrdata <= '0;
     end else begin
       write_thresh <= accept & hwrite & (slot == SLOT_THRESH);
       write_frame_size <= accept & hwrite & (slot == SLOT_FRAME_SIZE);
       write_trust <= accept & hwrite & (slot == SLOT_TRUST);
+      write_status <= accept & hwrite & (slot == SLOT_STATUS);
       cfg_send <= write_thresh | write_frame_size | write_trust;
       if (accept & ~hwrite) begin
         hrdata <= read_value;

@@ -5,6 +5,7 @@ module occ_cfg_cdc (
   input  logic        hresetn,
   input  logic [63:0] cfg_word_h,
   input  logic        cfg_send_h,
+  input  logic        mark_clear_h,
   output logic        cfg_pending_h,
   output logic [7:0]  status_word_h,
 
@@ -13,6 +14,7 @@ module occ_cfg_cdc (
   input  logic        rst,
   output logic [63:0] cfg_word_c,
   output logic        cfg_valid_c,
+  output logic        mark_clear_c,
   input  logic [7:0]  status_word_c
 );
 
@@ -22,9 +24,10 @@ module occ_cfg_cdc (
 
   // After its own reset a sender stays offline until the receiver has seen
   // that and disarmed (four receiver cycles) and the sender has seen the
-  // disarm (three of its own): 8 hclk cycles against 11.1 ns, 24 clk cycles
-  // against 12.7 ns. Waiting for the disarm alone is not enough, because the
-  // receiver can see a reset shorter than its own cycle late.
+  // disarm (three of its own): at the 800 ps grade 8 hclk cycles (20 ns)
+  // against 10.7 ns and 24 clk cycles (19.2 ns) against 12.4 ns. Waiting for
+  // the disarm alone is not enough, because the receiver can see a reset
+  // shorter than its own cycle late.
   localparam logic [2:0] CFG_OFFLINE_LAST    = 3'd7;
   localparam logic [4:0] STATUS_OFFLINE_LAST = 5'd23;
 
@@ -34,14 +37,17 @@ module occ_cfg_cdc (
   logic        cfg_request;
   logic        cfg_release;      // request dropped, receiver not yet rearmed
   logic        cfg_dirty;        // a write not yet loaded into cfg_hold
+  logic        clear_request;    // a clear of MARK_ERROR not yet loaded
+  logic        clear_hold;
   logic [63:0] cfg_hold;
   logic        cfg_armed_h;
   logic        cfg_valid_h;
   logic        cfg_start;
   logic        cfg_done;
 
-  // A core without a set since its own reset asks for the whole set again.
-  assign cfg_start = cfg_online & ~cfg_request & cfg_armed_h & (cfg_dirty | ~cfg_valid_h);
+  // A core without a set since its own reset asks for the whole set again. A
+  // clear of MARK_ERROR is sent with the set, which the core takes unchanged.
+  assign cfg_start = cfg_online & ~cfg_request & cfg_armed_h & (cfg_dirty | clear_request | ~cfg_valid_h);
   assign cfg_done = cfg_release & cfg_armed_h;
 
   always_ff @(posedge hclk) begin
@@ -51,6 +57,7 @@ module occ_cfg_cdc (
       cfg_request <= 1'b0;
       cfg_release <= 1'b0;
       cfg_dirty <= 1'b1;
+      clear_request <= 1'b0;
       cfg_pending_h <= 1'b0;
     end else begin
       if (cfg_offline_count != 3'd0) begin
@@ -78,6 +85,15 @@ module occ_cfg_cdc (
         cfg_dirty <= 1'b1;
       end
 
+      // A clear is dropped while the core has no set since its reset, which
+      // has cleared MARK_ERROR. Kept, it would wait for the resent set and
+      // could then clear a mark error found after the reset.
+      if (mark_clear_h & cfg_valid_h) begin
+        clear_request <= 1'b1;
+      end else if (cfg_start | ~cfg_valid_h) begin
+        clear_request <= 1'b0;
+      end
+
       // PENDING clears when a set loaded after the last write has been taken
       // by a core that has not been reset since.
       if (cfg_send_h) begin
@@ -91,6 +107,7 @@ module occ_cfg_cdc (
   always_ff @(posedge hclk) begin
     if (hresetn & cfg_start) begin
       cfg_hold <= cfg_word_h;
+      clear_hold <= clear_request;
     end
   end
 
@@ -121,6 +138,8 @@ module occ_cfg_cdc (
       cfg_word_c <= cfg_hold;
     end
   end
+
+  assign mark_clear_c = cfg_capture & clear_hold;
 
   // STATUS SENDER
   logic [4:0] status_offline_count;

@@ -29,6 +29,7 @@ module occ_sched
   // CONFIGURATION AND STATUS
   input  logic [63:0]               cfg_word,        // {trust_enable, trust_limit, height, width, t_side, t_match}
   input  logic                      cfg_valid,
+  input  logic                      mark_clear,      // MARK_ERROR clear taken from hclk
   output logic [7:0]                status_word,     // {mark_error, frame_tag}
 
   // OWN ENTRY OF A STARTING BLOCK
@@ -176,12 +177,16 @@ module occ_sched
         end
 
         // A mark that disagrees with the count is reported and changes nothing else.
-        if (vec_data[24] != at_origin) begin
-          status_word[7] <= 1'b1;
-        end
         if (at_origin) begin
           status_word[6:0] <= vec_data[31:25];
         end
+      end
+
+      // A mark error at the clear's own edge sets the flag again.
+      if (accept & (vec_data[24] != at_origin)) begin
+        status_word[7] <= 1'b1;
+      end else if (mark_clear) begin
+        status_word[7] <= 1'b0;
       end
     end
   end

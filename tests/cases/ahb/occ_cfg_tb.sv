@@ -85,6 +85,8 @@ module occ_cfg_tb;
   logic [31:0] hrdata;
   logic        hresp;
   logic          cfg_send_h;
+  logic          mark_clear_h;
+  logic          mark_clear_c;
   logic          cfg_pending_h;
   logic          cfg_valid_c;
   logic [7:0]    status_word_h;
@@ -114,6 +116,7 @@ module occ_cfg_tb;
     .hresp       (hresp),
     .cfg_word    (cfg_word_h),
     .cfg_send    (cfg_send_h),
+    .mark_clear  (mark_clear_h),
     .cfg_pending (cfg_pending_h),
     .status_word (status_word_h)
   );
@@ -123,12 +126,14 @@ module occ_cfg_tb;
     .hresetn       (hresetn),
     .cfg_word_h    (cfg_word_h),
     .cfg_send_h    (cfg_send_h),
+    .mark_clear_h  (mark_clear_h),
     .cfg_pending_h (cfg_pending_h),
     .status_word_h (status_word_h),
     .clk           (clk),
     .rst           (core_rst),
     .cfg_word_c    (cfg_word_c),
     .cfg_valid_c   (cfg_valid_c),
+    .mark_clear_c  (mark_clear_c),
     .status_word_c (status_word_c)
   );
 
@@ -158,7 +163,8 @@ module occ_cfg_tb;
 
   // CORE STATUS
   // A level that changes every few hundred cycles, sometimes twice in quick
-  // succession. MARK_ERROR is sticky until a core reset, as in the core.
+  // succession. MARK_ERROR falls on a clear from the crossing, unless a mark
+  // error comes at the same edge, and on a core reset, as in the core.
   real status_history_time[$];
   logic [7:0] status_history_value[$];
   int status_gap = 100;
@@ -171,9 +177,14 @@ module occ_cfg_tb;
       status_word_c[6:0] <= 7'($urandom);
       if ($urandom_range(0, 7) == 0) begin
         status_word_c[7] <= 1'b1;
+      end else if (mark_clear_c) begin
+        status_word_c[7] <= 1'b0;
       end
       status_gap <= ($urandom_range(0, 5) == 0) ? int'($urandom_range(2, 30)) : int'($urandom_range(60, 400));
     end else begin
+      if (mark_clear_c) begin
+        status_word_c[7] <= 1'b0;
+      end
       status_gap <= status_gap - 1;
     end
   end
@@ -323,6 +334,9 @@ module occ_cfg_tb;
         end
         default: ;
       endcase
+      if (x.addr[3:2] == 2'd2 && x.data[8]) begin
+        clear_written(x.data);
+      end
       if (x.addr[3:2] != 2'd2) begin
         written = 1'b1;
         written_time = $realtime;
@@ -740,6 +754,130 @@ module occ_cfg_tb;
     end
   end
 
+  // MARK_ERROR CLEARS
+  // Each write of STATUS with bit 8 set asks for a clear, and clears that wait together
+  // may reach the core as one. The core must see no clear that was not asked for.
+  // - A clear written more than 3 hclk cycles and 1 clk cycle after the core took its
+  //   first set must reach it within 8 hclk and 12 clk cycles of its data phase, unless a
+  //   reset comes first. Before the first start after hresetn it rides the default set,
+  //   which reaches the core within 11 hclk and 8 clk cycles of the first edge with
+  //   hresetn high, whichever is later.
+  // - One written earlier may also be dropped.
+  // - One written while the core has no set, or overtaken by a core reset, may also
+  //   come with the core's first set since the reset, before any vector can be taken,
+  //   however late that is.
+  // - One overtaken by hresetn may only come before the next start of a set.
+  localparam real CLEAR_LIMIT = 8.0 * HCLK_PERIOD + 12.0 * CLK_PERIOD;
+  localparam real CLEAR_AFTER_HRESETN = 12.0 * HCLK_PERIOD + 8.0 * CLK_PERIOD;   // from the rise, one edge before R
+  localparam real CLEAR_KEPT_AFTER = 3.0 * HCLK_PERIOD + CLK_PERIOD;
+  localparam int  CLEAR_REQUIRED = 0;
+  localparam int  CLEAR_OPTIONAL = 1;
+  localparam int  CLEAR_VOID = 2;
+  localparam int  CLEAR_LOST = 3;
+
+  real clear_time[$];
+  real clear_deadline[$];
+  int  clear_kind[$];
+  real valid_rise_time = 1.0e9;
+  real clear_latency_max = 0.0;
+  int  clears_asked = 0;
+  int  clears_taken = 0;
+  int  clears_required = 0;
+  int  clears_void = 0;
+
+  always @(posedge cfg_valid_c) begin
+    valid_rise_time = $realtime;
+  end
+
+  function automatic void clear_written(logic [31:0] data);
+    clears_asked++;
+    clear_time.push_back($realtime);
+    clear_deadline.push_back(cfg_started ? $realtime + CLEAR_LIMIT
+                                         : ($realtime + CLEAR_LIMIT > hresetn_rise_time + CLEAR_AFTER_HRESETN
+                                            ? $realtime + CLEAR_LIMIT : hresetn_rise_time + CLEAR_AFTER_HRESETN));
+    if (!cfg_valid_c || core_rst) begin
+      clear_deadline[$] = $realtime + CLEAR_LIMIT;
+      clear_kind.push_back(CLEAR_VOID);
+      clears_void++;
+    end else if ($realtime - valid_rise_time > CLEAR_KEPT_AFTER) begin
+      clear_kind.push_back(CLEAR_REQUIRED);
+      clears_required++;
+    end else begin
+      clear_kind.push_back(CLEAR_OPTIONAL);
+    end
+  endfunction
+
+  always @(posedge core_rst) begin
+    foreach (clear_kind[i]) begin
+      if (clear_kind[i] != CLEAR_LOST) begin
+        clear_kind[i] = CLEAR_VOID;
+      end
+    end
+  end
+
+  always @(negedge hresetn) begin
+    foreach (clear_kind[i]) begin
+      clear_kind[i] = CLEAR_LOST;
+    end
+  end
+
+  // Clears overtaken by hresetn expire at the first start after it.
+  always @(posedge hclk) begin
+    if (hresetn && u_cfg_cdc.cfg_start) begin
+      for (int i = clear_kind.size() - 1; i >= 0; i--) begin
+        if (clear_kind[i] == CLEAR_LOST) begin
+          clear_time.delete(i);
+          clear_deadline.delete(i);
+          clear_kind.delete(i);
+        end
+      end
+    end
+  end
+
+  // A clear comes with a capture and carries the clears written before its set's start.
+  // The first capture after a core reset ends the wait of every void clear.
+  always @(posedge clk) begin
+    bit first_set;
+    int carried;
+    first_set = !cfg_valid_c;
+    if (mark_clear_c) begin
+      check(u_cfg_cdc.cfg_capture, "clear without a capture");
+      carried = 0;
+      for (int i = clear_kind.size() - 1; i >= 0; i--) begin
+        if (clear_time[i] < cfg_start_time) begin
+          if (clear_kind[i] == CLEAR_REQUIRED && clear_deadline[i] - clear_time[i] <= CLEAR_LIMIT
+              && $realtime - clear_time[i] > clear_latency_max) begin
+            clear_latency_max = $realtime - clear_time[i];
+          end
+          carried++;
+          clear_time.delete(i);
+          clear_deadline.delete(i);
+          clear_kind.delete(i);
+        end
+      end
+      check(carried > 0, "clear reached the core with no write of STATUS bit 8 before its set");
+      clears_taken++;
+    end
+    if (u_cfg_cdc.cfg_capture && first_set) begin
+      foreach (clear_kind[i]) begin
+        if (clear_kind[i] == CLEAR_VOID) begin
+          clear_kind[i] = CLEAR_OPTIONAL;
+        end
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    for (int i = clear_kind.size() - 1; i >= 0; i--) begin
+      if ((clear_kind[i] == CLEAR_REQUIRED || clear_kind[i] == CLEAR_OPTIONAL) && $realtime > clear_deadline[i]) begin
+        check(clear_kind[i] != CLEAR_REQUIRED, $sformatf("clear written at %0.3f ns not taken by the core within %0.2f ns", clear_time[i], clear_deadline[i] - clear_time[i]));
+        clear_time.delete(i);
+        clear_deadline.delete(i);
+        clear_kind.delete(i);
+      end
+    end
+  end
+
   // TRANSFERS
   function automatic transfer_t make(logic ours, logic [1:0] trans, logic write, logic [3:0] addr, logic [2:0] size, logic [31:0] data);
     transfer_t x;
@@ -950,6 +1088,64 @@ module occ_cfg_tb;
     settle("error responses");
   endtask
 
+  task automatic clear_case();
+    transfer_t x;
+    // A clear alone leaves PENDING at 0, and a write with bit 8 clear asks for nothing
+    send(write_word(4'h8, 32'h0000_0100));
+    x = read_word(4'h8);
+    x.expect_settled = 1'b1;
+    send(x);
+    send(write_word(4'h8, 32'hffff_feff));
+    settle("clear alone");
+
+    // a clear right behind a set write, and another while that set is in flight
+    send(write_word(4'h0, $urandom));
+    send(write_word(4'h8, 32'h0000_0100));
+    x = read_word(4'h8);
+    x.expect_pending = 1'b1;
+    send(x);
+    idle(3);
+    send(write_word(4'h8, 32'hffff_ffff));
+    settle("clear with a set in flight");
+
+    // clears in the first hclk cycle after each reset
+    for (int round = 0; round < 8; round++) begin
+      @(negedge hclk);
+      x = write_word(4'h8, 32'h0000_0100);
+      x.first_cycle = 1'b1;
+      send(x);
+      send(read_word(4'h8));
+      if (round % 2 == 0) begin
+        hreset_length = int'($urandom_range(1, 6));
+        bus_resets++;
+        drain();
+      end else begin
+        fork
+          core_reset(uniform(1, 40) * CLK_PERIOD * 0.5);
+          begin
+            @(posedge rst_n);
+            send(write_word(4'h8, 32'h0000_0100));
+          end
+        join
+        drain();
+      end
+      settle("clear after a reset");
+    end
+
+    // a clear in the middle of a long core reset, after the set has been sent again
+    for (int round = 0; round < 4; round++) begin
+      fork
+        core_reset(200.0 * CLK_PERIOD);
+        begin
+          #(uniform(20, 150) * CLK_PERIOD);
+          send(write_word(4'h8, 32'h0000_0100));
+        end
+      join
+      drain();
+      settle("clear in a long core reset");
+    end
+  endtask
+
   task automatic first_cycle_case();
     transfer_t x;
     // A write, then a read, each in the first cycle after hresetn rises
@@ -1111,6 +1307,7 @@ module occ_cfg_tb;
 
     basic_access();
     error_responses_case();
+    clear_case();
     first_cycle_case();
     reset_after_write_case();
     idle_reset_case();
@@ -1119,6 +1316,7 @@ module occ_cfg_tb;
 
     check(first_cycle_transfers >= 2, "first-cycle transfers did not run");
     check(forwarded_reads >= 3, "reads behind writes did not run");
+    check(clears_required > 0 && clears_void > 0 && clears_taken > 0, "clears of each kind did not run");
 
     $display("RESULT clk/hclk drift %0.2f ps a half period", hclk_drift * 1000.0);
     $display("RESULT captures: %0d sets, %0d status words", cfg_captures, status_captures);
@@ -1136,6 +1334,8 @@ module occ_cfg_tb;
     $display("FIGURE status_to_hclk_cycles %0.2f", status_latency_max / HCLK_PERIOD);
     $display("FIGURE set_disarm_hclk_cycles %0.1f", cfg_disarm_cycles_max);
     $display("FIGURE status_disarm_clk_cycles %0.1f", status_disarm_cycles_max);
+    $display("RESULT clears of MARK_ERROR: %0d asked, %0d reached the core, %0d written with the core in reset", clears_asked, clears_taken, clears_void);
+    $display("FIGURE clear_to_core_ns %0.2f", clear_latency_max);
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures > 0) begin
       $fatal(1, "occ_cfg_tb failed");
