@@ -5,6 +5,7 @@ include scripts/checks.mk
 include scripts/eco.mk
 include scripts/metal_eco.mk
 include scripts/abstract.mk
+include tools/fold.mk
 
 .DEFAULT_GOAL := all
 
