@@ -477,6 +477,7 @@ module cheddar_occ #(
   ) u_window_f0 (
     .clk               (clk),
     .rst               (core_rst),
+    .scan_en           (scan_en),
     .hold              (hold_far),
     .read_valid        (read_valid[0]),
     .read_even_address (read_even_address[0]),
@@ -496,6 +497,7 @@ module cheddar_occ #(
   ) u_window_f1 (
     .clk               (clk),
     .rst               (core_rst),
+    .scan_en           (scan_en),
     .hold              (hold_near),
     .read_valid        (read_valid[1]),
     .read_even_address (read_even_address[1]),
@@ -515,6 +517,7 @@ module cheddar_occ #(
   ) u_window_f2 (
     .clk               (clk),
     .rst               (core_rst),
+    .scan_en           (scan_en),
     .hold              (hold_near),
     .read_valid        (read_valid[2]),
     .read_even_address (read_even_address[2]),
@@ -534,6 +537,7 @@ module cheddar_occ #(
   ) u_window_f3 (
     .clk               (clk),
     .rst               (core_rst),
+    .scan_en           (scan_en),
     .hold              (hold_far),
     .read_valid        (read_valid[3]),
     .read_even_address (read_even_address[3]),
@@ -635,6 +639,7 @@ module cheddar_occ #(
   occ_row_store u_row_store (
     .clk               (clk),
     .rst               (core_rst),
+    .scan_en           (scan_en),
     .advance           (advance),
     .advance_column    (advance_column),
     .advance_band_zero (advance_band_zero),

@@ -4,6 +4,7 @@ module occ_row_store
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   // BLOCK START
   input  logic                          advance,
@@ -103,6 +104,7 @@ module occ_row_store
 
   occ_sram_256x64 u_low (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (low_enable),
     .write      (write_now),
     .address    (access_column[7:0]),
@@ -112,6 +114,7 @@ module occ_row_store
 
   occ_sram_256x64 u_high (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (high_enable),
     .write      (write_now),
     .address    (access_column[7:0]),

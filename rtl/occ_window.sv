@@ -4,6 +4,7 @@ module occ_window #(
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
   input  logic                hold,               // keep the read in the address register
 
   // READ REQUEST
@@ -64,6 +65,7 @@ module occ_window #(
 
   occ_sram_256x64 u_even (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (macro_enable),
     .write      (fill_write),
     .address    (even_address),
@@ -73,6 +75,7 @@ module occ_window #(
 
   occ_sram_256x64 u_odd (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (macro_enable),
     .write      (fill_write),
     .address    (odd_address),
