@@ -22,15 +22,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-# MACRO CLOCK PINS
-# The tree builder would give the macros a tree of their own, clocked apart from the registers.
-# Their clock pins leave the net now and join the register tree once it is built.
+# MACRO CLOCK GATES
+# Each macro's clock comes through a clock gate of its own. The tree builder would give the macros
+# a tree of their own, clocked apart from the registers, so the gates leave the net now and join
+# the register tree once it is built.
 set clock_net [$block findNet clk]
-set macro_pins {}
+set macro_gates {}
 foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_pins $iterm }
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set loads [[[$inst findITerm GCLK] getNet] getITerms]
+    if {[llength $loads] == 2 && [lsearch -exact [lmap load $loads { [[$load getInst] getMaster] isBlock }] 1] >= 0} {
+        lappend macro_gates $iterm
+    }
 }
-foreach iterm $macro_pins { $iterm disconnect }
+if {[llength $macro_gates] != 10} { error "found [llength $macro_gates] macro clock gates, not 10" }
+foreach iterm $macro_gates { $iterm disconnect }
 
 # REGISTER MASS
 # The centre of every register on clk, behind the clock gates too.
@@ -117,9 +124,11 @@ file mkdir $pnr_dir/reports/7_clock_tree
 report_cts -out_file $pnr_dir/reports/7_clock_tree/cts.rpt
 
 # MACROS ON THE TREE
-# Each macro gets a buffer of its own at its clock pin, on the input net of the nearest register
-# leaf, so that it is clocked at the registers' level. The buffer is a strong one, since a macro's
-# clock pin loads as much as 40 flops do, and the leaves lie at the channel mouths.
+# Each macro's gate stands at the macro's clock pin and drives it through a strong buffer, since a
+# macro's clock pin loads as much as 40 flops do. The gate takes its clock from the register leaf
+# nearest the pin, at the level that macro_gate_level sets: on the leaf's input net the gate and the
+# buffer clock the macro one gate's delay after the registers, and one level further up about when
+# the registers are clocked.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -132,8 +141,32 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Only nets that no clock gate feeds may take a macro's gate: one hung below another gate would
+# lose the macro's edges whenever that gate is shut.
+set ungated {}
+set queue [list $tap_net]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $ungated [$net getName]]} continue
+    dict set ungated [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend queue $out }
+    }
+}
+set leaves [lmap leaf $leaves { expr {[dict exists $ungated [[[$leaf findITerm A] getNet] getName]] ? $leaf : [continue]} }]
+
 set hung 0
-foreach pin $macro_pins {
+foreach gate_clock $macro_gates {
+    set gate [$gate_clock getInst]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set pin ""
+    foreach load [$gated_net getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} { set pin $load }
+    }
     set pin_box [$pin getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -147,15 +180,30 @@ foreach pin $macro_pins {
             set best $distance
         }
     }
+    set source [[$nearest findITerm A] getNet]
+    for {set level 0} {$level < $macro_gate_level} {incr level} {
+        set driver ""
+        foreach iterm [$source getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set source [[$driver findITerm A] getNet]
+    }
+    if {![dict exists $ungated [$source getName]]} { error "[$gate getName] would hang on the gated net [$source getName]" }
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    $gate_clock connect $source
     set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] clock_macro_[incr hung]]
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    $pin disconnect
+    [$buffer findITerm A] connect $gated_net
     set net [odb::dbNet_create $block clock_macro_net_$hung]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    puts [format "[[$pin getInst] getName] hangs beside [$nearest getName], %.1f um from the pin" [expr {$best / double($dbu)}]]
+    puts [format "[[$pin getInst] getName] gated by [$gate getName] on [$source getName], %.1f um from the pin, %d levels above the leaf" \
+        [expr {$best / double($dbu)}] $level]
 }
 global_connect
 detailed_placement

@@ -58,6 +58,7 @@ set trunk_spacing 0.072
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_max_skew 40                   ;# ps
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_gate_level 1                 ;# tree levels above the nearest leaf's input net
 
 # TIMING REPAIR
 # The routed layout keeps some 3 ps above the leakage recovery's 25 ps guard on every endpoint,

@@ -134,6 +134,9 @@ checks-bad: stage-views
 	python3 $(CHECK_CASES)/skewed_clock_pin.py --def $(CLOCK_TREE_DEF) --out $(CHECK_BAD)/skewed_clock_pin.def
 	$(call check_bad,python3 scripts/clock_tree.py --def $(CHECK_BAD)/skewed_clock_pin.def \
 		--sdc constraints/cheddar_occ_func.sdc --work $(CHECK_BAD)/clock,clock,hclk at SS: skew)
+	python3 $(CHECK_CASES)/macro_gate_under_gate.py --def $(CLOCK_TREE_DEF) --out $(CHECK_BAD)/macro_gate_under_gate.def
+	$(call check_bad,python3 scripts/clock_tree.py --def $(CHECK_BAD)/macro_gate_under_gate.def \
+		--sdc constraints/cheddar_occ_func.sdc --work $(CHECK_BAD)/macro_gate,macro_gate,passes 2 clock gates)
 	python3 $(CHECK_CASES)/too_many_slvt.py --def $(CHECK_DIR)/stage.def --out $(CHECK_BAD)/too_many_slvt.def
 	$(call check_bad,python3 scripts/slvt_share.py --def $(CHECK_BAD)/too_many_slvt.def,slvt,of the standard cells are SLVT)
 	python3 $(CHECK_CASES)/register_file_region.py --def $(CHECK_DIR)/stage.def --outside 1 --out $(CHECK_BAD)/region.def

@@ -8,6 +8,7 @@ from check_common import CheckError, main, need
 
 INSERTION_LIMIT = 350.0                       # ps, every register and macro clock pin
 SKEW_LIMIT = 80.0                             # ps
+MACRO_CLOCK_PIN = "u_macro/clk"
 CLOCKS = ("clk", "hclk")
 CORNERS = ("ss", "ff", "tt")
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_tree.tcl")
@@ -21,10 +22,10 @@ def read_sinks(path, corner):
             fields = line.rstrip("\n").split("\t")
             if fields == ["done"]:
                 finished = True
-            elif len(fields) == 5 and fields[0] == "sink" and fields[1] in sinks:
-                _, clock, pin, arrival, depth = fields
+            elif len(fields) == 6 and fields[0] == "sink" and fields[1] in sinks:
+                _, clock, pin, arrival, depth, gates = fields
                 try:
-                    sinks[clock].append((pin, float(arrival), int(depth)))
+                    sinks[clock].append((pin, float(arrival), int(depth), int(gates)))
                 except ValueError:
                     raise CheckError(f"{corner}: {pin} has no arrival ({arrival})")
             else:
@@ -84,8 +85,13 @@ def check(figures, faults):
             if not pins:
                 faults.append(f"{clock} reaches no register or macro clock pin")
                 continue
-            bare = [pin for pin, _, depth in pins if depth == 0]
-            missed = [pin for pin, _, depth in pins if depth < 0]
+            bare = [pin for pin, _, depth, _ in pins if depth == 0]
+            missed = [pin for pin, _, depth, _ in pins if depth < 0]
+            # A macro's clock passes its own gate and no other, which would drop the macro's edges
+            # whenever it is shut.
+            for pin, _, depth, gates in pins:
+                if corner == CORNERS[0] and pin.endswith(MACRO_CLOCK_PIN) and depth >= 0 and gates != 1:
+                    faults.append(f"{clock} at {corner.upper()}: {pin} passes {gates} clock gates, not its own alone")
             latest = max(pins, key=lambda item: item[1])
             earliest = min(pins, key=lambda item: item[1])
             insertion = latest[1]

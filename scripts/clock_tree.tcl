@@ -28,7 +28,7 @@ if {$::env(SPEF) ne ""} {
 
 # BUFFERS TO EACH SINK
 # The walk goes from the clock port through buffers, inverters and clock gates, and counts the
-# buffers and inverters on the way to every other pin it reaches.
+# buffers and inverters, and apart the clock gates, on the way to every other pin it reaches.
 set block [ord::get_db_block]
 set out [open $::env(OUT) w]
 foreach clock {clk hclk} {
@@ -36,10 +36,10 @@ foreach clock {clk hclk} {
     set seen [dict create]
     set port [$block findBTerm $clock]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} { error "no net on the clock port $clock" }
-    set queue [list [list [$port getNet] 0]]
+    set queue [list [list [$port getNet] 0 0]]
     while {[llength $queue]} {
         set queue [lassign $queue item]
-        lassign $item net depth
+        lassign $item net depth gates
         if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
         foreach iterm [$net getITerms] {
@@ -47,14 +47,15 @@ foreach clock {clk hclk} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[regexp {^(BUF|HB|INV|CKINV|ICG)} $master]} {
-                set step [expr {[string match ICG* $master] ? 0 : 1}]
+                set gate [string match ICG* $master]
+                set step [expr {$gate ? 0 : 1}]
                 foreach output [$inst getITerms] {
                     if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-                        lappend queue [list [$output getNet] [expr {$depth + $step}]]
+                        lappend queue [list [$output getNet] [expr {$depth + $step}] [expr {$gates + $gate}]]
                     }
                 }
             } else {
-                dict set depths "[$inst getName]/[[$iterm getMTerm] getName]" $depth
+                dict set depths "[$inst getName]/[[$iterm getMTerm] getName]" [list $depth $gates]
             }
         }
     }
@@ -65,10 +66,10 @@ foreach clock {clk hclk} {
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
         set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        set depth [expr {[dict exists $depths $key] ? [dict get $depths $key] : -1}]
+        set depth [expr {[dict exists $depths $key] ? [dict get $depths $key] : {-1 0}}]
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq ""} { set arrival none }
-        puts $out "sink\t$clock\t[get_full_name $pin]\t$arrival\t$depth"
+        puts $out "sink\t$clock\t[get_full_name $pin]\t$arrival\t[join $depth \t]"
     }
 }
 puts $out "done"
