@@ -7,6 +7,50 @@ set hold_guard 10                      ;# ps at FF
 # held this much higher. An endpoint below its guard may lose no slack at all.
 set guard_reading_margin 1.5           ;# ps
 
+# PATCH ALLOWANCE
+# A metal-only patch adds about 125 ps to a path that it enters (two spare levels and a 30 um run at
+# each end), so every endpoint of a class that a patch may enter keeps the smaller of its release
+# slack and this allowance. The other classes keep the guard band.
+set patch_allowance 125                ;# ps at SS
+
+# ENDPOINT CLASSES
+# Matched by pin name, and the first match counts. An endpoint of a patch class keeps the patch
+# allowance, and one of a guard class only the guard band. Scan inputs and outputs and the loop cuts
+# in the adders' carry chains are not functional endpoints and keep the guard band. The paths
+# through a loop cut go on to registers with targets of their own. A macro's inputs ask more hold
+# delay than a cluster gives, and its enable is a clock gate's, so neither takes a patch.
+set endpoint_classes {
+    {scan                       none    {*/SI */SE scan_out*}}
+    {{loop cut}                 none    {*/CON}}
+    {{clock-gate enable}        guard   {*/ENA}}
+    {{register interface}       patch   {u_ahb_regs.* hrdata* hreadyout hresp htrans*}}
+    {crossing                   patch   {u_cfg_cdc.*}}
+    {{reset synchronizer}       patch   {u_reset_sync.*}}
+    {{fill port}                guard   {u_fill_slice.* fill_ready}}
+    {{window fill}              patch   {u_fill.*}}
+    {scheduler                  patch   {u_sched.*}}
+    {{vector and result ports}  patch   {vec_ready res_valid res_data*}}
+    {research                   patch   {u_research.*}}
+    {{register file write}      guard   {u_cand_rf.g_entry*}}
+    {{register file read}       patch   {u_cand_rf.*}}
+    {{macro inputs}             guard   {*u_macro/*}}
+    {{address generators}       patch   {u_addr_f*}}
+    {windows                    patch   {u_window_f*}}
+    {anchor                     patch   {u_anchor.*}}
+    {{SAD lanes}                guard   {u_lane_*}}
+    {classify                   patch   {u_classify.*}}
+    {{row store}                patch   {u_row_store.*}}
+}
+proc endpoint_class {name} {
+    foreach entry $::endpoint_classes {
+        lassign $entry class kind patterns
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { return [list $class $kind] }
+        }
+    }
+    error "endpoint $name matches no endpoint class"
+}
+
 # SWAPS
 set swap_batch 2000                    ;# cells swapped between two timing updates
 # Rounds: part of a cell's slack above the guard band that one swap may use, and the twin offered

@@ -76,8 +76,9 @@ close $in
 puts "spare cells: [dict size $spares] kept"
 
 # ENDPOINT TARGETS
-# Each endpoint must keep the smaller of its release slack and the guard band, setup at SS and
-# hold at FF, both taken as the worst over the two corners. Two readings hold targets: the
+# Each endpoint must keep the smaller of its release slack and its limit, setup at SS and hold at
+# FF, both taken as the worst over the two corners. The setup limit is the patch allowance for an
+# endpoint that a patch may enter and the guard band for any other. Two readings hold targets: the
 # flow's, with the shift enable free, which keeps the scan paths' hold, and sign-off's functional
 # one, with the enable held low. A constant enable changes which state-dependent arc some cells
 # take, and on the grade's layout that read one SAD lane path 13 ps slower than the free reading.
@@ -91,6 +92,18 @@ proc reading {view} {
 
 set endpoints [sta::endpoints]
 set tolerance 0.001
+set setup_limit [dict create]
+set patched_endpoints {}
+foreach pin $endpoints {
+    set name [get_full_name $pin]
+    if {[lindex [endpoint_class $name] 1] eq "patch"} {
+        dict set setup_limit $name $patch_allowance
+        lappend patched_endpoints $pin
+    } else {
+        dict set setup_limit $name $setup_guard
+    }
+}
+puts "endpoints: [llength $patched_endpoints] keep the patch allowance, [expr {[llength $endpoints] - [llength $patched_endpoints]}] the guard band"
 foreach view {free functional} {
     reading $view
     set endpoint_setup($view) [dict create]
@@ -99,7 +112,7 @@ foreach view {free functional} {
         set name [get_full_name $pin]
         set setup [get_property $pin slack_max]
         set hold [get_property $pin slack_min]
-        if {$setup ne "INF" && $setup < 1e29} { dict set endpoint_setup($view) $name [expr {min($setup - $tolerance, $setup_guard + $guard_reading_margin)}] }
+        if {$setup ne "INF" && $setup < 1e29} { dict set endpoint_setup($view) $name [expr {min($setup - $tolerance, [dict get $setup_limit $name] + $guard_reading_margin)}] }
         if {$hold ne "INF" && $hold < 1e29} { dict set endpoint_hold($view) $name [expr {min($hold - $tolerance, $hold_guard + $guard_reading_margin)}] }
     }
     puts [format "release, %s reading: setup %.1f ps, hold %.1f ps" $view [sta::worst_slack -max] [sta::worst_slack -min]]
@@ -159,6 +172,58 @@ proc cell_slack {inst} {
         if {$slack ne "INF" && $slack < $worst} { set worst $slack }
     }
     return $worst
+}
+
+# PATCH CONES
+# Every cell that drives a path to an endpoint that keeps the patch allowance, walked back from
+# those endpoints to the registers, macros and ports that start their paths. The slack through such
+# a cell counts from the allowance, even where its worst path ends at a guarded endpoint.
+set patch_cone [dict create]
+set nets {}
+foreach pin $patched_endpoints {
+    if {[get_property $pin is_port]} {
+        set net [[$block findBTerm [get_full_name $pin]] getNet]
+    } else {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+    }
+    if {$net ne "NULL"} { lappend nets $net }
+}
+set seen [dict create]
+for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        set inst [$iterm getInst]
+        dict set patch_cone [$inst getName] 1
+        if {[[$inst getMaster] isBlock] || [class_of $inst] eq "flop" || [string match ICG* [[$inst getMaster] getName]]} continue
+        foreach input [$inst getITerms] {
+            if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+                lappend nets [$input getNet]
+            }
+        }
+    }
+}
+puts "patch cones: [dict size $patch_cone] cells"
+
+# Room of a cell: the least slack above its limit over its pins. An endpoint pin has its own
+# limit, and any other pin that of the paths through the cell.
+proc cell_room {inst} {
+    global setup_limit patch_cone patch_allowance setup_guard
+    set through [expr {[dict exists $patch_cone [$inst getName]] ? $patch_allowance : $setup_guard}]
+    set room 1e30
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+        set pin [sta::db_to_sta_pin $iterm]
+        if {$pin eq "" || $pin eq "NULL"} continue
+        set slack [get_property $pin slack_max]
+        if {$slack eq "INF"} continue
+        set name [get_full_name $pin]
+        set limit [expr {[dict exists $setup_limit $name] ? [dict get $setup_limit $name] : $through}]
+        set room [expr {min($room, $slack - $limit)}]
+    }
+    return $room
 }
 
 set counts [dict create]
@@ -246,6 +311,17 @@ proc neighbour_cells {pin check batch} {
     return [dict keys $found]
 }
 
+# Cells of the batch anywhere in the endpoint's fan-in cone or on its nets. The timer gives a pin
+# the worst slew of all its arcs, so a slower cell on a side input reaches the path through the
+# slew of a later pin.
+proc cone_cells {pin batch} {
+    set found {}
+    foreach cone_pin [get_fanin -to $pin -flat] {
+        dict for {name -} [net_cells $cone_pin $batch] { dict set found $name 1 }
+    }
+    return [dict keys $found]
+}
+
 proc batch_flops {batch} {
     set flops {}
     dict for {name change} $batch {
@@ -269,10 +345,11 @@ proc electrical_pins {} {
 
 # ROUNDS
 # Each round offers every cell that could still take a slower twin, ordered by leakage saved per
-# picosecond added. A batch takes only cells whose slack above the guard band leaves room for the
-# swap's delay, times them incrementally, and takes back the batch's cells on the worst path of
-# every endpoint that broke its target until none does. Later rounds let one swap use more of a
-# cell's room, and offer SLVT cells that could not go to RVT a swap to LVT.
+# picosecond added. A batch takes only cells whose slack above the guard band, or above the patch
+# allowance where it applies, leaves room for the swap's delay, times them incrementally, and takes
+# back the batch's cells on the worst path of every endpoint that broke its target until none does.
+# Later rounds let one swap use more of a cell's room, and offer SLVT cells that could not go to
+# RVT a swap to LVT.
 set report [open $out/swaps.txt w]
 set round 0
 foreach plan $swap_rounds {
@@ -289,7 +366,7 @@ foreach plan $swap_rounds {
             lassign [lindex $list $start] - name target slower
             incr start
             set inst [$block findInst $name]
-            set room [expr {([cell_slack $inst] - $setup_guard) * $share}]
+            set room [expr {[cell_room $inst] * $share}]
             if {$room < $slower * 1.05} continue
             dict set batch $name [list [[$inst getMaster] getName] $target]
         }
@@ -318,7 +395,11 @@ foreach plan $swap_rounds {
                     puts "round $round: [get_full_name $pin] ($check) has no batch cell on its path, [llength $cells] beside it"
                 }
                 if {![llength $cells]} {
-                    # Nor beside it: a port's path moved with the mean clock arrival that its
+                    set cells [cone_cells $pin $batch]
+                    puts "round $round: [get_full_name $pin] ($check) has [llength $cells] batch cells in its fan-in cone"
+                }
+                if {![llength $cells]} {
+                    # Nor in its cone: a port's path moved with the mean clock arrival that its
                     # delay counts from, which the batch's flops shift through their clock pins.
                     set cells [batch_flops $batch]
                     puts "round $round: [get_full_name $pin] ($check) moved with the mean clock arrival, [llength $cells] flops of the batch go"

@@ -136,3 +136,34 @@ $(eval $(call vt_picture,release,$(RELEASE_DEF),release layout $(RELEASE_DEF) by
 $(eval $(call vt_picture,eco,$(ECO_DEF),ECO layout $(ECO_DEF) by threshold voltage))
 
 vt-picture: $(foreach layout,$(VT_LAYOUTS),runs/vt_$(layout).png)
+
+# PATCH ROOM
+# Each endpoint class's share of the functional endpoints that have the patch allowance of setup
+# slack at SS, for the routed layout in PATCH_LAYOUT. The layout's SPEF is the recovery's own or,
+# before the recovery, the routed flow's.
+PATCH_LAYOUT ?= $(ECO_DIR)
+PATCH_ODB ?= $(PATCH_LAYOUT)/12_final.odb
+PATCH_SPEF ?= $(firstword $(wildcard $(PATCH_LAYOUT)/12_final.spef $(PATCH_LAYOUT)/11_eco.spef))
+PATCH_ROOM := build/patch_room
+PATCH_REPORT = $(PATCH_ROOM)/$(notdir $(PATCH_LAYOUT)).txt
+patch_room_run = THREADS=$(ECO_THREADS) ODB=$(PATCH_ODB) SPEF=$(PATCH_SPEF) SDC=$(1) CORNER=ss OUT=$(2) \
+	$(PLACE_AND_ROUTE) scripts/patch_room.tcl > $(2:.txt=.log) 2>&1
+
+.PHONY: patch-room patch-room-bad
+
+patch-room:
+	@mkdir -p $(PATCH_ROOM)
+	@test -f $(PATCH_ODB) || { echo "patch room: database $(PATCH_ODB) is missing"; exit 1; }
+	@test -n "$(PATCH_SPEF)" || { echo "patch room: no SPEF in $(PATCH_LAYOUT)"; exit 1; }
+	$(call patch_room_run,constraints/cheddar_occ_func.sdc,$(PATCH_REPORT)) || { tail -20 $(PATCH_REPORT:.txt=.log); exit 1; }
+	@cat $(PATCH_REPORT)
+
+# Constraints without a clock leave no endpoint timed, and the report must fail on them.
+patch-room-bad:
+	@mkdir -p $(PATCH_ROOM)/bad
+	@test -f $(PATCH_ODB) || { echo "patch room: database $(PATCH_ODB) is missing"; exit 1; }
+	@: > $(PATCH_ROOM)/bad/no_clock.sdc
+	@$(call patch_room_run,$(PATCH_ROOM)/bad/no_clock.sdc,$(PATCH_ROOM)/bad/no_clock.txt); status=$$?; \
+	tail -n 1 $(PATCH_ROOM)/bad/no_clock.log; \
+	if [ $$status -ne 0 ] && grep -q 'no functional endpoint has a setup slack' $(PATCH_ROOM)/bad/no_clock.log; \
+	then echo "bad input patch_room: failed as it should"; else echo "bad input patch_room: did not fail"; exit 1; fi
