@@ -1,7 +1,9 @@
 # METAL-ONLY CHANGE
 # A change of function made on the hand-off layout by moving pins of its cells and spare cells and
 # routing the touched nets again. Nothing is added, removed, moved, resized or swapped. The base
-# is the hand-off layout, and the new function is the synthesized netlist of the changed RTL.
+# is the hand-off layout, and the new function is the synthesized netlist of the changed RTL, which
+# CHANGE_NETLIST names: a copy of the sources with the change's patches, synthesized with the
+# release's script and settings.
 METAL_BASE ?= $(ECO)
 CHANGE_NETLIST ?= build/change/synth/cheddar_occ.v
 METAL := build/change/metal

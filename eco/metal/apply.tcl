@@ -36,6 +36,9 @@ foreach line [split [read $in] \n] {
     lappend changes $line
 }
 close $in
+if {[llength $changes] == 0} {
+    error "the change list is empty: the new netlist's function is the base's, and there is nothing to apply"
+}
 
 # Nets whose pins change, named before the change, and the pins on them.
 set touched [dict create]
