@@ -101,6 +101,7 @@ set spare_cells {
 }
 set spare_hclk_kind dff_hclk
 set spare_enable_buffer BUFx2_ASAP7_75t_L  ;# scan_en into each cluster's flops
+set shift_enable_buffer BUFx16f_ASAP7_75t_L ;# scan_en into the hclk registers' branch
 
 # SCAN
 set scan_flops {
