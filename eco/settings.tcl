@@ -12,16 +12,20 @@ set guard_reading_margin 1.5           ;# ps
 # each end), so every endpoint of a class that a patch may enter keeps the smaller of its release
 # slack and this allowance. The other classes keep the guard band.
 set patch_allowance 125                ;# ps at SS
+# A swapped flop changes the load of its clock leaf and moves every flop on the leaf by a fraction
+# of a picosecond. An endpoint of a patch class that is already short of the allowance may lose
+# this much, so that such shifts do not take back every flop beside it.
+set patch_short_loss 2                 ;# ps at SS
 
 # ENDPOINT CLASSES
 # Matched by pin name, and the first match counts. An endpoint of a patch class keeps the patch
 # allowance, and one of a guard class only the guard band. Scan inputs and outputs and the loop cuts
-# in the adders' carry chains are not functional endpoints and keep the guard band. The paths
+# in the adders' carry and sum outputs are not functional endpoints and keep the guard band. The paths
 # through a loop cut go on to registers with targets of their own. A macro's inputs ask more hold
 # delay than a cluster gives, and its enable is a clock gate's, so neither takes a patch.
 set endpoint_classes {
     {scan                       none    {*/SI */SE scan_out*}}
-    {{loop cut}                 none    {*/CON}}
+    {{loop cut}                 none    {*/CON */SN}}
     {{clock-gate enable}        guard   {*/ENA}}
     {{register interface}       patch   {u_ahb_regs.* hrdata* hreadyout hresp htrans*}}
     {crossing                   patch   {u_cfg_cdc.*}}

@@ -112,7 +112,13 @@ foreach view {free functional} {
         set name [get_full_name $pin]
         set setup [get_property $pin slack_max]
         set hold [get_property $pin slack_min]
-        if {$setup ne "INF" && $setup < 1e29} { dict set endpoint_setup($view) $name [expr {min($setup - $tolerance, [dict get $setup_limit $name] + $guard_reading_margin)}] }
+        if {$setup ne "INF" && $setup < 1e29} {
+            set limit [dict get $setup_limit $name]
+            set loss [expr {$limit > $setup_guard && $setup < $limit ? $patch_short_loss : $tolerance}]
+            set target [expr {min($setup - $loss, $limit + $guard_reading_margin)}]
+            set guarded [expr {min($setup - $tolerance, $setup_guard + $guard_reading_margin)}]
+            dict set endpoint_setup($view) $name [expr {max($target, $guarded)}]
+        }
         if {$hold ne "INF" && $hold < 1e29} { dict set endpoint_hold($view) $name [expr {min($hold - $tolerance, $hold_guard + $guard_reading_margin)}] }
     }
     puts [format "release, %s reading: setup %.1f ps, hold %.1f ps" $view [sta::worst_slack -max] [sta::worst_slack -min]]
@@ -174,44 +180,11 @@ proc cell_slack {inst} {
     return $worst
 }
 
-# PATCH CONES
-# Every cell that drives a path to an endpoint that keeps the patch allowance, walked back from
-# those endpoints to the registers, macros and ports that start their paths. The slack through such
-# a cell counts from the allowance, even where its worst path ends at a guarded endpoint.
-set patch_cone [dict create]
-set nets {}
-foreach pin $patched_endpoints {
-    if {[get_property $pin is_port]} {
-        set net [[$block findBTerm [get_full_name $pin]] getNet]
-    } else {
-        set net [[sta::sta_to_db_pin $pin] getNet]
-    }
-    if {$net ne "NULL"} { lappend nets $net }
-}
-set seen [dict create]
-for {set index 0} {$index < [llength $nets]} {incr index} {
-    set net [lindex $nets $index]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "OUTPUT"} continue
-        set inst [$iterm getInst]
-        dict set patch_cone [$inst getName] 1
-        if {[[$inst getMaster] isBlock] || [class_of $inst] eq "flop" || [string match ICG* [[$inst getMaster] getName]]} continue
-        foreach input [$inst getITerms] {
-            if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
-                lappend nets [$input getNet]
-            }
-        }
-    }
-}
-puts "patch cones: [dict size $patch_cone] cells"
-
 # Room of a cell: the least slack above its limit over its pins. An endpoint pin has its own
-# limit, and any other pin that of the paths through the cell.
+# limit, and any other pin the guard band. A swap that takes an endpoint of a patch class below
+# its target further on is found by the timer and taken back.
 proc cell_room {inst} {
-    global setup_limit patch_cone patch_allowance setup_guard
-    set through [expr {[dict exists $patch_cone [$inst getName]] ? $patch_allowance : $setup_guard}]
+    global setup_limit setup_guard
     set room 1e30
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
@@ -220,7 +193,7 @@ proc cell_room {inst} {
         set slack [get_property $pin slack_max]
         if {$slack eq "INF"} continue
         set name [get_full_name $pin]
-        set limit [expr {[dict exists $setup_limit $name] ? [dict get $setup_limit $name] : $through}]
+        set limit [expr {[dict exists $setup_limit $name] ? [dict get $setup_limit $name] : $setup_guard}]
         set room [expr {min($room, $slack - $limit)}]
     }
     return $room
