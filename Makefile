@@ -9,7 +9,7 @@ include tools/fold.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all synth units flow gds eco checks-eco views register-file-paths scan-capture ci ci-flow ci-layout ci-signoff equivalence early check pictures signoff clean FORCE
+.PHONY: all synth units flow gds eco checks-eco power-by-cause views register-file-paths scan-capture ci ci-flow ci-layout ci-signoff equivalence early check pictures signoff clean FORCE
 
 all: gds eco
 
@@ -311,6 +311,16 @@ signoff: $(PNR)/11_eco.checked $(PNR)/12_final.def $(PNR)/12_final.gds $(PNR)/1_
 		SIGNOFF_ECO_RUN=build/signoff/cheddar_occ_1250 || status=1; \
 	$(MAKE) -j1 check-abstract || status=1; \
 	exit $$status
+
+# POWER BY CAUSE
+# The grade's sign-off power of the hand-off layout against an earlier run's, cause by cause, for
+# the run records. POWER_BEFORE names the earlier run's folder. The stated 1.68 mW a macro is the
+# grade's macro_mw.
+POWER_BEFORE ?=
+power-by-cause:
+	@test -n "$(POWER_BEFORE)" || { echo "power by cause: POWER_BEFORE names no sign-off run"; exit 1; }
+	cd scripts && python3 power_by_cause.py --before $(abspath $(POWER_BEFORE)) \
+		--after $(abspath build/signoff/cheddar_occ_1250) --macro-mw 1.68
 
 # The project's checks on the ECO's layout, in a folder of their own.
 checks-eco: $(ECO)/12_final.def $(ECO)/1_floorplan.def

@@ -35,7 +35,7 @@ reason = "threshold-voltage swaps only, on the routed layout of the grade"
 figure = "leakage_power_mw"
 max = 1.3215
 
-# No more total power than the routed layout's 64.30 mW before the recovery, on the same workload.
+# A quarter below release 2.1's 64.25 mW on the sustained workload (plan, "Dynamic power").
 [[goal]]
 figure = "power_mw"
-max = 64.30
+max = 48.0
