@@ -9,7 +9,7 @@ include tools/fold.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all synth units flow gds eco checks-eco power-by-cause views register-file-paths scan-capture ci ci-flow ci-layout ci-signoff equivalence early check pictures signoff clean FORCE
+.PHONY: all synth units flow gds eco checks-eco power-by-cause views register-file-paths scan-capture ci ci-flow ci-layout ci-signoff ci-equiv equivalence early check pictures signoff clean FORCE
 
 all: gds eco
 
@@ -280,7 +280,13 @@ ci-layout: ci-flow
 	$(MAKE) -j1 check early equivalence
 	$(MAKE) -j1 $(CI_CHECKS)
 
-ci: ci-signoff ci-layout bench-internal throughput cfg-unit
+# Sign-off's equiv and rtl checks on the placed layout: its netlist against the synthesis and the
+# RTL.
+ci-equiv: ci-flow
+	signoff run -j 2 signoff/cheddar_occ_1250.toml -D layout=pnr -D stage=6_detail_place \
+		--only equiv,rtl --out build/signoff/ci_equiv
+
+ci: ci-signoff ci-layout ci-equiv bench-internal throughput cfg-unit
 
 # SIGNOFF_ARGS=--record writes a run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=

@@ -2,13 +2,15 @@ include = ["signoff/cheddar_occ_1250.limits.toml", "signoff/cheddar_occ_block.to
 design = "design_1250.json"
 
 # The hand-off layout by default. layout = "pnr" names the routed layout ahead of the leakage
-# recovery, whose timing the endpoint comparison reads.
+# recovery, whose timing the endpoint comparison reads, and with stage = "6_detail_place" the
+# placed layout, whose netlist CI holds to the synthesis and the RTL.
 [vars]
 layout = "eco"
+stage = "12_final"
 
 [files]
 synth = "build/synth/cheddar_occ.v"
-def = "build/$layout/12_final.def"
+def = "build/$layout/$stage.def"
 gds = "build/$layout/12_final.gds"
 
 [[mode]]
