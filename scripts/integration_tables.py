@@ -9,7 +9,7 @@ import tomllib
 from check_views import bits, children, lookup, model_ports, read_arrivals, read_lef, sha256
 
 EDGE_ORDER = ["north", "east", "south", "west"]
-LAYOUT_PATHS = ["rtl", "constraints", "tools", "design.json", "flow", ":(exclude)flow/views.tcl"]
+LAYOUT_PATHS = ["rtl", "constraints", "tools", "design.json", "flow", "eco", ":(exclude)flow/views.tcl"]
 CHAIN_RESULT = re.compile(r"^chain (\d+) on (\w+): (\d+) flops, .*, (inverted|as shifted in)$")
 
 
