@@ -940,3 +940,147 @@ were serious and five minor (R64 to R72).
        R, with an error before it and one just after its bound; the unit
        bench holds clears before the first set after ``hresetn`` to it
      - fixed
+
+Review of release 2.1
+---------------------
+
+A review of release 2.1 gave one finding serious for the hand-off, one against
+the design and one minor (R73 to R75).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 22 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - R73
+     - serious (hand-off)
+     - The README's opening paragraph broke off mid-word and ran into the
+       "Targets and results" heading, so it showed no layout picture, and
+       the "Open" list ended with a repeated fragment of its ``scan_en``
+       item.
+     - The README opens with the design, one small picture of the hand-off
+       layout and the table of targets, and each open item appears once.
+     - The README of the release 3.0 commit
+     - fixed
+   * - R74
+     - serious (design)
+     - The leakage recovery spent slack down to its 25 ps guard, so half of
+       the functional endpoints kept less than the spare plan's 125 ps
+       patch allowance and the worst paths sat at +24 ps. A spare plan
+       whose class a later stage removes holds only on paper.
+     - The recovery keeps min(slack before it, 125 ps) on every endpoint
+       class that the spare plan lets a patch enter, and the 25 ps guard on
+       the others (register file write, SAD lanes, fill port, clock-gate
+       enables, macro inputs), at 1.3 uW more cell leakage at TT on release
+       2.1's layout. The plan gives each class's share from the hand-off
+       layout.
+     - ``make patch-room`` on the hand-off layout (run record "Release
+       3.0"); sign-off's ``leakage_power_mw`` goal
+     - fixed
+   * - R75
+     - minor
+     - The sustained workload's frames are 20 to 23 blocks wide and 4 high,
+       so the row store's high macro is never enabled in it, unlike in an
+       8K row of 480 blocks, and the power figures rest on that workload.
+     - The plan ("Dynamic power") states the workload's sizes, that the
+       figures belong to it, and an estimate of what a full-width row and
+       the product's rate would change.
+     - Bench run ``wide`` (frames 300 blocks wide) checks the high macro's
+       function; no power run covers a full-width row, since the bench is
+       locked for this release
+     - fixed (documents); power at full width open
+
+Dynamic power
+-------------
+
+The plan's section "Dynamic power" was reviewed before the macro clock gates
+were signed off, by a reviewer who had no part in it and read only the
+requirements and the plan. Three findings were serious and three minor (R76 to
+R81). The reviewer worked a read in the first cycle that a gate opens, a fill
+beat meeting a read, a core reset during an access, the register file's
+write-then-read, scan shift and capture and ``hresetn`` alone, and found no
+fault in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 22 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - R76
+     - serious
+     - At 1.345 pJ on each rising edge a macro's clock pin draws 1.68 mW at
+       1.25 GHz, not the table's 3.364 mW, and the saving would then be
+       10.7 mW and the estimate 53.4 mW, over the goal. The section also
+       contradicted "1.25 GHz grade" on whether sign-off adds the stated
+       1.68 mW to the Liberty power.
+     - The view charges 1.345 pJ on the rising and on the falling edge
+       (2.69 pJ a cycle, 3.364 mW), as sign-off's per-instance figures show.
+       Both sections say that sign-off takes the view's internal power and
+       adds the stated figure for each macro. The net saving is given once.
+     - Sign-off's power check of the hand-off layout, by cause against
+       release 2.1 (run record "Dynamic power")
+     - fixed
+   * - R77
+     - serious
+     - Nothing kept a macro's gate off a clock net that another gate feeds.
+       Hung below a SAD lane's gate, the F1 gate would get no edge for a
+       fill beat while the lanes are idle, and the beat would be lost.
+     - A macro gate hangs only on a net that no other gate feeds: the flow
+       stops otherwise, and ``make check-clock`` fails where a macro clock
+       pin passes any gate but its own.
+     - ``make check-clock`` on the hand-off layout; ``make checks-bad``
+       case ``macro_gate`` (a macro gate hung below a register file
+       entry's gate fails with "passes 2 clock gates")
+     - fixed
+   * - R78
+     - serious
+     - The power workload covers about 266 blocks, under one 8K band, and
+       never reaches column 256, so nothing in it exercises the row store's
+       high macro or its select.
+     - The plan states the workload's sizes and that the figures belong to
+       it. The high macro's select is checked by the bench run ``wide``
+       (frames 300 blocks wide, two bands) against the model, on the RTL
+       and on the final netlist in sign-off.
+     - Bench run ``wide`` (sign-off ``bench`` and ``gatesim``)
+     - fixed (function); power at full width open (R75)
+   * - R79
+     - minor
+     - With the gates every macro's ``enable`` is a clock gate's enable,
+       which the spare plan lets no patch enter, and a patch that drives a
+       macro input needs about 100 ps of hold delay at FF, which a
+       cluster's buffer pair does not give. The section said the gates
+       added nothing to the spare plan.
+     - The spare plan lists macro enables and macro inputs outside the
+       class, and the leakage recovery keeps only the guard band on them.
+     - ``make patch-room`` classes
+     - fixed
+   * - R80
+     - minor
+     - 99% of the saving is the view's charge on edges without an access,
+       which a compiled memory largely does not draw, and the figures were
+       not marked as estimates.
+     - The section marks the power figures and the goal's as estimates on
+       the typical-only view and gives the logic's own share of the saving.
+     - README and run record "Dynamic power"
+     - fixed
+   * - R81
+     - minor
+     - "Clock tree" still hung the macro pins on register leaves, "Clocks,
+       modes and test" listed the gates without the macros', and the
+       section named a bare ``ICGx1`` where the requirements put clock
+       gates behind wrappers.
+     - Both sections describe the macro gates, which are ``occ_clock_gate``
+       wrappers inside the SRAM wrapper, and the macro's arrival is given
+       against the registers' (hung one level up so that it matches).
+     - ``make check-clock`` (skew with the macro pins counted)
+     - fixed

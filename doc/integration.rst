@@ -15,11 +15,11 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views`` from the hand-off layout
-of release 2.1, the metal-only change on the base's layout after its leakage
-recovery. Its cells are mostly RVT, the spares LVT. The model writer gives no
+of release 3.0, the routed layout after its leakage recovery. Its cells are
+mostly RVT, the spares LVT. The model writer gives no
 leakage, so each Liberty model carries the block's own as
 ``cell_leakage_power``, summed over every cell and macro at its corner:
-1,310.0 uW at TT, 1,486.3 uW at SS and 1,301.3 uW at FF, of which the SRAMs'
+1,314.3 uW at TT, 1,515.3 uW at SS and 1,303.9 uW at FF, of which the SRAMs'
 typical view gives 1,289 uW at every corner. Each timing view comes from a session of its own in which only
 its corner is loaded, so that no view takes a figure of another corner. The
 parasitics come from OpenROAD's extraction with sign-off's rules, one SPEF
@@ -120,29 +120,59 @@ What changes for the top:
 - The timing models change a little, since the tree and the recovery were
   built again with the spares (clocks table below).
 
+Release 3.0 in release 2.1's place
+----------------------------------
+
+Release 3.0 is the next all-layer build of the block. Its abstract is release
+2.1's, which is release 1.1's (``make check-abstract`` on its views, 300 pins
+and 445 shapes), and the clock still enters at the south-west corner.
+
+What changes for the top:
+
+- Nothing in the abstract, the pins or the port budgets.
+- ``STATUS.MARK_ERROR`` is write-one-to-clear as in release 2.1. The clear
+  is now part of the RTL, whose synthesis eqcheck proves equal to that of
+  release 2.1's changed sources (``make fold-proof``), so
+  firmware sees no difference.
+- Each SRAM's clock is gated in the cycles without an access, which lowers
+  the block's power at 1.25 GHz on the sustained workload from 64.25 mW to
+  42.47 mW, and at 1.12 GHz from 57.71 to 38.18 mW (sign-off runs 31 and 32),
+  and with it the current that the drop figures rest on (section "Power").
+  Both are estimates on the SRAM's typical-only view (section "Estimates"),
+  and nearly all of the saving is the view's charge on clock edges without
+  an access.
+- The scan chains, the clock tree and the timing models were built again.
+  The ten gates add no flop to the chains. In capture a macro is clocked only
+  where its enable is high, as its ``ce_in`` already decided.
+
 Later metal-only changes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block keeps spare clusters for further changes in the metal and via
-layers alone (plan, "Spare cells and metal-only changes"). A change is made as
-follows:
+layers alone (plan, "Spare cells and metal-only changes"), placed whole again
+in release 3.0. A change is made as follows:
 
 - The RTL change and the change to the tests are written as patches to a copy
-  of the base's sources, in a folder of their own under ``eco/``, as the
-  MARK_ERROR clear is in ``eco/mark_clear/``. The base's RTL stays as signed
-  off.
-- ``make metal-eco`` synthesizes the changed copy with the base's script and
-  settings, finds the nets of the base whose function changes, maps the patch
-  onto the nearest free spares and routes only the touched nets again. Its
-  register map names the spare flop that holds each new register.
+  of the release's sources, in a folder of their own under ``eco/``, and the
+  copy is synthesized with the release's script and settings, as release 2.1
+  did for the MARK_ERROR clear (commit f53a347, ``eco/mark_clear/`` and
+  ``scripts/change.mk``). The release's RTL stays as signed off.
+- ``make metal-eco CHANGE_NETLIST=...`` finds the nets of the hand-off layout
+  whose function changes, maps the patch onto the nearest free spares and
+  routes only the touched nets again. Its register map names the spare flop
+  that holds each new register. On release 3.0 it has run only with the
+  layout's own synthesis as the new netlist: it found no difference, mapped
+  no patch and stopped on the empty change list, so no change has yet been
+  made through release 3.0's spares.
 - Sign-off judges the changed layout with a configuration of its own, whose
-  ``[frozen]`` table keeps the base layers, pins and outline of the base's
-  hand-off DEF, and ``make checks-change`` runs the project's checks with the
-  used spares left out of the spare check.
+  ``[frozen]`` table keeps the base layers, pins and outline of the hand-off
+  DEF, and the project's checks run with the used spares left out of the
+  spare check (``SPARES_USED``).
 
-Release 2.1's change used 24 spares in four of the 20 clusters. A change that
-needs more time than the plan's allowance, or more gates than the clusters
-within reach still hold, needs an all-layer build.
+A change that needs more time than the plan's allowance, enters a class that
+the plan excludes (the register file's write, the SAD lanes, the fill port, a
+clock gate's enable or a macro's input), or needs more gates than the
+clusters within reach hold, needs an all-layer build.
 
 Clocks and resets
 -----------------
@@ -414,6 +444,10 @@ package and the chip's grid down to the feed points. On the layout of release
 SRAM at 1.68 mW and 63.9 mW in all, it measured 2.18% (15.3 mV) on VDD and
 1.97% on VSS; at 1.12 GHz, 1.96% and 1.77% at 57.4 mW (sign-off runs of the
 grade's and the mission's configuration on the layout of commit 5991bd1).
+Release 3.0, with each SRAM's clock gated, measured 1.75% (12.2 mV) on VDD
+and 1.45% (10.2 mV) on VSS at 42.47 mW at 1.25 GHz, and 1.57% and 1.30% at
+38.18 mW at 1.12 GHz (sign-off runs 31 and 32 on the layout of commit
+4b863fd).
 
 Estimates
 ---------

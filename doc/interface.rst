@@ -2,10 +2,10 @@ cheddar-occ interface
 =====================
 
 This is what is seen at the ports and registers of ``cheddar_occ`` in release
-2.1. It is written so that the block can be verified from it. The function
-itself (errors, labels, candidates) is in the plan. Release 2.0, and release
-2.1's base design before its change is applied, keep ``STATUS.MARK_ERROR``
-set until a core reset and ignore every write to ``STATUS``.
+3.0. It is written so that the block can be verified from it. The function
+itself (errors, labels, candidates) is in the plan. Releases 2.1 and 3.0 have
+the same ports and registers. Release 2.0 keeps ``STATUS.MARK_ERROR`` set
+until a core reset and ignores every write to ``STATUS``.
 
 Ports
 -----

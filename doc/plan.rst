@@ -465,8 +465,9 @@ never changes within a frame, and a frame never uses part of one set and part
 of another. Status (frame tag, mark error) returns to ``hclk`` through the
 same module.
 
-From release 2.1 a write of ``STATUS`` with bit 8 set clears the mark error,
-and the held word has 65 bits: the set and a clear bit. The ``hclk`` side keeps
+A write of ``STATUS`` with bit 8 set clears the mark error (since release 2.1,
+made in metal there and part of the RTL since release 3.0), and the held word
+has 65 bits: the set and a clear bit. The ``hclk`` side keeps
 a written clear in a flag until the next start of a set, which loads the flag
 into the clear bit beside the set, and a waiting clear starts a set of the
 registers' current values by itself. The core drops the mark error when it
@@ -541,7 +542,8 @@ shift    both pins carry the 100 MHz tester      scan_en = 1, scan_mode = 1
 
 Uncertainty is 27 ps for setup and 8 ps for hold in both modes. Clock gates are
 ICGs behind ``occ_clock_gate`` with the test enable on ``scan_en``: one for each
-register file entry, each anchor slot and each SAD lane. Flops are swapped for
+register file entry, each anchor slot and each SAD lane, and one in each SRAM
+wrapper for its macro (section "Dynamic power"). Flops are swapped for
 scan flops after the floorplan and stitched by location after global placement.
 Each domain has its own chains, so no chain crosses a clock: seven chains on
 ``clk`` (``scan_in[6:0]``) and one on ``hclk`` (``scan_in[7]``). No chain ends
@@ -593,6 +595,15 @@ With 3.65 ns of minimum input delay, hold at a chain's first flop is met by
 more than 3 ns at any insertion within the limit, so the chain inputs need no
 hold repair. Setup at SS and hold at FF are checked on the chain ports. The
 test pins are held in shift mode, so their budgets time no path there.
+
+The layout flow times ``scan_en`` free, with a 400 ps budget against the mean
+``clk`` arrival. The ``hclk`` registers are clocked about 170 ps before that
+mean, so their ``SE`` pins have about 95 ps from the port where the ``clk``
+registers have 350. Since release 3.0 the flow gives the ``hclk`` registers'
+``SE`` pins and the enable buffers of the ``hclk`` spare flops a branch of
+their own from the port, one ``BUFx16f`` at their centre, ahead of the tree's
+repairs, so that the repairs of the large ``clk`` enable tree do not set its
+depth (run record "Dynamic power").
 
 While shifting, ``scan_en`` selects the scan input of every flop, so the
 functional inputs, ``rst_n`` and the paths between ``clk`` and ``hclk`` reach
@@ -682,9 +693,12 @@ and then east on M6, to the centre of the registers on ``clk``, and the tree is
 built below the trunk's last buffer, gated branches balanced with the rest.
 ASAP7's width table has no double-width rule for M6 and M7, so the trunk uses
 0.16 um wires at 0.072 um spacing, and every clock net above the leaves routes
-on M6 and M7. The macros' clock pins are taken off the net before the tree is
-built and hung on register leaves after it, each behind a ``BUFx12f``, since a
-macro pin loads as much as 40 flops. ``hclk`` has a small tree from its pin on
+on M6 and M7. Each macro's clock comes through the clock gate in its SRAM
+wrapper. The ten gates are taken off the net before the tree is built and hung
+on the tree after it, one level above the register leaf nearest the macro and
+only on nets that no other gate feeds, each gate driving its macro's pin through
+a ``BUFx12f``, since a macro pin loads as much as 40 flops (section "Dynamic
+power"). ``hclk`` has a small tree from its pin on
 the west edge.
 
 The budget is 350 ps of insertion and 80 ps of skew at every register and
@@ -738,7 +752,14 @@ kept.
   from ``clk`` and ``hclk``. Flops may be swapped, since they keep their places
   and their clock pins.
 - Each endpoint keeps the smaller of its 1.0 slack and a guard band G: setup at
-  SS against G_setup and hold at FF against G_hold, in both modes. The sum over
+  SS against G_setup and hold at FF against G_hold, in both modes. Since
+  release 3.0 an endpoint of a class that the spare plan lets a patch enter
+  keeps the smaller of its slack and the patch allowance of 125 ps instead of
+  G_setup (section "Spare cells and metal-only changes"), less 2 ps where its
+  slack is already below 125 ps, since a swapped flop moves the arrival of
+  every flop on its clock leaf by a fraction of a picosecond. Candidates are
+  chosen against G_setup as before, and the timer takes back every swap that
+  brings such an endpoint below its target. The sum over
   endpoints of slack below G, the project's form of TTNS, must be no worse than
   in 1.0.
 - Cell leakage must fall to half of 1.0's or less at TT and at SS (100 C), and
@@ -863,10 +884,11 @@ own, 3.2 + 7.5 = 10.7 ns, against 8 cycles or 20 ns. The crossing's unit bench
 at 800 ps finds every acknowledge after a capture of its word.
 
 Power rises with the clock. Sign-off's power takes the SRAMs' internal power
-from their Liberty view (47 mW of the 56.7 mW at 1.12 GHz, 51.9 mW of
-63.3 mW at 1.25 GHz on the routed layout before the recovery), while the drop
-counts each SRAM at the specification's figure, 1.5 mW at 1.12 GHz and 1.68 mW
-at 1.25 GHz. Both rest on the typical-only view and are estimates.
+from their Liberty view and adds the specification's figure for each, 1.5 mW
+at 1.12 GHz and 1.68 mW at 1.25 GHz, which the drop counts too (51.9 mW of the
+SRAMs in 63.3 mW at 1.25 GHz on the routed layout before the recovery). Both
+rest on the typical-only view and are estimates. Section "Dynamic power" gives
+the power by cause and what the block does against it.
 
 Synthesis and every repair stage run at 800 ps. The leakage recovery then
 runs on the grade's routed layout with the same guard bands and endpoint
@@ -952,17 +974,47 @@ patch of about 290 um costs some 300 ps, which only the register file's read
 and the SRAM read paths leave. A deeper cone starts from a spare register
 instead, so that its levels sit between two flops.
 
-In release 2.0's sign-off at SS, functional mode, 50.4% of the 7,078 setup
-endpoints (data pins of registers and macros, clock-gate enables and outputs;
-the scan inputs are left out) have more than 125 ps of slack. The leakage
-recovery spends slack down to its 25 ps guard, so the share is lower than
-before the recovery. By class: every endpoint of the register interface, 75%
-of the crossing's, 50% of the scheduler's, 36% of the anchor's, 32% of the SAD
-lanes', 21% of the fill port's and 3% of the register file's. Every path
-through each tapped net counts, not only the endpoint that the patch drives.
+The leakage recovery keeps this room where a patch may go. Every functional
+setup endpoint has a class, and on the classes that a patch may enter it keeps
+the smaller of the endpoint's slack before the recovery and 125 ps, while the
+others keep its 25 ps guard (section "Leakage recovery"). Release 2.1's
+recovery held 25 ps everywhere and left 52.9% of the 7,070 functional
+endpoints with 125 ps or more; on the same layout the class rule costs 1.3 uW
+of cell leakage at TT. In release 3.0's hand-off layout, in the layout tool's
+timing at SS (``make patch-room``), the share with at least 125 ps is:
+
+===========================  ========  =========  ===========  =====================
+class                        patch     endpoints  with 125 ps  before the recovery
+===========================  ========  =========  ===========  =====================
+register interface           yes       137        100%         100%
+crossing                     yes       178        100%         100%
+scheduler                    yes       547        87.8%        86.7%
+vector and result ports      yes       34         100%         100%
+re-search                    yes       471        99.2%        99.2%
+window fill                  yes       166        100%         100%
+windows, address generators  yes       1,068      100%         100%
+anchor                       yes       1,728      99.5%        99.4%
+register file read           yes       172        100%         100%
+row store                    yes       276        100%         100%
+fill port                    no        265        2.6%         2.6%
+register file write          no        1,024      0.4%         48.9%
+SAD lanes                    no        282        32.6%        74.8%
+macro inputs                 no        696        98.4%        100%
+clock-gate enables           no        36         27.8%        66.7%
+all patch classes                      4,780      98.3%        98.2%
+all functional                         7,083      77.6%        86.6%
+===========================  ========  =========  ===========  =====================
+
+In the scheduler, the re-search and the anchor no more endpoints had 125 ps
+before the recovery than after it; an endpoint of a patch class that was short
+of 125 ps before it may lose at most 2 ps more (section "Leakage recovery"). The reset synchronizer (3 endpoints, 100%) is a patch class as
+well. Every path through each tapped net counts, not only the endpoint
+that the patch drives.
 A term can't therefore enter the register file's write, the SAD lanes or the
 fill port, nor a clock gate's enable, whose check uses the gate's earlier
-clock. A change there is outside this class and needs an all-layer build.
+clock, which since the macro clock gates includes every macro's access
+condition, nor a macro's input, whose hold asks more delay than a cluster gives
+(section "Dynamic power"). A change there is outside this class and needs an all-layer build.
 Where a control path has too little room, the patch taps a net further
 upstream that has more, or a stronger driver.
 
@@ -1060,10 +1112,158 @@ It may not:
 
 A patch whose path needs more than the time above, or more gates than the
 clusters within reach hold, is a finding against this plan, and the plan and
-the base change with the next all-layer build.
+the base change with the next all-layer build. That build also folds every
+metal-only change made so far into the RTL, the model and the bench, as
+release 3.0 folded release 2.1's MARK_ERROR clear, and places the spare
+clusters whole again.
 
 Sign-off judges a patch as it judges the block, and adds ``frozen`` against
 the base's hand-off layout with its base layers, pins and outline kept,
 ``equiv`` against the changed RTL's synthesis and ``rtl`` against the changed
 RTL. The changed RTL and its tests stay a patch to a copy of the base's
 sources, so that the base can always be built again.
+
+Dynamic power
+-------------
+
+Sign-off measures power on the bench's sustained workload, simulated on the
+final netlist with extracted wires at the signed-off period. It takes each
+macro's internal power from the macro's Liberty view and adds the
+specification's 1.68 mW a macro on top (the ``macro_mw`` of the grade's
+limits). At 800 ps it gave release 2.1 64.25 mW (sign-off run 27, 13,869 ns of
+workload). Both macro parts rest on the kit's typical-only view and the stated
+figure, so this and every figure below are estimates. By cause, from the
+per-instance figures of that run:
+
+=================================  ========  ==========================================
+cause                              mW        note
+=================================  ========  ==========================================
+macros' stated power               16.80     1.68 mW each, added by sign-off
+macro clock pins                   33.64     3.364 mW each, 1.345 pJ an edge
+macro leakage and other pins       1.43      1.29 mW leakage
+registers                          6.08      6,364 flops, by unit below
+clock tree                         3.16      trunk, tree, gates, macro clock buffers
+other logic                        3.15      cell leakage included (about 0.02 mW)
+total                              64.25
+=================================  ========  ==========================================
+
+The registers' 6.08 mW lie mostly in the control units: the scheduler 0.83,
+the re-search 0.70, the fill accounting 0.53 and the fill port's slice 0.51,
+the four windows' address and data registers 1.70 together, the anchor 0.48,
+the row store 0.40, the register file 0.27 (behind its own gates) and the
+crossing 0.20 mW.
+
+The macro view charges 1.345 pJ on each rising and each falling clock edge,
+2.69 pJ a cycle or 3.364 mW at 1.25 GHz, whether ``ce_in`` is high or not, so
+the macros' clock pins take more than half of the power, though most cycles
+access no macro. In the sustained workload ``ce_in`` is
+high in 53% of cycles for the F1 and F2 windows, 41% for F3, 33% for F0, 2.6%
+for the row store's low macro and never for its high one, a mean of 36% over
+the ten macros. The view is the kit's typical-only stand-in, and a compiled
+memory draws far less in a cycle without an access, so the macros' share of
+any saving below is an estimate that rests on that view.
+
+The sustained workload runs frames 20 to 23 blocks wide and 4 high, with
+always-valid ports, at 65.29 cycles a block, so it covers about 266 blocks,
+less than one band of an 8K frame (480 blocks), and never reaches column 256,
+where the row store's high macro begins. The figures belong to that workload,
+not to 8K operation. In an 8K band the row store's reads and writes split
+between its two macros with the same count a block, so the gated row store
+draws about the same. Flagged blocks there have more neighbours inside the
+frame (7.9 against 6.2 on average), which adds some 27% to the re-search's
+reads of F0 and F3 at the same share of flagged blocks, about 0.5 mW with the
+gates. A product at 144 Hz gives a block 80.4 cycles, so every duty above is
+about 1.23 times the product's. The bench run ``wide`` (frames 300 blocks
+wide) checks the high macro's function against the model, and the power
+figure does not cover it.
+
+The goal at 800 ps is at most 48.0 mW on the same workload, 25% below
+release 2.1, with the mission's figure at 892.85 ps recorded beside it.
+
+Measures
+~~~~~~~~
+
+==============================  ================  =========================================
+measure                         saving (est.)     cost
+==============================  ================  =========================================
+a clock gate at each macro      21.5 mW           ten ``ICGx1`` cells, the enable
+                                                  checked at the gate, the spare plan
+gates on enabled registers      not taken         gates in the tree's balance, see below
+==============================  ================  =========================================
+
+With the gates the macro clock pins draw 3.364 mW times each macro's share of
+enabled cycles, 12.2 mW in all, 21.4 mW less, and their buffers toggle only in
+those cycles, some 0.15 mW less. The ten gates add about 0.03 mW at their own
+clock pins and some 0.2 uW of leakage at TT. The net saving is about 21.5 mW,
+and the estimate about 42.7 mW, 5.3 mW under the goal. Sign-off measured 42.47 mW at
+800 ps and 38.18 mW at 892.85 ps on release 3.0's hand-off layout (run record
+"Dynamic power", by cause against release 2.1). Nearly all of the
+saving is the view's charge on edges without an access, which a compiled
+memory would largely not draw, so the goal is met on the stand-in view. The
+logic's own share of the saving was estimated at about 0.1 mW; sign-off's
+figures give 0.43 mW, 0.33 mW of it in the clock tree (macro leakage and
+other pins, registers, clock tree and other logic together). The gates' timing, hold
+and spare-plan costs below are real. The registers' enable multiplexers could be replaced by gates too, as the
+anchor and the register file do already, but the largest groups are narrow
+control registers spread over the block, each gate would join the tree as a
+branch to balance, and the goal is met without them.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+The SRAM wrapper gates its macro's clock through an ``occ_clock_gate`` with the
+wrapper's own ``enable``,
+which also stays on ``ce_in``, so a cycle with ``enable`` high clocks the macro
+exactly as before and a cycle with it low sends no edge. The gate is a latch
+and an AND (``ICGx1``): the latch is open while the clock is low and closes at
+the rising edge, so ``enable`` must settle before the gate's clock rises, as a
+flop's D input must. The access is known one cycle ahead in every user of a
+macro, from registers and a few gates:
+
+- a window: the fill beat's write flag (a register of the fill accounting), or
+  the address register's valid flag and not the hold, which the scheduler or
+  the re-search forms from their stage 3 valid flag and the fill flags;
+- the row store: its write register, or a read left and no write, with bit 8 of
+  the column (the write column or the read counter) choosing the macro.
+
+The gate stands at the macro's clock pin and drives it through a ``BUFx12f``,
+as the ungated clock did. The flow takes the ten gates off the clock net before
+the tree is built and hangs each, once the tree is built, on the net one level
+above the input of the register leaf nearest its macro. The gate and its
+buffer then take the place of a tree buffer and a leaf, so the macro is
+clocked about when the registers are, and the gate two buffer delays ahead of
+them. A gate may hang only on a net that no other clock gate feeds, since a
+gate below another would lose the macro's edges whenever that one is shut:
+the flow stops if the nearest leaf offers no such net, and the clock check
+fails where a macro clock pin passes any gate but its own. On the input net of the leaf itself (the flow's setting
+``macro_gate_level`` of 0) the macros came one gate delay late, and the spread
+of clock arrivals at SS after the tree's repair rose from 25.9 to 55.4 ps
+(estimated wires). So:
+
+- insertion and skew stay those of the register tree, every gated branch
+  counted, within 350 ps and 80 ps;
+- setup and hold at the macro inputs and the read paths keep release 2.1's
+  clocking, with the macro's setup of 50 ps and hold of 50 ps (10% derated);
+- the gate's enable has two buffer delays less than a register's D input,
+  against the gate's setup at SS, on paths of a few gates from registers that
+  kept 150 ps or more in the trial.
+
+In shift the test enable ``scan_en`` holds every gate open, so the macros are
+clocked on every shift edge as before, with ``ce_in`` as the chains leave it.
+In capture ``scan_en`` is low and the gate follows ``enable`` as ``ce_in``
+does. A cycle without a rising edge at the macro keeps the read output at its
+last value, which no logic reads, since a read's data is taken only in the
+cycle after the read. A core reset clears the windows' and the row store's
+valid and write registers, so the gates close from the first edge after it,
+and an access whose edge came before the reset completes as before. ``hresetn``
+does not reach these gates.
+
+The gates add ten cells to the block and nothing to the spare clusters, but
+they narrow the spare plan's class. Every macro's ``enable`` is now a clock
+gate's enable, which no patch may enter, so a change of a window's or the row
+store's access condition needs an all-layer build. A patch that drives a macro
+input other than ``ce_in`` must also cover the macro's 55 ps of hold with its
+derate at FF, about 100 ps of delay with the skew, uncertainty and margin,
+which the cluster's buffer pair does not give, so macro inputs are outside the
+class as well (section "Spare cells and metal-only changes"). The leakage
+recovery leaves the gates as it leaves every clock gate.
