@@ -70,6 +70,11 @@ sign-off 25, 2.1, recorded  mark     sign-off PASS        +23.9     0        +8.
 sign-off 26, 2.1, recorded  mark     sign-off PASS, 1.12  +116.8    0        +8.2     0         0           unchanged
 sign-off 27, release 2.1    mark     sign-off PASS        +23.9     0        +8.2     0         0           unchanged
 sign-off 28, release 2.1    mark     sign-off PASS, 1.12  +116.8    0        +8.2     0         0           unchanged
+sign-off 29, 3.0 first      8d72297  sign-off, leakage    +26.2     0        +6.6     0         0           \-
+sign-off 30, 3.0 first      8d72297  sign-off PASS, 1.12  +119.1    0        +6.6     0         0           \-
+scan_en branch, routed      8d72297  ECO stage            +23.6     0        +8.0     0         0           11,979 (60%)
+sign-off 31, 3.0            8d72297  sign-off PASS        +30.4     0        +7.4     0         0           11,979 (60%)
+sign-off 32, 3.0            8d72297  sign-off PASS, 1.12  +123.2    0        +7.4     0         0           11,979 (60%)
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -125,6 +130,14 @@ Records:
   patch across a core reset, the new runs failing on release 2.0's RTL, the
   clear's times, and sign-off's function checks and the equivalence on the
   copy.
+- Dynamic power: release 2.1 rebuilt and its power by cause, the macro clock
+  gates' place in the tree, the shift enable's branch to the ``hclk``
+  registers, the recovery with the patch allowance and its first form that
+  missed the leakage goal (sign-off runs 29 and 30), and power by cause
+  against release 2.1 (sign-off runs 31 and 32).
+- Release 3.0: the fold proof, make signoff on a clean clone of the release
+  commit, the project's checks, the recovery's comparisons, the abstract,
+  make views and make check-views.
 
 CI
 --

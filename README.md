@@ -6,75 +6,85 @@ takes one motion vector, measures the earlier-anchored, later-anchored and
 bilateral matching errors, labels the block normal, covered or uncovered, and
 for a one-sided block re-scores up to eight neighbour vectors against the frame
 beyond the visible one. It is one flat ASAP7 block with ten 256x64 SRAM
-macros, an AHB-Lite register slave on a 400 MHz fabric clock, and full scan.
-The layout is built for a 1.25 GHz grade and signed off both at 1.25 GHz and
-at the mission's 1.12 GHz, on release 1.1's die and pins. Since release 2.1 its
-base layers ca## Targets and results
+macros, each clocked through its own clock gate, an AHB-Lite register slave on
+a 400 MHz fabric clock, full scan, and 20 clusters of spare cells for
+metal-only changes. The layout is built for a 1.25 GHz grade and signed off
+both at 1.25 GHz and at the mission's 1.12 GHz, on release 1.1's die and pins.
 
-Release 2.1 is commit f53a347. `make signoff` on a clean clone of it rebuilt
-the base, whose hand-off DEF equalled the signed-off base's, made the change
-in metal and gave SIGNOFF PASS with `signoff/cheddar_occ_1250_mark_clear.toml`
-(1.25 GHz) and `signoff/cheddar_occ_mark_clear.toml` (1.12 GHz) on the changed
-layout, and every project check passed (sign-off runs 27 and 28, run record
-"Release 2.1"). The figures come from that run and, where the row names a make
-target, from the project's checks on the same layout. Nothing is pending, so
-`signoff/pending` does not exist. Figures through the SRAM rest on its
-typical-only view, so they are estimates.
+![Routed layout of release 3.0's RTL (make runs/routed.png)](runs/routed.png)
+
+## Targets and results
+
+Release 3.0 folds release 2.1's MARK_ERROR clear into the RTL, gates each
+SRAM macro's clock in the cycles without an access, and places the spare
+clusters whole again. The figures come from sign-off runs 31 and 32 on the
+layout of commit 4b863fd (run records "Dynamic power" and "Release 3.0") and,
+where the row names a make target, from the project's checks on the same
+layout. Nothing is pending, so `signoff/pending` does not exist. Figures
+through the SRAM rest on its typical-only view, so they are estimates, the
+power figures most of all (see "Open").
 
 | target | limit | 1.25 GHz | 1.12 GHz | from |
 |---|---|---|---|---|
-| core clock at SS, 5% OCV | 800 / 892.85 ps, slack >= 0 | +23.9 ps | +116.8 ps | sign-off `slack` |
-| hold at FF | slack >= 0 | +8.2 ps | +8.2 ps | sign-off `slack` |
+| core clock at SS, 5% OCV | 800 / 892.85 ps, slack >= 0 | +30.4 ps | +123.2 ps | sign-off `slack` |
+| hold at FF | slack >= 0 | +7.4 ps | +7.4 ps | sign-off `slack` |
 | fabric clock, scan shift at 100 MHz | slack >= 0 | met | met | sign-off `slack` |
 | throughput, sustained and slowest run | <= 80 / <= 90 cycles a block | 65.29 and 76.49 | same | bench |
 | fully flagged stream, full width | <= 80 cycles a block | 80.000 | 80.000 | `make throughput` |
 | unflagged latency | <= 34 cycles | 32 | 32 | bench |
-| static IR drop per rail | <= 3%, SRAM at 1.68 / 1.5 mW | 2.15% VDD, 1.91% VSS | 1.93%, 1.72% | sign-off `ir` |
-| clock insertion, skew | <= 350 ps, <= 80 ps | 275.0 ps, 30.1 ps at SS | same | `make check-clock` |
-| SLVT share of cells | <= 25% | 1.5% | same | `make check-slvt` |
+| total power, sustained workload | <= 48.0 mW (goal, 1.25 GHz) | 42.47 mW | 38.18 mW | sign-off `power`, `goals` |
+| leakage at TT | <= 1.3215 mW (goal) | 1.3173 mW | same | sign-off `goals` |
+| static IR drop per rail | <= 3%, SRAM at 1.68 / 1.5 mW | 1.75% VDD, 1.45% VSS | 1.57%, 1.30% | sign-off `ir` |
+| clock insertion, skew | <= 350 ps, <= 80 ps | 269.5 ps, 25.7 ps at SS | same | `make check-clock` |
+| SLVT share of cells | <= 25% | 2.8% | same | `make check-slvt` |
 | die, pins | release 1.1's abstract | 300 pins, 445 shapes equal | same | `make check-abstract` |
 | utilisation, outline | 53%, about 1.3:1 | 53.6%, 1.30:1 | same | `make check` |
-| register file region | beside the SAD lanes, < 15% of core | 7.6%, 0.9 um from the lanes | same | `make check-region` |
-| spare cells | a complete cluster within 30 um of every row site | 20 clusters, 444 cells (1.8%), 29.3 um in the base | same | `make check-spares` |
-| metal-only change | base layers, pins and outline of the base kept | 0 cells added, removed, resized or moved; 46 nets routed again | same | sign-off `frozen` |
+| register file region | beside the SAD lanes, < 15% of core | 7.6%, 2.3 um from the lanes | same | `make check-region` |
+| spare cells | a complete cluster within 30 um of every row site | 20 clusters, 444 cells (1.8%), 29.3 um | same | `make check-spares` |
+| leakage recovery | threshold-voltage swaps only | 0 cells added, removed or moved; 23,385 swapped to a twin of the same footprint; no wire changed | \- | sign-off `frozen` |
 | signal layers, DRC, LVS | M1 to M7, clean | met | met | sign-off `routing`, `drc`, `lvs` |
-| coverage, mutants | >= 90%; 26 of 30, 14 of 20 | 100%; 93%, 85% | same | sign-off `coverage`, `mutants` |
+| coverage, mutants | >= 90%; 26 of 30, 14 of 20 | 100%; 29 of 30, 17 of 20 | same | sign-off `coverage`, `mutants` |
 | scan chains, reset | every chain shifts, no unknown output | met | met | `make check-scan`, `make check-reset` |
-| size | 46,600 cells | 24,261 logic cells | same | sign-off `size` |
-| leakage at TT, total power | <= 1.3215 mW, <= 64.30 mW | 1.3125 mW, 64.25 mW | 57.7 mW | sign-off `goals`, `power` |
+| size | 46,600 cells | 24,230 logic cells | same | sign-off `size` |
 | hand-off views | agree with the design | met | \- | `make check-views` |
 
-The base, release 2.0's RTL with the spare cells and its leakage recovery, was
-signed off on its own at commit e67d4c2 with both configurations of release
-2.0 (hand-off DEF sha256 a99d011d331b, sign-off runs 21 and 22, run record
-"Spare cells"). The plan in `doc/` derives the sizes, margins, guard bands and
-the spare cells' reach. The bench runs at both periods, and its cycle counts
-do not depend on the period.
+Release 2.1's 64.25 mW at 1.25 GHz fell to 42.47 mW, 21.36 mW of it at the
+macros' clock pins. The plan in `doc/` derives the sizes, margins, guard
+bands, the spare cells' reach and the macro clock gates. The bench runs at
+both periods, and its cycle counts do not depend on the period.
 
 ## Open
 
+- The power figures are estimates. The kit's SRAM view charges 1.345 pJ on
+  every clock edge, and nearly all of the 21.78 mW saved is that charge on
+  edges without an access, which a compiled memory would largely not draw;
+  the rest of the logic saved 0.43 mW. The power workload covers about 266
+  blocks of frames 20 to 23 blocks wide, never reaches the row store's high
+  macro and is no full 8K row; the plan estimates what a full row would add
+  (about 0.5 mW), and no run measures it.
 - The chip's top-level owner has not yet accepted the abstract, which only our
   own trial has routed against. It equals release 1.1's.
 - The fully flagged stream runs at exactly 80.000 cycles a block against the
   limit of 80, so one lost cycle a flagged block would miss it.
+- The leakage recovery keeps 125 ps for a patch on 98.3% of the endpoints of
+  the classes that the spare plan lets a patch enter; the other 80 (scheduler,
+  re-search, anchor) had less than 125 ps before the recovery. The register
+  file's write, the SAD lanes, the fill port, clock-gate enables and macro
+  inputs keep only the 25 ps guard, so a change there needs an all-layer build
+  (plan, "Spare cells and metal-only changes").
+- No metal-only change has been made through release 3.0's spares:
+  `make metal-eco` has run on it only with the layout's own synthesis as the
+  new netlist, and stopped on the empty change list.
 - The leakage recovery judges swaps in the layout tool's timing, whose
-  extraction differs from sign-off's. `make signoff-base` compares the
-  endpoints in sign-off's timing too.
-- Half of the functional endpoints keep less than the 125 ps that a patch of
-  the spare plan may add, since the leakage recovery spends slack down to its
-  guard, so a later change may find no room on a tight path (plan, "Spare cells
-  and metal-only changes").
-- Release 2.1's change used 24 spares in four clusters, and after it the
-  farthest row site lies 59.4 um from a whole cluster (30 um in the base).
-- Five mutants survive sign-off's draw, four of them caught by the bench's
+  extraction differs from sign-off's. `make signoff` compares the endpoints in
+  sign-off's timing too.
+- Four mutants survive sign-off's draw, three of them caught by the bench's
   internal checks (run record "Mutants").
 - Sign-off does not time the switch of `scan_en` between shift and capture.
   The top times it with the models' arcs, which every input but `scan_mode`
-  and `htrans[0]` has (integration notes, "Test").
-- The bench runs only at 16 register file entries.
-
- top times it with the models' arcs, which every input but `scan_mode`
-  and `htrans[0]` has (integration notes, "Test").
+  and `htrans[0]` has (integration notes, "Test"). The layout flow budgets
+  `scan_en` from the mean `clk` arrival, which leaves the `hclk` registers'
+  enable pins about 95 ps; they take it through a branch of their own.
 - The bench runs only at 16 register file entries.
 
 ## Building
@@ -83,31 +93,33 @@ The project needs `signoff` (the sign-off command, the only judge of
 sign-off), OpenROAD, Verilator, KLayout, the ASAP7 platform of
 OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
 
-- `make -j4 ci` is what CI runs: sign-off's bench at both periods on the base
-  and on the changed copy, coverage and mutants on the changed copy, the flow
-  through detailed placement with the spare cells, the early sign-off, the
-  equivalence checks of the base's placed netlist and of the changed copy's
-  synthesis, the stream throughput test and the crossing's unit bench on both.
-- `make` builds the base's routed layout, its leakage recovery and the
-  metal-only change on it.
-- `make signoff` does the same from a clean checkout, holds the base's
-  hand-off DEF to the signed-off base's hash (`eco/base_handoff.sha256`), signs
-  off the changed layout with both configurations, and runs the project's
-  checks on it, the change's own comparison with the new netlist and the
-  abstract against release 1.1's. `make signoff-base` signs off the base as
-  release 2.0 was signed off, with the recovery's comparisons in both timers.
-- `make views` writes the hand-off views of the changed layout into
-  `build/views` (`clk` at 800 ps), and `make check-views` checks them after a
-  sign-off run.
-- The MARK_ERROR clear is a pair of patches in `eco/mark_clear/` on a copy of
-  the base's RTL, bench and unit bench in `build/change/src`
-  (`make change-sources`), as a change after an all-layer build must be.
-  `make change-synth` synthesizes the copy, `make metal-eco` maps the change
-  onto the spares, and `make metal-eco-check`, `metal-eco-bad` and
-  `metal-eco-proof` check it (run records "MARK_ERROR clear" and "Metal-only
-  change").
-- `make bench` runs the base's bench in the four-state simulator and
-  `make change-bench` the changed copy's.
+- `make -j4 ci` is what CI runs (`.ci/run`): sign-off's lock, design, bench,
+  coverage and mutant checks at 1.12 GHz and its bench at 1.25 GHz, the flow
+  through detailed placement with the spare cells, the early sign-off,
+  sign-off's `equiv` and `rtl` checks and the project's equivalence check on
+  the placed netlist, the project's checks on the placed layout, the bench's
+  internal checks, the stream throughput test and the crossing's unit bench.
+- `make` builds the routed layout and its leakage recovery, the hand-off
+  layout.
+- `make signoff` does the same from a clean checkout, signs off the hand-off
+  layout with both configurations side by side (`signoff/cheddar_occ_1250.toml`
+  and `signoff/cheddar_occ.toml`), and runs the project's checks on it, the
+  recovery's endpoint comparisons in both timers, its leakage and the
+  abstract against release 1.1's. `SIGNOFF_ARGS=--record` writes the figures
+  to `runs/signoff.csv`.
+- `make views` writes the hand-off views into `build/views` (`clk` at
+  800 ps), and `make check-views` checks them after a sign-off run.
+- `make fold-proof` proves the synthesis of the folded RTL equal to that of
+  release 2.1's changed sources, and `make fold-proof-bad` sees it fail on a
+  broken copy. `make power-by-cause POWER_BEFORE=RUN` splits two sign-off
+  runs' power by cause, and `make patch-room PATCH_LAYOUT=build/eco` gives
+  each endpoint class's room for a patch.
+- A metal-only change on release 3.0 is written as patches to a copy of its
+  sources, synthesized with its script, and made with
+  `make metal-eco CHANGE_NETLIST=...`, then checked with `make metal-eco-check`,
+  `metal-eco-bad` and `metal-eco-proof` (integration notes, "Later metal-only
+  changes"). Only the first step has run on release 3.0, with no change.
+- `make bench` runs the bench in the four-state simulator.
 
 ## Releases
 
@@ -118,17 +130,15 @@ OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
 | 2.0 | 734adb8 | 1.25 GHz grade on 1.1's die and pins, also signed off at 1.12 GHz; fill port slice; leakage recovery as the last stage (run records "1.25 GHz grade" and "Release 2.0") |
 | 2.1 base | e67d4c2 | release 2.0's function with 20 spare-cell clusters in the base layers (run record "Spare cells") |
 | 2.1 | f53a347 | STATUS.MARK_ERROR write-one-to-clear, made in metal through the base's spares (run records "MARK_ERROR clear", "Metal-only change" and "Release 2.1") |
+| 3.0 | to come | all-layer build: the MARK_ERROR clear in the RTL, a clock gate at each SRAM macro, the spare clusters whole, the recovery keeping the patch allowance (run records "Dynamic power" and "Release 3.0") |
 
 A release builds in a fresh clone with `git checkout` of its commit, then
 `make signoff`, `make views` and `make check-views`. In release 1.1,
 `make signoff` builds both layouts and signs off each with its own
 configuration (`signoff/cheddar_occ.toml`, `signoff/cheddar_occ_eco.toml`); in
-2.0 and in 2.1's base it signs off one hand-off layout with both grades'
+2.0, 2.1's base and 3.0 it signs off one hand-off layout with both grades'
 configurations; in 2.1 it builds the base and the change and signs off the
 changed layout with both. Each release passed with nothing pending.
-
-The commits after release 2.0 and before 2.1's work (734adb8 to b678229)
-changed documents, run records, `.gitignore`, the crossing's unit bench
-(`tests/cases/ahb`) and its make target (`tools/cfg_unit.mk`, `tools/sim.mk`
-and the Makefile's `ci`), none of which the layout or sign-off reads. The
-commits after release 2.1 change only documents and run records.
+Release 2.1's layout was rebuilt from f53a347 for release 3.0's power
+comparison, with the hand-off DEFs of its sign-off runs (run record "Dynamic
+power").
