@@ -75,6 +75,8 @@ sign-off 30, 3.0 first      8d72297  sign-off PASS, 1.12  +119.1    0        +6.
 scan_en branch, routed      8d72297  ECO stage            +23.6     0        +8.0     0         0           11,979 (60%)
 sign-off 31, 3.0            8d72297  sign-off PASS        +30.4     0        +7.4     0         0           11,979 (60%)
 sign-off 32, 3.0            8d72297  sign-off PASS, 1.12  +123.2    0        +7.4     0         0           11,979 (60%)
+sign-off 33, release 3.0    8d72297  sign-off PASS        +30.4     0        +7.4     0         0           11,979 (60%)
+sign-off 34, release 3.0    8d72297  sign-off PASS, 1.12  +123.2    0        +7.4     0         0           11,979 (60%)
 ==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -141,6 +143,16 @@ Records:
 
 CI
 --
+
+``.ci/run`` on a fresh clone of commit 881501b (release 3.0), with an empty
+HOME and only the system's PATH, ran ``make -j4 ci`` in 6 min 47 s and passed,
+with nothing else on the machine: sign-off's design, bench, coverage and mutant
+checks at 1.12 GHz and its bench at 1.25 GHz (the lock check had no lock
+beside the clone and was not applicable), the flow to detailed placement with
+the spare stage, the early sign-off, sign-off's ``equiv`` and ``rtl`` on the
+placed layout, the project's equivalence check and checks on the placed
+design, the bench's internal checks, the stream throughput test and the
+crossing's unit bench.
 
 ``.ci/run`` on a fresh clone of commit a2cfabb (release 2.1 with its run
 records), with an empty HOME and only the system's PATH, ran ``make -j4 ci``

@@ -11,18 +11,21 @@ a 400 MHz fabric clock, full scan, and 20 clusters of spare cells for
 metal-only changes. The layout is built for a 1.25 GHz grade and signed off
 both at 1.25 GHz and at the mission's 1.12 GHz, on release 1.1's die and pins.
 
-![Routed layout of release 3.0's RTL (make runs/routed.png)](runs/routed.png)
+![Routed layout of release 3.0 (make runs/routed.png)](runs/routed.png)
 
 ## Targets and results
 
-Release 3.0 folds release 2.1's MARK_ERROR clear into the RTL, gates each
-SRAM macro's clock in the cycles without an access, and places the spare
-clusters whole again. The figures come from sign-off runs 31 and 32 on the
-layout of commit 4b863fd (run records "Dynamic power" and "Release 3.0") and,
-where the row names a make target, from the project's checks on the same
-layout. Nothing is pending, so `signoff/pending` does not exist. Figures
-through the SRAM rest on its typical-only view, so they are estimates, the
-power figures most of all (see "Open").
+Release 3.0 is commit 881501b. It folds release 2.1's MARK_ERROR clear into
+the RTL, gates each SRAM macro's clock in the cycles without an access, and
+places the spare clusters whole again. `make signoff` on a clean clone of it
+rebuilt the layout to the DEFs of sign-off runs 31 and 32, gave SIGNOFF PASS
+with `signoff/cheddar_occ_1250.toml` (1.25 GHz) and `signoff/cheddar_occ.toml`
+(1.12 GHz), and every project check passed (sign-off runs 33 and 34, run
+record "Release 3.0"). The figures come from that run and, where the row
+names a make target, from the project's checks on the same layout. Nothing is
+pending, so `signoff/pending` does not exist. Figures through the SRAM rest on
+its typical-only view, so they are estimates, the power figures most of all
+(see "Open").
 
 | target | limit | 1.25 GHz | 1.12 GHz | from |
 |---|---|---|---|---|
@@ -130,7 +133,7 @@ OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
 | 2.0 | 734adb8 | 1.25 GHz grade on 1.1's die and pins, also signed off at 1.12 GHz; fill port slice; leakage recovery as the last stage (run records "1.25 GHz grade" and "Release 2.0") |
 | 2.1 base | e67d4c2 | release 2.0's function with 20 spare-cell clusters in the base layers (run record "Spare cells") |
 | 2.1 | f53a347 | STATUS.MARK_ERROR write-one-to-clear, made in metal through the base's spares (run records "MARK_ERROR clear", "Metal-only change" and "Release 2.1") |
-| 3.0 | to come | all-layer build: the MARK_ERROR clear in the RTL, a clock gate at each SRAM macro, the spare clusters whole, the recovery keeping the patch allowance (run records "Dynamic power" and "Release 3.0") |
+| 3.0 | 881501b | all-layer build: the MARK_ERROR clear in the RTL, a clock gate at each SRAM macro, the spare clusters whole, the recovery keeping the patch allowance (run records "Dynamic power" and "Release 3.0") |
 
 A release builds in a fresh clone with `git checkout` of its commit, then
 `make signoff`, `make views` and `make check-views`. In release 1.1,
@@ -141,4 +144,4 @@ configurations; in 2.1 it builds the base and the change and signs off the
 changed layout with both. Each release passed with nothing pending.
 Release 2.1's layout was rebuilt from f53a347 for release 3.0's power
 comparison, with the hand-off DEFs of its sign-off runs (run record "Dynamic
-power").
+power"). The commits after release 3.0 change only documents and run records.
