@@ -131,7 +131,7 @@ What changes for the top:
 
 - Nothing in the abstract, the pins or the port budgets.
 - ``STATUS.MARK_ERROR`` is write-one-to-clear as in release 2.1. The clear
-  is now part of the RTL, whose synthesis eqcheck proves equal to that of
+  is now part of the RTL, whose synthesis is proved equal to that of
   release 2.1's changed sources (``make fold-proof``), so
   firmware sees no difference.
 - Each SRAM's clock is gated in the cycles without an access, which lowers
