@@ -70,8 +70,8 @@ both periods, and its cycle counts do not depend on the period.
 - The fully flagged stream runs at exactly 80.000 cycles a block against the
   limit of 80, so one lost cycle a flagged block would miss it.
 - The leakage recovery keeps 125 ps for a patch on 98.3% of the endpoints of
-  the classes that the spare plan lets a patch enter; the other 80 (scheduler,
-  re-search, anchor) had less than 125 ps before the recovery. The register
+  the classes that the spare plan lets a patch enter (98.2% before it); the
+  other 80 lie in the scheduler, the re-search and the anchor. The register
   file's write, the SAD lanes, the fill port, clock-gate enables and macro
   inputs keep only the 25 ps guard, so a change there needs an all-layer build
   (plan, "Spare cells and metal-only changes").
