@@ -157,7 +157,14 @@ while {[llength $queue]} {
         if {$out ne "NULL"} { lappend queue $out }
     }
 }
-set leaves [lmap leaf $leaves { expr {[dict exists $ungated [[[$leaf findITerm A] getNet] getName]] ? $leaf : [continue]} }]
+set ungated_leaves {}
+foreach leaf $leaves {
+    set input_net [[$leaf findITerm A] getNet]
+    if {[dict exists $ungated [$input_net getName]]} {
+        lappend ungated_leaves $leaf
+    }
+}
+set leaves $ungated_leaves
 
 set hung 0
 foreach gate_clock $macro_gates {
