@@ -2,6 +2,9 @@ include = ["signoff/cheddar_occ.limits.toml", "signoff/cheddar_occ_block.toml"]
 design = "design.json"
 
 # The hand-off layout, built for the 1.25 GHz grade, signed off here at the 1.12 GHz limits.
+[vars]
+power_run = "test=workload"
+
 [files]
 synth = "build/synth/cheddar_occ.v"
 def = "build/eco/12_final.def"

@@ -7,6 +7,7 @@ design = "design_1250.json"
 [vars]
 layout = "eco"
 stage = "12_final"
+power_run = "test=workload"
 
 [files]
 synth = "build/synth/cheddar_occ.v"

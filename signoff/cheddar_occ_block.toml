@@ -49,6 +49,9 @@ reason = "a zero-wait AHB-Lite slave serves NONSEQ and SEQ alike and answers IDL
 
 [power]
 mode = "func"
+# The sustained workload, which the power goal judges, unless power_run names another, such as
+# "+test=rows" for two block rows of an 8K frame at the product's block rate.
+workload = "$power_run"
 # Bumps on a 50 um array per rail, VDD and VSS half a pitch apart, each fed at the nearest M9
 # strap of its net. The points follow the outline and the M9 pitch of the power grid.
 sources.VDD = [["M9", 27.16, 25.0], ["M9", 75.16, 25.0], ["M9", 123.16, 25.0], ["M9", 27.16, 75.0], ["M9", 75.16, 75.0], ["M9", 123.16, 75.0], ["M9", 27.16, 125.0], ["M9", 75.16, 125.0], ["M9", 123.16, 125.0]]
