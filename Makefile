@@ -9,7 +9,7 @@ include tools/fold.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all synth units flow gds eco checks-eco power-by-cause views register-file-paths scan-capture ci ci-flow ci-layout ci-signoff ci-equiv equivalence early check pictures signoff clean FORCE
+.PHONY: all synth units flow gds eco checks-eco power-by-cause signoff-rows power-workloads views register-file-paths scan-capture ci ci-flow ci-layout ci-signoff ci-equiv equivalence early check pictures signoff clean FORCE
 
 all: gds eco
 
@@ -309,6 +309,7 @@ signoff: $(PNR)/11_eco.checked $(PNR)/12_final.def $(PNR)/12_final.gds $(PNR)/1_
 	wait $$grade || status=1; \
 	wait $$mission || status=1; \
 	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff/cheddar_occ_1250.log build/signoff/cheddar_occ.log; \
+	$(MAKE) -j1 signoff-rows > build/signoff/rows.log 2>&1 & rows=$$!; \
 	signoff run -j $(SIGNOFF_THREADS) signoff/cheddar_occ_1250.toml -D layout=pnr --only slack \
 		--out $(SIGNOFF_ROUTED_RUN) || status=1; \
 	$(MAKE) -j1 checks-eco || status=1; \
@@ -316,7 +317,37 @@ signoff: $(PNR)/11_eco.checked $(PNR)/12_final.def $(PNR)/12_final.gds $(PNR)/1_
 	$(MAKE) -j1 compare-endpoints-signoff SIGNOFF_RELEASE_RUN=$(SIGNOFF_ROUTED_RUN) \
 		SIGNOFF_ECO_RUN=build/signoff/cheddar_occ_1250 || status=1; \
 	$(MAKE) -j1 check-abstract || status=1; \
+	wait $$rows || status=1; \
+	cat build/signoff/rows.log; \
+	$(MAKE) -s power-workloads || status=1; \
 	exit $$status
+
+# TWO 8K ROWS
+# Sign-off's power and drop on two block rows of an 8K frame at the product's block rate, the
+# bench's run rows, at both periods. The default runs keep the sustained workload, which the
+# power goal judges.
+ROWS_RUNS := build/signoff/rows_1250 build/signoff/rows_1120
+
+signoff-rows: $(ECO)/12_final.def
+	@mkdir -p build/signoff
+	status=0; \
+	signoff run -j 4 signoff/cheddar_occ_1250.toml -D power_run=+test=rows --only power,ir \
+		--out build/signoff/rows_1250 > build/signoff/rows_1250.log 2>&1 & grade=$$!; \
+	signoff run -j 4 signoff/cheddar_occ.toml -D power_run=+test=rows --only power,ir \
+		--out build/signoff/rows_1120 > build/signoff/rows_1120.log 2>&1 & mission=$$!; \
+	wait $$grade || status=1; \
+	wait $$mission || status=1; \
+	grep -E '^(PASS|FAIL|N/A|SIGNOFF)' build/signoff/rows_1250.log build/signoff/rows_1120.log; \
+	exit $$status
+
+# Power by cause, energy a block, the macros' access shares and drop, for both workloads at both
+# periods, from the sign-off runs above. Each grade's stated power a macro is its macro_mw.
+power-workloads:
+	cd scripts && python3 power_by_cause.py \
+		--run "sustained, 800 ps" $(abspath build/signoff/cheddar_occ_1250) 1.68 \
+		--run "two rows, 800 ps" $(abspath build/signoff/rows_1250) 1.68 \
+		--run "sustained, 892.85 ps" $(abspath build/signoff/cheddar_occ) 1.5 \
+		--run "two rows, 892.85 ps" $(abspath build/signoff/rows_1120) 1.5
 
 # POWER BY CAUSE
 # The grade's sign-off power of the hand-off layout against an earlier run's, cause by cause, for
