@@ -37,8 +37,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=covered", "+test=uncovered", "+test=clamp",
-                 "+test=odd_width", "+test=wide", "+test=ties", "+test=core_reset_mark_clear",
-                 "+test=ahb_reset_mark_clear", "+test=ahb_mark_clear", "+test=stalls"]
+                 "+test=odd_width", "+test=wide", "+test=ties", "+test=core_reset",
+                 "+test=ahb_reset", "+test=registers", "+test=stalls"]
   },
   "spec": "doc/plan.rst",
   "model": "model/occ_model_pkg.sv",
