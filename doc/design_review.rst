@@ -812,6 +812,11 @@ The specification's change was reviewed by a reviewer who had no part in it
 and read only the requirements, the plan and the specification. Four findings
 were serious and five minor (R64 to R72).
 
+The bench runs that cover them were named ``ahb_mark_clear``,
+``core_reset_mark_clear`` and ``ahb_reset_mark_clear`` in release 2.1. Since
+release 3.1 they are named after what they test: ``registers``, ``core_reset``
+and ``ahb_reset``.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 8 30 26 22 10
@@ -835,7 +840,7 @@ were serious and five minor (R64 to R72).
        ``clk`` cycles later sets MARK_ERROR, and in between the order is free.
        The same-edge row is gone. The top bench brackets the bound and the
        unit bench measures it.
-     - ``ahb_mark_clear``: 24 errors at random phase from 12 ns before W to
+     - ``registers``: 24 errors at random phase from 12 ns before W to
        15 ns after the bound, STATUS read about 28 ``hclk`` cycles later;
        ``make change-cfg-unit``
      - fixed
@@ -853,7 +858,7 @@ were serious and five minor (R64 to R72).
        reset with ``rst_n`` low for fewer than 3 ``hclk`` cycles that meets a
        set in flight can pass unseen by the crossing, which then keeps the
        clear and sends it after the first set. After a longer reset it holds.
-     - ``core_reset_mark_clear``: 22 clears from 10 ``hclk`` cycles before V
+     - ``core_reset``: 22 clears from 10 ``hclk`` cycles before V
        to 10 after, in two-cycle and 200-cycle resets, with an error at the
        first vector and one after the bound
      - fixed
@@ -866,7 +871,7 @@ were serious and five minor (R64 to R72).
        ``hclk`` cycles after ``rst_n`` falls until the core's first word
        after the reset crosses, by 31 ``clk`` and 9 ``hclk`` cycles after
        ``rst_n`` rises. PENDING is unchanged.
-     - ``core_reset_mark_clear``: STATUS read in every ``hclk`` cycle through
+     - ``core_reset``: STATUS read in every ``hclk`` cycle through
        a core reset of 2 us with a clear at 1 us
      - fixed
    * - R67
@@ -878,7 +883,7 @@ were serious and five minor (R64 to R72).
        after the release carries only clears written after it (the waiting
        flag is reset by ``hresetn`` and the held bit is loaded only at a
        start).
-     - ``ahb_reset_mark_clear``: ``hresetn`` 0 to 30 ``hclk`` cycles after a
+     - ``ahb_reset``: ``hresetn`` 0 to 30 ``hclk`` cycles after a
        clear, for 3 cycles, 0.5 us and 2 us, with an error in the reset and
        one after the bound
      - fixed
@@ -889,7 +894,7 @@ were serious and five minor (R64 to R72).
      - The row covers THRESH, FRAME_SIZE and TRUST, and PENDING behind them.
        A read of STATUS behind a write of STATUS is unchanged, since the
        clear must cross to the core and back.
-     - ``ahb_mark_clear``: a write and a read right behind it on every
+     - ``registers``: a write and a read right behind it on every
        register
      - fixed
    * - R69
@@ -898,7 +903,7 @@ were serious and five minor (R64 to R72).
        byte, halfword or unaligned write gets ERROR and changes nothing.
      - "A word write to STATUS", and a write answered with ERROR clears
        nothing.
-     - ``ahb_mark_clear``: byte writes at 0x8 and 0x9, halfword, doubleword
+     - ``registers``: byte writes at 0x8 and 0x9, halfword, doubleword
        and unaligned writes at 0x9 and 0xA, with MARK_ERROR still 1 30
        ``hclk`` cycles later
      - fixed
@@ -912,7 +917,7 @@ were serious and five minor (R64 to R72).
        write by one handshake, with PENDING 1 meanwhile, but never changes a
        register value. The frame-start row decides which frame uses the
        write.
-     - ``ahb_mark_clear``: THRESH written 1 to 4 ``hclk`` cycles after a
+     - ``registers``: THRESH written 1 to 4 ``hclk`` cycles after a
        clear, each frame starting as soon as PENDING reads 0 and depending on
        the new thresholds
      - fixed
@@ -936,7 +941,7 @@ were serious and five minor (R64 to R72).
        1.8 ns after W + 8 ``hclk`` + 12 ``clk``. That bound is stated for
        them and for the defaults, in place of 100 cycles, and later clears
        keep their own.
-     - ``ahb_reset_mark_clear``: a clear in each of the cycles 1 to 12 after
+     - ``ahb_reset``: a clear in each of the cycles 1 to 12 after
        R, with an error before it and one just after its bound; the unit
        bench holds clears before the first set after ``hresetn`` to it
      - fixed
@@ -1083,4 +1088,66 @@ fault in them.
        wrappers inside the SRAM wrapper, and the macro's arrival is given
        against the registers' (hung one level up so that it matches).
      - ``make check-clock`` (skew with the macro pins counted)
+     - fixed
+
+Review of release 3.0
+---------------------
+
+A review of release 3.0 gave four minor findings (R82 to R85). Each of them
+leaves the hand-off layout as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 22 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - R82
+     - minor (record)
+     - The run record "First synthesis and the entry count" counted 12, 14
+       and 16 entries and called 16 the count nearest the requirements'
+       48,000 cells, though its own trend of about 200 cells an entry puts
+       18 nearer. It did not give the reason for which 16 is kept.
+     - The record and the plan's "Size" give the count at 18 entries, say
+       that 18 is the count nearest the estimate, and keep 16 because a
+       fully flagged block takes 16 + 4 x 18 = 88 cycles at 18 entries,
+       over the grade's 80. The record keeps its text and adds the
+       correction under a heading of its own.
+     - Synthesis at 12, 14, 16 and 18 entries (run record "First synthesis
+       and the entry count", "Correction"); ``make entries``
+     - fixed
+   * - R83
+     - minor (process)
+     - The plan's "Dynamic power" section and its review rows (R76 to R81)
+       landed in commit c4ffc21, after the macro clock gates' RTL in
+       8d72297. The section was reviewed before the gates were signed off,
+       but the history shows the RTL first.
+     - No change to release 3.0. For the next change of the architecture,
+       the plan's section and its review rows land in a commit of their own
+       before the RTL.
+     - The history of the next architectural change
+     - open until then
+   * - R84
+     - minor (style)
+     - The clock tree stage kept the ungated register leaves with ``lmap``
+       and a ``continue`` inside ``expr``, which reads poorly to the next
+       engineer who edits the stage.
+     - A plain loop over the leaves.
+     - ``make``: the clock tree stage's database and the hand-off DEF
+       (b357ad90f7d5) are unchanged
+     - fixed
+   * - R85
+     - minor
+     - Carried from R75 and R78: the power figures rest on a workload of
+       frames 20 to 23 blocks wide, which never reaches the row store's
+       high macro and runs faster than the product.
+     - Bench run ``rows``: two block rows of an 8K frame, 480 blocks wide,
+       at the product's block rate, measured by sign-off's power check at
+       both periods beside the sustained workload (plan, "Dynamic power").
+     - ``make signoff-rows`` and ``make power-workloads`` (run record
+       "Release 3.1")
      - fixed

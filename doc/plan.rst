@@ -1164,18 +1164,62 @@ memory draws far less in a cycle without an access, so the macros' share of
 any saving below is an estimate that rests on that view.
 
 The sustained workload runs frames 20 to 23 blocks wide and 4 high, with
-always-valid ports, at 65.29 cycles a block, so it covers about 266 blocks,
-less than one band of an 8K frame (480 blocks), and never reaches column 256,
-where the row store's high macro begins. The figures belong to that workload,
-not to 8K operation. In an 8K band the row store's reads and writes split
-between its two macros with the same count a block, so the gated row store
-draws about the same. Flagged blocks there have more neighbours inside the
-frame (7.9 against 6.2 on average), which adds some 27% to the re-search's
-reads of F0 and F3 at the same share of flagged blocks, about 0.5 mW with the
-gates. A product at 144 Hz gives a block 80.4 cycles, so every duty above is
-about 1.23 times the product's. The bench run ``wide`` (frames 300 blocks
-wide) checks the high macro's function against the model, and the power
-figure does not cover it.
+always-valid ports, at 65.29 cycles a block, so it covers 252 blocks, less
+than one band of an 8K frame (480 blocks), and never reaches column 256, where
+the row store's high macro begins. 38.5% of its blocks are flagged, and a
+flagged block lists 5.95 neighbours inside the frame on average. The goal
+below is judged on it.
+
+The product's traffic is different. An 8K frame has 480 by 270 blocks, and
+24p film on a 120 Hz panel gives 96 interpolated frames a second, 12.44
+million blocks, one every 90 cycles at 1.12 GHz. The 1.25 GHz grade serves a
+144 Hz panel, one block every 80.4 cycles. The bench run ``rows`` sends the
+first two bands of a 480 x 270 frame, 960 blocks, so the row store's two
+macros are both written in band 0 and read in band 1, and band 1 reads real
+pixels below it as an inner band does. It offers a vector every 90 cycles at
+892.85 ps and every 80, 80, 81, 80 and 81 cycles at 800 ps, with the result
+port always ready and the fill always valid, and fails if a vector is taken a
+whole step after its offer was due. Its scene is drawn again until its
+flagged share and its neighbours a flagged block lie within 3 points and 0.3
+of the sustained workload's (40.1% and 5.95 with seed 1). Its results are
+checked against the model as in every run. Sign-off's power check runs it
+when the configuration's variable ``power_run`` is ``+test=rows``
+(``make signoff-rows``), and the default runs keep the sustained workload.
+
+Both workloads on release 3.0's hand-off layout, each over its whole run,
+from ``make signoff-rows`` and ``make power-workloads``:
+
+==================================  =============  =============  =============  =============
+mW, or as stated                    sustained      two rows       sustained      two rows
+                                    800 ps         800 ps         892.85 ps      892.85 ps
+==================================  =============  =============  =============  =============
+macros' stated power                16.80          16.80          15.00          15.00
+macro clock pins                    12.28          10.30          11.02          8.26
+macro leakage and other pins        1.42           1.40           1.41           1.38
+registers                           6.09           5.94           5.48           5.26
+clock tree                          2.83           2.80           2.55           2.51
+other logic                         3.04           2.62           2.73           2.10
+total                               42.47          39.86          38.18          34.50
+blocks                              252            960            252            960
+run, ns                             13,869         62,446         15,461         77,838
+energy a block, nJ                  2.337          2.593          2.343          2.798
+row store high macro, % of cycles   0.00           0.86           0.00           0.77
+row store low macro, % of cycles    2.65           0.98           2.65           0.88
+ten macros, mean % of cycles        36.49          30.61          36.50          27.38
+static drop VDD / VSS, %            1.75 / 1.45    1.54 / 1.27    1.57 / 1.30    1.27 / 1.06
+==================================  =============  =============  =============  =============
+
+At the product's rate the block draws 2.6 mW less at 800 ps and 3.7 mW less
+at 892.85 ps than on the sustained workload, since the macros are accessed
+in fewer cycles. A block costs more energy, 11% and 19% more, because the
+clock tree, the registers' clock pins, the stated macro power and leakage
+draw in every cycle and a block now lasts 80.4 or 90 cycles instead of
+65.29. The full-width row splits the row store's accesses between its two
+macros (0.86% and 0.98% of cycles at 800 ps), where the sustained workload
+gives the low macro 2.65% and the high one none. The earlier estimate, that
+a full-width row would add about 0.5 mW to the sustained figure, is replaced
+by these measurements. The high macro's share is its access enable's share
+of the run's time, and every share comes from sign-off's activity of the run.
 
 The goal at 800 ps is at most 48.0 mW on the same workload, 25% below
 release 2.1, with the mission's figure at 892.85 ps recorded beside it.
