@@ -6,7 +6,11 @@ package occ_model_pkg;
   localparam int VY_LIMIT     = 12;
   localparam int OWN_VECTOR   = 15;
   localparam int NEIGHBOURS   = 8;
+`ifdef OCC_CAND_ENTRIES
+  localparam int CAND_ENTRIES = `OCC_CAND_ENTRIES;   // a build at another entry count
+`else
   localparam int CAND_ENTRIES = 16;
+`endif
   localparam int ERROR_CEILING = 8191;    // 13 bits, as the trust rule reads an error
 
   // PICTURES OF A FRAME STEP

@@ -16,6 +16,11 @@ module occ_throughput_tb;
   localparam int TRIES       = 200;
   localparam int QUIET_LIMIT = 8000;
 
+  // A block with all eight neighbours lists E/2 of them, at most eight, and its stage B takes
+  // the F0 or F3 window for 16 fill beats and eight rows a candidate.
+  localparam int LISTED       = (CAND_ENTRIES / 2 < NEIGHBOURS) ? CAND_ENTRIES / 2 : NEIGHBOURS;
+  localparam int BLOCK_CYCLES = 16 + BLOCK_SIZE * LISTED;
+
   real clk_period_ns = 0.8;
   int  seed          = 1;
   int  bands         = HEIGHT;
@@ -260,7 +265,7 @@ module occ_throughput_tb;
 
   // STIMULUS
   // Every block below band 0 is flagged, both labels are common, every measured block lists
-  // eight candidates, and each neighbour wins somewhere, so that a result depends on the whole
+  // a full list, and each listed neighbour wins somewhere, so that a result depends on the whole
   // list. The last two hold only for a model of the design's own entry count.
   function automatic void check_stimulus();
     int wins [NEIGHBOURS];
@@ -273,7 +278,7 @@ module occ_throughput_tb;
     for (int i = 0; i < plan.blocks; i++) begin
       if ((plan.labels[i] == NORMAL) != (i < WIDTH))
         fail($sformatf("bench: block (%0d, %0d) has label %0d", i % WIDTH, i / WIDTH, plan.labels[i]));
-      if (measured(i) && plan.candidates[i] == NEIGHBOURS)
+      if (measured(i) && plan.candidates[i] == LISTED)
         full++;
       if (measured(i) && plan.winners[i] != OWN_VECTOR)
         wins[plan.winners[i]]++;
@@ -282,8 +287,8 @@ module occ_throughput_tb;
     $display("frame %0d x %0d, bands 0 to %0d sent, %0d blocks: normal %0d, covered %0d, uncovered %0d",
              WIDTH, HEIGHT, bands - 1, plan.blocks, plan.count_label(NORMAL), plan.count_label(COVERED),
              plan.count_label(UNCOVERED));
-    $display("measured: bands 1 to %0d, columns %0d to %0d, %0d blocks with eight candidates",
-             bands - 1, FIRST_FULL, LAST_FULL, full);
+    $display("measured: bands 1 to %0d, columns %0d to %0d, %0d blocks with %0d candidates",
+             bands - 1, FIRST_FULL, LAST_FULL, full, LISTED);
     line = "winners of the measured blocks by neighbour index:";
     foreach (wins[n])
       line = {line, $sformatf(" %0d", wins[n])};
@@ -293,9 +298,9 @@ module occ_throughput_tb;
     if (model_entries != CAND_ENTRIES)
       return;
     if (full != (bands - 1) * (LAST_FULL - FIRST_FULL + 1))
-      fail($sformatf("bench: only %0d measured blocks have eight candidates", full));
+      fail($sformatf("bench: only %0d measured blocks have %0d candidates", full, LISTED));
     foreach (wins[n])
-      if (wins[n] == 0)
+      if (n < LISTED && wins[n] == 0)
         fail($sformatf("bench: neighbour %0d wins no measured block", n));
   endfunction
 
@@ -349,6 +354,11 @@ module occ_throughput_tb;
     void'($value$plusargs("model_entries=%d", model_entries));
     $display("throughput, seed %0d, clk period %0.5f ns, %0d bands, limit %0.1f cycles a block",
              seed, clk_period_ns, bands, limit_cycles);
+    $display("register file entries: design %0d, model %0d, so %0d candidates and %0d cycles a block",
+             dut.CAND_ENTRIES, CAND_ENTRIES, LISTED, BLOCK_CYCLES);
+    if (dut.CAND_ENTRIES != CAND_ENTRIES)
+      fail($sformatf("bench: the design has %0d register file entries and the model package %0d",
+                     dut.CAND_ENTRIES, CAND_ENTRIES));
     if (bands < 3 || bands > HEIGHT) begin
       fail($sformatf("bench: %0d bands, where 3 to %0d give two rows or more of blocks with eight neighbours",
                      bands, HEIGHT));
@@ -415,6 +425,9 @@ module occ_throughput_tb;
       report_stage_b();
       figure = (accept_mean > result_mean) ? accept_mean : result_mean;
       $display("FIGURE stream_cycles_per_block %0.3f", figure);
+      if ($sformatf("%0.3f", figure) != $sformatf("%0.3f", real'(BLOCK_CYCLES)))
+        fail($sformatf("stream runs at %0.3f cycles a block, where %0d candidates take %0d", figure,
+                       LISTED, BLOCK_CYCLES));
       if (figure > limit_cycles)
         fail($sformatf("stream runs at %0.3f cycles a block, over the limit of %0.1f", figure,
                        limit_cycles));
