@@ -1,6 +1,7 @@
 # Tool commands and their options stand in tools/.
 include tools/tools.mk
 -include tools/sim.mk
+include tools/entries.mk
 include scripts/checks.mk
 include scripts/eco.mk
 include scripts/metal_eco.mk
