@@ -45,6 +45,8 @@ module cheddar_occ #(
 
   import occ_pkg::*;
 
+  localparam int INDEX_BITS = $clog2(CAND_ENTRIES);   // register file index
+
   // RESETS
   logic core_rst;
 
@@ -156,7 +158,7 @@ module cheddar_occ #(
 
   // SCHEDULER
   logic                     own_write;
-  logic [3:0]               own_index;
+  logic [INDEX_BITS-1:0]    own_index;
   logic [ENTRY_BITS-1:0]    own_entry;
   logic                     handover;
   logic [5:0]               hand_block;
@@ -188,7 +190,7 @@ module cheddar_occ #(
   logic [8:0]               advance_column;
   logic                     advance_band_zero;
   logic                     read_own;
-  logic [3:0]               own_read_index;
+  logic [INDEX_BITS-1:0]    own_read_index;
   logic                     hold_near;
   logic                     near_valid;
   logic                     near_half;
@@ -289,14 +291,14 @@ module cheddar_occ #(
 
   // RE-SEARCH
   logic                     write0;
-  logic [3:0]               write0_index;
+  logic [INDEX_BITS-1:0]    write0_index;
   logic [ENTRY_BITS-1:0]    write0_data;
   logic                     write1;
-  logic [3:0]               write1_index;
+  logic [INDEX_BITS-1:0]    write1_index;
   logic [ENTRY_BITS-1:0]    write1_data;
   logic                     read_f0;
   logic                     read_f3;
-  logic [3:0]               far_read_index;
+  logic [INDEX_BITS-1:0]    far_read_index;
   logic                     hold_far;
   logic                     far_valid_f0;
   logic                     far_valid_f3;

@@ -3,27 +3,29 @@ module occ_cand_rf #(
   parameter int CAND_ENTRIES = 16,
   parameter int WIDTH        = occ_pkg::ENTRY_BITS
 ) (
-  input  logic                  clk,
-  input  logic                  scan_en,
+  input  logic                                 clk,
+  input  logic                                 scan_en,
 
   // WRITE PORTS
-  input  logic                  write0,
-  input  logic [3:0]            write0_index,
-  input  logic [WIDTH-1:0]      write0_data,
-  input  logic                  write1,
-  input  logic [3:0]            write1_index,
-  input  logic [WIDTH-1:0]      write1_data,
+  input  logic                                 write0,
+  input  logic [$clog2(CAND_ENTRIES)-1:0]      write0_index,
+  input  logic [WIDTH-1:0]                     write0_data,
+  input  logic                                 write1,
+  input  logic [$clog2(CAND_ENTRIES)-1:0]      write1_index,
+  input  logic [WIDTH-1:0]                     write1_data,
 
   // READ PORTS, ONE PER WINDOW
-  input  logic [3:0]            read_enable,
-  input  logic [3:0][3:0]       read_index,
-  output logic [3:0][WIDTH-1:0] read_data
+  input  logic [3:0]                           read_enable,
+  input  logic [3:0][$clog2(CAND_ENTRIES)-1:0] read_index,
+  output logic [3:0][WIDTH-1:0]                read_data
 );
 
-  // Each of the two banks holds half of the entries, and a list needs 6 to 8.
+  // Each of the two banks holds half of the entries, 6 to 9.
   initial begin
-    assert (CAND_ENTRIES == 12 || CAND_ENTRIES == 14 || CAND_ENTRIES == 16);
+    assert (CAND_ENTRIES >= 12 && CAND_ENTRIES <= 18 && CAND_ENTRIES % 2 == 0);
   end
+
+  localparam int INDEX_BITS = $clog2(CAND_ENTRIES);
 
   logic [WIDTH-1:0] entry [CAND_ENTRIES];
 
@@ -34,8 +36,8 @@ module occ_cand_rf #(
     logic hit1;
     logic entry_clk;
 
-    assign hit0 = write0 & (write0_index == 4'(i));
-    assign hit1 = write1 & (write1_index == 4'(i));
+    assign hit0 = write0 & (write0_index == INDEX_BITS'(i));
+    assign hit1 = write1 & (write1_index == INDEX_BITS'(i));
 
     occ_clock_gate u_gate (
       .clk         (clk),

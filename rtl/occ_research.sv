@@ -4,90 +4,91 @@ module occ_research
 #(
   parameter int CAND_ENTRIES = 16
 ) (
-  input  logic                          clk,
-  input  logic                          rst,
-  input  logic                          scan_en,
+  input  logic                            clk,
+  input  logic                            rst,
+  input  logic                            scan_en,
 
   // OWN ENTRY OF A STARTING BLOCK
-  input  logic                          own_write,
-  input  logic [3:0]                    own_index,
-  input  logic [ENTRY_BITS-1:0]         own_entry,
+  input  logic                            own_write,
+  input  logic [$clog2(CAND_ENTRIES)-1:0] own_index,
+  input  logic [ENTRY_BITS-1:0]           own_entry,
 
   // FLAGGED BLOCK FROM STAGE A
-  input  logic                          handover,
-  input  logic [5:0]                    hand_block,
-  input  logic                          hand_bank,
-  input  logic                          hand_side,       // 0 covered (F0), 1 uncovered (F3)
-  input  logic [1:0]                    hand_slot,       // its F1 or F2 anchor
-  input  logic [GEOMETRY_BITS-1:0]      hand_geometry,
-  input  logic                          hand_trust_enable,
-  input  logic [12:0]                   hand_trust_limit,
-  output logic                          pending,         // a block waits for stage B
-  output logic                          gather_busy,
+  input  logic                            handover,
+  input  logic [5:0]                      hand_block,
+  input  logic                            hand_bank,
+  input  logic                            hand_side,       // 0 covered (F0), 1 uncovered (F3)
+  input  logic [1:0]                      hand_slot,       // its F1 or F2 anchor
+  input  logic [GEOMETRY_BITS-1:0]        hand_geometry,
+  input  logic                            hand_trust_enable,
+  input  logic [12:0]                     hand_trust_limit,
+  output logic                            pending,         // a block waits for stage B
+  output logic                            gather_busy,
 
   // RESULTS IN BLOCK ORDER
-  input  logic                          commit,
-  input  logic [RECORD_BITS-1:0]        commit_record,
-  input  logic [5:0]                    commit_count,    // blocks committed since reset, modulo 64
+  input  logic                            commit,
+  input  logic [RECORD_BITS-1:0]          commit_record,
+  input  logic [5:0]                      commit_count,    // blocks committed since reset, modulo 64
 
   // NEIGHBOURS
-  input  logic [4:0][RECORD_BITS-1:0]   row_above,       // columns bx - 2 to bx + 2
+  input  logic [4:0][RECORD_BITS-1:0]     row_above,       // columns bx - 2 to bx + 2
 
   // REGISTER FILE
-  output logic                          write0,
-  output logic [3:0]                    write0_index,
-  output logic [ENTRY_BITS-1:0]         write0_data,
-  output logic                          write1,
-  output logic [3:0]                    write1_index,
-  output logic [ENTRY_BITS-1:0]         write1_data,
-  output logic                          read_f0,
-  output logic                          read_f3,
-  output logic [3:0]                    read_index,
+  output logic                            write0,
+  output logic [$clog2(CAND_ENTRIES)-1:0] write0_index,
+  output logic [ENTRY_BITS-1:0]           write0_data,
+  output logic                            write1,
+  output logic [$clog2(CAND_ENTRIES)-1:0] write1_index,
+  output logic [ENTRY_BITS-1:0]           write1_data,
+  output logic                            read_f0,
+  output logic                            read_f3,
+  output logic [$clog2(CAND_ENTRIES)-1:0] read_index,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [ENTRY_BITS-1:0]         entry_f0,        // the origins are read by the address generators
-  input  logic [ENTRY_BITS-1:0]         entry_f3,
+  input  logic [ENTRY_BITS-1:0]           entry_f0,        // the origins are read by the address generators
+  input  logic [ENTRY_BITS-1:0]           entry_f3,
   /* verilator lint_on UNUSEDSIGNAL */
 
   // WINDOWS F0 AND F3
-  input  logic [5:0]                    outer_columns,
-  input  logic                          fill_f0,
-  input  logic                          fill_f3,
-  output logic                          hold,
-  output logic                          address_f0,      // token valid at each address generator
-  output logic                          address_f3,
-  output logic [2:0]                    address_row,
+  input  logic [5:0]                      outer_columns,
+  input  logic                            fill_f0,
+  input  logic                            fill_f3,
+  output logic                            hold,
+  output logic                            address_f0,      // token valid at each address generator
+  output logic                            address_f3,
+  output logic [2:0]                      address_row,
 
   // ANCHOR AND LANES
-  output logic [1:0]                    anchor_slot,
-  output logic [2:0]                    anchor_row,
-  input  logic                          next_bilateral,  // the base pass takes the bilateral lane next cycle
-  output logic [2:0]                    lane_f0,         // {bilateral, later, earlier}
-  output logic [2:0]                    lane_f3,
-  input  logic [2:0][10:0]              lane_sum,
+  output logic [1:0]                      anchor_slot,
+  output logic [2:0]                      anchor_row,
+  input  logic                            next_bilateral,  // the base pass takes the bilateral lane next cycle
+  output logic [2:0]                      lane_f0,         // {bilateral, later, earlier}
+  output logic [2:0]                      lane_f3,
+  input  logic [2:0][10:0]                lane_sum,
 
   // RELEASES AND RESULT
-  output logic                          bank_release,
-  output logic                          release_bank,
-  output logic                          slot_release,
-  output logic [1:0]                    release_slot,
-  output logic                          block_read,      // the block's last read reached its window
-  output logic [1:0]                    read_block,
-  output logic                          result,
-  output logic [1:0]                    result_block,
-  output logic [VECTOR_BITS-1:0]        result_vector,
-  output logic [3:0]                    result_index,
-  output logic [13:0]                   result_score,
-  output logic                          result_found     // a trusted candidate won
+  output logic                            bank_release,
+  output logic                            release_bank,
+  output logic                            slot_release,
+  output logic [1:0]                      release_slot,
+  output logic                            block_read,      // the block's last read reached its window
+  output logic [1:0]                      read_block,
+  output logic                            result,
+  output logic [1:0]                      result_block,
+  output logic [VECTOR_BITS-1:0]          result_vector,
+  output logic [3:0]                      result_index,
+  output logic [13:0]                     result_score,
+  output logic                            result_found     // a trusted candidate won
 );
 
-  localparam int HALF = CAND_ENTRIES / 2;
+  localparam int HALF       = CAND_ENTRIES / 2;
+  localparam int INDEX_BITS = $clog2(CAND_ENTRIES);
 
   localparam int LANE_EA = 0;
   localparam int LANE_LA = 1;
   localparam int LANE_BI = 2;
 
-  function automatic logic [3:0] file_index(input logic bank, input logic [2:0] entry);
-    return bank ? 4'(HALF) + 4'(entry) : 4'(entry);
+  function automatic logic [INDEX_BITS-1:0] file_index(input logic bank, input logic [2:0] entry);
+    return bank ? INDEX_BITS'(HALF) + INDEX_BITS'(entry) : INDEX_BITS'(entry);
   endfunction
 
   // Block numbers run modulo 64; a is at or past b when a - b wraps below 32.

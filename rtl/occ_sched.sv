@@ -4,105 +4,106 @@ module occ_sched
 #(
   parameter int CAND_ENTRIES = 16
 ) (
-  input  logic                      clk,
-  input  logic                      rst,
+  input  logic                            clk,
+  input  logic                            rst,
 
   // VECTOR PORT
-  input  logic                      vec_valid,
-  output logic                      vec_ready,
-  input  logic [31:0]               vec_data,
+  input  logic                            vec_valid,
+  output logic                            vec_ready,
+  input  logic [31:0]                     vec_data,
 
   // RESULT PORT
-  output logic                      res_valid,
-  input  logic                      res_ready,
-  output logic [31:0]               res_data,
+  output logic                            res_valid,
+  input  logic                            res_ready,
+  output logic [31:0]                     res_data,
 
   // FILL PORT
-  input  logic                      fill_valid,
-  output logic                      fill_ready,
-  input  logic [1:0]                fill_window,
-  input  logic                      fill_last_beat,
-  input  logic [5:0]                inner_columns,
-  input  logic [5:0]                outer_columns,
-  input  logic [3:0]                fill_write,
+  input  logic                            fill_valid,
+  output logic                            fill_ready,
+  input  logic [1:0]                      fill_window,
+  input  logic                            fill_last_beat,
+  input  logic [5:0]                      inner_columns,
+  input  logic [5:0]                      outer_columns,
+  input  logic [3:0]                      fill_write,
 
   // CONFIGURATION AND STATUS
-  input  logic [63:0]               cfg_word,        // {trust_enable, trust_limit, height, width, t_side, t_match}
-  input  logic                      cfg_valid,
-  input  logic                      mark_clear,      // MARK_ERROR clear taken from hclk
-  output logic [7:0]                status_word,     // {mark_error, frame_tag}
+  input  logic [63:0]                     cfg_word,        // {trust_enable, trust_limit, height, width, t_side, t_match}
+  input  logic                            cfg_valid,
+  input  logic                            mark_clear,      // MARK_ERROR clear taken from hclk
+  output logic [7:0]                      status_word,     // {mark_error, frame_tag}
 
   // OWN ENTRY OF A STARTING BLOCK
-  output logic                      own_write,
-  output logic [3:0]                own_index,
-  output logic [ENTRY_BITS-1:0]     own_entry,
+  output logic                            own_write,
+  output logic [$clog2(CAND_ENTRIES)-1:0] own_index,
+  output logic [ENTRY_BITS-1:0]           own_entry,
 
   // FLAGGED BLOCK TO STAGE B
-  output logic                      handover,
-  output logic [5:0]                hand_block,
-  output logic                      hand_bank,
-  output logic                      hand_side,
-  output logic [1:0]                hand_slot,
-  output logic [GEOMETRY_BITS-1:0]  hand_geometry,
-  output logic                      hand_trust_enable,
-  output logic [12:0]               hand_trust_limit,
-  input  logic                      pending,
-  input  logic                      gather_busy,
+  output logic                            handover,
+  output logic [5:0]                      hand_block,
+  output logic                            hand_bank,
+  output logic                            hand_side,
+  output logic [1:0]                      hand_slot,
+  output logic [GEOMETRY_BITS-1:0]        hand_geometry,
+  output logic                            hand_trust_enable,
+  output logic [12:0]                     hand_trust_limit,
+  input  logic                            pending,
+  input  logic                            gather_busy,
 
   // STAGE B EVENTS
-  input  logic                      bank_release,
-  input  logic                      release_bank,
-  input  logic                      slot_release,
-  input  logic [1:0]                release_slot,
-  input  logic                      block_read,
-  input  logic [1:0]                read_block,
-  input  logic                      result,
-  input  logic [1:0]                result_block,
-  input  logic [VECTOR_BITS-1:0]    result_vector,
-  input  logic [3:0]                result_index,
-  input  logic [13:0]               result_score,
-  input  logic                      result_found,    // a trusted candidate won
+  input  logic                            bank_release,
+  input  logic                            release_bank,
+  input  logic                            slot_release,
+  input  logic [1:0]                      release_slot,
+  input  logic                            block_read,
+  input  logic [1:0]                      read_block,
+  input  logic                            result,
+  input  logic [1:0]                      result_block,
+  input  logic [VECTOR_BITS-1:0]          result_vector,
+  input  logic [3:0]                      result_index,
+  input  logic [13:0]                     result_score,
+  input  logic                            result_found,    // a trusted candidate won
 
   // COMMIT IN BLOCK ORDER
-  output logic                      commit,
-  output logic [5:0]                commit_count,
-  output logic                      commit_row_start,
-  output logic [RECORD_BITS-1:0]    commit_record,
+  output logic                            commit,
+  output logic [5:0]                      commit_count,
+  output logic                            commit_row_start,
+  output logic [RECORD_BITS-1:0]          commit_record,
 
   // ROW STORE READS
-  output logic                      advance,
-  output logic [8:0]                advance_column,
-  output logic                      advance_band_zero,
+  output logic                            advance,
+  output logic [8:0]                      advance_column,
+  output logic                            advance_band_zero,
 
   // STAGE A READS OF F1 AND F2
-  output logic                      read_own,
-  output logic [3:0]                read_index,
-  input  logic [VECTOR_BITS-1:0]    own_vector,      // from the F1 read register
-  output logic                      hold,
-  output logic                      address_valid,
-  output logic                      address_half,
-  output logic                      address_anchor,
-  output logic [2:0]                address_step,
+  output logic                            read_own,
+  output logic [$clog2(CAND_ENTRIES)-1:0] read_index,
+  input  logic [VECTOR_BITS-1:0]          own_vector,      // from the F1 read register
+  output logic                            hold,
+  output logic                            address_valid,
+  output logic                            address_half,
+  output logic                            address_anchor,
+  output logic [2:0]                      address_step,
 
   // ANCHOR STORE
-  output logic                      anchor_load,
-  output logic [1:0]                anchor_pair,
-  output logic [1:0]                anchor_slot_f1,
-  output logic [1:0]                anchor_slot_f2,
-  output logic [2:0]                anchor_row,
+  output logic                            anchor_load,
+  output logic [1:0]                      anchor_pair,
+  output logic [1:0]                      anchor_slot_f1,
+  output logic [1:0]                      anchor_slot_f2,
+  output logic [2:0]                      anchor_row,
 
   // LANES AND LABEL
-  output logic                      base_bilateral,
-  output logic                      next_bilateral,  // base_bilateral a cycle ahead
-  output logic                      base_anchored,
-  output logic                      base_first,
-  input  logic [13:0]               error_bi,
-  output logic [15:0]               t_match,
-  output logic [15:0]               t_side,
-  input  logic [1:0]                label
+  output logic                            base_bilateral,
+  output logic                            next_bilateral,  // base_bilateral a cycle ahead
+  output logic                            base_anchored,
+  output logic                            base_first,
+  input  logic [13:0]                     error_bi,
+  output logic [15:0]                     t_match,
+  output logic [15:0]                     t_side,
+  input  logic [1:0]                      label
 );
 
-  localparam int HALF = CAND_ENTRIES / 2;
+  localparam int HALF       = CAND_ENTRIES / 2;
+  localparam int INDEX_BITS = $clog2(CAND_ENTRIES);
 
   localparam logic [1:0] F0 = 2'd0;
   localparam logic [1:0] F1 = 2'd1;
@@ -354,7 +355,7 @@ module occ_sched
                & ~gather_busy;
 
   assign own_write = start;
-  assign own_index = new_bank ? 4'(HALF) : 4'd0;
+  assign own_index = new_bank ? INDEX_BITS'(HALF) : '0;
   assign own_entry = {next_block[3:0], half_f2, half_f1, full_f2, full_f1, start_vector};
 
   assign advance           = start;
@@ -418,7 +419,7 @@ module occ_sched
   // Stage 0 addresses the register file, stage 1 the address generators,
   // stage 5 the anchor store, and stage 6 feeds the lanes.
   assign read_own       = stage[0].valid & ~hold;
-  assign read_index     = a_bank ? 4'(HALF) : 4'd0;
+  assign read_index     = a_bank ? INDEX_BITS'(HALF) : '0;
   assign address_valid  = stage[1].valid;
   assign address_half   = stage[1].kind == KIND_BILATERAL;
   assign address_anchor = stage[1].kind == KIND_ANCHOR;
