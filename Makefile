@@ -287,7 +287,7 @@ ci-equiv: ci-flow
 	signoff run -j 2 signoff/cheddar_occ_1250.toml -D layout=pnr -D stage=6_detail_place \
 		--only equiv,rtl --out build/signoff/ci_equiv
 
-ci: ci-signoff ci-layout ci-equiv bench-internal throughput cfg-unit
+ci: ci-signoff ci-layout ci-equiv bench-internal throughput cfg-unit entries
 
 # SIGNOFF_ARGS=--record writes a run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=

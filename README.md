@@ -88,7 +88,9 @@ both periods, and its cycle counts do not depend on the period.
   and `htrans[0]` has (integration notes, "Test"). The layout flow budgets
   `scan_en` from the mean `clk` arrival, which leaves the `hclk` registers'
   enable pins about 95 ps; they take it through a branch of their own.
-- The bench runs only at 16 register file entries.
+- At 12 register file entries no bench run reaches a gather that waits for
+  the result of the block two before it, which the runs at 16 and 18 entries
+  do, so that wait is not checked at 12.
 
 ## Building
 
@@ -101,7 +103,9 @@ OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
   through detailed placement with the spare cells, the early sign-off,
   sign-off's `equiv` and `rtl` checks and the project's equivalence check on
   the placed netlist, the project's checks on the placed layout, the bench's
-  internal checks, the stream throughput test and the crossing's unit bench.
+  internal checks, the stream throughput test, the crossing's unit bench, and
+  the bench and the stream throughput test at 12, 16 and 18 register file
+  entries (`make entries`).
 - `make` builds the routed layout and its leakage recovery, the hand-off
   layout.
 - `make signoff` does the same from a clean checkout, signs off the hand-off
