@@ -996,9 +996,9 @@ the design and one minor (R73 to R75).
        figures belong to it, and an estimate of what a full-width row and
        the product's rate would change.
      - Bench run ``wide`` (frames 300 blocks wide) checks the high macro's
-       function; no power run covers a full-width row, since the bench is
-       locked for this release
-     - fixed (documents); power at full width open
+       function; no power run covered a full-width row in release 3.0, since
+       the bench was locked for that release
+     - fixed (documents); power at full width measured in release 3.1 (R85)
 
 Dynamic power
 -------------
@@ -1057,7 +1057,7 @@ fault in them.
        (frames 300 blocks wide, two bands) against the model, on the RTL
        and on the final netlist in sign-off.
      - Bench run ``wide`` (sign-off ``bench`` and ``gatesim``)
-     - fixed (function); power at full width open (R75)
+     - fixed (function); power at full width measured in release 3.1 (R85)
    * - R79
      - minor
      - With the gates every macro's ``enable`` is a clock gate's enable,
@@ -1112,13 +1112,16 @@ leaves the hand-off layout as it was.
        and 16 entries and called 16 the count nearest the requirements'
        48,000 cells, though its own trend of about 200 cells an entry puts
        18 nearer. It did not give the reason for which 16 is kept.
-     - The record and the plan's "Size" give the count at 18 entries, say
-       that 18 is the count nearest the estimate, and keep 16 because a
-       fully flagged block takes 16 + 4 x 18 = 88 cycles at 18 entries,
-       over the grade's 80. The record keeps its text and adds the
-       correction under a heading of its own.
+     - The record and the plan's "Size" give the count at 18 entries
+       (24,924 logic cells against 24,230 at 16), say that 18 is the count
+       nearest the estimate, and keep 16: by the requirements' rule a fully
+       flagged block would take 16 + 4 x 18 = 88 cycles, over the grade's
+       80, and in this design the two extra entries hold nothing, since a
+       block lists at most eight neighbours. The record keeps its text and
+       adds the correction under a heading of its own.
      - Synthesis at 12, 14, 16 and 18 entries (run record "First synthesis
-       and the entry count", "Correction"); ``make entries``
+       and the entry count", "Correction"); ``make entries`` measures 64,
+       80 and 80 cycles a block at 12, 16 and 18 entries
      - fixed
    * - R83
      - minor (process)
@@ -1149,5 +1152,6 @@ leaves the hand-off layout as it was.
        at the product's block rate, measured by sign-off's power check at
        both periods beside the sustained workload (plan, "Dynamic power").
      - ``make signoff-rows`` and ``make power-workloads`` (run record
-       "Release 3.1")
+       "Release 3.1"): 39.86 mW at 800 ps and 34.50 mW at 892.85 ps, the
+       high macro accessed in 0.86% and 0.77% of cycles
      - fixed

@@ -449,6 +449,15 @@ and 1.45% (10.2 mV) on VSS at 42.47 mW at 1.25 GHz, and 1.57% and 1.30% at
 38.18 mW at 1.12 GHz (sign-off runs 31 and 32 on the layout of commit
 4b863fd).
 
+For the chip's power and thermal budget, the block's power at the product's
+traffic is the two-row workload's (plan, "Dynamic power"): the first two
+bands of an 8K frame, 960 blocks with a vector every 80.4 cycles at 1.25 GHz
+(144 Hz panel) and every 90 cycles at 1.12 GHz (120 Hz panel). On release
+3.0's layout sign-off gives 39.86 mW and a drop of 1.54% on VDD and 1.27% on
+VSS at 1.25 GHz, and 34.50 mW, 1.27% and 1.06% at 1.12 GHz, or 2.59 and
+2.80 nJ a block. The sustained workload, at 65.29 cycles a block, stays the
+worst case for the drop.
+
 Estimates
 ---------
 

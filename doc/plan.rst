@@ -426,11 +426,14 @@ entry's place in the list and the set of neighbours that the gather wrote,
 since the list follows the index order with L last. Every one of the 1,024
 storage flops is read by some port, so synthesis keeps them all.
 
-E is a parameter limited to 12, 14 or 16 by an assertion, since each bank
-needs E/2 entries. E stays at 16, because each bank then holds a block's eight
-candidates. At 18 a bank would have a ninth entry, and with eight neighbours
-there is nothing to put in it. The entry count was set from the first
-synthesis (see the run records).
+E is a parameter that an assertion holds to the requirements' range, an even
+count from 12 to 18, since each bank holds E/2 entries, and the file's indices
+take as many bits as E needs. E stays at 16, because each bank then holds a
+block's eight candidates. At 12 a list keeps six of them and a fully flagged
+block takes 64 cycles. At 18 a bank would have a ninth entry, and with eight
+neighbours there is nothing to put in it, so the block still takes 80 cycles
+rather than the 88 of the requirements' rule. ``make entries`` runs the bench
+and the stream throughput test at 12, 16 and 18 entries.
 
 Row store
 ---------
@@ -642,9 +645,13 @@ buffers, repair cells and clock buffers (28,132 cells after routing).
 The gap lies in the estimate. Counted unit by unit from the function, the plan
 came to about 27,000 cells with layout's share (design review, R9), and
 synthesis confirms that order (run records, "First synthesis and the entry
-count"). An entry moves the count by a few hundred cells, so no entry count in
+count"). Two entries move the count by 340 to 700 cells, so no entry count in
 the accepted range of 12 to 18 comes near 48,000, and no logic is added to
-reach a size.
+reach a size. The 1.25 GHz grade's synthesis gives 23,468, 23,809, 24,230 and
+24,924 logic cells at 12, 14, 16 and 18 entries. 18 is the count nearest the
+estimate, but its two extra entries hold nothing (section "Candidate register
+file"), and the requirements' rule of 16 cycles plus four an entry would give
+a fully flagged block 88 cycles, over the grade's 80. E stays at 16.
 
 The locked limits plan 46,600 cells, twice the planned 23,300, since synthesis
 settings alone move the count by half. The 1.25 GHz grade, synthesized at

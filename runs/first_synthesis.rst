@@ -119,3 +119,39 @@ Commands
 - The other entry counts came from the same synthesis command with the
   entry count given (``CAND_ENTRIES`` of the Makefile), each written to a
   folder of its own so that the flow's netlist stayed as it was.
+
+Correction: the count at 18 entries
+-----------------------------------
+
+Added for release 3.1. The counts above stop at 16 entries, and the sentence
+that calls 16 the count nearest the planned 48,000 cells is wrong by the
+table's own trend: every two entries add cells, so 18 entries would come
+nearer. The synthesis of the current RTL (commit d367380, which sizes the
+register file's indices from the entry count so that 18 entries work at all)
+at 800 ps gives:
+
+======================================  ========  ========  ========  ========
+figure                                  E = 12    E = 14    E = 16    E = 18
+======================================  ========  ========  ========  ========
+cells (macros aside)                    23,477    23,818    24,239    24,933
+logic cells (sign-off's ``size``)       23,468    23,809    24,230    24,924
+registers                               6,027     6,155     6,283     6,283
+area with macros, um2                   10,520.5  10,584.7  10,651.5  10,666.0
+======================================  ========  ========  ========  ========
+
+18 entries give the count nearest the requirements' estimate, 51.9% of it
+against 50.5% at 16, and still nowhere near it. 16 is kept for the reason
+that the plan ("Candidate register file") gives and this record did not. A
+block lists at most eight neighbours, so each bank of 16 entries holds a
+whole list. At 18 each bank has a ninth entry that nothing fills: synthesis
+removes the two entries (the register count does not move), and the
+five-bit index adds 694 cells that serve no function. The requirements'
+rule of 16 cycles plus four an entry gives a fully flagged block 88 cycles
+at 18 entries, over the 1.25 GHz grade's 80. In this design the block still
+takes 80 cycles at 18, since the ninth entries stay empty (``make entries``
+measures 64.000, 80.000 and 80.000 cycles a block at 12, 16 and 18 entries),
+so 18 would buy nothing but cells.
+
+The counts come from ``make synth CAND_ENTRIES=N SYNTH=build/synth_N`` on
+commit d367380's RTL. At 16 that netlist is byte for byte the one before the
+index change (sha256 eb1b47ed...), so the hand-off layout stands.

@@ -9,75 +9,79 @@ Overflow is the global router's, in tracks over the capacity it holds back,
 and DRC the detailed router's count (sign-off's DRC for sign-off rows). Area is that of all cells and macros. The stand-in runs used a
 small netlist of our own with the real ports and SRAMs.
 
-==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
-run                         RTL      stage reached        WNS, ps   TNS, ps  hold,    overflow  DRC         area, um2
-                                                                             ps
-==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
-stand-in, partial blockage  own      placement failed     \-        \-       \-       \-        not routed  \-
-stand-in, SLVT free         own      detailed placement   +62.6     0        -15.3    0         not routed  8,247 (50%)
-stand-in, SLVT barred       own      detailed placement   +14.4     0        -14.0    0         not routed  8,242 (50%)
-first synthesis, E = 16     90218d7  synthesis            met       \-       \-       \-        \-          10,025
-first placement             90218d7  detailed placement   +102.5    0        -5.6     0         not routed  10,776 (56%)
-LVT flops in layout         a667d40  detailed placement   +98.1     0        -6.0     0         not routed  10,761 (56%)
-register file region        9641a2b  detailed placement   +77.5     0        -4.9     0         not routed  10,752 (56%)
-gated nets built apart      9641a2b  clock tree           \-        \-       \-       \-        not routed  \-
-trunk end untouchable       9641a2b  clock tree           -997.2    -38,665  -655.7   0         not routed  10,790 (56%)
-first route                 9641a2b  detailed route       +89.4     0        +9.2     0         0           10,958 (57%)
-sign-off 1, names clash     9641a2b  sign-off, 8 failed   +112.3    0        +8.5     0         0           10,958 (57%)
-sign-off 2, sparse grid     9641a2b  sign-off, IR 6.5%    +110.5    0        +5.4     0         0           10,958 (57%)
-sign-off 3, denser grid     9641a2b  sign-off PASS        +91.9     0        +9.1     2         0           10,975 (57%)
-sign-off 4, GRT a fifth     9641a2b  sign-off PASS        +77.1     0        +8.1     0         0           10,977 (57%)
-sign-off 5, region moved    9641a2b  sign-off PASS        +78.6     0        +7.0     0         0           10,985 (57%)
-sign-off 6, clean clone     9641a2b  sign-off PASS        +78.6     0        +7.0     0         0           10,985 (57%)
-fill by column, routed      eda97a5  ECO stage            +70.5     0        +8.6     0         0           10,956 (57%)
-sign-off 7, fill by column  eda97a5  sign-off PASS        +79.3     0        +6.5     0         0           10,956 (57%)
-sign-off 8, clean clone     eda97a5  sign-off PASS        +79.3     0        +6.5     0         0           10,956 (57%)
-64-bit file, routed         b5e76aa  ECO stage            +34.2     0        +8.3     0         0           11,661 (58%)
-sign-off 9, 64-bit file     b5e76aa  sign-off PASS        +35.9     0        +7.0     0         0           11,661 (58%)
-sign-off 10, final bench    b5e76aa  sign-off PASS        +35.9     0        +7.0     0         0           11,661 (58%)
-sign-off 11, release 1.0    b5e76aa  sign-off PASS        +35.9     0        +7.0     0         0           11,661 (58%)
-leakage ECO, half share     b5e76aa  ECO, slack checks    +35.7     0        +8.1     \-        not judged  11,661 (58%)
-leakage ECO, four rounds    b5e76aa  ECO, own timing      +25.5     0        +8.6     \-        \-          11,661 (58%)
-sign-off 12, leakage ECO    b5e76aa  sign-off PASS        +34.0     0        +8.1     0         0           11,661 (58%)
-leakage ECO, seven rounds   b5e76aa  ECO, own timing      +25.1     0        +9.4     \-        \-          11,661 (58%)
-sign-off 13, release 1.1    b5e76aa  sign-off PASS (1.0)  +35.9     0        +7.0     0         0           11,661 (58%)
-sign-off 14, release 1.1    b5e76aa  sign-off PASS (ECO)  +32.1     0        +8.4     0         0           11,661 (58%)
-release 1.0 at 800 ps       b5e76aa  clock tree           -75.4     \-       \-       \-        not routed  \-
-grade, first layout         b5e76aa  ECO stage            +16.7     0        +4.8     0         0           11,729 (58%)
-sign-off 15, grade          b5e76aa  sign-off, IR 3.31%   +24.6     0        +7.7     0         0           11,729 (58%)
-sign-off 16, 1.12 GHz       b5e76aa  sign-off, record     +117.5    0        +7.7     0         0           11,729 (58%)
-M5 every 2.7 um             b5e76aa  ECO stage            +21.2     0        +9.2     0         0           11,702 (58%)
-fill port slice             8db3708  ECO stage            +31.4     0        +7.7     0         0           11,875 (59%)
-sign-off 17, grade          8db3708  sign-off PASS        +31.7     0        +8.3     0         0           11,875 (59%)
-sign-off 18, 1.12 GHz       8db3708  sign-off PASS        +124.5    0        +8.3     0         0           11,875 (59%)
-sign-off 19, release 2.0    8db3708  sign-off PASS        +31.7     0        +8.3     0         0           11,875 (59%)
-sign-off 20, release 2.0    8db3708  sign-off PASS, 1.12  +124.5    0        +8.3     0         0           11,875 (59%)
-spare cells, first enable   8db3708  detailed route       +20.0     0        +8.3     0         0           \-
-spare cells                 8db3708  ECO stage            +27.7     0        +5.3     0         0           11,940 (59%)
-metal change, trial         mark     metal ECO            +19.9     0        +8.3     \-        0           unchanged
-metal change, spare base    mark     metal ECO            -63.5     \-       +8.2     \-        0           unchanged
-metal change, repairs       mark     metal ECO            +26.5     0        +8.2     \-        0           unchanged
-mark clear, synthesis       54ef9c2  synthesis            \-        \-       \-       \-        \-          10,649
-spare cells, reviewed kit   8db3708  ECO stage            +17.3     0        +7.1     0         0           11,950 (59%)
-sign-off, base, first       8db3708  sign-off, electrical +28.9     0        +6.3     0         0           11,950 (59%)
-base, chains off spares     8db3708  ECO stage            +21.3     0        +5.4     0         0           11,949 (59%)
-sign-off 21, 2.1 base       8db3708  sign-off PASS        +24.0     0        +8.2     0         0           11,949 (59%)
-sign-off 22, 2.1 base       8db3708  sign-off PASS, 1.12  +116.9    0        +8.2     0         0           11,949 (59%)
-metal change on the base    mark     metal ECO            +21.2     0        +8.7     \-        0           unchanged
-sign-off 23, 2.1            mark     sign-off, record     +23.9     0        +8.2     0         0           unchanged
-sign-off 24, 2.1            mark     sign-off, record     +116.8    0        +8.2     0         0           unchanged
-sign-off 25, 2.1, recorded  mark     sign-off PASS        +23.9     0        +8.2     0         0           unchanged
-sign-off 26, 2.1, recorded  mark     sign-off PASS, 1.12  +116.8    0        +8.2     0         0           unchanged
-sign-off 27, release 2.1    mark     sign-off PASS        +23.9     0        +8.2     0         0           unchanged
-sign-off 28, release 2.1    mark     sign-off PASS, 1.12  +116.8    0        +8.2     0         0           unchanged
-sign-off 29, 3.0 first      8d72297  sign-off, leakage    +26.2     0        +6.6     0         0           \-
-sign-off 30, 3.0 first      8d72297  sign-off PASS, 1.12  +119.1    0        +6.6     0         0           \-
-scan_en branch, routed      8d72297  ECO stage            +23.6     0        +8.0     0         0           11,979 (60%)
-sign-off 31, 3.0            8d72297  sign-off PASS        +30.4     0        +7.4     0         0           11,979 (60%)
-sign-off 32, 3.0            8d72297  sign-off PASS, 1.12  +123.2    0        +7.4     0         0           11,979 (60%)
-sign-off 33, release 3.0    8d72297  sign-off PASS        +30.4     0        +7.4     0         0           11,979 (60%)
-sign-off 34, release 3.0    8d72297  sign-off PASS, 1.12  +123.2    0        +7.4     0         0           11,979 (60%)
-==========================  =======  ===================  ========  =======  =======  ========  ==========  ===================
+==========================  =======  ====================  ========  =======  =======  ========  ==========  ===================
+run                         RTL      stage reached         WNS, ps   TNS, ps  hold,    overflow  DRC         area, um2
+                                                                              ps
+==========================  =======  ====================  ========  =======  =======  ========  ==========  ===================
+stand-in, partial blockage  own      placement failed      \-        \-       \-       \-        not routed  \-
+stand-in, SLVT free         own      detailed placement    +62.6     0        -15.3    0         not routed  8,247 (50%)
+stand-in, SLVT barred       own      detailed placement    +14.4     0        -14.0    0         not routed  8,242 (50%)
+first synthesis, E = 16     90218d7  synthesis             met       \-       \-       \-        \-          10,025
+first placement             90218d7  detailed placement    +102.5    0        -5.6     0         not routed  10,776 (56%)
+LVT flops in layout         a667d40  detailed placement    +98.1     0        -6.0     0         not routed  10,761 (56%)
+register file region        9641a2b  detailed placement    +77.5     0        -4.9     0         not routed  10,752 (56%)
+gated nets built apart      9641a2b  clock tree            \-        \-       \-       \-        not routed  \-
+trunk end untouchable       9641a2b  clock tree            -997.2    -38,665  -655.7   0         not routed  10,790 (56%)
+first route                 9641a2b  detailed route        +89.4     0        +9.2     0         0           10,958 (57%)
+sign-off 1, names clash     9641a2b  sign-off, 8 failed    +112.3    0        +8.5     0         0           10,958 (57%)
+sign-off 2, sparse grid     9641a2b  sign-off, IR 6.5%     +110.5    0        +5.4     0         0           10,958 (57%)
+sign-off 3, denser grid     9641a2b  sign-off PASS         +91.9     0        +9.1     2         0           10,975 (57%)
+sign-off 4, GRT a fifth     9641a2b  sign-off PASS         +77.1     0        +8.1     0         0           10,977 (57%)
+sign-off 5, region moved    9641a2b  sign-off PASS         +78.6     0        +7.0     0         0           10,985 (57%)
+sign-off 6, clean clone     9641a2b  sign-off PASS         +78.6     0        +7.0     0         0           10,985 (57%)
+fill by column, routed      eda97a5  ECO stage             +70.5     0        +8.6     0         0           10,956 (57%)
+sign-off 7, fill by column  eda97a5  sign-off PASS         +79.3     0        +6.5     0         0           10,956 (57%)
+sign-off 8, clean clone     eda97a5  sign-off PASS         +79.3     0        +6.5     0         0           10,956 (57%)
+64-bit file, routed         b5e76aa  ECO stage             +34.2     0        +8.3     0         0           11,661 (58%)
+sign-off 9, 64-bit file     b5e76aa  sign-off PASS         +35.9     0        +7.0     0         0           11,661 (58%)
+sign-off 10, final bench    b5e76aa  sign-off PASS         +35.9     0        +7.0     0         0           11,661 (58%)
+sign-off 11, release 1.0    b5e76aa  sign-off PASS         +35.9     0        +7.0     0         0           11,661 (58%)
+leakage ECO, half share     b5e76aa  ECO, slack checks     +35.7     0        +8.1     \-        not judged  11,661 (58%)
+leakage ECO, four rounds    b5e76aa  ECO, own timing       +25.5     0        +8.6     \-        \-          11,661 (58%)
+sign-off 12, leakage ECO    b5e76aa  sign-off PASS         +34.0     0        +8.1     0         0           11,661 (58%)
+leakage ECO, seven rounds   b5e76aa  ECO, own timing       +25.1     0        +9.4     \-        \-          11,661 (58%)
+sign-off 13, release 1.1    b5e76aa  sign-off PASS (1.0)   +35.9     0        +7.0     0         0           11,661 (58%)
+sign-off 14, release 1.1    b5e76aa  sign-off PASS (ECO)   +32.1     0        +8.4     0         0           11,661 (58%)
+release 1.0 at 800 ps       b5e76aa  clock tree            -75.4     \-       \-       \-        not routed  \-
+grade, first layout         b5e76aa  ECO stage             +16.7     0        +4.8     0         0           11,729 (58%)
+sign-off 15, grade          b5e76aa  sign-off, IR 3.31%    +24.6     0        +7.7     0         0           11,729 (58%)
+sign-off 16, 1.12 GHz       b5e76aa  sign-off, record      +117.5    0        +7.7     0         0           11,729 (58%)
+M5 every 2.7 um             b5e76aa  ECO stage             +21.2     0        +9.2     0         0           11,702 (58%)
+fill port slice             8db3708  ECO stage             +31.4     0        +7.7     0         0           11,875 (59%)
+sign-off 17, grade          8db3708  sign-off PASS         +31.7     0        +8.3     0         0           11,875 (59%)
+sign-off 18, 1.12 GHz       8db3708  sign-off PASS         +124.5    0        +8.3     0         0           11,875 (59%)
+sign-off 19, release 2.0    8db3708  sign-off PASS         +31.7     0        +8.3     0         0           11,875 (59%)
+sign-off 20, release 2.0    8db3708  sign-off PASS, 1.12   +124.5    0        +8.3     0         0           11,875 (59%)
+spare cells, first enable   8db3708  detailed route        +20.0     0        +8.3     0         0           \-
+spare cells                 8db3708  ECO stage             +27.7     0        +5.3     0         0           11,940 (59%)
+metal change, trial         mark     metal ECO             +19.9     0        +8.3     \-        0           unchanged
+metal change, spare base    mark     metal ECO             -63.5     \-       +8.2     \-        0           unchanged
+metal change, repairs       mark     metal ECO             +26.5     0        +8.2     \-        0           unchanged
+mark clear, synthesis       54ef9c2  synthesis             \-        \-       \-       \-        \-          10,649
+spare cells, reviewed kit   8db3708  ECO stage             +17.3     0        +7.1     0         0           11,950 (59%)
+sign-off, base, first       8db3708  sign-off, electrical  +28.9     0        +6.3     0         0           11,950 (59%)
+base, chains off spares     8db3708  ECO stage             +21.3     0        +5.4     0         0           11,949 (59%)
+sign-off 21, 2.1 base       8db3708  sign-off PASS         +24.0     0        +8.2     0         0           11,949 (59%)
+sign-off 22, 2.1 base       8db3708  sign-off PASS, 1.12   +116.9    0        +8.2     0         0           11,949 (59%)
+metal change on the base    mark     metal ECO             +21.2     0        +8.7     \-        0           unchanged
+sign-off 23, 2.1            mark     sign-off, record      +23.9     0        +8.2     0         0           unchanged
+sign-off 24, 2.1            mark     sign-off, record      +116.8    0        +8.2     0         0           unchanged
+sign-off 25, 2.1, recorded  mark     sign-off PASS         +23.9     0        +8.2     0         0           unchanged
+sign-off 26, 2.1, recorded  mark     sign-off PASS, 1.12   +116.8    0        +8.2     0         0           unchanged
+sign-off 27, release 2.1    mark     sign-off PASS         +23.9     0        +8.2     0         0           unchanged
+sign-off 28, release 2.1    mark     sign-off PASS, 1.12   +116.8    0        +8.2     0         0           unchanged
+sign-off 29, 3.0 first      8d72297  sign-off, leakage     +26.2     0        +6.6     0         0           \-
+sign-off 30, 3.0 first      8d72297  sign-off PASS, 1.12   +119.1    0        +6.6     0         0           \-
+scan_en branch, routed      8d72297  ECO stage             +23.6     0        +8.0     0         0           11,979 (60%)
+sign-off 31, 3.0            8d72297  sign-off PASS         +30.4     0        +7.4     0         0           11,979 (60%)
+sign-off 32, 3.0            8d72297  sign-off PASS, 1.12   +123.2    0        +7.4     0         0           11,979 (60%)
+sign-off 33, release 3.0    8d72297  sign-off PASS         +30.4     0        +7.4     0         0           11,979 (60%)
+sign-off 34, release 3.0    8d72297  sign-off PASS, 1.12   +123.2    0        +7.4     0         0           11,979 (60%)
+sign-off 35, 3.1            d367380  sign-off PASS         +30.4     0        +7.4     0         0           11,979 (60%)
+sign-off 36, 3.1            d367380  sign-off PASS, 1.12   +123.2    0        +7.4     0         0           11,979 (60%)
+two-row power, 1.25 GHz     d367380  power and drop        \-        \-       \-       \-        \-          11,979 (60%)
+two-row power, 1.12 GHz     d367380  power and drop        \-        \-       \-       \-        \-          11,979 (60%)
+==========================  =======  ====================  ========  =======  =======  ========  ==========  ===================
 
 Records:
 
@@ -140,6 +144,12 @@ Records:
 - Release 3.0: the fold proof, make signoff on a clean clone of the release
   commit, the project's checks, the recovery's comparisons, the abstract,
   make views and make check-views.
+- Release 3.1: the two-row workload at the product's rate, power of both
+  workloads at both periods (sign-off runs 35 and 36 and the two-row power
+  runs), the register file at 12, 16 and 18 entries and the index width that
+  18 needed, and the renamed runs.
+- First synthesis and the entry count, "Correction": the count at 18 entries
+  and the reason for keeping 16.
 
 CI
 --

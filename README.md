@@ -11,21 +11,25 @@ a 400 MHz fabric clock, full scan, and 20 clusters of spare cells for
 metal-only changes. The layout is built for a 1.25 GHz grade and signed off
 both at 1.25 GHz and at the mission's 1.12 GHz, on release 1.1's die and pins.
 
-![Routed layout of release 3.0 (make runs/routed.png)](runs/routed.png)
+![Routed layout of releases 3.0 and 3.1 (make runs/routed.png)](runs/routed.png)
 
 ## Targets and results
 
-Release 3.0 is commit 881501b. It folds release 2.1's MARK_ERROR clear into
-the RTL, gates each SRAM macro's clock in the cycles without an access, and
-places the spare clusters whole again. `make signoff` on a clean clone of it
-rebuilt the layout to the DEFs of sign-off runs 31 and 32, gave SIGNOFF PASS
-with `signoff/cheddar_occ_1250.toml` (1.25 GHz) and `signoff/cheddar_occ.toml`
-(1.12 GHz), and every project check passed (sign-off runs 33 and 34, run
-record "Release 3.0"). The figures come from that run and, where the row
-names a make target, from the project's checks on the same layout. Nothing is
-pending, so `signoff/pending` does not exist. Figures through the SRAM rest on
-its typical-only view, so they are estimates, the power figures most of all
-(see "Open").
+Release 3.1 is a verification release of release 3.0's layout. Release 3.0
+(commit 881501b) folded release 2.1's MARK_ERROR clear into the RTL, gated
+each SRAM macro's clock in the cycles without an access, and placed the spare
+clusters whole again. Release 3.1 keeps its hand-off
+layout (DEF sha256 b357ad90f7d5), adds a power workload of two full block rows
+of an 8K frame at the product's block rate, and runs the bench and the stream
+test at 12, 16 and 18 register file entries. `make signoff` on the working
+build gave SIGNOFF PASS with `signoff/cheddar_occ_1250.toml` (1.25 GHz) and
+`signoff/cheddar_occ.toml` (1.12 GHz), every project check passed, and the
+two-row power ran at both periods (sign-off runs 35 and 36, run record
+"Release 3.1"). The figures come from that run and, where the row names a make
+target, from the project's checks on the same layout. Nothing is pending,
+so `signoff/pending` does not exist. Figures through the SRAM rest on its
+typical-only view, so they are estimates, the power figures most of all (see
+"Open").
 
 | target | limit | 1.25 GHz | 1.12 GHz | from |
 |---|---|---|---|---|
@@ -34,10 +38,12 @@ its typical-only view, so they are estimates, the power figures most of all
 | fabric clock, scan shift at 100 MHz | slack >= 0 | met | met | sign-off `slack` |
 | throughput, sustained and slowest run | <= 80 / <= 90 cycles a block | 65.29 and 76.49 | same | bench |
 | fully flagged stream, full width | <= 80 cycles a block | 80.000 | 80.000 | `make throughput` |
+| register file entries 12, 16, 18 | bench passes; stream <= 80 (<= 90 where 16 + 4E > 80) | 64.000, 80.000, 80.000 cycles a block | same | `make entries` |
 | unflagged latency | <= 34 cycles | 32 | 32 | bench |
 | total power, sustained workload | <= 48.0 mW (goal, 1.25 GHz) | 42.47 mW | 38.18 mW | sign-off `power`, `goals` |
+| total power, two 8K block rows at 80.4 / 90 cycles a block | recorded | 39.86 mW, 2.59 nJ a block | 34.50 mW, 2.80 nJ a block | `make signoff-rows` |
 | leakage at TT | <= 1.3215 mW (goal) | 1.3173 mW | same | sign-off `goals` |
-| static IR drop per rail | <= 3%, SRAM at 1.68 / 1.5 mW | 1.75% VDD, 1.45% VSS | 1.57%, 1.30% | sign-off `ir` |
+| static IR drop per rail | <= 3%, SRAM at 1.68 / 1.5 mW | 1.75% VDD, 1.45% VSS (two rows 1.54%, 1.27%) | 1.57%, 1.30% (two rows 1.27%, 1.06%) | sign-off `ir` |
 | clock insertion, skew | <= 350 ps, <= 80 ps | 269.5 ps, 25.7 ps at SS | same | `make check-clock` |
 | SLVT share of cells | <= 25% | 2.8% | same | `make check-slvt` |
 | die, pins | release 1.1's abstract | 300 pins, 445 shapes equal | same | `make check-abstract` |
@@ -52,19 +58,21 @@ its typical-only view, so they are estimates, the power figures most of all
 | hand-off views | agree with the design | met | \- | `make check-views` |
 
 Release 2.1's 64.25 mW at 1.25 GHz fell to 42.47 mW, 21.36 mW of it at the
-macros' clock pins. The plan in `doc/` derives the sizes, margins, guard
-bands, the spare cells' reach and the macro clock gates. The bench runs at
-both periods, and its cycle counts do not depend on the period.
+macros' clock pins. At the product's traffic, two block rows of an 8K frame
+with a vector every 80.4 cycles at 1.25 GHz and every 90 at 1.12 GHz, the
+block draws 39.86 and 34.50 mW, and the row store's high macro is accessed in
+0.86% and 0.77% of cycles (plan, "Dynamic power"). The plan in `doc/` derives
+the sizes, margins, guard bands, the spare cells' reach and the macro clock
+gates. The bench runs at both periods, and its cycle counts do not depend on
+the period.
 
 ## Open
 
 - The power figures are estimates. The kit's SRAM view charges 1.345 pJ on
   every clock edge, and nearly all of the 21.78 mW saved is that charge on
   edges without an access, which a compiled memory would largely not draw;
-  the rest of the logic saved 0.43 mW. The power workload covers about 266
-  blocks of frames 20 to 23 blocks wide, never reaches the row store's high
-  macro and is no full 8K row; the plan estimates what a full row would add
-  (about 0.5 mW), and no run measures it.
+  the rest of the logic saved 0.43 mW. The two-row workload covers 960 blocks
+  of one frame's first two bands, not a whole 8K frame.
 - The chip's top-level owner has not yet accepted the abstract, which only our
   own trial has routed against. It equals release 1.1's.
 - The fully flagged stream runs at exactly 80.000 cycles a block against the
@@ -90,7 +98,12 @@ both periods, and its cycle counts do not depend on the period.
   enable pins about 95 ps; they take it through a branch of their own.
 - At 12 register file entries no bench run reaches a gather that waits for
   the result of the block two before it, which the runs at 16 and 18 entries
-  do, so that wait is not checked at 12.
+  do, so that wait is not checked at 12. The bench's internal checks run only
+  at 16 entries.
+- The requirements give a fully flagged block 16 cycles plus four an entry,
+  88 at 18 entries. A block lists at most eight neighbours, so in this design
+  it takes 80 cycles at 18 as at 16, and `make entries` checks 16 plus eight
+  cycles a listed candidate.
 
 ## Building
 
@@ -103,17 +116,21 @@ OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
   through detailed placement with the spare cells, the early sign-off,
   sign-off's `equiv` and `rtl` checks and the project's equivalence check on
   the placed netlist, the project's checks on the placed layout, the bench's
-  internal checks, the stream throughput test, the crossing's unit bench, and
-  the bench and the stream throughput test at 12, 16 and 18 register file
-  entries (`make entries`).
+  internal checks, the stream throughput test, the crossing's unit bench, the
+  two-row run `rows` at both periods on the RTL (`make bench-rows`), and the
+  bench and the stream throughput test at 12, 16 and 18 register file entries
+  (`make entries`).
 - `make` builds the routed layout and its leakage recovery, the hand-off
   layout.
 - `make signoff` does the same from a clean checkout, signs off the hand-off
   layout with both configurations side by side (`signoff/cheddar_occ_1250.toml`
   and `signoff/cheddar_occ.toml`), and runs the project's checks on it, the
   recovery's endpoint comparisons in both timers, its leakage and the
-  abstract against release 1.1's. `SIGNOFF_ARGS=--record` writes the figures
-  to `runs/signoff.csv`.
+  abstract against release 1.1's. Beside them `make signoff-rows` gives
+  sign-off's power and drop on the two-row run at both periods (variable
+  `power_run`), and `make power-workloads` tables both workloads by cause.
+  `SIGNOFF_ARGS=--record` writes the figures of the two default runs to
+  `runs/signoff.csv`.
 - `make views` writes the hand-off views into `build/views` (`clk` at
   800 ps), and `make check-views` checks them after a sign-off run.
 - `make fold-proof` proves the synthesis of the folded RTL equal to that of
@@ -126,7 +143,9 @@ OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
   `make metal-eco CHANGE_NETLIST=...`, then checked with `make metal-eco-check`,
   `metal-eco-bad` and `metal-eco-proof` (integration notes, "Later metal-only
   changes"). Only the first step has run on release 3.0, with no change.
-- `make bench` runs the bench in the four-state simulator.
+- `make bench` runs the bench in the four-state simulator, `make entries-bad`
+  and `make bench-rows-bad` see the entry-count and two-row tests fail on bad
+  inputs.
 
 ## Releases
 
@@ -138,14 +157,15 @@ OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
 | 2.1 base | e67d4c2 | release 2.0's function with 20 spare-cell clusters in the base layers (run record "Spare cells") |
 | 2.1 | f53a347 | STATUS.MARK_ERROR write-one-to-clear, made in metal through the base's spares (run records "MARK_ERROR clear", "Metal-only change" and "Release 2.1") |
 | 3.0 | 881501b | all-layer build: the MARK_ERROR clear in the RTL, a clock gate at each SRAM macro, the spare clusters whole, the recovery keeping the patch allowance (run records "Dynamic power" and "Release 3.0") |
+| 3.1 | (this release) | release 3.0's layout with the two-row power workload, the bench and stream test at 12, 16 and 18 entries, the register file's indices sized from the count (run record "Release 3.1") |
 
 A release builds in a fresh clone with `git checkout` of its commit, then
 `make signoff`, `make views` and `make check-views`. In release 1.1,
 `make signoff` builds both layouts and signs off each with its own
 configuration (`signoff/cheddar_occ.toml`, `signoff/cheddar_occ_eco.toml`); in
-2.0, 2.1's base and 3.0 it signs off one hand-off layout with both grades'
-configurations; in 2.1 it builds the base and the change and signs off the
-changed layout with both. Each release passed with nothing pending.
-Release 2.1's layout was rebuilt from f53a347 for release 3.0's power
-comparison, with the hand-off DEFs of its sign-off runs (run record "Dynamic
-power"). The commits after release 3.0 change only documents and run records.
+2.0, 2.1's base, 3.0 and 3.1 it signs off one hand-off layout with both
+grades' configurations, and in 3.1 also the two-row workload's power at both
+periods; in 2.1 it builds the base and the change and signs off the changed
+layout with both. Each release passed with nothing pending. Release 2.1's
+layout was rebuilt from f53a347 for release 3.0's power comparison, with the
+hand-off DEFs of its sign-off runs (run record "Dynamic power").
