@@ -162,5 +162,42 @@ keep the names that the runs had when they were written.
 The release run
 ---------------
 
-The release run is recorded here once it has run on a clean clone of the
-release commit.
+Release 3.1 is commit 34e7603. ``make signoff`` on a clean clone of it, with
+the build folder empty and the lock beside the clone, rebuilt synthesis (the
+netlist sha256 eb1b47ed36c2), every layout stage and the leakage recovery to
+the routed DEF 8df6fcc35bd5 and the hand-off DEF b357ad90f7d5, release 3.0's,
+signed off the hand-off layout with both configurations side by side, ran the
+two-row power at both periods beside the routed layout's timing, the
+project's checks, the recovery's endpoint comparisons in both timers, its
+leakage and the abstract comparison, and tabled both workloads. It exited 0
+in 35 min 14 s. ``make views`` (52 s) and ``make check-views`` (45 s)
+followed and passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS cheddar_occ_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cheddar_occ: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   build/signoff/rows_1250.log:PASS  power        4 of 4 items passed, 317 s
+   build/signoff/rows_1250.log:PASS  ir           2 of 2 items passed, 450 s
+   build/signoff/rows_1120.log:PASS  power        4 of 4 items passed, 318 s
+   build/signoff/rows_1120.log:PASS  ir           2 of 2 items passed, 446 s
+   checks passed: floorplan scan reset clock slvt region feeds spares
+   CHECK PASS leakage
+   CHECK PASS compare_endpoints          (layout tool's timing)
+   CHECK PASS compare_endpoints          (sign-off's timing)
+   CHECK PASS abstract: 300 pins and 445 shapes as in the table
+   CHECK PASS views
+
+Both ``record`` checks found the figures of sign-off runs 35 and 36 in
+``runs/signoff.csv`` (17 of 17 items), and the lock check passed. The
+release run's table of both workloads equals the one above to the last
+digit. Its sustained figures are release 3.0's: setup +30.4 ps at SS and hold
++7.4 ps at FF at 1.25 GHz, +123.2 ps at 1.12 GHz, leakage 1.3173 mW at TT,
+coverage 100%, and 29 of 30 and 17 of 20 mutants caught.
+
+Not run in the release run: the bench at 12 and 18 entries and the two-row
+run on the RTL, the stream throughput test, the early sign-off and sign-off's
+``equiv`` and ``rtl`` on the placed layout, which CI runs (``.ci/run`` on a
+fresh clone of 34e7603 passed in 8 min 32 s), and the synthesis at 12, 14 and
+18 entries, which ran on the working tree (run record "First synthesis and
+the entry count", "Correction").

@@ -81,6 +81,8 @@ sign-off 35, 3.1            d367380  sign-off PASS         +30.4     0        +7
 sign-off 36, 3.1            d367380  sign-off PASS, 1.12   +123.2    0        +7.4     0         0           11,979 (60%)
 two-row power, 1.25 GHz     d367380  power and drop        \-        \-       \-       \-        \-          11,979 (60%)
 two-row power, 1.12 GHz     d367380  power and drop        \-        \-       \-       \-        \-          11,979 (60%)
+sign-off 37, release 3.1    d367380  sign-off PASS         +30.4     0        +7.4     0         0           11,979 (60%)
+sign-off 38, release 3.1    d367380  sign-off PASS, 1.12   +123.2    0        +7.4     0         0           11,979 (60%)
 ==========================  =======  ====================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -147,12 +149,21 @@ Records:
 - Release 3.1: the two-row workload at the product's rate, power of both
   workloads at both periods (sign-off runs 35 and 36 and the two-row power
   runs), the register file at 12, 16 and 18 entries and the index width that
-  18 needed, and the renamed runs.
+  18 needed, the renamed runs, and make signoff on a clean clone of the
+  release commit (sign-off runs 37 and 38).
 - First synthesis and the entry count, "Correction": the count at 18 entries
   and the reason for keeping 16.
 
 CI
 --
+
+``.ci/run`` on a fresh clone of commit 34e7603 (release 3.1), with an empty
+environment but for the system's PATH, ran ``make -j4 ci`` in 8 min 32 s and
+passed, with nothing else on the machine. Besides release 3.0's list it ran
+the two-row run at both periods and the bench and stream test at 12, 16 and
+18 entries. The first try, on commit 7d2cd1d, stopped in synthesis, since
+nothing set ``FLOW_HOME``; ``.ci/run`` now sets it and ``PDK_ROOT`` to the
+machine's folders where the runner leaves them unset.
 
 ``.ci/run`` on a fresh clone of commit 881501b (release 3.0), with an empty
 HOME and only the system's PATH, ran ``make -j4 ci`` in 6 min 47 s and passed,

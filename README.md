@@ -15,21 +15,21 @@ both at 1.25 GHz and at the mission's 1.12 GHz, on release 1.1's die and pins.
 
 ## Targets and results
 
-Release 3.1 is a verification release of release 3.0's layout. Release 3.0
-(commit 881501b) folded release 2.1's MARK_ERROR clear into the RTL, gated
-each SRAM macro's clock in the cycles without an access, and placed the spare
-clusters whole again. Release 3.1 keeps its hand-off
+Release 3.1 is commit 34e7603, a verification release of release 3.0's
+layout. Release 3.0 (commit 881501b) folded release 2.1's MARK_ERROR clear
+into the RTL, gated each SRAM macro's clock in the cycles without an access,
+and placed the spare clusters whole again. Release 3.1 keeps its hand-off
 layout (DEF sha256 b357ad90f7d5), adds a power workload of two full block rows
 of an 8K frame at the product's block rate, and runs the bench and the stream
-test at 12, 16 and 18 register file entries. `make signoff` on the working
-build gave SIGNOFF PASS with `signoff/cheddar_occ_1250.toml` (1.25 GHz) and
-`signoff/cheddar_occ.toml` (1.12 GHz), every project check passed, and the
-two-row power ran at both periods (sign-off runs 35 and 36, run record
-"Release 3.1"). The figures come from that run and, where the row names a make
-target, from the project's checks on the same layout. Nothing is pending,
-so `signoff/pending` does not exist. Figures through the SRAM rest on its
-typical-only view, so they are estimates, the power figures most of all (see
-"Open").
+test at 12, 16 and 18 register file entries. `make signoff` on a clean clone
+of it rebuilt the layout to release 3.0's DEFs, gave SIGNOFF PASS with
+`signoff/cheddar_occ_1250.toml` (1.25 GHz) and `signoff/cheddar_occ.toml`
+(1.12 GHz), ran the two-row power at both periods, and every project check
+passed (sign-off runs 37 and 38, run record "Release 3.1"). The figures come
+from that run and, where the row names a make target, from the project's
+checks on the same layout. Nothing is pending, so `signoff/pending` does not
+exist. Figures through the SRAM rest on its typical-only view, so they are
+estimates, the power figures most of all (see "Open").
 
 | target | limit | 1.25 GHz | 1.12 GHz | from |
 |---|---|---|---|---|
@@ -157,7 +157,7 @@ OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
 | 2.1 base | e67d4c2 | release 2.0's function with 20 spare-cell clusters in the base layers (run record "Spare cells") |
 | 2.1 | f53a347 | STATUS.MARK_ERROR write-one-to-clear, made in metal through the base's spares (run records "MARK_ERROR clear", "Metal-only change" and "Release 2.1") |
 | 3.0 | 881501b | all-layer build: the MARK_ERROR clear in the RTL, a clock gate at each SRAM macro, the spare clusters whole, the recovery keeping the patch allowance (run records "Dynamic power" and "Release 3.0") |
-| 3.1 | (this release) | release 3.0's layout with the two-row power workload, the bench and stream test at 12, 16 and 18 entries, the register file's indices sized from the count (run record "Release 3.1") |
+| 3.1 | 34e7603 | release 3.0's layout with the two-row power workload, the bench and stream test at 12, 16 and 18 entries, the register file's indices sized from the count (run record "Release 3.1") |
 
 A release builds in a fresh clone with `git checkout` of its commit, then
 `make signoff`, `make views` and `make check-views`. In release 1.1,
@@ -168,4 +168,5 @@ grades' configurations, and in 3.1 also the two-row workload's power at both
 periods; in 2.1 it builds the base and the change and signs off the changed
 layout with both. Each release passed with nothing pending. Release 2.1's
 layout was rebuilt from f53a347 for release 3.0's power comparison, with the
-hand-off DEFs of its sign-off runs (run record "Dynamic power").
+hand-off DEFs of its sign-off runs (run record "Dynamic power"). The commits
+after release 3.1 change only documents and run records.
