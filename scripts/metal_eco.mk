@@ -9,6 +9,9 @@ CHANGE_NETLIST ?= build/change/synth/cheddar_occ.v
 METAL := build/change/metal
 METAL_LAYOUT := build/change/layout
 METAL_THREADS ?= 4
+# New registers held to a cluster (REGISTER CLUSTER a line), and the longest run before a hop.
+METAL_PLACES ?=
+METAL_REACH ?= 60
 METAL_PYTHON = PYTHONPATH=eco/metal python3
 METAL_SCRIPTS := eco/metal/netlist.py eco/metal/rectify.py eco/metal/spares.py
 METAL_CELLS := $(METAL)/cells.json
@@ -25,7 +28,7 @@ $(METAL)/base.stamp: FORCE
 
 $(METAL)/inputs.stamp: $(METAL)/base.stamp $(CHANGE_NETLIST) FORCE
 	@test -f $(CHANGE_NETLIST) || { echo "metal change: $(CHANGE_NETLIST) is missing"; exit 1; }
-	$(call stamp,$@,$(METAL)/base.stamp $(CHANGE_NETLIST) $(METAL_SCRIPTS) tools/tools.mk)
+	$(call stamp,$@,$(METAL)/base.stamp $(CHANGE_NETLIST) $(METAL_SCRIPTS) tools/tools.mk $(METAL_PLACES),$(METAL_REACH))
 
 $(METAL)/layout.stamp: $(METAL)/inputs.stamp FORCE
 	$(call stamp,$@,$(METAL)/inputs.stamp eco/metal/apply.tcl eco/common.tcl $(FLOW_COMMON))
@@ -64,7 +67,8 @@ $(METAL)/mapped.v: $(METAL)/expressions.v
 $(METAL)/changes.txt $(METAL)/registers.json $(METAL)/spares.txt &: $(METAL)/mapped.v $(METAL)/plan.json
 	$(METAL_PYTHON) eco/metal/spares.py assign --base $(METAL_BASE)/12_final.v --def $(METAL_BASE)/12_final.def \
 		--cells $(METAL_CELLS) --plan $(METAL)/plan.json --mapped $(METAL)/mapped.v --changes $(METAL)/changes.txt \
-		--map $(METAL)/registers.json --table $(METAL)/spares.txt > $(METAL)/assign.log 2>&1 \
+		--map $(METAL)/registers.json --table $(METAL)/spares.txt $(if $(METAL_PLACES),--places $(METAL_PLACES)) \
+		--reach $(METAL_REACH) > $(METAL)/assign.log 2>&1 \
 		|| { tail -20 $(METAL)/assign.log; exit 1; }
 	$(METAL_PYTHON) eco/metal/spares.py check --base $(METAL_BASE)/12_final.v --changes $(METAL)/changes.txt \
 		--cells $(METAL_CELLS) --new $(CHANGE_NETLIST) --map $(METAL)/registers.json > $(METAL)/changes_check.log 2>&1; \
@@ -117,3 +121,36 @@ metal-eco-proof: $(METAL_LAYOUT)/12_final.v $(METAL)/registers.json
 		--map $(METAL)/registers.json --out $(METAL_EQ)/in
 	$(call metal_eq_job,$(METAL_EQ_BUDGET)) > $(METAL_EQ)/job.yaml
 	cd $(METAL_EQ) && $(EQ_CHECK) job.yaml > check.log 2>&1; status=$$?; tail -3 check.log; exit $$status
+
+# REACH
+# Each run of the patch and each touched net of the base, timed in sign-off's extraction of the
+# changed layout and of the base: setup at SS and hold at FF, one corner a session. The base's
+# parasitics come from a sign-off run of its own configuration (make signoff makes it).
+PATCH_REACH := build/change/reach
+PATCH_REACH_BEFORE ?= build/signoff/base_parasitics
+PATCH_REACH_AFTER ?= build/signoff/cheddar_occ_1250_result_stall
+PATCH_REACH_INPUTS := scripts/patch_reach.tcl scripts/eco_layout.tcl flow/settings.tcl constraints/cheddar_occ_func.sdc
+
+.PHONY: patch-reach
+
+$(PATCH_REACH)/nets.txt: $(METAL)/changes.txt
+	@mkdir -p $(PATCH_REACH)
+	$(METAL_PYTHON) eco/metal/spares.py touched --base $(METAL_BASE)/12_final.v --changes $< > $@
+
+$(PATCH_REACH)/after_%.txt: $(PATCH_REACH)/nets.txt $(METAL_LAYOUT)/12_final.odb $(PATCH_REACH_INPUTS)
+	@test -f $(PATCH_REACH_AFTER)/parasitics/$(call uppercase,$*).spef || { echo "reach: no parasitics in $(PATCH_REACH_AFTER)"; exit 1; }
+	THREADS=$(METAL_THREADS) ODB=$(METAL_LAYOUT)/12_final.odb SPEF=$(PATCH_REACH_AFTER)/parasitics/$(call uppercase,$*).spef \
+		SDC=constraints/cheddar_occ_func.sdc CORNER=$* CHANGES=$(METAL)/changes.txt NETS=$< OUT=$@ \
+		$(PLACE_AND_ROUTE) scripts/patch_reach.tcl > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+
+$(PATCH_REACH)/before_%.txt: $(PATCH_REACH)/nets.txt $(METAL_BASE)/12_final.odb $(PATCH_REACH_INPUTS)
+	@test -f $(PATCH_REACH_BEFORE)/parasitics/$(call uppercase,$*).spef || { echo "reach: no parasitics in $(PATCH_REACH_BEFORE)"; exit 1; }
+	THREADS=$(METAL_THREADS) ODB=$(METAL_BASE)/12_final.odb SPEF=$(PATCH_REACH_BEFORE)/parasitics/$(call uppercase,$*).spef \
+		SDC=constraints/cheddar_occ_func.sdc CORNER=$* NETS=$< OUT=$@ \
+		$(PLACE_AND_ROUTE) scripts/patch_reach.tcl > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+
+uppercase = $(shell echo $(1) | tr a-z A-Z)
+
+patch-reach: $(foreach side,before after,$(foreach corner,ss ff,$(PATCH_REACH)/$(side)_$(corner).txt)) scripts/patch_reach.py
+	python3 scripts/patch_reach.py --before-ss $(PATCH_REACH)/before_ss.txt --before-ff $(PATCH_REACH)/before_ff.txt \
+		--after-ss $(PATCH_REACH)/after_ss.txt --after-ff $(PATCH_REACH)/after_ff.txt --out $(PATCH_REACH)/reach.txt

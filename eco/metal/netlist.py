@@ -287,7 +287,7 @@ def register_key(name):
 # every register and the outputs of every macro, each seeded by its name so that two netlists
 # draw the same patterns for the same name.
 class Model:
-    def __init__(self, netlist, library, width=8192, seed=1, constants=None, free=None):
+    def __init__(self, netlist, library, width=131072, seed=1, constants=None, free=None):
         self.netlist = netlist
         self.library = library
         self.width = width

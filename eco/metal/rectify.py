@@ -185,6 +185,15 @@ class Rectifier:
         log(f"registers: {len(self.m0.registers)} in the base, {len(self.m1.registers)} in the new netlist, "
             f"{len(self.new_registers)} new, {len(removed)} removed")
         log(f"endpoints changed: {len(self.changed)}")
+
+        # An endpoint that reads a new register in the new netlist but whose patterns agree with
+        # the base either does not depend on it or depends on it under a condition that the
+        # patterns miss. Only the formal proof of the changed layout can tell, so they are named.
+        readers = fanout_nets(self.m1, self.new_outputs())
+        unseen = sorted(key for key in self.e1 if key in self.e0 and key not in self.changed
+                        and any(net in readers for _, _, net in endpoint_nets(self.m1, key)))
+        log(f"endpoints that read a new register with patterns equal to the base's: {len(unseen)}"
+            + (f" ({', '.join(unseen[:8])})" if unseen else ""))
         if removed:
             log(f"{len(removed)} registers of the base are not in the new netlist and stay unread, such as {removed[0]}")
 

@@ -211,6 +211,10 @@ class Assignment:
         with open(args.plan) as text:
             self.plan = json.load(text)
         self.mapped = nl.Netlist(args.mapped)
+        self.pinned, self.delays = read_pinned(args.places) if args.places else ({}, {})
+        self.reach = args.reach * self.units
+        self.hops = []
+        self.delayed = []
         self.changes = []
         self.created = []
         self.used = {}
@@ -237,18 +241,21 @@ class Assignment:
         self.created.append(name)
         return name
 
-    def nearest(self, master, anchor, clock=None):
+    def nearest(self, master, anchor, clock=None, cluster=None):
         best = None
         for spare in self.inventory.free:
             if spare["name"] in self.taken or spare["master"] != master:
                 continue
             if clock is not None and spare.get("clock") != clock:
                 continue
+            if cluster is not None and spare["cluster"] != cluster:
+                continue
             distance = manhattan(spare["place"], anchor)
             if best is None or distance < best[0]:
                 best = (distance, spare)
         if best is None:
-            raise SystemExit(f"no free spare {master}" + (f" on {clock}" if clock else ""))
+            raise SystemExit(f"no free spare {master}" + (f" on {clock}" if clock else "")
+                             + (f" in cluster {cluster}" if cluster else ""))
         self.taken.add(best[1]["name"])
         return best[1]
 
@@ -305,10 +312,16 @@ class Assignment:
             nodes[cell] = {"master": mapped.cells[cell][0], "nets": [resolve(n) for n in mapped.cells[cell][1].values()]}
         for key, ports in register_ports.items():
             nodes["register:" + key] = {"master": "SDFHx1_ASAP7_75t_L", "nets": [resolve(p) for p in ports]}
+        # An input with several equal base nets (copies behind a buffer tree) pulls a node towards
+        # the copy nearest it.
         fixed = {}
         for port, place in port_place.items():
             if place is not None:
-                fixed[resolve(port)] = place
+                fixed[resolve(port)] = [place]
+        for port, nets in choices.items():
+            copies = [self.net_place(net) for net in nets if not net.startswith("<") and self.net_place(net)]
+            if len(copies) > 1:
+                fixed[resolve(port)] = copies
         position = {}
 
         def relax():
@@ -326,7 +339,8 @@ class Assignment:
                     points = []
                     for net in node["nets"]:
                         if net in fixed:
-                            points.append(fixed[net])
+                            here = position.get(name) or centre
+                            points.append(min(fixed[net], key=lambda place: manhattan(place, here)))
                         points += [p for p in net_points.get(net, []) if p is not position.get(name)]
                     position[name] = centroid(points) or centre
 
@@ -334,6 +348,16 @@ class Assignment:
         cell_of = {}
         self.register_map = {}
         flops = {}
+        for key, cluster in sorted(self.pinned.items()):
+            if key not in register_ports:
+                raise SystemExit(f"placement list names {key}, which is not a new register of the patch")
+            clock = next(r["clock"] for r in plan["new_registers"] if r["key"] == key)
+            spare = self.nearest("SDFHx1_ASAP7_75t_L", position.get("register:" + key) or centre, clock, cluster)
+            flops[key] = spare
+            self.register_map[spare["name"]] = key
+            placed["register:" + key] = spare
+            position["register:" + key] = spare["place"]
+            self.used[spare["name"]] = spare
         relax()
         while len(placed) < len(nodes):
             def anchored(name):
@@ -433,6 +457,100 @@ class Assignment:
             self.changes.append(("disconnect", entry["cell"], entry["pin"]))
             self.changes.append(("connect", entry["cell"], entry["pin"], net))
 
+    # HOPS
+    # A net whose new loads lie farther than the reach from its driver gets a spare BUFx4f on the
+    # way: the buffer takes the net as one more load and drives the far loads on a net of its own.
+    # The buffer is the free one that shortens the longest leg most, and a leg still too long gets
+    # the next, so a run across the block becomes a chain of hops between clusters.
+    def new_loads(self):
+        loads = {}
+        for index, change in enumerate(self.changes):
+            if change[0] != "connect":
+                continue
+            master = self.base.cells[change[1]][0]
+            if self.library[master]["pins"].get(change[2]) == "input" and not change[3].startswith("<"):
+                loads.setdefault(change[3], []).append(index)
+        return loads
+
+    def driver_place(self, net):
+        for change in self.changes:
+            if change[0] == "connect" and change[3] == net:
+                master = self.base.cells[change[1]][0]
+                if self.library[master]["pins"].get(change[2]) == "output":
+                    return self.places[change[1]], change[1]
+        source = self.model.driver.get(net)
+        if source is None:
+            return None, None
+        if source[0] == "<port>":
+            return self.pin_places.get(source[1]), source[1]
+        return self.places.get(source[0]), source[0]
+
+    def insert_hops(self):
+        buffer_master = "BUFx4f_ASAP7_75t_L"
+        pending = sorted(self.new_loads())
+        while pending:
+            net = pending.pop(0)
+            place, driver = self.driver_place(net)
+            if place is None:
+                continue
+            indices = self.new_loads().get(net, [])
+            loads = [(index, self.places[self.changes[index][1]]) for index in indices]
+            far = [(index, point) for index, point in loads if manhattan(point, place) > self.reach]
+            if not far:
+                continue
+            longest = max(manhattan(point, place) for _, point in far)
+            best = None
+            for spare in self.inventory.free:
+                if spare["name"] in self.taken or spare["master"] != buffer_master:
+                    continue
+                leg = max(manhattan(place, spare["place"]), max(manhattan(spare["place"], p) for _, p in far))
+                if leg < longest and (best is None or leg < best[0]):
+                    best = (leg, spare)
+            if best is None:
+                print(f"hop: no free {buffer_master} shortens {net} ({longest / self.units:.1f} um from {driver})")
+                continue
+            spare = best[1]
+            self.taken.add(spare["name"])
+            self.used[spare["name"]] = spare
+            behind = [index for index, point in far if manhattan(point, spare["place"]) < manhattan(point, place)]
+            hop_net = self.new_net(f"metal_{spare['name']}_Y")
+            for index in behind:
+                verb, cell, pin, _ = self.changes[index]
+                self.changes[index] = (verb, cell, pin, hop_net)
+            self.changes.append(("disconnect", spare["name"], "A"))
+            self.changes.append(("connect", spare["name"], "A", net))
+            self.changes.append(("connect", spare["name"], "Y", hop_net))
+            self.hops.append((net, driver, spare["name"], manhattan(place, spare["place"]) / self.units,
+                              max(manhattan(spare["place"], self.places[self.changes[i][1]]) for i in behind) / self.units))
+            pending += [net, hop_net]
+
+    # HOLD DELAYS
+    # The patch's loads on a base net (or on any copy of it) that a hold check needs to see later
+    # take it through a chain of the clusters' spare BUFx2, nearest the loads.
+    def insert_delays(self):
+        for net, count in sorted(self.delays.items()):
+            copies = {net}
+            for nets in self.plan["inputs"].values():
+                if net in nets:
+                    copies |= set(nets)
+            indices = sorted({index for n in sorted(copies) for index in self.new_loads().get(n, [])})
+            if not indices:
+                raise SystemExit(f"delay: the patch has no load on {net}")
+            anchor = centroid([self.places[self.changes[index][1]] for index in indices])
+            source = self.changes[indices[0]][3]
+            for step in range(count):
+                spare = self.nearest("BUFx2_ASAP7_75t_L", anchor)
+                self.used[spare["name"]] = spare
+                delayed = self.new_net(f"metal_{spare['name']}_Y")
+                self.changes.append(("disconnect", spare["name"], "A"))
+                self.changes.append(("connect", spare["name"], "A", source))
+                self.changes.append(("connect", spare["name"], "Y", delayed))
+                self.delayed.append((net, spare["name"]))
+                source = delayed
+            for index in indices:
+                verb, cell, pin, _ = self.changes[index]
+                self.changes[index] = (verb, cell, pin, source)
+
     def high_net(self, cluster):
         if cluster["high"] is None:
             net = self.new_net(f"metal_{cluster['high_cell']}")
@@ -491,12 +609,33 @@ class Assignment:
                        f"{sum(1 for change in self.changes if change[0] == 'connect')}\n\n")
             for master, name, driver, loads in rows:
                 text.write(f"{name:28} {master:24} {driver:8.1f} {loads:8.1f}\n")
+            text.write(f"\nhops (reach {self.reach / self.units:.0f} um): {len(self.hops)}\n")
+            for net, driver, spare, before, after in self.hops:
+                text.write(f"hop {spare} on {net} from {driver}: {before:.1f} um to the buffer, "
+                           f"{after:.1f} um to its farthest load\n")
+            for net, spare in self.delayed:
+                text.write(f"hold delay {spare} on the patch's loads of {net}\n")
         with open(table_path) as text:
             print(text.read())
 
 
 # APPLIED CHANGES
 # The base netlist with a change list applied, as the layout will hold it.
+def read_pinned(path):
+    pinned = {}
+    delays = {}
+    with open(path) as text:
+        for line in text:
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if words[0] == "delay":
+                delays[words[1]] = int(words[2])
+            else:
+                pinned[words[0]] = words[1]
+    return pinned, delays
+
+
 def apply_changes(base, created, changes):
     import copy
     result = copy.deepcopy(base)
@@ -587,6 +726,22 @@ def proof(args):
     rectify.write_verilog(nl.Netlist(args.new), os.path.join(args.out, "new.v"), drop=("scan_out",))
 
 
+# TOUCHED NETS
+# The base's nets that a change list disconnects a pin from or connects one to.
+def touched(args):
+    base = nl.Netlist(args.base)
+    created, changes = read_changes(args.changes)
+    nets = set()
+    for change in changes:
+        if change[0] == "disconnect":
+            net = base.cells[change[1]][1].get(change[2])
+            if net is not None:
+                nets.add(net)
+        elif change[0] == "connect" and change[3] not in created:
+            nets.add(change[3])
+    print("\n".join(sorted(nets)))
+
+
 def main():
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest="command", required=True)
@@ -606,6 +761,8 @@ def main():
     second.add_argument("--changes", required=True)
     second.add_argument("--map", required=True)
     second.add_argument("--table", required=True)
+    second.add_argument("--places", help="new registers held to a cluster, a line each: REGISTER CLUSTER")
+    second.add_argument("--reach", type=float, default=60.0, help="longest run in um before a hop")
     third = sub.add_parser("check")
     third.add_argument("--base", required=True, help="base netlist, or the layout's with no --changes")
     third.add_argument("--changes")
@@ -618,14 +775,21 @@ def main():
     fourth.add_argument("--new", required=True)
     fourth.add_argument("--map", required=True)
     fourth.add_argument("--out", required=True)
+    fifth = sub.add_parser("touched")
+    fifth.add_argument("--base", required=True)
+    fifth.add_argument("--changes", required=True)
     args = parser.parse_args()
-    if args.command == "proof":
+    if args.command == "touched":
+        touched(args)
+    elif args.command == "proof":
         proof(args)
     elif args.command == "prepare":
         prepare(args)
     elif args.command == "assign":
         assignment = Assignment(args)
         assignment.run()
+        assignment.insert_hops()
+        assignment.insert_delays()
         assignment.write(args.changes, args.map, args.table)
     else:
         check(args)
