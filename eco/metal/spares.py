@@ -460,8 +460,9 @@ class Assignment:
     # HOPS
     # A net whose new loads lie farther than the reach from its driver gets a spare BUFx4f on the
     # way: the buffer takes the net as one more load and drives the far loads on a net of its own.
-    # The buffer is the free one that shortens the longest leg most, and a leg still too long gets
-    # the next, so a run across the block becomes a chain of hops between clusters.
+    # The buffer is the free one that shortens the longest leg most, by a quarter at least, and a
+    # leg still too long gets the next, so a run across the block becomes a chain of hops between
+    # clusters.
     def new_loads(self):
         loads = {}
         for index, change in enumerate(self.changes):
@@ -504,7 +505,7 @@ class Assignment:
                 if spare["name"] in self.taken or spare["master"] != buffer_master:
                     continue
                 leg = max(manhattan(place, spare["place"]), max(manhattan(spare["place"], p) for _, p in far))
-                if leg < longest and (best is None or leg < best[0]):
+                if leg <= 0.75 * longest and (best is None or leg < best[0]):
                     best = (leg, spare)
             if best is None:
                 print(f"hop: no free {buffer_master} shortens {net} ({longest / self.units:.1f} um from {driver})")
