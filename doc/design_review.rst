@@ -711,9 +711,14 @@ serious and seven minor (R54 to R63).
        carries. Deeper or longer cones start from a spare register.
      - The change's timing of its touched paths (+118.4 ps
        at SS, 46 nets) and sign-off runs 23 and 24 of
-       the changed layout. No corner-to-corner trial
-       patch was run.
-     - fixed; trial not run
+       the changed layout. Release 3.2's RESULT_STALL
+       flag is the trial across the block: from the
+       result port (cluster 11) to the register interface
+       (cluster 00), about 112 um each way through a gate
+       in cluster 05, each run and touched net timed by
+       ``make patch-reach`` (run record "RESULT_STALL
+       flag").
+     - fixed; trial made in release 3.2
    * - R55
      - serious
      - The load that a tap adds was not budgeted: 5.8 fF on an x1 driver adds
@@ -1154,4 +1159,122 @@ leaves the hand-off layout as it was.
      - ``make signoff-rows`` and ``make power-workloads`` (run record
        "Release 3.1"): 39.86 mW at 800 ps and 34.50 mW at 892.85 ps, the
        high macro accessed in 0.86% and 0.77% of cycles
+     - fixed
+
+Review of release 3.2's change
+------------------------------
+
+The specification of ``STATUS.RESULT_STALL`` and its patch plan were reviewed
+before the RTL patch by a reviewer who had no part in them and read only the
+requirements and the plan. Two findings were serious and five minor (R86 to
+R92). The review of release 3.1 added two minor findings (R93, R94).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 22 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - R86
+     - serious
+     - The reach section allows a patch 135 ps on a path, and the leakage
+       recovery keeps only the smaller of the slack and 125 ps on the patch
+       classes, without the 25 ps guard. Two runs of 30 um and two levels
+       (133 ps) on an endpoint that the recovery brought to 125 ps end at
+       -8 ps. The corner-to-corner figure was 300 ps where the plan's own
+       figures give about 370 ps.
+     - The plan states the gap. A patch on release 3.0's layout shows the
+       slack of every path through its tapped nets, and the next all-layer
+       build keeps 160 ps on the patch classes (plan, "Reach and distance").
+       The corner-to-corner figure is corrected.
+     - ``make patch-reach``: worst setup at SS through the 72 touched
+       nets 91.0 ps after the change (94.8 ps before); the 160 ps
+       recovery waits for the next all-layer build
+     - fixed (documents); open for the next base
+   * - R87
+     - serious
+     - The row for an access in the first ``hclk`` cycle after a reset said
+       that a read after ``rst_n`` returns 0. After a core reset shorter than
+       3 ``clk`` and 5 ``hclk`` cycles the read may still return the old
+       RESULT_STALL, so a bench written from the row would fail a correct
+       design.
+     - The row gives 0 only when ``rst_n`` fell 3 ``clk`` and 5 ``hclk``
+       cycles or more before the read's address phase ends, and the old bit
+       or 0 otherwise (interface, "Where requests meet").
+     - Bench run ``core_reset``: the reads after each core reset
+     - fixed
+   * - R88
+     - minor
+     - The hold argument for the tap of ``res_ready`` used the allowance for
+       a path between registers. From the port there is no clock to output,
+       and the flag's leaf is 22 ps late, so the path needs about 37 ps and
+       the cells give 33 ps. The section was cited wrongly.
+     - The plan derives the need from the port (plan, "Release 3.2's
+       patch"), and the tap passes cluster 11's two ``BUFx2``. A first layout
+       without them missed hold by 4.1 ps.
+     - ``make patch-reach``: hold at FF through the delayed tap
+     - fixed
+   * - R89
+     - minor
+     - The table of runs left out most runs of the patch (feedbacks of the
+       muxes, the strobes and the read data's inputs), so a driver with two
+       runs was predicted at the load of one. Two figures were wrong (35.4 um
+       gives 37 ps; cluster 05 is 57 um from cluster 00).
+     - The plan's table keeps the main runs and says that each prediction is
+       the least that a run costs. ``make patch-reach`` tables all 75 runs
+       with their wire, load and delays in sign-off's extraction. The
+       figures are corrected.
+     - ``make patch-reach`` (run record "RESULT_STALL flag")
+     - fixed
+   * - R90
+     - minor
+     - The taps of ``res_ready`` (34.5 um) and of the capture strobe (36 um)
+       lie beyond D, and the plan gave no slack for the paths that already
+       use those nets.
+     - The plan gives the worst setup through each before the change, and
+       the run record after it.
+     - ``make patch-reach``: the buffered ``res_ready`` 94.8 ps before the
+       change, the strobe's copy 210.5 ps
+     - fixed
+   * - R91
+     - minor
+     - The sign-off configurations name two spare flops, and the patch uses
+       five. Equivalence and the crossing check might not find the other
+       three, and a constraint naming the held registers would not match.
+     - No change. Sign-off pairs the new registers with their spares by
+       itself, the crossing check needs only the flops that start a
+       crossing, and the constraints bound every path between the clocks by
+       clock. The plan says so.
+     - Sign-off ``equiv`` and ``crossings`` on the changed layout
+     - no fault shown; covered
+   * - R92
+     - minor
+     - The plan did not say what the spare check does on a patched layout,
+       where the partly used clusters no longer count as complete.
+     - The check reports the coverage of the clusters that remain whole and
+       does not fail on it; the figure says how far the next patch must
+       reach (plan, "Placement, ties and outputs").
+     - ``make checks-change``: the farthest row site 69.6 um from a whole
+       cluster after the change
+     - fixed
+   * - R93
+     - minor (documents)
+     - The plan's "Size" gave 23,269, 24,065 and 24,230 logic cells for the
+       same 16-entry design without saying which release each belongs to.
+     - "Size" gives the current count (24,230, release 3.1's RTL at 800 ps)
+       and names the release and run of the others.
+     - The plan's "Size" against sign-off's ``size`` figure
+     - fixed
+   * - R94
+     - minor (record)
+     - The run record "Release 3.1" quoted the two-row run's result check
+       from the RTL run, not from sign-off's gate-level run on the final
+       netlist.
+     - The record of release 3.2's release run quotes the result line of
+       sign-off's own activity run at both periods.
+     - Run record "Release 3.2"
      - fixed

@@ -15,8 +15,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views`` from the hand-off layout
-of release 3.0, the routed layout after its leakage recovery. Its cells are
-mostly RVT, the spares LVT. The model writer gives no
+of release 3.2: release 3.0's routed layout after its leakage recovery, with
+the metal-only change of ``STATUS.RESULT_STALL``. Its cells are mostly RVT,
+the spares LVT. The model writer gives no
 leakage, so each Liberty model carries the block's own as
 ``cell_leakage_power``, summed over every cell and macro at its corner:
 1,314.3 uW at TT, 1,515.3 uW at SS and 1,303.9 uW at FF, of which the SRAMs'
@@ -145,6 +146,30 @@ What changes for the top:
   The ten gates add no flop to the chains. In capture a macro is clocked only
   where its enable is high, as its ``ce_in`` already decided.
 
+Release 3.2 in release 3.1's place
+----------------------------------
+
+Release 3.2 is release 3.0's layout with one change of function made in the
+metal and via layers through its spares. Its base layers, cells, places, pins
+and outline are release 3.0's, so its abstract is release 1.1's (``make
+check-abstract`` on the views of the changed layout, 300 pins and 445
+shapes), and the clock still enters at the south-west corner.
+
+What changes for the top:
+
+- ``STATUS`` has a new bit, ``RESULT_STALL`` (bit 9), set in every cycle in
+  which a result is offered and not taken, and cleared by a word write of
+  ``STATUS`` with bit 9 set or by a core reset (interface specification,
+  "Clearing MARK_ERROR and RESULT_STALL"). Firmware that reads ``STATUS``
+  must mask the bit where it compared the whole word, and a write of
+  ``0xFFFFFFFF`` to ``STATUS`` now clears both flags.
+- Nothing in the abstract, the pins or the port budgets. The timing models
+  come from the changed layout. Its 72 rerouted nets lie inside the block,
+  and the paths at the ports keep their budgets (run record "RESULT_STALL
+  flag").
+- The scan chains keep their lengths and order, since the five spare flops
+  that the change uses stay where they were in their chains.
+
 Later metal-only changes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -160,10 +185,13 @@ in release 3.0. A change is made as follows:
 - ``make metal-eco CHANGE_NETLIST=...`` finds the nets of the hand-off layout
   whose function changes, maps the patch onto the nearest free spares and
   routes only the touched nets again. Its register map names the spare flop
-  that holds each new register. On release 3.0 it has run only with the
-  layout's own synthesis as the new netlist: it found no difference, mapped
-  no patch and stopped on the empty change list, so no change has yet been
-  made through release 3.0's spares.
+  that holds each new register, and a placement list in the change's folder
+  can hold new registers to clusters and delay a tap for hold. Release 3.2's
+  ``STATUS.RESULT_STALL`` is the first change made through release 3.0's
+  spares (``eco/result_stall/``, run record "RESULT_STALL flag"). It used 37
+  spares in six clusters, five of them flops and three of those on ``hclk``.
+  Of the 24 spare ``hclk`` flops 21 are left, one in cluster 00 and four in
+  each of clusters 03 to 07, but only cluster 06 is still complete.
 - Sign-off judges the changed layout with a configuration of its own, whose
   ``[frozen]`` table keeps the base layers, pins and outline of the hand-off
   DEF, and the project's checks run with the used spares left out of the

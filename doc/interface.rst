@@ -2,10 +2,13 @@ cheddar-occ interface
 =====================
 
 This is what is seen at the ports and registers of ``cheddar_occ`` in release
-3.0. It is written so that the block can be verified from it. The function
-itself (errors, labels, candidates) is in the plan. Releases 2.1 and 3.0 have
-the same ports and registers. Release 2.0 keeps ``STATUS.MARK_ERROR`` set
-until a core reset and ignores every write to ``STATUS``.
+3.2. It is written so that the block can be verified from it. The function
+itself (errors, labels, candidates) is in the plan. Release 3.2 adds
+``STATUS.RESULT_STALL``, made in metal on release 3.0's layout. Releases 2.1,
+3.0 and 3.1 have the same ports and registers without it: their bit 9 of
+``STATUS`` reads 0 and a write of it changes nothing. Release 2.0 keeps
+``STATUS.MARK_ERROR`` set until a core reset and ignores every write to
+``STATUS``.
 
 Ports
 -----
@@ -143,15 +146,16 @@ offset   name        access  fields                                reset
 0x0      THRESH      RW      15:0 T_MATCH, 31:16 T_SIDE            T_MATCH 0x0400, T_SIDE 0x0200
 0x4      FRAME_SIZE  RW      8:0 WIDTH (blocks), 24:16 HEIGHT      WIDTH 480, HEIGHT 270
 0x8      STATUS      R/W1C   6:0 FRAME_TAG, 8 MARK_ERROR (W1C),    0
-                             16 PENDING
+                             9 RESULT_STALL (W1C), 16 PENDING
 0xC      TRUST       RW      12:0 LIMIT, 16 ENABLE                 LIMIT 0x1FFF, ENABLE 0
 =======  ==========  ======  ====================================  ======================
 
 Unlisted bits read 0 and ignore writes. A word write to STATUS with bit 8 set
-clears MARK_ERROR, as described below, and a word write with bit 8 clear
-changes nothing. Both get an OKAY response, and the other bits of the write are
-ignored. A write to STATUS that gets the ERROR response (wrong ``hsize`` or
-``haddr[1:0]``, below) clears nothing.
+clears MARK_ERROR and one with bit 9 set clears RESULT_STALL, as described
+below, and one with both bits set clears both. A word write with bits 8 and 9
+clear changes nothing. Every such write gets an OKAY response, and the other
+bits of the write are ignored. A write to STATUS that gets the ERROR response
+(wrong ``hsize`` or ``haddr[1:0]``, below) clears nothing.
 
 - The core uses max(WIDTH, 8) and max(HEIGHT, 1).
 - TRUST.LIMIT is T_TRUST and TRUST.ENABLE turns on the trust rule of the
@@ -164,10 +168,14 @@ ignored. A write to STATUS that gets the ERROR response (wrong ``hsize`` or
   PENDING reads 0 while they cross. With ``rst_n`` high they reach the core at
   most 11 ``hclk`` and 8 ``clk`` cycles after the first ``hclk`` edge with
   ``hresetn`` high (derived in "A clear and hresetn").
-- FRAME_TAG and MARK_ERROR come from the core through the handshake. With both
-  domains out of reset, a read returns the core's values of at most 16 ``hclk``
-  cycles before the end of its address phase. MARK_ERROR stays set until a clear
-  takes effect or a core reset. A core reset clears both (see "STATUS across a
+- RESULT_STALL is set in the core by every rising edge of ``clk`` at which
+  ``res_valid`` is 1 and ``res_ready`` is 0, that is, by every edge at which a
+  result is offered and not taken. One such edge is enough.
+- FRAME_TAG, MARK_ERROR and RESULT_STALL come from the core through the
+  handshake. With both domains out of reset, a read returns the core's values
+  of at most 16 ``hclk`` cycles before the end of its address phase.
+  MARK_ERROR and RESULT_STALL each stay set until a clear of that bit takes
+  effect or a core reset. A core reset clears all three (see "STATUS across a
   core reset").
 
 A transfer is sampled when ``hsel``, ``hready`` and ``htrans[1]`` are 1 (NONSEQ
@@ -179,11 +187,17 @@ nothing:
 - ``hsize`` is not 2 (word),
 - ``haddr[1:0]`` is not 0.
 
-Clearing MARK_ERROR
-~~~~~~~~~~~~~~~~~~~
+Clearing MARK_ERROR and RESULT_STALL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clear crosses into the core as one more bit beside the register set, on
-the set's handshake. A clear that finds the handshake idle starts a set of the
+Each clear crosses into the core as one more bit beside the register set, on
+the set's handshake, and the two bits travel side by side. A write with bits 8
+and 9 set sends both clears in the same set, and they take effect at the same
+``clk`` edge. A clear of one bit never changes the other. The text below is
+written for the MARK_ERROR clear. It holds for the RESULT_STALL clear as it
+stands, with a stall edge (an edge at which ``res_valid`` is 1 and
+``res_ready`` is 0) in place of the acceptance of a vector with a mark error,
+and where one clear waits for a set in flight, the other does too. A clear that finds the handshake idle starts a set of the
 registers' current values, so a clear never changes a register value that the
 core applies, and PENDING follows the writes to THRESH, FRAME_SIZE and TRUST
 alone. The clear does occupy the handshake like a write. A write of THRESH,
@@ -193,14 +207,23 @@ been taken, so the row "AHB write against the frame-start update" decides which
 frame uses it.
 
 The core checks the frame mark of a vector at the ``clk`` edge at which it
-accepts the vector. The rule is given from the ``hclk`` edge W that ends the
-clear's data phase. With both domains out of reset:
+accepts the vector, and the result port at every edge. A clear takes effect at
+one ``clk`` edge E: the flag is 0 after E unless a mark error (or, for
+RESULT_STALL, a stall) comes at E itself, which leaves the flag set. The rule
+is given from the ``hclk`` edge W that ends the clear's data phase. With both
+domains out of reset:
 
 - a mark error of a vector accepted at or before W + 1 ``hclk`` + 2 ``clk``
   cycles is cleared,
 - a mark error of a vector accepted more than 8 ``hclk`` and 12 ``clk`` cycles
   after W sets MARK_ERROR again,
 - for a vector accepted in between, the order is free.
+
+For RESULT_STALL the same bounds hold for stall edges: a stall at an edge at
+or before W + 1 ``hclk`` + 2 ``clk`` cycles is cleared, a stall at an edge more
+than 8 ``hclk`` and 12 ``clk`` cycles after W sets RESULT_STALL again, and in
+between the order is free. A result held with ``res_ready`` low across the
+whole interval therefore leaves RESULT_STALL set.
 
 =====================================  ==========  ==========
 time after W                           800 ps      892.85 ps
@@ -231,27 +254,32 @@ phase ends 24 ``hclk`` and 12 ``clk`` cycles or more after W returns MARK_ERROR
 error, and 1 when one accepted more than 8 ``hclk`` and 12 ``clk`` cycles after
 W, and 16 ``hclk`` cycles or more before the read's address phase ends, had
 one. A read of STATUS right behind the write takes its data at W, before
-the clear can reach the core, so the clear never changes that read.
+the clear can reach the core, so the clear never changes that read: it
+returns MARK_ERROR and RESULT_STALL as they were before the write. The same
+bound of 24 ``hclk`` and 12 ``clk`` cycles holds for a read that shows a clear
+of RESULT_STALL.
 
 The top-level bench sees only the ports. It brackets the bound, with mark
-errors before, inside and after the free interval, while the crossing's unit
-bench measures the time from W to the core's clear (run record "MARK_ERROR
-clear").
+errors and stalls before, inside and after the free interval, while the
+crossing's unit bench measures the time from W to the core's clear of each
+bit (run records "MARK_ERROR clear" and "RESULT_STALL flag").
 
 STATUS across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core's status sender goes offline at the third ``clk`` edge after
 ``rst_n`` falls and stays offline until 24 ``clk`` cycles after the reset has
-passed its synchronizer. The ``hclk`` side clears FRAME_TAG and MARK_ERROR
-while it sees the sender offline, and takes no word until the sender is back.
-Therefore:
+passed its synchronizer. The core's flags are 0 from that third edge, and
+``res_valid`` is 0 until the reset ends, so no stall comes during the reset. A
+stall at one of the two edges before it is cleared with the rest. The ``hclk``
+side clears FRAME_TAG, MARK_ERROR and RESULT_STALL while it sees the sender
+offline, and takes no word until the sender is back. Therefore:
 
 - a read of STATUS whose address phase ends 3 ``clk`` and 5 ``hclk`` cycles or
   more after ``rst_n`` falls (14.9 ns, or 15.2 ns at 1.12 GHz) returns
-  FRAME_TAG 0 and MARK_ERROR 0, and so does every later read until the core's
-  first status word after the reset has crossed. An earlier read returns the
-  old fields or 0.
+  FRAME_TAG 0, MARK_ERROR 0 and RESULT_STALL 0, and so does every later read
+  until the core's first status word after the reset has crossed. An earlier
+  read returns the old fields or 0.
 - that first word crosses by 31 ``clk`` and 9 ``hclk`` cycles after ``rst_n``
   rises (47.3 ns, or 50.2 ns at 1.12 GHz). From then on the 16-cycle lag above
   applies again, so a change in the core is shown by the later of these two
@@ -261,7 +289,8 @@ Therefore:
 A clear during a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset clears MARK_ERROR itself. Take V as the ``clk`` edge at which
+A core reset clears MARK_ERROR and RESULT_STALL itself, and what follows holds
+for a clear of either bit. Take V as the ``clk`` edge at which
 ``vec_ready`` first rises after ``rst_n`` rises. The core takes its first set
 one edge before V and accepts no vector before the edge after V. The crossing
 drops a clear while it sees the core without a set since its reset, and it
@@ -280,7 +309,9 @@ the crossing then keeps the clear. So, for a clear whose data phase ends at W:
   sets MARK_ERROR, and for an earlier one the order is free.
 
 The last case needs W after V, or the short reset above. After a longer core
-reset a clear whose data phase ends before V therefore has no effect.
+reset a clear whose data phase ends before V therefore has no effect. No
+result is offered before the core has accepted a vector after the reset, so a
+stall, like a mark error, comes only after V.
 
 A clear and ``hresetn``
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,7 +324,9 @@ and 12 ``clk`` cycles before ``hresetn`` falls either takes effect within its
 bound or is lost, and a mark error of a vector accepted more than 8 ``hclk``
 and 12 ``clk`` cycles after W sets MARK_ERROR, as without the reset. STATUS
 reads 0 after the release until the core's status has crossed again, within 16
-``hclk`` cycles of the release.
+``hclk`` cycles of the release. ``hresetn`` leaves the core's flags as they
+are, so a MARK_ERROR or RESULT_STALL set before the reset and not cleared
+reads 1 again from then on.
 
 Take R as the first ``hclk`` edge at which ``hresetn`` is high. After the
 release the crossing stays offline for 8 ``hclk`` cycles, the last of which ends
@@ -369,11 +402,11 @@ clear against a write of THRESH,          both proceed; a write whose data phase
 FRAME_SIZE or TRUST                       clear's set is in flight waits one handshake more, with
                                           PENDING 1, and the frame that uses it follows the row of
                                           the frame-start update
-read of STATUS during a core reset        FRAME_TAG 0 and MARK_ERROR 0 from 3 ``clk`` and 5 ``hclk``
-                                          cycles after ``rst_n`` falls until the core's first
-                                          status word after the reset has crossed, by 31 ``clk``
-                                          and 9 ``hclk`` cycles after ``rst_n`` rises; PENDING is
-                                          unchanged
+read of STATUS during a core reset        FRAME_TAG 0, MARK_ERROR 0 and RESULT_STALL 0 from 3 ``clk``
+                                          and 5 ``hclk`` cycles after ``rst_n`` falls until the
+                                          core's first status word after the reset has crossed, by
+                                          31 ``clk`` and 9 ``hclk`` cycles after ``rst_n`` rises;
+                                          PENDING is unchanged
 clear against a core reset                with its data phase ending more than 3 ``hclk`` cycles
                                           after the first rise of ``vec_ready``, as without the
                                           reset; ending earlier, from 8 ``hclk`` and 12 ``clk``
@@ -394,6 +427,32 @@ clear in the first ``hclk`` cycle after   served; after ``hresetn`` it goes with
                                           after ``rst_n`` it is a clear against a core reset
 clear while a set is in flight            both proceed: the clear follows with the next set, within
                                           its bound, and PENDING is not changed by the clear
+clear of RESULT_STALL against a stall     decided by the stall's edge: up to 1 ``hclk`` and 2 ``clk``
+                                          cycles after the end of the clear's data phase the stall
+                                          is cleared, more than 8 ``hclk`` and 12 ``clk`` cycles
+                                          after it the stall sets RESULT_STALL again, and in between
+                                          the order is free; a stall at the edge at which the clear
+                                          takes effect leaves the flag set
+clears of bits 8 and 9 in one write       both go in one set and take effect at the same ``clk``
+                                          edge, each flag by its own rule; a write with one of the
+                                          bits set leaves the other flag alone
+stall against a frame start               independent: a frame start neither sets nor clears
+                                          RESULT_STALL
+stall against a core reset                ``res_valid`` is 0 from the third edge after ``rst_n``
+                                          falls, and the reset clears RESULT_STALL; STATUS reads it
+                                          as 0 as in the row of a read during a core reset, and it
+                                          is set again only by a stall after the reset
+stall against ``hresetn``                 the core keeps RESULT_STALL; STATUS reads 0 from the
+                                          reset until the core's status has crossed again, within
+                                          16 ``hclk`` cycles of the release, and then 1 if the flag
+                                          is still set; a clear not yet started is dropped
+read or clear of RESULT_STALL in the      served as for MARK_ERROR: after ``hresetn`` a read
+first ``hclk`` cycle after a reset        returns 0 in bit 9 until the status has crossed and a
+                                          clear goes with the default set; after ``rst_n`` a read
+                                          returns 0 when ``rst_n`` fell 3 ``clk`` and 5 ``hclk``
+                                          cycles or more before the end of its address phase, and
+                                          the old bit or 0 after a shorter reset, and a clear is a
+                                          clear against a core reset
 ========================================  ============================================================
 
 Throughput and latency

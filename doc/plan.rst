@@ -299,8 +299,9 @@ own flops and the fill unit's ready, without ``fill_valid``, so it counts an
 entry that is being loaded as full. The entries are loaded in turn and emptied
 oldest first, and a source that offers a beat in every cycle moves one in
 every cycle while the fill unit takes them. The slice adds 264 flops, two
-entries of 128 data bits and eight flops of control. Synthesis at 800 ps gives
-24,065 logic cells with it and 23,166 without it, with the same settings.
+entries of 128 data bits and eight flops of control. Synthesis of release
+2.0's RTL at 800 ps gives 24,065 logic cells with it and 23,166 without it,
+with the same settings.
 
 A beat reaches the fill unit one cycle after the port accepts it, so every
 start that waits for a fill beat comes a cycle later. In the bench's 8-wide
@@ -478,7 +479,20 @@ captures a word whose clear bit is set, unless a mark error comes at the same
 edge. The flag is cleared by ``hresetn`` and while the ``hclk`` side sees the
 core without a set since its reset, because the reset has already cleared the
 mark error, and a kept clear could erase one found after it. The interface
-gives the clear's outcome at the ports ("Clearing MARK_ERROR").
+gives the clear's outcome at the ports ("Clearing MARK_ERROR and
+RESULT_STALL").
+
+Release 3.2 adds ``STATUS.RESULT_STALL`` (bit 9), made in metal on release
+3.0's layout (section "Release 3.2's patch"). The scheduler sets the flag
+beside the mark error at every ``clk`` edge at which ``res_valid`` is 1 and
+``res_ready`` is 0, and a core reset clears it. The status word grows to 9
+bits, and its new bit crosses to ``hclk`` in the held status word like the
+others. A write of ``STATUS`` with bit 9 set clears it exactly as bit 8
+clears the mark error: a second flag on the ``hclk`` side, loaded into a
+second clear bit beside the set (the held word has 66 bits), which also starts
+a set by itself, and the core drops the flag when it captures a word whose bit
+is set, unless a stall comes at the same edge. The two clears share the
+handshake, its bounds and its behaviour across both resets.
 
 A reset of either domain clears only the handshake flags (and, for
 ``hresetn``, the waiting clear). The data held for crossing stays unchanged
@@ -637,26 +651,30 @@ Size
 ----
 
 The requirements estimated the block at about 48,000 cells. The design that
-this plan specifies, with 16 register file entries of 64 bits, synthesizes to
-23,269 logic cells (sign-off's count of the flat netlist's 23,278 cells), and
-the plan is corrected to 23,300 logic cells. Layout adds about 4,900 hold
-buffers, repair cells and clock buffers (28,132 cells after routing).
+this plan specifies, with 16 register file entries of 64 bits, synthesizes at
+800 ps to 24,230 logic cells in release 3.1's RTL, the figure that the README
+and sign-off's ``size`` check give for releases 3.0 to 3.2 (release 3.2's
+changed copy synthesizes to 24,174, and its layout keeps release 3.0's cells).
+Layout adds about 6,300 hold buffers, repair cells, clock buffers and spares
+(30,544 placed cells in release 3.0's hand-off layout). The first synthesis,
+of release 1.0's RTL at 892.85 ps, gave 23,269 logic cells, and the plan was
+then corrected to 23,300 (run record "First synthesis and the entry count").
 
 The gap lies in the estimate. Counted unit by unit from the function, the plan
 came to about 27,000 cells with layout's share (design review, R9), and
-synthesis confirms that order (run records, "First synthesis and the entry
-count"). Two entries move the count by 340 to 700 cells, so no entry count in
-the accepted range of 12 to 18 comes near 48,000, and no logic is added to
-reach a size. The 1.25 GHz grade's synthesis gives 23,468, 23,809, 24,230 and
-24,924 logic cells at 12, 14, 16 and 18 entries. 18 is the count nearest the
-estimate, but its two extra entries hold nothing (section "Candidate register
-file"), and the requirements' rule of 16 cycles plus four an entry would give
-a fully flagged block 88 cycles, over the grade's 80. E stays at 16.
+synthesis confirms that order. Two entries move the count by 340 to 700 cells,
+so no entry count in the accepted range of 12 to 18 comes near 48,000, and no
+logic is added to reach a size. Release 3.1's RTL gives 23,468, 23,809, 24,230
+and 24,924 logic cells at 12, 14, 16 and 18 entries (``make entries`` and run
+record "Release 3.1"). 18 is the count nearest the estimate, but its two extra
+entries hold nothing (section "Candidate register file"), and the
+requirements' rule of 16 cycles plus four an entry would give a fully flagged
+block 88 cycles, over the grade's 80. E stays at 16.
 
 The locked limits plan 46,600 cells, twice the planned 23,300, since synthesis
-settings alone move the count by half. The 1.25 GHz grade, synthesized at
-800 ps with the fill port's slice, has 24,065 logic cells. They also hold the die to 21,150 to
-21,600 um2, about 1% either side of the 21,379 um2 that the floorplan below gives.
+settings alone move the count by half. They also hold the die to 21,150 to
+21,600 um2, about 1% either side of the 21,379 um2 that the floorplan below
+gives.
 
 Floorplan
 ---------
@@ -977,14 +995,23 @@ levels. The plan therefore asks:
 A patch whose tap and load are both within D of one cluster reaches 60 um.
 Farther apart, each further 30 um through a spare ``BUFx4f`` in a cluster on
 the way costs about 31 ps (40 ps input slew, 6 fF), so a corner-to-corner
-patch of about 290 um costs some 300 ps, which only the register file's read
-and the SRAM read paths leave. A deeper cone starts from a spare register
-instead, so that its levels sit between two flops.
+patch of about 290 um costs some 370 ps (two runs and two levels, 133 ps, and
+about 238 ps of hops), which only the register file's read and the SRAM read
+paths leave before the leakage recovery. A deeper cone starts from a spare
+register instead, so that its levels sit between two flops.
 
 The leakage recovery keeps this room where a patch may go. Every functional
 setup endpoint has a class, and on the classes that a patch may enter it keeps
 the smaller of the endpoint's slack before the recovery and 125 ps, while the
-others keep its 25 ps guard (section "Leakage recovery"). Release 2.1's
+others keep its 25 ps guard (section "Leakage recovery"). That is 10 ps less
+than the 135 ps allowed above, and it drops the 25 ps guard that covers the
+SRAM's typical view and the extraction: a patch of two full runs and two
+levels (133 ps) on an endpoint that the recovery brought to 125 ps ends at
+-8 ps in the layout tool's timing. Release 3.0's layout keeps the 125 ps, so
+a patch on it must show the slack of every path through its tapped nets (as
+release 3.2's does, run record "RESULT_STALL flag"). The next all-layer build
+keeps the smaller of the slack and 160 ps on the patch classes, 135 ps and
+the guard, and measures the share table and the leakage cost again. Release 2.1's
 recovery held 25 ps everywhere and left 52.9% of the 7,070 functional
 endpoints with 125 ps or more; on the same layout the class rule costs 1.3 uW
 of cell leakage at TT. In release 3.0's hand-off layout, in the layout tool's
@@ -1037,7 +1064,7 @@ The count follows from D. The rows south of the window band are about 162 by
 82 um, which a 30 um grid covers with 6 by 3 clusters, and each of the band's
 four 7 um channels needs its own, since its north end lies 42 um from the
 rows. That makes about 22 clusters and about 480 cells with the ``hclk``
-flops: 2.0% of the 24,065 logic cells, at the top of the 1 to 2% that blocks
+flops: 2.0% of release 2.0's 24,065 logic cells, at the top of the 1 to 2% that blocks
 of this kind carry. The placement stage gives the exact count, and the spare
 check fails where any site lies farther than D from a complete cluster. In
 release 2.1's base the stage placed 20 clusters, six of them with ``hclk``
@@ -1080,7 +1107,10 @@ placement repair, the tree, hold repair, the timing repair after routing and
 the leakage recovery. A project check compares the spares of each layout with
 the placement stage's (names, cells, places and ties), except the spares that
 a patch lists as used, and measures the coverage of the unused complete
-clusters.
+clusters. On the base it fails where a row site lies farther than D from a
+complete cluster. On a patched layout the partly used clusters no longer count
+as complete, so the check reports their coverage and does not fail on it, and
+the figure says how far the next patch must reach.
 
 Clock tree and scan
 ~~~~~~~~~~~~~~~~~~~
@@ -1129,6 +1159,104 @@ the base's hand-off layout with its base layers, pins and outline kept,
 ``equiv`` against the changed RTL's synthesis and ``rtl`` against the changed
 RTL. The changed RTL and its tests stay a patch to a copy of the base's
 sources, so that the base can always be built again.
+
+Release 3.2's patch
+~~~~~~~~~~~~~~~~~~~
+
+``STATUS.RESULT_STALL`` is set at the result port on the east side of the
+rows and read at the register interface in the south-west, across most of the
+die. The change adds five registers, moves the D input of ``hrdata[9]`` and
+adds an OR term to the start of a set. Synthesis of the changed copy gives the
+new function and the metal-only change stage maps it onto the spares. We hold
+the new registers to clusters, since the stage's relaxation alone put the
+flag in cluster 04, in the middle of the die, and its set term 87 um from the
+input buffer of ``res_ready``, on a path that the port's 360 ps input budget
+already shortens:
+
+=================================  =====  =======  ============  ======================================
+register                           clock  cluster  place (um)    reason
+=================================  =====  =======  ============  ======================================
+``u_sched.status_word[8]``, flag   clk    11       102.1, 59.9   14 um from ``res_valid``'s register
+``u_cfg_cdc.status_hold[8]``       clk    00       43.6, 6.5     beside ``status_hold[7]`` (54.9, 9.7)
+``u_cfg_cdc.status_word_h[8]``     hclk   00       45.0, 6.2     beside the register interface
+``u_cfg_cdc.stall_clear_request``  hclk   00       45.0, 6.5     beside ``clear_request`` (49.1, 13.0)
+``u_cfg_cdc.stall_clear_hold``     hclk   00       43.6, 6.8     beside ``clear_hold`` (53.8, 13.0)
+=================================  =====  =======  ============  ======================================
+
+Each long path then starts and ends at a register and has a whole period.
+The main runs, measured in Manhattan distance between cell origins, with the
+delay that "Reach and distance" predicts for an x1 driver (0.87 L + 0.0028
+L^2 + 3 ps), are below. The patch has 75 runs in all, each a driver and a
+load that it connects, and ``make patch-reach`` tables every one of them with
+its wire, its load and its delays in sign-off's extraction (run record
+"RESULT_STALL flag"). Where a driver has several runs, as the flag and
+``status_hold[8]`` have (their own mux's feedback as well), its load is the
+sum, so the column is the least that each run costs:
+
+=================================  =================  ===========  ======  =========  ========================
+run                                from               to           L (um)  predicted  path
+=================================  =================  ===========  ======  =========  ========================
+tap of ``res_valid``               its register       cluster 11   16.5    18 ps      clk, result port
+tap of ``res_ready``               its input buffer   cluster 11   34.5    36 ps      clk, 360 ps input budget
+flag to the status word's mux      cluster 11         cluster 05   55.1    59 ps      clk
+mux to ``status_hold[8]``          cluster 05         cluster 00   56.8    61 ps      clk
+``status_hold[8]`` to its capture  cluster 00         cluster 07   33.7    36 ps      crossing into hclk
+capture to ``status_word_h[8]``    cluster 07         cluster 00   35.4    37 ps      hclk
+held clear to the clear term       cluster 00         cluster 05   56.6    61 ps      crossing into clk
+clear term to the flag             cluster 05         cluster 11   57.1    62 ps      clk
+=================================  =================  ===========  ======  =========  ========================
+
+The two runs across the block, flag to ``status_hold[8]`` and held clear to
+the flag, each pass a gate of the cone in cluster 05 (the status word's mux
+one way, the clear's NOR the other), so no run is longer than 60 um and no
+``BUFx4f`` hop is needed. From the flag to ``status_hold[8]`` the plan thus
+predicts 120 ps of wire and one level of 35 ps, 155 ps of the 800 ps period
+after the flag's clock to output. The clear takes the copy of the capture
+strobe nearest to it (56.2, 14.8) and adds 123 ps of wire and three levels
+(NOR, OAI22, AND2). The flag's set term taps ``res_valid`` and ``res_ready``
+in cluster 11 and adds two levels there.
+
+Hold at FF binds on the path from ``res_ready``. The port's minimum input
+delay is 0 at the mean ``clk`` arrival, and there is no clock to output, so
+the allowance of "Reach and distance", which is for a path between registers,
+does not apply. The flag's leaf is 22 ps after the mean arrival, so the path
+needs 22 ps, 8 ps of uncertainty and the flop's hold time (6.7 ps at FF), about
+37 ps, where the input buffer, the OAI22 and the AND2 give 33 ps: a first
+layout without delay cells missed hold by 4.1 ps in the layout tool's timing.
+The patch therefore takes its tap of ``res_ready`` through the two ``BUFx2`` of
+cluster 11. The path from ``res_valid`` starts at a register on a leaf near the
+flag's, and its clock to output covers it.
+
+The taps load existing nets. The tap of ``res_ready`` (34.5 um) and that of
+the capture strobe (36 um) lie beyond D, so the worst setup at SS through every
+path of each tapped net must keep room: through the buffered ``res_ready``
+94.8 ps before the change, and through the strobe's copy 210.5 ps, both in
+sign-off's extraction of the base. The tap of ``res_valid`` loads the output
+register of the result port, whose path to the port has 171.8 ps before the
+change. The stage copies the whole read mux of ``hrdata[9]`` from the new
+synthesis, so the bit still reads ``T_MATCH[9]`` and ``LIMIT[9]``, and the
+mux of ``status_word_h[8]`` takes the offline clear and ``hresetn`` as bits 0
+to 7 do. The formal proof of the changed layout against the new synthesis
+covers both.
+
+``stall_clear_hold`` joins the qualified crossing of the held set (it is taken
+only when ``cfg_capture`` is 1, like ``clear_hold``), and ``status_hold[8]``
+joins the held status word (taken on ``status_capture``). The layout keeps the
+spares' names, so the change's sign-off configurations name the two spare
+flops that start a crossing. Sign-off finds the crossings' receiving ends and
+pairs the other three new registers with their spares itself, and the
+constraints bound every path between the clocks by clock, not by register
+name. The five spare flops stay in their scan chains.
+
+The patch takes 37 spares in six clusters: 14 in cluster 00, 9 in 07, 5 in
+11, 4 in 05, 3 in 04 and 2 in 03. The ``hclk`` side needs more ``OAI22x1``
+than clusters 00 and 07 hold, so the hold mux of ``stall_clear_hold`` and an
+inverter pair of the read data's mux are built in clusters 03 and 04, 37 to
+57 um away, on paths of 2.5 ns. After the patch no complete cluster lies
+within D of the register interface: the farthest row site is 69.6 um from a
+whole cluster, and the farthest ``hclk`` register 71.9 um from a whole cluster
+with ``hclk`` flops (``make checks-change``), so the next change there must
+reach the partly used clusters' free cells or needs an all-layer build.
 
 Dynamic power
 -------------
