@@ -4,7 +4,7 @@
 # target here works on that copy.
 CHANGE := build/change
 CHANGE_SRC := $(CHANGE)/src
-CHANGE_PATCHES := eco/result_stall/rtl.patch
+CHANGE_PATCHES := eco/result_stall/rtl.patch eco/result_stall/bench.patch
 CHANGE_COPIED := rtl tb model tests/cases/ahb
 CHANGE_DESIGN := design_result_stall.json
 CHANGE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHANGE_DESIGN)"))["files"]))')
