@@ -306,9 +306,10 @@ BASE_VIEWS := build/views_base
 # Release 3.2. The base, release 3.1's RTL, is built to its hand-off layout, whose DEF must equal
 # release 3.0's, which BASE_HASH holds. The change is made on it in metal, and the changed layout
 # is signed off with the grade's and the mission's configurations side by side, then its power and
-# drop on the two-row workload at both periods. Then the project's checks on the changed layout,
-# the change's comparison with the new netlist, its bad input and its formal proof, and the
-# abstract of the changed layout's views against release 1.1's. A failure lets the rest run, and
+# drop on the two-row workload at both periods. Then each run of the patch and each touched net
+# timed in sign-off's extraction of both layouts, the project's checks on the changed layout, the
+# change's comparison with the new netlist, its bad input and its formal proof, and the abstract
+# of the changed layout's views against release 1.1's. A failure lets the rest run, and
 # the target fails at the end.
 signoff: $(ECO)/12_final.def $(METAL_LAYOUT)/12_final.gds $(METAL_LAYOUT)/1_floorplan.def $(VIEWS)/cheddar_occ.lef
 	@mkdir -p build/signoff
@@ -323,6 +324,9 @@ signoff: $(ECO)/12_final.def $(METAL_LAYOUT)/12_final.gds $(METAL_LAYOUT)/1_floo
 	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff/cheddar_occ_1250_result_stall.log \
 		build/signoff/cheddar_occ_result_stall.log; \
 	$(MAKE) -j1 signoff-rows > build/signoff/rows.log 2>&1 & rows=$$!; \
+	signoff run -j 2 signoff/cheddar_occ_1250.toml --only parasitics --out $(PATCH_REACH_BEFORE) \
+		> $(PATCH_REACH_BEFORE).log 2>&1 || status=1; \
+	$(MAKE) -j2 patch-reach || status=1; \
 	$(MAKE) -j1 checks-change || status=1; \
 	$(MAKE) -j1 metal-eco-check metal-eco-bad metal-eco-proof || status=1; \
 	$(MAKE) -j1 check-abstract || status=1; \

@@ -137,13 +137,13 @@ $(PATCH_REACH)/nets.txt: $(METAL)/changes.txt
 	@mkdir -p $(PATCH_REACH)
 	$(METAL_PYTHON) eco/metal/spares.py touched --base $(METAL_BASE)/12_final.v --changes $< > $@
 
-$(PATCH_REACH)/after_%.txt: $(PATCH_REACH)/nets.txt $(METAL_LAYOUT)/12_final.odb $(PATCH_REACH_INPUTS)
+$(PATCH_REACH)/after_%.txt: $(PATCH_REACH)/nets.txt $(METAL_LAYOUT)/12_final.odb $(PATCH_REACH_AFTER)/report.json $(PATCH_REACH_INPUTS)
 	@test -f $(PATCH_REACH_AFTER)/parasitics/$(call uppercase,$*).spef || { echo "reach: no parasitics in $(PATCH_REACH_AFTER)"; exit 1; }
 	THREADS=$(METAL_THREADS) ODB=$(METAL_LAYOUT)/12_final.odb SPEF=$(PATCH_REACH_AFTER)/parasitics/$(call uppercase,$*).spef \
 		SDC=constraints/cheddar_occ_func.sdc CORNER=$* CHANGES=$(METAL)/changes.txt NETS=$< OUT=$@ \
 		$(PLACE_AND_ROUTE) scripts/patch_reach.tcl > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
 
-$(PATCH_REACH)/before_%.txt: $(PATCH_REACH)/nets.txt $(METAL_BASE)/12_final.odb $(PATCH_REACH_INPUTS)
+$(PATCH_REACH)/before_%.txt: $(PATCH_REACH)/nets.txt $(METAL_BASE)/12_final.odb $(PATCH_REACH_BEFORE)/report.json $(PATCH_REACH_INPUTS)
 	@test -f $(PATCH_REACH_BEFORE)/parasitics/$(call uppercase,$*).spef || { echo "reach: no parasitics in $(PATCH_REACH_BEFORE)"; exit 1; }
 	THREADS=$(METAL_THREADS) ODB=$(METAL_BASE)/12_final.odb SPEF=$(PATCH_REACH_BEFORE)/parasitics/$(call uppercase,$*).spef \
 		SDC=constraints/cheddar_occ_func.sdc CORNER=$* NETS=$< OUT=$@ \
@@ -154,3 +154,13 @@ uppercase = $(shell echo $(1) | tr a-z A-Z)
 patch-reach: $(foreach side,before after,$(foreach corner,ss ff,$(PATCH_REACH)/$(side)_$(corner).txt)) scripts/patch_reach.py
 	python3 scripts/patch_reach.py --before-ss $(PATCH_REACH)/before_ss.txt --before-ff $(PATCH_REACH)/before_ff.txt \
 		--after-ss $(PATCH_REACH)/after_ss.txt --after-ff $(PATCH_REACH)/after_ff.txt --out $(PATCH_REACH)/reach.txt
+
+# PICTURE
+# The change's nets alone over the layout, drawn coarse and with few colours to stay small. The
+# clusters' tie-low nets, which every free spare input is on, are left out.
+runs/result_stall.png: $(METAL_LAYOUT)/12_final.def $(PATCH_REACH)/nets.txt scripts/patch_picture.tcl
+	{ cat $(PATCH_REACH)/nets.txt; awk '$$1 == "net" { print $$2 }' $(METAL)/changes.txt; } | grep -v '_low$$' \
+		| sort -u > $(PATCH_REACH)/picture_nets.txt
+	DEF=$< NETS=$(PATCH_REACH)/picture_nets.txt PICTURE=$(PATCH_REACH)/patch.png RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit scripts/patch_picture.tcl > $(PATCH_REACH)/picture.log 2>&1
+	magick $(PATCH_REACH)/patch.png -colors 32 PNG8:$@
