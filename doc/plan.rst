@@ -1011,7 +1011,22 @@ levels (133 ps) on an endpoint that the recovery brought to 125 ps ends at
 a patch on it must show the slack of every path through its tapped nets (as
 release 3.2's does, run record "RESULT_STALL flag"). The next all-layer build
 keeps the smaller of the slack and 160 ps on the patch classes, 135 ps and
-the guard, and measures the share table and the leakage cost again. Release 2.1's
+the guard, and measures the share table and the leakage cost again.
+
+Release 3.2's patch measured these figures in sign-off's extraction at SS
+(``make patch-reach`` on sign-off run 39, run record "RESULT_STALL flag"). A
+signal wire there has 0.14 to 0.15 fF a micron, against the 0.173 above. A
+spare ``SDFHx1`` gives about 62 ps of clock to output with no wire and 6 ps
+more a femtofarad, so its run of 55 um cost 57 ps against the predicted 59.
+The spare gates are faster than the derivation takes them: a ``NOR2x1``
+drove 57 um in 73 ps and an ``OAI22x1`` 57 um in 47 ps, where the derivation
+gives 35 ps for the level and 62 ps for the run. A tap of 3.3 fF on an x1
+flop's output cost its path to the port 28 ps, 20 ps in the flop and 8 ps in
+the two cells after it, which see the slower edge, against the 17 ps of
+5.05 ps a femtofarad. The
+derivation thus holds for runs from registers, is pessimistic for runs from
+gates, and is optimistic for a tap on a weak driver whose next stage sees the
+slower edge. Release 2.1's
 recovery held 25 ps everywhere and left 52.9% of the 7,070 functional
 endpoints with 125 ps or more; on the same layout the class rule costs 1.3 uW
 of cell leakage at TT. In release 3.0's hand-off layout, in the layout tool's

@@ -83,6 +83,13 @@ two-row power, 1.25 GHz     d367380  power and drop        \-        \-       \-
 two-row power, 1.12 GHz     d367380  power and drop        \-        \-       \-       \-        \-          11,979 (60%)
 sign-off 37, release 3.1    d367380  sign-off PASS         +30.4     0        +7.4     0         0           11,979 (60%)
 sign-off 38, release 3.1    d367380  sign-off PASS, 1.12   +123.2    0        +7.4     0         0           11,979 (60%)
+metal change 3.2, first     stall    metal ECO             +23.8     0        -4.1     \-        0           unchanged
+metal change 3.2, kept      stall    metal ECO             +23.8     0        +8.0     \-        0           unchanged
+trial sign-off 3.2, 1.25    stall    sign-off, partial     +29.5     0        +7.8     0         0           11,979 (60%)
+sign-off 39, 3.2            stall    sign-off PASS         +29.5     0        +7.8     0         0           11,979 (60%)
+sign-off 40, 3.2            stall    sign-off PASS, 1.12   +122.3    0        +7.8     0         0           11,979 (60%)
+two-row power 3.2, 1.25     stall    power and drop        \-        \-       \-       \-        \-          11,979 (60%)
+two-row power 3.2, 1.12     stall    power and drop        \-        \-       \-       \-        \-          11,979 (60%)
 ==========================  =======  ====================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -153,6 +160,11 @@ Records:
   release commit (sign-off runs 37 and 38).
 - First synthesis and the entry count, "Correction": the count at 18 entries
   and the reason for keeping 16.
+- RESULT_STALL flag: release 3.2's change made in metal through release
+  3.0's spares, the read data that 8,192 patterns missed, the flag held beside
+  the result port, the hold delay on the tap of ``res_ready``, every run and
+  touched net against the plan's reach, and sign-off runs 39 and 40 (rows
+  "metal change 3.2", "sign-off 39" and "sign-off 40").
 
 CI
 --

@@ -44,6 +44,21 @@ cheddar_occ_1250_mark_clear,setup_slack_ns,0.023908
 cheddar_occ_1250_mark_clear,synth_cells,24271
 cheddar_occ_1250_mark_clear,timed_endpoints,26889
 cheddar_occ_1250_mark_clear,wire_length_um,242589
+cheddar_occ_1250_result_stall,bench_cycles_per_block,65.29
+cheddar_occ_1250_result_stall,bench_unflagged_latency_cycles,32
+cheddar_occ_1250_result_stall,cell_area_um2,4870.54
+cheddar_occ_1250_result_stall,core_area_um2,20123.8
+cheddar_occ_1250_result_stall,die_area_um2,21378.6
+cheddar_occ_1250_result_stall,excepted_endpoints,2352
+cheddar_occ_1250_result_stall,exceptions,20
+cheddar_occ_1250_result_stall,hold_slack_ns,0.00775
+cheddar_occ_1250_result_stall,max_delays_ns,5.8
+cheddar_occ_1250_result_stall,period_ns,0.8
+cheddar_occ_1250_result_stall,power_mw,42.4712
+cheddar_occ_1250_result_stall,setup_slack_ns,0.029492
+cheddar_occ_1250_result_stall,synth_cells,24183
+cheddar_occ_1250_result_stall,timed_endpoints,26926
+cheddar_occ_1250_result_stall,wire_length_um,241184
 cheddar_occ_mark_clear,bench_cycles_per_block,65.29
 cheddar_occ_mark_clear,bench_unflagged_latency_cycles,32
 cheddar_occ_mark_clear,cell_area_um2,4859.79
@@ -59,3 +74,18 @@ cheddar_occ_mark_clear,setup_slack_ns,0.116758
 cheddar_occ_mark_clear,synth_cells,24271
 cheddar_occ_mark_clear,timed_endpoints,26889
 cheddar_occ_mark_clear,wire_length_um,242589
+cheddar_occ_result_stall,bench_cycles_per_block,65.29
+cheddar_occ_result_stall,bench_unflagged_latency_cycles,32
+cheddar_occ_result_stall,cell_area_um2,4870.54
+cheddar_occ_result_stall,core_area_um2,20123.8
+cheddar_occ_result_stall,die_area_um2,21378.6
+cheddar_occ_result_stall,excepted_endpoints,2352
+cheddar_occ_result_stall,exceptions,20
+cheddar_occ_result_stall,hold_slack_ns,0.00775
+cheddar_occ_result_stall,max_delays_ns,5.89285
+cheddar_occ_result_stall,period_ns,0.89285
+cheddar_occ_result_stall,power_mw,38.1831
+cheddar_occ_result_stall,setup_slack_ns,0.122342
+cheddar_occ_result_stall,synth_cells,24183
+cheddar_occ_result_stall,timed_endpoints,26926
+cheddar_occ_result_stall,wire_length_um,241184
