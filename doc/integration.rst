@@ -164,9 +164,12 @@ What changes for the top:
   must mask the bit where it compared the whole word, and a write of
   ``0xFFFFFFFF`` to ``STATUS`` now clears both flags.
 - Nothing in the abstract, the pins or the port budgets. The timing models
-  come from the changed layout. Its 72 rerouted nets lie inside the block,
-  and the paths at the ports keep their budgets (run record "RESULT_STALL
-  flag").
+  come from the changed layout. The 73 nets that sign-off counts as rerouted
+  lie inside the block, and the paths at the ports keep their budgets (run
+  record "RESULT_STALL flag"). The least ``hclk`` period that the SS model
+  gives rises from 522.9 to 735.0 ps, since the start of a set now passes the
+  patch's OR term in clusters 00 and 07 before it loads the held set, far
+  below the 2.5 ns period (clocks table below).
 - The scan chains keep their lengths and order, since the five spare flops
   that the change uses stay where they were in their chains.
 

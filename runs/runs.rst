@@ -90,6 +90,8 @@ sign-off 39, 3.2            stall    sign-off PASS         +29.5     0        +7
 sign-off 40, 3.2            stall    sign-off PASS, 1.12   +122.3    0        +7.8     0         0           11,979 (60%)
 two-row power 3.2, 1.25     stall    power and drop        \-        \-       \-       \-        \-          11,979 (60%)
 two-row power 3.2, 1.12     stall    power and drop        \-        \-       \-       \-        \-          11,979 (60%)
+sign-off 41, release 3.2    stall    sign-off PASS         +29.5     0        +7.8     0         0           11,979 (60%)
+sign-off 42, release 3.2    stall    sign-off PASS, 1.12   +122.3    0        +7.8     0         0           11,979 (60%)
 ==========================  =======  ====================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -165,9 +167,21 @@ Records:
   the result port, the hold delay on the tap of ``res_ready``, every run and
   touched net against the plan's reach, and sign-off runs 39 and 40 (rows
   "metal change 3.2", "sign-off 39" and "sign-off 40").
+- Release 3.2: make signoff on a clean clone of the release commit (sign-off
+  runs 41 and 42), the two-row power on the final netlist at both periods,
+  views and CI.
 
 CI
 --
+
+``.ci/run`` on a fresh clone of commit c9ee7b0 (release 3.2), with only the
+system's PATH in the environment, ran ``make -j4 ci`` in 11 min 24 s and
+passed, while the release run's ``make signoff`` built the base on the same
+machine. Besides release 3.1's list it ran sign-off's design, bench, coverage
+and mutant checks on the changed copy at 1.12 GHz and its bench at 1.25 GHz,
+the equivalence check of the copy's synthesis against its RTL and the
+crossing's unit bench on the copy. Release 3.1's own coverage and mutants
+left CI for ``make signoff-base``, since its RTL and bench stay as signed off.
 
 ``.ci/run`` on a fresh clone of commit 34e7603 (release 3.1), with an empty
 environment but for the system's PATH, ran ``make -j4 ci`` in 8 min 32 s and

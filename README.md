@@ -21,21 +21,23 @@ interface's clusters 00 and 07 (lower left), joined through cluster 05.
 
 ## Targets and results
 
-Release 3.2 adds `STATUS.RESULT_STALL` (bit 9),
-a sticky flag of a result offered and not taken, cleared by a write of bit 9
+Release 3.2 is commit c9ee7b0. It adds `STATUS.RESULT_STALL` (bit 9), a
+sticky flag of a result offered and not taken, cleared by a write of bit 9
 or a core reset, made in the metal and via layers alone through release 3.0's
 spare cells (run record "RESULT_STALL flag"). Its base is release 3.0's
 hand-off layout (DEF sha256 b357ad90f7d5), rebuilt from release 3.1's
 committed files, and no cell is added, removed, moved, resized or swapped. The
 RTL change and its tests are patches in `eco/result_stall/` to a copy of
-release 3.1's sources, which stay in `rtl/` as signed off. `make signoff` on
-the working build (commit 6c7c04a's sources) gave SIGNOFF PASS on the changed
-layout with `signoff/cheddar_occ_1250_result_stall.toml` (1.25 GHz) and
+release 3.1's sources, which stay in `rtl/` as signed off. `make signoff` on a
+clean clone of c9ee7b0 rebuilt the base to release 3.0's hand-off DEF, made
+the change, gave SIGNOFF PASS on the changed layout with
+`signoff/cheddar_occ_1250_result_stall.toml` (1.25 GHz) and
 `signoff/cheddar_occ_result_stall.toml` (1.12 GHz), ran the two-row power at
 both periods, and every project check and the change's own checks and proof
-passed (sign-off runs 39 and 40, run record "RESULT_STALL flag"). The figures
-come from that run and, where the row names a make target, from the project's
-checks on the same layout.
+passed (sign-off runs 41 and 42, run record "Release 3.2"). The figures come
+from that run and, where the row names a make target, from the project's
+checks on the same layout, which equals the working build's (sign-off runs 39
+and 40, run record "RESULT_STALL flag").
 Nothing is pending, so `signoff/pending` does not exist. Figures through the
 SRAM rest on its typical-only view, so they are estimates, the power figures
 most of all (see "Open").
@@ -47,7 +49,7 @@ most of all (see "Open").
 | fabric clock, scan shift at 100 MHz | slack >= 0 | met | met | sign-off `slack` |
 | throughput, sustained and slowest run | <= 80 / <= 90 cycles a block | 65.29 and 76.49 | same | bench |
 | fully flagged stream, full width | <= 80 cycles a block | 80.000 | 80.000 | `make throughput` |
-| register file entries 12, 16, 18 | bench passes; stream <= 80 (<= 90 where 16 + 4E > 80) | 64.000, 80.000, 80.000 cycles a block | same | `make entries` |
+| register file entries 12, 16, 18 | bench passes; stream <= 80 (<= 90 where 16 + 4E > 80) | 64.000, 80.000, 80.000 cycles a block | same | `make entries` (release 3.1's RTL and bench) |
 | unflagged latency | <= 34 cycles | 32 | 32 | bench |
 | total power, sustained workload | <= 48.0 mW (goal, 1.25 GHz) | 42.47 mW | 38.18 mW | sign-off `power`, `goals` |
 | total power, two 8K block rows at 80.4 / 90 cycles a block | recorded | 39.87 mW, 2.59 nJ a block | 34.51 mW, 2.80 nJ a block | `make signoff-rows` |
@@ -196,7 +198,7 @@ OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
 | 2.1 | f53a347 | STATUS.MARK_ERROR write-one-to-clear, made in metal through the base's spares (run records "MARK_ERROR clear", "Metal-only change" and "Release 2.1") |
 | 3.0 | 881501b | all-layer build: the MARK_ERROR clear in the RTL, a clock gate at each SRAM macro, the spare clusters whole, the recovery keeping the patch allowance (run records "Dynamic power" and "Release 3.0") |
 | 3.1 | 34e7603 | release 3.0's layout with the two-row power workload, the bench and stream test at 12, 16 and 18 entries, the register file's indices sized from the count (run record "Release 3.1") |
-| 3.2 | see run record "Release 3.2" | STATUS.RESULT_STALL, made in metal through release 3.0's spares on its hand-off layout (run records "RESULT_STALL flag" and "Release 3.2") |
+| 3.2 | c9ee7b0 | STATUS.RESULT_STALL, made in metal through release 3.0's spares on its hand-off layout (run records "RESULT_STALL flag" and "Release 3.2") |
 
 A release builds in a fresh clone with `git checkout` of its commit, then
 `make signoff`, `make views` and `make check-views`. In release 1.1,
@@ -208,4 +210,5 @@ periods; in 2.1 and 3.2 it builds the base and the change and signs off the
 changed layout with both, and in 3.2 also its two-row power at both
 periods. Each release passed with nothing pending. Release 2.1's
 layout was rebuilt from f53a347 for release 3.0's power comparison, with the
-hand-off DEFs of its sign-off runs (run record "Dynamic power").
+hand-off DEFs of its sign-off runs (run record "Dynamic power"). The commits
+after release 3.2 change only documents and run records.
