@@ -48,7 +48,7 @@ most of all (see "Open").
 | hold at FF | slack >= 0 | +7.8 ps | +7.8 ps | sign-off `slack` |
 | fabric clock, scan shift at 100 MHz | slack >= 0 | met | met | sign-off `slack` |
 | throughput, sustained and slowest run | <= 80 / <= 90 cycles a block | 65.29 and 76.49 | same | bench |
-| fully flagged stream, full width | <= 80 cycles a block | 80.000 | 80.000 | `make throughput` |
+| fully flagged stream, full width | <= 80 cycles a block | 80.000 | 80.000 | `make change-throughput` |
 | register file entries 12, 16, 18 | bench passes; stream <= 80 (<= 90 where 16 + 4E > 80) | 64.000, 80.000, 80.000 cycles a block | same | `make entries` (release 3.1's RTL and bench) |
 | unflagged latency | <= 34 cycles | 32 | 32 | bench |
 | total power, sustained workload | <= 48.0 mW (goal, 1.25 GHz) | 42.47 mW | 38.18 mW | sign-off `power`, `goals` |
@@ -71,15 +71,15 @@ most of all (see "Open").
 | hand-off views | agree with the design | met | \- | `make check-views` |
 
 The change costs the layout 0.9 ps of setup, on a path into the fill port
-that it does not touch, whose budget counts from a mean clock arrival that
-moved by that much, and no power to two decimals: 42.47 mW at 1.25 GHz on the
-sustained workload, as release 3.0, which had cut release 2.1's 64.25 mW,
-21.36 mW of it at the macros' clock pins. At the product's traffic, two block
-rows of an 8K frame with a vector every 80.4 cycles at 1.25 GHz and every 90
-at 1.12 GHz, the block draws 39.87 and 34.51 mW, and the row store's high
-macro is accessed in 0.86% and 0.77% of cycles (plan, "Dynamic power"). The plan in `doc/` derives
-the sizes, margins, guard bands, the spare cells' reach and the macro clock
-gates. The bench runs at both periods, and its cycle counts do not depend on
+that it does not touch but whose budget counts from a mean clock arrival that
+moved by that much. The sustained workload's power stays release 3.0's
+42.47 mW at 1.25 GHz, which had cut release 2.1's 64.25 mW, 21.36 mW of it at
+the macros' clock pins. At the product's traffic, two block rows of an 8K
+frame with a vector every 80.4 cycles at 1.25 GHz and every 90 at 1.12 GHz,
+the block draws 39.87 and 34.51 mW, and the row store's high macro is
+accessed in 0.86% and 0.77% of cycles (plan, "Dynamic power"). The plan in
+`doc/` derives the sizes, margins, guard bands, the spare cells' reach and the
+macro clock gates. The bench runs at both periods, and its cycle counts do not depend on
 the period.
 
 ## Open
@@ -98,12 +98,11 @@ the period.
   other 80 lie in the scheduler, the re-search and the anchor. The register
   file's write, the SAD lanes, the fill port, clock-gate enables and macro
   inputs keep only the 25 ps guard, so a change there needs an all-layer build
-  (plan, "Spare cells and metal-only changes").
-- Release 3.0's leakage recovery keeps 125 ps on the endpoints that a patch
-  may enter, where the spare plan's reach allows a patch 135 ps and its 25 ps
-  guard (design review, R86). A patch on this base must therefore show the
-  slack of every path through its tapped nets, as `make patch-reach` does for
-  release 3.2's (91.0 ps at worst); the next all-layer build keeps 160 ps.
+  (plan, "Spare cells and metal-only changes"). The 125 ps is short of the
+  reach's 135 ps and its 25 ps guard (design review, R86), so a patch on this
+  base must show the slack of every path through its tapped nets, as `make
+  patch-reach` does for release 3.2's (91.0 ps at worst). The next all-layer
+  build keeps 160 ps.
 - After release 3.2's change six clusters are partly used, the farthest row
   site lies 69.6 um from a whole cluster and the farthest `hclk` register
   71.9 um from a whole cluster with `hclk` flops, so a further change near the
@@ -147,8 +146,8 @@ OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
   checks at both grades on release 3.1's RTL, and its lock, design, bench,
   coverage and mutant checks at 1.12 GHz and bench at 1.25 GHz on the changed
   copy, whose synthesis the equivalence checker proves equal to its RTL and
-  whose crossing's unit bench runs too, the flow
-  through detailed placement with the spare cells, the early sign-off,
+  whose crossing's unit bench runs too, the flow through detailed placement
+  with the spare cells, the early sign-off,
   sign-off's `equiv` and `rtl` checks and the project's equivalence check on
   the placed netlist, the project's checks on the placed layout, the bench's
   internal checks, the stream throughput test, the crossing's unit bench, the
