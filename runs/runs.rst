@@ -182,6 +182,9 @@ and mutant checks on the changed copy at 1.12 GHz and its bench at 1.25 GHz,
 the equivalence check of the copy's synthesis against its RTL and the
 crossing's unit bench on the copy. Release 3.1's own coverage and mutants
 left CI for ``make signoff-base``, since its RTL and bench stay as signed off.
+On a fresh clone of commit f376afa, which changes only documents and run
+records after the release, ``.ci/run`` passed in 11 min 27 s with nothing else
+on the machine.
 
 ``.ci/run`` on a fresh clone of commit 34e7603 (release 3.1), with an empty
 environment but for the system's PATH, ran ``make -j4 ci`` in 8 min 32 s and
