@@ -311,9 +311,10 @@ package occ_model_pkg;
   endclass
 
   // STATUS
-  // FRAME_TAG and MARK_ERROR as the core holds them. The block position is counted from the
-  // frame size that applies at each block (0, 0). A clear is applied at the edge at which it
-  // takes effect, before a mark error of the same edge, so that error leaves the flag set.
+  // FRAME_TAG, MARK_ERROR and RESULT_STALL as the core holds them. The block position is
+  // counted from the frame size that applies at each block (0, 0). A clear is applied at the
+  // edge at which it takes effect, before a mark error or a stall of the same edge, so that
+  // either leaves its flag set.
   localparam real HCLK_PERIOD_NS    = 2.5;
   localparam int  CLEAR_HCLK_CYCLES = 8;    // a clear reaches the core within these hclk cycles
   localparam int  CLEAR_CLK_CYCLES  = 12;   // and these clk cycles after its data phase ends
@@ -333,6 +334,7 @@ package occ_model_pkg;
   class occ_status;
     int frame_tag;
     bit mark_error;
+    bit result_stall;
     int position;                        // blocks of the frame accepted so far
     int frame_blocks;
 
@@ -343,6 +345,7 @@ package occ_model_pkg;
     function void core_reset();
       frame_tag    = 0;
       mark_error   = 0;
+      result_stall = 0;
       position     = 0;
       frame_blocks = 1;
     endfunction
@@ -364,12 +367,29 @@ package occ_model_pkg;
       return wrong;
     endfunction
 
+    // An edge of clk at which a result is offered and not taken.
+    function void stall();
+      result_stall = 1'b1;
+    endfunction
+
     function void clear();
       mark_error = 1'b0;
     endfunction
 
+    function void clear_stall();
+      result_stall = 1'b0;
+    endfunction
+
+    // A word write of STATUS that got OKAY: bit 8 clears MARK_ERROR and bit 9 RESULT_STALL.
+    function void write(logic [31:0] data);
+      if (data[8])
+        clear();
+      if (data[9])
+        clear_stall();
+    endfunction
+
     function logic [31:0] word(bit pending);
-      return {15'd0, pending, 7'd0, mark_error, 1'b0, 7'(frame_tag)};
+      return {15'd0, pending, 6'd0, result_stall, mark_error, 1'b0, 7'(frame_tag)};
     endfunction
   endclass
 

@@ -63,10 +63,12 @@ module cheddar_occ #(
   logic        cfg_pending_h;
   logic        mark_clear_h;
   logic        mark_clear_c;
-  logic [7:0]  status_word_h;
+  logic        stall_clear_h;
+  logic        stall_clear_c;
+  logic [8:0]  status_word_h;
   logic [63:0] cfg_word_c;
   logic        cfg_valid_c;
-  logic [7:0]  status_word_c;
+  logic [8:0]  status_word_c;
 
   occ_ahb_regs u_ahb_regs (
     .hclk        (hclk),
@@ -84,6 +86,7 @@ module cheddar_occ #(
     .cfg_word    (cfg_word_h),
     .cfg_send    (cfg_send_h),
     .mark_clear  (mark_clear_h),
+    .stall_clear (stall_clear_h),
     .cfg_pending (cfg_pending_h),
     .status_word (status_word_h)
   );
@@ -94,6 +97,7 @@ module cheddar_occ #(
     .cfg_word_h    (cfg_word_h),
     .cfg_send_h    (cfg_send_h),
     .mark_clear_h  (mark_clear_h),
+    .stall_clear_h (stall_clear_h),
     .cfg_pending_h (cfg_pending_h),
     .status_word_h (status_word_h),
     .clk           (clk),
@@ -101,6 +105,7 @@ module cheddar_occ #(
     .cfg_word_c    (cfg_word_c),
     .cfg_valid_c   (cfg_valid_c),
     .mark_clear_c  (mark_clear_c),
+    .stall_clear_c (stall_clear_c),
     .status_word_c (status_word_c)
   );
 
@@ -233,6 +238,7 @@ module cheddar_occ #(
     .cfg_word          (cfg_word_c),
     .cfg_valid         (cfg_valid_c),
     .mark_clear        (mark_clear_c),
+    .stall_clear       (stall_clear_c),
     .status_word       (status_word_c),
     .own_write         (own_write),
     .own_index         (own_index),

@@ -17,8 +17,9 @@ module occ_ahb_regs (
   output logic [63:0] cfg_word,      // {trust_enable, trust_limit, height, width, t_side, t_match}
   output logic        cfg_send,      // THRESH, FRAME_SIZE or TRUST was written
   output logic        mark_clear,    // STATUS written with bit 8 set
+  output logic        stall_clear,   // STATUS written with bit 9 set
   input  logic        cfg_pending,
-  input  logic [7:0]  status_word    // {mark_error, frame_tag}
+  input  logic [8:0]  status_word    // {result_stall, mark_error, frame_tag}
 );
 
   // REGISTER MAP
@@ -69,8 +70,9 @@ module occ_ahb_regs (
   assign thresh_value = write_thresh ? hwdata : {t_side, t_match};
   assign frame_size_value = write_frame_size ? {7'd0, hwdata[24:16], 7'd0, hwdata[8:0]} : {7'd0, height, 7'd0, width};
   assign pending = cfg_pending | cfg_send | write_thresh | write_frame_size | write_trust;
-  assign status_value = {15'd0, pending, 7'd0, status_word[7], 1'b0, status_word[6:0]};
+  assign status_value = {15'd0, pending, 6'd0, status_word[8:7], 1'b0, status_word[6:0]};
   assign mark_clear = write_status & hwdata[8];
+  assign stall_clear = write_status & hwdata[9];
   assign trust_value = write_trust ? {15'd0, hwdata[16], 3'd0, hwdata[12:0]} : {15'd0, trust_enable, 3'd0, trust_limit};
 
   always_comb begin

@@ -6,8 +6,9 @@ module occ_cfg_cdc (
   input  logic [63:0] cfg_word_h,
   input  logic        cfg_send_h,
   input  logic        mark_clear_h,
+  input  logic        stall_clear_h,
   output logic        cfg_pending_h,
-  output logic [7:0]  status_word_h,
+  output logic [8:0]  status_word_h,
 
   // CLK SIDE
   input  logic        clk,
@@ -15,7 +16,8 @@ module occ_cfg_cdc (
   output logic [63:0] cfg_word_c,
   output logic        cfg_valid_c,
   output logic        mark_clear_c,
-  input  logic [7:0]  status_word_c
+  output logic        stall_clear_c,
+  input  logic [8:0]  status_word_c
 );
 
   // Each direction is a four-phase handshake of held data. A sender loads the
@@ -39,6 +41,8 @@ module occ_cfg_cdc (
   logic        cfg_dirty;        // a write not yet loaded into cfg_hold
   logic        clear_request;    // a clear of MARK_ERROR not yet loaded
   logic        clear_hold;
+  logic        stall_clear_request;   // a clear of RESULT_STALL not yet loaded
+  logic        stall_clear_hold;
   logic [63:0] cfg_hold;
   logic        cfg_armed_h;
   logic        cfg_valid_h;
@@ -46,8 +50,10 @@ module occ_cfg_cdc (
   logic        cfg_done;
 
   // A core without a set since its own reset asks for the whole set again. A
-  // clear of MARK_ERROR is sent with the set, which the core takes unchanged.
-  assign cfg_start = cfg_online & ~cfg_request & cfg_armed_h & (cfg_dirty | clear_request | ~cfg_valid_h);
+  // clear of MARK_ERROR or RESULT_STALL is sent with the set, which the core
+  // takes unchanged.
+  assign cfg_start = cfg_online & ~cfg_request & cfg_armed_h
+                   & (cfg_dirty | clear_request | stall_clear_request | ~cfg_valid_h);
   assign cfg_done = cfg_release & cfg_armed_h;
 
   always_ff @(posedge hclk) begin
@@ -58,6 +64,7 @@ module occ_cfg_cdc (
       cfg_release <= 1'b0;
       cfg_dirty <= 1'b1;
       clear_request <= 1'b0;
+      stall_clear_request <= 1'b0;
       cfg_pending_h <= 1'b0;
     end else begin
       if (cfg_offline_count != 3'd0) begin
@@ -93,6 +100,11 @@ module occ_cfg_cdc (
       end else if (cfg_start | ~cfg_valid_h) begin
         clear_request <= 1'b0;
       end
+      if (stall_clear_h & cfg_valid_h) begin
+        stall_clear_request <= 1'b1;
+      end else if (cfg_start | ~cfg_valid_h) begin
+        stall_clear_request <= 1'b0;
+      end
 
       // PENDING clears when a set loaded after the last write has been taken
       // by a core that has not been reset since.
@@ -108,6 +120,7 @@ module occ_cfg_cdc (
     if (hresetn & cfg_start) begin
       cfg_hold <= cfg_word_h;
       clear_hold <= clear_request;
+      stall_clear_hold <= stall_clear_request;
     end
   end
 
@@ -140,12 +153,13 @@ module occ_cfg_cdc (
   end
 
   assign mark_clear_c = cfg_capture & clear_hold;
+  assign stall_clear_c = cfg_capture & stall_clear_hold;
 
   // STATUS SENDER
   logic [4:0] status_offline_count;
   logic       status_online;
   logic       status_request;
-  logic [7:0] status_hold;
+  logic [8:0] status_hold;
   logic       status_armed_c;
   logic       status_start;
 

@@ -30,7 +30,8 @@ module occ_sched
   input  logic [63:0]                     cfg_word,        // {trust_enable, trust_limit, height, width, t_side, t_match}
   input  logic                            cfg_valid,
   input  logic                            mark_clear,      // MARK_ERROR clear taken from hclk
-  output logic [7:0]                      status_word,     // {mark_error, frame_tag}
+  input  logic                            stall_clear,     // RESULT_STALL clear taken from hclk
+  output logic [8:0]                      status_word,     // {result_stall, mark_error, frame_tag}
 
   // OWN ENTRY OF A STARTING BLOCK
   output logic                            own_write,
@@ -160,7 +161,7 @@ module occ_sched
       in_valid    <= 1'b0;
       column      <= 9'd0;
       band        <= 9'd0;
-      status_word <= 8'd0;
+      status_word <= 9'd0;
     end else begin
       vec_ready <= cfg_valid & ~accept & ~(in_valid & ~start);
       if (accept) begin
@@ -188,6 +189,13 @@ module occ_sched
         status_word[7] <= 1'b1;
       end else if (mark_clear) begin
         status_word[7] <= 1'b0;
+      end
+
+      // A result offered and not taken sets RESULT_STALL, also at the clear's edge.
+      if (res_valid & ~res_ready) begin
+        status_word[8] <= 1'b1;
+      end else if (stall_clear) begin
+        status_word[8] <= 1'b0;
       end
     end
   end

@@ -87,10 +87,12 @@ module occ_cfg_tb;
   logic          cfg_send_h;
   logic          mark_clear_h;
   logic          mark_clear_c;
+  logic          stall_clear_h;
+  logic          stall_clear_c;
   logic          cfg_pending_h;
   logic          cfg_valid_c;
-  logic [7:0]    status_word_h;
-  logic [7:0]    status_word_c;
+  logic [8:0]    status_word_h;
+  logic [8:0]    status_word_c;
   register_set_t cfg_word_h;
   register_set_t cfg_word_c;
 
@@ -117,6 +119,7 @@ module occ_cfg_tb;
     .cfg_word    (cfg_word_h),
     .cfg_send    (cfg_send_h),
     .mark_clear  (mark_clear_h),
+    .stall_clear (stall_clear_h),
     .cfg_pending (cfg_pending_h),
     .status_word (status_word_h)
   );
@@ -127,6 +130,7 @@ module occ_cfg_tb;
     .cfg_word_h    (cfg_word_h),
     .cfg_send_h    (cfg_send_h),
     .mark_clear_h  (mark_clear_h),
+    .stall_clear_h (stall_clear_h),
     .cfg_pending_h (cfg_pending_h),
     .status_word_h (status_word_h),
     .clk           (clk),
@@ -134,6 +138,7 @@ module occ_cfg_tb;
     .cfg_word_c    (cfg_word_c),
     .cfg_valid_c   (cfg_valid_c),
     .mark_clear_c  (mark_clear_c),
+    .stall_clear_c (stall_clear_c),
     .status_word_c (status_word_c)
   );
 
@@ -163,10 +168,11 @@ module occ_cfg_tb;
 
   // CORE STATUS
   // A level that changes every few hundred cycles, sometimes twice in quick
-  // succession. MARK_ERROR falls on a clear from the crossing, unless a mark
-  // error comes at the same edge, and on a core reset, as in the core.
+  // succession. MARK_ERROR and RESULT_STALL each fall on a clear from the
+  // crossing, unless a mark error or a stall comes at the same edge, and on a
+  // core reset, as in the core.
   real status_history_time[$];
-  logic [7:0] status_history_value[$];
+  logic [8:0] status_history_value[$];
   int status_gap = 100;
 
   always @(posedge clk) begin
@@ -180,10 +186,18 @@ module occ_cfg_tb;
       end else if (mark_clear_c) begin
         status_word_c[7] <= 1'b0;
       end
+      if ($urandom_range(0, 7) == 0) begin
+        status_word_c[8] <= 1'b1;
+      end else if (stall_clear_c) begin
+        status_word_c[8] <= 1'b0;
+      end
       status_gap <= ($urandom_range(0, 5) == 0) ? int'($urandom_range(2, 30)) : int'($urandom_range(60, 400));
     end else begin
       if (mark_clear_c) begin
         status_word_c[7] <= 1'b0;
+      end
+      if (stall_clear_c) begin
+        status_word_c[8] <= 1'b0;
       end
       status_gap <= status_gap - 1;
     end
@@ -285,8 +299,8 @@ module occ_cfg_tb;
     return text;
   endfunction
 
-  function automatic bit status_recent(logic [7:0] value, real at);
-    if (value == 8'd0 && at - last_hreset_time <= STATUS_LAG_LIMIT) begin
+  function automatic bit status_recent(logic [8:0] value, real at);
+    if (value == 9'd0 && at - last_hreset_time <= STATUS_LAG_LIMIT) begin
       return 1'b1;
     end
     for (int i = status_history_time.size() - 1; i >= 0; i--) begin
@@ -334,7 +348,7 @@ module occ_cfg_tb;
         end
         default: ;
       endcase
-      if (x.addr[3:2] == 2'd2 && x.data[8]) begin
+      if (x.addr[3:2] == 2'd2 && (x.data[8] || x.data[9])) begin
         clear_written(x.data);
       end
       if (x.addr[3:2] != 2'd2) begin
@@ -361,8 +375,8 @@ module occ_cfg_tb;
         check(hrdata == expected, $sformatf("TRUST read %h, expected %h", hrdata, expected));
       end
       default: begin
-        check(hrdata[31:17] == '0 && hrdata[15:9] == '0 && hrdata[7] == 1'b0, $sformatf("STATUS unlisted bits set: %h", hrdata));
-        check(status_recent({hrdata[8], hrdata[6:0]}, snap_time), $sformatf("STATUS read %h is not a core status of the last 16 hclk cycles", hrdata));
+        check(hrdata[31:17] == '0 && hrdata[15:10] == '0 && hrdata[7] == 1'b0, $sformatf("STATUS unlisted bits set: %h", hrdata));
+        check(status_recent({hrdata[9:8], hrdata[6:0]}, snap_time), $sformatf("STATUS read %h is not a core status of the last 16 hclk cycles", hrdata));
         if (x.expect_pending && written_time > last_hreset_time) begin
           forwarded_reads++;
           check(hrdata[16], "PENDING read 0 right behind a write");
@@ -754,9 +768,11 @@ module occ_cfg_tb;
     end
   end
 
-  // MARK_ERROR CLEARS
-  // Each write of STATUS with bit 8 set asks for a clear, and clears that wait together
-  // may reach the core as one. The core must see no clear that was not asked for.
+  // MARK_ERROR AND RESULT_STALL CLEARS
+  // Each write of STATUS with bit 8 set asks for a clear of MARK_ERROR, and each with bit 9
+  // set one of RESULT_STALL. Clears of one flag that wait together may reach the core as
+  // one, and the two clears of one write, where both are required, reach it at the same
+  // edge. The core must see no clear that was not asked for. For each flag:
   // - A clear written more than 3 hclk cycles and 1 clk cycle after the core took its
   //   first set must reach it within 8 hclk and 12 clk cycles of its data phase, unless a
   //   reset comes first. Before the first start after hresetn it rides the default set,
@@ -774,61 +790,89 @@ module occ_cfg_tb;
   localparam int  CLEAR_OPTIONAL = 1;
   localparam int  CLEAR_VOID = 2;
   localparam int  CLEAR_LOST = 3;
+  localparam int  MARK = 0;           // flag f is cleared by STATUS bit 8 + f
+  localparam int  STALL = 1;
+  localparam int  FLAGS = 2;
+  localparam string FLAG_NAMES[FLAGS] = '{"MARK_ERROR", "RESULT_STALL"};
 
-  real clear_time[$];
-  real clear_deadline[$];
-  int  clear_kind[$];
+  real clear_time[FLAGS][$];
+  real clear_deadline[FLAGS][$];
+  int  clear_kind[FLAGS][$];
+  int  clear_write[FLAGS][$];        // the write that asked for it
   real valid_rise_time = 1.0e9;
-  real clear_latency_max = 0.0;
-  int  clears_asked = 0;
-  int  clears_taken = 0;
-  int  clears_required = 0;
-  int  clears_void = 0;
+  real clear_latency_max[FLAGS] = '{0.0, 0.0};
+  int  clears_asked[FLAGS] = '{0, 0};
+  int  clears_taken[FLAGS] = '{0, 0};
+  int  clears_required[FLAGS] = '{0, 0};
+  int  clears_void[FLAGS] = '{0, 0};
+  int  clears_paired = 0;            // writes with both bits whose required clears reached the core
+  int  status_writes = 0;
+  logic [FLAGS-1:0] clear_c;
+
+  assign clear_c = {stall_clear_c, mark_clear_c};
 
   always @(posedge cfg_valid_c) begin
     valid_rise_time = $realtime;
   end
 
   function automatic void clear_written(logic [31:0] data);
-    clears_asked++;
-    clear_time.push_back($realtime);
-    clear_deadline.push_back(cfg_started ? $realtime + CLEAR_LIMIT
-                                         : ($realtime + CLEAR_LIMIT > hresetn_rise_time + CLEAR_AFTER_HRESETN
-                                            ? $realtime + CLEAR_LIMIT : hresetn_rise_time + CLEAR_AFTER_HRESETN));
-    if (!cfg_valid_c || core_rst) begin
-      clear_deadline[$] = $realtime + CLEAR_LIMIT;
-      clear_kind.push_back(CLEAR_VOID);
-      clears_void++;
-    end else if ($realtime - valid_rise_time > CLEAR_KEPT_AFTER) begin
-      clear_kind.push_back(CLEAR_REQUIRED);
-      clears_required++;
-    end else begin
-      clear_kind.push_back(CLEAR_OPTIONAL);
+    status_writes++;
+    for (int f = 0; f < FLAGS; f++) begin
+      if (!data[8 + f]) begin
+        continue;
+      end
+      clears_asked[f]++;
+      clear_write[f].push_back(status_writes);
+      clear_time[f].push_back($realtime);
+      clear_deadline[f].push_back(cfg_started ? $realtime + CLEAR_LIMIT
+                                              : ($realtime + CLEAR_LIMIT > hresetn_rise_time + CLEAR_AFTER_HRESETN
+                                                 ? $realtime + CLEAR_LIMIT : hresetn_rise_time + CLEAR_AFTER_HRESETN));
+      if (!cfg_valid_c || core_rst) begin
+        clear_deadline[f][$] = $realtime + CLEAR_LIMIT;
+        clear_kind[f].push_back(CLEAR_VOID);
+        clears_void[f]++;
+      end else if ($realtime - valid_rise_time > CLEAR_KEPT_AFTER) begin
+        clear_kind[f].push_back(CLEAR_REQUIRED);
+        clears_required[f]++;
+      end else begin
+        clear_kind[f].push_back(CLEAR_OPTIONAL);
+      end
     end
   endfunction
 
+  function automatic void forget_clear(int f, int i);
+    clear_time[f].delete(i);
+    clear_deadline[f].delete(i);
+    clear_kind[f].delete(i);
+    clear_write[f].delete(i);
+  endfunction
+
   always @(posedge core_rst) begin
-    foreach (clear_kind[i]) begin
-      if (clear_kind[i] != CLEAR_LOST) begin
-        clear_kind[i] = CLEAR_VOID;
+    for (int f = 0; f < FLAGS; f++) begin
+      for (int i = 0; i < clear_kind[f].size(); i++) begin
+        if (clear_kind[f][i] != CLEAR_LOST) begin
+          clear_kind[f][i] = CLEAR_VOID;
+        end
       end
     end
   end
 
   always @(negedge hresetn) begin
-    foreach (clear_kind[i]) begin
-      clear_kind[i] = CLEAR_LOST;
+    for (int f = 0; f < FLAGS; f++) begin
+      for (int i = 0; i < clear_kind[f].size(); i++) begin
+        clear_kind[f][i] = CLEAR_LOST;
+      end
     end
   end
 
   // Clears overtaken by hresetn expire at the first start after it.
   always @(posedge hclk) begin
     if (hresetn && u_cfg_cdc.cfg_start) begin
-      for (int i = clear_kind.size() - 1; i >= 0; i--) begin
-        if (clear_kind[i] == CLEAR_LOST) begin
-          clear_time.delete(i);
-          clear_deadline.delete(i);
-          clear_kind.delete(i);
+      for (int f = 0; f < FLAGS; f++) begin
+        for (int i = clear_kind[f].size() - 1; i >= 0; i--) begin
+          if (clear_kind[f][i] == CLEAR_LOST) begin
+            forget_clear(f, i);
+          end
         end
       end
     end
@@ -839,41 +883,70 @@ module occ_cfg_tb;
   always @(posedge clk) begin
     bit first_set;
     int carried;
+    int carried_writes[FLAGS][$];
     first_set = !cfg_valid_c;
-    if (mark_clear_c) begin
-      check(u_cfg_cdc.cfg_capture, "clear without a capture");
-      carried = 0;
-      for (int i = clear_kind.size() - 1; i >= 0; i--) begin
-        if (clear_time[i] < cfg_start_time) begin
-          if (clear_kind[i] == CLEAR_REQUIRED && clear_deadline[i] - clear_time[i] <= CLEAR_LIMIT
-              && $realtime - clear_time[i] > clear_latency_max) begin
-            clear_latency_max = $realtime - clear_time[i];
+    for (int f = 0; f < FLAGS; f++) begin
+      carried_writes[f].delete();
+      if (clear_c[f]) begin
+        check(u_cfg_cdc.cfg_capture, $sformatf("clear of %s without a capture", FLAG_NAMES[f]));
+        carried = 0;
+        for (int i = clear_kind[f].size() - 1; i >= 0; i--) begin
+          if (clear_time[f][i] < cfg_start_time) begin
+            if (clear_kind[f][i] == CLEAR_REQUIRED && clear_deadline[f][i] - clear_time[f][i] <= CLEAR_LIMIT
+                && $realtime - clear_time[f][i] > clear_latency_max[f]) begin
+              clear_latency_max[f] = $realtime - clear_time[f][i];
+            end
+            carried++;
+            if (clear_kind[f][i] == CLEAR_REQUIRED) begin
+              carried_writes[f].push_back(clear_write[f][i]);
+            end
+            forget_clear(f, i);
           end
-          carried++;
-          clear_time.delete(i);
-          clear_deadline.delete(i);
-          clear_kind.delete(i);
+        end
+        check(carried > 0, $sformatf("clear of %s reached the core with no write of STATUS bit %0d before its set",
+                                     FLAG_NAMES[f], 8 + f));
+        clears_taken[f]++;
+      end
+    end
+
+    // A write with bits 8 and 9 set sends both clears in the same set. Only required clears
+    // are paired, since one that may be dropped can seem carried by a later clear's set.
+    for (int f = 0; f < FLAGS; f++) begin
+      for (int k = 0; k < carried_writes[f].size(); k++) begin
+        for (int i = 0; i < clear_write[1 - f].size(); i++) begin
+          check(clear_write[1 - f][i] != carried_writes[f][k],
+                $sformatf("clear of %s reached the core without the clear of %s of the same write", FLAG_NAMES[f],
+                          FLAG_NAMES[1 - f]));
+        end
+        if (f == MARK) begin
+          for (int j = 0; j < carried_writes[STALL].size(); j++) begin
+            if (carried_writes[STALL][j] == carried_writes[MARK][k]) begin
+              clears_paired++;
+            end
+          end
         end
       end
-      check(carried > 0, "clear reached the core with no write of STATUS bit 8 before its set");
-      clears_taken++;
     end
+
     if (u_cfg_cdc.cfg_capture && first_set) begin
-      foreach (clear_kind[i]) begin
-        if (clear_kind[i] == CLEAR_VOID) begin
-          clear_kind[i] = CLEAR_OPTIONAL;
+      for (int f = 0; f < FLAGS; f++) begin
+        for (int i = 0; i < clear_kind[f].size(); i++) begin
+          if (clear_kind[f][i] == CLEAR_VOID) begin
+            clear_kind[f][i] = CLEAR_OPTIONAL;
+          end
         end
       end
     end
   end
 
   always @(negedge clk) begin
-    for (int i = clear_kind.size() - 1; i >= 0; i--) begin
-      if ((clear_kind[i] == CLEAR_REQUIRED || clear_kind[i] == CLEAR_OPTIONAL) && $realtime > clear_deadline[i]) begin
-        check(clear_kind[i] != CLEAR_REQUIRED, $sformatf("clear written at %0.3f ns not taken by the core within %0.2f ns", clear_time[i], clear_deadline[i] - clear_time[i]));
-        clear_time.delete(i);
-        clear_deadline.delete(i);
-        clear_kind.delete(i);
+    for (int f = 0; f < FLAGS; f++) begin
+      for (int i = clear_kind[f].size() - 1; i >= 0; i--) begin
+        if ((clear_kind[f][i] == CLEAR_REQUIRED || clear_kind[f][i] == CLEAR_OPTIONAL) && $realtime > clear_deadline[f][i]) begin
+          check(clear_kind[f][i] != CLEAR_REQUIRED, $sformatf("clear of %s written at %0.3f ns not taken by the core within %0.2f ns",
+                                                              FLAG_NAMES[f], clear_time[f][i], clear_deadline[f][i] - clear_time[f][i]));
+          forget_clear(f, i);
+        end
       end
     end
   end
@@ -1090,13 +1163,20 @@ module occ_cfg_tb;
 
   task automatic clear_case();
     transfer_t x;
-    // A clear alone leaves PENDING at 0, and a write with bit 8 clear asks for nothing
+    // A clear alone leaves PENDING at 0, and a write with bits 8 and 9 clear asks for nothing
     send(write_word(4'h8, 32'h0000_0100));
     x = read_word(4'h8);
     x.expect_settled = 1'b1;
     send(x);
     send(write_word(4'h8, 32'hffff_feff));
     settle("clear alone");
+    send(write_word(4'h8, 32'h0000_0200));
+    x = read_word(4'h8);
+    x.expect_settled = 1'b1;
+    send(x);
+    send(write_word(4'h8, 32'h0000_0300));
+    send(write_word(4'h8, 32'hffff_fcff));
+    settle("clear of RESULT_STALL alone and of both flags");
 
     // a clear right behind a set write, and another while that set is in flight
     send(write_word(4'h0, $urandom));
@@ -1108,10 +1188,10 @@ module occ_cfg_tb;
     send(write_word(4'h8, 32'hffff_ffff));
     settle("clear with a set in flight");
 
-    // clears in the first hclk cycle after each reset
+    // clears in the first hclk cycle after each reset, every other one of both flags
     for (int round = 0; round < 8; round++) begin
       @(negedge hclk);
-      x = write_word(4'h8, 32'h0000_0100);
+      x = write_word(4'h8, (round % 4 < 2) ? 32'h0000_0300 : 32'h0000_0100);
       x.first_cycle = 1'b1;
       send(x);
       send(read_word(4'h8));
@@ -1124,7 +1204,7 @@ module occ_cfg_tb;
           core_reset(uniform(1, 40) * CLK_PERIOD * 0.5);
           begin
             @(posedge rst_n);
-            send(write_word(4'h8, 32'h0000_0100));
+            send(write_word(4'h8, (round % 4 < 2) ? 32'h0000_0100 : 32'h0000_0300));
           end
         join
         drain();
@@ -1138,7 +1218,7 @@ module occ_cfg_tb;
         core_reset(200.0 * CLK_PERIOD);
         begin
           #(uniform(20, 150) * CLK_PERIOD);
-          send(write_word(4'h8, 32'h0000_0100));
+          send(write_word(4'h8, (round % 2 == 0) ? 32'h0000_0300 : 32'h0000_0100));
         end
       join
       drain();
@@ -1316,7 +1396,11 @@ module occ_cfg_tb;
 
     check(first_cycle_transfers >= 2, "first-cycle transfers did not run");
     check(forwarded_reads >= 3, "reads behind writes did not run");
-    check(clears_required > 0 && clears_void > 0 && clears_taken > 0, "clears of each kind did not run");
+    for (int f = 0; f < FLAGS; f++) begin
+      check(clears_required[f] > 0 && clears_void[f] > 0 && clears_taken[f] > 0,
+            $sformatf("clears of %s of each kind did not run", FLAG_NAMES[f]));
+    end
+    check(clears_paired > 0, "no write cleared both flags");
 
     $display("RESULT clk/hclk drift %0.2f ps a half period", hclk_drift * 1000.0);
     $display("RESULT captures: %0d sets, %0d status words", cfg_captures, status_captures);
@@ -1334,8 +1418,11 @@ module occ_cfg_tb;
     $display("FIGURE status_to_hclk_cycles %0.2f", status_latency_max / HCLK_PERIOD);
     $display("FIGURE set_disarm_hclk_cycles %0.1f", cfg_disarm_cycles_max);
     $display("FIGURE status_disarm_clk_cycles %0.1f", status_disarm_cycles_max);
-    $display("RESULT clears of MARK_ERROR: %0d asked, %0d reached the core, %0d written with the core in reset", clears_asked, clears_taken, clears_void);
-    $display("FIGURE clear_to_core_ns %0.2f", clear_latency_max);
+    $display("RESULT clears of MARK_ERROR: %0d asked, %0d reached the core, %0d written with the core in reset", clears_asked[MARK], clears_taken[MARK], clears_void[MARK]);
+    $display("RESULT clears of RESULT_STALL: %0d asked, %0d reached the core, %0d written with the core in reset; %0d writes of both bits reached the core",
+             clears_asked[STALL], clears_taken[STALL], clears_void[STALL], clears_paired);
+    $display("FIGURE clear_to_core_ns %0.2f", clear_latency_max[MARK]);
+    $display("FIGURE stall_clear_to_core_ns %0.2f", clear_latency_max[STALL]);
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures > 0) begin
       $fatal(1, "occ_cfg_tb failed");
