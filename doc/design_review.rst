@@ -1137,8 +1137,9 @@ leaves the hand-off layout as it was.
      - No change to release 3.0. For the next change of the architecture,
        the plan's section and its review rows land in a commit of their own
        before the RTL.
-     - The history of the next architectural change
-     - open until then
+     - The history of release 3.2 (plan, specification and review rows in
+       0ff2b70 before the RTL patch in c93d016) and of release 4.0 (R95)
+     - fixed
    * - R84
      - minor (style)
      - The clock tree stage kept the ungated register leaves with ``lmap``
@@ -1192,9 +1193,10 @@ R92). The review of release 3.1 added two minor findings (R93, R94).
        build keeps 160 ps on the patch classes (plan, "Reach and distance").
        The corner-to-corner figure is corrected.
      - ``make patch-reach``: worst setup at SS through the 72 touched
-       nets 91.0 ps after the change (94.8 ps before); the 160 ps
-       recovery waits for the next all-layer build
-     - fixed (documents); open for the next base
+       nets 91.0 ps after the change (94.8 ps before); release 4.0's
+       recovery keeps 160 ps (``make patch-room``, run record "Release
+       4.0")
+     - fixed
    * - R87
      - serious
      - The row for an access in the first ``hclk`` cycle after a reset said
@@ -1277,4 +1279,165 @@ R92). The review of release 3.1 added two minor findings (R93, R94).
      - The record of release 3.2's release run quotes the result line of
        sign-off's own activity run at both periods.
      - Run record "Release 3.2"
+     - fixed
+
+Review of release 4.0's spare plan
+----------------------------------
+
+The revised section "Spare cells and metal-only changes" was reviewed before
+the flow changed by a reviewer who had no part in it and read only the
+requirements and the plan, with the kit's Liberty tables to recompute its
+figures. The reviewer worked release 3.2's patch again on the revised
+clusters (it fits in four clusters and leaves a whole interface cluster within
+D of every ``hclk`` register), a second flag of the same kind after it (it
+fits, with a longer tap on the core side), a tap on an x1 driver at the kept
+160 ps, and a hold path from a port into a spare flop. Four findings were
+serious and seven minor (R97 to R107). The review of release 3.2 added two
+minor findings (R95, R96).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 22 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - R95
+     - minor (documents)
+     - R83 stayed "open until then" after release 3.2, whose history shows
+       the plan, specification and review rows (0ff2b70) before the RTL
+       patch (c93d016), the case that R83 waited for.
+     - R83 is closed with those commits named. Release 4.0's plan section
+       and these rows land in a commit of their own before its flow changes.
+     - The history of release 4.0
+     - fixed
+   * - R96
+     - minor (documents)
+     - The README had grown to about 15,200 characters, with the build of
+       each release in turn, where a short README is asked for.
+     - The README keeps the current release's build, the table of targets,
+       the open items and the releases table. Each older release's build
+       detail is in its run record.
+     - The README
+     - fixed
+   * - R97
+     - serious
+     - The class promised a tap and a load within 60 um of each other, but
+       D from every site does not put two sites within D of one cluster. On
+       the grid a tap at (91, 0) and a load at (31, 0) share no cluster
+       within D; the best one gives runs of 37.4 and 50.1 um, 158 ps.
+     - The class is a tap and a load within D of one complete cluster, which
+       sites up to about 25 um apart are sure of. Farther pairs take a
+       ``BUFx4f`` hop, and every patch is timed run by run (plan, "Reach and
+       distance").
+     - ``make patch-reach`` on each patch (release 3.2: every run of the
+       75 tabled)
+     - fixed (documents)
+   * - R98
+     - serious
+     - The kept slack bounds the paths already through the tapped net and
+       the driven pin, not the new path from one to the other. A tapped net
+       at 520 ps joined to a pin whose inputs arrive at 150 ps with 443 ps
+       after them misses by 338 ps, though both endpoints keep 160 ps.
+     - The plan says so. The patched layout is timed with every path
+       through each run, and a run whose new path misses taps an earlier
+       net.
+     - ``make patch-reach``: worst setup through each load in sign-off's
+       extraction (release 3.2: 225.8 ps at worst through a new run)
+     - fixed (documents)
+   * - R99
+     - serious
+     - The tap's 8.5 ps a femtofarad is not the worst x1 driver. The kit
+       gives 7.2 ps a femtofarad for ``AOI211x1`` and far more for the
+       outputs of ``FAx1``, whose tap at 30 um would end below 0.
+     - A patch takes no tap on ``FAx1`` (440 cells in release 4.0) or
+       ``AOI211x1`` (7 cells), and taps after their next stage or upstream.
+       Every other x1 cell that the layout uses gives 4.8 to 5.2 ps a
+       femtofarad of its own delay between 6 and 12 fF.
+     - The hand-off netlist's cell count and the kit's tables (run record
+       "Release 4.0"); the driver column of ``make patch-reach`` on a patch
+     - fixed (documents)
+   * - R100
+     - serious
+     - The hold allowance between registers left out the flop's hold time
+       and took 20 ps of clock to output; with 6.7 ps of hold time and the
+       kit's 35 ps at FF the need is 22 ps, and release 3.2 measured the
+       ``BUFx2`` pair at about 18 ps, so "the pair or the inverter pair"
+       does not cover it.
+     - Such a path takes the pair and at least one spare level (about
+       26 ps); an inverter pair alone does not serve.
+     - Sign-off's hold at FF on a patched layout, and the hold column of
+       ``make patch-reach``
+     - fixed (documents)
+   * - R101
+     - minor
+     - The 7 ps for a route longer than its Manhattan length had no
+       measured basis.
+     - Release 3.2's 13 new nets from a spare to one load, of 15 to 57 um,
+       routed at 0.96 to 1.04 times their Manhattan length. The worst case
+       of the class with both runs a tenth longer keeps 15 to 23 ps of the
+       guard.
+     - ``make patch-reach`` of release 3.2 (run record "RESULT_STALL flag")
+     - fixed (documents)
+   * - R102
+     - minor
+     - The plan took a spare gate's input as 0.6 fF, which only ``INVx1``
+       has. ``NAND2x1`` has 0.96 fF, ``OAI22x1`` up to 1.16 fF and
+       ``XOR2x1`` 1.47 fF, which makes the tap 49 to 54 ps.
+     - The table takes 1.0 fF and names the ``XOR2x1`` case (about 145 ps
+       by the table, 137 ps by the kit's tables).
+     - The kit's tables
+     - fixed (documents)
+   * - R103
+     - minor
+     - The rule of "up to about 25 ps" for a port's path into a spare flop
+       held only for release 3.2's two-level cone, and left out the derate
+       of the capture leaf (about 8 ps at FF). A one-level cone covers
+       about 13 ps.
+     - The plan gives the need as a sum: the leaf's offset, its derate,
+       uncertainty, hold time and margin, against each cone's delay.
+     - Sign-off's hold at FF on a patched layout (release 3.2: +14.2 ps)
+     - fixed (documents)
+   * - R104
+     - minor
+     - The count took three interface clusters from a 60 um square, whose
+       corners lie 60 um from its centre, and left out the crossing's
+       ``clk`` side, where release 3.2's tap of the capture strobe ran
+       36 um.
+     - The stage adds interface clusters until each register on ``hclk``
+       and each register of the crossing on ``clk`` has three within D,
+       and the count is the stage's.
+     - ``make check-spares`` on the base (run record "Release 4.0")
+     - fixed
+   * - R105
+     - minor
+     - The plan said that 160 ps costs the swaps of endpoints with 135 to
+       185 ps of slack; it bars every swap that would take a patch-class
+       endpoint with more than 125 ps below 160 ps.
+     - Reworded, and the cost is measured: the same recovery at 125 ps on
+       the same routed layout.
+     - ``make room-cost`` (run record "Release 4.0")
+     - fixed
+   * - R106
+     - minor
+     - Counts: 444 and 454 spares both called release 2.1's, 657 of 24,174
+       given as 2.5%, the clusters' ``scan_en`` buffers left out, and "one
+       more ``OAI22x1``" where an interface cluster has two more.
+     - Corrected: 454 were the first kit's in release 2.1's trial, 2.7%,
+       the buffers named, two more.
+     - The plan against ``make check-spares``
+     - fixed (documents)
+   * - R107
+     - minor
+     - A new synchronizer needs two spare flops that follow each other in a
+       chain, but nothing kept them so; and "outside the cells" barred the
+       via onto an M1 pin.
+     - The spare check fails where a complete cluster has no two flops of
+       one clock next to each other in a chain (all 29 in the working build
+       have them). The routing rule says "onto the cells' pins but never
+       through a cell's own shapes".
+     - ``make check-spares``, and its bad input
      - fixed

@@ -482,8 +482,9 @@ mark error, and a kept clear could erase one found after it. The interface
 gives the clear's outcome at the ports ("Clearing MARK_ERROR and
 RESULT_STALL").
 
-Release 3.2 adds ``STATUS.RESULT_STALL`` (bit 9), made in metal on release
-3.0's layout (section "Release 3.2's patch"). The scheduler sets the flag
+``STATUS.RESULT_STALL`` (bit 9) was added by release 3.2 in metal on release
+3.0's layout (section "Release 3.2's patch") and is part of the RTL since
+release 4.0. The scheduler sets the flag
 beside the mark error at every ``clk`` edge at which ``res_valid`` is 1 and
 ``res_ready`` is 0, and a core reset clears it. The status word grows to 9
 bits, and its new bit crosses to ``hclk`` in the held status word like the
@@ -779,9 +780,10 @@ kept.
 - Each endpoint keeps the smaller of its 1.0 slack and a guard band G: setup at
   SS against G_setup and hold at FF against G_hold, in both modes. Since
   release 3.0 an endpoint of a class that the spare plan lets a patch enter
-  keeps the smaller of its slack and the patch allowance of 125 ps instead of
-  G_setup (section "Spare cells and metal-only changes"), less 2 ps where its
-  slack is already below 125 ps, since a swapped flop moves the arrival of
+  keeps the smaller of its slack and the patch allowance instead of G_setup
+  (section "Spare cells and metal-only changes"), 125 ps in release 3.0 and
+  160 ps since release 4.0, less 2 ps where its slack is already below the
+  allowance, since a swapped flop moves the arrival of
   every flop on its clock leaf by a fraction of a picosecond. Candidates are
   chosen against G_setup as before, and the timer takes back every swap that
   brings such an endpoint below its target. The sum over
@@ -928,45 +930,64 @@ release 2.1 on, so that a late change can be made in the metal and via layers
 alone. We plan them for a class of changes, not for one change: a few
 registers and some tens of gates, such as a new flag, a changed enable or an
 added term in a decode, placed anywhere in the block, with the logic that a
-change taps and the pins that it drives within 60 um of each other.
+change taps and the pins that it drives within D of one complete cluster
+(section "Reach and distance").
 
 Cluster
 ~~~~~~~
 
 Spares come in clusters, each a compact group of cells on neighbouring rows, so
 that a patch can build a small cone in one place with short wires inside it.
-Every cluster holds:
+There are two kinds. A plain cluster serves ``clk`` logic anywhere in the
+block. An interface cluster also holds ``hclk`` flops and more of the gates
+that a change at the register interface or the crossing uses, and stands only
+within D of the registers on ``hclk``:
 
-================  =====  ==================================================
-cell              count  use
-================  =====  ==================================================
-``SDFHx1``        3      registers on ``clk``, a 3-bit counter
-``SDFHx1``        4      registers on ``hclk``, only in clusters within D of
-                         a register on ``hclk``
-``INVx1``         2      inversion
-``BUFx2``         2      delay for hold
-``BUFx4f``        1      a run out of the cluster
-``NAND2x1``       2
-``NOR2x1``        2
-``AND2x2``        1
-``OR2x2``         1
-``AOI21x1``       1      an enable with a clear, a set term
-``OAI21x1``       1
-``AOI22x1``       1      a two-way select
-``OAI22x1``       1
-``XOR2x1``        1      a compare or a toggle
-``TIELOx1``       1      ties every input of the cluster
-``TIEHIx1``       1      a constant 1 for a patch
-================  =====  ==================================================
+================  =====  =========  ==================================================
+cell              plain  interface  use
+================  =====  =========  ==================================================
+``SDFHx1``        3      3          registers on ``clk``, a 3-bit counter
+``SDFHx1``        \-     4          registers on ``hclk``
+``INVx1``         4      7          the true output of a flop (``SDFHx1`` has only
+                                    ``QN``), inversion
+``BUFx2``         2      2          delay for hold
+``BUFx4f``        1      1          a run out of the cluster
+``NAND2x1``       2      3
+``NOR2x1``        2      3
+``AND2x2``        1      1
+``OR2x2``         1      1
+``AOI21x1``       1      1          an enable with a clear, a set term
+``OAI21x1``       1      1
+``AOI22x1``       1      2          a two-way select
+``OAI22x1``       2      3          a register's hold mux, a two-way select
+``XOR2x1``        1      1          a compare or a toggle
+``TIELOx1``       1      1          ties every input of the cluster
+``TIEHIx1``       1      1          a constant 1 for a patch
+================  =====  =========  ==================================================
 
-That is 21 cells, or 25 near the ``hclk`` registers. The gates cover every
-two-input function and the usual mux, enable and clear forms in one or two
-levels, so a change of three registers and about 15 gates fits one cluster,
-and a larger one takes its neighbours as well. The ``hclk`` domain holds only
-the register interface and the crossing's ``hclk`` side, so a change on
-``hclk`` can only be made next to them, and ``hclk`` flops elsewhere would
-only spread its tree over the block. Four of them let a change add a flag with
-its own handshake, or a two-stage synchronizer and two more registers.
+That is 24 cells in a plain cluster and 35 in an interface cluster. The gates
+cover every two-input function and the usual mux, enable and clear forms in
+one or two levels, so a change of three registers and about 15 gates fits one
+plain cluster, and a larger one takes its neighbours as well. The ``hclk``
+domain holds only the register interface and the crossing's ``hclk`` side, so
+a change on ``hclk`` can only be made next to them, and ``hclk`` flops
+elsewhere would only spread its tree over the block.
+
+Release 3.2's change, the first made on the spares, set the contents above.
+Its register interface side took 28 cells (four flops, eight ``INVx1``, four
+``NAND2x1``, four ``NOR2x1``, three ``OAI22x1``, two ``AOI22x1``, two
+``AND2x2`` and one ``OAI21x1``), where the clusters of release 3.0 held two
+inverters and one ``OAI22x1`` each, so five cells went to clusters 37 to 57 um
+away (run record "RESULT_STALL flag"). A spare flop has only ``QN``, so a
+register whose true value is read needs an inverter, and a register with an
+enable needs a hold mux, which is an ``OAI22x1`` on ``QN``. Every cluster
+therefore has an inverter for each flop and one more ``OAI22x1`` than before
+(two more in an interface cluster), and an interface cluster holds the 28 cells of that change but for one
+``INVx1``, one ``NAND2x1``, one ``NOR2x1`` and one ``AND2x2``. Every register
+on ``hclk``, and every register of the crossing on ``clk``, lies within D of
+three interface clusters, so a change of that
+size takes at most two of them and leaves a whole one within D of every
+``hclk`` register for the next.
 
 Reach and distance
 ~~~~~~~~~~~~~~~~~~
@@ -975,62 +996,100 @@ A patch costs time in three places, all at SS in functional mode:
 
 - The tap. The run from the tapped net to the cluster loads the tapped driver,
   and every path through that net pays for it. The weakest driver in the
-  layout is an x1 cell, since synthesis and repair use no smaller one, and it
-  adds 5.05 ps a femtofarad (``NAND2x1``, LVT, 50.2 ps at 6 fF and 80.6 ps at
-  12 fF with a 40 ps input slew).
+  layout is an x1 cell, since synthesis and repair use no smaller one. Its own
+  delay rises 5.05 ps a femtofarad (``NAND2x1``, LVT, 50.2 ps at 6 fF and
+  80.6 ps at 12 fF with a 40 ps input slew), and the cells after it see a
+  slower edge. Release 3.2 measured both together: a tap of 3.3 fF on an x1
+  flop's output cost its path 28 ps, 20 ps in the flop and 8 ps in the two
+  cells after it, which is 8.5 ps a femtofarad.
 - The spare gates. Two levels inside the cluster take about 35 ps each at the
-  slew that the run delivers (40 ps input slew, 3 fF: ``NAND2x1`` 35.1 ps,
-  ``XOR2x1`` 38.6 ps, ``AOI22x1`` 32.9 ps), about 70 ps.
-- The run from the last spare gate to the pin that it drives, at the same
-  5.05 ps a femtofarad.
+  slew that a run delivers and a load of 3 fF (40 ps input slew: ``NAND2x1``
+  35.1 ps, ``XOR2x1`` 38.6 ps, ``AOI22x1`` 32.9 ps), about 70 ps.
+- The run from the last spare gate to the pin that it drives. The level's
+  figure already holds 3 fF of it, so the run adds 5.05 ps a femtofarad on
+  the rest. A spare gate sees no slower edge ahead of it.
 
-A signal wire has 0.173 fF and 32.3 ohm a micron, so a run of L um costs
-about 0.87 L + 0.0028 L^2 ps plus 3 ps for the pin that it ends on, 32 ps at
-30 um. We allow a patch 135 ps on a path: 32 ps for each run and 70 ps for two
-levels. The plan therefore asks:
+A signal wire has 0.15 fF and 32.3 ohm a micron in sign-off's extraction
+(release 3.2 measured 0.14 to 0.15 fF; the first plan took 0.173 fF from the
+layout tool's rules). A spare gate's input is about 1.0 fF (``NAND2x1``
+0.96 fF, ``OAI22x1`` up to 1.16 fF), and 1.5 fF for ``XOR2x1``. A run of L um
+then carries 0.15 L + 1.0 fF and its own wire delay is about 0.0024 L^2 ps.
+At 30 um:
+
+==========================  ======  ==========================================
+part                        ps      from
+==========================  ======  ==========================================
+tap on an x1 driver         49      8.5 ps/fF x 5.5 fF, 2 ps of wire
+two spare levels            70      35 ps each at 3 fF
+run from the last gate      15      5.05 ps/fF x (5.5 - 3) fF, 2 ps of wire
+sum                         134
+allowance                   135
+==========================  ======  ==========================================
+
+The new nets of release 3.2's patch, each from a spare to one load, routed at
+0.96 to 1.04 times their Manhattan length (13 runs of 15 to 57 um), so the
+table takes the Manhattan length. The worst case of the class, an x1 flop's
+output tapped at 30 um into an ``XOR2x1``, with both runs a tenth longer than
+their Manhattan length, costs about 145 ps by the table and 137 ps by the
+kit's tables, and then keeps 15 to 23 ps of the guard band below.
+
+The slope of 8.5 ps a femtofarad holds for every x1 driver in the layout but
+two kinds. The kit's tables give 4.8 to 5.2 ps a femtofarad of the driver's
+own delay between 6 and 12 fF for each x1 cell that release 4.0 uses, and
+7.2 ps for ``AOI211x1`` (7 cells) and far more for the outputs of ``FAx1``
+(440 cells). A patch takes no tap on those two kinds, and taps the net that
+such a cell drives after its next stage, or a net upstream, instead.
+
+The allowance bounds the paths that already run through the tapped net and
+through the pin that the patch drives. A patch also makes a new path, from
+the tapped net's arrival to the driven pin's required time, and the slack of
+neither endpoint bounds it: a late tapped net joined to a pin whose own
+inputs arrive early can miss by far. The patched layout is therefore timed
+with every path through each run (``make patch-reach``, as for release 3.2),
+and a run whose new path misses taps an earlier net.
+
+The first plan gave each run 32 ps (0.87 L + 0.0028 L^2 + 3 ps at 0.173 fF a
+micron and 5.05 ps a femtofarad) and came to nearly the same sum. Release 3.2
+showed that this was optimistic for the tap and pessimistic for the run from
+a gate: its ``OAI22x1`` drove 57 um in 47 ps and its ``NOR2x1`` 57 um in
+73 ps, level included, where the first plan gave 97 ps. A run from a spare
+flop costs about 62 ps of clock to output with no wire and 6 ps more a
+femtofarad (its 55 um run cost 57 ps against the 59 ps predicted), but such a
+run starts a new path with a whole period and taps nothing. The plan
+therefore asks:
 
 - D = 30 um, measured in Manhattan distance from every site of the
-  standard-cell rows to the nearest complete cluster.
+  standard-cell rows to the nearest complete cluster, and from every register
+  on ``hclk`` or of the crossing to three complete interface clusters.
 
-A patch whose tap and load are both within D of one cluster reaches 60 um.
-Farther apart, each further 30 um through a spare ``BUFx4f`` in a cluster on
+A patch whose tap and load are both within D of one complete cluster
+therefore stays within 135 ps. D from every site does not put any two sites
+up to 60 um apart within D of one cluster: on the grid of clusters below,
+only sites up to about 25 um apart are sure to share one. Farther apart, each further 30 um through a spare ``BUFx4f`` in a cluster on
 the way costs about 31 ps (40 ps input slew, 6 fF), so a corner-to-corner
-patch of about 290 um costs some 370 ps (two runs and two levels, 133 ps, and
-about 238 ps of hops), which only the register file's read and the SRAM read
-paths leave before the leakage recovery. A deeper cone starts from a spare
-register instead, so that its levels sit between two flops.
+patch of about 290 um costs some 400 ps (a tap, two levels and a run, 134 ps,
+and about 270 ps of hops at the worst edge's 33.7 ps), which only the register file's read and the SRAM
+read paths leave. A deeper cone starts from a spare register instead, so that
+its levels sit between two flops.
 
 The leakage recovery keeps this room where a patch may go. Every functional
 setup endpoint has a class, and on the classes that a patch may enter it keeps
-the smaller of the endpoint's slack before the recovery and 125 ps, while the
-others keep its 25 ps guard (section "Leakage recovery"). That is 10 ps less
-than the 135 ps allowed above, and it drops the 25 ps guard that covers the
-SRAM's typical view and the extraction: a patch of two full runs and two
-levels (133 ps) on an endpoint that the recovery brought to 125 ps ends at
--8 ps in the layout tool's timing. Release 3.0's layout keeps the 125 ps, so
-a patch on it must show the slack of every path through its tapped nets (as
-release 3.2's does, run record "RESULT_STALL flag"). The next all-layer build
-keeps the smaller of the slack and 160 ps on the patch classes, 135 ps and
-the guard, and measures the share table and the leakage cost again.
+the smaller of the endpoint's slack before the recovery and 160 ps, while the
+others keep its 25 ps guard (section "Leakage recovery"). The 160 ps is the
+135 ps above and the 25 ps guard, which covers the SRAM's typical view and the
+difference between the layout tool's extraction and sign-off's, where the
+recovery judges its swaps. A patch that spends its whole 135 ps on an endpoint
+that the recovery brought to 160 ps then ends at the guard band, as the
+recovery's own swaps do. Release 3.0's recovery kept 125 ps, which left a
+patch of full runs 8 ps short in the layout tool's timing, so release 3.2's
+patch had to show the slack of every path through its tapped nets (run record
+"RESULT_STALL flag"). Since release 4.0 the recovery keeps 160 ps.
 
-Release 3.2's patch measured these figures in sign-off's extraction at SS
-(``make patch-reach`` on sign-off run 39, run record "RESULT_STALL flag"). A
-signal wire there has 0.14 to 0.15 fF a micron, against the 0.173 above. A
-spare ``SDFHx1`` gives about 62 ps of clock to output with no wire and 6 ps
-more a femtofarad, so its run of 55 um cost 57 ps against the predicted 59.
-The spare gates are faster than the derivation takes them: a ``NOR2x1``
-drove 57 um in 73 ps and an ``OAI22x1`` 57 um in 47 ps, where the derivation
-gives 35 ps for the level and 62 ps for the run. A tap of 3.3 fF on an x1
-flop's output cost its path to the port 28 ps, 20 ps in the flop and 8 ps in
-the two cells after it, which see the slower edge, against the 17 ps of
-5.05 ps a femtofarad. The
-derivation thus holds for runs from registers, is pessimistic for runs from
-gates, and is optimistic for a tap on a weak driver whose next stage sees the
-slower edge. Release 2.1's
-recovery held 25 ps everywhere and left 52.9% of the 7,070 functional
-endpoints with 125 ps or more; on the same layout the class rule costs 1.3 uW
-of cell leakage at TT. In release 3.0's hand-off layout, in the layout tool's
-timing at SS (``make patch-room``), the share with at least 125 ps is:
+Release 2.1's recovery held 25 ps everywhere and left 52.9% of the 7,070
+functional endpoints with 125 ps or more; on the same layout the rule of
+125 ps cost 1.3 uW of cell leakage at TT. In release 3.0's hand-off layout, in
+the layout tool's timing at SS (``make patch-room``), the share with at least
+125 ps was:
 
 ===========================  ========  =========  ===========  =====================
 class                        patch     endpoints  with 125 ps  before the recovery
@@ -1054,11 +1113,12 @@ all patch classes                      4,780      98.3%        98.2%
 all functional                         7,083      77.6%        86.6%
 ===========================  ========  =========  ===========  =====================
 
-In the scheduler, the re-search and the anchor no more endpoints had 125 ps
-before the recovery than after it; an endpoint of a patch class that was short
-of 125 ps before it may lose at most 2 ps more (section "Leakage recovery"). The reset synchronizer (3 endpoints, 100%) is a patch class as
-well. Every path through each tapped net counts, not only the endpoint
-that the patch drives.
+``make patch-room`` counts 160 ps and 135 ps since release 4.0, and its
+figures for the release 4.0 layout are in run record "Release 4.0".
+An endpoint of a patch class that was short of the allowance before the
+recovery may lose at most 2 ps more (section "Leakage recovery"). The reset
+synchronizer (3 endpoints, 100%) is a patch class as well. Every path through
+each tapped net counts, not only the endpoint that the patch drives.
 A term can't therefore enter the register file's write, the SAD lanes or the
 fill port, nor a clock gate's enable, whose check uses the gate's earlier
 clock, which since the macro clock gates includes every macro's access
@@ -1068,9 +1128,23 @@ Where a control path has too little room, the patch taps a net further
 upstream that has more, or a stronger driver.
 
 Hold at FF needs its own allowance. A new path between registers on different
-leaves must cover up to 32 ps of skew, 8 ps of uncertainty and the flow's
-10 ps hold margin, less a clock to output of about 20 ps, so about 30 ps of
-delay, which the cluster's two ``BUFx2`` or its inverter pair give.
+leaves must cover up to 32 ps of skew, 8 ps of uncertainty, the flop's hold
+time (6.7 ps at FF) and the flow's 10 ps hold margin, less a clock to output
+of about 35 ps at FF (``SDFHx1``, the kit's tables), so about 22 ps of delay.
+The cluster's two ``BUFx2`` give about 18 ps (release 3.2) and a spare level
+about 8 ps, so such a path takes the pair and at least one level. An inverter
+pair alone (about 15 ps) is not enough.
+
+A path from an input port into a spare flop has no clock to output, and the
+port's minimum input delay of 0 counts from the mean ``clk`` arrival. Its
+delay at FF must cover the flop's leaf offset from that mean with the 5%
+derate of the leaf's own insertion (about 8 ps at FF), 8 ps of uncertainty,
+the hold time and the 10 ps margin, so the offset plus about 33 ps. A spare
+level gives about 20 ps on such a path with the port's input buffer, two
+levels about 33 ps, and the ``BUFx2`` pair about 18 ps more. In release 3.2
+two levels and the pair covered a leaf 22 ps after the mean with 14.2 ps to
+spare in sign-off's timing. A patch whose flop lies later than its path's
+delay allows takes a neighbouring cluster's pair as well.
 
 Count
 ~~~~~
@@ -1078,37 +1152,50 @@ Count
 The count follows from D. The rows south of the window band are about 162 by
 82 um, which a 30 um grid covers with 6 by 3 clusters, and each of the band's
 four 7 um channels needs its own, since its north end lies 42 um from the
-rows. That makes about 22 clusters and about 480 cells with the ``hclk``
-flops: 2.0% of release 2.0's 24,065 logic cells, at the top of the 1 to 2% that blocks
-of this kind carry. The placement stage gives the exact count, and the spare
-check fails where any site lies farther than D from a complete cluster. In
-release 2.1's base the stage placed 20 clusters, six of them with ``hclk``
-flops, 444 cells or 1.8% of the logic cells, and the farthest row site lies
-29.3 um from a complete cluster (run record "Spare cells").
+rows. That makes about 22 plain clusters. The registers on ``hclk`` and the
+crossing's registers on ``clk`` sit in the south-west corner, and each needs
+three interface clusters within D, so the stage adds interface clusters until
+each has them, at least three. That makes about 600 cells, 2.7% of release
+4.0's 24,174 logic cells (equal to release 3.2's changed copy), above the 1 to
+2% that blocks of this kind carry, which we accept for a block whose control
+is changed late. Each cluster's flops also take ``scan_en`` through a
+``BUFx2`` of their own, one for each clock, which the count leaves out.
+The placement stage gives the exact count, and the spare check fails where a
+site lies farther than D from a complete cluster or a register on ``hclk``
+of either kind has fewer than three complete interface clusters within D. In release 2.1's
+base the stage placed 20 clusters, six of them with ``hclk`` flops, 444 cells
+or 1.8% of the logic cells (run record "Spare cells"). Run record "Release
+4.0" gives release 4.0's count.
 
 Threshold voltage and leakage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Spare cells are LVT, the base flavour, since an implant is a base layer and a
 patch can't change a spare's flavour later. An LVT spare leaks about ten times
-an RVT one, and a cluster about 14.3 nW at TT and 138 nW at SS (the kit's
-tables, mean of the leakage states), with 5.2 and 51 nW more for the four
-``hclk`` flops. Twenty-two clusters add about 0.33 uW at TT, 1.8% of the
-cells' 18.38 uW after release 2.0's recovery, and 3.2 uW at SS. Measured in
-the layout, where every input sits at 0, a cluster of the first kit (two
-``clk`` and two ``hclk`` flops) leaked 23.5 nW at TT, about 1.8 times the
-tables' mean (run record "Spare cells"), so the reviewed kit's 20 clusters
-add nearer 0.6 uW. Sign-off's leakage goal holds either way (1.3125 mW against
-1.3215 mW in the base). The leakage recovery leaves spares as they are.
+an RVT one. Measured in the layout, where every input sits at 0, the first
+kit's 454 spares in release 2.1's trial (22 clusters) leaked 0.517 uW at TT
+and 4.55 uW at SS, about 1.8 times the kit's tables' mean (run record "Spare
+cells"). At the same rate about 650 spares leak about 0.75 uW at TT, 0.2 uW
+more than release 3.0's, against the 4.2 uW between release 3.1's leakage
+(1.3173 mW) and sign-off's goal (1.3215 mW). The larger patch allowance costs
+more than the spares do: on release 2.1's layout the rule of 125 ps cost
+1.3 uW against the plain guard band, and 160 ps also bars the swaps that
+would take a patch-class endpoint with more than 125 ps of slack below 160 ps.
+Run record "Release 4.0" gives the measured cost. The leakage recovery leaves spares as
+they are.
 
 Placement, ties and outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Clusters are placed by a flow stage after global placement, when the registers
-on each clock have their places. The stage picks cluster points that cover the
-standard-cell rows within D, finds free sites for each cluster near its point
-by query of the rows, macros and placement blockages, places the cluster's
-cells there as fixed instances, and lets detailed placement move the few cells
+on each clock have their places. The stage picks plain cluster points that
+cover the standard-cell rows within D, then adds interface clusters until
+every register on ``hclk`` and every register of the crossing on ``clk`` has
+three within D, each time where the most
+registers still lack one. It finds free sites for each cluster near its point
+by query of the rows, macros and placement blockages (four rows for a plain
+cluster and six for an interface cluster, so that both fit the band's
+channels), places the cluster's cells there as fixed instances, and lets detailed placement move the few cells
 that overlap them. Every input of a spare gate and the D input of a spare flop
 are tied to the cluster's ``TIELOx1``, so that no input floats and the gates
 hold a constant state. The spare flops of each clock take ``scan_en`` through
@@ -1123,7 +1210,9 @@ the leakage recovery. A project check compares the spares of each layout with
 the placement stage's (names, cells, places and ties), except the spares that
 a patch lists as used, and measures the coverage of the unused complete
 clusters. On the base it fails where a row site lies farther than D from a
-complete cluster. On a patched layout the partly used clusters no longer count
+complete cluster, a register on ``hclk`` or of the crossing has fewer than
+three complete interface clusters within D, or a complete cluster has no two
+flops of one clock that follow each other in a chain. On a patched layout the partly used clusters no longer count
 as complete, so the check reports their coverage and does not fail on it, and
 the figure says how far the next patch must reach.
 
@@ -1140,7 +1229,9 @@ or ``SI``, and the chain goes on through its ``QN`` pin, so a used spare still
 shifts in its chain and its new logic is captured like any other register's.
 A spare used as a synchronizer's first stage must feed only its second stage,
 so a new synchronizer takes two spare flops that follow each other in the
-chain, and no chain ends on a spare.
+chain, and no chain ends on a spare. The stitch orders each chain by
+location, and the spare check fails where a complete cluster has no two flops
+of one clock that follow each other in a chain.
 
 What a patch may do
 ~~~~~~~~~~~~~~~~~~~
@@ -1150,7 +1241,8 @@ A metal-only patch may:
 - connect and disconnect pins of existing and spare cells, and add nets;
 - take a constant from a cluster's ``TIELOx1`` or ``TIEHIx1``;
 - route the nets that it touches again, and only those, on M1 to M7 and the
-  vias between them, outside the cells.
+  vias between them, onto the cells' pins but never through a cell's own
+  shapes.
 
 It may not:
 
@@ -1166,8 +1258,8 @@ A patch whose path needs more than the time above, or more gates than the
 clusters within reach hold, is a finding against this plan, and the plan and
 the base change with the next all-layer build. That build also folds every
 metal-only change made so far into the RTL, the model and the bench, as
-release 3.0 folded release 2.1's MARK_ERROR clear, and places the spare
-clusters whole again.
+release 3.0 folded release 2.1's MARK_ERROR clear and release 4.0 release
+3.2's RESULT_STALL flag, and places the spare clusters whole again.
 
 Sign-off judges a patch as it judges the block, and adds ``frozen`` against
 the base's hand-off layout with its base layers, pins and outline kept,
@@ -1177,6 +1269,10 @@ sources, so that the base can always be built again.
 
 Release 3.2's patch
 ~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 has this change in its RTL and places its spares whole again. The
+patch below is release 3.2's, on release 3.0's layout, and its measured
+figures set the revisions of the sections above.
 
 ``STATUS.RESULT_STALL`` is set at the result port on the east side of the
 rows and read at the register interface in the south-west, across most of the
