@@ -77,27 +77,31 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL*}
 
 # SPARE CELLS
 # Every site of the standard-cell rows lies within the reach of a complete cluster, measured to
-# the edge of the cluster's bounding box. Each kind of the table is a name, an LVT cell and a
-# count; the hclk flops go only into clusters within the reach of a register on hclk.
+# the edge of the cluster's bounding box. Each kind of the table is a name, an LVT cell and its
+# count in a plain cluster and in an interface cluster. A cluster within the reach of a register on
+# hclk is an interface cluster, and every register on hclk lies within the reach of
+# spare_hclk_cover of them, so that a change there still leaves a whole one.
 set spare_reach 30.0                   ;# um, Manhattan
-set spare_rows 4                       ;# rows of one cluster
+set spare_rows 4                       ;# rows of a plain cluster
+set spare_interface_rows 6             ;# rows of an interface cluster
+set spare_hclk_cover 3
 set spare_cells {
-    dff_clk   SDFHx1_ASAP7_75t_L   3
-    dff_hclk  SDFHx1_ASAP7_75t_L   4
-    inv       INVx1_ASAP7_75t_L    2
-    buf       BUFx2_ASAP7_75t_L    2
-    buf4      BUFx4f_ASAP7_75t_L   1
-    nand2     NAND2x1_ASAP7_75t_L  2
-    nor2      NOR2x1_ASAP7_75t_L   2
-    and2      AND2x2_ASAP7_75t_L   1
-    or2       OR2x2_ASAP7_75t_L    1
-    aoi21     AOI21x1_ASAP7_75t_L  1
-    oai21     OAI21x1_ASAP7_75t_L  1
-    aoi22     AOI22x1_ASAP7_75t_L  1
-    oai22     OAI22x1_ASAP7_75t_L  1
-    xor2      XOR2x1_ASAP7_75t_L   1
-    tielo     TIELOx1_ASAP7_75t_L  1
-    tiehi     TIEHIx1_ASAP7_75t_L  1
+    dff_clk   SDFHx1_ASAP7_75t_L   3  3
+    dff_hclk  SDFHx1_ASAP7_75t_L   0  4
+    inv       INVx1_ASAP7_75t_L    4  7
+    buf       BUFx2_ASAP7_75t_L    2  2
+    buf4      BUFx4f_ASAP7_75t_L   1  1
+    nand2     NAND2x1_ASAP7_75t_L  2  3
+    nor2      NOR2x1_ASAP7_75t_L   2  3
+    and2      AND2x2_ASAP7_75t_L   1  1
+    or2       OR2x2_ASAP7_75t_L    1  1
+    aoi21     AOI21x1_ASAP7_75t_L  1  1
+    oai21     OAI21x1_ASAP7_75t_L  1  1
+    aoi22     AOI22x1_ASAP7_75t_L  1  2
+    oai22     OAI22x1_ASAP7_75t_L  2  3
+    xor2      XOR2x1_ASAP7_75t_L   1  1
+    tielo     TIELOx1_ASAP7_75t_L  1  1
+    tiehi     TIEHIx1_ASAP7_75t_L  1  1
 }
 set spare_hclk_kind dff_hclk
 set spare_enable_buffer BUFx2_ASAP7_75t_L  ;# scan_en into each cluster's flops

@@ -69,19 +69,20 @@ proc span_free {index x0 x1} {
 
 # CLUSTER LAYOUT
 # The cells of a cluster are dealt into its rows, widest first, each to the row with the least
-# width so far. The footprint is that of a cluster with hclk flops, so that either kind fits it.
+# width so far. An interface cluster has more rows, so that both kinds fit the channels.
 set kinds {}
-foreach {kind master count} $spare_cells {
+set plain_kinds {}
+foreach {kind master plain interface} $spare_cells {
     set width [[$db findMaster $master] getWidth]
-    for {set number 0} {$number < $count} {incr number} { lappend kinds [list $kind $master $number $width] }
+    for {set number 0} {$number < $interface} {incr number} { lappend kinds [list $kind $master $number $width] }
+    for {set number 0} {$number < $plain} {incr number} { lappend plain_kinds [list $kind $master $number $width] }
 }
-proc deal {cells} {
-    global spare_rows
-    set fill [lrepeat $spare_rows 0]
-    set layout [lrepeat $spare_rows {}]
+proc deal {cells rows} {
+    set fill [lrepeat $rows 0]
+    set layout [lrepeat $rows {}]
     foreach cell [lsort -integer -decreasing -index 3 $cells] {
         set row 0
-        for {set index 1} {$index < $spare_rows} {incr index} {
+        for {set index 1} {$index < $rows} {incr index} {
             if {[lindex $fill $index] < [lindex $fill $row]} { set row $index }
         }
         lset layout $row [concat [lindex $layout $row] [list $cell]]
@@ -89,15 +90,12 @@ proc deal {cells} {
     }
     return [list $layout [tcl::mathfunc::max {*}$fill]]
 }
-lassign [deal $kinds] full_layout footprint_width
-set plain_kinds [lmap cell $kinds { expr {[lindex $cell 0] eq $spare_hclk_kind ? [continue] : $cell} }]
-lassign [deal $plain_kinds] plain_layout -
-set footprint_height [expr {$spare_rows * $row_height}]
+lassign [deal $kinds $spare_interface_rows] full_layout interface_width
+lassign [deal $plain_kinds $spare_rows] plain_layout plain_width
 
-proc fits {index x} {
-    global spare_rows footprint_width
-    for {set row 0} {$row < $spare_rows} {incr row} {
-        if {![span_free [expr {$index + $row}] $x [expr {$x + $footprint_width}]]} { return 0 }
+proc fits {index x rows width} {
+    for {set row 0} {$row < $rows} {incr row} {
+        if {![span_free [expr {$index + $row}] $x [expr {$x + $width}]]} { return 0 }
     }
     return 1
 }
@@ -114,29 +112,35 @@ for {set rows_off -11} {$rows_off <= 11} {incr rows_off} {
     }
 }
 set offsets [lsort -integer -index 0 $offsets]
-set candidates {}
-for {set py [expr {[$core yMin] + $step / 2}]} {$py < [$core yMax]} {incr py $step} {
-    for {set px [expr {[$core xMin] + $step / 2}]} {$px < [$core xMax]} {incr px $step} {
-        set base_index [expr {($py - [$core yMin] - $footprint_height / 2) / $row_height}]
-        set base_x [expr {[$core xMin] + (($px - $footprint_width / 2 - [$core xMin]) / $site_width) * $site_width}]
-        foreach offset $offsets {
-            lassign $offset - rows_off sites_off
-            set index [expr {$base_index + $rows_off}]
-            set x [expr {$base_x + $sites_off * $site_width}]
-            if {[fits $index $x]} {
-                set y [expr {[$core yMin] + $index * $row_height}]
-                lappend candidates [list $index $x $y [expr {$x + $footprint_width}] [expr {$y + $footprint_height}]]
-                break
+proc footprints {rows width} {
+    global core step row_height site_width offsets
+    set height [expr {$rows * $row_height}]
+    set found {}
+    for {set py [expr {[$core yMin] + $step / 2}]} {$py < [$core yMax]} {incr py $step} {
+        for {set px [expr {[$core xMin] + $step / 2}]} {$px < [$core xMax]} {incr px $step} {
+            set base_index [expr {($py - [$core yMin] - $height / 2) / $row_height}]
+            set base_x [expr {[$core xMin] + (($px - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
+            foreach offset $offsets {
+                lassign $offset - rows_off sites_off
+                set index [expr {$base_index + $rows_off}]
+                set x [expr {$base_x + $sites_off * $site_width}]
+                if {[fits $index $x $rows $width]} {
+                    set y [expr {[$core yMin] + $index * $row_height}]
+                    lappend found [list $index $x $y [expr {$x + $width}] [expr {$y + $height}]]
+                    break
+                }
             }
         }
     }
+    return [lsort -unique $found]
 }
-set candidates [lsort -unique $candidates]
+set candidates [footprints $spare_rows $plain_width]
+set interface_candidates [footprints $spare_interface_rows $interface_width]
 
 # TARGETS
 # Row sites sampled every 0.54 um along each row and kept one to a 0.54 um square, so that
 # every site lies within 1.35 um of a target. The cover aims 1.7 um inside the reach, which also
-# allows for a cluster without hclk flops being up to 0.3 um narrower than its footprint.
+# allows for the cells of a cluster filling its footprint short of its edge.
 set sample [expr {round(0.54 * $dbu)}]
 set targets {}
 set seen [dict create]
@@ -156,6 +160,29 @@ dict for {index pieces} $rows {
     }
 }
 set aim [expr {$reach - round(1.7 * $dbu)}]
+
+# REGISTERS ON HCLK
+# The registers behind the hclk port, through its buffers, inverters and clock gates.
+set hclk_registers {}
+set queue [list [[$block findBTerm hclk] getNet]]
+set seen [dict create]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+            if {[[$iterm getMTerm] getName] eq "CLK"} { lappend hclk_registers $inst }
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+    }
+}
+if {![llength $hclk_registers]} { error "spare cells: no register found on hclk" }
 
 # COVER
 # Greedy: the candidate that covers most targets still open is taken, until every target is
@@ -211,7 +238,7 @@ while {$open_targets > 0} {
     }
     if {$best < 0} { error "spare cells: $open_targets row site samples are beyond the reach of any free footprint" }
     set candidate [lindex $candidates $best]
-    lappend chosen $candidate
+    lappend chosen [concat $candidate plain]
     foreach target [lindex $covers $best] {
         if {[lindex $covered $target]} continue
         lset covered $target 1
@@ -229,28 +256,60 @@ while {$open_targets > 0} {
 puts [format "spare cells: %d clusters cover %d row site samples from %d candidate footprints, aim %.2f um" \
     [llength $chosen] [llength $targets] [llength $candidates] [expr {$aim / double($dbu)}]]
 
-# REGISTERS ON HCLK
-# The registers behind the hclk port, through its buffers, inverters and clock gates.
-set hclk_registers {}
-set queue [list [[$block findBTerm hclk] getNet]]
-set seen [dict create]
-while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isSequential]} {
-            if {[[$iterm getMTerm] getName] eq "CLK"} { lappend hclk_registers $inst }
-            continue
+# INTERFACE COVER
+# Only interface clusters hold hclk flops, and every register on hclk needs spare_hclk_cover of
+# them within the reach. While one is short, the free interface footprint within the reach of
+# most short registers is added.
+set register_points {}
+foreach register $hclk_registers {
+    set box [$register getBBox]
+    lappend register_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set short [lrepeat [llength $register_points] $spare_hclk_cover]
+set nearby {}
+foreach candidate $interface_candidates {
+    set served {}
+    set number 0
+    foreach point $register_points {
+        if {[box_distance [lrange $candidate 1 4] {*}$point] <= $aim} { lappend served $number }
+        incr number
+    }
+    if {[llength $served]} { lappend nearby [list $candidate $served] }
+}
+set added 0
+while {[tcl::mathop::+ {*}$short] > 0} {
+    set best ""
+    set best_gain 0
+    foreach entry $nearby {
+        lassign $entry candidate served
+        lassign $candidate - x0 y0 x1 y1
+        set free 1
+        foreach other $chosen {
+            lassign $other - ox0 oy0 ox1 oy1
+            if {$ox0 < $x1 && $x0 < $ox1 && $oy0 < $y1 && $y0 < $oy1} {
+                set free 0
+                break
+            }
         }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        if {!$free} continue
+        set gain 0
+        foreach number $served {
+            if {[lindex $short $number] > 0} { incr gain }
+        }
+        if {$gain > $best_gain} {
+            set best $entry
+            set best_gain $gain
         }
     }
+    if {$best eq ""} { error "spare cells: registers on hclk lack $spare_hclk_cover interface clusters within the reach" }
+    lassign $best candidate served
+    lappend chosen [concat $candidate interface]
+    foreach number $served {
+        if {[lindex $short $number] > 0} { lset short $number [expr {[lindex $short $number] - 1}] }
+    }
+    incr added
 }
-if {![llength $hclk_registers]} { error "spare cells: no register found on hclk" }
+puts "spare cells: $added interface clusters, so that every register on hclk has $spare_hclk_cover within the reach"
 
 # CELLS
 # Clusters are numbered from south to north and west to east. Every input is tied to the
@@ -275,18 +334,9 @@ set record [open $pnr_dir/spare_cells.txt w]
 set cluster 0
 set with_hclk 0
 foreach candidate [lsort -integer -index 2 [lsort -integer -index 1 $chosen]] {
-    lassign $candidate index x0 y0 x1 y1
+    lassign $candidate index x0 y0 x1 y1 cluster_kind
     set prefix [format "spare_%02d" $cluster]
-    set near_hclk 0
-    foreach register $hclk_registers {
-        set box [$register getBBox]
-        set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {[box_distance [list $x0 $y0 $x1 $y1] $centre_x $centre_y] <= $reach} {
-            set near_hclk 1
-            break
-        }
-    }
+    set near_hclk [expr {$cluster_kind eq "interface"}]
     set layout [expr {$near_hclk ? $full_layout : $plain_layout}]
     incr with_hclk $near_hclk
 
@@ -312,7 +362,7 @@ foreach candidate [lsort -integer -index 2 [lsort -integer -index 1 $chosen]] {
 
     set tie_net [odb::dbNet_create $block ${prefix}_low]
     set cells {}
-    for {set row 0} {$row < $spare_rows} {incr row} {
+    for {set row 0} {$row < [llength $layout]} {incr row} {
         set piece [lindex [dict get $rows [expr {$index + $row}]] 0]
         set orient [lindex $piece 2]
         set y [expr {$y0 + $row * $row_height}]

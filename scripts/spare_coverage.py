@@ -19,9 +19,10 @@ def read_table(path):
     if not body:
         raise CheckError(f"{path} has no spare_cells table")
     words = body.group(1).split()
-    if len(words) % 3:
-        raise CheckError("the spare_cells table is not a list of kind, cell and count")
-    return {words[index]: (words[index + 1], int(words[index + 2])) for index in range(0, len(words), 3)}
+    if len(words) % 4:
+        raise CheckError("the spare_cells table is not a list of kind, cell and counts in a plain and an interface cluster")
+    return {words[index]: (words[index + 1], int(words[index + 2]), int(words[index + 3]))
+            for index in range(0, len(words), 4)}
 
 
 # Pin directions of the cells that the table names, from the kit's LEF.
@@ -76,7 +77,7 @@ def check(figures, faults):
     lefs = [os.path.join(lef_dir, name) for name in os.listdir(need(lef_dir, "LEF folder"))
             if re.match(r"(asap7sc7p5t_28_(L|SL|R)_1x|fakeram_256x64)", name)]
     sizes = read_lef_sizes(lefs)
-    directions = read_directions(lefs, {master for master, _ in table.values()})
+    directions = read_directions(lefs, {entry[0] for entry in table.values()})
     design = read_def(need(args.def_path, "DEF"))
     rows = read_rows(args.def_path)
     components = design["components"]
@@ -132,11 +133,11 @@ def check(figures, faults):
     counts = {kind: 0 for kind in table}
     for number, cells in sorted(clusters.items()):
         problems = []
-        for kind, (wanted_master, wanted_count) in table.items():
+        interface = hclk_kind in cells
+        for kind, (wanted_master, plain_count, interface_count) in table.items():
             found = cells.get(kind, [])
             counts[kind] += len(found)
-            if kind == hclk_kind and not found:
-                continue
+            wanted_count = interface_count if interface else plain_count
             if len(found) != wanted_count:
                 problems.append(f"{len(found)} {kind}, not {wanted_count}")
             for name, master in found:
@@ -183,7 +184,7 @@ def check(figures, faults):
                                     max(box[2] for box in boxes), max(box[3] for box in boxes)),
                             "hclk": hclk_kind in cells}
     with_hclk = sum(cluster["hclk"] for cluster in complete.values())
-    figures.append(f"clusters: {len(clusters)}, complete {len(complete)}, with {hclk_kind} flops {with_hclk}"
+    figures.append(f"clusters: {len(clusters)}, complete {len(complete)}, interface clusters (with {hclk_kind} flops) {with_hclk}"
                    + (f", partly used {len(partly_used)} ({' '.join(partly_used)})" if used_spares else ""))
     figures.append("spare cells by kind: " + ", ".join(f"{kind} {count}" for kind, count in counts.items()))
     figures.append(f"spare cells: {sum(counts.values())}")
@@ -250,7 +251,9 @@ def check(figures, faults):
         if not registers:
             raise CheckError(f"{args.chains} lists no register on hclk")
         hclk_boxes = numpy.array([cluster["box"] for cluster in complete.values() if cluster["hclk"]])
+        cover = int(settings["spare_hclk_cover"])
         farthest = (-1.0, None)
+        fewest = (None, None)
         for name in registers:
             master, (x, y, _) = components[name]
             width, height = sizes[master]
@@ -258,19 +261,29 @@ def check(figures, faults):
             if len(hclk_boxes):
                 dx = numpy.maximum(0, numpy.maximum(hclk_boxes[:, 0] - centre_x, centre_x - hclk_boxes[:, 2]))
                 dy = numpy.maximum(0, numpy.maximum(hclk_boxes[:, 1] - centre_y, centre_y - hclk_boxes[:, 3]))
-                distance = float((dx + dy).min())
+                distances = dx + dy
+                distance = float(distances.min())
+                within = int((distances <= reach).sum())
             else:
                 distance = float("inf")
+                within = 0
             if distance > farthest[0]:
                 farthest = (distance, name)
+            if fewest[0] is None or within < fewest[0]:
+                fewest = (within, name)
         figures.append(f"largest distance from a register on hclk to a cluster with {hclk_kind} flops: "
                        f"{farthest[0]:.2f} um, {farthest[1]} ({len(registers)} registers)")
+        figures.append(f"fewest complete interface clusters within {reach:.1f} um of a register on hclk: "
+                       f"{fewest[0]}, {fewest[1]} (plan {cover})")
         if farthest[0] > reach and used_spares:
             figures.append(f"note: after the change register {farthest[1]} lies {farthest[0]:.2f} um from a whole "
                            f"cluster with {hclk_kind} flops")
         elif farthest[0] > reach:
             faults.append(f"register {farthest[1]} on hclk is {farthest[0]:.2f} um from the nearest cluster with "
                           f"{hclk_kind} flops")
+        if fewest[0] < cover and not used_spares:
+            faults.append(f"register {fewest[1]} on hclk has {fewest[0]} complete interface clusters within the reach, "
+                          f"not {cover}")
 
 
 if __name__ == "__main__":
