@@ -8,10 +8,14 @@ set hold_guard 10                      ;# ps at FF
 set guard_reading_margin 1.5           ;# ps
 
 # PATCH ALLOWANCE
-# A metal-only patch adds about 125 ps to a path that it enters (two spare levels and a 30 um run at
-# each end), so every endpoint of a class that a patch may enter keeps the smaller of its release
-# slack and this allowance. The other classes keep the guard band.
-set patch_allowance 125                ;# ps at SS
+# A metal-only patch may add 135 ps to a path that it enters (a tap on an x1 driver, two spare
+# levels and a 30 um run), and the guard band covers what the timing here can't see, so every
+# endpoint of a class that a patch may enter keeps the smaller of its release slack and their sum.
+# The other classes keep the guard band. The room report also counts the 135 ps alone.
+set patch_allowance 160                ;# ps at SS
+# A trial of another allowance on the same layout, whose leakage measures the room's cost.
+if {[info exists ::env(PATCH_ALLOWANCE)]} { set patch_allowance $::env(PATCH_ALLOWANCE) }
+set patch_room_levels {160 135}        ;# ps at SS
 # A swapped flop changes the load of its clock leaf and moves every flop on the leaf by a fraction
 # of a picosecond. An endpoint of a patch class that is already short of the allowance may lose
 # this much, so that such shifts do not take back every flop beside it.

@@ -51,6 +51,7 @@ leakage_lists = $(foreach corner,tt ss,$(ECO_CHECKS)/$(1)/leakage/$(corner).txt)
 
 $(eval $(call eco_layout,release,$(RELEASE_ODB),$(RELEASE_SPEF)))
 $(eval $(call eco_layout,eco,$(ECO_ODB),$(ECO_SPEF)))
+$(eval $(call eco_layout,eco_125,build/eco_125/12_final.odb,build/eco_125/12_final.spef))
 
 # ENDPOINT COMPARISON
 # Every endpoint of the ECO must keep its release slack, or the guard where the release had more.
@@ -78,6 +79,17 @@ LEAKAGE = python3 scripts/leakage.py --release $(ECO_CHECKS)/release/leakage --e
 
 leakage: $(call leakage_lists,release) $(call leakage_lists,eco)
 	$(call check_run,$(LEAKAGE) $(ECO_CHECKS)/eco/leakage,leakage)
+
+# The hand-off recovery, which keeps 160 ps on the patch classes, against the trial that keeps
+# 125 ps, and each endpoint class's room in the trial.
+.PHONY: room-cost
+room-cost: $(call leakage_lists,eco_125) $(call leakage_lists,eco)
+	@mkdir -p $(ECO_CHECKS)
+	@echo "leakage, before: the trial at 125 ps (build/eco_125), after: the hand-off layout at 160 ps"
+	python3 scripts/leakage.py --release $(ECO_CHECKS)/eco_125/leakage --eco $(ECO_CHECKS)/eco/leakage \
+		> $(ECO_CHECKS)/room_cost.log 2>&1; \
+		status=$$?; cat $(ECO_CHECKS)/room_cost.log; exit $$status
+	$(MAKE) -j1 patch-room PATCH_LAYOUT=build/eco_125
 
 # BAD INPUTS
 # The release with one cell of its worst functional setup path at SS swapped to RVT, timed on the
