@@ -7,14 +7,12 @@ include scripts/eco.mk
 include scripts/metal_eco.mk
 include scripts/abstract.mk
 include tools/fold.mk
-include tools/change.mk
-include scripts/change.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all synth units flow gds eco checks-eco checks-change power-by-cause signoff-base signoff-rows power-workloads views register-file-paths scan-capture ci ci-flow ci-layout ci-signoff ci-equiv equivalence early check pictures signoff clean FORCE
+.PHONY: all synth units flow gds eco checks-eco checks-change power-by-cause signoff-rows power-workloads views register-file-paths scan-capture ci ci-flow ci-layout ci-signoff ci-equiv equivalence early check pictures signoff clean FORCE
 
-all: gds eco metal-eco
+all: gds eco
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH := build/synth
@@ -127,6 +125,19 @@ $(ECO)/12_final.odb $(ECO)/12_final.def $(ECO)/12_final.v $(ECO)/12_final.spef &
 	$(ECO_ENV) $(PLACE_AND_ROUTE) eco/vt_swap.tcl > $(ECO)/vt_swap.log 2>&1 || { tail -20 $(ECO)/vt_swap.log; exit 1; }
 	cat $(ECO)/reports/summary.txt
 
+# ROOM COST
+# The same recovery on the same routed layout with release 3.0's allowance of 125 ps on the patch
+# classes, in a folder of its own, so that the leakage that the larger room costs is measured.
+# Its layout is never handed off.
+ECO_TRIAL := build/eco_125
+
+$(ECO_TRIAL)/12_final.odb $(ECO_TRIAL)/12_final.spef &: $(ECO)/inputs.stamp
+	@mkdir -p $(ECO_TRIAL)
+	cp $(ECO)/cells_TT.txt $(ECO)/cells_SS.txt $(ECO_TRIAL)/
+	$(ECO_ENV) PNR_DIR=$(ECO_TRIAL) ECO_DIR=$(ECO_TRIAL) PATCH_ALLOWANCE=125 $(PLACE_AND_ROUTE) eco/vt_swap.tcl \
+		> $(ECO_TRIAL)/vt_swap.log 2>&1 || { tail -20 $(ECO_TRIAL)/vt_swap.log; exit 1; }
+	cat $(ECO_TRIAL)/reports/summary.txt
+
 # The project's checks read a layout's floorplan and chains beside it, and the ECO keeps both.
 $(ECO)/1_floorplan.def $(ECO)/scan_chains.txt &: $(PNR)/1_floorplan.def $(ECO)/12_final.def
 	cp $(PNR)/1_floorplan.def $(PNR)/scan_chains.txt $(ECO)/
@@ -143,14 +154,13 @@ $(ECO)/12_final.gds: $(ECO)/12_final.def flow/stream_gds.py
 eco: $(ECO)/12_final.gds
 
 # HAND-OFF VIEWS
-# The views are those of the hand-off layout, the metal-only change's on the leakage recovery's
-# layout (HANDOFF names another).
+# The views are those of the hand-off layout, the leakage recovery's (HANDOFF names another).
 # Each corner's timing model comes from a session of its own, with only that corner's libraries,
 # and from constraints without the driving cells, which the top's own drivers replace. The
 # constraints of each mode are timed as signed off at SS and FF, and written with every port delay
 # as a number: -max as at SS and -min as at FF.
-HANDOFF ?= $(METAL_LAYOUT)
-HANDOFF_CHECKS ?= build/checks_change
+HANDOFF ?= $(ECO)
+HANDOFF_CHECKS ?= build/checks_eco
 VIEWS ?= build/views
 VIEW_CORNERS := ss ff tt
 VIEW_MODES := func shift
@@ -274,10 +284,8 @@ early: $(PNR)/6_detail_place.def
 # they start only once the flow has written it.
 CI_CHECKS := check-region check-slvt check-scan check-reset check-feeds check-spares
 
-# The base's RTL and bench are release 3.1's as signed off, so CI runs its bench at both periods and
-# leaves its coverage and mutants to make signoff-base. The changed copy gets all three (ci-change).
 ci-signoff:
-	signoff run -j 6 signoff/cheddar_occ.toml --only lock,design,bench --out build/signoff/ci
+	signoff run -j 6 signoff/cheddar_occ.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	signoff run -j 6 signoff/cheddar_occ_1250.toml --only lock,design,bench --out build/signoff/ci_1250
 
 ci-flow: $(PNR)/6_detail_place.odb $(PNR)/6_detail_place.checked
@@ -292,56 +300,24 @@ ci-equiv: ci-flow
 	signoff run -j 2 signoff/cheddar_occ_1250.toml -D layout=pnr -D stage=6_detail_place \
 		--only equiv,rtl --out build/signoff/ci_equiv
 
-# The changed copy's sign-off runs start with the release's, since they take longest.
-ci: ci-signoff ci-change ci-layout ci-equiv bench-internal bench-rows throughput cfg-unit entries
+# Sign-off's function checks start first, since they take longest.
+ci: ci-signoff ci-layout ci-equiv bench-internal bench-rows throughput cfg-unit entries
 
 # SIGNOFF_ARGS=--record writes a run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= 6
 SIGNOFF_ROUTED_RUN := build/signoff/cheddar_occ_1250-routed
 
-BASE_HASH := eco/base_handoff.sha256
-BASE_VIEWS := build/views_base
-
-# Release 3.2. The base, release 3.1's RTL, is built to its hand-off layout, whose DEF must equal
-# release 3.0's, which BASE_HASH holds. The change is made on it in metal, and the changed layout
-# is signed off with the grade's and the mission's configurations side by side, then its power and
-# drop on the two-row workload at both periods. Then each run of the patch and each touched net
-# timed in sign-off's extraction of both layouts, the project's checks on the changed layout, the
-# change's comparison with the new netlist, its bad input and its formal proof, and the abstract
-# of the changed layout's views against release 1.1's. A failure lets the rest run, and
-# the target fails at the end.
-signoff: $(ECO)/12_final.def $(METAL_LAYOUT)/12_final.gds $(METAL_LAYOUT)/1_floorplan.def $(VIEWS)/cheddar_occ.lef
-	@mkdir -p build/signoff
-	status=0; \
-	sha256sum -c $(BASE_HASH) || { echo "the base's hand-off DEF is not release 3.0's"; status=1; }; \
-	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/cheddar_occ_1250_result_stall.toml \
-		> build/signoff/cheddar_occ_1250_result_stall.log 2>&1 & grade=$$!; \
-	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/cheddar_occ_result_stall.toml \
-		> build/signoff/cheddar_occ_result_stall.log 2>&1 & mission=$$!; \
-	wait $$grade || status=1; \
-	wait $$mission || status=1; \
-	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff/cheddar_occ_1250_result_stall.log \
-		build/signoff/cheddar_occ_result_stall.log; \
-	$(MAKE) -j1 signoff-rows > build/signoff/rows.log 2>&1 & rows=$$!; \
-	signoff run -j 2 signoff/cheddar_occ_1250.toml --only parasitics --out $(PATCH_REACH_BEFORE) \
-		> $(PATCH_REACH_BEFORE).log 2>&1 || status=1; \
-	$(MAKE) -j2 patch-reach || status=1; \
-	$(MAKE) -j1 checks-change || status=1; \
-	$(MAKE) -j1 metal-eco-check metal-eco-bad metal-eco-proof || status=1; \
-	$(MAKE) -j1 check-abstract || status=1; \
-	wait $$rows || status=1; \
-	cat build/signoff/rows.log; \
-	$(MAKE) -s power-workloads || status=1; \
-	exit $$status
-
-# Release 3.1's sign-off of the base: the hand-off layout after the leakage recovery with the
-# grade's and the mission's configurations side by side, and the two-row power of that layout.
-# The routed layout before the recovery is timed by sign-off for the endpoint comparison in its own
-# timing. Then the project's checks, the recovery's comparisons in both timers, and the abstract
-# of the base's own views against release 1.1's.
-signoff-base: $(PNR)/11_eco.checked $(PNR)/12_final.def $(PNR)/12_final.gds $(PNR)/1_floorplan.def \
-		$(ECO)/12_final.gds $(ECO)/1_floorplan.def
+# Release 4.0. The hand-off layout after the leakage recovery is signed off with the grade's and
+# the mission's configurations side by side, then its power and drop on the two-row workload at
+# both periods. The routed layout before the recovery is timed by sign-off for the endpoint
+# comparison in its own timing. Then the project's checks, the recovery's comparisons in both
+# timers, each endpoint class's room for a patch before and after the recovery, the proof of the
+# folded RTL against release 3.2's changed copy with its bad input, and the abstract of the
+# hand-off views against release 1.1's. A failure lets the rest run, and the target fails at the
+# end.
+signoff: $(PNR)/11_eco.checked $(PNR)/12_final.def $(PNR)/12_final.gds $(PNR)/1_floorplan.def \
+		$(ECO)/12_final.gds $(ECO)/1_floorplan.def $(VIEWS)/cheddar_occ.lef
 	@mkdir -p build/signoff
 	status=0; \
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/cheddar_occ_1250.toml \
@@ -351,48 +327,49 @@ signoff-base: $(PNR)/11_eco.checked $(PNR)/12_final.def $(PNR)/12_final.gds $(PN
 	wait $$grade || status=1; \
 	wait $$mission || status=1; \
 	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff/cheddar_occ_1250.log build/signoff/cheddar_occ.log; \
-	$(MAKE) -j1 signoff-rows ROWS_LAYOUT=base > build/signoff/rows_base.log 2>&1 & rows=$$!; \
+	$(MAKE) -j1 signoff-rows > build/signoff/rows.log 2>&1 & rows=$$!; \
 	signoff run -j $(SIGNOFF_THREADS) signoff/cheddar_occ_1250.toml -D layout=pnr --only slack \
 		--out $(SIGNOFF_ROUTED_RUN) || status=1; \
 	$(MAKE) -j1 checks-eco || status=1; \
 	$(MAKE) -j2 compare-endpoints leakage || status=1; \
 	$(MAKE) -j1 compare-endpoints-signoff SIGNOFF_RELEASE_RUN=$(SIGNOFF_ROUTED_RUN) \
 		SIGNOFF_ECO_RUN=build/signoff/cheddar_occ_1250 || status=1; \
-	$(MAKE) -j1 check-abstract HANDOFF=$(ECO) VIEWS=$(BASE_VIEWS) || status=1; \
+	$(MAKE) -j1 patch-room PATCH_LAYOUT=$(PNR) || status=1; \
+	$(MAKE) -j1 patch-room PATCH_LAYOUT=$(ECO) || status=1; \
+	$(MAKE) -j1 fold-proof fold-proof-bad || status=1; \
+	$(MAKE) -j1 check-abstract || status=1; \
 	wait $$rows || status=1; \
-	cat build/signoff/rows_base.log; \
-	$(MAKE) -s power-workloads ROWS_LAYOUT=base || status=1; \
+	cat build/signoff/rows.log; \
+	$(MAKE) -s power-workloads || status=1; \
 	sha256sum $(ECO)/12_final.def; \
 	exit $$status
 
 # TWO 8K ROWS
 # Sign-off's power and drop on two block rows of an 8K frame at the product's block rate, the
-# bench's run rows, at both periods, on the changed layout (ROWS_LAYOUT=base for the base). The
-# default runs keep the sustained workload, which the power goal judges.
-ROWS_LAYOUT ?= change
-ROWS_SUFFIX = $(if $(filter base,$(ROWS_LAYOUT)),,_result_stall)
-ROWS_DEF = $(if $(filter base,$(ROWS_LAYOUT)),$(ECO),$(METAL_LAYOUT))/12_final.def
+# bench's run rows, at both periods, on the hand-off layout. The default runs keep the sustained
+# workload, which the power goal judges.
+ROWS_DEF = $(ECO)/12_final.def
 
 signoff-rows: $(ROWS_DEF)
 	@mkdir -p build/signoff
 	status=0; \
-	signoff run -j 4 signoff/cheddar_occ_1250$(ROWS_SUFFIX).toml -D power_run=+test=rows --only power,ir \
-		--out build/signoff/rows_1250$(ROWS_SUFFIX) > build/signoff/rows_1250$(ROWS_SUFFIX).log 2>&1 & grade=$$!; \
-	signoff run -j 4 signoff/cheddar_occ$(ROWS_SUFFIX).toml -D power_run=+test=rows --only power,ir \
-		--out build/signoff/rows_1120$(ROWS_SUFFIX) > build/signoff/rows_1120$(ROWS_SUFFIX).log 2>&1 & mission=$$!; \
+	signoff run -j 4 signoff/cheddar_occ_1250.toml -D power_run=+test=rows --only power,ir \
+		--out build/signoff/rows_1250 > build/signoff/rows_1250.log 2>&1 & grade=$$!; \
+	signoff run -j 4 signoff/cheddar_occ.toml -D power_run=+test=rows --only power,ir \
+		--out build/signoff/rows_1120 > build/signoff/rows_1120.log 2>&1 & mission=$$!; \
 	wait $$grade || status=1; \
 	wait $$mission || status=1; \
-	grep -E '^(PASS|FAIL|N/A|SIGNOFF)' build/signoff/rows_1250$(ROWS_SUFFIX).log build/signoff/rows_1120$(ROWS_SUFFIX).log; \
+	grep -E '^(PASS|FAIL|N/A|SIGNOFF)' build/signoff/rows_1250.log build/signoff/rows_1120.log; \
 	exit $$status
 
 # Power by cause, energy a block, the macros' access shares and drop, for both workloads at both
 # periods, from the sign-off runs above. Each grade's stated power a macro is its macro_mw.
 power-workloads:
 	cd scripts && python3 power_by_cause.py \
-		--run "sustained, 800 ps" $(abspath build/signoff/cheddar_occ_1250$(ROWS_SUFFIX)) 1.68 \
-		--run "two rows, 800 ps" $(abspath build/signoff/rows_1250$(ROWS_SUFFIX)) 1.68 \
-		--run "sustained, 892.85 ps" $(abspath build/signoff/cheddar_occ$(ROWS_SUFFIX)) 1.5 \
-		--run "two rows, 892.85 ps" $(abspath build/signoff/rows_1120$(ROWS_SUFFIX)) 1.5
+		--run "sustained, 800 ps" $(abspath build/signoff/cheddar_occ_1250) 1.68 \
+		--run "two rows, 800 ps" $(abspath build/signoff/rows_1250) 1.68 \
+		--run "sustained, 892.85 ps" $(abspath build/signoff/cheddar_occ) 1.5 \
+		--run "two rows, 892.85 ps" $(abspath build/signoff/rows_1120) 1.5
 
 # POWER BY CAUSE
 # The grade's sign-off power of the hand-off layout against an earlier run's, cause by cause, for

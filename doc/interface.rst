@@ -2,13 +2,13 @@ cheddar-occ interface
 =====================
 
 This is what is seen at the ports and registers of ``cheddar_occ`` in release
-3.2. It is written so that the block can be verified from it. The function
-itself (errors, labels, candidates) is in the plan. Release 3.2 adds
-``STATUS.RESULT_STALL``, made in metal on release 3.0's layout. Releases 2.1,
-3.0 and 3.1 have the same ports and registers without it: their bit 9 of
-``STATUS`` reads 0 and a write of it changes nothing. Release 2.0 keeps
-``STATUS.MARK_ERROR`` set until a core reset and ignores every write to
-``STATUS``.
+4.0. It is written so that the block can be verified from it. The function
+itself (errors, labels, candidates) is in the plan. ``STATUS.RESULT_STALL``
+(bit 9) is part of the RTL since release 4.0. Release 3.2 has the same ports
+and registers, with the flag made in metal on release 3.0's layout. Releases
+2.1, 3.0 and 3.1 have them without it: their bit 9 of ``STATUS`` reads 0 and a
+write of it changes nothing. Release 2.0 keeps ``STATUS.MARK_ERROR`` set until
+a core reset and ignores every write to ``STATUS``.
 
 Ports
 -----

@@ -97,7 +97,7 @@ check-feeds: stage-views
 # sign-off's setup slack on the same database, and a route trial of the abstract in a small top
 # level. The views are never rebuilt here. The sign-off figure comes from the report that
 # SIGNOFF_REPORT names, which must be of this database.
-SIGNOFF_REPORT ?= build/signoff/cheddar_occ_1250_result_stall/report.json
+SIGNOFF_REPORT ?= build/signoff/cheddar_occ_1250/report.json
 VIEW_DESIGN ?= design_1250.json
 VIEW_CHECK = python3 scripts/check_views.py --design $(VIEW_DESIGN) --def $(HANDOFF)/12_final.def --settings flow/settings.tcl \
 	--config signoff/cheddar_occ_block.toml --limits signoff/cheddar_occ_1250.limits.toml --lib-dir $(LIB_DIR) \

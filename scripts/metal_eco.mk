@@ -3,9 +3,9 @@
 # routing the touched nets again. Nothing is added, removed, moved, resized or swapped. The base
 # is the hand-off layout, and the new function is the synthesized netlist of the changed RTL, which
 # CHANGE_NETLIST names: a copy of the sources with the change's patches, synthesized with the
-# release's script and settings.
+# release's script and settings. No change is defined on the release, so it has no default.
 METAL_BASE ?= $(ECO)
-CHANGE_NETLIST ?= build/change/synth/cheddar_occ.v
+CHANGE_NETLIST ?=
 METAL := build/change/metal
 METAL_LAYOUT := build/change/layout
 METAL_THREADS ?= 4
@@ -27,6 +27,7 @@ $(METAL)/base.stamp: FORCE
 	$(call stamp,$@,$(addprefix $(METAL_BASE)/12_final.,odb spef def v),$(METAL_BASE))
 
 $(METAL)/inputs.stamp: $(METAL)/base.stamp $(CHANGE_NETLIST) FORCE
+	@test -n "$(CHANGE_NETLIST)" || { echo "metal change: CHANGE_NETLIST names no netlist of a changed RTL"; exit 1; }
 	@test -f $(CHANGE_NETLIST) || { echo "metal change: $(CHANGE_NETLIST) is missing"; exit 1; }
 	$(call stamp,$@,$(METAL)/base.stamp $(CHANGE_NETLIST) $(METAL_SCRIPTS) tools/tools.mk $(METAL_PLACES),$(METAL_REACH))
 
@@ -128,7 +129,7 @@ metal-eco-proof: $(METAL_LAYOUT)/12_final.v $(METAL)/registers.json
 # parasitics come from a sign-off run of its own configuration (make signoff makes it).
 PATCH_REACH := build/change/reach
 PATCH_REACH_BEFORE ?= build/signoff/base_parasitics
-PATCH_REACH_AFTER ?= build/signoff/cheddar_occ_1250_result_stall
+PATCH_REACH_AFTER ?= build/signoff/change_1250
 PATCH_REACH_INPUTS := scripts/patch_reach.tcl scripts/eco_layout.tcl flow/settings.tcl constraints/cheddar_occ_func.sdc
 
 .PHONY: patch-reach
@@ -157,8 +158,14 @@ patch-reach: $(foreach side,before after,$(foreach corner,ss ff,$(PATCH_REACH)/$
 
 # PICTURE
 # The change's nets alone over the layout, drawn coarse and with few colours to stay small. The
-# clusters' tie-low nets, which every free spare input is on, are left out.
-runs/result_stall.png: $(METAL_LAYOUT)/12_final.def $(PATCH_REACH)/nets.txt scripts/patch_picture.tcl
+# clusters' tie-low nets, which every free spare input is on, are left out. PATCH_PICTURE names
+# the picture, release 3.2's runs/result_stall.png for one.
+PATCH_PICTURE ?= $(PATCH_REACH)/patch_small.png
+
+.PHONY: patch-picture
+patch-picture: $(PATCH_PICTURE)
+
+$(PATCH_PICTURE): $(METAL_LAYOUT)/12_final.def $(PATCH_REACH)/nets.txt scripts/patch_picture.tcl
 	{ cat $(PATCH_REACH)/nets.txt; awk '$$1 == "net" { print $$2 }' $(METAL)/changes.txt; } | grep -v '_low$$' \
 		| sort -u > $(PATCH_REACH)/picture_nets.txt
 	DEF=$< NETS=$(PATCH_REACH)/picture_nets.txt PICTURE=$(PATCH_REACH)/patch.png RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \

@@ -33,8 +33,8 @@ reason = "request, acknowledge and online flags of the four-phase handshake betw
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_cdc.cfg_hold", "u_cfg_cdc.status_hold", "u_cfg_cdc.clear_hold"]
-reason = "held register set, MARK_ERROR clear and status words, taken only on a synchronized request"
+from = ["u_cfg_cdc.cfg_hold", "u_cfg_cdc.status_hold", "u_cfg_cdc.clear_hold", "u_cfg_cdc.stall_clear_hold"]
+reason = "held register set, MARK_ERROR and RESULT_STALL clears and status words, taken only on a synchronized request"
 
 [[crossing]]
 scheme = "reset"
