@@ -80,11 +80,15 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL*}
 # the edge of the cluster's bounding box. Each kind of the table is a name, an LVT cell and its
 # count in a plain cluster and in an interface cluster. A cluster within the reach of a register on
 # hclk is an interface cluster, and every register on hclk lies within the reach of
-# spare_hclk_cover of them, so that a change there still leaves a whole one.
+# spare_hclk_cover of them, so that a change there still leaves a whole one. The crossing's
+# registers on clk have spare_crossing_cover complete clusters of either kind within the reach,
+# which the row cover gives and the spare check holds.
 set spare_reach 30.0                   ;# um, Manhattan
 set spare_rows 4                       ;# rows of a plain cluster
 set spare_interface_rows 6             ;# rows of an interface cluster
 set spare_hclk_cover 3
+set spare_crossing_registers {u_cfg_cdc.*}
+set spare_crossing_cover 2
 set spare_cells {
     dff_clk   SDFHx1_ASAP7_75t_L   3  3
     dff_hclk  SDFHx1_ASAP7_75t_L   0  4

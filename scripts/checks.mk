@@ -144,15 +144,30 @@ checks-bad: stage-views
 	$(call check_bad,python3 scripts/feed_points.py --config $(CHECK_CASES)/feed_off_grid.toml \
 		--def $(CHECK_DIR)/stage.def --settings flow/settings.tcl,feeds,off the array)
 
-# The spare check on a cluster that lost a gate and on a reach of 10 um.
+# The spare check on a plain cluster that lost a gate, on a reach of 10 um (for the rows and for the
+# crossing), on the first interface cluster without one of its hclk flops, and on chains that part
+# a cluster's flops.
+SPARES_INTERFACE = $(shell grep -o -m 1 'spare_[0-9]*_dff_hclk_0' $(CHECK_DIR)/stage.def | sed 's/_dff_hclk_0$$//')
+SPARES_PLAIN = $(firstword $(filter-out $(shell grep -o 'spare_[0-9]*_dff_hclk_0' $(CHECK_DIR)/stage.def | sed 's/_dff_hclk_0$$//'),\
+	$(shell grep -o 'spare_[0-9]*_nand2_1' $(CHECK_DIR)/stage.def | sed 's/_nand2_1$$//' | sort -u)))
+
 check-spares-bad: stage-views
 	@mkdir -p $(CHECK_BAD)
-	python3 $(CHECK_CASES)/spare_cell_removed.py --def $(CHECK_DIR)/stage.def --cell spare_03_nand2_1 \
+	python3 $(CHECK_CASES)/spare_cell_removed.py --def $(CHECK_DIR)/stage.def --cell $(SPARES_PLAIN)_nand2_1 \
 		--out $(CHECK_BAD)/spare_cell_removed.def
 	$(call check_bad,python3 scripts/spare_coverage.py --def $(CHECK_BAD)/spare_cell_removed.def --settings flow/settings.tcl \
-		--chains $(PNR)/scan_chains.txt,spares_removed,cluster 03 is incomplete: 1 nand2)
+		--chains $(PNR)/scan_chains.txt,spares_removed,cluster $(SPARES_PLAIN:spare_%=%) is incomplete: 1 nand2$(comma) not 2)
 	$(call check_bad,python3 scripts/spare_coverage.py --def $(CHECK_DIR)/stage.def --settings flow/settings.tcl \
 		--chains $(PNR)/scan_chains.txt --reach 10,spares_reach,beyond the reach of 10.0 um)
+	$(call check_bad,python3 scripts/spare_coverage.py --def $(CHECK_DIR)/stage.def --settings flow/settings.tcl \
+		--chains $(PNR)/scan_chains.txt --reach 10,spares_crossing_reach,of the crossing has)
+	python3 $(CHECK_CASES)/spare_cell_removed.py --def $(CHECK_DIR)/stage.def --cell $(SPARES_INTERFACE)_dff_hclk_0 \
+		--out $(CHECK_BAD)/interface_cell_removed.def
+	$(call check_bad,python3 scripts/spare_coverage.py --def $(CHECK_BAD)/interface_cell_removed.def --settings flow/settings.tcl \
+		--chains $(PNR)/scan_chains.txt,spares_interface,complete interface clusters within the reach$(comma) not 3)
+	python3 $(CHECK_CASES)/spare_chain_split.py --chains $(PNR)/scan_chains.txt --cluster 05 --out $(CHECK_BAD)/chains_split.txt
+	$(call check_bad,python3 scripts/spare_coverage.py --def $(CHECK_DIR)/stage.def --settings flow/settings.tcl \
+		--chains $(CHECK_BAD)/chains_split.txt,spares_chain,cluster 05 dff_clk: no two of its flops follow each other)
 	$(if $(SPARES_USED),grep -v '^spare_' $(SPARES_USED) > $(CHECK_BAD)/spares_used_short.txt; \
 		grep '^spare_' $(SPARES_USED) | sed 1d >> $(CHECK_BAD)/spares_used_short.txt)
 	$(if $(SPARES_USED),$(call check_bad,python3 scripts/spare_coverage.py --def $(CHECK_DIR)/stage.def \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 
@@ -240,16 +241,47 @@ def check(figures, faults):
     # flops, measured from the register's centre.
     if args.chains:
         registers = []
+        chains = []
+        patterns = settings.get("spare_crossing_registers", "").split()
+        crossing = []
         domain = None
         with open(need(args.chains, "chain list")) as text:
             for line in text:
                 words = line.split()
                 if words and words[0] == "chain":
                     domain = words[2]
-                elif words and domain == "hclk" and not SPARE_NAME.match(words[0]):
-                    registers.append(words[0].replace("\\", ""))
+                    chains.append([])
+                elif words:
+                    name = words[0].replace("\\", "")
+                    chains[-1].append(name)
+                    if SPARE_NAME.match(name):
+                        continue
+                    if domain == "hclk":
+                        registers.append(name)
+                    elif any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+                        crossing.append(name)
         if not registers:
             raise CheckError(f"{args.chains} lists no register on hclk")
+
+        # A new synchronizer takes two spare flops of one clock that follow each other in a chain.
+        flop_kinds = [kind for kind, entry in table.items() if entry[0].startswith("SDF")]
+        neighbours = set()
+        for chain in chains:
+            for first, second in zip(chain, chain[1:]):
+                neighbours.add((first, second))
+                neighbours.add((second, first))
+        lacking = []
+        for number in complete:
+            for kind in flop_kinds:
+                names = [name for name, _ in clusters[number].get(kind, [])]
+                if len(names) < 2:
+                    continue
+                if not any((first, second) in neighbours for first in names for second in names if first < second):
+                    lacking.append(f"{number} {kind}")
+        figures.append(f"complete clusters with two flops of each clock next to each other in a chain: "
+                       f"{len(complete) - len({item.split()[0] for item in lacking})} of {len(complete)}")
+        if lacking and not used_spares:
+            faults.append(f"cluster {lacking[0]}: no two of its flops follow each other in a chain")
         hclk_boxes = numpy.array([cluster["box"] for cluster in complete.values() if cluster["hclk"]])
         cover = int(settings["spare_hclk_cover"])
         farthest = (-1.0, None)
@@ -282,8 +314,28 @@ def check(figures, faults):
             faults.append(f"register {farthest[1]} on hclk is {farthest[0]:.2f} um from the nearest cluster with "
                           f"{hclk_kind} flops")
         if fewest[0] < cover and not used_spares:
-            faults.append(f"register {fewest[1]} on hclk has {fewest[0]} complete interface clusters within the reach, "
+            faults.append(f"register {fewest[1]} has {fewest[0]} complete interface clusters within the reach, "
                           f"not {cover}")
+
+        # The crossing's registers on clk need complete clusters of either kind.
+        if not crossing:
+            raise CheckError(f"{args.chains} lists no register of the crossing on clk")
+        crossing_cover = int(settings["spare_crossing_cover"])
+        fewest = (None, None)
+        for name in crossing:
+            master, (x, y, _) = components[name]
+            width, height = sizes[master]
+            centre_x, centre_y = x + width / 2, y + height / 2
+            dx = numpy.maximum(0, numpy.maximum(boxes[:, 0] - centre_x, centre_x - boxes[:, 2]))
+            dy = numpy.maximum(0, numpy.maximum(boxes[:, 1] - centre_y, centre_y - boxes[:, 3]))
+            within = int((dx + dy <= reach).sum())
+            if fewest[0] is None or within < fewest[0]:
+                fewest = (within, name)
+        figures.append(f"fewest complete clusters within {reach:.1f} um of a register of the crossing on clk: "
+                       f"{fewest[0]}, {fewest[1]} ({len(crossing)} registers, plan {crossing_cover})")
+        if fewest[0] < crossing_cover and not used_spares:
+            faults.append(f"register {fewest[1]} of the crossing has {fewest[0]} complete clusters within the reach, "
+                          f"not {crossing_cover}")
 
 
 if __name__ == "__main__":
