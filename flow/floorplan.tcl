@@ -180,6 +180,36 @@ puts [format "register file region: %d instances (%d of the file's own), %.1f um
     [dict size $members] $entries $member_area $region_width $region_height $region_x0 $region_y0 \
     [expr {100 * $region_width * $region_height / ($core_width * $core_height)}]]
 
+# SAD LANES REGION
+# The three lanes read the windows of both pairs and feed the register file's writes. Left to
+# global placement they drifted 11 um west of the register file's region in release 4.0's netlist,
+# so they get a fence of their own against the region's west edge, of the same height.
+set lane_area 0.0
+foreach inst [$block getInsts] {
+    if {![regexp $lane_regexp [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {[dict exists $scan_flops [$master getName]]} {
+        set master [[ord::get_db] findMaster [dict get $scan_flops [$master getName]]]
+    }
+    set lane_area [expr {$lane_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set lane_width [expr {ceil($lane_area / $lane_density / $region_height / $site_width) * $site_width}]
+set lane_x0 [expr {$region_x0 - $lane_width}]
+set lanes [odb::dbRegion_create $block sad_lanes]
+$lanes setRegionType EXCLUSIVE
+odb::dbBox_create $lanes [expr {round($lane_x0 * $dbu)}] [expr {round($region_y0 * $dbu)}] \
+    [expr {round($region_x0 * $dbu)}] [expr {round(($region_y0 + $region_height) * $dbu)}]
+set lane_group [odb::dbGroup_create $lanes sad_lanes]
+set lane_count 0
+foreach inst [$block getInsts] {
+    if {[regexp $lane_regexp [$inst getName]]} {
+        $lane_group addInst $inst
+        incr lane_count
+    }
+}
+puts [format "SAD lanes region: %d instances, %.1f um2 of cells, %.2f x %.2f um at (%.2f, %.2f)" \
+    $lane_count $lane_area $lane_width $region_height $lane_x0 $region_y0]
+
 # TAPS
 # tapcell leaves rows under 14 um beside a macro without taps. Every such row piece in a
 # channel gets taps here, one at its start and one every twice the reach.

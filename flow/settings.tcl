@@ -25,6 +25,8 @@ set row_store_order {low high}         ;# west to east
 set register_file_regexp {^u_cand_rf\.}
 set region_density 0.5                 ;# register file cells over the region's area
 set region_aspect 1.5                  ;# width over height
+set lane_regexp {^u_lane_(bi|ea|la)\.}
+set lane_density 0.5                   ;# SAD lane cells over their region's area
 
 # PINS
 set pin_layers {M4 M5}
