@@ -108,8 +108,9 @@ runs/routed.png: $(PNR)/12_final.def flow/picture.tcl
 # footprint and pins, so that no cell moves and no wire changes. It starts from the routed
 # database and its extracted parasitics, and its layout is the one handed off.
 ECO := build/eco
+ECO_READING := $(ECO)/reading
 ECO_ENV = PNR_DIR=$(ECO) ECO_DIR=$(ECO) START_ODB=$(PNR)/12_final.odb START_SPEF=$(PNR)/11_eco.spef \
-	SDC=constraints/cheddar_occ_func.sdc
+	SDC=constraints/cheddar_occ_func.sdc SIGNOFF_READING=$(ECO_READING)
 vt_libs = $(filter-out %_250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LRS]*VT_$(1)_nldm_2*.lib.gz)) \
 	$(foreach vt,LVT SLVT RVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
@@ -117,9 +118,26 @@ $(ECO)/cells_%.txt: eco/vt_tables.py
 	mkdir -p $(ECO)
 	python3 eco/vt_tables.py --out $@ $(call vt_libs,$*)
 
-$(ECO)/inputs.stamp: $(PNR)/12_final.def $(ECO)/cells_TT.txt $(ECO)/cells_SS.txt FORCE
+# Sign-off's own timing of the routed layout, whose reading of each endpoint the recovery holds
+# its targets to. The endpoint comparison in sign-off's timing reads the same run. A run empties
+# its folder, so the stamp stands beside it.
+SIGNOFF_THREADS ?= 6
+SIGNOFF_ROUTED_RUN := build/signoff/cheddar_occ_1250-routed
+
+$(SIGNOFF_ROUTED_RUN).stamp: $(PNR)/12_final.def FORCE
+	$(call stamp,$@,$(PNR)/12_final.def signoff/cheddar_occ_1250.toml signoff/cheddar_occ_block.toml \
+		signoff/cheddar_occ_1250.limits.toml constraints/cheddar_occ_func.sdc constraints/cheddar_occ_shift.sdc)
+
+$(SIGNOFF_ROUTED_RUN)/report.json: $(SIGNOFF_ROUTED_RUN).stamp
+	signoff run -j $(SIGNOFF_THREADS) signoff/cheddar_occ_1250.toml -D layout=pnr --only slack \
+		--out $(SIGNOFF_ROUTED_RUN) > $(SIGNOFF_ROUTED_RUN).log 2>&1 || { tail -20 $(SIGNOFF_ROUTED_RUN).log; exit 1; }
+
+$(ECO_READING)/func_ss.txt $(ECO_READING)/func_ff.txt &: $(SIGNOFF_ROUTED_RUN)/report.json scripts/signoff_endpoints.py
+	python3 scripts/signoff_endpoints.py --run $(SIGNOFF_ROUTED_RUN) --out $(ECO_READING)
+
+$(ECO)/inputs.stamp: $(PNR)/12_final.def $(ECO)/cells_TT.txt $(ECO)/cells_SS.txt $(ECO_READING)/func_ss.txt FORCE
 	$(call stamp,$@,$(PNR)/12_final.def $(PNR)/11_eco.spef $(ECO)/cells_TT.txt $(ECO)/cells_SS.txt \
-		eco/common.tcl eco/settings.tcl eco/vt_swap.tcl $(FLOW_COMMON))
+		$(ECO_READING)/func_ss.txt $(ECO_READING)/func_ff.txt eco/common.tcl eco/settings.tcl eco/vt_swap.tcl $(FLOW_COMMON))
 
 $(ECO)/12_final.odb $(ECO)/12_final.def $(ECO)/12_final.v $(ECO)/12_final.spef &: $(ECO)/inputs.stamp
 	$(ECO_ENV) $(PLACE_AND_ROUTE) eco/vt_swap.tcl > $(ECO)/vt_swap.log 2>&1 || { tail -20 $(ECO)/vt_swap.log; exit 1; }
@@ -305,8 +323,6 @@ ci: ci-signoff ci-layout ci-equiv bench-internal bench-rows throughput cfg-unit 
 
 # SIGNOFF_ARGS=--record writes a run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-SIGNOFF_THREADS ?= 6
-SIGNOFF_ROUTED_RUN := build/signoff/cheddar_occ_1250-routed
 
 # Release 4.0. The hand-off layout after the leakage recovery is signed off with the grade's and
 # the mission's configurations side by side, then its power and drop on the two-row workload at
@@ -328,8 +344,6 @@ signoff: $(PNR)/11_eco.checked $(PNR)/12_final.def $(PNR)/12_final.gds $(PNR)/1_
 	wait $$mission || status=1; \
 	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff/cheddar_occ_1250.log build/signoff/cheddar_occ.log; \
 	$(MAKE) -j1 signoff-rows > build/signoff/rows.log 2>&1 & rows=$$!; \
-	signoff run -j $(SIGNOFF_THREADS) signoff/cheddar_occ_1250.toml -D layout=pnr --only slack \
-		--out $(SIGNOFF_ROUTED_RUN) || status=1; \
 	$(MAKE) -j1 checks-eco || status=1; \
 	$(MAKE) -j2 compare-endpoints leakage || status=1; \
 	$(MAKE) -j1 compare-endpoints-signoff SIGNOFF_RELEASE_RUN=$(SIGNOFF_ROUTED_RUN) \

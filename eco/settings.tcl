@@ -2,9 +2,10 @@
 # Each endpoint keeps the smaller of its release slack and the guard band.
 set setup_guard 25                     ;# ps at SS
 set hold_guard 10                      ;# ps at FF
-# The swaps are timed with the layout tool's extraction and both corners in one session. On the
-# grade, sign-off's timing read a port path 0.9 ps below the swaps' reading of it, so the guard is
-# held this much higher. An endpoint below its guard may lose no slack at all.
+# The swaps are timed with the layout tool's extraction and both corners in one session. Each guard
+# is held higher by the amount that sign-off's timing of the routed layout read the endpoint
+# below this timing, and by this margin, since the difference moves with the swaps (0.9 ps on the
+# worst fill port path of release 4.0). An endpoint below its guard may lose no slack at all.
 set guard_reading_margin 1.5           ;# ps
 
 # PATCH ALLOWANCE

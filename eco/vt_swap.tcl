@@ -93,6 +93,26 @@ proc reading {view} {
 set endpoints [sta::endpoints]
 set tolerance 0.001
 set setup_limit [dict create]
+
+# SIGN-OFF'S READING
+# Sign-off's own timing of the routed layout, functional mode, setup at SS and hold at FF. Where it
+# reads an endpoint below this session, that endpoint's guard is held higher here by the
+# difference, on top of the reading margin.
+set signoff_slack [dict create setup [dict create] hold [dict create]]
+foreach {check corner} {setup ss hold ff} {
+    set listing [open $::env(SIGNOFF_READING)/func_$corner.txt]
+    while {[gets $listing line] >= 0} {
+        lassign [split $line "\t"] kind name slack
+        if {$kind eq "endpoint"} { dict set signoff_slack $check $name $slack }
+    }
+    close $listing
+    if {![dict size [dict get $signoff_slack $check]]} { error "no endpoint in $::env(SIGNOFF_READING)/func_$corner.txt" }
+}
+proc reading_margin {check name slack} {
+    global signoff_slack guard_reading_margin
+    if {![dict exists $signoff_slack $check $name]} { return $guard_reading_margin }
+    return [expr {$guard_reading_margin + max(0.0, $slack - [dict get $signoff_slack $check $name])}]
+}
 set patched_endpoints {}
 foreach pin $endpoints {
     set name [get_full_name $pin]
@@ -114,12 +134,16 @@ foreach view {free functional} {
         set hold [get_property $pin slack_min]
         if {$setup ne "INF" && $setup < 1e29} {
             set limit [dict get $setup_limit $name]
+            set margin [reading_margin setup $name $setup]
             set loss [expr {$limit > $setup_guard && $setup < $limit ? $patch_short_loss : $tolerance}]
-            set target [expr {min($setup - $loss, $limit + $guard_reading_margin)}]
-            set guarded [expr {min($setup - $tolerance, $setup_guard + $guard_reading_margin)}]
+            set target [expr {min($setup - $loss, $limit + $margin)}]
+            set guarded [expr {min($setup - $tolerance, $setup_guard + $margin)}]
             dict set endpoint_setup($view) $name [expr {max($target, $guarded)}]
         }
-        if {$hold ne "INF" && $hold < 1e29} { dict set endpoint_hold($view) $name [expr {min($hold - $tolerance, $hold_guard + $guard_reading_margin)}] }
+        if {$hold ne "INF" && $hold < 1e29} {
+            set margin [reading_margin hold $name $hold]
+            dict set endpoint_hold($view) $name [expr {min($hold - $tolerance, $hold_guard + $margin)}]
+        }
     }
     puts [format "release, %s reading: setup %.1f ps, hold %.1f ps" $view [sta::worst_slack -max] [sta::worst_slack -min]]
 }
