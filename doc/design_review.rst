@@ -1293,7 +1293,8 @@ D of every ``hclk`` register), a second flag of the same kind after it (it
 fits, with a longer tap on the core side), a tap on an x1 driver at the kept
 160 ps, and a hold path from a port into a spare flop. Four findings were
 serious and seven minor (R97 to R107). The review of release 3.2 added two
-minor findings (R95, R96).
+minor findings (R95, R96), and the first sign-off of release 4.0's layout two
+more (R108, R109).
 
 .. list-table::
    :header-rows: 1
@@ -1407,10 +1408,13 @@ minor findings (R95, R96).
        corners lie 60 um from its centre, and left out the crossing's
        ``clk`` side, where release 3.2's tap of the capture strobe ran
        36 um.
-     - The stage adds interface clusters until each register on ``hclk``
-       and each register of the crossing on ``clk`` has three within D,
-       and the count is the stage's.
-     - ``make check-spares`` on the base (run record "Release 4.0")
+     - The count is the stage's, which adds interface clusters until each
+       register on ``hclk`` has three within D. The crossing's registers on
+       ``clk`` need two complete clusters of either kind within D, so that a
+       change there leaves one, and the spare check holds them to it. Three
+       interface clusters for them as well took nine clusters in a trial.
+     - ``make check-spares`` on the base and its bad inputs (run record
+       "Release 4.0")
      - fixed
    * - R105
      - minor
@@ -1440,4 +1444,28 @@ minor findings (R95, R96).
        have them). The routing rule says "onto the cells' pins but never
        through a cell's own shapes".
      - ``make check-spares``, and its bad input
+     - fixed
+   * - R108
+     - minor
+     - Global placement of release 4.0's netlist left the SAD lanes 11.0 um
+       west of the register file's region, where the requirements put the
+       region beside the lanes and the check allows 10 um (release 3.0:
+       2.3 um). Nothing but their nets held the lanes there.
+     - The lanes get a fence of their own against the region's west edge,
+       of its height, at half density (plan, "Floorplan").
+     - ``make check-region`` on the placed and the hand-off layout
+     - fixed
+   * - R109
+     - minor
+     - The recovery held its guard 1.5 ps above 25 ps in its own timing, but
+       sign-off read a fill port path of release 4.0 5.0 ps below it and
+       the hold of a scan input 3.2 ps below, so sign-off's endpoint
+       comparison found ``u_fill_slice.data[57]`` at +22.66 ps against
+       +25 ps and one hold endpoint below its guard 0.11 ps lower.
+     - The recovery holds each endpoint's guard higher by the amount that
+       sign-off's timing of the routed layout reads it below the layout
+       tool, and by 1.5 ps (plan, "Leakage recovery"). A single margin of
+       6.5 ps, the largest difference seen, cost 5 uW of cell leakage at TT
+       in a trial and was not kept.
+     - ``make compare-endpoints-signoff`` in ``make signoff``
      - fixed

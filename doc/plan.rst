@@ -695,7 +695,10 @@ shares a channel into which both macros' pins face, and each channel carries
 128 write-data wires in, 128 read-data wires out and about 20 controls, with
 the hold buffers and address registers. Each window's alignment shifter sits at
 the south end of its channel. The candidate register file is one fenced region beside
-the SAD lanes, where the F1 and F2 pairs meet, 7.6% of the core. The two row-store macros face each other
+the SAD lanes, where the F1 and F2 pairs meet, 7.6% of the core. Since
+release 4.0 the three SAD lanes have a fence of their own against the
+region's west edge, of the region's height and at half density, since global
+placement of release 4.0's netlist left them 11 um west of the region. The two row-store macros face each other
 across a channel in the south-east corner beside the scheduler and the east
 ports.
 
@@ -798,6 +801,14 @@ The guard bands cover what the ECO's own timing can't see:
   10%. Another tenth of its 218 ps clock to output (22 ps) is kept for the slow
   corner, and 3 ps for the difference between the layout's extraction and
   sign-off's, which read the 1.0 setup slack 1.6 ps apart.
+- The recovery's own timing holds each guard higher by the amount that
+  sign-off's timing of the routed layout reads that endpoint below it, and by
+  a further 1.5 ps, since the difference moves with the swaps. Before release
+  4.0's recovery sign-off read a fill port path 5.0 ps and the hold of a scan
+  input 3.2 ps below the layout tool, where a single margin of 1.5 ps had
+  served release 3.0, and a single margin of 6.5 ps cost 5 uW of leakage. The
+  flow therefore runs sign-off's timing of the routed layout ahead of the
+  recovery.
 - G_hold = 10 ps, the layout flow's own hold margin after the tree. The ECO's
   timing and sign-off read the 1.0 hold slack 1.2 ps apart, which is the only
   part that this project has measured. The rest is an allowance for the
@@ -984,10 +995,11 @@ enable needs a hold mux, which is an ``OAI22x1`` on ``QN``. Every cluster
 therefore has an inverter for each flop and one more ``OAI22x1`` than before
 (two more in an interface cluster), and an interface cluster holds the 28 cells of that change but for one
 ``INVx1``, one ``NAND2x1``, one ``NOR2x1`` and one ``AND2x2``. Every register
-on ``hclk``, and every register of the crossing on ``clk``, lies within D of
-three interface clusters, so a change of that
+on ``hclk`` lies within D of three interface clusters, so a change of that
 size takes at most two of them and leaves a whole one within D of every
-``hclk`` register for the next.
+``hclk`` register for the next. Every register of the crossing on ``clk``
+lies within D of two complete clusters of either kind, so that a change there
+leaves one.
 
 Reach and distance
 ~~~~~~~~~~~~~~~~~~
@@ -1060,7 +1072,7 @@ therefore asks:
 
 - D = 30 um, measured in Manhattan distance from every site of the
   standard-cell rows to the nearest complete cluster, and from every register
-  on ``hclk`` or of the crossing to three complete interface clusters.
+  on ``hclk`` to three complete interface clusters.
 
 A patch whose tap and load are both within D of one complete cluster
 therefore stays within 135 ps. D from every site does not put any two sites
@@ -1152,17 +1164,19 @@ Count
 The count follows from D. The rows south of the window band are about 162 by
 82 um, which a 30 um grid covers with 6 by 3 clusters, and each of the band's
 four 7 um channels needs its own, since its north end lies 42 um from the
-rows. That makes about 22 plain clusters. The registers on ``hclk`` and the
-crossing's registers on ``clk`` sit in the south-west corner, and each needs
-three interface clusters within D, so the stage adds interface clusters until
-each has them, at least three. That makes about 600 cells, 2.7% of release
+rows. That makes about 22 plain clusters. The registers on ``hclk`` sit in the
+south-west corner, and each needs three interface clusters within D, so the
+stage adds interface clusters until each has them, at least three. The
+crossing's registers on ``clk`` sit beside them, where the row cover already
+puts two or more clusters within D of each (2 to 6 in release 4.0). That makes about 600 cells, 2.7% of release
 4.0's 24,174 logic cells (equal to release 3.2's changed copy), above the 1 to
 2% that blocks of this kind carry, which we accept for a block whose control
 is changed late. Each cluster's flops also take ``scan_en`` through a
 ``BUFx2`` of their own, one for each clock, which the count leaves out.
 The placement stage gives the exact count, and the spare check fails where a
 site lies farther than D from a complete cluster or a register on ``hclk``
-of either kind has fewer than three complete interface clusters within D. In release 2.1's
+has fewer than three complete interface clusters within D, or a register of
+the crossing on ``clk`` fewer than two complete clusters. In release 2.1's
 base the stage placed 20 clusters, six of them with ``hclk`` flops, 444 cells
 or 1.8% of the logic cells (run record "Spare cells"). Run record "Release
 4.0" gives release 4.0's count.
@@ -1190,8 +1204,7 @@ Placement, ties and outputs
 Clusters are placed by a flow stage after global placement, when the registers
 on each clock have their places. The stage picks plain cluster points that
 cover the standard-cell rows within D, then adds interface clusters until
-every register on ``hclk`` and every register of the crossing on ``clk`` has
-three within D, each time where the most
+every register on ``hclk`` has three within D, each time where the most
 registers still lack one. It finds free sites for each cluster near its point
 by query of the rows, macros and placement blockages (four rows for a plain
 cluster and six for an interface cluster, so that both fit the band's
@@ -1210,18 +1223,19 @@ the leakage recovery. A project check compares the spares of each layout with
 the placement stage's (names, cells, places and ties), except the spares that
 a patch lists as used, and measures the coverage of the unused complete
 clusters. On the base it fails where a row site lies farther than D from a
-complete cluster, a register on ``hclk`` or of the crossing has fewer than
-three complete interface clusters within D, or a complete cluster has no two
-flops of one clock that follow each other in a chain. On a patched layout the partly used clusters no longer count
+complete cluster, a register on ``hclk`` has fewer than three complete
+interface clusters within D, a register of the crossing on ``clk`` fewer than
+two complete clusters, or a complete cluster has no two flops of one clock
+that follow each other in a chain. On a patched layout the partly used clusters no longer count
 as complete, so the check reports their coverage and does not fail on it, and
 the figure says how far the next patch must reach.
 
 Clock tree and scan
 ~~~~~~~~~~~~~~~~~~~
 
-Spare flops are on the clock tree of their domain from the start, some 66
-sinks beside 6,089 flops on ``clk`` and a few beside 191 on ``hclk``, and are
-balanced with the rest. Using one therefore changes no clock net and no clock
+Spare flops are on the clock tree of their domain from the start, 78 sinks
+beside about 6,100 flops on ``clk`` and 12 beside 197 on ``hclk`` in release
+4.0, and are balanced with the rest. Using one therefore changes no clock net and no clock
 cell, and the tree keeps its insertion and skew. Spare flops are scan flops,
 stitched into the chains of their domain by location with the rest. A patch
 connects only a spare flop's D input and its output, never its clock, ``SE``
