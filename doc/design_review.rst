@@ -1293,8 +1293,8 @@ D of every ``hclk`` register), a second flag of the same kind after it (it
 fits, with a longer tap on the core side), a tap on an x1 driver at the kept
 160 ps, and a hold path from a port into a spare flop. Four findings were
 serious and seven minor (R97 to R107). The review of release 3.2 added two
-minor findings (R95, R96), and the first sign-off of release 4.0's layout two
-more (R108, R109).
+minor findings (R95, R96), and the first sign-offs of release 4.0's layout three
+more (R108 to R110).
 
 .. list-table::
    :header-rows: 1
@@ -1468,4 +1468,15 @@ more (R108, R109).
        6.5 ps, the largest difference seen, cost 5 uW of cell leakage at TT
        in a trial and was not kept.
      - ``make compare-endpoints-signoff`` in ``make signoff``
+     - fixed
+   * - R110
+     - minor
+     - The buffer that drives ``scan_en`` to the ``hclk`` registers and its
+       net were both named ``shift_enable_hclk``. Sign-off's reader took the
+       net's nodes in other nets' coupling for pins of the buffer, dropped
+       them, and failed ``parasitics`` on the layout with the lane fence
+       ("partial parasitics"), where the first layout had passed by chance.
+     - The buffer is ``shift_enable_hclk_buffer``; no other instance of the
+       hand-off DEF shares a net's name.
+     - Sign-off ``parasitics`` on the hand-off layout
      - fixed

@@ -30,7 +30,7 @@ foreach pin [all_registers -clock [get_clocks hclk] -cells] {
     incr sum_x $x
     incr sum_y $y
 }
-set branch_buffer [odb::dbInst_create $block [$db findMaster $shift_enable_buffer] shift_enable_hclk]
+set branch_buffer [odb::dbInst_create $block [$db findMaster $shift_enable_buffer] shift_enable_hclk_buffer]
 $branch_buffer setLocation [expr {$sum_x / [llength $branch_loads]}] [expr {$sum_y / [llength $branch_loads]}]
 $branch_buffer setPlacementStatus PLACED
 set branch_net [odb::dbNet_create $block shift_enable_hclk]
