@@ -326,12 +326,12 @@ SIGNOFF_ARGS ?=
 
 # Release 4.0. The hand-off layout after the leakage recovery is signed off with the grade's and
 # the mission's configurations side by side, then its power and drop on the two-row workload at
-# both periods. The routed layout before the recovery is timed by sign-off for the endpoint
-# comparison in its own timing. Then the project's checks, the recovery's comparisons in both
-# timers, each endpoint class's room for a patch before and after the recovery, the proof of the
-# folded RTL against release 3.2's changed copy with its bad input, and the abstract of the
-# hand-off views against release 1.1's. A failure lets the rest run, and the target fails at the
-# end.
+# both periods. Sign-off has timed the routed layout before the recovery, which reads it. Then the
+# project's checks, the recovery's comparisons in both timers, each endpoint class's room for a
+# patch before and after the recovery and the leakage that the room costs against a recovery at
+# 125 ps, the proof of the folded RTL against release 3.2's changed copy with its bad input, and
+# the abstract of the hand-off views against release 1.1's. A failure lets the rest run, and the
+# target fails at the end.
 signoff: $(PNR)/11_eco.checked $(PNR)/12_final.def $(PNR)/12_final.gds $(PNR)/1_floorplan.def \
 		$(ECO)/12_final.gds $(ECO)/1_floorplan.def $(VIEWS)/cheddar_occ.lef
 	@mkdir -p build/signoff
@@ -350,6 +350,7 @@ signoff: $(PNR)/11_eco.checked $(PNR)/12_final.def $(PNR)/12_final.gds $(PNR)/1_
 		SIGNOFF_ECO_RUN=build/signoff/cheddar_occ_1250 || status=1; \
 	$(MAKE) -j1 patch-room PATCH_LAYOUT=$(PNR) || status=1; \
 	$(MAKE) -j1 patch-room PATCH_LAYOUT=$(ECO) || status=1; \
+	$(MAKE) -j2 room-cost || status=1; \
 	$(MAKE) -j1 fold-proof fold-proof-bad || status=1; \
 	$(MAKE) -j1 check-abstract || status=1; \
 	wait $$rows || status=1; \
