@@ -1,14 +1,18 @@
 # REGISTER FILE ENTRY COUNTS
-# The bench in Verilator and the stream throughput test in Poppy at each entry count that the
-# register file accepts. The bench may not override a parameter, so each count builds from a copy
-# of the top with its own default and reads the model package at the same count. The design's
-# own build stays at 16.
+# The bench in Verilator, plain and with the internal checks, and the stream throughput test in
+# Poppy at each entry count that the register file accepts. The bench may not override a
+# parameter, so each count builds from a copy of the top with its own default and reads the
+# model package at the same count. The design's own build stays at 16.
 
 ENTRIES_COUNTS  := 12 16 18
 ENTRIES_DIR     := build/entries
 ENTRIES_JOBS    ?= 1
 ENTRIES_THREADS ?= 1
 ENTRIES_TARGETS := $(addprefix entries-,$(ENTRIES_COUNTS))
+
+# The C++ of each build compiles without optimisation: at the default it took about 300 s of
+# every build, against 60 s, and the runs then take seconds either way.
+ENTRIES_OPT := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 .PHONY: entries entries-bad $(ENTRIES_TARGETS)
 
@@ -25,8 +29,16 @@ entries_sources = $(patsubst rtl/cheddar_occ.sv,$(ENTRIES_DIR)/$(1)/cheddar_occ.
 # BENCH BUILD
 $(ENTRIES_DIR)/%/verilator/V$(BENCH_TOP): $(ENTRIES_DIR)/%/cheddar_occ.sv $(BENCH_MODELS) $(BENCH_SOURCES) design.json
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(ENTRIES_JOBS) \
-	  -DOCC_CAND_ENTRIES=$* --top-module $(BENCH_TOP) -Mdir $(ENTRIES_DIR)/$*/verilator $(BENCH_MODELS) \
+	  $(ENTRIES_OPT) -DOCC_CAND_ENTRIES=$* --top-module $(BENCH_TOP) -Mdir $(ENTRIES_DIR)/$*/verilator $(BENCH_MODELS) \
 	  $(call entries_sources,$*,$(BENCH_SOURCES)) > $(ENTRIES_DIR)/$*/verilator_build.log
+
+# INTERNAL CHECKS BUILD
+# The same bench with the checks bound into the units, as bench-internal builds it at 16.
+$(ENTRIES_DIR)/%/internal/V$(BENCH_TOP): $(ENTRIES_DIR)/%/cheddar_occ.sv $(BENCH_MODELS) $(BENCH_SOURCES) \
+		$(BENCH_INTERNAL) design.json
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(ENTRIES_JOBS) \
+	  $(ENTRIES_OPT) -DOCC_CAND_ENTRIES=$* --top-module $(BENCH_TOP) -Mdir $(ENTRIES_DIR)/$*/internal $(BENCH_MODELS) \
+	  $(call entries_sources,$*,$(BENCH_SOURCES)) $(BENCH_INTERNAL) > $(ENTRIES_DIR)/$*/internal_build.log
 
 # STREAM BUILD
 # Arguments of a run: design count, model count, folder.
@@ -36,11 +48,11 @@ entries_stream = poppy sim -f $(1)/files.f --top $(THROUGHPUT_TOP) --timescale 1
 	--seed $(THROUGHPUT_SEED) --cache $(1)/poppy --threads $(ENTRIES_THREADS) --build-threads $(ENTRIES_THREADS)
 
 # ONE COUNT
-# The bench's runs are judged as in sim.mk, and the stream by its last line and its figure. The
-# stream's limit is the grade's 80 cycles while a fully flagged block's 16 + 4E cycles fit in it,
-# else the mission's 90 cycles alone, and it runs at that limit's clock period.
-$(ENTRIES_TARGETS): entries-%: $(ENTRIES_DIR)/%/verilator/V$(BENCH_TOP) $(ENTRIES_DIR)/%/cheddar_occ.sv \
-		$(THROUGHPUT_SOURCES) $(BENCH_DIR)/runs.txt
+# The bench's runs are judged as in sim.mk, in both builds, and the stream by its last line and its
+# figure. The stream's limit is the grade's 80 cycles while a fully flagged block's 16 + 4E cycles
+# fit in it, else the mission's 90 cycles alone, and it runs at that limit's clock period.
+$(ENTRIES_TARGETS): entries-%: $(ENTRIES_DIR)/%/verilator/V$(BENCH_TOP) $(ENTRIES_DIR)/%/internal/V$(BENCH_TOP) \
+		$(ENTRIES_DIR)/%/cheddar_occ.sv $(THROUGHPUT_SOURCES) $(BENCH_DIR)/runs.txt
 	@failed=0; \
 	dir=$(ENTRIES_DIR)/$*; \
 	window=$$((16 + 4 * $*)); \
@@ -62,6 +74,19 @@ $(ENTRIES_TARGETS): entries-%: $(ENTRIES_DIR)/%/verilator/V$(BENCH_TOP) $(ENTRIE
 	bench_seconds=$$(echo "$$(date +%s.%N) - $$bench_start" | bc); \
 	passed=$$(grep -c '^pass' $$dir/bench.txt); \
 	sed 's/^/$* entries  bench  /' $$dir/bench.txt; \
+	rm -f $$dir/internal.txt; \
+	internal_runs=0; \
+	internal_start=$$(date +%s.%N); \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -c 'a-zA-Z0-9\n' '_' | sed 's/^_*//'); \
+	  log=$$dir/internal_$$name.log; \
+	  run="$$dir/internal/V$(BENCH_TOP)"; \
+	  { $(call bench_judge,$(BENCH_PERIOD)); } >> $$dir/internal.txt; \
+	  internal_runs=$$((internal_runs + 1)); \
+	done < $(BENCH_DIR)/runs.txt; \
+	internal_seconds=$$(echo "$$(date +%s.%N) - $$internal_start" | bc); \
+	internal_passed=$$(grep -c '^pass' $$dir/internal.txt); \
+	sed 's/^/$* entries  internal  /' $$dir/internal.txt; \
 	$(call entries_files,$*,$*,$$dir); \
 	log=$$dir/stream.log; \
 	start=$$(date +%s.%N); \
@@ -81,11 +106,12 @@ $(ENTRIES_TARGETS): entries-%: $(ENTRIES_DIR)/%/verilator/V$(BENCH_TOP) $(ENTRIE
 	{ \
 	  printf '%s entries: %s cycles a block with %s candidates a block, 16 + 4E = %s, limit the %s\n' \
 	    $* "$${figure:-none}" "$${listed:-no}" $$window "$$applies"; \
-	  printf '%s entries: stream %s in %0.1f s, bench %s of %s runs pass in %0.1f s\n' $* $$stream $$seconds \
-	    $$passed $$runs $$bench_seconds; \
+	  printf '%s entries: stream %s in %0.1f s, bench %s of %s runs pass in %0.1f s, with the internal checks %s of %s in %0.1f s\n' \
+	    $* $$stream $$seconds $$passed $$runs $$bench_seconds $$internal_passed $$internal_runs $$internal_seconds; \
 	} > $$dir/summary.txt; \
 	cat $$dir/summary.txt; \
-	test $$failed -eq 0 && [ $$runs -gt 0 ] && [ $$passed -eq $$runs ]
+	test $$failed -eq 0 && [ $$runs -gt 0 ] && [ $$passed -eq $$runs ] && [ $$internal_runs -eq $$runs ] \
+	  && [ $$internal_passed -eq $$internal_runs ]
 
 entries: $(ENTRIES_TARGETS)
 	@cat $(foreach count,$(ENTRIES_COUNTS),$(ENTRIES_DIR)/$(count)/summary.txt)
