@@ -2,6 +2,7 @@
 include tools/tools.mk
 -include tools/sim.mk
 include tools/entries.mk
+include tools/bench_bad.mk
 include scripts/checks.mk
 include scripts/eco.mk
 include scripts/metal_eco.mk
