@@ -170,6 +170,10 @@ Records:
 - Release 3.2: make signoff on a clean clone of the release commit (sign-off
   runs 41 and 42), the two-row power on the final netlist at both periods,
   views and CI.
+- Bench gaps of release 4.0: the gather that waits for block j - 2 at 12
+  entries, the internal checks at every entry count, three more cases of the
+  clear of RESULT_STALL, their bad inputs, and sign-off's function checks on
+  the new bench.
 
 CI
 --
