@@ -292,7 +292,12 @@ class Assignment:
         for entry in plan["rewired"]:
             if "port" in entry["to"]:
                 port_place[entry["to"]["port"]] = self.places.get(entry["cell"])
+        # A patch that only repairs base nets has no placed port to centre on, so its inputs take
+        # the centre of their candidates.
         centre = centroid(list(port_place.values()))
+        if centre is None:
+            centre = centroid([self.net_place(net) for nets in choices.values() if not nets[0].startswith("<")
+                               for net in nets if self.net_place(net)])
         for port, nets in choices.items():
             if not nets[0].startswith("<"):
                 port_place[port] = min((self.net_place(net) for net in nets if self.net_place(net)),
