@@ -82,8 +82,11 @@ leakage: $(call leakage_lists,release) $(call leakage_lists,eco)
 
 # The hand-off recovery, which keeps 160 ps on the patch classes, against the trial that keeps
 # 125 ps, and each endpoint class's room in the trial.
-.PHONY: room-cost
-room-cost: $(call leakage_lists,eco_125) $(call leakage_lists,eco)
+.PHONY: room-cost room-cost-tables
+room-cost: build/eco_125/12_final.odb
+	$(MAKE) -j2 room-cost-tables
+
+room-cost-tables: $(call leakage_lists,eco_125) $(call leakage_lists,eco)
 	@mkdir -p $(ECO_CHECKS)
 	@echo "leakage, before: the trial at 125 ps (build/eco_125), after: the hand-off layout at 160 ps"
 	python3 scripts/leakage.py --release $(ECO_CHECKS)/eco_125/leakage --eco $(ECO_CHECKS)/eco/leakage \
