@@ -15,12 +15,11 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views`` from the hand-off layout
-of release 3.2: release 3.0's routed layout after its leakage recovery, with
-the metal-only change of ``STATUS.RESULT_STALL``. Its cells are mostly RVT,
-the spares LVT. The model writer gives no
+of release 4.0, its routed layout after the leakage recovery. Its cells are
+mostly RVT, the spares LVT. The model writer gives no
 leakage, so each Liberty model carries the block's own as
 ``cell_leakage_power``, summed over every cell and macro at its corner:
-1,314.3 uW at TT, 1,515.3 uW at SS and 1,303.9 uW at FF, of which the SRAMs'
+1,316.6 uW at TT, 1,538.6 uW at SS and 1,305.1 uW at FF, of which the SRAMs'
 typical view gives 1,289 uW at every corner. Each timing view comes from a session of its own in which only
 its corner is loaded, so that no view takes a figure of another corner. The
 parasitics come from OpenROAD's extraction with sign-off's rules, one SPEF
@@ -173,28 +172,48 @@ What changes for the top:
 - The scan chains keep their lengths and order, since the five spare flops
   that the change uses stay where they were in their chains.
 
+Release 4.0 in release 3.2's place
+----------------------------------
+
+Release 4.0 is the next all-layer build of the block. Its abstract is release
+3.2's, which is release 1.1's (``make check-abstract`` on its views, 300 pins
+and 445 shapes), and the clock still enters at the south-west corner.
+
+What changes for the top:
+
+- Nothing in the abstract, the pins or the port budgets.
+- ``STATUS.RESULT_STALL`` (bit 9) behaves as in release 3.2. It is now part
+  of the RTL, whose synthesis is proved equal to that of release 3.2's
+  changed sources (``make fold-proof``), so firmware sees no difference.
+- The layout, the scan chains, the clock tree and the timing models were
+  built again. The chains hold the spare flops of the new clusters, so their
+  lengths and order differ from release 3.2's (scan chains table below).
+- The least ``hclk`` period that the SS model gives falls from release 3.2's
+  735.0 ps to 531.5 ps, since the start of a set no longer passes the patch's
+  gates in distant clusters, far below the 2.5 ns period (clocks table
+  below).
+
 Later metal-only changes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block keeps spare clusters for further changes in the metal and via
 layers alone (plan, "Spare cells and metal-only changes"), placed whole again
-in release 3.0. A change is made as follows:
+in release 4.0: 23 plain clusters and 3 interface clusters, which hold the
+``hclk`` flops, within 30 um of every row site and three interface clusters
+within 30 um of every ``hclk`` register. A change is made as follows:
 
 - The RTL change and the change to the tests are written as patches to a copy
   of the release's sources, in a folder of their own under ``eco/``, and the
-  copy is synthesized with the release's script and settings, as release 2.1
-  did for the MARK_ERROR clear (commit f53a347, ``eco/mark_clear/`` and
-  ``scripts/change.mk``). The release's RTL stays as signed off.
+  copy is synthesized with the release's script and settings, as release 3.2
+  did for ``STATUS.RESULT_STALL`` (commit c9ee7b0, ``eco/result_stall/`` and
+  ``scripts/change.mk`` there). The release's RTL stays as signed off.
 - ``make metal-eco CHANGE_NETLIST=...`` finds the nets of the hand-off layout
   whose function changes, maps the patch onto the nearest free spares and
   routes only the touched nets again. Its register map names the spare flop
-  that holds each new register, and a placement list in the change's folder
-  can hold new registers to clusters and delay a tap for hold. Release 3.2's
-  ``STATUS.RESULT_STALL`` is the first change made through release 3.0's
-  spares (``eco/result_stall/``, run record "RESULT_STALL flag"). It used 37
-  spares in six clusters, five of them flops and three of those on ``hclk``.
-  Of the 24 spare ``hclk`` flops 21 are left, one in cluster 00 and four in
-  each of clusters 03 to 07, but only cluster 06 is still complete.
+  that holds each new register, and a placement list (``METAL_PLACES``) can
+  hold new registers to clusters and delay a tap for hold. ``make
+  patch-reach`` times each run of the patch and each touched net in
+  sign-off's extraction.
 - Sign-off judges the changed layout with a configuration of its own, whose
   ``[frozen]`` table keeps the base layers, pins and outline of the hand-off
   DEF, and the project's checks run with the used spares left out of the
@@ -202,8 +221,9 @@ in release 3.0. A change is made as follows:
 
 A change that needs more time than the plan's allowance, enters a class that
 the plan excludes (the register file's write, the SAD lanes, the fill port, a
-clock gate's enable or a macro's input), or needs more gates than the
-clusters within reach hold, needs an all-layer build.
+clock gate's enable or a macro's input), taps an ``FAx1`` or ``AOI211x1``
+output, or needs more gates than the clusters within reach hold, needs an
+all-layer build.
 
 Clocks and resets
 -----------------

@@ -319,7 +319,9 @@ A clear and ``hresetn``
 ``hresetn`` drops a clear that has not yet started a set, and a clear never
 waits across the reset: the first set after the release carries only clears
 whose data phase ends after the release. A clear whose set has started may
-still reach the core. So a clear whose data phase ends less than 8 ``hclk``
+still reach the core. A clear whose data phase ends 8 ``hclk`` and 12 ``clk``
+cycles or more before ``hresetn`` falls has taken effect, as without the
+reset. So a clear whose data phase ends less than 8 ``hclk``
 and 12 ``clk`` cycles before ``hresetn`` falls either takes effect within its
 bound or is lost, and a mark error of a vector accepted more than 8 ``hclk``
 and 12 ``clk`` cycles after W sets MARK_ERROR, as without the reset. STATUS

@@ -1166,12 +1166,14 @@ The count follows from D. The rows south of the window band are about 162 by
 four 7 um channels needs its own, since its north end lies 42 um from the
 rows. That makes about 22 plain clusters. The registers on ``hclk`` sit in the
 south-west corner, and each needs three interface clusters within D, so the
-stage adds interface clusters until each has them, at least three. The
-crossing's registers on ``clk`` sit beside them, where the row cover already
-puts two or more clusters within D of each (2 to 6 in release 4.0). That makes about 600 cells, 2.7% of release
-4.0's 24,174 logic cells (equal to release 3.2's changed copy), above the 1 to
-2% that blocks of this kind carry, which we accept for a block whose control
-is changed late. Each cluster's flops also take ``scan_en`` through a
+stage adds interface clusters until each has them, at least three. In
+release 4.0 they spread over 52 by 19 um, and the stage placed nine, after
+which each register has five or more within D. The crossing's registers on
+``clk`` sit beside them, where the row cover and the interface clusters put
+three or more clusters within D of each. With 23 plain clusters that makes
+867 cells, 3.6% of release 4.0's 24,174 logic cells (equal to release 3.2's
+changed copy), above the 1 to 2% that blocks of this kind carry, which we
+accept for a block whose control and register interface are changed late. Each cluster's flops also take ``scan_en`` through a
 ``BUFx2`` of their own, one for each clock, which the count leaves out.
 The placement stage gives the exact count, and the spare check fails where a
 site lies farther than D from a complete cluster or a register on ``hclk``
@@ -1189,8 +1191,8 @@ patch can't change a spare's flavour later. An LVT spare leaks about ten times
 an RVT one. Measured in the layout, where every input sits at 0, the first
 kit's 454 spares in release 2.1's trial (22 clusters) leaked 0.517 uW at TT
 and 4.55 uW at SS, about 1.8 times the kit's tables' mean (run record "Spare
-cells"). At the same rate about 650 spares leak about 0.75 uW at TT, 0.2 uW
-more than release 3.0's, against the 4.2 uW between release 3.1's leakage
+cells"). At the same rate release 4.0's 867 spares leak about 1.0 uW at TT,
+0.5 uW more than release 3.0's, against the 4.2 uW between release 3.1's leakage
 (1.3173 mW) and sign-off's goal (1.3215 mW). The larger patch allowance costs
 more than the spares do: on release 2.1's layout the rule of 125 ps cost
 1.3 uW against the plain guard band, and 160 ps also bars the swaps that
