@@ -100,3 +100,31 @@ CI
 
 ``.ci/run`` on a fresh clone of commit c9ee7b0 passed in 11 min 24 s beside
 the release run (run table, "CI").
+
+Building release 3.2
+--------------------
+
+In a fresh clone, ``git checkout c9ee7b0``, with the lock beside the clone:
+
+- ``make`` builds the routed layout and its leakage recovery (release 3.0's
+  hand-off layout) and the metal-only change on it, the hand-off layout.
+- ``make signoff`` does the same from a clean checkout, checks the base's
+  hand-off DEF against release 3.0's (``eco/base_handoff.sha256``), signs
+  off the changed layout with ``signoff/cheddar_occ_1250_result_stall.toml``
+  and ``signoff/cheddar_occ_result_stall.toml`` side by side, gives
+  sign-off's power and drop on the two-row run at both periods, times every
+  run and touched net of the patch (``make patch-reach``), and runs the
+  project's checks on the changed layout, the change's own check, its bad
+  input and its formal proof, and the abstract against release 1.1's. ``make
+  signoff-base`` signs off the base as release 3.1 did.
+- ``make views`` and ``make check-views`` write and check the views of the
+  changed layout.
+- ``make -j4 ci`` is its CI: sign-off's lock, design and bench checks at both
+  grades on release 3.1's RTL, and its lock, design, bench, coverage and
+  mutant checks on the changed copy, whose synthesis the equivalence checker
+  proves equal to its RTL, with the rest of the flow and checks that the
+  README of release 3.2 lists.
+- The change's RTL and tests are ``eco/result_stall/rtl.patch`` and
+  ``bench.patch`` on a copy of release 3.1's sources (``make change-bench``,
+  ``change-bench-internal``, ``change-cfg-unit``, ``change-throughput`` and
+  ``change-equivalence`` run on the copy).

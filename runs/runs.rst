@@ -92,6 +92,16 @@ two-row power 3.2, 1.25     stall    power and drop        \-        \-       \-
 two-row power 3.2, 1.12     stall    power and drop        \-        \-       \-       \-        \-          11,979 (60%)
 sign-off 41, release 3.2    stall    sign-off PASS         +29.5     0        +7.8     0         0           11,979 (60%)
 sign-off 42, release 3.2    stall    sign-off PASS, 1.12   +122.3    0        +7.8     0         0           11,979 (60%)
+first route 4.0             bb3d6c2  ECO stage             +27.1     0        +7.4     0         0           11,956 (59%)
+sign-off 43, first 4.0      bb3d6c2  sign-off, record      +22.7     0        +7.6     0         0           11,870 (59%)
+sign-off 44, first 4.0      bb3d6c2  sign-off, record      \-        \-       \-       0         0           11,870 (59%)
+lanes fenced                ea8b562  ECO stage             +26.3     0        +8.5     0         0           12,037 (60%)
+recovery, 6.5 ps margin     ea8b562  recovery, own timing  +26.3     0        +8.5     \-        \-          12,037 (60%)
+fenced, sign-off stopped    18527d4  sign-off, parasitics  +26.6     0        +8.3     0         0           11,951 (59%)
+sign-off 45, 4.0            0aadda7  sign-off PASS         +26.6     0        +8.3     0         0           11,951 (59%)
+sign-off 46, 4.0            0aadda7  sign-off PASS, 1.12   +119.4    0        +8.3     0         0           11,951 (59%)
+two-row power 4.0, 1.25     0aadda7  power and drop        \-        \-       \-       \-        \-          11,951 (59%)
+two-row power 4.0, 1.12     0aadda7  power and drop        \-        \-       \-       \-        \-          11,951 (59%)
 ==========================  =======  ====================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -170,6 +180,10 @@ Records:
 - Release 3.2: make signoff on a clean clone of the release commit (sign-off
   runs 41 and 42), the two-row power on the final netlist at both periods,
   views and CI.
+- Release 4.0: the fold of RESULT_STALL and its proof, the revised spare
+  clusters, the SAD lanes' fence, sign-off's reading in the leakage recovery,
+  the room for a patch and its leakage cost, sign-off runs 43 to 46, a trial
+  metal-only change on the new base, and the release run.
 - Bench gaps of release 4.0: the gather that waits for block j - 2 at 12
   entries, the internal checks at every entry count, three more cases of the
   clear of RESULT_STALL, their bad inputs, and sign-off's function checks on
