@@ -8,6 +8,31 @@ metal. The spare clusters follow the spare plan as corrected from release
 recovery keeps 160 ps on the endpoint classes that a patch may enter. The die,
 the pins and the limits are unchanged.
 
+Release run
+-----------
+
+``make signoff`` on a fresh clone of commit d6a84a2, with an empty build
+folder and the lock beside it, exited 0 in 37 min 24 s, with CI running on
+the same machine for its first 9 minutes. It rebuilt the same databases as
+the working build: synthesis 042b6c0f3eab, routed DEF 4fe244103008 and
+hand-off DEF d4077c66266c. Sign-off runs 47 and 48:
+
+.. code-block:: text
+
+   SIGNOFF PASS cheddar_occ_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cheddar_occ: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` found both runs within 2% of runs 45 and 46, whose figures they
+equal (setup +26.6 and +119.4 ps, hold +8.3 ps, 43.02 and 38.68 mW, leakage
+1.3201 mW). In the same target every project check, both endpoint
+comparisons, the patch room before and after the recovery and at 125 ps,
+the room cost (25.068 against 27.598 uW at TT), the fold proof and its bad
+input, the abstract, and the two-row power and drop at both periods passed
+(960 results checked, 0 errors, on the final netlist at both periods).
+``make views`` and ``make check-views`` on the same clone passed, and the
+integration notes' tables come from its views. ``.ci/run`` on a fresh clone
+of d6a84a2 passed in 9 min 20 s beside the release run.
+
 Fold
 ----
 

@@ -102,6 +102,8 @@ sign-off 45, 4.0            0aadda7  sign-off PASS         +26.6     0        +8
 sign-off 46, 4.0            0aadda7  sign-off PASS, 1.12   +119.4    0        +8.3     0         0           11,951 (59%)
 two-row power 4.0, 1.25     0aadda7  power and drop        \-        \-       \-       \-        \-          11,951 (59%)
 two-row power 4.0, 1.12     0aadda7  power and drop        \-        \-       \-       \-        \-          11,951 (59%)
+sign-off 47, release 4.0    d6a84a2  sign-off PASS         +26.6     0        +8.3     0         0           11,951 (59%)
+sign-off 48, release 4.0    d6a84a2  sign-off PASS, 1.12   +119.4    0        +8.3     0         0           11,951 (59%)
 ==========================  =======  ====================  ========  =======  =======  ========  ==========  ===================
 
 Records:
@@ -191,6 +193,17 @@ Records:
 
 CI
 --
+
+``.ci/run`` on a fresh clone of commit d6a84a2 (release 4.0), with only the
+system's PATH in the environment, ran ``make -j4 ci`` in 9 min 20 s and
+passed, while the release run built the layout on the same machine. It ran
+sign-off's lock, design, bench, coverage and mutant checks at 1.12 GHz and
+its lock, design and bench checks at 1.25 GHz on ``rtl/`` again, since the
+changed copy and its checks left the build, and the bench with its internal
+checks at 12, 16 and 18 entries. The lock folder was linked beside that
+clone a few seconds after it started, so its first sign-off run, at
+1.12 GHz, found no lock and judged ``lock`` not applicable; the other runs
+passed ``lock``.
 
 ``.ci/run`` on a fresh clone of commit c9ee7b0 (release 3.2), with only the
 system's PATH in the environment, ran ``make -j4 ci`` in 11 min 24 s and

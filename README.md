@@ -15,16 +15,19 @@ both at 1.25 GHz and at the mission's 1.12 GHz, on release 1.1's die and pins.
 
 ## Targets and results
 
-Release 4.0 is the block's all-layer build after release 3.2. Its RTL holds
+Release 4.0 is commit d6a84a2, the block's all-layer build after release 3.2. Its RTL holds
 `STATUS.RESULT_STALL` (bit 9), which release 3.2 made in metal, and the
 equivalence checker proves its synthesis equal to that of release 3.2's
 changed sources. Its spare clusters follow the spare plan as corrected from
 release 3.2's trial (plain clusters, and interface clusters with `hclk`
 flops, three within 30 um of every `hclk` register), and its leakage recovery
 keeps 160 ps on the classes that a patch may enter (plan, "Spare cells and
-metal-only changes"). The figures come from sign-off runs 45 and 46 of the
-working build at commit 0aadda7 (run record "Release 4.0"), and where the
-row names a make target, from the project's checks on the same layout.
+metal-only changes"). `make signoff` on a clean clone of d6a84a2 exited 0 in
+37 min 24 s with SIGNOFF PASS at both grades, every project check passed,
+and `make views` and `make check-views` passed (sign-off runs 47 and 48, run
+record "Release 4.0"). The figures come from that run, which equals the
+working build's runs 45 and 46 at commit 0aadda7, and where the row names a
+make target, from the project's checks on the same layout.
 Nothing is pending, so `signoff/pending` does not exist. Figures through the
 SRAM rest on its typical-only view, so they are estimates, the power figures
 most of all (see "Open").
@@ -164,7 +167,7 @@ OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
 | 3.1 | 34e7603 | release 3.0's layout with the two-row power workload, the bench and stream test at 12, 16 and 18 entries, the register file's indices sized from the count (run record "Release 3.1") |
 | 3.2 | c9ee7b0 | STATUS.RESULT_STALL, made in metal through release 3.0's spares on its hand-off layout (run records "RESULT_STALL flag" and "Release 3.2") |
 
-| 4.0 | \- | all-layer build: RESULT_STALL in the RTL, the spare plan revised from release 3.2's trial, the recovery keeping 160 ps for a patch, the SAD lanes fenced beside the register file (run records "Bench gaps of release 4.0" and "Release 4.0") |
+| 4.0 | d6a84a2 | all-layer build: RESULT_STALL in the RTL, the spare plan revised from release 3.2's trial, the recovery keeping 160 ps for a patch, the SAD lanes fenced beside the register file (run records "Bench gaps of release 4.0" and "Release 4.0") |
 
 A release builds in a fresh clone with `git checkout` of its commit, then
 `make signoff`, `make views` and `make check-views`, with the locked limits
