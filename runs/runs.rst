@@ -203,7 +203,10 @@ changed copy and its checks left the build, and the bench with its internal
 checks at 12, 16 and 18 entries. The lock folder was linked beside that
 clone a few seconds after it started, so its first sign-off run, at
 1.12 GHz, found no lock and judged ``lock`` not applicable; the other runs
-passed ``lock``.
+passed ``lock``. On a fresh clone of commit 49fb14c, which changes only
+documents after the release, with the lock beside it from the start,
+``.ci/run`` passed in 10 min 10 s with nothing else on the machine, and every
+sign-off run passed ``lock``.
 
 ``.ci/run`` on a fresh clone of commit c9ee7b0 (release 3.2), with only the
 system's PATH in the environment, ran ``make -j4 ci`` in 11 min 24 s and

@@ -119,7 +119,7 @@ The project needs `signoff` (the sign-off command, the only judge of
 sign-off), OpenROAD, Verilator, KLayout, the ASAP7 platform of
 OpenROAD-flow-scripts, and the tools that the README of `tools/` lists.
 
-- `make -j4 ci` is what CI runs (`.ci/run`): sign-off's lock, design, bench,
+- `make -j4 ci` is what CI runs (`.ci/run`, 10 min 10 s on commit 49fb14c): sign-off's lock, design, bench,
   coverage and mutant checks at 1.12 GHz and its lock, design and bench
   checks at 1.25 GHz, the flow through detailed placement with the spare
   cells, the early sign-off, sign-off's `equiv` and `rtl` checks and the
