@@ -237,7 +237,8 @@ Clocks and resets
   handshake.
 - ``rst_n`` may be asserted asynchronously. It is released inside the block two
   ``clk`` edges after it rises, and ``clk`` must run while it is low for the
-  block to reset.
+  block to reset. It must be low across at least three rising edges of
+  ``clk``, so that the reset has closed the stream ports before it rises.
 - ``hresetn`` must be released synchronously to ``hclk``, as the AHB rules
   require. It is timed as an ``hclk`` input with the 1.25 ns budget.
 - ``hclk`` must run whenever ``rst_n`` is released, since the core waits for
@@ -364,8 +365,9 @@ Stream sources
   ``FRAME_SIZE`` matches the frames that the sources send.
 - A frame size is changed between frames, and block (0, 0) of the new size is
   offered only once ``STATUS.PENDING`` reads 0. After ``hresetn`` the core runs
-  the default size from its next frame start. Software that runs another size
-  writes it again and restarts both streams with a core reset.
+  the default size from the frame start that the interface specification gives
+  ("Where requests meet", row "hresetn in mid-traffic"). Software that runs
+  another size writes it again and restarts both streams with a core reset.
 - After a core reset both streams start again at a frame start.
 - ``res_ready`` may stay low for any time. Vectors back up behind it.
 

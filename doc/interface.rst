@@ -163,11 +163,16 @@ bits of the write are ignored. A write to STATUS that gets the ERROR response
 - PENDING is 1 from the end of the data phase of a write to THRESH,
   FRAME_SIZE or TRUST until the core has acknowledged the set that holds it.
   From then on the set applies from the next frame start, that is, from the next vector
-  that the core accepts as block (0, 0).
+  that the core accepts as block (0, 0). With both domains out of reset, a
+  read whose address phase ends more than 16 ``hclk`` and 16 ``clk`` cycles
+  after the end of the last write's data phase returns PENDING 0 (52.8 ns, or
+  54.3 ns at 1.12 GHz). At worst a set of the old values starts at the edge
+  that ends the write's data phase, and the write's own set waits for that
+  handshake (8 ``hclk`` and 8 ``clk`` cycles, counted as in "Clearing
+  MARK_ERROR and RESULT_STALL") before it makes its own.
 - After ``hresetn`` the defaults are sent to the core without a write, so
-  PENDING reads 0 while they cross. With ``rst_n`` high they reach the core at
-  most 11 ``hclk`` and 8 ``clk`` cycles after the first ``hclk`` edge with
-  ``hresetn`` high (derived in "A clear and hresetn").
+  PENDING reads 0 while they cross. When they reach the core and which frame
+  uses them is given in "Where requests meet", row "hresetn in mid-traffic".
 - RESULT_STALL is set in the core by every rising edge of ``clk`` at which
   ``res_valid`` is 1 and ``res_ready`` is 0, that is, by every edge at which a
   result is offered and not taken. One such edge is enough.
@@ -279,7 +284,8 @@ offline, and takes no word until the sender is back. Therefore:
   more after ``rst_n`` falls (14.9 ns, or 15.2 ns at 1.12 GHz) returns
   FRAME_TAG 0, MARK_ERROR 0 and RESULT_STALL 0, and so does every later read
   until the core's first status word after the reset has crossed. An earlier
-  read returns the old fields or 0.
+  read returns the old fields, those of a vector accepted at the two edges
+  before the reset acts, or 0.
 - that first word crosses by 31 ``clk`` and 9 ``hclk`` cycles after ``rst_n``
   rises (47.3 ns, or 50.2 ns at 1.12 GHz). From then on the 16-cycle lag above
   applies again, so a change in the core is shown by the later of these two
@@ -376,23 +382,29 @@ core reset in mid-traffic                 ``rst_n`` reaches the core through the
 first edges after ``rst_n`` rises         ``fill_ready`` rises within 4 cycles; ``vec_ready``
                                           rises once the core holds a register set received since
                                           the reset (within 40 cycles with ``hclk`` running and
-                                          ``hresetn`` high), and the first frame uses that set; a
-                                          vector or beat offered in the first cycle waits and is
-                                          taken, not lost
+                                          ``hresetn`` high, or by 11 ``hclk`` and 9 ``clk`` cycles
+                                          after the first ``hclk`` edge with ``hresetn`` high if
+                                          that is later), and the first frame uses that set; after
+                                          a reset as long as the integration notes require
+                                          ("Clocks and resets"), a vector or beat offered in the
+                                          first cycle waits and is taken, not lost
 ``rst_n`` high while ``hresetn`` is low   ``vec_ready`` stays 0, since no set can cross; fill beats
                                           are accepted, since the fill does not depend on the set;
                                           the first frame uses the set that the core holds when its
                                           block (0, 0) is accepted, the defaults sent once
                                           ``hresetn`` rises or a set written since
-``hresetn`` in mid-traffic                registers return to their defaults, the default set
-                                          applies from the next frame start, and the streams go on
-                                          undisturbed
+``hresetn`` in mid-traffic                registers return to their defaults; the core keeps the
+                                          set that it holds, or takes one that was in flight at
+                                          the reset, until the defaults reach it, with ``rst_n``
+                                          high at most 11 ``hclk`` and 8 ``clk`` cycles after the
+                                          first ``hclk`` edge with ``hresetn`` high (derived in "A
+                                          clear and hresetn"), and applies them from the next
+                                          frame start after that; the streams go on undisturbed
 first ``hclk`` cycle after ``hresetn``    a transfer there is served normally (read or write)
 rises
-``hresetn`` one cycle after a write       the write is lost with the registers; the core still
-                                          receives a whole set, old or default, and after the reset
-                                          the defaults, so the labels always follow a set that
-                                          ``hrdata`` reads back at that frame
+``hresetn`` one cycle after a write       the write is lost with the registers; every frame uses
+                                          a whole set, an earlier one or the defaults as in the
+                                          row above, and never the lost write
 clear of MARK_ERROR against a mark error  decided by the edge that accepts the vector: up to 1
                                           ``hclk`` and 2 ``clk`` cycles after the end of the
                                           clear's data phase the error is cleared, more than 8

@@ -499,8 +499,10 @@ A reset of either domain clears only the handshake flags (and, for
 ``hresetn``, the waiting clear). The data held for crossing stays unchanged
 until it is acknowledged, and after either domain
 leaves reset the whole set is sent again. The core accepts no vector until it
-holds a set received since its own reset, and its first frame takes that set,
-so it always works with the values that ``hrdata`` reads back. At power-up
+holds a set received since its own reset, and its first frame takes that set.
+After ``hresetn``, the frames that start before the defaults arrive use an
+earlier set while ``hrdata`` already reads the defaults (interface
+specification, "Where requests meet", row "hresetn in mid-traffic"). At power-up
 ``hresetn`` may stay low long after ``rst_n`` rises; no set crosses then, and
 ``vec_ready`` stays 0 until the default set has arrived. The fill stream does
 not depend on the set (slots follow the running column count and rows the beat
@@ -545,8 +547,9 @@ Resets
 - ``hresetn`` is deasserted synchronously to ``hclk`` by the AHB rules, so the
   AHB-side flip-flops take it directly as a synchronous reset, and it is timed
   as an ``hclk`` input. A transfer in the first ``hclk`` cycle after it rises is
-  served. The registers return to their defaults, and the default set applies
-  in the core from the next frame start. Core traffic goes on undisturbed.
+  served. The registers return to their defaults, which the core applies as
+  the interface specification gives ("Where requests meet", row "hresetn in
+  mid-traffic"). Core traffic goes on undisturbed.
 
 Clocks, modes and test
 ----------------------

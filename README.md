@@ -102,10 +102,10 @@ both periods, and its cycle counts do not depend on the period.
 - Four mutants survive sign-off's draw, the same four as in releases 3.1 and
   3.2 (run record "Mutants").
 - The bench brackets the RESULT_STALL clear's effect edge within its free
-  interval (about 17 to 19 ns after the write) without fixing it, runs one
-  seed in sign-off (seeds 1 to 5 were run by hand), and its internal
-  clock-gate check covers register file entries 0 to 11 only (run record
-  "Bench gaps of release 4.0").
+  interval (behind a set in flight, about 17 to 19 ns after the write)
+  without fixing it, runs one seed in sign-off (seeds 1 to 5 were run by
+  hand), and its internal clock-gate check covers register file entries 0 to
+  11 only (run record "Bench gaps of release 4.0").
 - Sign-off does not time the switch of `scan_en` between shift and capture.
   The top times it with the models' arcs (integration notes, "Test").
 - The requirements give a fully flagged block 16 cycles plus four an entry,
