@@ -106,6 +106,10 @@ both periods, and its cycle counts do not depend on the period.
   without fixing it, runs one seed in sign-off (seeds 1 to 5 were run by
   hand), and its internal clock-gate check covers register file entries 0 to
   11 only (run record "Bench gaps of release 4.0").
+- The interface bounds PENDING's fall at 16 `hclk` and 16 `clk` cycles after
+  a write, but the benches check PENDING only right behind a write and after
+  a wait (up to 100 reads at the top, 80 `hclk` cycles in the crossing's
+  unit bench), so the bound rests on its derivation.
 - Sign-off does not time the switch of `scan_en` between shift and capture.
   The top times it with the models' arcs (integration notes, "Test").
 - The requirements give a fully flagged block 16 cycles plus four an entry,
